@@ -1,0 +1,373 @@
+Bikaner-IDX interface
+=====================
+
+Bikaner-IDX looks up 128-bit keys in four hash-sharded B+trees and returns, for each key, the
+DRAM address of its leaf node. This page gives everything that can be seen at the ports and in
+the registers of the top level ``bikaner_idx`` and of the lane partition ``idx_lane``. The
+testbench and the reference model are written from it.
+
+Clocks and resets
+-----------------
+
+=============  ==========  =====================================================================
+Port           Direction   Meaning
+=============  ==========  =====================================================================
+``clk``        in          core clock, 1.0 ns
+``clk_reg``    in          register clock, 2.0 ns, a divide-by-two of ``clk`` with rising edges
+                           aligned at the pins
+``rst_n``      in          core reset, active low, asynchronous assertion
+``rst_reg_n``  in          register reset, active low, asynchronous assertion
+=============  ==========  =====================================================================
+
+Each reset is synchronized into its own domain. Assertion and release both take effect on the
+third rising edge of the domain's clock after the pin changes, so every functional flop sees a
+synchronous reset. The boundary handshake signals of a domain are gated by that domain's reset
+pin directly, so they fall as soon as the pin falls and stay low until the synchronized reset is
+released. ``rst_reg_n`` is also synchronized into the core domain, where it clears the status
+counters.
+
+A core reset alone (``rst_n`` low, ``rst_reg_n`` high):
+
+* ``query_ready``, ``result_valid`` and ``fetch_rready`` are low from the falling edge of
+  ``rst_n`` until the core domain is out of reset.
+* every query in flight is dropped without a result, and the lanes, park buffer, reorder buffer,
+  sequence numbers and credits return to their reset state.
+* the node SRAMs and every register of the register map keep their contents.
+* the fetch read-address channel and the fetch ID table are not reset. A request that is being
+  presented on ``fetch_ar*`` stays presented until ``fetch_arready`` takes it, because AXI4 does
+  not allow a valid request to be withdrawn. Every ID that is outstanding when the reset is
+  released, or whose request is accepted during the reset, is marked orphaned. The response of
+  an orphaned ID is accepted and dropped, and ``DROPPED_COUNT`` counts one for its last beat.
+  The ID is reused only after that. Only a reset of both domains together clears the ID table.
+* a node commit in progress is held off. Its write response is not given during the reset, and
+  the line is sent to the lane again after the release.
+
+A register reset alone (``rst_reg_n`` low, ``rst_n`` high):
+
+* ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and ``cfg_rvalid`` are low
+  while it lasts, and any AXI4-Lite transfer in progress ends without a response.
+* every register, the node staging words and the status counters return to their reset values.
+* lookups go on. Each result uses the register values of the cycle in which it is formed, so
+  results formed during and after the reset use zero bases and shifts.
+* a node commit that the core side has already copied completes. A commit is never half
+  written, because the core side copies the whole line in one cycle before it sends it.
+
+Power-up is a reset of both domains together.
+
+Query port (west)
+-----------------
+
+=================  ===  ==========================================================
+Port               Dir  Meaning
+=================  ===  ==========================================================
+``query_valid``    in   a query is presented
+``query_ready``    out  the engine takes the query at this edge
+``query_key``      in   128-bit key, byte 0 in bits 127:120 (most significant)
+``query_tag``      in   16-bit tag, returned with the result
+=================  ===  ==========================================================
+
+A query is taken at a rising edge of ``clk`` where ``query_valid`` and ``query_ready`` are both
+high. The port is a skid buffer, so ``query_ready`` depends only on registers and the reset pin.
+``query_ready`` is low while the engine cannot admit a query (no entry-queue credit for the
+hashed lane, no free sequence number or no free park reservation) and while the core domain is
+in reset. Once valid, a query must stay presented and unchanged until it is taken.
+
+The lane of a key is ``lane[0] = ^(key & 128'h5555...5555)`` and
+``lane[1] = ^(key & 128'hAAAA...AAAA)``, the exclusive-or of the key's 64 two-bit groups.
+
+Result port (east)
+------------------
+
+=================  ===  ==========================================================
+Port               Dir  Meaning
+=================  ===  ==========================================================
+``result_valid``   out  a result is presented
+``result_ready``   in   the sink takes the result at this edge
+``result_data``    out  ``{status[1:0], lane[1:0], tag[15:0], leaf_address[43:0]}``
+=================  ===  ==========================================================
+
+Results leave in the order in which their queries were taken at the west port, one for every
+query that is not dropped by a core reset. ``result_data`` stays unchanged while
+``result_valid`` is high and ``result_ready`` low.
+
+======  =============  ========================================================
+Status  Name           Meaning
+======  =============  ========================================================
+0       found          ``leaf_address`` is the leaf node's DRAM address
+1       empty tree     the lookup reached a node whose count field is 15
+2       fetch error    a full-key fetch for the query returned a response other
+                       than OKAY on some beat
+3       (unused)
+======  =============  ========================================================
+
+``leaf_address`` is ``LEAF_BASE[lane] + (leaf_number << LEAF_SHIFT[lane])`` modulo 2^44 for
+status found, and zero otherwise.
+
+Latency from the west handshake to the east handshake is 24 cycles for a query that needs no
+full-key fetch, waits for no slot and finds ``result_ready`` high, and at most 26 cycles on a
+stream of one query a cycle whose keys take the lanes in turn. Under uniformly hashed traffic,
+queries that hash to a busy lane wait in its entry queue, and in-order return passes the delay
+on to the queries behind them.
+
+Node format
+-----------
+
+Each lane holds 256 node lines of 384 bits. Node 0 is the root of the lane's tree, and every
+lookup makes exactly three passes: the root, a node of the second level and a node of the third
+level, whose child is a leaf.
+
+=================  ============  ===========================================================
+Field              Line bits     Meaning
+=================  ============  ===========================================================
+count              3:0           number of valid separators, 0 to ``SEPARATORS``; 15 marks an
+                                 empty tree; other values above ``SEPARATORS`` count as
+                                 ``SEPARATORS``
+child base         23:4          node index of child 0 at the first two levels (low 8 bits
+                                 used), leaf number of child 0 at the third
+full-key address   47:24         index of the node's 256-byte full-separator record
+separator i        48+28i+27 :   bits 3:0 hold the position p, bits 27:20, 19:12 and 11:4 hold
+                   48+28i        key bytes p, p+1 and p+2
+=================  ============  ===========================================================
+
+Bits above the last separator are ignored. ``SEPARATORS`` is 11, so bits 383:356 are unused.
+Key bytes past byte 15 (when p is 14 or 15) are ignored.
+
+Separators are sorted and distinct. The position p of separator i is the first byte in which it
+differs from its predecessor, which for separator 0 is the node's lower fence. The fence of the
+root is the all-zero key. The fence of child c is separator c-1, and the fence of child 0 is the
+node's own fence.
+
+Decision rule
+~~~~~~~~~~~~~
+
+A lane carries with each query what it knows of the fence of the node that the query visits,
+as a position j and a byte value f. The fence equals the key in bytes 0 to j-1, has value f in
+byte j, and is unknown after byte j. At the root, j is the first non-zero byte of the key (15
+if there is none) and f is zero.
+
+Each separator is rebuilt as a value and a known-byte mask. Byte b of separator i is
+
+* stored, and known, when p_i <= b <= p_i + 2,
+* unknown when b > p_i + 2,
+* copied from the predecessor, known exactly where the predecessor's byte b is known, when
+  b < p_i. For separator 0 the predecessor is the fence, known in bytes 0 to j.
+
+Each separator among the first ``count`` is then marked against the key. Compare bytes from
+byte 0. If every byte up to the first unknown one equals the key's byte, the separator is
+undecided. Otherwise the first byte that differs decides it: below when the separator's byte is
+the smaller, above when it is the larger. A separator that is fully known and equal to the key
+is below.
+
+Let lo be one past the last separator marked below (0 if there is none), and hi the first
+separator at index lo or above that is marked above (``count`` if there is none). When lo
+equals hi the query takes child lo. Otherwise it needs one full-key fetch of separators lo to
+hi-1.
+
+The fence that goes with child c is, for c = 0, the node's fence unchanged. For c > 0 it is
+separator c-1, which is below the key. If the first byte in which that separator's known
+prefix differs from the key is d, then j = d and f is the separator's byte d. If it equals the
+key in all 16 bytes, then j = 15 and f is the key's byte 15.
+
+Full-key fetch
+~~~~~~~~~~~~~~
+
+A fetch is one burst on the AXI4 read channel::
+
+    araddr = FULLKEY_BASE[lane] + 256 * full_key_address + 16 * lo      (modulo 2^44)
+    arlen  = hi - lo - 1
+
+Beat k of the burst is the full separator lo + k, as a 128-bit big-endian key with byte 0 in
+``fetch_rdata[127:120]``. The child is lo plus the number of fetched separators that are at
+most the key. Its fence is the last of those separators, taken as fully known, or, when none
+is at most the key, the fence of child lo from the rule above.
+
+If any beat of the burst has ``fetch_rresp`` other than OKAY, the query ends with status fetch
+error, whatever its pass.
+
+Results
+~~~~~~~
+
+After the third pass the child index is added to the node's child base to give the 20-bit leaf
+number (modulo 2^20). After the first and second passes the low 8 bits of child base plus
+child give the next node index.
+
+Fetch port (north)
+------------------
+
+AXI4 read master on ``clk``. ``fetch_arvalid``, ``fetch_arready``, ``fetch_araddr[43:0]``,
+``fetch_arlen[3:0]``, ``fetch_arid[2:0]``, ``fetch_rvalid``, ``fetch_rready``,
+``fetch_rdata[127:0]``, ``fetch_rid[2:0]``, ``fetch_rresp[1:0]`` and ``fetch_rlast``.
+``ARSIZE`` and ``ARBURST`` are not ports and take their AXI4 defaults, 16-byte beats and INCR.
+Up to eight bursts are outstanding, one on each ID. Responses may come back in any order between
+IDs and may interleave beat by beat. Responses on one ID come in order, and ``fetch_rlast``
+must mark the last beat of each burst. ``fetch_rready`` is high outside a core reset whenever
+the engine can take a beat.
+
+Configuration port (north)
+--------------------------
+
+AXI4-Lite slave on ``clk_reg``, with 16-bit byte addresses and 32-bit data:
+``cfg_awvalid``, ``cfg_awready``, ``cfg_awaddr[15:0]``, ``cfg_wvalid``, ``cfg_wready``,
+``cfg_wdata[31:0]``, ``cfg_wstrb[3:0]``, ``cfg_bvalid``, ``cfg_bready``, ``cfg_bresp[1:0]``,
+``cfg_arvalid``, ``cfg_arready``, ``cfg_araddr[15:0]``, ``cfg_rvalid``, ``cfg_rready``,
+``cfg_rdata[31:0]`` and ``cfg_rresp[1:0]``.
+
+The slave takes a write when both ``cfg_awvalid`` and ``cfg_wvalid`` are high, raising
+``cfg_awready`` and ``cfg_wready`` together for one cycle, and takes no other write until the
+response has been accepted. It takes a read address when it has no read response pending and
+answers in the next cycle. Reads and writes are independent. A read in the cycle in which a
+write to the same register is taken returns the old value. Address bits 1:0 are ignored.
+``cfg_wstrb`` selects the bytes written in every writable register. An access to an address
+that is not in the map is answered with SLVERR, and a read of it returns zero.
+
+Register map
+~~~~~~~~~~~~
+
+=========================  ======  ====  ==========================================================
+Register                   Offset  Acc   Fields
+=========================  ======  ====  ==========================================================
+``CONFIG``                 0x000   RO    [3:0] ``SEPARATORS``, [6:4] number of lanes minus one (3)
+``STATUS``                 0x004   RO    [0] core domain in reset, [1] commit busy, [2] idle (no
+                                         query in flight), [7:4] commit held for lane 3 to 0
+``LOOKUP_COUNT``           0x010   RO    results delivered at the east port
+``FETCH_COUNT``            0x014   RO    bursts issued on the fetch port
+``FETCH_ERROR_COUNT``      0x018   RO    queries ended with status fetch error
+``DROPPED_COUNT``          0x01C   RO    bursts of orphaned IDs received and dropped
+``RESTART_COUNT``          0x020   RO    queries restarted from the root for a stale node-write
+                                         count
+``LEAF_BASE_LO[L]``        0x100+  RW    bits 31:0 of the leaf base of lane L
+                           0x20*L
+``LEAF_BASE_HI[L]``        +0x04   RW    [11:0] bits 43:32 of the leaf base
+``LEAF_SHIFT[L]``          +0x08   RW    [4:0] leaf shift
+``FULLKEY_BASE_LO[L]``     +0x0C   RW    bits 31:0 of the full-key base
+``FULLKEY_BASE_HI[L]``     +0x10   RW    [11:0] bits 43:32 of the full-key base
+``NODE_WORD[k]``           0x200+  RW    bits 32k+31:32k of the node line to commit, k = 0 to 11
+                           4*k
+``NODE_COMMIT``            0x230   RW    [7:0] node index, [9:8] lane; a write commits the line
+=========================  ======  ====  ==========================================================
+
+Every register resets to zero. The counters are 32 bits and wrap. Unused bits read as zero.
+
+A write to ``NODE_COMMIT`` copies the twelve staging words into the core domain and writes them
+as one line into node ``[7:0]`` of lane ``[9:8]``. Its write response is given once the lane has
+written its three SRAMs, so the host knows that every lookup that reads the node afterwards sees
+the new line. While the core domain is in reset the response is held, and the commit is done
+after the release. ``STATUS.commit busy`` is high from the write until its response.
+
+Node updates against lookups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A node line is written in one cycle, so a lookup reads either the whole old line or the whole
+new one. Each lane counts its node writes in an 18-bit counter. A query that needs a full-key
+fetch keeps the count of the cycle in which it read the node, and when its fetch returns it is
+compared with the lane's count. If they differ, the node may have changed and the query restarts
+from the root, and ``RESTART_COUNT`` counts it. Once a query has been restarted, commits to its
+lane are held (``STATUS`` bits 7:4) until its result has entered the reorder buffer, so a steady
+stream of node writes cannot keep a query from finishing. A commit held this way waits and is
+then done as usual.
+
+The host must update a tree in this order. A changed node gets its full-separator record at a
+new DRAM address before the node is committed. Children are committed before the parent that
+points to them. A node index or record that is no longer reachable may be reused only once
+``STATUS.idle`` has been seen high after the parent's commit.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+=========================================================  ============================================
+Case                                                       Outcome
+=========================================================  ============================================
+node write and lookup on one node in one cycle             the write takes the SRAM slot, and the
+                                                           lookup reads in another cycle, old or new
+                                                           line whole
+two queries, same lane, same cycle at the west port         cannot happen: one query a cycle
+parks from several lanes in one cycle                      written to the park buffer in order of lane
+                                                           index; the order of fetches is free
+fetch responses on different IDs                           order is free; beats may interleave
+results of several lanes in one cycle                      order of writing is free; the east port
+                                                           order is always arrival order
+write and read of one register in one cycle                the read returns the old value
+a second write while a commit is pending                   not taken until the commit's response has
+                                                           been accepted
+re-injection and node write for one lane                   both travel on the re-injection bus, in the
+                                                           order in which the top sends them
+=========================================================  ============================================
+
+Test ports
+----------
+
+=================  ===  ===================================================================
+Port               Dir  Meaning
+=================  ===  ===================================================================
+``test_mode``      in   high in scan test: every synchronized reset follows its reset pin
+``scan_en``        in   shift enable; also the test enable of every clock gate
+``scan_in[8:0]``   in   chains 0 to 7 on ``clk``, chain 8 on ``clk_reg``
+``scan_out[8:0]``  out  chain outputs
+=================  ===  ===================================================================
+
+``test_mode`` and ``scan_en`` are low in functional operation.
+
+Lane partition ``idx_lane``
+---------------------------
+
+The lane is placed four times. All ports are on ``clk``, and every output comes from a flop.
+Its reset ``rst_n`` is synchronous and active low, driven by the top's synchronized core reset.
+Credits are counted in the sender and returned as one-cycle pulses.
+
+=====================  ===  ====  ===========================================================
+Port                   Dir  Bits  Meaning
+=====================  ===  ====  ===========================================================
+``clk``                in   1     core clock
+``rst_n``              in   1     synchronous core reset
+``scan_en``            in   1     scan shift enable
+``scan_in``            in   8     chain inputs
+``scan_out``           out  8     chain outputs
+``entry_valid``        in   1     a query for this lane
+``entry_key``          in   128   key, shared by the four lanes
+``entry_tag``          in   16    tag, shared
+``entry_seq``          in   8     sequence number, shared
+``entry_credit``       out  1     an entry-queue place freed; the top starts with 8
+``reinj_valid``        in   1     a re-injection bus beat for this lane
+``reinj_write``        in   1     the beat belongs to a node write
+``reinj_last``         in   1     last beat of a message
+``reinj_data``         in   64    beat data, shared by the four lanes
+``reinj_credit``       out  1     the re-injection receiver freed; the top starts with 1
+``node_write_done``    out  1     a node write has been written; the top sends one at a time
+``leaf_valid``         out  1     a result
+``leaf_seq``           out  8     its sequence number
+``leaf_tag``           out  16    its tag
+``leaf_status``        out  2     found or empty tree
+``leaf_number``        out  20    leaf number
+``leaf_restarted``     out  1     the query had been restarted
+``leaf_credit``        in   1     a result-queue place freed at the top; the lane starts with 4
+``park_valid``         out  1     a park bus beat
+``park_last``          out  1     last beat of a park
+``park_data``          out  64    beat data
+``park_credit``        in   1     the top's park receiver freed; the lane starts with 1
+``restart``            out  1     a query was restarted for the first time
+=====================  ===  ====  ===========================================================
+
+Park message, four beats, beat 0 first:
+
+====  ==============================================================================================
+Beat  Bits 63:0
+====  ==============================================================================================
+0     key[127:64]
+1     key[63:0]
+2     seq[7:0], tag[15:0], pass[1:0] (1 to 3), lo[3:0], hi[3:0], full_key_address[23:0],
+      restarted, five zero bits
+3     child_base[19:0], fence_j[3:0], fence_f[7:0] (fence of child lo), write_count[17:0],
+      fourteen zero bits
+====  ==============================================================================================
+
+Re-injection message (``reinj_write`` low), three beats: key[127:64], key[63:0], then
+``{seq[7:0], tag[15:0], third_pass, node[7:0], fence_j[3:0], fence_f[7:0], restarted,
+write_count[17:0]}``, where ``third_pass`` is high when the re-injected pass is the third.
+
+Node write message (``reinj_write`` high), seven beats: ``{56'b0, node[7:0]}``, then line bits
+63:0, 127:64 and so on up to 383:320.
+
+A lane admits into its pass loop, in this order of priority: a query continuing to its next
+pass, a node write, a re-injection, and the head of its entry queue. A query that finishes its
+third pass without a result credit, or needs a fetch without a park credit or while the park
+sender is busy, stays in the loop and repeats its pass.
