@@ -1,0 +1,49 @@
+include = "signoff/bikaner_idx.limits.toml"
+design = "designs/bikaner_idx.json"
+patience = 3
+
+# clk_reg is made from clk by the chip's clock generator, so their edges are aligned
+related_clocks = [["clk", "clk_reg"]]
+
+[files]
+synth = "build/bikaner_idx/synth.v"
+def = "build/bikaner_idx/final.def"
+gds = "build/bikaner_idx/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bikaner_idx.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/bikaner_idx.scan_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "idx_lane"
+lef = "build/idx_lane/views/idx_lane.lef"
+gds = "build/idx_lane/final.gds"
+lib = { slow = "build/idx_lane/views/idx_lane_SS.lib", typical = "build/idx_lane/views/idx_lane_TT.lib", fast = "build/idx_lane/views/idx_lane_FF.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_reg_n"]
+modes = ["func"]
+reason = "reset pins, each synchronized into its own domain and the core domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
