@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by reviewers who had no
+part in it. Each finding below comes with the case that fails. R1 to R13 are the findings on the
+first plan. S1 to S5 are the findings of a second review of the changed plan, whose fixes are
+part of the interface specification. Bench runs are named as the testbench names them, and the
+protocol models are the Murphi models run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Seven queries in a row hash to lane 0 (1 in 4,096). The seventh waits 12 cycles for a slot
+       and leaves 35 cycles after its handshake, and in-order return passes the delay on. The
+       first plan also counted 23 cycles where handshake to handshake is 24.
+     - high
+     - Latency is counted handshake to handshake (24 planned). The 26 cycles are the pipeline
+       latency, measured on a lane-balanced stream. Gating the west port to hold every query to
+       26 cycles gives at most 0.84 lookups a cycle, so it is not done. The loaded distribution
+       is reported.
+     - latency (assertion on every result), seven, workload (loaded p99 and maximum)
+   * - R2
+     - A core reset clears the fetch table with eight reads outstanding. A new park reuses ID 0,
+       and the stale response on ID 0 is taken as its data, giving a wrong leaf with status found.
+     - high
+     - A core reset alone orphans outstanding IDs. An orphaned ID is reused only after its
+       response has been dropped. Only both resets together clear the table.
+     - core_reset, protocol models
+   * - R3
+     - Every root visit is undecided. Four lanes send up to 4/3 parks a cycle into receivers that
+       the single-port park SRAM drains at one a cycle, an entry is overwritten, and the lost
+       query stops the west port for good.
+     - high
+     - Park credits for each lane's receiver, and a lane without one repeats the pass. Receiver
+       writes take the park SRAM ahead of resolve reads.
+     - flood, RTL assertion that no receiver is overwritten, protocol models
+   * - R4
+     - A query parks on a node, and the host commits a new version of that node before the fetch
+       returns. The resolved child is applied to the new node and a wrong leaf goes out.
+     - high
+     - Lanes count node writes and a park carries the count of its read. A stale re-injection
+       restarts from the root. The host's update order is specified.
+     - update, protocol models
+   * - R5
+     - A reset asserts while ``query_ready`` is still high, so the handshake completes at the next
+       edge and the query is lost. On ``clk_reg`` a write is accepted and never answered. A commit
+       caught by a reset hangs or writes a half-zero node.
+     - high
+     - Boundary readies and valids are gated by the raw reset pin. A commit cut by a core reset is
+       sent again after the release. The core side copies the whole line before sending.
+     - core_reset, reg_reset (reset with a transfer pending, commit with each reset)
+   * - R6
+     - Two adjacent undecided separators with the key above both. Fetching one at a time made the
+       other undecided again, for ever.
+     - high
+     - Sorted order decides. The undecided run lo to hi-1 is fetched as one burst and resolved to
+       a child.
+     - directed, reference model
+   * - R7
+     - Separators that share a long prefix leave every key undecided. Single-beat fetches took up
+       to ``SEPARATORS`` round trips for one visit.
+     - high
+     - A fetch is one INCR burst of the undecided run, and resolve counts the separators at most
+       the key.
+     - directed, workload
+   * - R8
+     - Structured keys under a zero predecessor for separator 0 leave unknown bytes, so every key
+       reaching the node is undecided.
+     - high
+     - Separator 0 is encoded against the node's lower fence, which the lane carries with each
+       query (12 bits). Replacing the rebuild by position compares was not adopted, because the
+       requirements name the rebuild and the 128-bit compares.
+     - directed (structured keys decided with no fetch)
+   * - R9
+     - At 2% of visits the engine needs 0.061 fetches a cycle. Eight IDs carry that only below
+       about 130 cycles of round trip, and a fetch over about 210 cycles stops admission. The plan
+       named no round trip.
+     - medium
+     - The specification states the 100-cycle round trip of the sustained workload and derives
+       both limits.
+     - workload (100 cycles), slow_fetch (150 cycles, derived 0.87 lookups a cycle)
+   * - R10
+     - With one feed point per bump at 50 um pitch, the top's static drop comes to 1.6 to 3.6%,
+       over its 1.5% share.
+     - high
+     - Bumps at 40 um pitch on each rail, sites over every SRAM column, each bump modelled as
+       points across its pad. A first IR run at each level confirms the split.
+     - sign-off IR check at both levels
+   * - R11
+     - Sized at 54% of the synthesized netlist, the lane reaches 56 to 60% once hold buffers,
+       taps and the tree are added, after its outline is frozen.
+     - medium
+     - 54% applies to the routed lane, and the outline is sized from the first routed lane
+       (about 14,700 um2).
+     - own utilization script on the placed and routed lane, sign-off utilization
+   * - R12
+     - 8 um strips carry the result and park wires of two lanes on M4 and M6, close to 80% of the
+       tracks before repeater rails and strap vias.
+     - medium
+     - Strips of about 12 um. The AXI4-Lite pins and ``idx_cfg`` are placed so they add no
+       east-west wiring there.
+     - top global route, overflow by layer over the strips
+   * - R13
+     - ``clk_reg`` clocks about 1,000 flops and arrives at least 150 ps before ``clk``. Each of the
+       770 bits crossing on the same edge misses hold by 50 to 70 ps at SS and FF.
+     - medium
+     - The ``clk_reg`` tree gets a root delay that brings ``idx_cfg`` within about 30 ps of the
+       mean ``clk`` arrival, checked at SS and FF.
+     - routed timing, hold on ``clk_reg`` to ``clk`` paths and their hold buffer count
+   * - S1
+     - A 4-bit node-write count wraps after 16 commits, which take about 128 cycles on the
+       re-injection bus. A query parked longer than that sees an equal count and its stale
+       re-injection passes the check.
+     - high
+     - The count is 18 bits in the lane, the park message and the re-injection message. It fits
+       the three re-injection beats and the 256-bit park entry.
+     - update (more than 16 commits to one lane while a query is parked)
+   * - S2
+     - A reset asserted asynchronously into synchronously reset flops reaches the write enable
+       and address flops of a node SRAM in different cycles, so a core reset can write into a
+       retained node.
+     - high
+     - Each domain synchronizes assertion as well as release (two flops with asynchronous clear,
+       then a retiming flop). Functional flops, lanes and SRAM controls use that reset. Only the
+       boundary handshake gating uses the raw pin.
+     - core_reset (lookups on the retained trees after the reset), sign-off crossing check
+   * - S3
+     - A core reset withdrew a pending ``fetch_arvalid``, which AXI4 forbids, and the ID of a
+       request accepted during the reset could be lost.
+     - high
+     - The read-address register and the ID table are outside the core-only reset and are
+       cleared only by both resets together. A pending request stays until accepted, and its
+       ID is then orphaned.
+     - core_reset (reset with a request held by ``fetch_arready`` low), protocol models
+   * - S4
+     - A steady stream of node writes to one lane can restart a parked query for ever.
+     - medium
+     - Once a query has restarted, commits to its lane are held until its result enters the
+       reorder buffer (``STATUS`` bits 7:4).
+     - update (steady commit stream to one lane)
+   * - S5
+     - Holding a park reservation until the result leaves the east port keeps it about 130
+       cycles at a 100-cycle round trip, because results wait behind the latest fetch. 64
+       reservations then allow about (64 + 16) / 146 = 0.55 lookups a cycle.
+     - high
+     - The reservation is released when the final result is written into the reorder buffer
+       (about 32 cycles on average). Only the sequence number is held until the east
+       handshake.
+     - workload (at least 0.99 lookups a cycle), slow_fetch

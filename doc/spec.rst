@@ -1,0 +1,457 @@
+Bikaner-IDX specification
+=========================
+
+Bikaner-IDX is the index lookup engine of an enterprise key-value SSD controller. The controller
+keeps its key-to-flash map in four hash-sharded B+trees, and the engine caches the upper three
+levels of each tree and returns, for every 128-bit key, the DRAM address of the key's leaf node.
+It sits in a fixed-latency slot between the host command parser on the west edge and the mapping
+unit on the east edge. The design is built in ASAP7 and runs at 1.0 GHz at SS, 0.63 V and 100 C.
+
+The top level ``bikaner_idx`` holds four copies of one hardened partition, the lane ``idx_lane``
+(instances ``u_lane0`` to ``u_lane3``), 15 SRAMs and about 101,000 cells in all. Everything that
+can be seen at the ports and in the registers is fixed in the Bikaner-IDX interface
+specification. This document explains how the design meets it and how it is laid out.
+
+Operation
+---------
+
+A query (a 128-bit key and a 16-bit tag) is taken on the west port. The top hashes the key to one
+of four lanes, gives it an 8-bit sequence number and broadcasts it to the lanes. Each lane holds
+the top three levels of its own tree, 256 nodes in three 256x128 SRAMs, and walks the query
+through them in three passes (root, second level, third level). A pass reads one node line,
+rebuilds the node's separators from their partial keys, compares all of them with the key at
+once and picks the child. After the third pass the child is a leaf number, which the top turns
+into the leaf's DRAM address with the lane's base and shift registers. The reorder buffer puts
+the results back into arrival order and returns them on the east port.
+
+Most node visits are decided by the partial keys alone. When the stored bytes cannot place the
+key among the separators, the query leaves its lane, parks at the top and waits while the top
+reads the full separators from DRAM over the AXI4 fetch port. Once they arrive the top resolves
+the child and sends the query back to its lane for the next pass, or straight to the reorder
+buffer after the third. Node lines are loaded over the AXI4-Lite configuration port while
+lookups go on.
+
+For example, a key that hashes to lane 2 and is decided at every level is taken at edge 0,
+reads the root of lane 2 from edge 3, the second-level node from edge 9 and the third-level node
+from edge 15, and leaves at edge 24 with status found. A key whose root visit is undecided parks
+after its first pass and starts its second pass about ten cycles after the last beat of its fetch
+returns.
+
+Units
+-----
+
+======  ======================  ===============================================================
+Level   Unit                    Job
+======  ======================  ===============================================================
+top     ``idx_query_in``        west skid buffer, key hash, sequence numbers, entry-queue
+                                credits, park reservations, query broadcast
+top     ``idx_cfg``             AXI4-Lite slave, registers, node staging, node commit, status
+                                counters (on ``clk_reg``, with a core-domain copy of the line)
+top     ``idx_park``            one park receiver for each lane, the 64x256 park buffer, its free
+                                list and the fetch queue
+top     ``idx_fetch``           AXI4 read master, eight bursts in flight on ``fetch_arid``, ID
+                                table, error and orphaned-ID handling
+top     ``idx_resolve``         full-key compare of each returned beat, re-injection bus (which
+                                also carries node writes), resolved third passes to the reorder
+                                buffer
+top     ``idx_reorder``         result queues for each lane, reorder buffer in two 128x64
+                                two-port SRAMs, head bypass, east skid buffer, leaf address
+lane    ``idx_lane_entry``      entry queue of eight, re-injection receiver, slot admission
+lane    ``idx_node_read``       SRAM address, node writes, node register
+lane    ``idx_node_decode``     separator rebuild (a prefix scan over the separators)
+lane    ``idx_compare``         ``SEPARATORS`` three-state 128-bit compares
+lane    ``idx_child_select``    lo and hi, child index, next node and fence, exit decision
+lane    ``idx_lane_exit``       result port and park sender
+both    wrappers                ``idx_sram_256x128``, ``idx_sram_64x256``, ``idx_sram_128x64``,
+                                ``idx_clock_gate``, ``idx_reset_sync``
+======  ======================  ===============================================================
+
+``SEPARATORS`` is set in the package ``idx_pkg``. It is 11, and the design is accepted at any
+value from 9 to 12. Lanes are instantiated without a parameter override.
+
+Pipeline and latency
+--------------------
+
+The pass loop of a lane has six stages and holds six queries, one in each. A pass takes six
+cycles from SRAM address to next SRAM address.
+
+=====  ======================================================================================
+Stage  Work
+=====  ======================================================================================
+P0     address select among the loop, node writes, re-injections and the entry queue, into the
+       SRAM input pins
+P1     SRAM read into the node register
+P2     separator rebuild
+P3     compares
+P4     lo, hi, child select and undecided detect
+P5     next node address and fence, exit as a result or a park
+=====  ======================================================================================
+
+P1 is the tight stage. The SRAM view gives 218 ps from clock to read data, which becomes 240 ps
+with the 10% derate for a typical-only view, so wire and setup get the rest of the 970 ps left
+after the setup uncertainty. The 128-bit compares in P3 fit in one cycle.
+
+A lane makes one node visit a cycle, so it finishes at most one query every three cycles, and
+the four lanes together 4/3 a cycle. At one lookup a cycle each lane runs at 75 to 77% of its
+visits, and the entry queue absorbs hash conflicts. A slot-level model of this loop gave 0.998
+lookups a cycle with an entry queue of eight and 2% full-key visits, and 0.993 with six.
+
+The path of a query that needs no fetch is given by the clock edges below, counted from the
+west handshake.
+
+==========  ===================================================================================
+Edge        Stage
+==========  ===================================================================================
+0           query captured in the west input register
+1           hash, lane, sequence number and credits, query bus register
+2           lane entry register at the lane boundary
+3, 9, 15    SRAM address captured for passes 1, 2 and 3 (P0 ends in the SRAM input register)
+21          lane result register at the lane boundary
+22          result-collect register in the east column
+23          head bypass into the east output register, ``result_valid`` high
+24          east handshake with ``result_ready`` high
+==========  ===================================================================================
+
+A query that waits for nothing therefore takes 24 cycles from handshake to handshake, and two
+of the requirement's 26 cycles are spare. We read the 26 cycles as the pipeline latency, in the
+way a datasheet gives it. It is measured on a stream of one query a cycle whose keys take the
+lanes in turn, where the slot model shows a wait of at most one cycle, and the testbench asserts
+it on every result.
+
+Under uniformly hashed traffic at one lookup a cycle, queries that hash to a busy lane queue in
+its entry queue, and in-order return passes each delay to the queries behind it. Seven queries
+in a row to one lane (1 in 4,096) leave the seventh 35 cycles after its handshake. Without
+fetches the slot model gives a median near 43 cycles. With fetches, nearly every result also
+waits behind the latest query that fetched (see the throughput section). Holding every query to
+26 cycles would mean closing the west port whenever its lane had no slot within the spare
+cycles, and the slot model then gives at most 0.84 lookups a cycle, which fails the throughput
+requirement. So the port is not gated, the testbench reports the loaded distribution, and the
+README gives it beside the pipeline figure.
+
+Lanes finish out of order, and the reorder buffer restores arrival order. It has 256 entries,
+one for each sequence number, in two banks selected by sequence bit 0.
+
+Node format
+-----------
+
+A node line is 384 bits wide and is stored across the lane's three 256x128 SRAMs at one
+address. It holds a 48-bit header (count, child base and full-key address) and ``SEPARATORS``
+partial keys of 28 bits, so 11 x 28 + 48 = 356 bits are used at the planned size and all 384
+at 12. A partial key holds the position of the first byte in which the separator differs from
+its predecessor and the three key bytes from there on. The predecessor of separator 0 is the
+node's lower fence, so the lane carries the fence's deciding byte position and value (12 bits)
+with each query.
+
+The decoder rebuilds each separator as a value and a known-byte mask, and each comparator marks
+its separator below, above or undecided. Because separators are sorted, the last one marked
+below and the first one marked above bound a run of undecided separators. An empty run gives the
+child directly, and any other run needs one full-key fetch of exactly that run. The field
+layout, the rebuild, the decision rule, the fence that goes with each child and the fetch address
+are given in the interface specification, sections Node format and Decision rule. The model and
+the RTL follow those sections and nothing here.
+
+Full-key path
+-------------
+
+An undecided query leaves its slot at P5 and is sent to the top on its lane's 64-bit park bus in
+four beats (key, sequence number, tag, pass, lo, hi, full-key address, child base, fence of child
+lo, restarted flag and the 18-bit node-write count of its read, 237 bits used). The park receiver
+writes the message into a free 256-bit entry of the park buffer and queues a fetch. The fetch
+master issues up to eight bursts, one on each ID, keeps a table from ``fetch_arid`` to park entry,
+and takes responses in any order and interleaved.
+
+The resolve unit compares the key with each returned separator as its beat arrives, and the child
+is lo plus the number of separators at most the key. A first or second pass that has been
+resolved goes back to its lane over the 64-bit re-injection bus in three beats, with its next
+node, its fence and its write count, and the lane admits it ahead of new queries. A resolved
+third pass goes straight to the reorder buffer. A query therefore needs at most one fetch for
+each node it visits, unless it is restarted.
+
+Each lane counts its node writes in an 18-bit counter. When a fetch returns, the count carried
+with the query is compared with the lane's, and if they differ the query restarts from the root.
+Once a query of a lane has been restarted, commits to that lane are held until its result has
+entered the reorder buffer, so a stream of node writes cannot restart it for ever. The host's
+update order and the drain indication are given in the interface specification, section Node
+updates against lookups.
+
+A core reset alone does not reset the fetch read-address register or the ID table. A request
+being presented stays until it is accepted, and every ID that is outstanding at the release is
+orphaned. Its response is taken and dropped, and only then is the ID reused, because AXI4
+returns the responses on one ID in order and a new request on that ID could otherwise take the
+stale data. Only a reset of both domains together clears the table.
+
+Flow control
+------------
+
+Flow control is by credits, counted by the sender. A lane never stalls its loop. When it lacks a
+credit to leave, the query stays in its slot and repeats its pass.
+
+===========================  ==============  =======  ==============================================
+Credit                       Counted by      Initial  Returned when
+===========================  ==============  =======  ==============================================
+entry queue, each lane       query in        8        the lane moves a query out of its entry queue
+sequence number              query in        256      the result leaves at the east handshake
+park reservation             query in        64       the final result is written into the reorder
+                                                      buffer
+park receiver                lane            1        the top has written the park into its buffer
+re-injection receiver        resolve         1        the lane has taken the re-injection or write
+result queue                 lane            4        the top moves a result out of the lane's queue
+fetch ID                     fetch           8        the last beat of its burst is taken, or for an
+                                                      orphaned ID its response has been dropped
+node write                   resolve         1        the lane reports the write done
+===========================  ==============  =======  ==============================================
+
+The rules that keep the loop live follow from this table:
+
+* A query is admitted only with an entry-queue credit for its lane, a free sequence number and a
+  park reservation. Every query that can still park holds a reservation, so a park always finds
+  a park-buffer entry, every lane slot drains, and a re-injection always finds a slot.
+* Park receiver writes take the park buffer's single port ahead of resolve reads, so a receiver
+  never has to hold more than one message.
+* A lane sends a result only against a result-queue credit. The top drains those queues into the
+  reorder buffer, whose entries are already reserved by the sequence numbers.
+* A node write takes a lane slot ahead of re-injections and new queries, but behind a query that
+  continues to its next pass, so the loop never has to drop a query to make room.
+
+Throughput and fetch round trip
+-------------------------------
+
+At one lookup a cycle the lanes make about 3.06 node visits a cycle, three for each lookup and a
+few repeated passes (each lane at about 76%). At the requirement's limit of 2% of visits needing
+a full key this gives 0.02 x 3.06 = 0.061 fetches a cycle.
+
+Every fetch holds its ID for one round trip R (from the AR handshake to the last beat), so by
+Little's law the eight IDs carry 8 / R fetches a cycle. They sustain one lookup a cycle while
+0.061 R < 8, that is while the mean round trip stays below about 130 cycles. Above that the
+lookup rate falls to 8 / (0.061 R), for example to 0.87 lookups a cycle at 150 cycles and 0.82
+at 160. The testbench uses a 100-cycle round trip on the sustained workload (6.1 IDs busy on
+average) and 150 cycles in the slow-fetch run.
+
+A query that fetches takes its 24 pipeline cycles, about 22 cycles for the park beats, the park
+write, the fetch queue, the resolve of the last beat and the re-injection beats, and the round
+trip R. Its sequence number is held until its result leaves, and so are the numbers of every
+query admitted after it. At one lookup a cycle the 256 sequence numbers run out 256 cycles after
+its admission, so a single fetch whose round trip exceeds 256 - 46 = 210 cycles stops admission
+until it returns.
+
+The same reasoning sizes the park reservations. Results leave in order, so a query that is
+admitted a cycles after the latest fetching query cannot leave before that query, whose
+residency is T = 24 + 22 + R cycles, or about 146 at R = 100. Fetching queries arrive at 0.061 of
+the admission rate, so a is on average 1 / (0.061 x rate) cycles, and the mean time from
+admission to the east handshake is about T - 16 = 130 cycles at one lookup a cycle. If each
+query held its reservation until its result left, the 64 reservations would allow a rate of
+(64 + 16.4) / T, about 0.55 lookups a cycle. The reservation is therefore released when the final
+result is written into the reorder buffer. A query then holds it for about 25 cycles when it
+does not fetch and about 146 when it does, about 32 cycles on average, so 64 reservations carry
+about two lookups a cycle. The sequence numbers, which must be held until the east handshake,
+are busy about 130 on average out of 256.
+
+Node writes
+-----------
+
+``idx_cfg`` stages a node line in twelve 32-bit registers on ``clk_reg``. A write to
+``NODE_COMMIT`` copies the whole line into the core domain in one cycle, and ``idx_resolve``
+sends it to the lane as a seven-beat node-write message on the re-injection bus, one write at a
+time. The lane writes the line into its three SRAMs in one cycle and reports it done, and only
+then does the AXI4-Lite write response go out. Node writes and re-injections to one lane travel
+on the same bus, so the lane sees them in the order in which the top sent them.
+
+Protocol models
+---------------
+
+The park, fetch and re-injection protocol, with the reorder buffer, node writes and the core
+reset, is the ordering and replay rule of the block, so it is model-checked in Murphi before its
+RTL is written. The message model has two lanes, two park entries, two fetch IDs, one node write
+and a core reset, and treats any message that a state does not expect as an error. The pipeline
+model follows the lane loop's admission cycle by cycle with its tables and only the stalls and
+bypasses given here. Both check that every admitted query gets exactly one result, in order,
+that no stale response is taken for a new request, and that nothing deadlocks. ``make model``
+runs them outside CI. A counterexample becomes a testbench case.
+
+Clocks, resets and test
+-----------------------
+
+========================  ==========  =================================================
+Clock                     Period      Clocks
+========================  ==========  =================================================
+``clk``                   1.0 ns      both levels' datapaths, every lane flop
+``clk_reg``               2.0 ns      ``idx_cfg`` only (about 1,000 flops)
+either, in scan shift     10 ns       every chain
+========================  ==========  =================================================
+
+``clk_reg`` is made by the chip's clock generator as a synchronous divide-by-two of ``clk`` with
+rising edges aligned at the pins. It enters on its own pin, so the AXI4-Lite port has its own
+clock at the boundary. The constraints declare it as a clock generated from ``clk`` (divide by
+two) on the ``clk_reg`` port, so the paths between the two domains are timed as synchronous
+paths and need no synchronizer. About 770 bits cross between them on the same edge (bases,
+shifts and the node line one way, commit handshake and counter events the other). The
+``clk_reg`` tree clocks far fewer flops than the ``clk`` tree, so it gets a root delay that brings
+``idx_cfg`` within about 30 ps of the mean ``clk`` arrival at the registers it talks to, checked
+at SS and FF. Without it each of these bits would miss hold by 50 to 70 ps.
+
+Each reset pin is synchronized into its domain by ``idx_reset_sync``, two flops with
+asynchronous clear followed by a retiming flop without reset. Assertion and release therefore
+both reach the functional flops on a clock edge, and every flop that sees the reset sees it in
+the same cycle. This matters for the node SRAMs, which keep their contents through a core reset.
+If the write enable and address flops took an asynchronous assertion in different cycles, a
+stray write could land in a retained node. Only the boundary handshake gating uses the raw pins.
+In test mode the synchronizer output follows its pin.
+
+=====================  ===========  ==========================================================
+Synchronized reset     Domain       Resets
+=====================  ===========  ==========================================================
+core                   ``clk``      every core-domain unit and the four lanes
+register, core copy    ``clk``      the status counters
+both                   ``clk``      the fetch read-address register and ID table (low only
+                                    while the core and register resets are both low)
+register               ``clk_reg``  the registers, node staging and AXI4-Lite state
+=====================  ===========  ==========================================================
+
+What each reset alone does at the ports is given in the interface specification, section Clocks
+and resets. In short, a core reset empties the lanes, the park buffer and the reorder buffer and
+drops every query in flight, while the node SRAMs, the registers and the fetch ID table stay. A
+register reset returns the registers to zero while lookups go on.
+
+Scan is full. ASAP7 scan flops have no asynchronous reset, which is why every functional flop
+uses a synchronous reset and only the synchronizer flops keep asynchronous ones. The synchronizer
+flops are not scanned. Clock gates sit only on a few wide registers that load rarely, through
+``idx_clock_gate``, with ``scan_en`` on the test enable. A lane has eight chains on ``clk``. At
+the top, chain k (0 to 7) runs through the top's own segment and chain k of each lane in turn,
+and chain 8 holds the ``clk_reg`` flops. At about 5,000 scan flops a lane, a core chain holds
+about 2,900 flops (planned), which shifts in about 29 us at 100 MHz.
+
+Memories
+--------
+
+=========================  =====  ==================  =========================================
+Macro                      Count  Where               Use
+=========================  =====  ==================  =========================================
+``fakeram_256x128``        12     three in each lane  node lines, one 128-bit slice each
+``fakeram7_64x256``        1      east column         park buffer, one entry a park
+``fakeregfile_128x64``     2      east column         reorder buffer, one bank each, both ports
+                                                      on ``clk``
+=========================  =====  ==================  =========================================
+
+No macro ships a usable simulation model (the 64x256 has an empty stub and the register file
+has the wrong ports), so the project writes its own, which write the whole word and give X read
+data when not enabled. Their timing views are typical only (0.7 V, 25 C), so every timing figure
+that involves them carries a 10% derate and is an estimate. Power analysis takes 3 mW for each
+256x128 and 64x256 and 2 mW for each 128x64.
+
+Floorplan
+---------
+
+The lane is sized from its cells and SRAMs at the routed utilization of 54%. At 22,000 cells, of
+which about 5,000 are scan flops, a lane holds about 3,200 um2 of cells after synthesis. Hold
+buffers on the SRAM inputs and scan paths, the clock tree, repair and taps add about 16%, which
+makes 3,700 um2. The three SRAMs are 16.72 x 84.0 um each, 4,210 um2 together. So the lane needs
+(3,700 + 4,210) / 0.54 = 14,650 um2, and its outline is planned at about 148 x 99 um (14,650
+um2). The 99 um height leaves 15 um above the 84 um SRAMs for the rows that carry the north
+pins. Sizing at 54% of the synthesized netlist would have given 56 to 60% once routed, so the
+outline is checked again on the first routed lane before it is frozen.
+
+==========================  ==================================================================
+Lane item                   Planned size
+==========================  ==================================================================
+cells after synthesis       22,000, about 3,200 um2
+cells after routing         about 3,700 um2 (+16%)
+SRAMs                       3 x 16.72 x 84.0 um, 4,210 um2
+outline                     about 148 x 99 um, 14,650 um2, 54% used
+==========================  ==================================================================
+
+Inside a lane the three SRAMs sit side by side on the east side, all placed R0 with their pins
+toward the logic. The westmost faces the logic directly, and the other two face the back of
+their western neighbour across a gap of a few um, with their wires leaving on M5 and M6 over that
+neighbour (the SRAMs block only M1 to M4). The SRAM row takes about 56 um of the 148 um width,
+and the decoder and compares sit between the SRAM pins and the entry logic.
+
+The four lanes form a 2 x 2 cluster with 10 um channels, lane 0 north-west, lane 1 north-east,
+lane 2 south-west and lane 3 south-east. Lanes 0 and 1 are placed R0 and lanes 2 and 3 MX, so
+every lane has the same edge toward the horizontal channel. The cluster is 2 x 148 + 10 = 306 um
+wide and 2 x 99 + 10 = 208 um tall. North and south strips of about 12 um carry the east-west
+top wiring, its repeaters and the north pins, so the die is 208 + 2 x 12 = 232 um tall and, at
+the 1.6 ratio, 1.6 x 232 = 371 um wide, about 370 x 232 um. That leaves 64 um for the two top
+columns. The east column is about 40 um wide, set by the 33.25 um park SRAM and its keep-out,
+and holds the park SRAM at its north end, the fetch master and resolve unit in the middle (about
+100 um from both the north pins and the ECO's south pins) and the reorder buffer and output
+registers at the east pins. The west column, about 24 um wide, holds the query registers, the
+hash and the dispatch. The top region is sparse, because the park SRAM sets the east column and
+the ratio sets the rest.
+
+Lanes route M1 to M6 and the top M7, so the top can cross a lane only north to south on M7.
+East-west top wiring runs only in the horizontal channel and the two strips, which is why the
+park and re-injection buses are 64 bits wide and take several beats. A strip carries the result
+and park buses of two lanes with their credits and restart pulses, 2 x (49 + 67 + 1) = 234 wires.
+On M4 (48 nm pitch) and M6 (64 nm pitch) a 12 um strip has 250 + 187 = 437 tracks, so the strip
+is about 54% used
+before repeater rails and strap vias. An 8 um strip, with 291 tracks, would have been about 80% used. The
+horizontal channel carries the query broadcast to lanes 1 and 3 and the re-injection bus, about
+260 wires on 364 tracks.
+
+==================  =============================================================  ==========
+Lane edge (R0)      Ports                                                          Pins
+==================  =============================================================  ==========
+west                query broadcast in (``entry_*``) and ``entry_credit``          154
+channel (south)     re-injection bus in, ``reinj_credit``, ``node_write_done``,    88
+                    ``clk`` (mid-edge), ``rst_n``, scan
+outer (north)       result bus and park bus out with their credits, ``restart``    117
+==================  =============================================================  ==========
+
+Lanes 1 and 3 take the query broadcast along the horizontal channel from the west column. The
+clock pins of all four lanes sit mid-edge on their channel sides, so the top's tree is a short
+trunk in the horizontal channel.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 2% static drop allowed on each rail is 12.6 mV at 0.63 V. The drops of the two levels add,
+so it is split as 0.5% (3.2 mV) inside a lane and 1.5% (9.5 mV) at the top. A lane's grid ends at
+M6, with its supply pins on the M6 straps and M5 straps over the SRAMs' M4 rails. The top adds
+M7 straps to reach the lanes' M6 pins and a mesh on M8 and M9. The top is fed from bumps at 40
+um pitch on each rail, about 9 x 5 sites a rail over the die, with sites over each lane's SRAM
+column and over the east column's SRAMs. Each bump is modelled as several points across its pad
+on the M9 straps. The SRAM columns run near 2 W/mm2, twice the die's mean, and with one feed
+point per bump at 50 um pitch the top's drop would have been 1.6 to 3.6%. A first IR run at each
+level confirms the split before the grid is frozen.
+
+ECO provisions
+--------------
+
+The ECO revision moves the fetch bus to the south edge in the same pin order and raises the
+query and result budgets to 520 and 550 ps. It may add, resize or move 3% of a lane's cells and
+8% of the top's, and new flops join existing clock leaves and scan chains. The clock tree, the
+outlines, the SRAMs and all other pins stay as they are. The base design prepares for it in
+three ways:
+
+* the fetch master sits midway in the east column, so both pin edges are about 100 um away,
+* room is kept near the south end of the east column for a register slice on the fetch bus,
+  which has no fixed latency,
+* the query and result ports are registered at the pins, so the base layout can be checked
+  against both budgets from the first placement.
+
+The ECO is a script on the frozen database, with its own sign-off configuration that has the same
+limits, a ``[frozen]`` table and the tighter budgets. The query path keeps its 24 planned cycles.
+
+Budgets to watch
+----------------
+
+==========================  ===========================================  =====================================
+Budget                      Planned                                      Checked by
+==========================  ===========================================  =====================================
+cells                       22,000 a lane, 13,000 top logic              first synthesis
+pass loop, P1               240 ps SRAM, wire and setup within 970 ps    placed timing at SS
+lane port split             0.55 ns of the period outside a lane         lane constraints, then flat timing
+strip and channel routing   234 wires a strip, 260 in the channel        top global route, overflow by layer
+utilization                 54% in each routed lane                      own script on the routed lane
+channels                    10 um at most                                own script on the top floorplan
+SLVT                        25% of cells at most, each level             own script
+static IR                   0.5% lane, 1.5% top                          sign-off
+throughput                  0.99 lookups a cycle at R = 100              ``lookups_per_kcycle``
+full-key share              1.5 to 2% of node visits                     ``fullkey_visits_per_kvisit``
+latency                     26 cycles at most (24 planned), balanced     ``latency_cycles`` and assertion
+loaded latency              reported on the sustained workload           ``loaded_latency_p99_cycles``,
+                                                                         ``loaded_latency_max_cycles``
+cross-domain hold           ``clk_reg`` to ``clk`` at SS and FF          routed timing, hold buffer count
+==========================  ===========================================  =====================================
+
+All figures in this table are planned until the run named beside them has measured them.
