@@ -21,7 +21,7 @@ View                   Contents
 GDS                    the whole block, lanes merged in
 LEF                    abstract of ``bikaner_idx`` with pins, routing blockages to M7 and the
                        M8 and M9 supply straps
-Liberty                timing model of the block at SS (0.63 V, 100 C) and FF
+Liberty                timing models of the block at SS (0.63 V, 100 C), typical and FF
 Verilog netlist        routed netlist of the top and of ``idx_lane``, with scan
 SPEF                   parasitics of the routed top and lane
 SDC                    constraints for the ``func`` and ``scan_shift`` modes
@@ -57,7 +57,7 @@ Resets
 
 ``rst_n`` resets the core domain and ``rst_reg_n`` the register domain. Both are active low and
 may be asserted and released at any time with respect to the clocks. Each is synchronized inside
-the block, and assertion and release reach the logic on the third rising edge of the domain's
+the block, and assertion and release reach the logic within three rising edges of the domain's
 clock after the pin changes. A reset pulse must therefore last at least three rising edges of its
 own clock, with that clock running. The boundary handshake outputs of each domain are gated by
 its raw pin, so the Liberty models have a timing arc from ``rst_n`` to ``query_ready``,
@@ -65,7 +65,9 @@ its raw pin, so the Liberty models have a timing arc from ``rst_n`` to ``query_r
 
 At power-up both resets must be low together for at least three rising edges of ``clk_reg``
 (six of ``clk``), because only a reset of both domains together clears the fetch ID table. They
-may then be released in either order.
+may then be released in either order. The node SRAMs hold no tree after power-up, so the host
+must commit every node that a lookup can reach before it sends queries (a lane without a tree
+gets a root whose count field is 15, which answers every lookup with status empty tree).
 
 =======================  =========================================  ===============================
 Reset                    Cleared                                    Kept
@@ -92,8 +94,9 @@ Port timing
 -----------
 
 Every functional port is registered at the boundary, so the block's side of each path is one
-flop and a short wire. The fetch port keeps its budget when it moves to the south edge. The budgets below are the delays outside the block, on ``clk`` except
-for the configuration port. The block's share is the period less the external delay and the
+flop and a short wire. The budgets below are the delays outside the block, on ``clk`` except for
+the configuration port, and the fetch port keeps its budget when it moves to the south edge.
+The block's share is the period less the external delay and the
 30 ps setup uncertainty. Hold is checked with an external delay of 0 ps at SS and FF.
 
 =====================  =====  ===========  ==========  ==========  ==============
@@ -134,8 +137,8 @@ Port                 Dir  Use
 ``scan_out[8:0]``    out  chain outputs
 ===================  ===  =====================================================================
 
-Scan is full. Chain k (0 to 7) runs through the top's own flops and then
-chain k of lanes 0, 1, 2 and 3 in turn. Chain 8 holds the register domain. The core chains are
+Scan is full. Chain k (0 to 7) runs through the top's own flops and then chain k of lanes 0, 1,
+2 and 3 in turn. Chain 8 holds the register domain. The core chains are
 planned at about 2,900 flops each and chain 8 at about 1,000, and both clocks shift at 100 MHz.
 The reset synchronizer flops are not on any chain. ``test_mode`` and ``scan_en`` must be held low
 in functional operation.

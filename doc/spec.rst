@@ -89,7 +89,7 @@ P5     next node address and fence, exit as a result or a park
 
 P1 is the tight stage. The SRAM view gives 218 ps from clock to read data, which becomes 240 ps
 with the 10% derate for a typical-only view, so wire and setup get the rest of the 970 ps left
-after the setup uncertainty. The 128-bit compares in P3 fit in one cycle.
+after the setup uncertainty.
 
 A lane makes one node visit a cycle, so it finishes at most one query every three cycles, and
 the four lanes together 4/3 a cycle. At one lookup a cycle each lane runs at 75 to 77% of its
@@ -121,7 +121,7 @@ it on every result.
 Under uniformly hashed traffic at one lookup a cycle, queries that hash to a busy lane queue in
 its entry queue, and in-order return passes each delay to the queries behind it. Seven queries
 in a row to one lane (1 in 4,096) leave the seventh 35 cycles after its handshake. Without
-fetches the slot model gives a median near 43 cycles. With fetches, nearly every result also
+fetches the slot model gives a median near 43 cycles from hash conflicts alone. With fetches, nearly every result also
 waits behind the latest query that fetched (see the throughput section). Holding every query to
 26 cycles would mean closing the west port whenever its lane had no slot within the spare
 cycles, and the slot model then gives at most 0.84 lookups a cycle, which fails the throughput
@@ -237,8 +237,8 @@ until it returns.
 The same reasoning sizes the park reservations. Results leave in order, so a query that is
 admitted a cycles after the latest fetching query cannot leave before that query, whose
 residency is T = 24 + 22 + R cycles, or about 146 at R = 100. Fetching queries arrive at 0.061 of
-the admission rate, so a is on average 1 / (0.061 x rate) cycles, and the mean time from
-admission to the east handshake is about T - 16 = 130 cycles at one lookup a cycle. If each
+the admission rate, so a is on average 1 / (0.061 x rate) cycles. We estimate the mean time
+from admission to the east handshake at about T - 16 = 130 cycles at one lookup a cycle. If each
 query held its reservation until its result left, the 64 reservations would allow a rate of
 (64 + 16.4) / T, about 0.55 lookups a cycle. The reservation is therefore released when the final
 result is written into the reorder buffer. A query then holds it for about 25 cycles when it
@@ -260,8 +260,7 @@ Protocol models
 ---------------
 
 The park, fetch and re-injection protocol, with the reorder buffer, node writes and the core
-reset, is the ordering and replay rule of the block, so it is model-checked in Murphi before its
-RTL is written. The message model has two lanes, two park entries, two fetch IDs, one node write
+reset, is the ordering and replay rule of the block, so it is model-checked in Murphi. The message model has two lanes, two park entries, two fetch IDs, one node write
 and a core reset, and treats any message that a state does not expect as an error. The pipeline
 model follows the lane loop's admission cycle by cycle with its tables and only the stalls and
 bypasses given here. Both check that every admitted query gets exactly one result, in order,
@@ -272,7 +271,7 @@ Clocks, resets and test
 -----------------------
 
 ========================  ==========  =================================================
-Clock                     Period      Clocks
+Clock                     Period      Drives
 ========================  ==========  =================================================
 ``clk``                   1.0 ns      both levels' datapaths, every lane flop
 ``clk_reg``               2.0 ns      ``idx_cfg`` only (about 1,000 flops)
@@ -346,8 +345,7 @@ which about 5,000 are scan flops, a lane holds about 3,200 um2 of cells after sy
 buffers on the SRAM inputs and scan paths, the clock tree, repair and taps add about 16%, which
 makes 3,700 um2. The three SRAMs are 16.72 x 84.0 um each, 4,210 um2 together. So the lane needs
 (3,700 + 4,210) / 0.54 = 14,650 um2, and its outline is planned at about 148 x 99 um (14,650
-um2). The 99 um height leaves 15 um above the 84 um SRAMs for the rows that carry the north
-pins. Sizing at 54% of the synthesized netlist would have given 56 to 60% once routed, so the
+um2). The 99 um height leaves a margin of 15 um along the 84 um SRAMs. Sizing at 54% of the synthesized netlist would have given 56 to 60% once routed, so the
 outline is checked again on the first routed lane before it is frozen.
 
 ==========================  ==================================================================
@@ -375,17 +373,17 @@ columns. The east column is about 40 um wide, set by the 33.25 um park SRAM and 
 and holds the park SRAM at its north end, the fetch master and resolve unit in the middle (about
 100 um from both the north pins and the ECO's south pins) and the reorder buffer and output
 registers at the east pins. The west column, about 24 um wide, holds the query registers, the
-hash and the dispatch. The top region is sparse, because the park SRAM sets the east column and
-the ratio sets the rest.
+hash and the dispatch. The top region is sparse. Of the die's 85,800 um2 the lanes take 58,600,
+and the top's own cells and three SRAMs need only about 4,000 um2 of the remaining 27,200,
+because the park SRAM sets the east column's width and the ratio sets the rest.
 
 Lanes route M1 to M6 and the top M7, so the top can cross a lane only north to south on M7.
 East-west top wiring runs only in the horizontal channel and the two strips, which is why the
 park and re-injection buses are 64 bits wide and take several beats. A strip carries the result
 and park buses of two lanes with their credits and restart pulses, 2 x (49 + 67 + 1) = 234 wires.
 On M4 (48 nm pitch) and M6 (64 nm pitch) a 12 um strip has 250 + 187 = 437 tracks, so the strip
-is about 54% used
-before repeater rails and strap vias. An 8 um strip, with 291 tracks, would have been about 80% used. The
-horizontal channel carries the query broadcast to lanes 1 and 3 and the re-injection bus, about
+is about 54% used before repeater rails and strap vias. An 8 um strip, with 291 tracks, would
+have been about 80% used. The horizontal channel carries the query broadcast to lanes 1 and 3 and the re-injection bus, about
 260 wires on 364 tracks.
 
 ==================  =============================================================  ==========
