@@ -1,0 +1,24 @@
+// Reorder buffer bank, 128 words of 64 bits, one write and one read port on one clock
+module idx_sram_128x64 (
+  input  logic        clk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out
+);
+
+  fakeregfile_128x64 u_macro (
+    .wclk      (clk),
+    .wen_in    (wen_in),
+    .waddr_in  (waddr_in),
+    .wdata_in  (wdata_in),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (clk),
+    .ren_in    (ren_in),
+    .raddr_in  (raddr_in),
+    .rdata_out (rdata_out)
+  );
+
+endmodule
