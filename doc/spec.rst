@@ -119,14 +119,14 @@ lanes in turn, where the slot model shows a wait of at most one cycle, and the t
 it on every result.
 
 Under uniformly hashed traffic at one lookup a cycle, queries that hash to a busy lane queue in
-its entry queue, and in-order return passes each delay to the queries behind it. Seven queries
-in a row to one lane (1 in 4,096) leave the seventh 35 cycles after its handshake. Without
-fetches the slot model gives a median near 43 cycles from hash conflicts alone. With fetches, nearly every result also
-waits behind the latest query that fetched (see the throughput section). Holding every query to
-26 cycles would mean closing the west port whenever its lane had no slot within the spare
-cycles, and the slot model then gives at most 0.84 lookups a cycle, which fails the throughput
-requirement. So the port is not gated, the testbench reports the loaded distribution, and the
-README gives it beside the pipeline figure.
+its entry queue, and in-order return passes each delay to the queries behind it. Seven queries in
+a row to one lane (1 in 4,096) leave the seventh 35 cycles after its handshake. Without fetches
+the slot model gives a median near 43 cycles from hash conflicts alone. With fetches, nearly
+every result also waits behind the latest query that fetched (see the throughput section).
+Holding every query to 26 cycles would mean closing the west port whenever its lane had no slot
+within the spare cycles, and the slot model then gives at most 0.84 lookups a cycle, which fails
+the throughput requirement. So the port is not gated, the testbench reports the loaded
+distribution, and the README gives it beside the pipeline figure.
 
 Lanes finish out of order, and the reorder buffer restores arrival order. It has 256 entries,
 one for each sequence number, in two banks selected by sequence bit 0.
@@ -260,12 +260,13 @@ Protocol models
 ---------------
 
 The park, fetch and re-injection protocol, with the reorder buffer, node writes and the core
-reset, is the ordering and replay rule of the block, so it is model-checked in Murphi. The message model has two lanes, two park entries, two fetch IDs, one node write
-and a core reset, and treats any message that a state does not expect as an error. The pipeline
-model follows the lane loop's admission cycle by cycle with its tables and only the stalls and
-bypasses given here. Both check that every admitted query gets exactly one result, in order,
-that no stale response is taken for a new request, and that nothing deadlocks. ``make model``
-runs them outside CI. A counterexample becomes a testbench case.
+reset, is the ordering and replay rule of the block, so it is model-checked in Murphi. The
+message model has two lanes, two park entries, two fetch IDs, one node write and a core reset,
+and treats any message that a state does not expect as an error. The pipeline model follows the
+lane loop's admission cycle by cycle with its tables and only the stalls and bypasses given here.
+Both check that every admitted query gets exactly one result, in order, that no stale response is
+taken for a new request, and that nothing deadlocks. ``make model`` runs them outside CI. A
+counterexample becomes a testbench case.
 
 Clocks, resets and test
 -----------------------
@@ -345,8 +346,9 @@ which about 5,000 are scan flops, a lane holds about 3,200 um2 of cells after sy
 buffers on the SRAM inputs and scan paths, the clock tree, repair and taps add about 16%, which
 makes 3,700 um2. The three SRAMs are 16.72 x 84.0 um each, 4,210 um2 together. So the lane needs
 (3,700 + 4,210) / 0.54 = 14,650 um2, and its outline is planned at about 148 x 99 um (14,650
-um2). The 99 um height leaves a margin of 15 um along the 84 um SRAMs. Sizing at 54% of the synthesized netlist would have given 56 to 60% once routed, so the
-outline is checked again on the first routed lane before it is frozen.
+um2). The 99 um height leaves a margin of 15 um along the 84 um SRAMs. Sizing at 54% of the
+synthesized netlist would have given 56 to 60% once routed, so the outline is checked again on
+the first routed lane before it is frozen.
 
 ==========================  ==================================================================
 Lane item                   Planned size
@@ -383,8 +385,8 @@ park and re-injection buses are 64 bits wide and take several beats. A strip car
 and park buses of two lanes with their credits and restart pulses, 2 x (49 + 67 + 1) = 234 wires.
 On M4 (48 nm pitch) and M6 (64 nm pitch) a 12 um strip has 250 + 187 = 437 tracks, so the strip
 is about 54% used before repeater rails and strap vias. An 8 um strip, with 291 tracks, would
-have been about 80% used. The horizontal channel carries the query broadcast to lanes 1 and 3 and the re-injection bus, about
-260 wires on 364 tracks.
+have been about 80% used. The horizontal channel carries the query broadcast to lanes 1 and 3 and
+the re-injection bus, about 260 wires on 364 tracks.
 
 ==================  =============================================================  ==========
 Lane edge (R0)      Ports                                                          Pins
