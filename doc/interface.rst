@@ -2,9 +2,9 @@ Bikaner-IDX interface
 =====================
 
 Bikaner-IDX looks up 128-bit keys in four hash-sharded B+trees and returns, for each key, the
-DRAM address of its leaf node. This page gives everything that can be seen at the ports and in
-the registers of the top level ``bikaner_idx`` and of the lane partition ``idx_lane``. The
-testbench and the reference model are written from it.
+DRAM address of its leaf node. This document specifies everything that can be seen at the
+ports and in the registers of the top level ``bikaner_idx`` and of the lane partition
+``idx_lane``. The testbench and the reference model are written from it.
 
 Clocks and resets
 -----------------
@@ -24,35 +24,39 @@ third rising edge of the domain's clock after the pin changes, so every function
 synchronous reset. The boundary handshake signals of a domain are gated by that domain's reset
 pin directly, so they fall as soon as the pin falls and stay low until the synchronized reset is
 released. ``rst_reg_n`` is also synchronized into the core domain, where it clears the status
-counters.
+counters. Power-up is a reset of both domains together.
 
-A core reset alone (``rst_n`` low, ``rst_reg_n`` high):
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset alone (``rst_n`` low, ``rst_reg_n`` high) has these effects:
 
 * ``query_ready``, ``result_valid`` and ``fetch_rready`` are low from the falling edge of
   ``rst_n`` until the core domain is out of reset.
-* every query in flight is dropped without a result, and the lanes, park buffer, reorder buffer,
+* Every query in flight is dropped without a result, and the lanes, park buffer, reorder buffer,
   sequence numbers and credits return to their reset state.
-* the node SRAMs and every register of the register map keep their contents.
-* the fetch read-address channel and the fetch ID table are not reset. A request that is being
+* The node SRAMs and every register of the register map keep their contents.
+* The fetch read-address channel and the fetch ID table are not reset. A request that is being
   presented on ``fetch_ar*`` stays presented until ``fetch_arready`` takes it, because AXI4 does
   not allow a valid request to be withdrawn. Every ID that is outstanding when the reset is
   released, or whose request is accepted during the reset, is marked orphaned. The response of
   an orphaned ID is accepted and dropped, and ``DROPPED_COUNT`` counts one for its last beat.
   The ID is reused only after that. Only a reset of both domains together clears the ID table.
-* a node commit in progress is held off. Its write response is not given during the reset, and
+* A node commit in progress is held off. Its write response is not given during the reset, and
   the line is sent to the lane again after the release.
 
-A register reset alone (``rst_reg_n`` low, ``rst_n`` high):
+Register reset alone
+~~~~~~~~~~~~~~~~~~~~
+
+A register reset alone (``rst_reg_n`` low, ``rst_n`` high) has these effects:
 
 * ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and ``cfg_rvalid`` are low
   while it lasts, and any AXI4-Lite transfer in progress ends without a response.
-* every register, the node staging words and the status counters return to their reset values.
-* lookups go on. Each result uses the register values of the cycle in which it is formed, so
+* Every register, the node staging words and the status counters return to their reset values.
+* Lookups go on. Each result uses the register values of the cycle in which it is formed, so
   results formed during and after the reset use zero bases and shifts.
-* a node commit that the core side has already copied completes. A commit is never half
+* A node commit that the core side has already copied completes. A commit is never half
   written, because the core side copies the whole line in one cycle before it sends it.
-
-Power-up is a reset of both domains together.
 
 Query port (west)
 -----------------
@@ -119,9 +123,9 @@ level, whose child is a leaf.
 =================  ============  ===========================================================
 Field              Line bits     Meaning
 =================  ============  ===========================================================
-count              3:0           number of valid separators, 0 to ``SEPARATORS``; 15 marks an
-                                 empty tree; other values above ``SEPARATORS`` count as
-                                 ``SEPARATORS``
+count              3:0           number of valid separators, 0 to ``SEPARATORS``. The value
+                                 15 marks an empty tree, and other values above
+                                 ``SEPARATORS`` count as ``SEPARATORS``.
 child base         23:4          node index of child 0 at the first two levels (low 8 bits
                                  used), leaf number of child 0 at the third
 full-key address   47:24         index of the node's 256-byte full-separator record
@@ -194,9 +198,24 @@ child give the next node index.
 Fetch port (north)
 ------------------
 
-AXI4 read master on ``clk``. ``fetch_arvalid``, ``fetch_arready``, ``fetch_araddr[43:0]``,
-``fetch_arlen[3:0]``, ``fetch_arid[2:0]``, ``fetch_rvalid``, ``fetch_rready``,
-``fetch_rdata[127:0]``, ``fetch_rid[2:0]``, ``fetch_rresp[1:0]`` and ``fetch_rlast``.
+The fetch port is an AXI4 read master on ``clk``.
+
+======================  ===  ===========
+Port                    Dir  AXI4 signal
+======================  ===  ===========
+``fetch_arvalid``       out  ARVALID
+``fetch_arready``       in   ARREADY
+``fetch_araddr[43:0]``  out  ARADDR
+``fetch_arlen[3:0]``    out  ARLEN
+``fetch_arid[2:0]``     out  ARID
+``fetch_rvalid``        in   RVALID
+``fetch_rready``        out  RREADY
+``fetch_rdata[127:0]``  in   RDATA
+``fetch_rid[2:0]``      in   RID
+``fetch_rresp[1:0]``    in   RRESP
+``fetch_rlast``         in   RLAST
+======================  ===  ===========
+
 ``ARSIZE`` and ``ARBURST`` are not ports and take their AXI4 defaults, 16-byte beats and INCR.
 Up to eight bursts are outstanding, one on each ID. Responses may come back in any order between
 IDs and may interleave beat by beat. Responses on one ID come in order, and ``fetch_rlast``
@@ -206,11 +225,30 @@ the engine can take a beat.
 Configuration port (north)
 --------------------------
 
-AXI4-Lite slave on ``clk_reg``, with 16-bit byte addresses and 32-bit data:
-``cfg_awvalid``, ``cfg_awready``, ``cfg_awaddr[15:0]``, ``cfg_wvalid``, ``cfg_wready``,
-``cfg_wdata[31:0]``, ``cfg_wstrb[3:0]``, ``cfg_bvalid``, ``cfg_bready``, ``cfg_bresp[1:0]``,
-``cfg_arvalid``, ``cfg_arready``, ``cfg_araddr[15:0]``, ``cfg_rvalid``, ``cfg_rready``,
-``cfg_rdata[31:0]`` and ``cfg_rresp[1:0]``.
+The configuration port is an AXI4-Lite slave on ``clk_reg``, with 16-bit byte addresses and
+32-bit data.
+
+=====================  ===  ================
+Port                   Dir  AXI4-Lite signal
+=====================  ===  ================
+``cfg_awvalid``        in   AWVALID
+``cfg_awready``        out  AWREADY
+``cfg_awaddr[15:0]``   in   AWADDR
+``cfg_wvalid``         in   WVALID
+``cfg_wready``         out  WREADY
+``cfg_wdata[31:0]``    in   WDATA
+``cfg_wstrb[3:0]``     in   WSTRB
+``cfg_bvalid``         out  BVALID
+``cfg_bready``         in   BREADY
+``cfg_bresp[1:0]``     out  BRESP
+``cfg_arvalid``        in   ARVALID
+``cfg_arready``        out  ARREADY
+``cfg_araddr[15:0]``   in   ARADDR
+``cfg_rvalid``         out  RVALID
+``cfg_rready``         in   RREADY
+``cfg_rdata[31:0]``    out  RDATA
+``cfg_rresp[1:0]``     out  RRESP
+=====================  ===  ================
 
 The slave takes a write when both ``cfg_awvalid`` and ``cfg_wvalid`` are high, raising
 ``cfg_awready`` and ``cfg_wready`` together for one cycle, and takes no other write until the
@@ -223,28 +261,28 @@ that is not in the map is answered with SLVERR, and a read of it returns zero.
 Register map
 ~~~~~~~~~~~~
 
-=========================  ======  ====  ==========================================================
-Register                   Offset  Acc   Fields
-=========================  ======  ====  ==========================================================
-``CONFIG``                 0x000   RO    [3:0] ``SEPARATORS``, [6:4] number of lanes minus one (3)
-``STATUS``                 0x004   RO    [0] core domain in reset, [1] commit busy, [2] idle (no
-                                         query in flight), [7:4] commit held for lane 3 to 0
-``LOOKUP_COUNT``           0x010   RO    results delivered at the east port
-``FETCH_COUNT``            0x014   RO    bursts issued on the fetch port
-``FETCH_ERROR_COUNT``      0x018   RO    queries ended with status fetch error
-``DROPPED_COUNT``          0x01C   RO    bursts of orphaned IDs received and dropped
-``RESTART_COUNT``          0x020   RO    queries restarted from the root for a stale node-write
-                                         count
-``LEAF_BASE_LO[L]``        0x100+  RW    bits 31:0 of the leaf base of lane L
+=========================  ======  ======  ==========================================================
+Register                   Offset  Access  Fields
+=========================  ======  ======  ==========================================================
+``CONFIG``                 0x000   RO      [3:0] ``SEPARATORS``, [6:4] number of lanes minus one (3)
+``STATUS``                 0x004   RO      [0] core domain in reset, [1] commit busy, [2] idle (no
+                                           query in flight), [7:4] commit held for lane 3 to 0
+``LOOKUP_COUNT``           0x010   RO      results delivered at the east port
+``FETCH_COUNT``            0x014   RO      bursts issued on the fetch port
+``FETCH_ERROR_COUNT``      0x018   RO      queries ended with status fetch error
+``DROPPED_COUNT``          0x01C   RO      bursts of orphaned IDs received and dropped
+``RESTART_COUNT``          0x020   RO      queries restarted from the root for a stale node-write
+                                           count
+``LEAF_BASE_LO[L]``        0x100+  RW      bits 31:0 of the leaf base of lane L
                            0x20*L
-``LEAF_BASE_HI[L]``        +0x04   RW    [11:0] bits 43:32 of the leaf base
-``LEAF_SHIFT[L]``          +0x08   RW    [4:0] leaf shift
-``FULLKEY_BASE_LO[L]``     +0x0C   RW    bits 31:0 of the full-key base
-``FULLKEY_BASE_HI[L]``     +0x10   RW    [11:0] bits 43:32 of the full-key base
-``NODE_WORD[k]``           0x200+  RW    bits 32k+31:32k of the node line to commit, k = 0 to 11
+``LEAF_BASE_HI[L]``        +0x04   RW      [11:0] bits 43:32 of the leaf base
+``LEAF_SHIFT[L]``          +0x08   RW      [4:0] leaf shift
+``FULLKEY_BASE_LO[L]``     +0x0C   RW      bits 31:0 of the full-key base
+``FULLKEY_BASE_HI[L]``     +0x10   RW      [11:0] bits 43:32 of the full-key base
+``NODE_WORD[k]``           0x200+  RW      bits 32k+31:32k of the node line to commit, k = 0 to 11
                            4*k
-``NODE_COMMIT``            0x230   RW    [7:0] node index, [9:8] lane; a write commits the line
-=========================  ======  ====  ==========================================================
+``NODE_COMMIT``            0x230   RW      [7:0] node index, [9:8] lane. A write commits the line
+=========================  ======  ======  ==========================================================
 
 Every register resets to zero. The counters are 32 bits and wrap. Unused bits read as zero.
 
@@ -280,12 +318,13 @@ Case                                                       Outcome
 node write and lookup on one node in one cycle             the write takes the SRAM slot, and the
                                                            lookup reads in another cycle, old or new
                                                            line whole
-two queries, same lane, same cycle at the west port         cannot happen: one query a cycle
+two queries, same lane, same cycle at the west port        cannot happen, because the port
+                                                           takes one query a cycle
 parks from several lanes in one cycle                      written to the park buffer in order of lane
-                                                           index; the order of fetches is free
-fetch responses on different IDs                           order is free; beats may interleave
-results of several lanes in one cycle                      order of writing is free; the east port
-                                                           order is always arrival order
+                                                           index, and the order of fetches is free
+fetch responses on different IDs                           order is free, and beats may interleave
+results of several lanes in one cycle                      order of writing is free, and the east
+                                                           port order is always arrival order
 write and read of one register in one cycle                the read returns the old value
 a second write while a commit is pending                   not taken until the commit's response has
                                                            been accepted
@@ -299,8 +338,8 @@ Test ports
 =================  ===  ===================================================================
 Port               Dir  Meaning
 =================  ===  ===================================================================
-``test_mode``      in   high in scan test: every synchronized reset follows its reset pin
-``scan_en``        in   shift enable; also the test enable of every clock gate
+``test_mode``      in   high in scan test, where every synchronized reset follows its reset pin
+``scan_en``        in   shift enable, and also the test enable of every clock gate
 ``scan_in[8:0]``   in   chains 0 to 7 on ``clk``, chain 8 on ``clk_reg``
 ``scan_out[8:0]``  out  chain outputs
 =================  ===  ===================================================================
@@ -326,28 +365,32 @@ Port                   Dir  Bits  Meaning
 ``entry_key``          in   128   key, shared by the four lanes
 ``entry_tag``          in   16    tag, shared
 ``entry_seq``          in   8     sequence number, shared
-``entry_credit``       out  1     an entry-queue place freed; the top starts with 8
+``entry_credit``       out  1     an entry-queue place was freed (the top starts with 8)
 ``reinj_valid``        in   1     a re-injection bus beat for this lane
 ``reinj_write``        in   1     the beat belongs to a node write
 ``reinj_last``         in   1     last beat of a message
 ``reinj_data``         in   64    beat data, shared by the four lanes
-``reinj_credit``       out  1     the re-injection receiver freed; the top starts with 1
-``node_write_done``    out  1     a node write has been written; the top sends one at a time
+``reinj_credit``       out  1     the re-injection receiver was freed (the top starts with 1)
+``node_write_done``    out  1     a node write has been written (the top sends one at a time)
 ``leaf_valid``         out  1     a result
 ``leaf_seq``           out  8     its sequence number
 ``leaf_tag``           out  16    its tag
 ``leaf_status``        out  2     found or empty tree
 ``leaf_number``        out  20    leaf number
 ``leaf_restarted``     out  1     the query had been restarted
-``leaf_credit``        in   1     a result-queue place freed at the top; the lane starts with 4
+``leaf_credit``        in   1     a result-queue place was freed at the top (the lane starts
+                                  with 4)
 ``park_valid``         out  1     a park bus beat
 ``park_last``          out  1     last beat of a park
 ``park_data``          out  64    beat data
-``park_credit``        in   1     the top's park receiver freed; the lane starts with 1
+``park_credit``        in   1     the top's park receiver was freed (the lane starts with 1)
 ``restart``            out  1     a query was restarted for the first time
 =====================  ===  ====  ===========================================================
 
-Park message, four beats, beat 0 first:
+Lane messages
+~~~~~~~~~~~~~
+
+The park message has four beats, beat 0 first.
 
 ====  ==============================================================================================
 Beat  Bits 63:0
@@ -360,14 +403,33 @@ Beat  Bits 63:0
       fourteen zero bits
 ====  ==============================================================================================
 
-Re-injection message (``reinj_write`` low), three beats: key[127:64], key[63:0], then
-``{seq[7:0], tag[15:0], third_pass, node[7:0], fence_j[3:0], fence_f[7:0], restarted,
-write_count[17:0]}``, where ``third_pass`` is high when the re-injected pass is the third.
+The re-injection message (``reinj_write`` low) has three beats. ``third_pass`` is high when the
+re-injected pass is the third.
 
-Node write message (``reinj_write`` high), seven beats: ``{56'b0, node[7:0]}``, then line bits
-63:0, 127:64 and so on up to 383:320.
+====  ==============================================================================================
+Beat  Bits 63:0
+====  ==============================================================================================
+0     key[127:64]
+1     key[63:0]
+2     ``{seq[7:0], tag[15:0], third_pass, node[7:0], fence_j[3:0], fence_f[7:0], restarted,
+      write_count[17:0]}``
+====  ==============================================================================================
 
-A lane admits into its pass loop, in this order of priority: a query continuing to its next
+The node write message (``reinj_write`` high) has seven beats.
+
+====  ==============================================================================================
+Beat  Bits 63:0
+====  ==============================================================================================
+0     ``{56'b0, node[7:0]}``
+1     line bits 63:0
+2     line bits 127:64
+3     line bits 191:128
+4     line bits 255:192
+5     line bits 319:256
+6     line bits 383:320
+====  ==============================================================================================
+
+A lane admits into its pass loop in this order of priority: a query continuing to its next
 pass, a node write, a re-injection, and the head of its entry queue. A query that finishes its
 third pass without a result credit, or needs a fetch without a park credit or while the park
 sender is busy, stays in the loop and repeats its pass.
