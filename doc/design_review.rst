@@ -115,7 +115,7 @@ protocol models are the Murphi models run by ``make model``.
        mean ``clk`` arrival, checked at SS and FF.
      - routed timing, hold on ``clk_reg`` to ``clk`` paths and their hold buffer count
    * - S1
-     - A 4-bit node-write count wraps after 16 commits, which take about 128 cycles on the
+     - A 4-bit node-write count wraps after 16 commits, which can pass in about 128 cycles on the
        re-injection bus. A query parked longer than that sees an equal count and its stale
        re-injection passes the check.
      - high
