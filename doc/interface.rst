@@ -19,9 +19,9 @@ Port           Direction   Meaning
 ``rst_reg_n``  in          register reset, active low, asynchronous assertion
 =============  ==========  =====================================================================
 
-Each reset is synchronized into its own domain. Assertion and release both take effect on the
-third rising edge of the domain's clock after the pin changes, so every functional flop sees a
-synchronous reset. The boundary handshake signals of a domain are gated by that domain's reset
+Each reset is synchronized into its own domain. Assertion takes effect at the first rising edge
+of the domain's clock after the pin falls, and release at the third rising edge after the pin
+rises, so every functional flop sees a synchronous reset. The boundary handshake signals of a domain are gated by that domain's reset
 pin directly, so they fall as soon as the pin falls and stay low until the synchronized reset is
 released. ``rst_reg_n`` is also synchronized into the core domain, where it clears the status
 counters. Power-up is a reset of both domains together.
@@ -315,9 +315,9 @@ Where requests meet
 =========================================================  ============================================
 Case                                                       Outcome
 =========================================================  ============================================
-node write and lookup on one node in one cycle             the write takes the SRAM slot, and the
-                                                           lookup reads in another cycle, old or new
-                                                           line whole
+node write and lookup on one node in one cycle             the write waits for a free loop slot and
+                                                           the lookup reads in another cycle, old or
+                                                           new line whole
 two queries, same lane, same cycle at the west port        cannot happen, because the port
                                                            takes one query a cycle
 parks from several lanes in one cycle                      written to the park buffer in order of lane
