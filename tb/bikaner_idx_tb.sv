@@ -1,0 +1,1042 @@
+// Self-checking top-level testbench of bikaner_idx
+`timescale 1ns/1ps
+
+module bikaner_idx_tb;
+
+  localparam int MAX_QUERIES = 16384;
+  localparam int MAX_NODES = 1280;
+  localparam int MAX_REGS = 1024;
+  localparam logic [43:0] MASK44 = {44{1'b1}};
+
+  // register map
+  localparam logic [15:0] CONFIG = 16'h0000;
+  localparam logic [15:0] STATUS = 16'h0004;
+  localparam logic [15:0] LOOKUP_COUNT = 16'h0010;
+  localparam logic [15:0] FETCH_COUNT = 16'h0014;
+  localparam logic [15:0] FETCH_ERROR_COUNT = 16'h0018;
+  localparam logic [15:0] DROPPED_COUNT = 16'h001C;
+  localparam logic [15:0] RESTART_COUNT = 16'h0020;
+  localparam logic [15:0] LANE_REGS = 16'h0100;
+  localparam logic [15:0] NODE_WORD = 16'h0200;
+  localparam logic [15:0] NODE_COMMIT = 16'h0230;
+
+  // clocks and resets
+  real  period_ns;
+  longint cycle = 0;
+  logic clk = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  // west
+  logic         query_valid = 1'b0;
+  logic         query_ready;
+  logic [127:0] query_key = '0;
+  logic [15:0]  query_tag = '0;
+
+  // east
+  logic         result_valid;
+  logic         result_ready = 1'b0;
+  logic [63:0]  result_data;
+
+  // fetch
+  logic         fetch_arvalid;
+  logic         fetch_arready;
+  logic [43:0]  fetch_araddr;
+  logic [3:0]   fetch_arlen;
+  logic [2:0]   fetch_arid;
+  logic         fetch_rvalid;
+  logic         fetch_rready;
+  logic [127:0] fetch_rdata;
+  logic [2:0]   fetch_rid;
+  logic [1:0]   fetch_rresp;
+  logic         fetch_rlast;
+
+  // configuration
+  logic         cfg_awvalid = 1'b0;
+  logic         cfg_awready;
+  logic [15:0]  cfg_awaddr = '0;
+  logic         cfg_wvalid = 1'b0;
+  logic         cfg_wready;
+  logic [31:0]  cfg_wdata = '0;
+  logic [3:0]   cfg_wstrb = '0;
+  logic         cfg_bvalid;
+  logic         cfg_bready = 1'b1;
+  logic [1:0]   cfg_bresp;
+  logic         cfg_arvalid = 1'b0;
+  logic         cfg_arready;
+  logic [15:0]  cfg_araddr = '0;
+  logic         cfg_rvalid;
+  logic         cfg_rready = 1'b1;
+  logic [31:0]  cfg_rdata;
+  logic [1:0]   cfg_rresp;
+
+  bikaner_idx dut (
+    .clk           (clk),
+    .clk_reg       (clk_reg),
+    .rst_n         (rst_n),
+    .rst_reg_n     (rst_reg_n),
+    .query_valid   (query_valid),
+    .query_ready   (query_ready),
+    .query_key     (query_key),
+    .query_tag     (query_tag),
+    .result_valid  (result_valid),
+    .result_ready  (result_ready),
+    .result_data   (result_data),
+    .fetch_arvalid (fetch_arvalid),
+    .fetch_arready (fetch_arready),
+    .fetch_araddr  (fetch_araddr),
+    .fetch_arlen   (fetch_arlen),
+    .fetch_arid    (fetch_arid),
+    .fetch_rvalid  (fetch_rvalid),
+    .fetch_rready  (fetch_rready),
+    .fetch_rdata   (fetch_rdata),
+    .fetch_rid     (fetch_rid),
+    .fetch_rresp   (fetch_rresp),
+    .fetch_rlast   (fetch_rlast),
+    .cfg_awvalid   (cfg_awvalid),
+    .cfg_awready   (cfg_awready),
+    .cfg_awaddr    (cfg_awaddr),
+    .cfg_wvalid    (cfg_wvalid),
+    .cfg_wready    (cfg_wready),
+    .cfg_wdata     (cfg_wdata),
+    .cfg_wstrb     (cfg_wstrb),
+    .cfg_bvalid    (cfg_bvalid),
+    .cfg_bready    (cfg_bready),
+    .cfg_bresp     (cfg_bresp),
+    .cfg_arvalid   (cfg_arvalid),
+    .cfg_arready   (cfg_arready),
+    .cfg_araddr    (cfg_araddr),
+    .cfg_rvalid    (cfg_rvalid),
+    .cfg_rready    (cfg_rready),
+    .cfg_rdata     (cfg_rdata),
+    .cfg_rresp     (cfg_rresp),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // DRAM model and port checkers
+  logic checks_on = 1'b0;
+  logic core_in_reset;
+  int   round_trip = 100;
+  int   arready_percent = 85;
+  logic arready_block = 1'b0;
+  int   rvalid_percent = 95;
+  int   error_percent = 0;
+  int   memory_bursts;
+  int   memory_beats;
+  int   memory_outstanding;
+  int   memory_error_bursts [4];
+  int   memory_orphan_bursts;
+  int   memory_orphan_done;
+  int   memory_violations;
+  int   cfg_writes_seen;
+  int   cfg_reads_seen;
+  int   cfg_violations;
+
+  fetch_memory memory (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .rst_reg_n       (rst_reg_n),
+    .checks_on       (checks_on),
+    .core_in_reset   (core_in_reset),
+    .arvalid         (fetch_arvalid),
+    .arready         (fetch_arready),
+    .araddr          (fetch_araddr),
+    .arlen           (fetch_arlen),
+    .arid            (fetch_arid),
+    .rvalid          (fetch_rvalid),
+    .rready          (fetch_rready),
+    .rdata           (fetch_rdata),
+    .rid             (fetch_rid),
+    .rresp           (fetch_rresp),
+    .rlast           (fetch_rlast),
+    .round_trip      (round_trip),
+    .arready_percent (arready_percent),
+    .arready_block   (arready_block),
+    .rvalid_percent  (rvalid_percent),
+    .error_percent   (error_percent),
+    .bursts          (memory_bursts),
+    .beats           (memory_beats),
+    .outstanding     (memory_outstanding),
+    .error_bursts    (memory_error_bursts),
+    .orphan_bursts   (memory_orphan_bursts),
+    .orphan_done     (memory_orphan_done),
+    .violations      (memory_violations)
+  );
+
+  cfg_monitor cfg_check (
+    .clk_reg    (clk_reg),
+    .rst_reg_n  (rst_reg_n),
+    .checks_on  (checks_on),
+    .awvalid    (cfg_awvalid),
+    .awready    (cfg_awready),
+    .wvalid     (cfg_wvalid),
+    .wready     (cfg_wready),
+    .bvalid     (cfg_bvalid),
+    .bready     (cfg_bready),
+    .bresp      (cfg_bresp),
+    .arvalid    (cfg_arvalid),
+    .arready    (cfg_arready),
+    .rvalid     (cfg_rvalid),
+    .rready     (cfg_rready),
+    .rdata      (cfg_rdata),
+    .rresp      (cfg_rresp),
+    .writes     (cfg_writes_seen),
+    .reads      (cfg_reads_seen),
+    .violations (cfg_violations)
+  );
+
+  // ---------------------------------------------------------------------------------------
+  // Case data
+  // ---------------------------------------------------------------------------------------
+
+  string test;
+  string case_dir;
+
+  logic [287:0] query_lines [0:MAX_QUERIES-1];
+  logic [399:0] node_lines [0:MAX_NODES-1];
+  logic [399:0] update_lines [0:MAX_NODES-1];
+  logic [47:0]  reg_lines [0:MAX_REGS-1];
+  int query_total;
+  int node_total;
+  int update_total;
+  int reg_total;
+
+  logic [7:0]   q_nfetch [MAX_QUERIES];
+  logic [127:0] q_key [MAX_QUERIES];
+  logic [15:0]  q_tag [MAX_QUERIES];
+  logic [63:0]  q_expect [MAX_QUERIES];
+  logic [63:0]  q_alt [MAX_QUERIES];
+
+  // leaf base and shift that the case's expectations were formed with
+  logic [43:0] case_leaf_base [4];
+  logic [4:0]  case_leaf_shift [4];
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case();
+    logic [31:0] lo [4];
+    logic [11:0] hi [4];
+
+    case_dir = {"tests/cases/", test, "/"};
+    if (!file_exists({case_dir, "queries.hex"}) || !file_exists({case_dir, "nodes.hex"})) begin
+      $display("BENCH FAIL case folder %s is missing or incomplete", case_dir);
+      $finish;
+    end
+
+    for (int i = 0; i < MAX_QUERIES; i++)
+      query_lines[i] = '0;
+    for (int i = 0; i < MAX_NODES; i++) begin
+      node_lines[i] = {8'hFF, 392'd0};
+      update_lines[i] = {8'hFF, 392'd0};
+    end
+    for (int i = 0; i < MAX_REGS; i++)
+      reg_lines[i] = {16'hFFFF, 32'd0};
+
+    $readmemh({case_dir, "queries.hex"}, query_lines);
+    $readmemh({case_dir, "nodes.hex"}, node_lines);
+    if (file_exists({case_dir, "regs.hex"}))
+      $readmemh({case_dir, "regs.hex"}, reg_lines);
+    if (file_exists({case_dir, "update_nodes.hex"}))
+      $readmemh({case_dir, "update_nodes.hex"}, update_lines);
+
+    query_total = 0;
+    while (query_total < MAX_QUERIES && query_lines[query_total][287:280] == 8'h01) begin
+      {q_nfetch[query_total], q_key[query_total], q_tag[query_total], q_expect[query_total],
+       q_alt[query_total]} = query_lines[query_total][279:0];
+      query_total++;
+    end
+    node_total = 0;
+    while (node_total < MAX_NODES && node_lines[node_total][399:392] !== 8'hFF)
+      node_total++;
+    update_total = 0;
+    while (update_total < MAX_NODES && update_lines[update_total][399:392] !== 8'hFF)
+      update_total++;
+    reg_total = 0;
+    while (reg_total < MAX_REGS && reg_lines[reg_total][47:32] !== 16'hFFFF)
+      reg_total++;
+
+    for (int l = 0; l < 4; l++) begin
+      lo[l] = 32'd0;
+      hi[l] = 12'd0;
+      case_leaf_shift[l] = 5'd0;
+    end
+    for (int i = 0; i < reg_total; i++)
+      for (int l = 0; l < 4; l++) begin
+        if (reg_lines[i][47:32] == LANE_REGS + 16'(32 * l))
+          lo[l] = reg_lines[i][31:0];
+        if (reg_lines[i][47:32] == LANE_REGS + 16'(32 * l + 4))
+          hi[l] = reg_lines[i][11:0];
+        if (reg_lines[i][47:32] == LANE_REGS + 16'(32 * l + 8))
+          case_leaf_shift[l] = reg_lines[i][4:0];
+      end
+    for (int l = 0; l < 4; l++)
+      case_leaf_base[l] = {hi[l], lo[l]};
+
+    $display("case %s: %0d queries, %0d nodes, %0d update nodes, %0d register writes",
+             test, query_total, node_total, update_total, reg_total);
+    if (query_total == 0) begin
+      $display("BENCH FAIL case %s holds no query", test);
+      $finish;
+    end
+  endtask
+
+  function automatic logic [1:0] lane_of(input logic [127:0] key);
+    return {^(key & {32{4'hA}}), ^(key & {32{4'h5}})};
+  endfunction
+
+  // ---------------------------------------------------------------------------------------
+  // Failures
+  // ---------------------------------------------------------------------------------------
+
+  int    failures = 0;
+  string first_failure = "";
+
+  task automatic fail(input string what);
+    failures++;
+    if (first_failure == "")
+      first_failure = what;
+    $error("%s (cycle %0d)", what, cycle);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Clocks, cycle count and the bench's view of the synchronized resets
+  // ---------------------------------------------------------------------------------------
+
+  logic [2:0] core_sync = 3'b000;
+  int core_edges_since_release = 0;
+  int core_reset_count = 0;
+  int reg_reset_count = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      clk_reg = ~clk_reg;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(negedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge clk) begin
+    core_sync <= {core_sync[1:0], rst_n};
+    if (!rst_n)
+      core_edges_since_release <= 0;
+    else if (core_edges_since_release < 1000)
+      core_edges_since_release <= core_edges_since_release + 1;
+  end
+
+  assign core_in_reset = !rst_n || !core_sync[2];
+
+  // boundary handshakes follow the core reset pin and stay low until the release
+  always @(posedge clk) begin
+    if (!rst_n || core_edges_since_release < 3) begin
+      if (query_ready !== 1'b0 || result_valid !== 1'b0 || fetch_rready !== 1'b0)
+        fail($sformatf("query_ready %b, result_valid %b, fetch_rready %b during the core reset",
+                       query_ready, result_valid, fetch_rready));
+    end else if (checks_on && $isunknown({query_ready, result_valid})) begin
+      fail("query_ready or result_valid unknown");
+    end
+  end
+
+  always @(negedge rst_n) begin
+    #0.01;
+    if (query_ready !== 1'b0 || result_valid !== 1'b0 || fetch_rready !== 1'b0)
+      fail($sformatf("query_ready %b, result_valid %b, fetch_rready %b right after rst_n fell",
+                     query_ready, result_valid, fetch_rready));
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Register shadow: leaf bases and shifts in effect, by cycle, for checking leaf addresses
+  // ---------------------------------------------------------------------------------------
+
+  typedef struct {
+    longint      since;
+    logic [43:0] base;
+    logic [4:0]  shift;
+  } leaf_state_t;
+
+  leaf_state_t leaf_history [4][$];
+  logic [31:0] shadow_lo [4];
+  logic [11:0] shadow_hi [4];
+  logic [4:0]  shadow_shift [4];
+
+  task automatic note_leaf_state(input int lane);
+    leaf_state_t s;
+    s.since = cycle;
+    s.base = {shadow_hi[lane], shadow_lo[lane]};
+    s.shift = shadow_shift[lane];
+    leaf_history[lane].push_back(s);
+  endtask
+
+  task automatic shadow_reset();
+    for (int l = 0; l < 4; l++) begin
+      shadow_lo[l] = 32'd0;
+      shadow_hi[l] = 12'd0;
+      shadow_shift[l] = 5'd0;
+      note_leaf_state(l);
+    end
+  endtask
+
+  function automatic logic [31:0] merge_bytes(input logic [31:0] old, input logic [31:0] data,
+                                              input logic [3:0] strb);
+    logic [31:0] r = old;
+    for (int b = 0; b < 4; b++)
+      if (strb[b])
+        r[8*b +: 8] = data[8*b +: 8];
+    return r;
+  endfunction
+
+  task automatic shadow_write(input logic [15:0] addr, input logic [31:0] data,
+                              input logic [3:0] strb);
+    logic [31:0] merged;
+    for (int l = 0; l < 4; l++) begin
+      if ({addr[15:2], 2'b00} == LANE_REGS + 16'(32 * l)) begin
+        shadow_lo[l] = merge_bytes(shadow_lo[l], data, strb);
+        note_leaf_state(l);
+      end
+      if ({addr[15:2], 2'b00} == LANE_REGS + 16'(32 * l + 4)) begin
+        merged = merge_bytes({20'd0, shadow_hi[l]}, data, strb);
+        shadow_hi[l] = merged[11:0];
+        note_leaf_state(l);
+      end
+      if ({addr[15:2], 2'b00} == LANE_REGS + 16'(32 * l + 8)) begin
+        merged = merge_bytes({27'd0, shadow_shift[l]}, data, strb);
+        shadow_shift[l] = merged[4:0];
+        note_leaf_state(l);
+      end
+    end
+  endtask
+
+  always @(negedge rst_reg_n) begin
+    reg_reset_count++;
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_arvalid = 1'b0;
+    shadow_reset();
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Configuration master
+  // ---------------------------------------------------------------------------------------
+
+  longint last_write_taken_cycle;
+
+  // Tasks drive a little after the edge: the simulator may resume them ahead of the
+  // edge-triggered blocks that sample the same signals.
+  task automatic settle();
+    #(period_ns * 0.1);
+  endtask
+
+  task automatic cfg_write(input logic [15:0] addr, input logic [31:0] data,
+                           input logic [3:0] strb, output logic [1:0] resp, output bit done);
+    int epoch = reg_reset_count;
+    int waited = 0;
+    done = 1'b0;
+    resp = 2'b11;
+    if (!rst_reg_n)
+      return;
+    settle();
+    cfg_awaddr <= addr;
+    cfg_wdata <= data;
+    cfg_wstrb <= strb;
+    cfg_awvalid <= 1'b1;
+    cfg_wvalid <= 1'b1;
+    forever begin
+      @(posedge clk_reg);
+      if (epoch != reg_reset_count)
+        return;
+      if (cfg_awready && cfg_wready)
+        break;
+      if (++waited > 4000) begin
+        fail($sformatf("configuration write to %h never taken", addr));
+        cfg_awvalid <= 1'b0;
+        cfg_wvalid <= 1'b0;
+        return;
+      end
+    end
+    last_write_taken_cycle = cycle;
+    settle();
+    cfg_awvalid <= 1'b0;
+    cfg_wvalid <= 1'b0;
+    shadow_write(addr, data, strb);
+    waited = 0;
+    forever begin
+      if (cfg_bvalid && cfg_bready && waited > 0)
+        break;
+      @(posedge clk_reg);
+      waited++;
+      if (epoch != reg_reset_count)
+        return;
+      if (cfg_bvalid && cfg_bready)
+        break;
+      if (waited > 20000) begin
+        fail($sformatf("configuration write to %h never answered", addr));
+        return;
+      end
+    end
+    resp = cfg_bresp;
+    done = 1'b1;
+  endtask
+
+  task automatic cfg_read(input logic [15:0] addr, output logic [31:0] data,
+                          output logic [1:0] resp, output bit done);
+    int epoch = reg_reset_count;
+    int waited = 0;
+    done = 1'b0;
+    data = '0;
+    resp = 2'b11;
+    if (!rst_reg_n)
+      return;
+    settle();
+    cfg_araddr <= addr;
+    cfg_arvalid <= 1'b1;
+    forever begin
+      @(posedge clk_reg);
+      if (epoch != reg_reset_count)
+        return;
+      if (cfg_arready)
+        break;
+      if (++waited > 4000) begin
+        fail($sformatf("configuration read of %h never taken", addr));
+        cfg_arvalid <= 1'b0;
+        return;
+      end
+    end
+    settle();
+    cfg_arvalid <= 1'b0;
+    waited = 0;
+    forever begin
+      @(posedge clk_reg);
+      if (epoch != reg_reset_count)
+        return;
+      if (cfg_rvalid && cfg_rready)
+        break;
+      if (++waited > 4000) begin
+        fail($sformatf("configuration read of %h never answered", addr));
+        return;
+      end
+    end
+    data = cfg_rdata;
+    resp = cfg_rresp;
+    done = 1'b1;
+  endtask
+
+  task automatic write_ok(input logic [15:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    bit done;
+    cfg_write(addr, data, 4'hF, resp, done);
+    if (done && resp != 2'b00)
+      fail($sformatf("write of %h to %h answered %0d, expected OKAY", data, addr, resp));
+  endtask
+
+  task automatic read_expect(input logic [15:0] addr, input logic [31:0] expected,
+                             input string what);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    cfg_read(addr, data, resp, done);
+    if (!done)
+      fail($sformatf("read of %s (%h) did not complete", what, addr));
+    else if (resp != 2'b00 || data !== expected)
+      fail($sformatf("%s (%h) read %h resp %0d, expected %h OKAY", what, addr, data, resp,
+                     expected));
+  endtask
+
+  task automatic read_value(input logic [15:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    bit done;
+    cfg_read(addr, data, resp, done);
+    if (!done || resp != 2'b00)
+      fail($sformatf("read of %h failed (resp %0d)", addr, resp));
+  endtask
+
+  task automatic load_registers();
+    for (int i = 0; i < reg_total; i++)
+      write_ok(reg_lines[i][47:32], reg_lines[i][31:0]);
+  endtask
+
+  // Stage one node line and commit it. done is low when a register reset ended the commit.
+  task automatic commit_node(input logic [399:0] entry, output bit done,
+                             output longint answered);
+    logic [1:0] resp;
+    done = 1'b0;
+    answered = -1;
+    for (int k = 0; k < 12; k++) begin
+      cfg_write(NODE_WORD + 16'(4 * k), entry[32*k +: 32], 4'hF, resp, done);
+      if (!done)
+        return;
+      if (resp != 2'b00)
+        fail($sformatf("NODE_WORD%0d write answered %0d", k, resp));
+    end
+    cfg_write(NODE_COMMIT, {22'd0, entry[393:392], entry[391:384]}, 4'hF, resp, done);
+    if (!done)
+      return;
+    if (resp != 2'b00)
+      fail($sformatf("NODE_COMMIT write answered %0d", resp));
+    answered = cycle;
+  endtask
+
+  task automatic load_nodes();
+    bit done;
+    longint answered;
+    for (int i = 0; i < node_total; i++) begin
+      commit_node(node_lines[i], done, answered);
+      if (!done)
+        fail($sformatf("initial commit of lane %0d node %0d did not complete",
+                       node_lines[i][393:392], node_lines[i][391:384]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // West driver
+  // ---------------------------------------------------------------------------------------
+
+  int  next_query = 0;
+  int  presented_query = -1;
+  int  accepted_total = 0;
+  bit  inject_on = 1'b0;
+  int  inject_percent = 100;
+  bit  inject_wrap = 1'b0;
+  bit  inject_nofetch_only = 1'b0;
+  int  inject_limit = MAX_QUERIES;
+  longint first_accept_cycle = -1;
+
+  int     board_query [$];
+  longint board_cycle [$];
+  int     dropped_total = 0;
+
+  always @(posedge clk) begin : west
+    if (query_valid && query_ready === 1'b1) begin
+      board_query.push_back(presented_query);
+      board_cycle.push_back(cycle);
+      accepted_total++;
+      if (first_accept_cycle < 0)
+        first_accept_cycle = cycle;
+      presented_query = -1;
+    end
+    if (presented_query < 0) begin
+      if (inject_wrap && next_query >= query_total)
+        next_query = 0;
+      if (inject_nofetch_only)
+        while (next_query < query_total && q_nfetch[next_query] != 0)
+          next_query++;
+      if (inject_on && next_query < query_total && next_query < inject_limit &&
+          ($urandom % 100) < inject_percent) begin
+        presented_query = next_query;
+        next_query++;
+        query_valid <= 1'b1;
+        query_key <= q_key[presented_query];
+        query_tag <= q_tag[presented_query];
+      end else begin
+        query_valid <= 1'b0;
+      end
+    end
+  end
+
+  // queries in flight when the core reset falls are dropped without a result
+  always @(negedge rst_n) begin
+    core_reset_count++;
+    dropped_total += board_query.size();
+    board_query.delete();
+    board_cycle.delete();
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // East monitor and scoreboard
+  // ---------------------------------------------------------------------------------------
+
+  int  ready_percent = 100;
+  bit  ready_block = 1'b0;
+
+  int     results_total = 0;
+  longint result_cycles [$];
+  int     latencies [$];
+  int     latency_max = 0;
+  int     error_results [4];
+  int     alt_results = 0;
+  int     old_results = 0;
+  int     unchecked_addresses = 0;
+  int     nfetch_sum = 0;
+  bit     errors_allowed = 1'b0;
+  longint update_start_cycle = -1;
+  longint update_done_cycle = -1;
+  bit     result_held = 1'b0;
+  logic [63:0] held_result;
+  longint last_result_cycle = 0;
+  int     in_flight_max = 0;
+
+  function automatic logic [43:0] leaf_address_in(input int lane, input logic [43:0] expected,
+                                                  input leaf_state_t s, output bit known);
+    logic [43:0] leaf;
+    known = 1'b1;
+    if (s.base == case_leaf_base[lane] && s.shift == case_leaf_shift[lane])
+      return expected;
+    if (case_leaf_shift[lane] > 5'd24) begin
+      known = 1'b0;
+      return expected;
+    end
+    leaf = ((expected - case_leaf_base[lane]) & MASK44) >> case_leaf_shift[lane];
+    return (s.base + (leaf << s.shift)) & MASK44;
+  endfunction
+
+  // Does data match the expectation under any leaf base and shift in effect while the query was
+  // in flight?
+  function automatic bit result_fits(input logic [63:0] data, input logic [63:0] expected,
+                                 input longint accepted, input longint delivered,
+                                 output bit address_unknown);
+    int lane;
+    int first;
+    bit known;
+    address_unknown = 1'b0;
+    if (data[63:44] !== expected[63:44])
+      return 1'b0;
+    if (expected[63:62] != 2'd0)
+      return data[43:0] === expected[43:0];
+    lane = int'(expected[61:60]);
+    first = 0;
+    foreach (leaf_history[lane][i])
+      if (leaf_history[lane][i].since <= accepted)
+        first = i;
+    for (int i = first; i < leaf_history[lane].size(); i++) begin
+      if (i > first && leaf_history[lane][i].since > delivered)
+        break;
+      if (data[43:0] === leaf_address_in(lane, expected[43:0], leaf_history[lane][i], known)) begin
+        if (!known)
+          address_unknown = 1'b1;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic check_result(input logic [63:0] data, input int q, input longint accepted);
+    bit old_ok;
+    bit new_ok;
+    bit unknown;
+    logic [63:0] error_result;
+    old_ok = (update_done_cycle < 0) || (accepted <= update_done_cycle);
+    new_ok = (update_start_cycle >= 0) && (cycle >= update_start_cycle);
+    error_result = {2'd2, q_expect[q][61:44], 44'd0};
+    if (old_ok && result_fits(data, q_expect[q], accepted, cycle, unknown)) begin
+      old_results++;
+    end else if (new_ok && result_fits(data, q_alt[q], accepted, cycle, unknown)) begin
+      alt_results++;
+    end else if (errors_allowed && q_nfetch[q] != 0 && data === error_result) begin
+      error_results[data[61:60]]++;
+    end else begin
+      fail($sformatf("result %0d for query %0d (tag %h, accepted at cycle %0d) is %h, expected %h%s",
+                     results_total, q, q_tag[q], accepted, data,
+                     old_ok ? q_expect[q] : q_alt[q],
+                     (old_ok && new_ok && q_expect[q] != q_alt[q]) ?
+                       $sformatf(" or %h", q_alt[q]) : ""));
+      foreach (board_query[i])
+        if (q_expect[board_query[i]] === data)
+          $display("  it is the expected result of query %0d, %0d places later",
+                   board_query[i], i + 1);
+    end
+    if (unknown)
+      unchecked_addresses++;
+  endtask
+
+  always @(posedge clk) begin : east
+    int q;
+    longint accepted;
+    int latency;
+
+    if (result_held && rst_n && core_edges_since_release >= 3 &&
+        (result_valid !== 1'b1 || result_data !== held_result))
+      fail("result withdrawn or changed before result_ready");
+    if (checks_on && rst_n && result_valid === 1'b1 && $isunknown(result_data))
+      fail("result_data unknown while result_valid is high");
+
+    if (result_valid === 1'b1 && result_ready) begin
+      if (board_query.size() == 0) begin
+        fail($sformatf("result %h with no query outstanding", result_data));
+      end else begin
+        q = board_query.pop_front();
+        accepted = board_cycle.pop_front();
+        latency = int'(cycle - accepted);
+        check_result(result_data, q, accepted);
+        latencies.push_back(latency);
+        if (latency > latency_max)
+          latency_max = latency;
+        nfetch_sum += int'(q_nfetch[q]);
+      end
+      results_total++;
+      result_cycles.push_back(cycle);
+      last_result_cycle = cycle;
+    end
+    result_held = (result_valid === 1'b1) && !result_ready;
+    held_result = result_data;
+    if (board_query.size() > in_flight_max)
+      in_flight_max = board_query.size();
+
+    result_ready <= !ready_block && (($urandom % 100) < ready_percent);
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Watchdog
+  // ---------------------------------------------------------------------------------------
+
+  longint watchdog_cycles = 400000;
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  // fetch IDs in use over the steady part of a run
+  longint busy_sum = 0;
+  longint busy_cycles = 0;
+
+  always @(posedge clk) begin
+    if (inject_on && results_total > query_total / 10 &&
+        results_total < query_total - query_total / 10) begin
+      busy_sum += longint'(memory_outstanding);
+      busy_cycles++;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------------------
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // Assert rst_n between edges, hold it for some cycles and release it between edges.
+  task automatic core_reset(input int cycles);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset(input int reg_cycles);
+    @(posedge clk_reg);
+    #(period_ns * 0.3);
+    rst_reg_n = 1'b0;
+    repeat (reg_cycles) @(posedge clk_reg);
+    #(period_ns * 0.3);
+    rst_reg_n = 1'b1;
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+    shadow_reset();
+    repeat (8) @(posedge clk_reg);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    rst_reg_n = 1'b1;
+    repeat (6) @(posedge clk_reg);
+    checks_on = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Traffic helpers
+  // ---------------------------------------------------------------------------------------
+
+  task automatic wait_drained(input int limit);
+    int waited = 0;
+    while ((presented_query >= 0 || board_query.size() != 0 ||
+            (inject_on && next_query < query_total && next_query < inject_limit)) &&
+           waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%0d queries still without a result after %0d cycles (last result at cycle %0d)",
+                     board_query.size(), limit, last_result_cycle));
+  endtask
+
+  task automatic run_all_queries(input int limit);
+    next_query = 0;
+    inject_limit = query_total;
+    inject_on = 1'b1;
+    wait_drained(limit);
+    inject_on = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Figures and the end of a run
+  // ---------------------------------------------------------------------------------------
+
+  bit  check_fetch_count = 1'b1;
+  bit  check_counters = 1'b1;
+  int  restarts_read = 0;
+
+  function automatic real steady_rate(output longint from_cycle, output longint to_cycle);
+    int n = result_cycles.size();
+    int a = n / 10;
+    int b = n - n / 10 - 1;
+    from_cycle = 0;
+    to_cycle = 0;
+    if (n < 20)
+      return 0.0;
+    from_cycle = result_cycles[a];
+    to_cycle = result_cycles[b];
+    return 1000.0 * real'(b - a) / real'(to_cycle - from_cycle);
+  endfunction
+
+  function automatic int percentile(input int p);
+    int sorted [$];
+    int index;
+    sorted = latencies;
+    sorted.sort();
+    if (sorted.size() == 0)
+      return 0;
+    index = (sorted.size() * p + 99) / 100 - 1;
+    if (index < 0)
+      index = 0;
+    return sorted[index];
+  endfunction
+
+  task automatic final_checks();
+    logic [31:0] value;
+    int error_sum = 0;
+    int memory_error_sum = 0;
+
+    // nothing more may come out
+    repeat (200) @(posedge clk);
+    if (board_query.size() != 0)
+      fail($sformatf("%0d accepted queries never got a result", board_query.size()));
+
+    read_expect(CONFIG, 32'h0000_003B, "CONFIG");
+    read_value(STATUS, value);
+    if (value[2:0] != 3'b100)
+      fail($sformatf("STATUS %h at the end, expected idle, no commit, out of reset", value));
+    read_value(RESTART_COUNT, value);
+    restarts_read = int'(value);
+
+    for (int l = 0; l < 4; l++) begin
+      error_sum += error_results[l];
+      memory_error_sum += memory_error_bursts[l];
+      if (errors_allowed && error_results[l] != memory_error_bursts[l])
+        fail($sformatf("lane %0d: %0d fetch-error results for %0d bursts answered with an error",
+                       l, error_results[l], memory_error_bursts[l]));
+    end
+    if (check_counters) begin
+      read_expect(LOOKUP_COUNT, 32'(results_total), "LOOKUP_COUNT");
+      read_expect(FETCH_COUNT, 32'(memory_bursts), "FETCH_COUNT");
+      read_expect(FETCH_ERROR_COUNT, 32'(error_sum), "FETCH_ERROR_COUNT");
+      read_expect(DROPPED_COUNT, 32'(memory_orphan_done), "DROPPED_COUNT");
+    end
+    if (memory_orphan_done != memory_orphan_bursts)
+      fail($sformatf("%0d orphaned bursts issued, %0d of them answered",
+                     memory_orphan_bursts, memory_orphan_done));
+    if (check_fetch_count && memory_bursts != nfetch_sum)
+      fail($sformatf("%0d fetch bursts for results whose model needs %0d", memory_bursts,
+                     nfetch_sum));
+    if (memory_outstanding != 0)
+      fail($sformatf("%0d fetch bursts still outstanding at the end", memory_outstanding));
+  endtask
+
+  task automatic finish_run();
+    int total;
+    total = failures + memory_violations + cfg_violations;
+    $display("run %s: %0d accepted, %0d results, %0d dropped by core resets, %0d fetch bursts (%0d orphaned)",
+             test, accepted_total, results_total, dropped_total, memory_bursts, memory_orphan_bursts);
+    $display("run %s: %0d old-tree and %0d new-tree results, %0d fetch errors, %0d leaf addresses not checkable",
+             test, old_results, alt_results, error_results[0] + error_results[1] +
+             error_results[2] + error_results[3], unchecked_addresses);
+    if (total != 0) begin
+      if (first_failure == "")
+        first_failure = "protocol violation on a port (see the messages above)";
+      $display("BENCH FAIL %0d failures, %0d fetch-port and %0d configuration-port violations; first: %s",
+               failures, memory_violations, cfg_violations, first_failure);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------------------
+
+  task automatic run_workload();
+    longint from_cycle;
+    longint to_cycle;
+    real rate;
+    round_trip = 100;
+    run_all_queries(100000);
+    rate = steady_rate(from_cycle, to_cycle);
+    final_checks();
+    $display("FIGURE lookups_per_kcycle %0.1f", rate);
+    $display("FIGURE fullkey_visits_per_kvisit %0.2f",
+             1000.0 * real'(memory_bursts) / real'(3 * results_total + 3 * restarts_read));
+    $display("FIGURE loaded_latency_p99_cycles %0d", percentile(99));
+    $display("FIGURE loaded_latency_max_cycles %0d", latency_max);
+    $display("FIGURE loaded_latency_median_cycles %0d", percentile(50));
+    $display("FIGURE fetch_ids_busy_mean %0.2f", real'(busy_sum) / real'(busy_cycles > 0 ? busy_cycles : 1));
+    $display("steady window: cycles %0d to %0d", from_cycle, to_cycle);
+  endtask
+
+  task automatic run_latency();
+    round_trip = 100;
+    rvalid_percent = 100;
+    run_all_queries(20000);
+    final_checks();
+    foreach (latencies[i])
+      if (latencies[i] > 26)
+        fail($sformatf("latency %0d cycles on result %0d, over 26", latencies[i], i));
+    if (latencies.size() != 0 && latencies[0] != 24)
+      fail($sformatf("first query of an idle engine took %0d cycles, expected 24", latencies[0]));
+    $display("FIGURE latency_cycles %0d", latency_max);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------------------------
+
+  initial begin : main
+    int seed;
+    for (int l = 0; l < 4; l++)
+      error_results[l] = 0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    load_case();
+    power_up();
+    load_registers();
+    load_nodes();
+    repeat (20) @(posedge clk);
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      default: begin
+        $display("BENCH FAIL unknown run %s", test);
+        $finish;
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
