@@ -1,0 +1,125 @@
+# Bikaner-IDX build: synthesis, lane layout and the checks that CI runs
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+RTL := $(wildcard rtl/*.sv)
+LANE := build/lane
+TOP := build/bikaner_idx
+LANE_ENV := FLOW_DESIGN=lane FLOW_BUILD=$(LANE) FLOW_THREADS=$(THREADS)
+
+# A stage runs again only when the content of its inputs changes. Its stamp holds
+# the hash of those inputs (and of the stamp of the stage before), not a date.
+#   $(call stage,NAME,INPUT FILES,COMMAND)
+define stage
+	@mkdir -p $(dir $(1))
+	@key=$$(cat $(2) | sha256sum | cut -c1-16); \
+	if [ -f $(1).stamp ] && [ "$$(cat $(1).stamp)" = "$$key" ]; then \
+	    echo "$(notdir $(1)): inputs unchanged"; \
+	else \
+	    rm -f $(1).stamp; \
+	    echo "$(notdir $(1)): running"; \
+	    $(3); \
+	    echo $$key > $(1).stamp; \
+	fi
+endef
+
+.PHONY: help
+help:
+	@echo "Synthesis"
+	@echo "  make lane-synth        idx_lane alone, at the slow corner"
+	@echo "  make top-synth         bikaner_idx with idx_lane as a black box"
+	@echo "Lane layout, each target runs the stages before it"
+	@echo "  make lane-floorplan    die, core, rows and tracks"
+	@echo "  make lane-macros       node SRAMs and their keep-outs"
+	@echo "  make lane-pins         ports on their edges"
+	@echo "  make lane-power-grid   supply grid to M6"
+	@echo "  make lane-taps         well taps and end caps"
+	@echo "  make lane-scan-swap    scan flops in place of plain flops"
+	@echo "  make lane-global-place timing-driven global placement and its checks"
+	@echo "  make lane-scan-stitch  eight scan chains by location"
+	@echo "  make lane-place        repair and detailed placement, with timing reports"
+	@echo "Checks"
+	@echo "  make lane-equiv        synthesized lane netlist against the RTL"
+	@echo "  make lane-equiv-placed stitched lane netlist against the RTL, scan held off"
+	@echo "  make lane-check        placed lane and settings against the floorplan and scan targets"
+	@echo "  make ci-flow           lane through scan stitching, both proofs and the check"
+	@echo "  make clean-lane        remove the lane's build folder"
+
+# synthesis
+.PHONY: lane-synth top-synth
+lane-synth:
+	$(call stage,$(LANE)/synth,$(RTL) tools/synth.tcl tools/tools.mk constraints/idx_lane.func.sdc,\
+	    $(SYNTH) idx_lane $(LANE)/synth > $(LANE)/synth.log 2>&1 || { tail -20 $(LANE)/synth.log; exit 1; })
+	@mkdir -p build/idx_lane && cp $(LANE)/synth/idx_lane.v build/idx_lane/synth.v
+	@cat $(LANE)/synth/vt.txt
+
+top-synth:
+	$(call stage,$(TOP)/synth,$(RTL) tools/synth.tcl tools/tools.mk constraints/bikaner_idx.func.sdc,\
+	    $(SYNTH) bikaner_idx $(TOP)/synth idx_lane > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; })
+	@cp $(TOP)/synth/bikaner_idx.v $(TOP)/synth.v
+	@cat $(TOP)/synth/vt.txt
+
+# lane layout
+LANE_COMMON := flow/common.tcl flow/lane/settings.tcl constraints/idx_lane.func.sdc tools/tools.mk
+
+define lane_stage
+	$(call stage,$(LANE)/$(1),$(2) $(LANE_COMMON) flow/$(3).tcl,\
+	    $(LANE_ENV) $(PNR) flow/$(3).tcl > $(LANE)/$(1).log 2>&1 || { tail -30 $(LANE)/$(1).log; exit 1; })
+endef
+
+.PHONY: lane-floorplan lane-macros lane-pins lane-power-grid lane-taps lane-scan-swap \
+        lane-global-place lane-scan-stitch lane-place
+lane-floorplan: lane-synth
+	$(call lane_stage,1_floorplan,$(LANE)/synth/idx_lane.v,floorplan)
+lane-macros: lane-floorplan
+	$(call lane_stage,2_macros,$(LANE)/1_floorplan.stamp,macros)
+lane-pins: lane-macros
+	$(call lane_stage,3_pins,$(LANE)/2_macros.stamp,pins)
+lane-power-grid: lane-pins
+	$(call lane_stage,4_power_grid,$(LANE)/3_pins.stamp,power_grid)
+lane-taps: lane-power-grid
+	$(call lane_stage,5_taps,$(LANE)/4_power_grid.stamp,taps)
+lane-scan-swap: lane-taps
+	$(call lane_stage,6_scan_swap,$(LANE)/5_taps.stamp,scan_swap)
+lane-global-place: lane-scan-swap
+	$(call lane_stage,7_global_place,$(LANE)/6_scan_swap.stamp,global_place)
+lane-scan-stitch: lane-global-place
+	$(call lane_stage,8_scan_stitch,$(LANE)/7_global_place.stamp,scan_stitch)
+lane-place: lane-scan-stitch
+	$(call lane_stage,9_detail_place,$(LANE)/8_scan_stitch.stamp,detail_place)
+	@cat $(LANE)/reports/9_detail_place.slack.txt
+
+# equivalence, run where the inputs lie one folder below, without links on the way
+LANE_REAL = $(realpath $(LANE))
+.PHONY: lane-equiv lane-equiv-placed
+lane-equiv: lane-synth
+	$(call stage,$(LANE)/equiv/synth,$(LANE)/synth/idx_lane.v tools/idx_lane.synth.eqcheck.yaml,\
+	    $(call equiv_libs,$(LANE_REAL)/equiv) && \
+	    cd $(LANE_REAL) && $(EQUIV) $(CURDIR)/tools/idx_lane.synth.eqcheck.yaml > equiv/synth.log 2>&1 \
+	    || { tail -5 equiv/synth.log; exit 1; })
+	@tail -1 $(LANE)/equiv/synth.log
+
+lane-equiv-placed: lane-scan-stitch
+	$(call stage,$(LANE)/equiv/placed,$(LANE)/8_scan_stitch.v tools/idx_lane.placed.eqcheck.yaml $(RTL),\
+	    $(call equiv_libs,$(LANE_REAL)/equiv) && \
+	    $(call reference_without_scan,idx_lane,$(LANE_REAL)/equiv/idx_lane.noscan.ref.v) && \
+	    $(call netlist_without_scan,$(LANE)/8_scan_stitch.v,$(LANE_REAL)/equiv/idx_lane.noscan.v) && \
+	    cd $(LANE_REAL) && $(EQUIV) $(CURDIR)/tools/idx_lane.placed.eqcheck.yaml > equiv/placed.log 2>&1 \
+	    || { tail -5 equiv/placed.log; exit 1; })
+	@tail -1 $(LANE)/equiv/placed.log
+
+# floorplan and scan targets
+.PHONY: lane-check
+lane-check: lane-scan-stitch
+	$(LANE_ENV) $(PNR) checks/floorplan_check.tcl
+
+.PHONY: ci-flow
+ci-flow: lane-scan-stitch lane-equiv lane-equiv-placed lane-check
+
+.PHONY: clean-lane
+clean-lane:
+	rm -rf $(LANE)

@@ -1,0 +1,64 @@
+# idx_lane layout settings, in um unless named otherwise
+
+set design idx_lane
+set mode_sdc constraints/idx_lane.func.sdc
+
+# floorplan
+# The core is sized from the first synthesis so that the routed lane, with its
+# tree, hold buffers and repair (about 16% of the synthesized cell area) and the
+# three SRAMs, fills about 54% of it.
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+set core_rows 360
+set core_sites 2885
+set core_margin 1.08
+set routed_utilization 54
+
+# routing
+set signal_layers M2-M6
+set top_routing_layer M6
+
+# node SRAMs
+# Three in a row against the east edge, all R0 with their pin edge facing west.
+# The westmost faces the logic and the other two face the back of their western
+# neighbour, whose M5 and M6 carry their wires over it.
+set sram_master fakeram_256x128
+set sram_count 3
+set sram_orientation R0
+set sram_gap 6.48
+set sram_halo_x 1.08
+set sram_halo_y 2.16
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set clock_port clk
+set clock_side bottom
+set pin_sides {
+    left   {entry_valid entry_key* entry_tag* entry_seq* entry_credit}
+    bottom {reinj_valid reinj_write reinj_last reinj_data* reinj_credit node_write_done
+            rst_n scan_en scan_in* scan_out*}
+    top    {leaf_valid leaf_seq* leaf_tag* leaf_status* leaf_number* leaf_restarted
+            leaf_credit park_valid park_last park_data* park_credit restart}
+}
+
+# power grid
+set supply_pin_layer M6
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.08}
+set strap_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 1.08}
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# scan
+set scan_chains 8
+set scan_clock clk
+set scan_enable scan_en
+set scan_input scan_in
+set scan_output scan_out
+
+# placement
+set placement_density 0.62
