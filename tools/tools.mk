@@ -1,0 +1,30 @@
+# Programs behind the Makefile's steps, and their options
+
+THREADS := 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+# synthesis: tools/synth.tcl TOP OUT [BLACKBOX..]
+SYNTH := gatesyn tools/synth.tcl
+
+# layout: one Tcl script per stage, OpenROAD commands
+PNR := laypnr -threads $(THREADS) -no_splash -exit
+
+# equivalence: a job file, run in the folder that holds its inputs
+EQUIV := eqcheck --config
+
+# simulation
+SIM := poppy
+
+# Proof inputs. The checker refuses paths through links and inputs in its own
+# folder, so the kit's libraries are copied one folder below the run.
+EQUIV_LIBS := fakeram_256x128.lib \
+    $(foreach vt,R L SL,asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+        asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+        asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+equiv_libs = mkdir -p $(1)/lib && cp -u $(addprefix $(PLATFORM_DIR)/lib/NLDM/,$(EQUIV_LIBS)) $(1)/lib/
+
+# A reference without the scan outputs, which stitching rewires, and a netlist
+# copy without them.
+reference_without_scan = gatesyn ref --top $(1) -y rtl --remove-port scan_out -o $(2) rtl/idx_pkg.sv rtl/$(1).sv > $(2).log 2>&1
+netlist_without_scan = python3 tools/netlist_without_port.py $(1) scan_out $(2)
