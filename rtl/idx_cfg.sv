@@ -349,7 +349,11 @@ module idx_cfg (
         default:              read_mapped = 1'b0;
       endcase
     end else if ((read_addr >= ADDR_NODE_WORD) & (read_addr < ADDR_NODE_COMMIT)) begin
-      read_data = node_word[read_addr[3:0]];
+      for (int k = 0; k < 12; k++) begin
+        if (read_addr[3:0] == 4'(k)) begin
+          read_data = node_word[k];
+        end
+      end
     end else begin
       case (read_addr)
         ADDR_CONFIG:            read_data = {25'd0, 3'd3, 4'(idx_pkg::SEPARATORS)};
