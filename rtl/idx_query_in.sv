@@ -52,9 +52,11 @@ module idx_query_in (
   logic [3:0]   credit_left;
   logic [8:0]   seq_count;
   logic         seq_left;
+  logic         seq_left_next;
   logic [7:0]   seq_number;
   logic [6:0]   reserve_count;
   logic         reserve_left;
+  logic         reserve_left_next;
 
   // port handshake
   assign query_ready = ready_q & rst_n;
@@ -67,7 +69,8 @@ module idx_query_in (
   // admission
   assign admit = input_valid & credit_left[lane] & seq_left & reserve_left;
 
-  // skid buffer
+  // Skid buffer. The port closes when the skid register fills behind a query that waits for
+  // its lane's credit, and while no sequence number or no park reservation is free.
   assign input_free = !input_valid | admit;
   assign input_valid_next = input_free ? (skid_valid | take) : input_valid;
   assign skid_valid_next = skid_valid ? !input_free : (take & !input_free);
@@ -80,7 +83,7 @@ module idx_query_in (
     end else begin
       input_valid <= input_valid_next;
       skid_valid  <= skid_valid_next;
-      ready_q    <= !skid_valid_next;
+      ready_q     <= !skid_valid_next & seq_left_next & reserve_left_next;
     end
   end
 
@@ -127,15 +130,16 @@ module idx_query_in (
   logic [8:0] seq_released;
 
   assign seq_released = seq_count - 9'(seq_release);
+  assign seq_left_next = admit ? (seq_released != 9'(SEQUENCES - 1)) : (seq_released != 9'(SEQUENCES));
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       seq_count <= '0;
       seq_left  <= 1'b1;
-      seq_number  <= '0;
+      seq_number <= '0;
     end else begin
       seq_count <= seq_released + 9'(admit);
-      seq_left  <= admit ? (seq_released != 9'(SEQUENCES - 1)) : (seq_released != 9'(SEQUENCES));
+      seq_left  <= seq_left_next;
       if (admit) begin
         seq_number <= seq_number + 8'd1;
       end
@@ -146,6 +150,8 @@ module idx_query_in (
   logic [6:0] reserve_released;
 
   assign reserve_released = reserve_count - 7'(reserve_release);
+  assign reserve_left_next = admit ? (reserve_released != 7'(RESERVATIONS - 1))
+                                   : (reserve_released != 7'(RESERVATIONS));
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -153,8 +159,7 @@ module idx_query_in (
       reserve_left  <= 1'b1;
     end else begin
       reserve_count <= reserve_released + 7'(admit);
-      reserve_left  <= admit ? (reserve_released != 7'(RESERVATIONS - 1))
-                             : (reserve_released != 7'(RESERVATIONS));
+      reserve_left  <= reserve_left_next;
     end
   end
 
