@@ -386,6 +386,7 @@ module bikaner_idx (
   idx_park u_park (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .park_valid           (park_valid),
     .park_last            (park_last),
     .park_data            (park_data),
@@ -408,6 +409,7 @@ module bikaner_idx (
     .both_rst_n         (both_rst_n),
     .rst_pin_n          (rst_n),
     .rst_reg_pin_n      (rst_reg_n),
+    .scan_en            (scan_en),
     .fullkey_base       (fullkey_base),
     .fetch_arvalid      (fetch_arvalid),
     .fetch_arready      (fetch_arready),
@@ -441,6 +443,7 @@ module bikaner_idx (
   idx_resolve u_resolve (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .beat_valid           (beat_valid),
     .beat_id              (beat_id),
     .beat_entry           (beat_entry),

@@ -1,8 +1,8 @@
 // AXI4 read master for the full-key fetches, one burst on each of the eight IDs.
-// A parked entry is read from the park buffer, its burst address formed over two cycles and
-// loaded into the AR register together with a free ID; the ID table keeps the park entry and
-// the key of each ID. Returned beats are registered, looked up in the table and passed on
-// to resolve. The AR register and the ID table see only the reset of both domains: a core
+// A parked entry is read from the park buffer and its key written into the key table of the
+// ID it will take; the burst address is then formed and loaded into the AR register with
+// that ID. Returned beats are registered at the port and passed on to resolve with the key
+// and park entry of their ID. The AR register and the ID table see only the reset of both domains: a core
 // reset alone marks the outstanding IDs orphaned, and their beats are taken and dropped.
 module idx_fetch (
   input  logic                clk,
@@ -10,6 +10,7 @@ module idx_fetch (
   input  logic                both_rst_n,
   input  logic                rst_pin_n,
   input  logic                rst_reg_pin_n,
+  input  logic                scan_en,
 
   input  logic [3:0][43:0]    fullkey_base,
 
@@ -53,7 +54,7 @@ module idx_fetch (
   logic [7:0]         id_done;
   logic [7:0]         id_orphan;
   logic [7:0][5:0]    id_entry;
-  logic [7:0][127:0]  id_key;
+  logic [127:0]       id_key [8];
   logic [2:0]         free_id;
   logic               free_any;
 
@@ -72,11 +73,11 @@ module idx_fetch (
   logic          read_pending;
   logic          operand_valid;
   logic [5:0]    read_entry;
+  logic [2:0]    operand_id;
   logic [5:0]    operand_entry;
   logic [43:0]   operand_base;
   logic [31:0]   operand_offset;
   logic [3:0]    operand_length;
-  logic [127:0]  operand_key;
   logic          ar_load;
 
   assign fetch_read_request = queue_valid && free_any && !read_pending && !operand_valid;
@@ -104,8 +105,8 @@ module idx_fetch (
   // Park entry: key in 255:128, lo 101:98, hi 97:94, full-key address 93:70, lane 1:0
   always_ff @(posedge clk) begin
     if (read_pending) begin
+      operand_id <= free_id;
       operand_entry <= read_entry;
-      operand_key <= entry_data[255:128];
       operand_base <= fullkey_base[entry_data[1:0]];
       operand_offset <= {entry_data[93:70], entry_data[101:98], 4'b0000};
       operand_length <= entry_data[97:94] - entry_data[101:98] - 4'd1;
@@ -124,15 +125,17 @@ module idx_fetch (
       fetch_arlen <= 4'd0;
     end else if (ar_load) begin
       ar_valid <= 1'b1;
-      fetch_arid <= free_id;
+      fetch_arid <= operand_id;
       fetch_arlen <= operand_length;
     end else if (fetch_arvalid && fetch_arready) begin
       ar_valid <= 1'b0;
     end
   end
 
+  // No other request takes an ID between the entry read and the AR load, so the ID chosen at
+  // the read is still free.
   id_free_at_load : assert property (@(posedge clk) disable iff (!both_rst_n)
-    ar_load |-> free_any);
+    ar_load |-> !id_busy[operand_id]);
 
   always_ff @(posedge clk) begin
     if (ar_load) begin
@@ -154,9 +157,27 @@ module idx_fetch (
 
   always_ff @(posedge clk) begin
     if (ar_load) begin
-      id_entry[free_id] <= operand_entry;
-      id_key[free_id] <= operand_key;
+      id_entry[operand_id] <= operand_entry;
     end
+  end
+
+  // Key table, loaded straight from the park buffer output
+  for (genvar id = 0; id < 8; id++) begin : g_key
+    logic         key_clk;
+    logic [127:0] key;
+
+    idx_clock_gate u_key_gate (
+      .clk       (clk),
+      .enable    (read_pending && free_id == 3'(id)),
+      .scan_en   (scan_en),
+      .gated_clk (key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      key <= entry_data[255:128];
+    end
+
+    assign id_key[id] = key;
   end
 
   // Response input register
@@ -176,13 +197,12 @@ module idx_fetch (
     end
   end
 
+  // Qualified by response_valid, so loaded every cycle
   always_ff @(posedge clk) begin
-    if (fetch_rvalid && fetch_rready) begin
-      response_id <= fetch_rid;
-      response_data <= fetch_rdata;
-      response_error <= fetch_rresp != 2'b00;
-      response_last <= fetch_rlast;
-    end
+    response_id <= fetch_rid;
+    response_data <= fetch_rdata;
+    response_error <= fetch_rresp != 2'b00;
+    response_last <= fetch_rlast;
   end
 
   response_on_busy_id : assert property (@(posedge clk) disable iff (!both_rst_n)
@@ -201,9 +221,9 @@ module idx_fetch (
     done_next = id_done;
     orphan_next = id_orphan;
     if (ar_load) begin
-      busy_next[free_id] = 1'b1;
-      done_next[free_id] = 1'b0;
-      orphan_next[free_id] = 1'b0;
+      busy_next[operand_id] = 1'b1;
+      done_next[operand_id] = 1'b0;
+      orphan_next[operand_id] = 1'b0;
     end
     if (response_valid && response_last) begin
       if (id_orphan[response_id]) begin
@@ -250,23 +270,12 @@ module idx_fetch (
   end
 
   // Beats to resolve
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_valid <= 1'b0;
-    end else begin
-      beat_valid <= response_valid && !id_orphan[response_id];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (response_valid) begin
-      beat_id <= response_id;
-      beat_entry <= id_entry[response_id];
-      beat_key <= id_key[response_id];
-      beat_data <= response_data;
-      beat_error <= response_error;
-      beat_last <= response_last;
-    end
-  end
+  assign beat_valid = response_valid && !id_orphan[response_id] && rst_n;
+  assign beat_id = response_id;
+  assign beat_entry = id_entry[response_id];
+  assign beat_key = id_key[response_id];
+  assign beat_data = response_data;
+  assign beat_error = response_error;
+  assign beat_last = response_last;
 
 endmodule

@@ -1,11 +1,13 @@
 // Park receivers, park buffer, free list and fetch queue.
-// Each lane has a one-message receiver that collects the four park beats and is then written
+// Each lane has a one-message receiver that shifts in the four park beats and is then written
 // into a free entry of the 64x256 park SRAM, lowest lane first; the lane gets its credit back
-// in the cycle after the write. Written entries join a FIFO of entries that wait for a fetch
-// ID. The single SRAM port serves receiver writes first, then resolve reads, then fetch reads.
+// in the cycle after the write. Written entries are marked as waiting for a fetch, and the
+// fetch side takes them in round-robin order of entry. The single SRAM port serves receiver
+// writes first, then resolve reads, then fetch reads.
 module idx_park (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic [3:0]        park_valid,
   input  logic [3:0]        park_last,
@@ -30,11 +32,14 @@ module idx_park (
   // Receivers
   logic [3:0]             receiver_full;
   logic [3:0][1:0]        receiver_beat;
-  logic [3:0][3:0][63:0]  receiver_buffer;
+  logic [255:0]           receiver_buffer [4];
   logic [3:0]             write_select;
   logic                   write_request;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_receiver
+    logic         receiver_clk;
+    logic [255:0] message;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         receiver_full[lane] <= 1'b0;
@@ -52,11 +57,19 @@ module idx_park (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (park_valid[lane]) begin
-        receiver_buffer[lane][3 - receiver_beat[lane]] <= park_data[lane];
-      end
+    idx_clock_gate u_receiver_gate (
+      .clk       (clk),
+      .enable    (park_valid[lane]),
+      .scan_en   (scan_en),
+      .gated_clk (receiver_clk)
+    );
+
+    // Beat 0 ends in the top word
+    always_ff @(posedge receiver_clk) begin
+      message <= {message[191:0], park_data[lane]};
     end
+
+    assign receiver_buffer[lane] = message;
 
     receiver_no_overwrite : assert property (@(posedge clk) disable iff (!rst_n)
       !(park_valid[lane] && receiver_full[lane]));
@@ -125,36 +138,54 @@ module idx_park (
   free_list_no_double_free : assert property (@(posedge clk) disable iff (!rst_n)
     free_valid |-> !free_map[free_entry]);
 
-  // Fetch queue
-  logic [63:0][5:0] queue_storage;
-  logic [6:0]       queue_write_pointer;
-  logic [6:0]       queue_read_pointer;
+  // Fetch queue, in round-robin order of entry
+  logic [63:0] queued;
+  logic [5:0]  queue_turn;
+  logic [63:0] queued_ahead;
+  logic [5:0]  first_ahead;
+  logic [5:0]  first_any;
+  logic        any_ahead;
 
-  always_ff @(posedge clk) begin
-    if (write_request) begin
-      queue_storage[queue_write_pointer[5:0]] <= allocate_entry;
+  assign queued_ahead = queued & ({64{1'b1}} << queue_turn);
+
+  always_comb begin
+    first_ahead = 6'd0;
+    first_any = 6'd0;
+    any_ahead = 1'b0;
+    for (int entry = 63; entry >= 0; entry--) begin
+      if (queued_ahead[entry]) begin
+        first_ahead = 6'(entry);
+        any_ahead = 1'b1;
+      end
+      if (queued[entry]) begin
+        first_any = 6'(entry);
+      end
     end
   end
+
+  assign queue_valid = |queued;
+  assign queue_entry = any_ahead ? first_ahead : first_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_write_pointer <= 7'd0;
-      queue_read_pointer <= 7'd0;
+      queued <= 64'd0;
+      queue_turn <= 6'd0;
     end else begin
-      if (write_request) begin
-        queue_write_pointer <= queue_write_pointer + 7'd1;
+      for (int entry = 0; entry < 64; entry++) begin
+        if (write_request && allocate_entry == 6'(entry)) begin
+          queued[entry] <= 1'b1;
+        end else if (fetch_read_grant && queue_entry == 6'(entry)) begin
+          queued[entry] <= 1'b0;
+        end
       end
       if (fetch_read_grant) begin
-        queue_read_pointer <= queue_read_pointer + 7'd1;
+        queue_turn <= queue_entry + 6'd1;
       end
     end
   end
 
-  assign queue_valid = queue_write_pointer != queue_read_pointer;
-  assign queue_entry = queue_storage[queue_read_pointer[5:0]];
-
-  fetch_queue_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-    write_request |-> (queue_write_pointer - queue_read_pointer) != 7'd64);
+  fetch_queue_entry_free : assert property (@(posedge clk) disable iff (!rst_n)
+    write_request |-> !queued[allocate_entry]);
 
   // Port arbitration
   assign resolve_read_grant = resolve_read_request && !write_request;
@@ -182,9 +213,7 @@ module idx_park (
     sram_write_data = '0;
     for (int lane = 0; lane < 4; lane++) begin
       if (write_select[lane]) begin
-        sram_write_data = {receiver_buffer[lane][3], receiver_buffer[lane][2],
-                           receiver_buffer[lane][1], receiver_buffer[lane][0][63:2],
-                           2'(lane)};
+        sram_write_data = {receiver_buffer[lane][255:2], 2'(lane)};
       end
     end
   end

@@ -7,6 +7,7 @@
 module idx_resolve (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                beat_valid,
   input  logic [2:0]          beat_id,
@@ -71,17 +72,16 @@ module idx_resolve (
     end
   end
 
+  // Qualified by compare_valid, so loaded every cycle
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      compare_id <= beat_id;
-      compare_entry <= beat_entry;
-      compare_data <= beat_data;
-      compare_error <= beat_error;
-      compare_last <= beat_last;
-      for (int b = 0; b < 16; b++) begin
-        byte_equal[b] <= beat_data[127 - 8 * b -: 8] == beat_key[127 - 8 * b -: 8];
-        byte_below[b] <= beat_data[127 - 8 * b -: 8] < beat_key[127 - 8 * b -: 8];
-      end
+    compare_id <= beat_id;
+    compare_entry <= beat_entry;
+    compare_data <= beat_data;
+    compare_error <= beat_error;
+    compare_last <= beat_last;
+    for (int b = 0; b < 16; b++) begin
+      byte_equal[b] <= beat_data[127 - 8 * b -: 8] == beat_key[127 - 8 * b -: 8];
+      byte_below[b] <= beat_data[127 - 8 * b -: 8] < beat_key[127 - 8 * b -: 8];
     end
   end
 
@@ -248,24 +248,31 @@ module idx_resolve (
 
   // Park entry: key 255:128, seq 127:120, tag 119:104, pass 103:102, lo 101:98,
   // restarted 69, child base 63:44, fence 43:32, write count 31:14, lane 1:0
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      message_lane <= entry_data[1:0];
-      message_key <= entry_data[255:128];
-      message_seq <= entry_data[127:120];
-      message_tag <= entry_data[119:104];
-      message_pass <= entry_data[103:102];
-      message_lo <= entry_data[101:98];
-      message_restarted <= entry_data[69];
-      message_child_base <= entry_data[63:44];
-      message_park_fence_byte <= entry_data[43:40];
-      message_park_fence_value <= entry_data[39:32];
-      message_write_count <= entry_data[31:14];
-      message_count <= hold_count;
-      message_error <= hold_error;
-      message_fence_byte <= hold_fence_byte;
-      message_fence_value <= hold_fence_value;
-    end
+  logic message_clk;
+
+  idx_clock_gate u_message_gate (
+    .clk       (clk),
+    .enable    (read_pending),
+    .scan_en   (scan_en),
+    .gated_clk (message_clk)
+  );
+
+  always_ff @(posedge message_clk) begin
+    message_lane <= entry_data[1:0];
+    message_key <= entry_data[255:128];
+    message_seq <= entry_data[127:120];
+    message_tag <= entry_data[119:104];
+    message_pass <= entry_data[103:102];
+    message_lo <= entry_data[101:98];
+    message_restarted <= entry_data[69];
+    message_child_base <= entry_data[63:44];
+    message_park_fence_byte <= entry_data[43:40];
+    message_park_fence_value <= entry_data[39:32];
+    message_write_count <= entry_data[31:14];
+    message_count <= hold_count;
+    message_error <= hold_error;
+    message_fence_byte <= hold_fence_byte;
+    message_fence_value <= hold_fence_value;
   end
 
   // Decision
