@@ -22,7 +22,7 @@ define stage
 	else \
 	    rm -f $(1).stamp; \
 	    echo "$(notdir $(1)): running"; \
-	    $(3); \
+	    ( $(3) ); \
 	    echo $$key > $(1).stamp; \
 	fi
 endef
@@ -44,9 +44,9 @@ help:
 	@echo "  make lane-place        repair and detailed placement, with timing reports"
 	@echo "Checks"
 	@echo "  make lane-equiv        synthesized lane netlist against the RTL"
-	@echo "  make lane-equiv-placed stitched lane netlist against the RTL, scan held off"
+	@echo "  make lane-equiv-placed placed lane netlist against the RTL, scan held off"
 	@echo "  make lane-check        placed lane and settings against the floorplan and scan targets"
-	@echo "  make ci-flow           lane through scan stitching, both proofs and the check"
+	@echo "  make ci-flow           lane to detailed placement, both proofs and the check"
 	@echo "  make clean-lane        remove the lane's build folder"
 
 # synthesis
@@ -97,28 +97,28 @@ lane-place: lane-scan-stitch
 LANE_REAL = $(realpath $(LANE))
 .PHONY: lane-equiv lane-equiv-placed
 lane-equiv: lane-synth
-	$(call stage,$(LANE)/equiv/synth,$(LANE)/synth/idx_lane.v tools/idx_lane.synth.eqcheck.yaml,\
+	$(call stage,$(LANE)/equiv_synth,$(LANE)/synth/idx_lane.v tools/idx_lane.synth.eqcheck.yaml,\
 	    $(call equiv_libs,$(LANE_REAL)/equiv) && \
 	    cd $(LANE_REAL) && $(EQUIV) $(CURDIR)/tools/idx_lane.synth.eqcheck.yaml > equiv/synth.log 2>&1 \
 	    || { tail -5 equiv/synth.log; exit 1; })
 	@tail -1 $(LANE)/equiv/synth.log
 
-lane-equiv-placed: lane-scan-stitch
-	$(call stage,$(LANE)/equiv/placed,$(LANE)/8_scan_stitch.v tools/idx_lane.placed.eqcheck.yaml $(RTL),\
+lane-equiv-placed: lane-place
+	$(call stage,$(LANE)/equiv_placed,$(LANE)/9_detail_place.v tools/idx_lane.placed.eqcheck.yaml $(RTL),\
 	    $(call equiv_libs,$(LANE_REAL)/equiv) && \
 	    $(call reference_without_scan,idx_lane,$(LANE_REAL)/equiv/idx_lane.noscan.ref.v) && \
-	    $(call netlist_without_scan,$(LANE)/8_scan_stitch.v,$(LANE_REAL)/equiv/idx_lane.noscan.v) && \
+	    $(call netlist_without_scan,$(LANE)/9_detail_place.v,$(LANE_REAL)/equiv/idx_lane.noscan.v) && \
 	    cd $(LANE_REAL) && $(EQUIV) $(CURDIR)/tools/idx_lane.placed.eqcheck.yaml > equiv/placed.log 2>&1 \
 	    || { tail -5 equiv/placed.log; exit 1; })
 	@tail -1 $(LANE)/equiv/placed.log
 
 # floorplan and scan targets
 .PHONY: lane-check
-lane-check: lane-scan-stitch
+lane-check: lane-place
 	$(LANE_ENV) $(PNR) checks/floorplan_check.tcl
 
 .PHONY: ci-flow
-ci-flow: lane-scan-stitch lane-equiv lane-equiv-placed lane-check
+ci-flow: lane-place lane-equiv lane-equiv-placed lane-check
 
 .PHONY: clean-lane
 clean-lane:
