@@ -47,6 +47,8 @@ help:
 	@echo "  make lane-equiv-placed placed lane netlist against the RTL, scan held off"
 	@echo "  make lane-check        placed lane and settings against the floorplan and scan targets"
 	@echo "  make ci-flow           lane to detailed placement, both proofs and the check"
+	@echo "  make ci-early          sign-off's early run on the placed lane and the synthesized top"
+	@echo "  make ci                what CI runs: sign-off's lock, design and bench, ci-flow, ci-early"
 	@echo "  make clean-lane        remove the lane's build folder"
 
 # synthesis
@@ -119,6 +121,18 @@ lane-check: lane-place
 
 .PHONY: ci-flow
 ci-flow: lane-place lane-equiv lane-equiv-placed lane-check
+
+# sign-off's quick checks
+.PHONY: ci-signoff ci-early ci
+ci-signoff:
+	signoff run signoff/idx_lane.toml --only lock,design,bench
+	signoff run signoff/bikaner_idx.toml --only lock,design,bench
+
+ci-early: lane-place top-synth
+	signoff run signoff/idx_lane.toml --early $(LANE)/9_detail_place.def
+	signoff run signoff/bikaner_idx.toml --early $(TOP)/synth.v
+
+ci: ci-signoff ci-flow ci-early
 
 .PHONY: clean-lane
 clean-lane:

@@ -242,6 +242,19 @@ if {$longest - $shortest > 1} {
     pass "[llength $lengths] chains of $shortest to $longest flops on $scan_clock, [dict size $scan_flops] scan flops"
 }
 
+# thresholds: SLVT at most a quarter of the cells
+set counts {R 0 L 0 SL 0}
+foreach inst [[block] getInsts] {
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt] &&
+        ![string match TAPCELL* [[$inst getMaster] getName]]} {
+        dict incr counts $vt
+    }
+}
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+set share [expr {100.0 * [dict get $counts SL] / $cells}]
+set text [format "SLVT %.1f%% of %d cells" $share $cells]
+if {$share > 25.0} { fault $text } else { pass $text }
+
 # routing layers: signals and supply pins up to the limits' top layers
 set tech [[ord::get_db] getTech]
 set top_level [[$tech findLayer $limit_top_layer] getRoutingLevel]
