@@ -133,7 +133,7 @@ separator i        48+28i+27 :   bits 3:0 hold the position p, bits 27:20, 19:12
                    48+28i        key bytes p, p+1 and p+2
 =================  ============  ===========================================================
 
-Bits above the last separator are ignored. ``SEPARATORS`` is 11, so bits 383:356 are unused.
+Bits above the last separator are ignored. ``SEPARATORS`` is 12, so a full node uses all 384 bits.
 Key bytes past byte 15 (when p is 14 or 15) are ignored.
 
 Separators are sorted and distinct. The position p of separator i is the first byte in which it
