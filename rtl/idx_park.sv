@@ -102,49 +102,66 @@ module idx_park (
     end
   end
 
-  // Free list
+  // Free list. The next entry to take is chosen a cycle ahead from the list as it will be
+  // after this cycle's allocation and free, so the SRAM address comes from a register.
   logic [63:0] free_map;
+  logic [63:0] free_next;
   logic [5:0]  allocate_entry;
   logic        allocate_any;
+  logic [5:0]  first_free;
 
   always_comb begin
-    allocate_entry = 6'd0;
-    allocate_any = 1'b0;
+    free_next = free_map;
+    if (write_request) begin
+      free_next[allocate_entry] = 1'b0;
+    end
+    if (free_valid) begin
+      free_next[free_entry] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    first_free = 6'd0;
     for (int entry = 63; entry >= 0; entry--) begin
-      if (free_map[entry]) begin
-        allocate_entry = 6'(entry);
-        allocate_any = 1'b1;
+      if (free_next[entry]) begin
+        first_free = 6'(entry);
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    allocate_entry <= first_free;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_map <= {64{1'b1}};
+      allocate_any <= 1'b1;
     end else begin
-      for (int entry = 0; entry < 64; entry++) begin
-        if (write_request && allocate_entry == 6'(entry)) begin
-          free_map[entry] <= 1'b0;
-        end else if (free_valid && free_entry == 6'(entry)) begin
-          free_map[entry] <= 1'b1;
-        end
-      end
+      free_map <= free_next;
+      allocate_any <= |free_next;
     end
   end
 
+  // allocate_entry needs no reset: every entry is free after a reset, so it names a free one.
   free_list_no_underflow : assert property (@(posedge clk) disable iff (!rst_n)
-    write_request |-> allocate_any);
+    write_request |-> (allocate_any && free_map[allocate_entry]));
 
   free_list_no_double_free : assert property (@(posedge clk) disable iff (!rst_n)
     free_valid |-> !free_map[free_entry]);
 
-  // Fetch queue, in round-robin order of entry
+  // Fetch queue, in round-robin order of entry. The choice is registered, so it lags the
+  // queue by a cycle: an entry written is offered a cycle later, and no entry is offered in
+  // the cycle after a grant, when the registered choice may still name the granted entry.
   logic [63:0] queued;
   logic [5:0]  queue_turn;
   logic [63:0] queued_ahead;
   logic [5:0]  first_ahead;
   logic [5:0]  first_any;
   logic        any_ahead;
+  logic [5:0]  queue_choice;
+  logic        queue_choice_valid;
+  logic        queue_granted;
 
   assign queued_ahead = queued & ({64{1'b1}} << queue_turn);
 
@@ -163,29 +180,40 @@ module idx_park (
     end
   end
 
-  assign queue_valid = |queued;
-  assign queue_entry = any_ahead ? first_ahead : first_any;
+  always_ff @(posedge clk) begin
+    queue_choice <= any_ahead ? first_ahead : first_any;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queued <= 64'd0;
       queue_turn <= 6'd0;
+      queue_choice_valid <= 1'b0;
+      queue_granted <= 1'b0;
     end else begin
       for (int entry = 0; entry < 64; entry++) begin
         if (write_request && allocate_entry == 6'(entry)) begin
           queued[entry] <= 1'b1;
-        end else if (fetch_read_grant && queue_entry == 6'(entry)) begin
+        end else if (fetch_read_grant && queue_choice == 6'(entry)) begin
           queued[entry] <= 1'b0;
         end
       end
       if (fetch_read_grant) begin
-        queue_turn <= queue_entry + 6'd1;
+        queue_turn <= queue_choice + 6'd1;
       end
+      queue_choice_valid <= |queued;
+      queue_granted <= fetch_read_grant;
     end
   end
 
+  assign queue_valid = queue_choice_valid && !queue_granted;
+  assign queue_entry = queue_choice;
+
   fetch_queue_entry_free : assert property (@(posedge clk) disable iff (!rst_n)
     write_request |-> !queued[allocate_entry]);
+
+  fetch_queue_choice_queued : assert property (@(posedge clk) disable iff (!rst_n)
+    fetch_read_grant |-> queued[queue_choice]);
 
   // Port arbitration
   assign resolve_read_grant = resolve_read_request && !write_request;

@@ -150,25 +150,30 @@ module idx_resolve (
   beat_on_open_id : assert property (@(posedge clk) disable iff (!rst_n)
     compare_valid |-> !id_done[compare_id]);
 
-  // Take a completed ID in turn
-  logic [2:0]    turn;
-  logic [15:0]   done_rotated;
-  logic [2:0]    rotated_pick;
+  // Take a completed ID in turn: the lowest one above the last taken, else the lowest
+  logic [7:0]    turn_mask;
+  logic [7:0]    done_ahead;
+  logic [7:0]    pick_candidates;
+  logic [7:0]    pick;
   logic          hold_valid;
 
-  assign done_rotated = {id_done, id_done} >> turn;
+  assign done_ahead = id_done & turn_mask;
+  assign pick_candidates = (|done_ahead) ? done_ahead : id_done;
+  assign pick = pick_candidates & (~pick_candidates + 8'd1);
+  assign take = !hold_valid && (|id_done);
+
+  // The fetch ID is free again as soon as its counts are taken
+  assign release_valid = take;
+  assign release_id = take_id;
 
   always_comb begin
-    rotated_pick = 3'd0;
-    for (int k = 7; k >= 0; k--) begin
-      if (done_rotated[k]) begin
-        rotated_pick = 3'(k);
+    take_id = 3'd0;
+    for (int id = 0; id < 8; id++) begin
+      if (pick[id]) begin
+        take_id = 3'(id);
       end
     end
   end
-
-  assign take = !hold_valid && (|id_done);
-  assign take_id = turn + rotated_pick;
 
   // Completion held for its entry read
   logic [5:0]    hold_entry;
@@ -182,15 +187,13 @@ module idx_resolve (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      turn <= 3'd0;
+      turn_mask <= 8'hff;
       hold_valid <= 1'b0;
-      release_valid <= 1'b0;
       read_pending <= 1'b0;
     end else begin
-      release_valid <= take;
       read_pending <= resolve_read_grant;
       if (take) begin
-        turn <= take_id + 3'd1;
+        turn_mask <= ~(pick | (pick - 8'd1));
         hold_valid <= 1'b1;
       end else if (resolve_read_grant) begin
         hold_valid <= 1'b0;
@@ -198,14 +201,34 @@ module idx_resolve (
     end
   end
 
+  logic [5:0]    pick_entry;
+  logic [3:0]    pick_count;
+  logic          pick_error;
+  logic [3:0]    pick_fence_byte;
+  logic [7:0]    pick_fence_value;
+
+  always_comb begin
+    pick_entry = '0;
+    pick_count = '0;
+    pick_error = 1'b0;
+    pick_fence_byte = '0;
+    pick_fence_value = '0;
+    for (int id = 0; id < 8; id++) begin
+      pick_entry = pick_entry | ({6{pick[id]}} & id_entry[id]);
+      pick_count = pick_count | ({4{pick[id]}} & id_count[id]);
+      pick_error = pick_error | (pick[id] & id_error[id]);
+      pick_fence_byte = pick_fence_byte | ({4{pick[id]}} & id_fence_byte[id]);
+      pick_fence_value = pick_fence_value | ({8{pick[id]}} & id_fence_value[id]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (take) begin
-      release_id <= take_id;
-      hold_entry <= id_entry[take_id];
-      hold_count <= id_count[take_id];
-      hold_error <= id_error[take_id];
-      hold_fence_byte <= id_fence_byte[take_id];
-      hold_fence_value <= id_fence_value[take_id];
+      hold_entry <= pick_entry;
+      hold_count <= pick_count;
+      hold_error <= pick_error;
+      hold_fence_byte <= pick_fence_byte;
+      hold_fence_value <= pick_fence_value;
     end
   end
 
