@@ -1,0 +1,32 @@
+Runs
+====
+
+``runs.csv`` lists every synthesis and layout run that was looked at, one row a
+run, and each run that decided something has a short record beside it. Figures
+are read from the run's own reports in ``build/``. Setup and hold slack before
+the clock tree are timed with ideal clocks at the slow corner with the 5% and 10%
+derates and 30 ps of setup uncertainty, and they rest on the SRAMs' typical-only
+view, so they are estimates.
+
+========  ==============================================================
+Column    Meaning
+========  ==============================================================
+run       name of the run and of its record, if it has one
+level     ``idx_lane`` or ``bikaner_idx``
+stage     last stage reached
+wns_ps    worst setup slack (a synthesis row gives synthesis's estimate)
+tns_ps    total negative setup slack
+hold_ps   worst hold slack
+overflow  global routing overflow, ``-`` before global routing
+drc       router violations, ``-`` before detailed routing
+area_um2  cell and macro area, taps included after the tap stage
+cells     standard cells, taps left out
+========  ==============================================================
+
+Records
+-------
+
+* ``lane-r1.rst``: first placed lane, and why the SRAM gaps got rows
+* ``lane-r2.rst``: the lane outline, and the worst paths at placement
+* ``top-r1.rst``: first top synthesis, and the bound on the reset pins
+* ``floorplan_check.rst``: the floorplan check seen to fail on mis-set settings
