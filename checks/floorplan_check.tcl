@@ -57,6 +57,7 @@ if {[llength $srams] != $sram_count} {
 if {$sram_orientation ne $target_orientation} {
     fault "settings: SRAM orientation $sram_orientation, target $target_orientation"
 }
+set before [llength $faults]
 set previous ""
 foreach inst $srams {
     set name [$inst getName]
@@ -78,7 +79,9 @@ foreach inst $srams {
 if {$previous ne "" && [microns [expr {[$core xMax] - [$previous xMax]}]] > $sram_halo_x} {
     fault "the eastmost SRAM is not against the east edge"
 }
-pass "[llength $srams] SRAMs in a row, $target_orientation, pin edges west"
+if {[llength $faults] == $before} {
+    pass "[llength $srams] SRAMs in a row, $target_orientation, pin edges west"
+}
 
 # keep-outs: no cell within the halo of an SRAM
 set intruders {}

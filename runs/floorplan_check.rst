@@ -31,5 +31,12 @@ seem to end on their ``scan_out`` port, because repair had put a buffer between
 the last flop and the port. The trace now passes buffers and inverters, so hold
 buffers on the chains will not trip it either.
 
-Not tried: a layout fault (a cell in a keep-out, a rotated SRAM), which the check
-reads from the database rather than from the settings.
+A layout fault fails it too. We copied the placed database, turned the middle
+SRAM to MX, unfixed it and moved one cell (``_17927_``) into the western SRAM's
+halo. The check exited 1 with five faults::
+
+    FAIL u_read.g_slice\[1\].u_sram.u_macro is MX, not R0
+    FAIL u_read.g_slice\[1\].u_sram.u_macro is not fixed
+    FAIL u_read.g_slice\[1\].u_sram.u_macro is not beside its western neighbour (gap 6.50 um)
+    FAIL u_read.g_slice\[2\].u_sram.u_macro is not beside its western neighbour (gap 6.50 um)
+    FAIL 17 cells inside SRAM keep-outs, such as _17927_ _24022_ _24319_
