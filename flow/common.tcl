@@ -50,10 +50,13 @@ proc read_constraints {file} {
     }
 }
 
-proc open_stage {stage} {
+# From the clock tree on, the constraints are read with clock_tree_built set, so
+# that port delays count from the mean clock arrival at the registers.
+proc open_stage {stage {tree_built 0}} {
     global build kit mode_sdc
     read_kit
     read_db $build/$stage.odb
+    set ::clock_tree_built $tree_built
     read_constraints $mode_sdc
     source $kit/setRC.tcl
 }
