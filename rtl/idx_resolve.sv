@@ -298,7 +298,42 @@ module idx_resolve (
     message_fence_value <= hold_fence_value;
   end
 
+  // Node write state, used by the decision and the bus
+  typedef enum logic [1:0] {
+    NW_IDLE,
+    NW_SEND,
+    NW_WAIT,
+    NW_CLOSE
+  } node_write_state_t;
+
+  node_write_state_t node_write_state;
+
+  // Node-write counts of the lanes, as the lanes report their writes done. A third pass
+  // ends here, so its count is checked here: while a node write to its lane is on its way
+  // the query waits, and if the count has moved it is re-injected and the lane restarts it.
+  logic [3:0][17:0] lane_write_count;
+  logic [3:0]       write_in_flight;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_write_count <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (node_write_done[lane]) begin
+          lane_write_count[lane] <= lane_write_count[lane] + 18'd1;
+        end
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_in_flight
+    assign write_in_flight[lane] = nw_lane == 2'(lane) &&
+                                   (node_write_state == NW_SEND || node_write_state == NW_WAIT);
+  end
+
   // Decision
+  logic          message_stale;
+  logic          message_wait;
   logic [3:0]    child;
   logic [19:0]   leaf;
   logic [7:0]    next_node;
@@ -312,7 +347,9 @@ module idx_resolve (
   assign next_node = message_child_base[7:0] + {4'd0, child};
   assign next_fence_byte = (message_count == 4'd0) ? message_park_fence_byte : message_fence_byte;
   assign next_fence_value = (message_count == 4'd0) ? message_park_fence_value : message_fence_value;
-  assign message_final = message_error || (message_pass == 2'd3);
+  assign message_stale = lane_write_count[message_lane] != message_write_count;
+  assign message_wait = !message_error && message_pass == 2'd3 && write_in_flight[message_lane];
+  assign message_final = message_error || (message_pass == 2'd3 && !message_stale);
 
   assign reinject_info = {message_seq, message_tag, message_pass == 2'd2, next_node,
                           next_fence_byte, next_fence_value, message_restarted,
@@ -324,7 +361,7 @@ module idx_resolve (
   // Final result to the reorder buffer
   logic          fin_load;
 
-  assign fin_load = message_valid && message_final && (!fin_valid || fin_ready);
+  assign fin_load = message_valid && message_final && !message_wait && (!fin_valid || fin_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -374,14 +411,6 @@ module idx_resolve (
     (reinj_credit & credit) == 4'b0000);
 
   // Node write handshake
-  typedef enum logic [1:0] {
-    NW_IDLE,
-    NW_SEND,
-    NW_WAIT,
-    NW_CLOSE
-  } node_write_state_t;
-
-  node_write_state_t node_write_state;
   logic              bus_busy;
   logic              bus_write;
   logic [2:0]        bus_beat;
@@ -391,6 +420,7 @@ module idx_resolve (
   // A node write goes ahead of a re-injection; both wait for an idle bus.
   assign node_write_start = !bus_busy && nw_valid && node_write_state == NW_IDLE;
   assign reinject_start = !bus_busy && !node_write_start && message_valid && !message_final &&
+                          !message_wait &&
                           credit[message_lane];
 
   always_ff @(posedge clk) begin
