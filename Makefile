@@ -66,7 +66,7 @@ top-synth:
 	@cat $(TOP)/synth/vt.txt
 
 # lane layout
-LANE_COMMON := flow/common.tcl flow/lane/settings.tcl constraints/idx_lane.func.sdc tools/tools.mk
+LANE_COMMON := flow/common.tcl flow/lane/settings.tcl constraints/idx_lane.func.sdc tools/tools.mk $(FLOW_SETTINGS_OVERRIDE)
 
 define lane_stage
 	$(call stage,$(LANE)/$(1),$(2) $(LANE_COMMON) flow/$(3).tcl,\
