@@ -1,0 +1,100 @@
+// Three-state separator compares (P3).
+// Each rebuilt separator is compared with the key from byte 0 on. The first byte that is not
+// both known and equal decides: unknown leaves the separator undecided, a smaller byte marks it
+// below and a larger one above, and a separator known and equal in all sixteen bytes is below.
+// The same byte gives the fence that a child behind this separator inherits (j, f).
+module idx_compare
+  import idx_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 decode_valid,
+  input  header_t              decode_header,
+  input  logic [KEY_BITS-1:0]  decode_value [SEPARATORS],
+  input  logic [KEY_BYTES-1:0] decode_known [SEPARATORS],
+  input  query_t               decode_query,
+
+  output logic                  compare_valid,
+  output header_t               compare_header,
+  output logic [SEPARATORS-1:0] compare_below,
+  output logic [SEPARATORS-1:0] compare_above,
+  output logic [3:0]            compare_fence_j [SEPARATORS],
+  output logic [7:0]            compare_fence_f [SEPARATORS],
+  output query_t                compare_query
+);
+
+  logic [SEPARATORS-1:0] below;
+  logic [SEPARATORS-1:0] above;
+  logic [3:0]            fence_j [SEPARATORS];
+  logic [7:0]            fence_f [SEPARATORS];
+
+  for (genvar i = 0; i < SEPARATORS; i++) begin : g_separator
+    // Per byte, indexed from byte 0
+    logic [KEY_BYTES-1:0] settled;
+    logic [KEY_BYTES-1:0] greater;
+    logic [KEY_BYTES-1:0] known;
+    logic [KEY_BYTES-1:0] first;
+    logic [7:0]           value_byte [KEY_BYTES];
+
+    always_comb begin
+      for (int b = 0; b < KEY_BYTES; b++) begin
+        value_byte[b] = decode_value[i][KEY_BITS-1-8*b -: 8];
+        known[b] = decode_known[i][KEY_BYTES-1-b];
+        settled[b] = known[b] && (value_byte[b] == decode_query.key[KEY_BITS-1-8*b -: 8]);
+        greater[b] = value_byte[b] > decode_query.key[KEY_BITS-1-8*b -: 8];
+      end
+    end
+
+    // First byte that is not settled, one-hot
+    always_comb begin
+      for (int b = 0; b < KEY_BYTES; b++) begin
+        first[b] = !settled[b];
+        for (int a = 0; a < b; a++) begin
+          first[b] = first[b] && settled[a];
+        end
+      end
+    end
+
+    logic all_settled;
+    logic undecided;
+    logic larger;
+
+    assign all_settled = &settled;
+    assign undecided = |(first & ~known);
+    assign larger = |(first & known & greater);
+    assign above[i] = larger;
+    assign below[i] = !undecided && !larger;
+
+    // Position and byte of the first difference, byte 15 when there is none
+    always_comb begin
+      fence_j[i] = 4'd15;
+      fence_f[i] = all_settled ? value_byte[KEY_BYTES-1] : 8'd0;
+      for (int b = 0; b < KEY_BYTES; b++) begin
+        if (first[b]) begin
+          fence_j[i] = fence_j[i] & 4'(b);
+        end
+        fence_f[i] = fence_f[i] | (value_byte[b] & {8{first[b]}});
+      end
+    end
+  end
+
+  // P3 register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= decode_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compare_header <= decode_header;
+    compare_query <= decode_query;
+    compare_below <= below;
+    compare_above <= above;
+    compare_fence_j <= fence_j;
+    compare_fence_f <= fence_f;
+  end
+
+endmodule
