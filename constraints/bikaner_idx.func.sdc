@@ -77,8 +77,9 @@ set_output_delay {*}$register -min 0 [get_ports {scan_out[8]}]
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$register 0 [get_ports rst_reg_n]
 # The raw reset pins assert asynchronously. They reach only the clears of their
-# synchronizers and the gates on the boundary handshakes, so they are bounded to
-# 1100 ps from the pin and have no hold check. The bound takes in an output's
-# external delay, which leaves the configuration port's handshakes 200 ps on chip.
+# synchronizers and the gates on the boundary handshakes, so they get a bound of
+# 1100 ps from the pin. The bound takes in an output's external delay, which
+# leaves the configuration port's handshakes 200 ps on chip.
 set_max_delay 1100 -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
+# An asynchronous assertion has no hold or removal relation to either clock.
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
