@@ -56,13 +56,31 @@ module idx_compare
       end
     end
 
+    // Decision as a tree over bytes: a span is settled when all its bytes are, and otherwise
+    // takes unknown and greater from its first unsettled byte. Four levels for sixteen bytes.
     logic all_settled;
     logic undecided;
     logic larger;
 
-    assign all_settled = &settled;
-    assign undecided = |(first & ~known);
-    assign larger = |(first & known & greater);
+    always_comb begin
+      logic [KEY_BYTES-1:0] span_settled;
+      logic [KEY_BYTES-1:0] span_unknown;
+      logic [KEY_BYTES-1:0] span_greater;
+      span_settled = settled;
+      span_unknown = ~known;
+      span_greater = known & greater;
+      for (int width = KEY_BYTES / 2; width >= 1; width = width / 2) begin
+        for (int j = 0; j < width; j++) begin
+          span_unknown[j] = span_unknown[2*j] || (span_settled[2*j] && span_unknown[2*j+1]);
+          span_greater[j] = span_greater[2*j] || (span_settled[2*j] && span_greater[2*j+1]);
+          span_settled[j] = span_settled[2*j] && span_settled[2*j+1];
+        end
+      end
+      all_settled = span_settled[0];
+      undecided = span_unknown[0];
+      larger = span_greater[0];
+    end
+
     assign above[i] = larger;
     assign below[i] = !undecided && !larger;
 

@@ -54,7 +54,7 @@ module idx_lane
   logic                        loop_continue;
   query_t                      loop_query;
   logic                        write_pending;
-  logic [WRITE_COUNT_BITS-1:0] write_count;
+  logic [WRITE_COUNT_BITS-1:0] write_count_next;
   logic                        admit_valid;
   logic                        admit_root;
   query_t                      admit_query;
@@ -77,7 +77,7 @@ module idx_lane
     .loop_continue (loop_continue),
     .loop_query    (loop_query),
     .write_pending (write_pending),
-    .write_count   (write_count),
+    .write_count_next (write_count_next),
     .admit_valid   (admit_valid),
     .admit_root    (admit_root),
     .admit_query   (admit_query)
@@ -85,7 +85,9 @@ module idx_lane
 
   // P0 pins and P1 read
   logic                 node_valid;
-  logic [NODE_BITS-1:0] node_line;
+  header_t              node_header;
+  logic [23:0]          node_stored [SEPARATORS];
+  logic [KEY_BYTES-1:0] node_covered [SEPARATORS];
   query_t               node_query;
 
   idx_node_read u_read (
@@ -98,13 +100,15 @@ module idx_lane
     .reinj_data      (reinj_data),
     .node_write_done (node_write_done),
     .write_pending   (write_pending),
-    .write_count     (write_count),
+    .write_count_next (write_count_next),
     .loop_continue   (loop_continue),
     .admit_valid     (admit_valid),
     .admit_root      (admit_root),
     .admit_query     (admit_query),
     .node_valid      (node_valid),
-    .node_line       (node_line),
+    .node_header     (node_header),
+    .node_stored     (node_stored),
+    .node_covered    (node_covered),
     .node_query      (node_query)
   );
 
@@ -119,7 +123,9 @@ module idx_lane
     .clk           (clk),
     .rst_n         (rst_n),
     .node_valid    (node_valid),
-    .node_line     (node_line),
+    .node_header   (node_header),
+    .node_stored   (node_stored),
+    .node_covered  (node_covered),
     .node_query    (node_query),
     .decode_valid  (decode_valid),
     .decode_header (decode_header),

@@ -30,7 +30,7 @@ module idx_lane_entry
   input  logic                        loop_continue,
   input  query_t                      loop_query,
   input  logic                        write_pending,
-  input  logic [WRITE_COUNT_BITS-1:0] write_count,
+  input  logic [WRITE_COUNT_BITS-1:0] write_count_next,
 
   // P0 query
   output logic                        admit_valid,
@@ -53,10 +53,18 @@ module idx_lane_entry
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_valid) begin
-      entry_q <= {entry_key, entry_tag, entry_seq};
-    end
+  // The valid input gates the register's clock, so that it needs no fanout tree to 152 enables.
+  logic entry_gated_clk;
+
+  idx_clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    (entry_valid),
+    .scan_en   (scan_en),
+    .gated_clk (entry_gated_clk)
+  );
+
+  always_ff @(posedge entry_gated_clk) begin
+    entry_q <= {entry_key, entry_tag, entry_seq};
   end
 
   // Re-injection receiver
@@ -114,7 +122,17 @@ module idx_lane_entry
   assign take_queue = slot_free && !reinj_full && !queue_empty;
   assign take_bypass = slot_free && !reinj_full && queue_empty && entry_valid_q;
   assign queue_push = entry_valid_q && !take_bypass;
-  assign stale = (reinj_write_count != write_count);
+
+  // Stale check, registered off the SRAM address path. It compares against the count as it
+  // will be after this edge, and takes the count of a completing message from the bus.
+  logic [WRITE_COUNT_BITS-1:0] incoming_write_count;
+
+  assign incoming_write_count = (reinj_beat && reinj_last) ? reinj_data[WRITE_COUNT_BITS-1:0]
+                                                           : reinj_write_count;
+
+  always_ff @(posedge clk) begin
+    stale <= (incoming_write_count != write_count_next);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

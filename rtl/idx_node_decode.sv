@@ -11,7 +11,9 @@ module idx_node_decode
   input  logic                 rst_n,
 
   input  logic                 node_valid,
-  input  logic [NODE_BITS-1:0] node_line,
+  input  header_t              node_header,
+  input  logic [23:0]          node_stored [SEPARATORS],
+  input  logic [KEY_BYTES-1:0] node_covered [SEPARATORS],
   input  query_t               node_query,
 
   output logic                 decode_valid,
@@ -51,25 +53,24 @@ module idx_node_decode
     end
   end
 
-  // Separator elements: the three stored bytes placed at p, p+1 and p+2
+  // Separator elements: the three stored bytes placed at p, p+1 and p+2. The position comes
+  // as its coverage mask, so p == b is covered at b and not at b-1.
   for (genvar k = 0; k < SEPARATORS; k++) begin : g_place
-    logic [SEPARATOR_BITS-1:0] separator;
-    logic [3:0] position;
-    logic [7:0] stored [3];
+    logic [7:0]           stored [3];
+    logic [KEY_BYTES-1:0] starts;
 
-    assign separator = node_line[HEADER_BITS + SEPARATOR_BITS*k +: SEPARATOR_BITS];
-    assign position = separator[3:0];
-    assign stored[0] = separator[27:20];
-    assign stored[1] = separator[19:12];
-    assign stored[2] = separator[11:4];
+    assign stored[0] = node_stored[k][23:16];
+    assign stored[1] = node_stored[k][15:8];
+    assign stored[2] = node_stored[k][7:0];
+    assign starts = node_covered[k] & ~{1'b0, node_covered[k][KEY_BYTES-1:1]};
 
     always_comb begin
+      covered[0][k+1] = node_covered[k];
       for (int b = 0; b < KEY_BYTES; b++) begin
-        covered[0][k+1][KEY_BYTES-1-b] = (position <= 4'(b));
         known[0][k+1][KEY_BYTES-1-b] = 1'b0;
         value[0][k+1][KEY_BITS-1-8*b -: 8] = 8'd0;
         for (int d = 0; d < 3; d++) begin
-          if (b >= d && position == 4'(b - d)) begin
+          if (b >= d && starts[KEY_BYTES-1-b+d]) begin
             known[0][k+1][KEY_BYTES-1-b] = 1'b1;
             value[0][k+1][KEY_BITS-1-8*b -: 8] = stored[d];
           end
@@ -108,7 +109,7 @@ module idx_node_decode
   end
 
   always_ff @(posedge clk) begin
-    decode_header <= node_line[HEADER_BITS-1:0];
+    decode_header <= node_header;
     decode_query <= node_query;
     for (int i = 0; i < SEPARATORS; i++) begin
       decode_value[i] <= value[LEVELS][i+1];

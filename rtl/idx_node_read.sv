@@ -2,7 +2,9 @@
 // The P0 address goes straight to the pins of the three SRAM slices, which capture it at the
 // end of P0. A node write waits in its seven-beat buffer until the loop leaves P0 free, then
 // writes all three slices in one cycle and counts in the node-write count. P1 takes the line
-// into the node register and, for a query that starts at the root, derives the root fence.
+// into the node register, turns each separator's position into a mask of the bytes at or after
+// it (the rebuild's selects, decoded here because P1 has the time), and, for a query that starts
+// at the root, derives the root fence.
 module idx_node_read
   import idx_pkg::*;
 (
@@ -17,7 +19,7 @@ module idx_node_read
   input  logic [63:0]                 reinj_data,
   output logic                        node_write_done,
   output logic                        write_pending,
-  output logic [WRITE_COUNT_BITS-1:0] write_count,
+  output logic [WRITE_COUNT_BITS-1:0] write_count_next,
 
   // P0 query
   input  logic                        loop_continue,
@@ -27,7 +29,9 @@ module idx_node_read
 
   // Node register
   output logic                        node_valid,
-  output logic [NODE_BITS-1:0]        node_line,
+  output header_t                     node_header,
+  output logic [23:0]                 node_stored [SEPARATORS],
+  output logic [KEY_BYTES-1:0]        node_covered [SEPARATORS],
   output query_t                      node_query
 );
 
@@ -38,6 +42,7 @@ module idx_node_read
   logic        write_gated_clk;
   logic        write_beat;
   logic        take_write;
+  logic [WRITE_COUNT_BITS-1:0] write_count;
 
   assign write_beat = reinj_valid && reinj_write;
 
@@ -66,6 +71,7 @@ module idx_node_read
   end
 
   assign take_write = write_pending && !loop_continue;
+  assign write_count_next = write_count + WRITE_COUNT_BITS'(take_write);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -78,9 +84,7 @@ module idx_node_read
       end else if (take_write) begin
         write_pending <= 1'b0;
       end
-      if (take_write) begin
-        write_count <= write_count + 1'b1;
-      end
+      write_count <= write_count_next;
       node_write_done <= take_write;
     end
   end
@@ -147,8 +151,23 @@ module idx_node_read
     end
   end
 
+  // Byte b (bit 15-b) is covered when the separator's position is at most b.
+  logic [KEY_BYTES-1:0] covered [SEPARATORS];
+
+  always_comb begin
+    for (int k = 0; k < SEPARATORS; k++) begin
+      for (int b = 0; b < KEY_BYTES; b++) begin
+        covered[k][KEY_BYTES-1-b] = (sram_read[HEADER_BITS + SEPARATOR_BITS*k +: 4] <= 4'(b));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    node_line <= sram_read[NODE_BITS-1:0];
+    node_header <= sram_read[HEADER_BITS-1:0];
+    for (int k = 0; k < SEPARATORS; k++) begin
+      node_stored[k] <= sram_read[HEADER_BITS + SEPARATOR_BITS*k + 4 +: 24];
+      node_covered[k] <= covered[k];
+    end
     node_query <= read_query;
     if (read_root) begin
       node_query.fence_j <= root_fence_j;

@@ -7,7 +7,6 @@ package idx_pkg;
   localparam int KEY_BITS = 128;
   localparam int SEPARATOR_BITS = 28;
   localparam int HEADER_BITS = 48;
-  localparam int NODE_BITS = HEADER_BITS + SEPARATORS * SEPARATOR_BITS;
   localparam int LINE_BITS = 384;
   localparam int SLICE_BITS = 128;
   localparam int NODE_INDEX_BITS = 8;
