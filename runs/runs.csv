@@ -3,3 +3,4 @@ lane-r1,idx_lane,detailed placement,69.8,0,-4.6,-,-,7630,-
 lane-r2,idx_lane,detailed placement,76.9,0,-8.0,-,-,7648,18721
 top-r0,bikaner_idx,synthesis,-227,-,-,-,-,-,23273
 top-r1,bikaner_idx,synthesis,-4,-,-,-,-,5559,22906
+lane-r3,idx_lane,detailed placement,73.6,0,-7.2,-,-,7761,19133
