@@ -44,8 +44,8 @@ The paths that will lose most when the tree, hold buffers and routing come are:
 * P1 to P2, ``u_read.node_line[49]`` to ``u_decode.decode_value[121]`` (+73.6 ps):
   the separator rebuild. After the node register and its decode (an AND2 and two
   NANDs) the path is a chain of twelve OA332/AO32 cells, one for each separator,
-  that carries the predecessor's known bytes forward. The chain alone takes about
-  600 ps. It is written as a ripple in the RTL, and a prefix tree over the eleven
+  that carries the predecessor's known bytes forward. The chain takes 667 ps of
+  the path. It is written as a ripple in the RTL, and a prefix tree over the eleven
   separators would take it to four or five levels. ``decode_known`` has the same
   chain (+81.1 ps).
 * P2 to P3, ``u_decode`` to ``u_compare.compare_below[0]`` (+119.3 ps) and 19 of
