@@ -7,6 +7,8 @@ module bikaner_idx_tb;
   localparam int MAX_NODES = 1280;
   localparam int MAX_REGS = 1024;
   localparam logic [43:0] MASK44 = {44{1'b1}};
+  localparam int SEPARATORS = 12;
+  localparam logic [31:0] CONFIG_VALUE = {25'd0, 3'd3, 4'(SEPARATORS)};
 
   // register map
   localparam logic [15:0] CONFIG = 16'h0000;
@@ -311,6 +313,8 @@ module bikaner_idx_tb;
     if (first_failure == "")
       first_failure = what;
     $error("%s (cycle %0d)", what, cycle);
+    if (failures == 100)
+      finish_run();
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -346,6 +350,11 @@ module bikaner_idx_tb;
   end
 
   assign core_in_reset = !rst_n || !core_sync[2];
+
+  longint core_release_cycle = -1;
+
+  always @(negedge core_in_reset)
+    core_release_cycle = cycle;
 
   // boundary handshakes follow the core reset pin and stay low until the release
   always @(posedge clk) begin
@@ -439,7 +448,9 @@ module bikaner_idx_tb;
   // Configuration master
   // ---------------------------------------------------------------------------------------
 
-  longint last_write_taken_cycle;
+  longint last_write_taken_cycle = -1;
+  longint last_read_taken_cycle = -1;
+  longint commit_taken_cycle = -1;
 
   // Tasks drive a little after the edge: the simulator may resume them ahead of the
   // edge-triggered blocks that sample the same signals.
@@ -475,6 +486,8 @@ module bikaner_idx_tb;
       end
     end
     last_write_taken_cycle = cycle;
+    if ({addr[15:2], 2'b00} == NODE_COMMIT)
+      commit_taken_cycle = cycle;
     settle();
     cfg_awvalid <= 1'b0;
     cfg_wvalid <= 1'b0;
@@ -522,6 +535,7 @@ module bikaner_idx_tb;
         return;
       end
     end
+    last_read_taken_cycle = cycle;
     settle();
     cfg_arvalid <= 1'b0;
     waited = 0;
@@ -671,6 +685,7 @@ module bikaner_idx_tb;
   int     results_total = 0;
   longint result_cycles [$];
   int     latencies [$];
+  longint accept_cycles [$];
   int     latency_max = 0;
   int     error_results [4];
   int     alt_results = 0;
@@ -714,7 +729,7 @@ module bikaner_idx_tb;
       return data[43:0] === expected[43:0];
     lane = int'(expected[61:60]);
     first = 0;
-    foreach (leaf_history[lane][i])
+    for (int i = 0; i < leaf_history[lane].size(); i++)
       if (leaf_history[lane][i].since <= accepted)
         first = i;
     for (int i = first; i < leaf_history[lane].size(); i++) begin
@@ -778,6 +793,7 @@ module bikaner_idx_tb;
         latency = int'(cycle - accepted);
         check_result(result_data, q, accepted);
         latencies.push_back(latency);
+        accept_cycles.push_back(accepted);
         if (latency > latency_max)
           latency_max = latency;
         nfetch_sum += int'(q_nfetch[q]);
@@ -927,7 +943,7 @@ module bikaner_idx_tb;
     if (board_query.size() != 0)
       fail($sformatf("%0d accepted queries never got a result", board_query.size()));
 
-    read_expect(CONFIG, 32'h0000_003B, "CONFIG");
+    read_expect(CONFIG, CONFIG_VALUE, "CONFIG");
     read_value(STATUS, value);
     if (value[2:0] != 3'b100)
       fail($sformatf("STATUS %h at the end, expected idle, no commit, out of reset", value));
@@ -1011,6 +1027,559 @@ module bikaner_idx_tb;
     $display("FIGURE latency_cycles %0d", latency_max);
   endtask
 
+
+  // ---------------------------------------------------------------------------------------
+  // Register map checks
+  // ---------------------------------------------------------------------------------------
+
+  function automatic logic [31:0] field_mask(input logic [15:0] addr);
+    logic [15:0] offset;
+    if (addr >= LANE_REGS && addr < LANE_REGS + 16'h80) begin
+      offset = (addr - LANE_REGS) & 16'h1F;
+      case (offset)
+        16'h00, 16'h0C: return 32'hFFFF_FFFF;
+        16'h04, 16'h10: return 32'h0000_0FFF;
+        16'h08: return 32'h0000_001F;
+        default: return 32'd0;
+      endcase
+    end
+    if (addr >= NODE_WORD && addr < NODE_WORD + 16'h30)
+      return 32'hFFFF_FFFF;
+    return 32'd0;
+  endfunction
+
+  task automatic expect_slverr(input logic [15:0] addr);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    cfg_read(addr, data, resp, done);
+    if (!done || resp != 2'b10 || data != 32'd0)
+      fail($sformatf("read of unmapped %h gave %h resp %0d, expected zero with SLVERR", addr, data,
+                     resp));
+    cfg_write(addr, 32'hFFFF_FFFF, 4'hF, resp, done);
+    if (!done || resp != 2'b10)
+      fail($sformatf("write to unmapped %h answered %0d, expected SLVERR", addr, resp));
+  endtask
+
+  task automatic register_checks();
+    logic [31:0] old_value;
+    logic [31:0] data;
+    logic [1:0] write_resp;
+    logic [1:0] read_resp;
+    bit write_done;
+    bit read_done;
+
+    read_expect(CONFIG, CONFIG_VALUE, "CONFIG");
+    read_expect(CONFIG | 16'h3, CONFIG_VALUE, "CONFIG at byte address 3");
+    read_value(STATUS, data);
+    if (data[2:0] != 3'b100 || data[7:4] != 4'd0)
+      fail($sformatf("STATUS %h before traffic, expected idle", data));
+
+    // what regs.hex wrote reads back, within each field
+    for (int i = 0; i < reg_total; i++)
+      read_expect(reg_lines[i][47:32], reg_lines[i][31:0] & field_mask(reg_lines[i][47:32]),
+                  $sformatf("register %h", reg_lines[i][47:32]));
+
+    // unused bits read as zero
+    write_ok(LANE_REGS + 16'h64, 32'hFFFF_FFFF);
+    read_expect(LANE_REGS + 16'h64, 32'h0000_0FFF, "LEAF_BASE_HI[3] after all ones");
+    write_ok(LANE_REGS + 16'h68, 32'hFFFF_FFFF);
+    read_expect(LANE_REGS + 16'h68, 32'h0000_001F, "LEAF_SHIFT[3] after all ones");
+
+    // byte strobes
+    write_ok(NODE_WORD + 16'd20, 32'h1122_3344);
+    cfg_write(NODE_WORD + 16'd20, 32'hA5A5_A5A5, 4'b0010, write_resp, write_done);
+    read_expect(NODE_WORD + 16'd20, 32'h1122_A544, "NODE_WORD5 after a one-byte write");
+    cfg_write(NODE_WORD + 16'd20, 32'h5A5A_5A5A, 4'b1001, write_resp, write_done);
+    read_expect(NODE_WORD + 16'd20, 32'h5A22_A55A, "NODE_WORD5 after a two-byte write");
+
+    // unmapped addresses
+    expect_slverr(16'h0008);
+    expect_slverr(16'h0024);
+    expect_slverr(16'h0114);
+    expect_slverr(16'h0180);
+    expect_slverr(16'h0234);
+    expect_slverr(16'hFFFC);
+    read_expect(CONFIG, CONFIG_VALUE, "CONFIG after writes to unmapped addresses");
+
+    // a read taken in the cycle of a write to the same register returns the old value
+    write_ok(NODE_WORD + 16'd24, 32'h0BAD_F00D);
+    old_value = 32'h0BAD_F00D;
+    fork
+      cfg_write(NODE_WORD + 16'd24, 32'h600D_CAFE, 4'hF, write_resp, write_done);
+      cfg_read(NODE_WORD + 16'd24, data, read_resp, read_done);
+    join
+    if (last_read_taken_cycle <= last_write_taken_cycle) begin
+      if (data !== old_value)
+        fail($sformatf("read taken with or before the write returned %h, expected the old %h",
+                       data, old_value));
+    end else if (data !== 32'h600D_CAFE) begin
+      fail($sformatf("read taken after the write returned %h, expected %h", data, 32'h600D_CAFE));
+    end
+    $display("read and write of one register: read taken at cycle %0d, write at %0d",
+             last_read_taken_cycle, last_write_taken_cycle);
+
+    // back to the case's registers
+    load_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Traffic control
+  // ---------------------------------------------------------------------------------------
+
+  task automatic start_traffic(input bit wrap);
+    next_query = 0;
+    inject_limit = MAX_QUERIES;
+    inject_wrap = wrap;
+    inject_on = 1'b1;
+  endtask
+
+  task automatic stop_traffic(input int limit);
+    inject_on = 1'b0;
+    inject_wrap = 1'b0;
+    wait_drained(limit);
+  endtask
+
+  // Present only queries that need no fetch, and wait until every query taken before has
+  // finished, so that no fetch is in flight while the registers are being reset.
+  task automatic quiet_fetches();
+    int taken_before;
+    int waited = 0;
+    inject_nofetch_only = 1'b1;
+    taken_before = accepted_total + (presented_query >= 0 ? 1 : 0);
+    while (results_total + dropped_total < taken_before && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    while (memory_outstanding != 0 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 20000)
+      fail("queries with fetches did not finish before the register reset");
+  endtask
+
+  // reset pulses placed right after an edge at which a transfer is pending
+  task automatic core_reset_pending_query(input int cycles);
+    int tries = 0;
+    forever begin
+      @(posedge clk);
+      #(period_ns * 0.3);
+      if (query_valid && query_ready)
+        break;
+      if (++tries > 5000) begin
+        fail("no query transfer pending to cut with the core reset");
+        break;
+      end
+    end
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_core_running();
+    while (core_in_reset)
+      @(posedge clk);
+    repeat (2) @(posedge clk);
+  endtask
+
+  logic [399:0] cut_line;
+
+  task automatic begin_update();
+    bit done;
+    longint answered;
+    if (update_total > 0) begin
+      update_start_cycle = cycle;
+      for (int i = 0; i + 1 < update_total; i++) begin
+        commit_node(update_lines[i], done, answered);
+        if (!done)
+          fail($sformatf("update commit %0d did not complete", i));
+      end
+      cut_line = update_lines[update_total - 1];
+    end else begin
+      cut_line = node_lines[0];
+    end
+  endtask
+
+  task automatic update_finished(input longint answered);
+    if (update_total > 0 && update_done_cycle < 0)
+      update_done_cycle = answered;
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------------------
+
+  task automatic run_directed();
+    int bursts_before;
+    int nfetch_before;
+    register_checks();
+    run_all_queries(50000);
+    if (memory_bursts != nfetch_sum)
+      fail($sformatf("%0d fetch bursts for %0d full-key visits in the model", memory_bursts,
+                     nfetch_sum));
+    $display("directed: %0d results, %0d bursts", results_total, memory_bursts);
+
+    // again, with error responses on a quarter of the bursts
+    check_fetch_count = 1'b0;
+    bursts_before = memory_bursts;
+    nfetch_before = nfetch_sum;
+    errors_allowed = 1'b1;
+    error_percent = 25;
+    run_all_queries(50000);
+    error_percent = 0;
+    if (memory_bursts - bursts_before > nfetch_sum - nfetch_before)
+      fail($sformatf("%0d bursts with error responses on, more than the model's %0d",
+                     memory_bursts - bursts_before, nfetch_sum - nfetch_before));
+    final_checks();
+    $display("FIGURE fetch_error_results %0d", error_results[0] + error_results[1] +
+             error_results[2] + error_results[3]);
+  endtask
+
+  task automatic run_flood();
+    longint from_cycle;
+    longint to_cycle;
+    real rate;
+    run_all_queries(100000);
+    rate = steady_rate(from_cycle, to_cycle);
+    final_checks();
+    $display("FIGURE flood_lookups_per_kcycle %0.1f", rate);
+    $display("FIGURE flood_fetch_bursts %0d", memory_bursts);
+  endtask
+
+  int commit_held_seen = 0;
+  int status_polls = 0;
+  bit poll_status = 1'b0;
+
+  task automatic status_poller();
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    while (poll_status) begin
+      cfg_read(STATUS, data, resp, done);
+      status_polls++;
+      if (done && data[7:4] != 4'd0)
+        commit_held_seen++;
+      repeat (10) @(posedge clk);
+    end
+  endtask
+
+  task automatic run_update();
+    bit done;
+    longint answered;
+    int waited = 0;
+    int commits = 0;
+    if (update_total == 0)
+      fail("the update case holds no update_nodes.hex");
+    check_fetch_count = 1'b0;
+    start_traffic(1'b1);
+
+    // commit while queries are parked
+    while (memory_outstanding < 4 && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    $display("update: committing with %0d fetches outstanding at cycle %0d", memory_outstanding,
+             cycle);
+    update_start_cycle = cycle;
+    for (int i = 0; i < update_total; i++) begin
+      commit_node(update_lines[i], done, answered);
+      if (!done)
+        fail($sformatf("update commit %0d did not complete", i));
+    end
+    update_done_cycle = answered;
+    $display("update: new tree complete at cycle %0d", update_done_cycle);
+
+    // a steady stream of commits to the updated lane
+    poll_status = 1'b1;
+    fork
+      status_poller();
+    join_none
+    repeat (6) begin
+      for (int i = 0; i < update_total; i++) begin
+        commit_node(update_lines[i], done, answered);
+        commits++;
+      end
+    end
+    poll_status = 1'b0;
+    repeat (query_total) @(posedge clk);
+    stop_traffic(100000);
+    final_checks();
+    $display("FIGURE restarts %0d", restarts_read);
+    $display("FIGURE commit_held_seen %0d", commit_held_seen);
+    $display("update: %0d commits in the stream, STATUS read %0d times", commits, status_polls);
+  endtask
+
+  task automatic run_core_reset();
+    bit done;
+    longint answered;
+    int waited = 0;
+    logic [31:0] data;
+    logic [1:0] resp;
+    int results_before;
+
+    check_fetch_count = 1'b0;
+    start_traffic(1'b1);
+
+    // eight bursts outstanding, then the reset cuts a pending query transfer
+    while (memory_outstanding < 8 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (memory_outstanding < 8)
+      fail($sformatf("only %0d fetch bursts outstanding before the core reset", memory_outstanding));
+    $display("core reset 1 at cycle %0d with %0d bursts outstanding", cycle, memory_outstanding);
+    fork
+      core_reset_pending_query(16);
+      begin
+        repeat (6) @(posedge clk);
+        read_value(STATUS, data);
+        if (data[0] !== 1'b1)
+          fail($sformatf("STATUS %h during the core reset, bit 0 low", data));
+      end
+    join
+    wait_core_running();
+    results_before = results_total;
+    repeat (600) @(posedge clk);
+    if (results_total == results_before)
+      fail("no result in 600 cycles after the core reset");
+
+    // a read address held by fetch_arready low across a core reset
+    arready_block = 1'b1;
+    waited = 0;
+    while (fetch_arvalid !== 1'b1 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (fetch_arvalid !== 1'b1)
+      fail("no fetch request to hold across the core reset");
+    repeat (4) @(posedge clk);
+    $display("core reset 2 at cycle %0d with a read address waiting", cycle);
+    core_reset(10);
+    repeat (30) @(posedge clk);
+    arready_block = 1'b0;
+    wait_core_running();
+    repeat (400) @(posedge clk);
+
+    // a node commit cut after its third staging write
+    begin_update();
+    for (int k = 0; k < 3; k++)
+      write_ok(NODE_WORD + 16'(4 * k), cut_line[32*k +: 32]);
+    $display("core reset 3 at cycle %0d after three staging writes", cycle);
+    fork
+      core_reset(200);
+      begin
+        for (int k = 3; k < 12; k++)
+          write_ok(NODE_WORD + 16'(4 * k), cut_line[32*k +: 32]);
+        fork
+          cfg_write(NODE_COMMIT, {22'd0, cut_line[393:392], cut_line[391:384]}, 4'hF, resp, done);
+          begin
+            while (commit_taken_cycle < 0 || commit_taken_cycle < last_write_taken_cycle)
+              @(posedge clk);
+            repeat (4) @(posedge clk);
+            if (core_in_reset) begin
+              read_value(STATUS, data);
+              if (data[1:0] !== 2'b11)
+                fail($sformatf("STATUS %h with a commit held by the core reset", data));
+            end else begin
+              fail("the commit was taken after the core reset ended; the reset is too short");
+            end
+          end
+        join
+        answered = cycle;
+        if (!done || resp != 2'b00)
+          fail("commit cut by the core reset did not complete with OKAY");
+        else if (answered <= core_release_cycle || core_in_reset)
+          fail($sformatf("commit answered at cycle %0d, before the core reset ended", answered));
+        update_finished(answered);
+      end
+    join
+
+    // resets a few cycles after a commit is taken
+    for (int k = 1; k <= 16; k += 5) begin
+      wait_core_running();
+      repeat (100) @(posedge clk);
+      commit_taken_cycle = -1;
+      fork
+        begin
+          commit_node(cut_line, done, answered);
+          if (!done)
+            fail("commit with a core reset after it did not complete");
+          else if (answered <= core_release_cycle)
+            fail($sformatf("commit answered at cycle %0d, before the core reset ended", answered));
+        end
+        begin
+          while (commit_taken_cycle < 0)
+            @(posedge clk);
+          repeat (k) @(posedge clk);
+          $display("core reset %0d cycles after a commit, at cycle %0d", k, cycle);
+          core_reset(8);
+        end
+      join
+    end
+
+    wait_core_running();
+    repeat (1000) @(posedge clk);
+    stop_traffic(100000);
+    final_checks();
+    $display("FIGURE dropped_bursts %0d", memory_orphan_done);
+    $display("FIGURE dropped_queries %0d", dropped_total);
+  endtask
+
+  task automatic run_reg_reset();
+    bit done;
+    longint answered;
+    logic [31:0] data;
+    logic [1:0] resp;
+    int results_at_reset;
+    int results_during;
+
+    check_fetch_count = 1'b0;
+    check_counters = 1'b0;
+    start_traffic(1'b1);
+    repeat (1500) @(posedge clk);
+
+    // a register reset while a write waits, lookups going on
+    quiet_fetches();
+    results_at_reset = results_total;
+    fork
+      cfg_write(NODE_WORD, 32'h1234_5678, 4'hF, resp, done);
+      begin
+        while (cfg_awvalid !== 1'b1)
+          @(posedge clk);
+        $display("register reset 1 at cycle %0d with a write waiting", cycle);
+        reg_reset(12);
+      end
+    join
+    if (done)
+      fail("a write cut by the register reset was answered");
+    results_during = results_total - results_at_reset;
+    cfg_read(CONFIG, data, resp, done);
+    if (!done || data !== CONFIG_VALUE || resp !== 2'b00)
+      fail($sformatf("first read after the register reset gave %h resp %0d", data, resp));
+    read_expect(LANE_REGS, 32'd0, "LEAF_BASE_LO[0] after the register reset");
+    read_expect(NODE_WORD, 32'd0, "NODE_WORD0 after the register reset");
+    read_value(LOOKUP_COUNT, data);
+    if (data > 32'(results_total - results_at_reset))
+      fail($sformatf("LOOKUP_COUNT %0d after the register reset, only %0d results since", data,
+                     results_total - results_at_reset));
+    load_registers();
+    if (results_during == 0)
+      fail("no result during the register reset");
+    inject_nofetch_only = 1'b0;
+    repeat (1000) @(posedge clk);
+
+    // a commit cut after its third staging write
+    begin_update();
+    quiet_fetches();
+    for (int k = 0; k < 3; k++)
+      write_ok(NODE_WORD + 16'(4 * k), cut_line[32*k +: 32]);
+    $display("register reset 2 at cycle %0d after three staging writes", cycle);
+    reg_reset(6);
+    commit_node(cut_line, done, answered);
+    if (!done)
+      fail("commit after the register reset did not complete");
+    update_finished(answered);
+    load_registers();
+    inject_nofetch_only = 1'b0;
+    repeat (600) @(posedge clk);
+
+    // resets a few cycles after a commit is taken
+    for (int k = 0; k <= 12; k += 3) begin
+      quiet_fetches();
+      commit_taken_cycle = -1;
+      fork
+        commit_node(cut_line, done, answered);
+        begin
+          while (commit_taken_cycle < 0)
+            @(posedge clk);
+          repeat (k) @(posedge clk);
+          $display("register reset %0d cycles after a commit, at cycle %0d", k, cycle);
+          reg_reset(6);
+        end
+      join
+      commit_node(cut_line, done, answered);
+      if (!done)
+        fail("commit after the register reset did not complete");
+      load_registers();
+      inject_nofetch_only = 1'b0;
+      repeat (400) @(posedge clk);
+    end
+
+    repeat (1000) @(posedge clk);
+    stop_traffic(100000);
+    final_checks();
+  endtask
+
+  task automatic run_backpressure();
+    int accepted_then;
+    ready_block = 1'b1;
+    next_query = 0;
+    inject_limit = query_total;
+    inject_on = 1'b1;
+    repeat (1500) @(posedge clk);
+    accepted_then = accepted_total;
+    repeat (500) @(posedge clk);
+    if (accepted_total != accepted_then)
+      fail($sformatf("%0d queries taken in 500 cycles with the east port blocked and %0d in flight",
+                     accepted_total - accepted_then, accepted_then));
+    if (accepted_total - results_total > 256)
+      fail($sformatf("%0d queries in flight, more than the 256 sequence numbers",
+                     accepted_total - results_total));
+    $display("FIGURE backpressure_in_flight %0d", accepted_total - results_total);
+    ready_block = 1'b0;
+    ready_percent = 30;
+    repeat (3000) @(posedge clk);
+    ready_percent = 100;
+    wait_drained(100000);
+    inject_on = 1'b0;
+    final_checks();
+  endtask
+
+  task automatic run_slow_fetch();
+    longint from_cycle;
+    longint to_cycle;
+    real rate;
+    real beats_per_burst;
+    real bursts_per_lookup;
+    round_trip = 150;
+    run_all_queries(100000);
+    rate = steady_rate(from_cycle, to_cycle);
+    final_checks();
+    beats_per_burst = real'(memory_beats) / real'(memory_bursts > 0 ? memory_bursts : 1);
+    bursts_per_lookup = real'(memory_bursts) / real'(results_total);
+    $display("FIGURE lookups_per_kcycle_rt150 %0.1f", rate);
+    $display("FIGURE fetch_ids_busy_mean_rt150 %0.2f",
+             real'(busy_sum) / real'(busy_cycles > 0 ? busy_cycles : 1));
+    if (bursts_per_lookup > 0.0)
+      $display("FIGURE fetch_id_bound_per_kcycle_rt150 %0.1f",
+               8000.0 / ((150.0 + beats_per_burst) * bursts_per_lookup));
+  endtask
+
+  task automatic run_seven();
+    int in_a_row = 0;
+    while (in_a_row < query_total && lane_of(q_key[in_a_row]) == 2'd0)
+      in_a_row++;
+    if (in_a_row < 7)
+      fail($sformatf("the seven case starts with %0d queries to lane 0", in_a_row));
+    run_all_queries(20000);
+    final_checks();
+    for (int i = 0; i < 8 && i < latencies.size(); i++)
+      $display("seven: query %0d taken at cycle %0d, result after %0d cycles", i,
+               accept_cycles[i], latencies[i]);
+    for (int i = 0; i < 6 && i < latencies.size(); i++)
+      if (latencies[i] != 24)
+        fail($sformatf("query %0d of the seven took %0d cycles, expected 24", i, latencies[i]));
+    if (latencies.size() > 6) begin
+      if (latencies[6] != 36)
+        fail($sformatf("the seventh query took %0d cycles, expected 36 (24 and 12 for a slot)",
+                       latencies[6]));
+      $display("FIGURE seven_latency_cycles %0d", latencies[6]);
+    end
+    $display("FIGURE seven_latency_max_cycles %0d", latency_max);
+  endtask
+
   // ---------------------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------------------
@@ -1031,6 +1600,14 @@ module bikaner_idx_tb;
     case (test)
       "workload": run_workload();
       "latency": run_latency();
+      "directed": run_directed();
+      "flood": run_flood();
+      "update": run_update();
+      "core_reset": run_core_reset();
+      "reg_reset": run_reg_reset();
+      "backpressure": run_backpressure();
+      "slow_fetch": run_slow_fetch();
+      "seven": run_seven();
       default: begin
         $display("BENCH FAIL unknown run %s", test);
         $finish;

@@ -36,7 +36,7 @@ module fetch_memory (
   output int           violations
 );
 
-  localparam int SEPARATORS = 11;
+  localparam int SEPARATORS = 12;
 
   // full separators by {lane, fka, index}
   logic [127:0] records [logic [39:0]];
@@ -62,6 +62,7 @@ module fetch_memory (
   int     beat_id;
   bit     ar_waiting;
   bit     ar_orphan;
+  int     both_reset_edges;
   logic [43:0] held_addr;
   logic [3:0]  held_len;
   logic [2:0]  held_id;
@@ -178,6 +179,7 @@ module fetch_memory (
     beat_id = 0;
     ar_waiting = 1'b0;
     ar_orphan = 1'b0;
+    both_reset_edges = 0;
   end
 
   always @(posedge clk) begin : slave
@@ -200,6 +202,13 @@ module fetch_memory (
         violation($sformatf("request changed while waiting: %h/%0d/%0d became %h/%0d/%0d",
                             held_addr, held_len, held_id, araddr, arlen, arid));
     end
+    // power-up: AXI4 wants ARVALID low while the master is in reset
+    if (both_resets)
+      both_reset_edges++;
+    else
+      both_reset_edges = 0;
+    if (both_reset_edges > 2 && arvalid !== 1'b0)
+      violation("fetch_arvalid not low during a reset of both domains");
     if (checks_on && !both_resets && $isunknown({arvalid, rready}))
       violation("fetch_arvalid or fetch_rready unknown");
     if (checks_on && !rst_n && rready === 1'b1)
@@ -210,7 +219,7 @@ module fetch_memory (
     // a core reset orphans every burst outstanding
     if (core_in_reset) begin
       for (int i = 0; i < 8; i++)
-        foreach (pending[i][k])
+        for (int k = 0; k < pending[i].size(); k++)
           if (!pending[i][k].orphan) begin
             pending[i][k].orphan = 1'b1;
             orphan_bursts++;
@@ -218,7 +227,7 @@ module fetch_memory (
     end
 
     // read address handshake
-    if (arvalid === 1'b1 && arready) begin
+    if (arvalid === 1'b1 && arready && !both_resets) begin
       b.length = int'(arlen) + 1;
       b.sent = 0;
       b.due = cycle + longint'(round_trip);
@@ -300,7 +309,7 @@ module fetch_memory (
     rvalid <= beat_shown;
 
     outstanding = busy_count();
-    arready <= !arready_block && (($urandom % 100) < arready_percent);
+    arready <= !arready_block && !(!rst_n && !rst_reg_n) && (($urandom % 100) < arready_percent);
   end
 
 endmodule
