@@ -11,7 +11,7 @@ set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
 set core_rows 360
-set core_sites 2957
+set core_sites 3090
 set core_margin 1.08
 set routed_utilization 54
 
