@@ -29,6 +29,7 @@ Records
 * ``lane-r1.rst``: first placed lane, and why the SRAM gaps got rows
 * ``lane-r2.rst``: the lane outline, and the worst paths at placement
 * ``lane-r3.rst``: the landed lane RTL, its outline and worst paths
+* ``lane-r5.rst``: the lane after its path fixes, in a wider outline
 * ``top-r1.rst``: first top synthesis, and the bound on the reset pins
 * ``floorplan_check.rst``: the floorplan check seen to fail on mis-set settings and a damaged layout
 * ``global_place_gate.rst``: the global placement stage seen to fail on each of its faults
