@@ -6,3 +6,4 @@ top-r1,bikaner_idx,synthesis,-4,-,-,-,-,5559,22906
 lane-r3,idx_lane,detailed placement,73.6,0,-7.2,-,-,7761,19133
 lane-r4,idx_lane,detailed placement,75.1,0,-7.9,-,-,8131,22538
 lane-r5,idx_lane,detailed placement,49.1,0,-6.3,-,-,8132,22413
+top-r2,bikaner_idx,synthesis,-3,-,-,-,-,5623,23488

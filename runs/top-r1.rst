@@ -29,3 +29,6 @@ the period, so this figure waits for the lane's timing views.
 
 The top has 22,906 cells against the plan's 13,000. The locked size is 26,000,
 so this is within it, but it is 76% over the plan.
+
+The top RTL as of the lane's path fixes (``top-r2``) gives 23,488 cells with
+6,620 registers, 2.1% SLVT, and the same -3 ps on the same black-box scan path.
