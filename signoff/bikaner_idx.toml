@@ -18,6 +18,12 @@ sdc = ["constraints/bikaner_idx.func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/bikaner_idx.scan_shift.sdc"]
 
+# Every port is driven and loaded alike; the budgets are the locked ones
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]

@@ -19,6 +19,8 @@ sdc = ["constraints/idx_lane.scan_shift.sdc"]
 name = "*"
 input_ns = [0.0, 0.550]
 output_ns = [0.0, 0.550]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
 
 [[macro]]
 name = "fakeram_256x128"
