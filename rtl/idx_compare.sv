@@ -34,7 +34,6 @@ module idx_compare
     logic [KEY_BYTES-1:0] settled;
     logic [KEY_BYTES-1:0] greater;
     logic [KEY_BYTES-1:0] known;
-    logic [KEY_BYTES-1:0] first;
     logic [7:0]           value_byte [KEY_BYTES];
 
     always_comb begin
@@ -46,19 +45,10 @@ module idx_compare
       end
     end
 
-    // First byte that is not settled, one-hot
-    always_comb begin
-      for (int b = 0; b < KEY_BYTES; b++) begin
-        first[b] = !settled[b];
-        for (int a = 0; a < b; a++) begin
-          first[b] = first[b] && settled[a];
-        end
-      end
-    end
-
-    // Decision as a tree over bytes: a span is settled when all its bytes are, and otherwise
-    // takes unknown and greater from its first unsettled byte. Four levels for sixteen bytes.
-    logic all_settled;
+    // Tree over bytes, four levels for sixteen. A span is settled when all its bytes are, and
+    // otherwise takes unknown, greater, position and byte from its first unsettled byte. A span
+    // that is settled throughout carries its last byte, so a separator equal to the key gets
+    // the fence (15, byte 15).
     logic undecided;
     logic larger;
 
@@ -66,35 +56,37 @@ module idx_compare
       logic [KEY_BYTES-1:0] span_settled;
       logic [KEY_BYTES-1:0] span_unknown;
       logic [KEY_BYTES-1:0] span_greater;
+      logic [3:0]           span_position [KEY_BYTES];
+      logic [7:0]           span_byte [KEY_BYTES];
       span_settled = settled;
       span_unknown = ~known;
       span_greater = known & greater;
-      for (int width = KEY_BYTES / 2; width >= 1; width = width / 2) begin
-        for (int j = 0; j < width; j++) begin
+      for (int b = 0; b < KEY_BYTES; b++) begin
+        span_position[b] = 4'd0;
+        span_byte[b] = value_byte[b];
+      end
+      for (int width = 1; width < KEY_BYTES; width = width * 2) begin
+        for (int j = 0; j < KEY_BYTES / (2 * width); j++) begin
           span_unknown[j] = span_unknown[2*j] || (span_settled[2*j] && span_unknown[2*j+1]);
           span_greater[j] = span_greater[2*j] || (span_settled[2*j] && span_greater[2*j+1]);
+          if (span_settled[2*j]) begin
+            span_position[j] = span_position[2*j+1] | 4'(width);
+            span_byte[j] = span_byte[2*j+1];
+          end else begin
+            span_position[j] = span_position[2*j];
+            span_byte[j] = span_byte[2*j];
+          end
           span_settled[j] = span_settled[2*j] && span_settled[2*j+1];
         end
       end
-      all_settled = span_settled[0];
       undecided = span_unknown[0];
       larger = span_greater[0];
+      fence_j[i] = span_position[0];
+      fence_f[i] = span_byte[0];
     end
 
     assign above[i] = larger;
     assign below[i] = !undecided && !larger;
-
-    // Position and byte of the first difference, byte 15 when there is none
-    always_comb begin
-      fence_j[i] = 4'd15;
-      fence_f[i] = all_settled ? value_byte[KEY_BYTES-1] : 8'd0;
-      for (int b = 0; b < KEY_BYTES; b++) begin
-        if (first[b]) begin
-          fence_j[i] = fence_j[i] & 4'(b);
-        end
-        fence_f[i] = fence_f[i] | (value_byte[b] & {8{first[b]}});
-      end
-    end
   end
 
   // P3 register

@@ -69,6 +69,7 @@ module idx_lane_entry
 
   // Re-injection receiver
   logic         reinj_full;
+  logic         reinj_ready;
   logic [191:0] reinj_message;
   logic         reinj_gated_clk;
   logic         reinj_beat;
@@ -118,29 +119,28 @@ module idx_lane_entry
   logic stale;
 
   assign slot_free = !loop_continue && !write_pending;
-  assign take_reinj = slot_free && reinj_full;
-  assign take_queue = slot_free && !reinj_full && !queue_empty;
-  assign take_bypass = slot_free && !reinj_full && queue_empty && entry_valid_q;
+  assign take_reinj = slot_free && reinj_ready;
+  assign take_queue = slot_free && !reinj_ready && !queue_empty;
+  assign take_bypass = slot_free && !reinj_ready && queue_empty && entry_valid_q;
   assign queue_push = entry_valid_q && !take_bypass;
 
-  // Stale check, registered off the SRAM address path. It compares against the count as it
-  // will be after this edge, and takes the count of a completing message from the bus.
-  logic [WRITE_COUNT_BITS-1:0] incoming_write_count;
-
-  assign incoming_write_count = (reinj_beat && reinj_last) ? reinj_data[WRITE_COUNT_BITS-1:0]
-                                                           : reinj_write_count;
-
+  // Stale check, registered off the SRAM address path against the count as it will be after
+  // this edge. A message waits one cycle after its last beat, until the check has seen it.
   always_ff @(posedge clk) begin
-    stale <= (incoming_write_count != write_count_next);
+    stale <= (reinj_write_count != write_count_next);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reinj_full <= 1'b0;
-    end else if (reinj_beat && reinj_last) begin
-      reinj_full <= 1'b1;
-    end else if (take_reinj) begin
-      reinj_full <= 1'b0;
+      reinj_ready <= 1'b0;
+    end else begin
+      if (reinj_beat && reinj_last) begin
+        reinj_full <= 1'b1;
+      end else if (take_reinj) begin
+        reinj_full <= 1'b0;
+      end
+      reinj_ready <= reinj_full && !take_reinj;
     end
   end
 
@@ -202,7 +202,7 @@ module idx_lane_entry
     admit_root = 1'b0;
     admit_query = loop_query;
     if (!loop_continue) begin
-      if (reinj_full) begin
+      if (reinj_ready) begin
         admit_query.key = reinj_key;
         admit_query.tag = reinj_tag;
         admit_query.seq = reinj_seq;
