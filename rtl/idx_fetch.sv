@@ -134,7 +134,7 @@ module idx_fetch (
 
   // No other request takes an ID between the entry read and the AR load, so the ID chosen at
   // the read is still free.
-  id_free_at_load : assert property (@(posedge clk) disable iff (!both_rst_n)
+  id_free_at_load : assert property (@(posedge clk) disable iff (both_rst_n !== 1'b1)
     ar_load |-> !id_busy[operand_id]);
 
   always_ff @(posedge clk) begin
@@ -205,7 +205,7 @@ module idx_fetch (
     response_last <= fetch_rlast;
   end
 
-  response_on_busy_id : assert property (@(posedge clk) disable iff (!both_rst_n)
+  response_on_busy_id : assert property (@(posedge clk) disable iff (both_rst_n !== 1'b1)
     response_valid |-> (id_busy[response_id] && !id_done[response_id]));
 
   // ID table update
@@ -258,7 +258,7 @@ module idx_fetch (
     end
   end
 
-  release_of_done_id : assert property (@(posedge clk) disable iff (!rst_n)
+  release_of_done_id : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     release_valid |-> id_done[release_id]);
 
   always_ff @(posedge clk) begin

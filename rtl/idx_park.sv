@@ -71,10 +71,10 @@ module idx_park (
 
     assign receiver_buffer[lane] = message;
 
-    receiver_no_overwrite : assert property (@(posedge clk) disable iff (!rst_n)
+    receiver_no_overwrite : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(park_valid[lane] && receiver_full[lane]));
 
-    receiver_four_beats : assert property (@(posedge clk) disable iff (!rst_n)
+    receiver_four_beats : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       park_valid[lane] |-> (park_last[lane] == (receiver_beat[lane] == 2'd3)));
   end
 
@@ -144,10 +144,10 @@ module idx_park (
   end
 
   // allocate_entry needs no reset: every entry is free after a reset, so it names a free one.
-  free_list_no_underflow : assert property (@(posedge clk) disable iff (!rst_n)
+  free_list_no_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     write_request |-> (allocate_any && free_map[allocate_entry]));
 
-  free_list_no_double_free : assert property (@(posedge clk) disable iff (!rst_n)
+  free_list_no_double_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     free_valid |-> !free_map[free_entry]);
 
   // Fetch queue, in round-robin order of entry. The choice is registered, so it lags the
@@ -209,10 +209,10 @@ module idx_park (
   assign queue_valid = queue_choice_valid && !queue_granted;
   assign queue_entry = queue_choice;
 
-  fetch_queue_entry_free : assert property (@(posedge clk) disable iff (!rst_n)
+  fetch_queue_entry_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     write_request |-> !queued[allocate_entry]);
 
-  fetch_queue_choice_queued : assert property (@(posedge clk) disable iff (!rst_n)
+  fetch_queue_choice_queued : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     fetch_read_grant |-> queued[queue_choice]);
 
   // Port arbitration

@@ -147,7 +147,7 @@ module idx_resolve (
     end
   end
 
-  beat_on_open_id : assert property (@(posedge clk) disable iff (!rst_n)
+  beat_on_open_id : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     compare_valid |-> !id_done[compare_id]);
 
   // Take a completed ID in turn: the lowest one above the last taken, else the lowest
@@ -355,7 +355,7 @@ module idx_resolve (
                           next_fence_byte, next_fence_value, message_restarted,
                           message_write_count};
 
-  parked_pass_valid : assert property (@(posedge clk) disable iff (!rst_n)
+  parked_pass_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     message_valid |-> message_pass != 2'd0);
 
   // Final result to the reorder buffer
@@ -407,7 +407,7 @@ module idx_resolve (
     end
   end
 
-  credit_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  credit_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (reinj_credit & credit) == 4'b0000);
 
   // Node write handshake
