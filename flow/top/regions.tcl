@@ -1,0 +1,36 @@
+# Placement region of the fetch master and resolve unit, and soft blockages over the channels
+source flow/top/open.tcl
+open_stage 6_scan_swap
+
+# Cells of both units may stand nowhere else, while other cells may also use the region.
+set region [odb::dbRegion_create [block] midway]
+lassign $midway_region x0 y0 x1 y1
+odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+$region setRegionType INCLUSIVE
+set members 0
+foreach inst [[block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $midway_cells {
+        if {[string match $pattern $name]} {
+            $region addInst $inst
+            incr members
+            break
+        }
+    }
+}
+if {!$members} {
+    error "no cell matches $midway_cells"
+}
+puts [format "region midway: %d cells in %.2f %.2f %.2f %.2f" $members $x0 $y0 $x1 $y1]
+
+# channels between the lanes
+set lanes [lmap name {u_lane0 u_lane1 u_lane2 u_lane3} {[[block] findInst $name] getBBox}]
+lassign $lanes north_west north_east south_west south_east
+create_blockage -$channel_blockage -region [list \
+    [microns [$south_west xMin]] [microns [$south_west yMax]] \
+    [microns [$north_east xMax]] [microns [$north_east yMin]]]
+create_blockage -$channel_blockage -region [list \
+    [microns [$south_west xMax]] [microns [$south_west yMin]] \
+    [microns [$north_east xMin]] [microns [$north_east yMax]]]
+
+save_stage 7_regions

@@ -1,0 +1,139 @@
+# bikaner_idx layout settings, in um unless named otherwise
+
+set design bikaner_idx
+set mode_sdc constraints/bikaner_idx.func.sdc
+
+# lane views
+# Written by flow/lane_views.tcl from the lane's latest database, one Liberty a corner.
+set lane_master idx_lane
+set lane_views build/idx_lane/views
+set lane_lef $lane_views/idx_lane.lef
+set lane_lib $lane_views/idx_lane_SS.lib
+
+# floorplan
+# The die is sized around the lane cluster. A lane is 169.02 x 99.36 um (its LEF),
+# so the 2 x 2 cluster with its channels is 348.03 x 208.71 um. The west column
+# holds the query registers, hash and dispatch (12.42 um). The east column holds
+# the 33.25 um park SRAM, the reorder banks, the fetch master and the resolve
+# unit, about 3,000 um2 of cells, and the wiring of 900 SRAM pins (59.02 um).
+# That makes the die 419.472 um wide, and the 1.6 ratio makes it 262.17 um tall,
+# which leaves 26.73 um for each of the north and south strips. They are wider
+# than the 12 um that their east-west wiring needs, and take the park receivers,
+# the configuration slave and part of the reorder logic.
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+set die_width 419.472
+set die_height 262.17
+set aspect_ratio 1.6
+set core_margin 1.08
+set channel 9.99
+set west_column 12.42
+set east_column 59.022
+set strip 26.73
+
+# lanes
+# Lower-left corners. Lanes 2 and 3 are mirrored about x, so all four have their
+# channel side (clock, reset, scan and re-injection pins) on the horizontal channel.
+set lane_placement {
+    u_lane0 {12.42  136.08 R0}
+    u_lane1 {191.43 136.08 R0}
+    u_lane2 {12.42  26.73  MX}
+    u_lane3 {191.43 26.73  MX}
+}
+set lane_halo 1.08
+
+# top SRAMs, east column, against the core's east edge with their pins facing west
+# The park buffer ends level with the north lanes' outer edge. The reorder banks
+# stand one above the other near the south end, below the result pins.
+set park_master fakeram7_64x256
+set park_pattern {u_park.*}
+set park_top 235.44
+set reorder_master fakeregfile_128x64
+set reorder_pattern {u_reorder.g_bank\[([0-9])\].*}
+set reorder_bottom 32.13
+set reorder_gap 4.32
+set sram_orientation R0
+set sram_halo_x 1.08
+set sram_halo_y 1.08
+
+# routing
+set signal_layers M2-M7
+set top_routing_layer M7
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set clock_port clk
+set pin_regions {
+    left   {80 180}    {rst_n query_*}
+    right  {106 136}   {result_*}
+    top    {300 356}   {cfg_* clk_reg rst_reg_n}
+    bottom {60 120}    {test_mode scan_en scan_in* scan_out*}
+}
+# The fetch bus keeps one order, west to east from fetch_arvalid, which the ECO
+# repeats on the south edge above the same stretch of the east column.
+set fetch_order {
+    fetch_arvalid fetch_arready fetch_araddr[43:0] fetch_arlen[3:0] fetch_arid[2:0]
+    fetch_rvalid fetch_rready fetch_rdata[127:0] fetch_rid[2:0] fetch_rresp[1:0] fetch_rlast
+}
+set fetch_side top
+set fetch_start 371.436
+set fetch_pitch 0.192
+
+# power grid
+# Rails and the M5/M6 straps feed the top's own rows, as in a lane. M7 straps
+# cross the lanes and drop onto their M6 supply pins. M8 and M9 form the mesh
+# under the bumps, at a pitch that divides the 40 um bump pitch.
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.08}
+set strap_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 1.08}
+set strap_m7 {width 0.544 spacing 3.456 pitch 8.0 offset 2.0}
+set strap_m8 {width 1.6 spacing 2.4 pitch 8.0 offset 2.0}
+set strap_m9 {width 1.6 spacing 2.4 pitch 8.0 offset 0.2}
+set supply_pin_layer M9
+# V6 and V8 arrays at the default pitch break the via spacing rules.
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# bumps
+# One array a rail at 40 um, the ground array 20 um off the supply array in x and
+# y. Supply sites run from x = 29 to 389 and ground from 49 to 409, so both
+# arrays have sites over each lane's SRAM column and over the park SRAM, and the
+# ground array over the reorder banks too. Each bump is fed as points on the M9
+# straps of its net under its 16 um pad.
+set bump_pitch 40.0
+set bump_pad 16.0
+set bump_origin {VDD {29.0 20.0} VSS {49.0 40.0}}
+set bump_point_step 6.0
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# scan
+# Chains 0 to 7 are on clk and run through the top's segment before lane 0.
+# Chain 8 holds the clk_reg flops. Synchronizer flops stay plain.
+set scan_chains 8
+set scan_clock clk
+set register_chain 8
+set register_clock clk_reg
+set scan_enable scan_en
+set scan_input scan_in
+set scan_output scan_out
+set scan_excluded {*reset_sync*}
+
+# regions
+# The fetch master and the resolve unit stay midway down the east column, about
+# 131 um from the fetch pins on the north edge now and on the south edge after
+# the ECO.
+set midway_cells {u_fetch.* u_resolve.*}
+set midway_region {361.53 97.1 418.392 165.1}
+
+# Logic spilling out of the region took the east end of the horizontal channel,
+# whose wiring then had no tracks left. Soft blockages keep global placement out
+# of the channels and leave them to the repeaters that repair adds.
+set channel_blockage soft
+
+# placement
+set placement_density 0.55
