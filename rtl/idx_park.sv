@@ -154,7 +154,7 @@ module idx_park (
   // queue by a cycle: an entry written is offered a cycle later, and no entry is offered in
   // the cycle after a grant, when the registered choice may still name the granted entry.
   logic [63:0] queued;
-  logic [5:0]  queue_turn;
+  logic [63:0] queue_turn_mask;
   logic [63:0] queued_ahead;
   logic [5:0]  first_ahead;
   logic [5:0]  first_any;
@@ -163,7 +163,7 @@ module idx_park (
   logic        queue_choice_valid;
   logic        queue_granted;
 
-  assign queued_ahead = queued & ({64{1'b1}} << queue_turn);
+  assign queued_ahead = queued & queue_turn_mask;
 
   always_comb begin
     first_ahead = 6'd0;
@@ -187,7 +187,7 @@ module idx_park (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queued <= 64'd0;
-      queue_turn <= 6'd0;
+      queue_turn_mask <= {64{1'b1}};
       queue_choice_valid <= 1'b0;
       queue_granted <= 1'b0;
     end else begin
@@ -199,7 +199,7 @@ module idx_park (
         end
       end
       if (fetch_read_grant) begin
-        queue_turn <= queue_choice + 6'd1;
+        queue_turn_mask <= ({64{1'b1}} << queue_choice) << 1;
       end
       queue_choice_valid <= |queued;
       queue_granted <= fetch_read_grant;
