@@ -194,10 +194,10 @@ sequence number              query in        256      the result leaves at the e
 park reservation             query in        64       the final result is written into the reorder
                                                       buffer
 park receiver                lane            1        the top has written the park into its buffer
-re-injection receiver        resolve         1        the lane has taken the re-injection or write
+re-injection receiver        resolve         1        the lane has taken the re-injection
 result queue                 lane            4        the top moves a result out of the lane's queue
-fetch ID                     fetch           8        the last beat of its burst is taken, or for an
-                                                      orphaned ID its response has been dropped
+fetch ID                     fetch           8        resolve has taken the burst's counts, or for
+                                                      an orphaned ID its response has been dropped
 node write                   resolve         1        the lane reports the write done
 ===========================  ==============  =======  ==============================================
 
