@@ -92,7 +92,7 @@ def leaf_boundaries(keys, rng, low=10, high=16):
     return boundaries
 
 
-def grouped_tree(lane, boundaries, leaf_start, rng, fill3=(8, 12), fill2=(7, 12)):
+def grouped_tree(lane, boundaries, leaf_start, rng, fill3=(8, SEPARATORS + 1), fill2=(7, SEPARATORS + 1)):
     groups3 = split_sizes(len(boundaries) + 1, fill3[0], fill3[1], rng)
     groups2 = split_sizes(len(groups3), fill2[0], fill2[1], rng)
     return build_tree(lane, boundaries, leaf_start, FKA, groups3, groups2)
@@ -209,15 +209,15 @@ def flood_trees(seed):
     for lane in range(LANES):
         prefix = (rng.getrandbits(96) | 1 << 95) << 32
         keys = set()
-        while len(keys) < 4 * 12 * 9:
+        while len(keys) < 4 * 3 * (SEPARATORS + 1) * 9:
             key = prefix | rng.getrandbits(32)
             if lane_of(key) == lane:
                 keys.add(key)
         ordered = sorted(keys)
         boundaries = leaf_boundaries(ordered, rng, 3, 6)
         leaves = len(boundaries) + 1
-        groups3 = split_sizes(leaves, 7, 12, rng, parts=36)
-        groups2 = [3] * 12
+        groups3 = split_sizes(leaves, 6, SEPARATORS + 1, rng, parts=3 * (SEPARATORS + 1))
+        groups2 = [3] * (SEPARATORS + 1)
         tree = build_tree(lane, boundaries, 0x20000 + 0x8000 * lane, FKA, groups3, groups2)
         if tree.nodes[0].count() != SEPARATORS:
             raise AssertionError("flood root must be full")
@@ -296,16 +296,16 @@ def directed_case():
     cut_list = sorted(cuts) + [leaves]
     groups3 = []
     for start, end in zip(cut_list, cut_list[1:]):
-        groups3.extend(split_sizes(end - start, 6, 11, rng))
+        groups3.extend(split_sizes(end - start, 6, SEPARATORS, rng))
     groups2 = split_sizes(len(groups3), 5, 8, rng)
     tree0 = build_tree(0, boundaries, 0x00400, FKA, groups3, groups2)
     trees.append(tree0)
 
-    # lane 1: R7 node of eleven late-differing separators, wrapping leaf and fetch addresses
+    # lane 1: R7 node of twelve late-differing separators, wrapping leaf and fetch addresses
     # the node's fence is the hashed key below it, so that the parent decides early
     prefix = (rng.getrandbits(94) | 1 << 94) << 32
     r7 = set()
-    while len(r7) < 11:
+    while len(r7) < SEPARATORS:
         r7.add(fix_lane(prefix | rng.randrange(1 << 8, 1 << 32), 1))
     hashed = {random_key(rng, 1) for _ in range(60)}
     r7_fence = max(key for key in hashed if key < prefix)
@@ -313,19 +313,20 @@ def directed_case():
     index_of = {key: i for i, key in enumerate(lane1_keys)}
     start = index_of[r7_fence] + 1
     leaves = len(lane1_keys) + 1
-    groups3 = split_sizes(start, 5, 9, rng) + [12] + split_sizes(leaves - start - 12, 5, 9, rng)
+    groups3 = (split_sizes(start, 5, 9, rng) + [SEPARATORS + 1]
+               + split_sizes(leaves - start - SEPARATORS - 1, 5, 9, rng))
     groups2 = split_sizes(len(groups3), 3, 5, rng)
     tree1 = build_tree(1, lane1_keys, 0xFFFE0, FKA, groups3, groups2)
     trees.append(tree1)
 
     # lane 2: count 0 at the root and at the third level, count 13, count 15 below the root,
     # and child bases with unused high bits set
-    lane2_keys = sorted({random_key(rng, 2) for _ in range(25)})
-    groups3 = [1, 12, 1, 7, 5]
+    lane2_keys = sorted({random_key(rng, 2) for _ in range(SEPARATORS + 14)})
+    groups3 = [1, SEPARATORS + 1, 1, 7, 5]
     tree2 = build_tree(2, lane2_keys, 0x7A000, FKA, groups3, [5])
     tree2.nodes[0].child_base_high = 0xABC
     tree2.nodes[1].child_base_high = 0x5A3
-    tree2.nodes[3].count_field = 13
+    tree2.nodes[3].count_field = SEPARATORS + 1
     tree2.nodes[4].count_field = EMPTY_COUNT
     tree2.nodes[4].separators = []
     trees.append(tree2)
@@ -366,7 +367,7 @@ def directed_case():
             if lane_of(key) == 1:
                 r7_keys.append(key)
                 break
-    add("R7: eleven late-differing separators, one burst of eleven beats (arlen 10)", r7_keys)
+    add(f"R7: {SEPARATORS} late-differing separators, one burst of {SEPARATORS} beats (arlen {SEPARATORS - 1})", r7_keys)
 
     # R8
     r8_keys = [fix_lane(structured(r8_tenant, r8_object, 0x4000 + rng.randrange(0, 0x300 * 11)), 0)
@@ -389,7 +390,7 @@ def directed_case():
     add("lane 1: random keys, leaf numbers wrap at 2^20, leaf and fetch addresses wrap at 2^44",
         [random_key(rng, 1) for _ in range(10)] + [lane1_keys[i] for i in (0, 20, 40)])
     add("lane 2: count 0 root, count 0 and count 13 third-level nodes, count 15 below the root",
-        [random_key(rng, 2) for _ in range(16)] + [lane2_keys[i] for i in (0, 1, 2, 12, 13, 14)]
+        [random_key(rng, 2) for _ in range(16)] + [lane2_keys[i] for i in (0, 1, 2, 13, 14, 15)]
         + [fix_lane(0x10, 2), fix_lane(lane2_keys[0] - 16, 2)])
     add("lane 3: empty tree (root count 15)", [random_key(rng, 3) for _ in range(6)])
 
@@ -752,9 +753,9 @@ def main():
                  trees, flood_registers, tagged(flood_keys, 0xA000))
     flood.notes = [
         "Each lane's keys share a 12-byte prefix and differ in the last four bytes. Every root holds",
-        "eleven separators whose rebuilt values are known only in the prefix's first bytes, so each",
-        "query's root visit is undecided over separators 0 to 10 and fetches one 11-beat burst",
-        "(arlen 10). Keys below root separator 0 also fetch at the lower levels, because their fence",
+        f"{SEPARATORS} separators whose rebuilt values are known only in the prefix's first bytes, so",
+        f"each query's root visit is undecided over all of them and fetches one {SEPARATORS}-beat burst",
+        f"(arlen {SEPARATORS - 1}). Keys below root separator 0 also fetch at the lower levels, as their fence",
         "there is still the zero key.",
     ]
     cases.append(flood)

@@ -3,7 +3,7 @@
 from bisect import bisect_right
 from dataclasses import dataclass, field
 
-SEPARATORS = 11
+SEPARATORS = 12
 LANES = 4
 KEY_BYTES = 16
 EMPTY_COUNT = 15
