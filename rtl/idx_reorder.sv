@@ -176,8 +176,9 @@ module idx_reorder (
     end
   end
 
-  // Head of the return order. The two banks hold the even and the odd sequence numbers, so
-  // the next read is always at head_seq + 1 in bank 0 or at head_seq in bank 1.
+  // Head of the return order. The banks hold the even and the odd sequence numbers, so the
+  // valid bits of head_seq and head_seq + 1 lie at word head_seq_plus1[7:1] of the even bank
+  // and word head_seq[7:1] of the odd bank, one lookup in each.
 
   logic [7:0]         head_seq;
   logic [7:0]         head_seq_plus1;
