@@ -267,19 +267,24 @@ class Result:
 
 
 class Engine:
-    """What the lanes see: node lines per lane and the full-key records in DRAM."""
+    """What the lanes see: node lines per lane and the full-key records in DRAM.
 
-    def __init__(self, lines, records, registers):
+    error_beats holds (lane, full-key address, index) of separators whose beat the memory
+    answers with an error response.
+    """
+
+    def __init__(self, lines, records, registers, error_beats=()):
         self.lines = [dict(lines[lane]) for lane in range(LANES)]
         self.records = [dict(records[lane]) for lane in range(LANES)]
         self.registers = list(registers)
+        self.error_beats = set(error_beats)
 
     @classmethod
     def from_trees(cls, trees, registers):
         return cls([tree.lines() for tree in trees], [tree.records() for tree in trees], registers)
 
     def copy(self):
-        return Engine(self.lines, self.records, self.registers)
+        return Engine(self.lines, self.records, self.registers, self.error_beats)
 
     def commit(self, lane, index, line):
         self.lines[lane][index] = line
@@ -313,6 +318,9 @@ class Engine:
                 address = (registers.full_key_base + RECORD_BYTES * line.full_key_address
                            + BEAT_BYTES * lo) & ADDRESS_MASK
                 fetches.append(Fetch(index, address, hi - lo - 1, lo))
+                if any((lane, line.full_key_address, i) in self.error_beats for i in range(lo, hi)):
+                    visits.append(Visit(index, lo, hi, lo, fence_position, fence_value, marks))
+                    return Result(STATUS_FETCH_ERROR, lane, tag, 0, 0, visits, fetches)
                 record = self.records[lane][line.full_key_address]
                 fetched = [record[i] for i in range(lo, hi)]
                 at_most = [separator for separator in fetched if separator <= key]

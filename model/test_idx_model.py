@@ -298,6 +298,21 @@ def test_result_data_fields():
     assert result.data() == (lane_of(probe) << 60) | (0xA5A5 << 44) | (0x456 + (0x124 << 4))
 
 
+def test_fetch_error_ends_the_query():
+    late = [0x55] * 9
+    separators = [key(0x20), key(0x30, *late, 0x10), key(0x30, *late, 0x20), key(0x40)]
+    tree = two_level_stub(Node(3, separators, 0, 0x500, 0x77))
+    engine = single_lane_engine(tree, LaneRegisters(0x1000, 0, 0))
+    probe = key(0x30, *late, 0x30)
+    assert engine.lookup(probe).status == STATUS_FOUND
+    engine.error_beats = {(lane_of(probe), 0x77, 2)}
+    result = engine.lookup(probe, 0x77)
+    assert result.status == 2 and result.leaf_address == 0 and len(result.fetches) == 1
+    assert result.data() == (2 << 62) | (lane_of(probe) << 60) | (0x77 << 44)
+    engine.error_beats = {(lane_of(probe), 0x77, 3)}
+    assert engine.lookup(probe).status == STATUS_FOUND
+
+
 # generated cases
 
 def read_hex(path):
