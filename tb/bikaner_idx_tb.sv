@@ -134,6 +134,9 @@ module bikaner_idx_tb;
   int   memory_bursts;
   int   memory_beats;
   int   memory_outstanding;
+  logic [1:0]  watch_lane = 2'd0;
+  logic [23:0] watch_fka = 24'd0;
+  int   watch_outstanding;
   int   memory_error_bursts [4];
   int   memory_orphan_bursts;
   int   memory_orphan_done;
@@ -164,6 +167,9 @@ module bikaner_idx_tb;
     .arready_block   (arready_block),
     .rvalid_percent  (rvalid_percent),
     .error_percent   (error_percent),
+    .watch_lane      (watch_lane),
+    .watch_fka       (watch_fka),
+    .watch_outstanding (watch_outstanding),
     .bursts          (memory_bursts),
     .beats           (memory_beats),
     .outstanding     (memory_outstanding),
@@ -385,6 +391,7 @@ module bikaner_idx_tb;
   } leaf_state_t;
 
   leaf_state_t leaf_history [4][$];
+  logic [31:0] staging [12];
   logic [31:0] shadow_lo [4];
   logic [11:0] shadow_hi [4];
   logic [4:0]  shadow_shift [4];
@@ -398,6 +405,8 @@ module bikaner_idx_tb;
   endtask
 
   task automatic shadow_reset();
+    for (int k = 0; k < 12; k++)
+      staging[k] = 32'd0;
     for (int l = 0; l < 4; l++) begin
       shadow_lo[l] = 32'd0;
       shadow_hi[l] = 12'd0;
@@ -418,6 +427,8 @@ module bikaner_idx_tb;
   task automatic shadow_write(input logic [15:0] addr, input logic [31:0] data,
                               input logic [3:0] strb);
     logic [31:0] merged;
+    if (addr >= NODE_WORD && addr < NODE_WORD + 16'h30)
+      staging[(addr - NODE_WORD) >> 2] = merge_bytes(staging[(addr - NODE_WORD) >> 2], data, strb);
     for (int l = 0; l < 4; l++) begin
       if ({addr[15:2], 2'b00} == LANE_REGS + 16'(32 * l)) begin
         shadow_lo[l] = merge_bytes(shadow_lo[l], data, strb);
@@ -590,24 +601,41 @@ module bikaner_idx_tb;
   endtask
 
   // Stage one node line and commit it. done is low when a register reset ended the commit.
-  task automatic commit_node(input logic [399:0] entry, output bit done,
-                             output longint answered);
+  // Staging words keep their value, so a word that already holds the line's bits is not
+  // written again, which shortens the initial load.
+  task automatic stage_node(input logic [399:0] entry, output bit done);
     logic [1:0] resp;
-    done = 1'b0;
-    answered = -1;
+    done = 1'b1;
     for (int k = 0; k < 12; k++) begin
+      if (staging[k] === entry[32*k +: 32])
+        continue;
       cfg_write(NODE_WORD + 16'(4 * k), entry[32*k +: 32], 4'hF, resp, done);
       if (!done)
         return;
       if (resp != 2'b00)
         fail($sformatf("NODE_WORD%0d write answered %0d", k, resp));
     end
+  endtask
+
+  task automatic commit_staged(input logic [399:0] entry, output bit done,
+                               output longint answered);
+    logic [1:0] resp;
+    answered = -1;
     cfg_write(NODE_COMMIT, {22'd0, entry[393:392], entry[391:384]}, 4'hF, resp, done);
     if (!done)
       return;
     if (resp != 2'b00)
       fail($sformatf("NODE_COMMIT write answered %0d", resp));
     answered = cycle;
+  endtask
+
+  task automatic commit_node(input logic [399:0] entry, output bit done,
+                             output longint answered);
+    answered = -1;
+    stage_node(entry, done);
+    if (!done)
+      return;
+    commit_staged(entry, done, answered);
   endtask
 
   task automatic load_nodes();
@@ -635,6 +663,7 @@ module bikaner_idx_tb;
   int  inject_limit = MAX_QUERIES;
   longint first_accept_cycle = -1;
 
+  int     inject_list [$];
   int     board_query [$];
   longint board_cycle [$];
   int     dropped_total = 0;
@@ -648,7 +677,12 @@ module bikaner_idx_tb;
         first_accept_cycle = cycle;
       presented_query = -1;
     end
-    if (presented_query < 0) begin
+    if (presented_query < 0 && inject_list.size() != 0) begin
+      presented_query = inject_list.pop_front();
+      query_valid <= 1'b1;
+      query_key <= q_key[presented_query];
+      query_tag <= q_tag[presented_query];
+    end else if (presented_query < 0) begin
       if (inject_wrap && next_query >= query_total)
         next_query = 0;
       if (inject_nofetch_only)
@@ -695,6 +729,9 @@ module bikaner_idx_tb;
   bit     errors_allowed = 1'b0;
   longint update_start_cycle = -1;
   longint update_done_cycle = -1;
+  bit     version_either = 1'b0;
+  int     telling_old = 0;
+  int     telling_new = 0;
   bit     result_held = 1'b0;
   logic [63:0] held_result;
   longint last_result_cycle = 0;
@@ -749,13 +786,17 @@ module bikaner_idx_tb;
     bit new_ok;
     bit unknown;
     logic [63:0] error_result;
-    old_ok = (update_done_cycle < 0) || (accepted <= update_done_cycle);
-    new_ok = (update_start_cycle >= 0) && (cycle >= update_start_cycle);
+    old_ok = version_either || (update_done_cycle < 0) || (accepted <= update_done_cycle);
+    new_ok = version_either || ((update_start_cycle >= 0) && (cycle >= update_start_cycle));
     error_result = {2'd2, q_expect[q][61:44], 44'd0};
     if (old_ok && result_fits(data, q_expect[q], accepted, cycle, unknown)) begin
       old_results++;
+      if (q_expect[q] != q_alt[q])
+        telling_old++;
     end else if (new_ok && result_fits(data, q_alt[q], accepted, cycle, unknown)) begin
       alt_results++;
+      if (q_expect[q] != q_alt[q])
+        telling_new++;
     end else if (errors_allowed && q_nfetch[q] != 0 && data === error_result) begin
       error_results[data[61:60]]++;
     end else begin
@@ -880,7 +921,7 @@ module bikaner_idx_tb;
 
   task automatic wait_drained(input int limit);
     int waited = 0;
-    while ((presented_query >= 0 || board_query.size() != 0 ||
+    while ((presented_query >= 0 || board_query.size() != 0 || inject_list.size() != 0 ||
             (inject_on && next_query < query_total && next_query < inject_limit)) &&
            waited < limit) begin
       @(posedge clk);
@@ -1000,8 +1041,17 @@ module bikaner_idx_tb;
     longint from_cycle;
     longint to_cycle;
     real rate;
+    logic [31:0] data;
     round_trip = 100;
-    run_all_queries(100000);
+    next_query = 0;
+    inject_limit = query_total;
+    inject_on = 1'b1;
+    repeat (500) @(posedge clk);
+    read_value(STATUS, data);
+    if (data[2] !== 1'b0 || data[0] !== 1'b0)
+      fail($sformatf("STATUS %h with queries in flight, expected not idle and out of reset", data));
+    wait_drained(100000);
+    inject_on = 1'b0;
     rate = steady_rate(from_cycle, to_cycle);
     final_checks();
     $display("FIGURE lookups_per_kcycle %0.1f", rate);
@@ -1265,45 +1315,74 @@ module bikaner_idx_tb;
     end
   endtask
 
+  // the initial line of the node that an update entry replaces
+  function automatic logic [399:0] initial_line(input logic [399:0] entry);
+    for (int i = 0; i < node_total; i++)
+      if (node_lines[i][399:384] == entry[399:384])
+        return node_lines[i];
+    return '0;
+  endfunction
+
   task automatic run_update();
     bit done;
     longint answered;
     int waited = 0;
     int commits = 0;
-    if (update_total == 0)
+    int parked_at_commit;
+    int parked_after;
+    logic [31:0] restarts;
+    logic [399:0] old_line;
+
+    if (update_total == 0) begin
       fail("the update case holds no update_nodes.hex");
+      return;
+    end
     check_fetch_count = 1'b0;
+    old_line = initial_line(update_lines[0]);
+    watch_lane = old_line[393:392];
+    watch_fka = old_line[47:24];
     start_traffic(1'b1);
 
-    // commit while queries are parked
-    while (memory_outstanding < 4 && waited < 5000) begin
+    // the insert, committed while bursts on the node's old record are outstanding
+    stage_node(update_lines[0], done);
+    while (watch_outstanding == 0 && waited < 30000) begin
       @(posedge clk);
       waited++;
     end
-    $display("update: committing with %0d fetches outstanding at cycle %0d", memory_outstanding,
-             cycle);
+    parked_at_commit = watch_outstanding;
+    if (parked_at_commit == 0)
+      fail("no burst on the updated node's record was outstanding when the commit was due");
     update_start_cycle = cycle;
-    for (int i = 0; i < update_total; i++) begin
-      commit_node(update_lines[i], done, answered);
-      if (!done)
-        fail($sformatf("update commit %0d did not complete", i));
-    end
+    commit_staged(update_lines[0], done, answered);
+    if (!done)
+      fail("update commit did not complete");
     update_done_cycle = answered;
-    $display("update: new tree complete at cycle %0d", update_done_cycle);
+    parked_after = watch_outstanding;
+    $display("update: commit taken with %0d bursts outstanding on the old record, answered at cycle %0d with %0d still outstanding",
+             parked_at_commit, answered, parked_after);
 
-    // a steady stream of commits to the updated lane
+    // a burst still outstanding on the old record after the response belongs to a stale read
+    repeat (400) @(posedge clk);
+    read_value(RESTART_COUNT, restarts);
+    if (parked_after > 0 && restarts == 0)
+      fail($sformatf("%0d bursts on the replaced node's old record returned after its commit, and no query restarted",
+                     parked_after));
+
+    // a steady stream of commits to one lane
     poll_status = 1'b1;
     fork
       status_poller();
     join_none
-    repeat (6) begin
-      for (int i = 0; i < update_total; i++) begin
+    repeat (2) begin
+      for (int i = 1; i < update_total; i++) begin
         commit_node(update_lines[i], done, answered);
+        if (!done)
+          fail($sformatf("stream commit %0d did not complete", i));
         commits++;
       end
     end
     poll_status = 1'b0;
-    repeat (query_total) @(posedge clk);
+    repeat (2000) @(posedge clk);
     stop_traffic(100000);
     final_checks();
     $display("FIGURE restarts %0d", restarts_read);
@@ -1427,21 +1506,48 @@ module bikaner_idx_tb;
     $display("FIGURE dropped_queries %0d", dropped_total);
   endtask
 
+  // Send only the queries whose result tells the old node from the new one, and check that
+  // they all saw the same version.
+  task automatic telling_queries(input string when, output bit saw_new);
+    telling_old = 0;
+    telling_new = 0;
+    for (int i = 0; i < query_total; i++)
+      if (q_expect[i] != q_alt[i])
+        inject_list.push_back(i);
+    wait_drained(50000);
+    if (telling_old != 0 && telling_new != 0)
+      fail($sformatf("%s: %0d queries saw the old node and %0d the new one", when, telling_old,
+                     telling_new));
+    saw_new = telling_new != 0;
+    $display("%s: %0d queries saw the old node, %0d the new one", when, telling_old, telling_new);
+  endtask
+
   task automatic run_reg_reset();
     bit done;
+    bit saw_new;
+    bit fetch_safe;
     longint answered;
     logic [31:0] data;
     logic [1:0] resp;
+    logic [399:0] new_line;
+    logic [399:0] old_line;
     int results_at_reset;
     int results_during;
 
     check_fetch_count = 1'b0;
     check_counters = 1'b0;
+    fetch_safe = 1'b1;
+    for (int i = 0; i < reg_total; i++)
+      for (int l = 0; l < 4; l++)
+        if ((reg_lines[i][47:32] == LANE_REGS + 16'(32 * l + 12) ||
+             reg_lines[i][47:32] == LANE_REGS + 16'(32 * l + 16)) && reg_lines[i][31:0] != 32'd0)
+          fetch_safe = 1'b0;
     start_traffic(1'b1);
     repeat (1500) @(posedge clk);
 
     // a register reset while a write waits, lookups going on
-    quiet_fetches();
+    if (!fetch_safe)
+      quiet_fetches();
     results_at_reset = results_total;
     fork
       cfg_write(NODE_WORD, 32'h1234_5678, 4'hF, resp, done);
@@ -1470,27 +1576,42 @@ module bikaner_idx_tb;
     inject_nofetch_only = 1'b0;
     repeat (1000) @(posedge clk);
 
-    // a commit cut after its third staging write
-    begin_update();
-    quiet_fetches();
+    if (update_total > 0) begin
+      new_line = update_lines[0];
+      old_line = initial_line(new_line);
+    end else begin
+      new_line = node_lines[0];
+      old_line = node_lines[0];
+    end
+
+    // a commit cut after its third staging write never reaches the node
+    stop_traffic(50000);
     for (int k = 0; k < 3; k++)
-      write_ok(NODE_WORD + 16'(4 * k), cut_line[32*k +: 32]);
+      write_ok(NODE_WORD + 16'(4 * k), new_line[32*k +: 32]);
     $display("register reset 2 at cycle %0d after three staging writes", cycle);
     reg_reset(6);
-    commit_node(cut_line, done, answered);
-    if (!done)
-      fail("commit after the register reset did not complete");
-    update_finished(answered);
     load_registers();
-    inject_nofetch_only = 1'b0;
-    repeat (600) @(posedge clk);
+    telling_queries("after the register reset that cut the staging", saw_new);
+    if (saw_new)
+      fail("the node changed although its commit was never written");
 
-    // resets a few cycles after a commit is taken
+    // resets a few cycles after a commit is taken: the node is wholly old or wholly new
+    version_either = 1'b1;
     for (int k = 0; k <= 12; k += 3) begin
-      quiet_fetches();
+      read_value(STATUS, data);
+      if (data[2] !== 1'b1)
+        fail($sformatf("STATUS %h with no query in flight, expected idle", data));
+      commit_node(old_line, done, answered);
+      if (!done)
+        fail("restoring the old node did not complete");
+      start_traffic(1'b1);
+      if (!fetch_safe)
+        quiet_fetches();
+      repeat (200) @(posedge clk);
+      stage_node(new_line, done);
       commit_taken_cycle = -1;
       fork
-        commit_node(cut_line, done, answered);
+        commit_staged(new_line, done, answered);
         begin
           while (commit_taken_cycle < 0)
             @(posedge clk);
@@ -1499,16 +1620,26 @@ module bikaner_idx_tb;
           reg_reset(6);
         end
       join
-      commit_node(cut_line, done, answered);
-      if (!done)
-        fail("commit after the register reset did not complete");
       load_registers();
       inject_nofetch_only = 1'b0;
-      repeat (400) @(posedge clk);
+      repeat (300) @(posedge clk);
+      stop_traffic(50000);
+      telling_queries($sformatf("register reset %0d cycles after the commit", k), saw_new);
     end
+    version_either = 1'b0;
 
-    repeat (1000) @(posedge clk);
+    // the host commits again; from its response on only the new node may be seen
+    update_start_cycle = cycle;
+    commit_node(new_line, done, answered);
+    if (!done)
+      fail("the final commit did not complete");
+    update_done_cycle = answered;
+    start_traffic(1'b1);
+    repeat (1500) @(posedge clk);
     stop_traffic(100000);
+    telling_queries("after the final commit", saw_new);
+    if (update_total > 0 && !saw_new)
+      fail("the node is still old after its commit was answered");
     final_checks();
   endtask
 
@@ -1568,15 +1699,14 @@ module bikaner_idx_tb;
     for (int i = 0; i < 8 && i < latencies.size(); i++)
       $display("seven: query %0d taken at cycle %0d, result after %0d cycles", i,
                accept_cycles[i], latencies[i]);
-    for (int i = 0; i < 6 && i < latencies.size(); i++)
-      if (latencies[i] != 24)
-        fail($sformatf("query %0d of the seven took %0d cycles, expected 24", i, latencies[i]));
-    if (latencies.size() > 6) begin
-      if (latencies[6] != 36)
-        fail($sformatf("the seventh query took %0d cycles, expected 36 (24 and 12 for a slot)",
-                       latencies[6]));
+    // slot model: six slots of 18 cycles, so query 6 waits 12 cycles and those after it
+    // leave in order behind it
+    for (int i = 0; i < 12 && i < latencies.size(); i++)
+      if ((i < 7 || lane_of(q_key[i]) != 2'd0) && latencies[i] != (i < 6 ? 24 : 36))
+        fail($sformatf("query %0d of the seven took %0d cycles, expected %0d", i, latencies[i],
+                       i < 6 ? 24 : 36));
+    if (latencies.size() > 6)
       $display("FIGURE seven_latency_cycles %0d", latencies[6]);
-    end
     $display("FIGURE seven_latency_max_cycles %0d", latency_max);
   endtask
 

@@ -26,10 +26,13 @@ module fetch_memory (
   input  logic         arready_block,
   input  int           rvalid_percent,
   input  int           error_percent,
+  input  logic [1:0]   watch_lane,
+  input  logic [23:0]  watch_fka,
 
   output int           bursts,
   output int           beats,
   output int           outstanding,
+  output int           watch_outstanding,
   output int           error_bursts [4],
   output int           orphan_bursts,
   output int           orphan_done,
@@ -156,6 +159,16 @@ module fetch_memory (
     return n;
   endfunction
 
+  // bursts outstanding on one record, for placing a commit while queries are parked on it
+  function automatic int watch_count();
+    int n = 0;
+    for (int i = 0; i < 8; i++)
+      for (int k = 0; k < pending[i].size(); k++)
+        if (pending[i][k].known && pending[i][k].lane == watch_lane && pending[i][k].fka == watch_fka)
+          n++;
+    return n;
+  endfunction
+
   task automatic violation(input string what);
     violations++;
     $error("fetch port: %s (cycle %0d)", what, cycle);
@@ -171,6 +184,7 @@ module fetch_memory (
     bursts = 0;
     beats = 0;
     outstanding = 0;
+    watch_outstanding = 0;
     orphan_bursts = 0;
     orphan_done = 0;
     violations = 0;
@@ -209,6 +223,8 @@ module fetch_memory (
       both_reset_edges = 0;
     if (both_reset_edges > 2 && arvalid !== 1'b0)
       violation("fetch_arvalid not low during a reset of both domains");
+    if (checks_on && arvalid === 1'b1 && $isunknown({araddr, arlen, arid}))
+      violation("fetch request with unknown address, length or ID");
     if (checks_on && !both_resets && $isunknown({arvalid, rready}))
       violation("fetch_arvalid or fetch_rready unknown");
     if (checks_on && !rst_n && rready === 1'b1)
@@ -309,6 +325,7 @@ module fetch_memory (
     rvalid <= beat_shown;
 
     outstanding = busy_count();
+    watch_outstanding = watch_count();
     arready <= !arready_block && !(!rst_n && !rst_reg_n) && (($urandom % 100) < arready_percent);
   end
 
