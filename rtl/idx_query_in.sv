@@ -115,6 +115,13 @@ module idx_query_in (
     assign take_credit = admit & (lane == 2'(l));
     assign returned = credit_count[l] + 4'(entry_credit[l]);
 
+    // a credit returned that was never taken
+    always_ff @(posedge clk) begin
+      if (core_rst_n) begin
+        assert (returned <= 4'(ENTRY_CREDITS));
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         credit_count[l] <= 4'(ENTRY_CREDITS);

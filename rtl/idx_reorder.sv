@@ -139,6 +139,13 @@ module idx_reorder (
       end
     end
 
+    // a result sent without a credit
+    always_ff @(posedge clk) begin
+      if (core_rst_n) begin
+        assert (!(arrive[s] & filled[DEPTH-1] & !take[s]));
+      end
+    end
+
     assign head[s] = queue[0];
     assign head_valid[s] = filled[0];
 
@@ -286,6 +293,14 @@ module idx_reorder (
         head_seq_plus1 <= head_seq_plus1 + 8'd1;
       end
       read_ok <= lookup;
+    end
+  end
+
+  // a sequence number written twice
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (!(bank_wen[0] & written_even[bank_waddr[0]]));
+      assert (!(bank_wen[1] & written_odd[bank_waddr[1]]));
     end
   end
 
