@@ -180,7 +180,8 @@ A fetch is one burst on the AXI4 read channel::
     araddr = FULLKEY_BASE[lane] + 256 * full_key_address + 16 * lo      (modulo 2^44)
     arlen  = hi - lo - 1
 
-Beat k of the burst is the full separator lo + k, as a 128-bit big-endian key with byte 0 in
+The host must keep each ``FULLKEY_BASE`` a multiple of 256, so that a burst stays inside its
+node's record and never crosses a 4 KiB boundary. Beat k of the burst is the full separator lo + k, as a 128-bit big-endian key with byte 0 in
 ``fetch_rdata[127:120]``. The child is lo plus the number of fetched separators that are at
 most the key. Its fence is the last of those separators, taken as fully known, or, when none
 is at most the key, the fence of child lo from the rule above.
