@@ -17,8 +17,25 @@ set master [[lindex $srams 0] getMaster]
 set sram_width [microns [$master getWidth]]
 set sram_height [microns [$master getHeight]]
 
-set rows_below [expr {floor(($core_top - $core_bottom - $sram_height) / 2 / $row_height)}]
-set y [expr {$core_bottom + $rows_below * $row_height}]
+# The SRAMs' pins must fall on the tracks of their layer, so the row nearest
+# the middle is taken whose edge is also on that layer's track pitch.
+set grid [[block] findTrackGrid [[[ord::get_db] getTech] findLayer $sram_pin_layer]]
+lassign [$grid getGridPatternY 0] track_origin track_count track_step
+set track_pitch [microns $track_step]
+set middle [expr {round(($core_top - $core_bottom - $sram_height) / 2 / $row_height)}]
+set y ""
+for {set offset 0} {$offset < 100 && $y eq ""} {incr offset} {
+    foreach rows_below [list [expr {$middle - $offset}] [expr {$middle + $offset}]] {
+        set candidate [expr {$core_bottom + $rows_below * $row_height}]
+        if {abs($candidate / $track_pitch - round($candidate / $track_pitch)) < 1e-6} {
+            set y $candidate
+            break
+        }
+    }
+}
+if {$y eq ""} {
+    error "no row edge lies on the $sram_pin_layer track pitch of $track_pitch um"
+}
 set x [expr {$core_right - $sram_width}]
 foreach inst [lreverse $srams] {
     set x [expr {$core_left + floor(($x - $core_left) / $site_width) * $site_width}]

@@ -29,6 +29,7 @@ set sram_orientation R0
 set sram_gap 6.48
 set sram_halo_x 1.08
 set sram_halo_y 2.16
+set sram_pin_layer M4
 
 # pins
 set pin_layer_horizontal M4
