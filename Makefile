@@ -42,6 +42,8 @@ help:
 	@echo "  make lane-global-place timing-driven global placement and its checks"
 	@echo "  make lane-scan-stitch  eight scan chains by location"
 	@echo "  make lane-place        repair and detailed placement, with timing reports"
+	@echo "  make lane-clock-tree   clock tree, SRAM clocks on the register tree"
+	@echo "  make lane-repair       setup and hold repair at SS and FF"
 	@echo "Checks"
 	@echo "  make lane-equiv        synthesized lane netlist against the RTL"
 	@echo "  make lane-equiv-placed placed lane netlist against the RTL, scan held off"
@@ -95,6 +97,14 @@ lane-place: lane-scan-stitch
 	$(call lane_stage,9_detail_place,$(LANE)/8_scan_stitch.stamp,detail_place)
 	@cat $(LANE)/reports/9_detail_place.slack.txt
 
+# Stages after the tree time both corners in one session.
+.PHONY: lane-clock-tree lane-repair
+lane-clock-tree: lane-place
+	$(call lane_stage,10_clock_tree,$(LANE)/9_detail_place.stamp flow/corners.tcl,clock_tree)
+	@cat $(LANE)/reports/10_clock_tree.slack.txt
+lane-repair: lane-clock-tree
+	$(call lane_stage,11_repair,$(LANE)/10_clock_tree.stamp flow/corners.tcl,repair)
+	@cat $(LANE)/reports/11_repair.slack.txt
 # equivalence, run where the inputs lie one folder below, without links on the way
 LANE_REAL = $(realpath $(LANE))
 .PHONY: lane-equiv lane-equiv-placed

@@ -63,3 +63,22 @@ set scan_output scan_out
 
 # placement
 set placement_density 0.62
+
+# port buffers, one a port, as the port driver at the top
+set port_buffer BUFx2_ASAP7_75t_R
+
+# clock tree
+# Clock wires are estimated as M5, where the tree is routed; the platform's
+# default clock value is over twice M5's resistance.
+set clock_layers M4-M6
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set sram_clock_pin clk
+set sram_clock_buffer_offset 2.0
+
+# repair after the tree, in ps, at both corners in one session
+set repair_corners {SS FF}
+set setup_margin 10
+set hold_margin 15

@@ -1,0 +1,22 @@
+# Setup and hold repair on the built tree, at both corners at once
+source flow/common.tcl
+source flow/corners.tcl
+open_routed_stage 10_clock_tree
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# hold buffers on long nets can break slew limits
+repair_design
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+report_corners 11_repair
+save_stage 11_repair
