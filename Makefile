@@ -44,6 +44,8 @@ help:
 	@echo "  make lane-place        repair and detailed placement, with timing reports"
 	@echo "  make lane-clock-tree   clock tree, SRAM clocks on the register tree"
 	@echo "  make lane-repair       setup and hold repair at SS and FF"
+	@echo "  make lane-global-route global route, repair on its wires, congestion report"
+	@echo "  make lane-detail-route detailed route, router violations, antenna check"
 	@echo "Checks"
 	@echo "  make lane-equiv        synthesized lane netlist against the RTL"
 	@echo "  make lane-equiv-placed placed lane netlist against the RTL, scan held off"
@@ -98,13 +100,21 @@ lane-place: lane-scan-stitch
 	@cat $(LANE)/reports/9_detail_place.slack.txt
 
 # Stages after the tree time both corners in one session.
-.PHONY: lane-clock-tree lane-repair
+.PHONY: lane-clock-tree lane-repair lane-global-route lane-detail-route
 lane-clock-tree: lane-place
 	$(call lane_stage,10_clock_tree,$(LANE)/9_detail_place.stamp flow/corners.tcl,clock_tree)
 	@cat $(LANE)/reports/10_clock_tree.slack.txt
 lane-repair: lane-clock-tree
 	$(call lane_stage,11_repair,$(LANE)/10_clock_tree.stamp flow/corners.tcl,repair)
 	@cat $(LANE)/reports/11_repair.slack.txt
+lane-global-route: lane-repair
+	$(call lane_stage,12_global_route,$(LANE)/11_repair.stamp flow/corners.tcl,global_route)
+	@grep -E 'GRT-9010|GRT-9011|GRT-0018' $(LANE)/12_global_route.log | tail -3
+	@cat $(LANE)/reports/12_global_route.slack.txt
+lane-detail-route: lane-global-route
+	$(call lane_stage,13_detail_route,$(LANE)/12_global_route.stamp flow/corners.tcl,detail_route)
+	@cat $(LANE)/reports/13_detail_route.slack.txt
+
 # equivalence, run where the inputs lie one folder below, without links on the way
 LANE_REAL = $(realpath $(LANE))
 .PHONY: lane-equiv lane-equiv-placed

@@ -82,3 +82,6 @@ set sram_clock_buffer_offset 2.0
 set repair_corners {SS FF}
 set setup_margin 10
 set hold_margin 15
+
+# global route
+set routing_adjustment 0.25
