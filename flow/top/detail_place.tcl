@@ -2,10 +2,11 @@
 source flow/top/open.tcl
 open_stage 9_scan_stitch
 
+set_dont_use $placement_dont_use
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 global_connect

@@ -2,6 +2,7 @@
 source flow/top/open.tcl
 open_stage 7_regions
 
+set_dont_use $placement_dont_use
 set_routing_layers -signal $signal_layers
 global_placement -timing_driven -density $placement_density
 global_connect

@@ -62,6 +62,8 @@ set signal_layers M2-M7
 set top_routing_layer M7
 
 # pins
+# The scan pins sit below lane 3's channel-side scan pins, whose outputs leave
+# the top straight from the lane.
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set clock_port clk
@@ -69,7 +71,7 @@ set pin_regions {
     left   {80 180}    {rst_n query_*}
     right  {106 136}   {result_*}
     top    {300 356}   {cfg_* clk_reg rst_reg_n}
-    bottom {60 120}    {test_mode scan_en scan_in* scan_out*}
+    bottom {235 275}   {test_mode scan_en scan_in* scan_out*}
 }
 # The fetch bus keeps one order, west to east from fetch_arvalid, which the ECO
 # repeats on the south edge above the same stretch of the east column.
@@ -136,4 +138,11 @@ set midway_region {361.53 97.1 418.392 165.1}
 set channel_blockage soft
 
 # placement
+# The HB cells are delay cells for hold repair. Placement repair took them as
+# repeaters on long wires, six in a row on one park SRAM output.
 set placement_density 0.55
+set placement_dont_use {HB*_ASAP7_75t_*}
+# The worst ends are deep priority and counter chains a few ps either side of
+# zero, and which of them fails changed from run to run by up to 40 ps. Repair
+# aims past zero so that it takes the whole near-critical set.
+set setup_margin 20
