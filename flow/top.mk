@@ -3,7 +3,7 @@
 TOP_ENV := FLOW_DESIGN=top FLOW_BUILD=$(TOP) FLOW_THREADS=$(THREADS)
 LANE_VIEWS := build/idx_lane/views
 TOP_COMMON := flow/common.tcl flow/top/open.tcl flow/top/settings.tcl constraints/bikaner_idx.func.sdc \
-    tools/tools.mk $(TOP)/lane_views.stamp
+    tools/tools.mk $(TOP)/lane_views.stamp $(FLOW_SETTINGS_OVERRIDE)
 
 # The views follow the lane's latest database, the last stage by number.
 LANE_LATEST = $$(ls $(LANE)/[0-9]*_*.odb | sort -V | tail -1)
@@ -11,7 +11,7 @@ LANE_LATEST = $$(ls $(LANE)/[0-9]*_*.odb | sort -V | tail -1)
 .PHONY: lane-views
 lane-views: lane-place
 	$(call stage,$(TOP)/lane_views,$(LANE_LATEST) flow/lane_views.tcl flow/common.tcl flow/lane/settings.tcl \
-	        constraints/idx_lane.func.sdc tools/tools.mk,\
+	        constraints/idx_lane.func.sdc tools/tools.mk $(FLOW_SETTINGS_OVERRIDE),\
 	    mkdir -p $(LANE_VIEWS) && latest=$(LANE_LATEST) && \
 	    for corner in SS TT FF; do \
 	        $(LANE_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(LANE_VIEWS) LANE_STAGE=$$(basename $$latest .odb) \
