@@ -13,7 +13,9 @@ report_corners 12_global_route.before_repair
 
 # repair on routed estimates, then the touched routes again
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports $scan_enable]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -6,7 +6,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-repair_design
+# The scan enable tree is constant under the functional mode's case analysis,
+# so repair would leave its slew alone, which sign-off holds to the limit too.
+unset_case_analysis [get_ports $scan_enable]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

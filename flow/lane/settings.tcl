@@ -82,6 +82,8 @@ set sram_clock_buffer_offset 2.0
 set repair_corners {SS FF}
 set setup_margin 10
 set hold_margin 15
+# Routed wires came out up to 4% slower in slew than their estimates.
+set slew_margin 10
 
 # global route
 set routing_adjustment 0.25
