@@ -46,6 +46,8 @@ help:
 	@echo "  make lane-repair       setup and hold repair at SS and FF"
 	@echo "  make lane-global-route global route, repair on its wires, congestion report"
 	@echo "  make lane-detail-route detailed route, router violations, antenna check"
+	@echo "  make lane-fill         filler cells in every row"
+	@echo "  make lane-final        final database, DEF and netlist, with the routed figures"
 	@echo "Checks"
 	@echo "  make lane-equiv        synthesized lane netlist against the RTL"
 	@echo "  make lane-equiv-placed placed lane netlist against the RTL, scan held off"
@@ -114,6 +116,14 @@ lane-global-route: lane-repair
 lane-detail-route: lane-global-route
 	$(call lane_stage,13_detail_route,$(LANE)/12_global_route.stamp flow/corners.tcl,detail_route)
 	@cat $(LANE)/reports/13_detail_route.slack.txt
+
+.PHONY: lane-fill lane-final
+lane-fill: lane-detail-route
+	$(call lane_stage,14_fill,$(LANE)/13_detail_route.stamp,fill)
+lane-final: lane-fill
+	$(call lane_stage,15_final,$(LANE)/14_fill.stamp flow/corners.tcl,final)
+	@mkdir -p build/idx_lane && cp $(LANE)/15_final.def build/idx_lane/final.def
+	@cat $(LANE)/reports/15_final.summary.txt $(LANE)/reports/15_final.slack.txt
 
 # equivalence, run where the inputs lie one folder below, without links on the way
 LANE_REAL = $(realpath $(LANE))

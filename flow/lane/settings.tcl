@@ -87,3 +87,9 @@ set slew_margin 10
 
 # global route
 set routing_adjustment 0.25
+
+# fill
+# Plain fillers only: they carry no metal but the rails, so they cannot break
+# spacing to the routed wires.
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
