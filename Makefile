@@ -48,6 +48,9 @@ help:
 	@echo "  make lane-detail-route detailed route, router violations, antenna check"
 	@echo "  make lane-fill         filler cells in every row"
 	@echo "  make lane-final        final database, DEF and netlist, with the routed figures"
+	@echo "  make lane-gds          final GDS with the kit's cell layouts"
+	@echo "  make lane-abstract     LEF and SS, TT, FF timing views of the routed lane"
+	@echo "  make lane-image        pictures of the global route with its congestion, and of the final layout"
 	@echo "Checks"
 	@echo "  make lane-equiv        synthesized lane netlist against the RTL"
 	@echo "  make lane-equiv-placed placed lane netlist against the RTL, scan held off"
@@ -124,6 +127,40 @@ lane-final: lane-fill
 	$(call lane_stage,15_final,$(LANE)/14_fill.stamp flow/corners.tcl,final)
 	@mkdir -p build/idx_lane && cp $(LANE)/15_final.def build/idx_lane/final.def
 	@cat $(LANE)/reports/15_final.summary.txt $(LANE)/reports/15_final.slack.txt
+
+# GDS: the final DEF over the kit's cell layouts. The kit ships no layout of the
+# SRAM, which stays a black box.
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+KIT_LAYOUTS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: lane-gds lane-abstract lane-image
+lane-gds: lane-final
+	$(call stage,$(LANE)/16_gds,$(LANE)/15_final.stamp flow/gds.py,\
+	    klayout -zz -r flow/gds.py -rd def_file=$(LANE)/15_final.def -rd out=$(LANE)/16_gds.gds \
+	        -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd layouts="$(KIT_LAYOUTS)" \
+	        -rd black_boxes=fakeram_256x128 > $(LANE)/16_gds.log 2>&1 || { tail -5 $(LANE)/16_gds.log; exit 1; })
+	@cp $(LANE)/16_gds.gds build/idx_lane/final.gds
+	@tail -1 $(LANE)/16_gds.log
+
+# Pictures: the global route's placement with its congestion map, and the final layout
+lane-image: lane-final
+	@for stage in 12_global_route:1 15_final:0; do \
+	    $(LANE_ENV) QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$${stage%:*} IMAGE_CONGESTION=$${stage#*:} \
+	        openroad -no_splash -exit flow/lane_image.tcl > $(LANE)/image.log 2>&1 || { tail -5 $(LANE)/image.log; exit 1; }; \
+	done
+	@ls $(LANE)/reports/*.png
+
+# Abstract and timing views of the routed lane for the top, one corner a session
+LANE_VIEWS := build/idx_lane/views
+lane-abstract: lane-final
+	$(call stage,$(LANE)/17_abstract,$(LANE)/15_final.stamp flow/lane_abstract.tcl $(LANE_COMMON),\
+	    for corner in SS TT FF; do \
+	        $(LANE_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(LANE_VIEWS) \
+	            $(PNR) flow/lane_abstract.tcl > $(LANE)/17_abstract.$$corner.log 2>&1 \
+	            || { tail -20 $(LANE)/17_abstract.$$corner.log; exit 1; }; \
+	        tail -1 $(LANE)/17_abstract.$$corner.log; \
+	    done)
 
 # equivalence, run where the inputs lie one folder below, without links on the way
 LANE_REAL = $(realpath $(LANE))
