@@ -204,3 +204,5 @@ ci: ci-signoff ci-flow ci-early
 .PHONY: clean-lane
 clean-lane:
 	rm -rf $(LANE)
+
+include flow/top.mk
