@@ -23,6 +23,15 @@ foreach vt {R L SL} {
 read_liberty $kit/lib/NLDM/fakeram_256x128.lib
 read_db $build/$stage.odb
 
+# After the clock tree the clock port drives only the tree's root, and the
+# views then carry the tree's latency.
+set tree_built 1
+foreach iterm [[[[block] findBTerm $clock_port] getNet] getITerms] {
+    if {[[$iterm getInst] isBlock] || [$iterm isClocked]} {
+        set tree_built 0
+    }
+}
+
 # The lane's constraints without set_driving_cell, which would count the
 # clock port's driver into every arc of the view.
 set source [open $mode_sdc]
@@ -34,7 +43,11 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $sink
+set ::clock_tree_built $tree_built
 read_constraints $stripped
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+}
 
 source $kit/setRC.tcl
 estimate_parasitics -placement
@@ -43,4 +56,4 @@ write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
-puts "$design views at $corner from $stage"
+puts "$design views at $corner from $stage, clock tree [expr {$tree_built ? "built" : "ideal"}]"

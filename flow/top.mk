@@ -3,12 +3,16 @@
 TOP_ENV := FLOW_DESIGN=top FLOW_BUILD=$(TOP) FLOW_THREADS=$(THREADS)
 LANE_VIEWS := build/idx_lane/views
 TOP_COMMON := flow/common.tcl flow/top/open.tcl flow/top/settings.tcl constraints/bikaner_idx.func.sdc \
-    tools/tools.mk $(TOP)/lane_views.stamp $(FLOW_SETTINGS_OVERRIDE)
+    tools/tools.mk $(LANE_VIEWS)/idx_lane.lef $(LANE_VIEWS)/idx_lane_SS.lib $(FLOW_SETTINGS_OVERRIDE)
 
-# The views follow the lane's latest database, the last stage by number.
+# Once the lane is routed, the top reads the routed lane's own views. Until then
+# they are written here from the lane's latest database, the last stage by number.
 LANE_LATEST = $$(ls $(LANE)/[0-9]*_*.odb | sort -V | tail -1)
 
 .PHONY: lane-views
+ifneq ($(wildcard $(LANE)/15_final.odb),)
+lane-views: lane-abstract
+else
 lane-views: lane-place
 	$(call stage,$(TOP)/lane_views,$(LANE_LATEST) flow/lane_views.tcl flow/common.tcl flow/lane/settings.tcl \
 	        constraints/idx_lane.func.sdc tools/tools.mk $(FLOW_SETTINGS_OVERRIDE),\
@@ -18,6 +22,7 @@ lane-views: lane-place
 	            $(PNR) flow/lane_views.tcl > $(LANE_VIEWS)/$$corner.log 2>&1 || { tail -20 $(LANE_VIEWS)/$$corner.log; exit 1; }; \
 	        tail -1 $(LANE_VIEWS)/$$corner.log; \
 	    done)
+endif
 
 define top_stage
 	$(call stage,$(TOP)/$(1),$(2) $(TOP_COMMON) flow/top/$(3).tcl,\
@@ -61,4 +66,5 @@ top-early: top-place
 	signoff run signoff/bikaner_idx.toml --early $(TOP)/10_detail_place.def --out $(TOP)/early
 
 clean-top:
-	rm -rf $(TOP)/[0-9]*_* $(TOP)/reports $(TOP)/lane_views.stamp $(TOP)/power_sources.toml $(TOP)/scan_chains.txt
+	rm -rf $(TOP)/[0-9]*_* $(TOP)/reports $(TOP)/lane_views.stamp $(TOP)/power_sources.toml $(TOP)/scan_chains.txt \
+	    $(TOP)/early
