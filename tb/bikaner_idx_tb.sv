@@ -727,6 +727,7 @@ module bikaner_idx_tb;
   int     unchecked_addresses = 0;
   int     nfetch_sum = 0;
   bit     errors_allowed = 1'b0;
+  bit     trace_results = 1'b0;
   longint update_start_cycle = -1;
   longint update_done_cycle = -1;
   bit     version_either = 1'b0;
@@ -833,6 +834,9 @@ module bikaner_idx_tb;
         accepted = board_cycle.pop_front();
         latency = int'(cycle - accepted);
         check_result(result_data, q, accepted);
+        if (trace_results)
+          $display("trace result %0d query %0d nfetch %0d taken %0d latency %0d data %h", results_total,
+                   q, q_nfetch[q], accepted, latency, result_data);
         latencies.push_back(latency);
         accept_cycles.push_back(accepted);
         if (latency > latency_max)
@@ -1043,6 +1047,8 @@ module bikaner_idx_tb;
     real rate;
     logic [31:0] data;
     round_trip = 100;
+    arready_percent = 100;
+    rvalid_percent = 100;
     next_query = 0;
     inject_limit = query_total;
     inject_on = 1'b1;
@@ -1061,6 +1067,7 @@ module bikaner_idx_tb;
     $display("FIGURE loaded_latency_max_cycles %0d", latency_max);
     $display("FIGURE loaded_latency_median_cycles %0d", percentile(50));
     $display("FIGURE fetch_ids_busy_mean %0.2f", real'(busy_sum) / real'(busy_cycles > 0 ? busy_cycles : 1));
+    $display("FIGURE in_flight_max %0d", in_flight_max);
     $display("steady window: cycles %0d to %0d", from_cycle, to_cycle);
   endtask
 
@@ -1545,9 +1552,9 @@ module bikaner_idx_tb;
     start_traffic(1'b1);
     repeat (1500) @(posedge clk);
 
-    // a register reset while a write waits, lookups going on
-    if (!fetch_safe)
-      quiet_fetches();
+    // A register reset while a write waits, lookups going on. Queries with fetches are drained
+    // first, because in-order return can hold every result for a few hundred cycles behind one.
+    quiet_fetches();
     results_at_reset = results_total;
     fork
       cfg_write(NODE_WORD, 32'h1234_5678, 4'hF, resp, done);
@@ -1655,8 +1662,9 @@ module bikaner_idx_tb;
     if (accepted_total != accepted_then)
       fail($sformatf("%0d queries taken in 500 cycles with the east port blocked and %0d in flight",
                      accepted_total - accepted_then, accepted_then));
-    if (accepted_total - results_total > 256)
-      fail($sformatf("%0d queries in flight, more than the 256 sequence numbers",
+    // 256 sequence numbers, the west input register and the east output register
+    if (accepted_total - results_total > 258)
+      fail($sformatf("%0d queries in flight, more than the 256 sequence numbers allow",
                      accepted_total - results_total));
     $display("FIGURE backpressure_in_flight %0d", accepted_total - results_total);
     ready_block = 1'b0;
@@ -1675,6 +1683,8 @@ module bikaner_idx_tb;
     real beats_per_burst;
     real bursts_per_lookup;
     round_trip = 150;
+    arready_percent = 100;
+    rvalid_percent = 100;
     run_all_queries(100000);
     rate = steady_rate(from_cycle, to_cycle);
     final_checks();
@@ -1723,6 +1733,7 @@ module bikaner_idx_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     load_case();
+    trace_results = $test$plusargs("trace");
     power_up();
     load_registers();
     load_nodes();
