@@ -1,13 +1,14 @@
 top_placement: the placed top and its worst paths
 =================================================
 
-The top was placed on a placed-lane abstract. The lane's LEF and its SS, TT and FF
-Liberty were written from the lane's detailed placement (``build/lane``), with
-ideal clocks, so the lane's arcs carry no clock latency. Once the lane is routed
-its views will carry its tree, and every slack below that crosses a lane pin will
-move. All figures are at SS in the functional mode, with ideal clocks, placement
-estimates and the SRAMs' typical-only views with their 10% derate, so they are
-estimates.
+Runs ``top-p1`` to ``top-p9`` placed the top on a placed-lane abstract. The
+lane's LEF and its SS, TT and FF Liberty were written from the lane's detailed
+placement (``build/lane``) with ideal clocks, so the lane's arcs carried no clock
+latency, and every slack that crosses a lane pin in those runs will differ from
+the routed lane's. The final run, ``top-p10``, read the routed lane's own views,
+which carry its clock tree and extracted wires. All figures are at SS in the
+functional mode, with the top's clocks ideal, placement estimates and the SRAMs'
+typical-only views with their 10% derate, so they are estimates.
 
 Runs after the channel fix
 --------------------------
@@ -28,6 +29,7 @@ top-p6      park free list in the midway region,        +17.9       0           
 top-p7      free list back out                          -27.4       -164.0      3,149       +3.1
 top-p8      no HB delay cells in placement repair       -56.4       -75.6       2,881       -66.2
 top-p9      repair aims at +20 ps                       -32.5       -97.6       2,801       -122.0
+top-p10     routed lane's views                         +39.5       0           2,821       +34.0
 ==========  ==========================================  ==========  ==========  ==========  ==========
 
 The overflow and the routed slack come from a global route run by hand at 30%
@@ -47,34 +49,42 @@ of placement repair. In ``top-p9`` repair aims at +20 ps because the endpoints
 that fail change from run to run. The table shows no clear gain from either
 change beyond that one path, and the run-to-run spread is as large as the effects.
 
-Final placement (top-p9)
-------------------------
+Final placement (top-p10)
+-------------------------
 
 =====================  ======================================================
 Figure                 Value
 =====================  ======================================================
 die                    419.472 x 262.17 um, four lanes, three top SRAMs
-standard cells         31,031 (7,112 taps and end caps besides), 4,709 um2
-SLVT                   6.3%
-WNS / TNS (setup)      -32.5 ps / -97.6 ps, 5 endpoints
-worst hold (ideal)     +8.3 ps
-max displacement       50.6 um
-scan                   chains 0 to 7: 715 or 716 top flops ahead of u_lane0;
+standard cells         31,116 (7,112 taps and end caps besides)
+design area            74,210 um2 with the lanes and SRAMs, 68% of the core
+SLVT                   8.8%
+WNS / TNS (setup)      +39.5 ps / 0
+worst hold (ideal)     +7.8 ps
+max displacement       45.0 um
+scan                   chains 0 to 7: 732 or 733 top flops ahead of u_lane0;
                        chain 8: 807 clk_reg flops
 =====================  ======================================================
 
-The five failing endpoints:
+The worst endpoints are the park's free list and fetch queue, which
+``top-p5`` to ``top-p9`` showed failing by up to 63 ps on other placements:
 
-* ``rst_n`` to ``fetch_arvalid`` (-32.5 ps) and to ``result_valid`` (-14.7 ps).
-  The raw reset pin on the west edge gates the handshake outputs on the north and
-  east edges, 450 to 480 um away, within 600 and 650 ps once the outputs' external
-  delay is taken from the 1,100 ps bound. Repair builds it as a chain of 23
-  BUFx6f at about 1.1 ps/um on the average wire. On M7 it would be faster, but
-  placement estimates do not know the layer.
-* ``u_resolve.hold_entry`` to ``u_park.allocate_entry[0]`` (-28.6 ps), the free
-  list above.
-* ``u_reorder.head_seq`` to the reorder bank's ``ren_in`` (-19.8 ps), 18 cells.
-* ``fetch_rready`` from its register (-2.0 ps against 470 ps).
+* ``u_resolve.hold_entry`` to ``u_park.allocate_entry[0]`` (+39.5 ps). The
+  resolve unit frees a park entry and the free list picks the next one through a
+  64-entry priority chain, 25 cells deep, in the same cycle.
+* ``u_park.queued`` to ``u_park.queue_choice[1]`` (+44.0 ps), the fetch queue's
+  64-entry round-robin choice, 20 cells deep.
+* ``u_cfg.g_lane[3].shift`` (on ``clk_reg``) to the reorder bank's
+  ``wdata_in[37]`` (+50.3 ps): the leaf address is shifted by the lane's register
+  on its way into the bank.
+
+In ``top-p9`` the raw reset failed too: ``rst_n`` to ``fetch_arvalid`` (-32.5 ps)
+and to ``result_valid`` (-14.7 ps). The reset pin on the west edge gates the
+handshake outputs on the north and east edges, 450 to 480 um away, within 600 and
+650 ps once the outputs' external delay is taken from the 1,100 ps bound. Repair
+builds it as a chain of 23 BUFx6f at about 1.1 ps/um on the average wire. In
+``top-p10`` the same paths have +97 ps and more, so this budget depends on how
+repair happens to buffer the net, and it stays one to watch at routing.
 
 The fetch master's registers lie at a median of y = 124 um, 138 um below the
 north pins and 124 um above the south edge.
@@ -83,7 +93,8 @@ Sign-off, early run
 -------------------
 
 ``signoff run signoff/bikaner_idx.toml --early build/bikaner_idx/10_detail_place.def``
-passed lock, placement (taps of all 31,031 cells), constrained and exceptions,
+on ``top-p10`` passed lock, placement (taps of all 31,116 cells), constrained and
+exceptions,
 and failed sdc::
 
     fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 5 more: no
