@@ -106,5 +106,25 @@ The sign-off configuration has no port budget for the scan ports in the
 functional mode, nor for the functional ports in the scan shift mode. That is a
 change to the configuration, not to the layout.
 
+Global placement's checks
+-------------------------
+
+The global placement stage stops on a constraint that matches nothing, an
+unconstrained endpoint, a macro that is loose, off the grid, outside the core,
+overlapping or not in its planned orientation, and a supply pin or macro that
+the grid does not reach. Each was seen to fail once on a bad input, run on a copy
+of the region stage's database:
+
+=======================================================  =====================================================
+Bad input                                                What the stage printed
+=======================================================  =====================================================
+SDC naming ``result_readdy``                             ``constraint query 'get_ports result_readdy' matches
+                                                         nothing``
+SDC without the result outputs' delays                   ``There are 65 unconstrained endpoints.``
+settings planning ``u_lane2`` as R0                      ``macro u_lane2 is MX, not R0``
+437 M6 to M7 vias over ``u_lane3`` removed               ``macro u_lane3 has no via onto its VDD pins`` and
+                                                         ``grid VDD: PSM-0069``
+=======================================================  =====================================================
+
 Not checked: the clock tree, hold after the tree, routing, extraction, the FF
 corner and the scan shift mode's timing.
