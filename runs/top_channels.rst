@@ -4,10 +4,8 @@ top_channels: logic in the horizontal channel
 After the east column was widened (``top_floorplan``, ``top-p3b``), global routing
 on the placed top still overflowed by 5,825 tracks, and its worst slack was
 -119 ps. Most of the overflow was horizontal, at the east end of the horizontal
-channel where it meets the east column::
-
-    [INFO GRT-9011] Tightest area (358.0, 123.1) (360.2, 125.4) um: 361% of what
-    detailed routing can fill; 0.2% of the die is above 100%.
+channel where it meets the east column. The tightest gcell, at (358.0, 123.1) um,
+needed 361% of the tracks that detailed routing can fill.
 
 The nets in those gcells were local nets of the fetch master and the resolve
 unit, for example the ID-table decode around ``u_fetch.id_entry`` and

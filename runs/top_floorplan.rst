@@ -25,10 +25,9 @@ placement region (``top-p2``) put 2,155 registers and their logic into a band of
 41 x 68 um through which the fetch bus, the park SRAM's 256 read bits, the node
 line from the configuration slave and the lanes' result and park buses also
 pass. Global routing at 30% derating overflowed there, and the rest of the
-full-key logic was pushed into the strips and the horizontal channel::
-
-    [INFO GRT-9011] Tightest area (335.2, 109.4) (337.4, 111.7) um: 320% of what
-    detailed routing can fill; 1.3% of the die is above 100%.
+full-key logic was pushed into the strips and the horizontal channel. The
+tightest gcell, at (335.2, 109.4) um, needed 320% of the tracks that detailed
+routing can fill, and 1.3% of the die was over 100%.
 
 Fix
 ---

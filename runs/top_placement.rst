@@ -122,8 +122,8 @@ SDC naming ``result_readdy``                             ``constraint query 'get
                                                          nothing``
 SDC without the result outputs' delays                   ``There are 65 unconstrained endpoints.``
 settings planning ``u_lane2`` as R0                      ``macro u_lane2 is MX, not R0``
-437 M6 to M7 vias over ``u_lane3`` removed               ``macro u_lane3 has no via onto its VDD pins`` and
-                                                         ``grid VDD: PSM-0069``
+437 M6 to M7 vias over ``u_lane3`` removed               ``macro u_lane3 has no via onto its VDD pins``, and
+                                                         the grid check found VDD disconnected
 =======================================================  =====================================================
 
 Not checked: the clock tree, hold after the tree, routing, extraction, the FF
