@@ -4,7 +4,8 @@ set design bikaner_idx
 set mode_sdc constraints/bikaner_idx.func.sdc
 
 # lane views
-# Written by flow/lane_views.tcl from the lane's latest database, one Liberty a corner.
+# The routed lane's own views, or until the lane is routed those that
+# flow/lane_views.tcl writes from its latest database, one Liberty a corner.
 set lane_master idx_lane
 set lane_views build/idx_lane/views
 set lane_lef $lane_views/idx_lane.lef
@@ -73,8 +74,9 @@ set pin_regions {
     top    {300 356}   {cfg_* clk_reg rst_reg_n}
     bottom {235 275}   {test_mode scan_en scan_in* scan_out*}
 }
-# The fetch bus keeps one order, west to east from fetch_arvalid, which the ECO
-# repeats on the south edge above the same stretch of the east column.
+# The fetch bus keeps one order, west to east from fetch_arvalid and each bus from
+# the bit written first, which the ECO repeats on the south edge below the same
+# stretch of the east column.
 set fetch_order {
     fetch_arvalid fetch_arready fetch_araddr[43:0] fetch_arlen[3:0] fetch_arid[2:0]
     fetch_rvalid fetch_rready fetch_rdata[127:0] fetch_rid[2:0] fetch_rresp[1:0] fetch_rlast
