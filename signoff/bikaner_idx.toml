@@ -1,4 +1,4 @@
-include = "signoff/bikaner_idx.limits.toml"
+include = ["signoff/bikaner_idx.limits.toml", "flow/top/power_sources.toml"]
 design = "designs/bikaner_idx.json"
 patience = 3
 
@@ -18,7 +18,20 @@ sdc = ["constraints/bikaner_idx.func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/bikaner_idx.scan_shift.sdc"]
 
-# Every port is driven and loaded alike; the budgets are the locked ones
+# Scan chains in both modes: 0.5 ns outside for the core chains, more for chain 8 on clk_reg
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# In scan shift the functional ports keep the budgets of functional mode or more
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+# Every port is driven and loaded alike
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
