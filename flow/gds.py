@@ -60,5 +60,7 @@ drawn = sorted(layout.cell(index).name for index in used if layout.cell(index).n
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
 save.gds2_write_cell_properties = False
+# no dates in the header, so that a rerun writes the same file
+save.gds2_write_timestamps = False
 layout.write(out, save)
 print(f"{design}: {len(used)} masters, black boxes {' '.join(drawn) or 'none'}, written to {out}")
