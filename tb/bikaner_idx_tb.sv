@@ -513,7 +513,7 @@ module bikaner_idx_tb;
         return;
       if (cfg_bvalid && cfg_bready)
         break;
-      if (waited > 20000) begin
+      if (waited > 5000) begin
         fail($sformatf("configuration write to %h never answered", addr));
         return;
       end
@@ -859,9 +859,18 @@ module bikaner_idx_tb;
   // Watchdog
   // ---------------------------------------------------------------------------------------
 
-  longint watchdog_cycles = 400000;
+  longint watchdog_cycles = 150000;
+  longint quiet_since = 0;
 
+  // A run ends at the watchdog, or when queries wait 4,000 cycles with no result while the
+  // east port is open; that is longer than three 150-cycle fetches with a restart.
   always @(posedge clk) begin
+    if (board_query.size() == 0 || ready_block || !rst_n || result_valid === 1'b1 && result_ready)
+      quiet_since = cycle;
+    if (cycle - quiet_since > 4000) begin
+      fail($sformatf("%0d queries waiting and no result for 4000 cycles", board_query.size()));
+      finish_run();
+    end
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
       finish_run();
@@ -1021,6 +1030,7 @@ module bikaner_idx_tb;
   task automatic finish_run();
     int total;
     total = failures + memory_violations + cfg_violations;
+    $display("FIGURE cycles %0d", cycle);
     $display("run %s: %0d accepted, %0d results, %0d dropped by core resets, %0d fetch bursts (%0d orphaned)",
              test, accepted_total, results_total, dropped_total, memory_bursts, memory_orphan_bursts);
     $display("run %s: %0d old-tree and %0d new-tree results, %0d fetch errors, %0d leaf addresses not checkable",
@@ -1068,7 +1078,8 @@ module bikaner_idx_tb;
     $display("FIGURE loaded_latency_median_cycles %0d", percentile(50));
     $display("FIGURE fetch_ids_busy_mean %0.2f", real'(busy_sum) / real'(busy_cycles > 0 ? busy_cycles : 1));
     $display("FIGURE in_flight_max %0d", in_flight_max);
-    $display("steady window: cycles %0d to %0d", from_cycle, to_cycle);
+    $display("FIGURE steady_from_ns %0.1f", real'(from_cycle) * period_ns);
+    $display("FIGURE steady_to_ns %0.1f", real'(to_cycle) * period_ns);
   endtask
 
   task automatic run_latency();
