@@ -28,3 +28,8 @@ equiv_libs = mkdir -p $(1)/lib && cp -u $(addprefix $(PLATFORM_DIR)/lib/NLDM/,$(
 # copy without them.
 reference_without_scan = gatesyn ref --top $(1) --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib -y rtl --remove-port scan_out -o $(2) rtl/idx_pkg.sv rtl/$(1).sv > $(2).log 2>&1
 netlist_without_scan = python3 tools/netlist_without_port.py $(1) scan_out $(2)
+
+# Netlist simulation with the kit's cell models and timing checks off. Runs
+# from file lists; its exit code is non-zero on $error or $fatal.
+#   $(call sim_netlist,TOP,FILE LISTS,PLUSARGS)
+sim_netlist = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) -nospecify --top $(1) $(addprefix -f ,$(2)) $(3)
