@@ -46,11 +46,13 @@ module idx_lane_exit
 );
 
   // Result credits
-  logic [2:0] result_credits;
+  localparam int CREDIT_BITS = $clog2(RESULT_CREDITS + 1);
+
+  logic [CREDIT_BITS-1:0] result_credits;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_credits <= 3'(RESULT_CREDITS);
+      result_credits <= CREDIT_BITS'(RESULT_CREDITS);
     end else if (take_result && !leaf_credit) begin
       result_credits <= result_credits - 1'b1;
     end else if (leaf_credit && !take_result) begin
@@ -58,7 +60,7 @@ module idx_lane_exit
     end
   end
 
-  assign result_allowed = (result_credits != 3'd0);
+  assign result_allowed = (result_credits != '0);
 
   // Result register
   logic load_result;
