@@ -1,9 +1,10 @@
 // Child select (P4) and exit decision (P5).
 // P4 finds lo (one past the last separator below the key) and hi (the first separator above
-// it at lo or later), and the fence of child lo. P5 forms the next node and leaf number and
-// decides where the query goes: on to its next pass, out as a result, out to park, or round
-// the same pass again when the result or park credit is missing. The decision is held in the
-// loop register, which feeds P0 and the exit stage.
+// it at lo or later), whether the run between them is undecided, and the fence of child lo.
+// P5 forms the next node and leaf number and decides where the query goes: on to its next
+// pass, out as a result, out to park, or round the same pass again when the result or park
+// credit is missing. The decision is held in the loop register, which feeds P0 and the exit
+// stage.
 module idx_child_select
   import idx_pkg::*;
 (
@@ -103,6 +104,7 @@ module idx_child_select
   // P4 register
   logic       select_valid;
   logic       select_empty;
+  logic       select_undecided;
   logic [3:0] select_lo;
   logic [3:0] select_hi;
   logic [3:0] select_fence_j;
@@ -121,6 +123,7 @@ module idx_child_select
 
   always_ff @(posedge clk) begin
     select_empty <= empty;
+    select_undecided <= (lo != hi);
     select_lo <= lo;
     select_hi <= hi;
     select_fence_j <= fence_j;
@@ -131,20 +134,18 @@ module idx_child_select
   end
 
   // P5 next node, leaf number and exit
-  logic                       undecided;
   logic                       want_result;
   logic                       want_park;
   logic                       next_pass;
   logic [NODE_INDEX_BITS-1:0] next_node;
   logic [CHILD_BASE_BITS-1:0] leaf_number;
 
-  assign undecided = (select_lo != select_hi);
   assign next_node = select_child_base[NODE_INDEX_BITS-1:0] + NODE_INDEX_BITS'(select_lo);
   assign leaf_number = select_child_base + CHILD_BASE_BITS'(select_lo);
 
-  assign want_result = select_empty || (!undecided && select_query.pass == 2'd3);
-  assign want_park = !select_empty && undecided;
-  assign next_pass = !select_empty && !undecided && select_query.pass != 2'd3;
+  assign want_result = select_empty || (!select_undecided && select_query.pass == 2'd3);
+  assign want_park = !select_empty && select_undecided;
+  assign next_pass = !select_empty && !select_undecided && select_query.pass != 2'd3;
   assign take_result = select_valid && want_result && result_allowed;
   assign take_park = select_valid && want_park && park_allowed;
 
