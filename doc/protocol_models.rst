@@ -1,0 +1,217 @@
+Protocol models
+===============
+
+The park, fetch, re-injection and reorder rules decide whether every query gets exactly one
+result, in order, and whether anything can deadlock, so we check them with two small Murphi
+models before the RTL of ``idx_park``, ``idx_fetch``, ``idx_resolve`` and ``idx_reorder`` is
+final. The first model holds the messages between the units. The second holds one lane's pass
+loop cycle by cycle, where the admission logic reads the credits and the receivers and writes
+them again a few cycles later.
+
+Both run under Rumur. ``model/murphi/run.sh`` translates each model, compiles the verifier with
+``-O2 -mcx16`` and four threads, runs it with a limit of five minutes, and then runs the seeded
+copies described below, each of which must fail. The script exits non-zero if a model fails, runs
+out of time, or a seeded bug is not caught.
+
+==============  ============  ==============  =========  ==============================
+Model           States        Rules fired     Time       Result
+==============  ============  ==============  =========  ==============================
+messages        2,572,386     14,580,563      135 s      no error
+admission       3,394,576     31,265,220      137 s      no error
+==============  ============  ==============  =========  ==============================
+
+Times are wall clock on four threads, most of it spent in the liveness pass.
+
+Message model
+-------------
+
+``model/murphi/messages.m`` holds two lanes, two park entries (so two park reservations), two
+fetch IDs, three sequence numbers, one node commit and one core reset. Every unit is a small
+state machine and every message is a one-place channel. A sender writes a channel only when its
+credit or its own state says the receiver is free, and the receiver asserts that it is, so a
+message that arrives where it is not expected is an error. The parts are:
+
+* ``idx_query_in``: admission against an entry-queue credit, a free sequence number and a park
+  reservation.
+* the lane: a one-place entry queue, a loop of one slot, the re-injection receiver (shared by
+  re-injections and node writes), the node-write count, and the park and result senders with
+  their credits. A visit is decided or undecided at will, and a query without the credit that it
+  needs stays in the loop.
+* ``idx_park``: one receiver per lane and the two entries.
+* ``idx_fetch``: the AR register, the ID table (free, busy, orphaned) and a memory that answers
+  each ID with one burst, in any order between IDs and possibly with an error.
+* ``idx_resolve``: its copy of each lane's node-write count, re-injections, final results and
+  node writes.
+* ``idx_reorder``: one result-queue place per lane, the reorder buffer, the east port, and the
+  commit-hold counter of each lane.
+* ``idx_cfg``: one node commit to either lane, re-sent after a core reset.
+
+The checks are:
+
+* every query that is admitted gets exactly one result, and no result arrives for a query that
+  is not in flight (assertions on the reorder-buffer write),
+* results leave in admission order (the east port is checked against a separate record of the
+  admission order),
+* a fetch response is taken only for the query whose request carried its ID in the same reset
+  epoch (every request carries the epoch, sequence number, pass and restart flag of its query),
+* a third pass finished in the top was read from the node that the lane holds at that moment,
+  and a stale third pass sent back to its lane is found stale there,
+* a park always finds a free entry, and each credit plus the messages that it covers equals its
+  start value,
+* the commit hold of a lane equals the number of its restarted queries whose results are not yet
+  in the reorder buffer,
+* no deadlock: from every state a state can be reached in which no query is in flight, the
+  commit is done, and every fetch ID (orphaned ones too) is free again.
+
+The reset may happen in the first state, so the states after it include a copy of every run
+without a reset. That is why the liveness check asks for a drained state after the reset, and a
+deadlock before the reset cannot hide behind it.
+
+What it leaves out:
+
+* Passes 1 and 2 are one pass, because both end in a re-injection. The third pass is kept,
+  because its resolution goes straight to the reorder buffer.
+* A burst is one beat, so beats of two IDs do not interleave. With two beats and the node-write
+  done message the model reached about 6.8 million states and ran over five minutes. The
+  resolve unit keeps a per-ID error flag, which the one-beat model only sets and reads once.
+* The loop has one slot and the entry queue one place. Slots and priorities are in the
+  admission model.
+* Credits return in the same step that frees the place. Timing is not modelled, and a register
+  reset is not modelled.
+* One node commit, so a second commit held by a restart is not exercised. An earlier version
+  with two commits, two loop slots and two-beat bursts, but with ``node_write_done`` folded
+  into the lane's write, explored 86.5 million states without a safety error. Its liveness pass
+  did not finish and was stopped after about twelve minutes.
+
+Admission model
+---------------
+
+``model/murphi/admission.m`` holds one lane, one rule firing per clock edge. The pass loop is a
+ring of six slots P0 to P5, each empty or holding a query in pass 1, 2 or 3. At P5 a query
+continues, leaves as a result (third pass, against a result credit), parks (against the park
+credit and only while the park sender is idle), or repeats its pass. At P0 the slot that comes
+round from P5 is taken, in this order, by the continuing query, a node write, a re-injection,
+the head of the entry queue, or an entry arriving in this cycle when the queue is empty (the
+bypass). The rest of the chip is free to act each cycle within its credits: it sends entries,
+returns park and result credits, sends node writes one at a time, re-injects the parked query
+(into pass 2 or 3, or stale into pass 1), or finishes it in the top.
+
+The checks are:
+
+* no query is lost or duplicated (a count of queries entered and not yet left equals the
+  queries found in the queue, the slots, the receiver, the park sender and the top),
+* each credit plus the places that it covers equals its start value (entry 1, park 1,
+  re-injection 1),
+* no receiver, queue or sender is written while full,
+* a node write or re-injection waits in the receiver at most 18 cycles before it takes a slot,
+  not counting cycles in which a query at P5 was held for a missing park or result credit,
+* from every state, a state can be reached in which the lane is empty and no node write is
+  pending.
+
+What it leaves out:
+
+* The entry queue has one place instead of eight, and the lane starts with one result credit
+  instead of four. The park message is four beats, but the re-injection and node-write messages
+  arrive in one cycle instead of three and seven beats. The top holds at most one parked query
+  of the lane.
+* Queries carry no key, count or restart flag. A stale re-injection simply enters at pass 1.
+* The bound on the receiver wait holds only while the top returns park and result credits. The
+  top can keep them, because the re-injection and park traffic of the other lanes is not in
+  this model.
+
+Decisions
+---------
+
+The settled rules left a few points open. The models use the rules below, and the
+specification should state them.
+
+=====  ============================================================================================
+No.    Rule
+=====  ============================================================================================
+D1     A third pass resolved in the top must be compared with a node-write count in the resolve
+       unit. That copy counts a node write when the write is sent on the re-injection bus, not
+       when ``node_write_done`` returns. Counted at the done pulse, a third pass resolved between
+       the lane's SRAM write and the pulse leaves with a result from the overwritten node.
+D2     A stale third pass is sent back to its lane as a re-injection carrying its old count, so
+       that the lane restarts it from the root and raises ``restart``. The lane stays the only
+       source of ``restart`` and of the commit hold.
+D3     A fetch error wins over a stale count: the query ends with status fetch error and is not
+       restarted.
+D4     Node writes use the re-injection receiver and its credit. ``node_write_done`` is sent when
+       the line is written. The hold of D5 stops the resolve unit from sending a node write; a
+       write already on the bus is completed.
+D5     The commit hold of a lane counts restarted queries (+1 on the first ``restart`` of a
+       query, -1 when a result with the restarted flag is written into the reorder buffer, from
+       the lane or from the resolve unit). A core reset clears it.
+D6     ``fetch_rready`` is low while the resolve unit has no place for the outcome of a last beat
+       (re-injection credit of the lane, or the final-result register). This blocks every ID,
+       and the park reservations are what keep it from deadlocking.
+D7     The park reservation is returned when the final result is written into the reorder
+       buffer. A release any earlier lets more queries than park entries reach the park buffer.
+D8     A core reset marks busy IDs orphaned, including the one held in the AR register. An
+       orphaned ID becomes free when its last beat is dropped.
+D9     An entry that bypasses the empty queue returns its entry credit exactly as a dequeue does.
+D10    A park decision at P5 needs the park credit and an idle park sender. The model shows
+       that the sender is never busy while the credit is back, because the top frees its
+       one-entry receiver only after the last beat, so the busy test is redundant but harmless.
+       A query without the credit repeats its pass.
+D11    A node write takes the P0 slot, writes the SRAM at P1, and leaves the slot empty for the
+       rest of the pass, so it costs one slot-pass of the loop.
+=====  ============================================================================================
+
+Findings
+--------
+
+Neither model found a fault in the settled rules once the decisions above were made. D1 is
+the one that the model forced: the third pass is finished in the top, which had no node-write
+count of its own, and the seeded copy BUG_COUNT_AT_DONE shows that a count taken from
+``node_write_done`` is too late.
+
+Each model is also run with one seeded bug at a time, by a flag in the model that ``run.sh``
+sets in a copy, and each must fail:
+
+========================  =========  ===================================================================
+Flag                      Model      How it fails
+========================  =========  ===================================================================
+BUG_ORPHAN_REUSE          messages   a core reset frees a busy ID; the old response arrives on an ID
+                                     that is free or busy for a new query ("response on an ID with no
+                                     request")
+BUG_EARLY_RESERVATION     messages   the reservation returns when the query leaves the entry queue;
+                                     a third query parks and finds no entry ("park with no free
+                                     entry")
+BUG_COUNT_AT_DONE         messages   the resolve count moves at ``node_write_done``; a third pass is
+                                     finished on an overwritten node
+BUG_ENTRY_FIRST           admission  the entry queue is served ahead of node writes and re-injections;
+                                     a steady entry stream keeps a node write waiting ("receiver
+                                     waited too long for a slot")
+BUG_BYPASS_KEEPS_CREDIT   admission  the bypass returns no entry credit ("entry credit")
+========================  =========  ===================================================================
+
+Bench cases
+-----------
+
+Each counterexample and each decision above becomes a case in the top-level testbench.
+
+=======================  =====================================================  ===================================================
+Case                     Stimulus                                               Expected outcome
+=======================  =====================================================  ===================================================
+orphan_reuse             100-cycle fetch latency, eight fetches outstanding,    every orphaned burst dropped and counted in
+                         one still in the AR register, core reset, then         ``DROPPED_COUNT``; no ID reused before its drop;
+                         parking traffic                                        results match the reference model
+reservation_flood        every root visit undecided on all four lanes at one    one result per query in order; the park receiver
+                         query a cycle, fetch latency 150 cycles                never overwrites; ``query_ready`` low while 64
+                                                                                reservations are held
+third_pass_stale         commit a third-level node while a query is parked on   the query restarts (``RESTART_COUNT`` +1,
+                         it, with its fetch response returned in the cycle      ``STATUS`` hold bit set until its result is
+                         after the commit reaches the lane                      written) and returns the leaf of the new tree
+error_and_stale          as third_pass_stale, with an error beat in the         status fetch error, no restart
+                         response
+commit_hold_release      restart a query, then commit twice to its lane         the second commit waits until the restarted result
+                                                                                is in the reorder buffer, then completes
+entry_bypass_credit      queries to one idle lane spaced so that each takes     ``query_ready`` stays high; the lane takes more than
+                         the bypass, more than eight in a row                   eight queries with the queue empty
+park_sender_busy         two undecided queries in consecutive slots of one      the second repeats its pass once, then parks; both
+                         lane                                                   results correct
+node_write_in_full_loop  lane 0 loop full of decided queries, node commit to    the write waits at most 18 cycles in the receiver
+                         lane 0                                                 for a slot; the commit response follows
+=======================  =====================================================  ===================================================
