@@ -1020,6 +1020,8 @@ module bikaner_idx_tb;
     if (memory_orphan_done != memory_orphan_bursts)
       fail($sformatf("%0d orphaned bursts issued, %0d of them answered",
                      memory_orphan_bursts, memory_orphan_done));
+    if (check_fetch_count && restarts_read != 0)
+      fail($sformatf("RESTART_COUNT %0d in a run with no commit during traffic", restarts_read));
     if (check_fetch_count && memory_bursts != nfetch_sum)
       fail($sformatf("%0d fetch bursts for results whose model needs %0d", memory_bursts,
                      nfetch_sum));
@@ -1187,8 +1189,94 @@ module bikaner_idx_tb;
     $display("read and write of one register: read taken at cycle %0d, write at %0d",
              last_read_taken_cycle, last_write_taken_cycle);
 
+    // address bits 1:0 are ignored on writes too
+    write_ok(NODE_WORD + 16'd28 + 16'd3, 32'hC0DE_0007);
+    read_expect(NODE_WORD + 16'd28, 32'hC0DE_0007, "NODE_WORD7 written at byte address 3");
+
+    held_responses();
+
     // back to the case's registers
     load_registers();
+  endtask
+
+  // With a response held back by its ready, a second transfer of the same kind must wait.
+  task automatic held_responses();
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    bit taken;
+
+    settle();
+    cfg_bready <= 1'b0;
+    fork
+      cfg_write(NODE_WORD + 16'd32, 32'h0000_0008, 4'hF, resp, done);
+      begin
+        while (cfg_awvalid !== 1'b1 || !(cfg_awready && cfg_wready))
+          @(posedge clk_reg);
+        repeat (2) @(posedge clk_reg);
+        settle();
+        cfg_awaddr <= NODE_WORD + 16'd36;
+        cfg_wdata <= 32'h0000_0009;
+        cfg_wstrb <= 4'hF;
+        cfg_awvalid <= 1'b1;
+        cfg_wvalid <= 1'b1;
+        taken = 1'b0;
+        repeat (8) begin
+          @(posedge clk_reg);
+          if (cfg_awready || cfg_wready)
+            taken = 1'b1;
+        end
+        if (taken)
+          fail("a second write was taken while the first one's response was held");
+        settle();
+        cfg_bready <= 1'b1;
+        while (!(cfg_awready && cfg_wready))
+          @(posedge clk_reg);
+        settle();
+        cfg_awvalid <= 1'b0;
+        cfg_wvalid <= 1'b0;
+        shadow_write(NODE_WORD + 16'd36, 32'h0000_0009, 4'hF);
+        while (!cfg_bvalid)
+          @(posedge clk_reg);
+        @(posedge clk_reg);
+      end
+    join
+    read_expect(NODE_WORD + 16'd32, 32'h0000_0008, "NODE_WORD8 after a held response");
+    read_expect(NODE_WORD + 16'd36, 32'h0000_0009, "NODE_WORD9 written behind a held response");
+
+    settle();
+    cfg_rready <= 1'b0;
+    fork
+      cfg_read(NODE_WORD + 16'd32, data, resp, done);
+      begin
+        while (!cfg_rvalid)
+          @(posedge clk_reg);
+        settle();
+        cfg_araddr <= NODE_WORD + 16'd36;
+        cfg_arvalid <= 1'b1;
+        taken = 1'b0;
+        repeat (8) begin
+          @(posedge clk_reg);
+          if (cfg_arready)
+            taken = 1'b1;
+        end
+        if (taken)
+          fail("a second read address was taken while the first read's data was held");
+        settle();
+        cfg_rready <= 1'b1;
+        while (!cfg_arready)
+          @(posedge clk_reg);
+        settle();
+        cfg_arvalid <= 1'b0;
+        while (!cfg_rvalid)
+          @(posedge clk_reg);
+        if (cfg_rdata !== 32'h0000_0009)
+          fail($sformatf("second read behind a held response returned %h", cfg_rdata));
+        @(posedge clk_reg);
+      end
+    join
+    if (data !== 32'h0000_0008)
+      fail($sformatf("read with its data held returned %h", data));
   endtask
 
   // ---------------------------------------------------------------------------------------
