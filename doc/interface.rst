@@ -380,7 +380,7 @@ Port                   Dir  Bits  Meaning
 ``leaf_number``        out  20    leaf number
 ``leaf_restarted``     out  1     the query had been restarted
 ``leaf_credit``        in   1     a result-queue place was freed at the top (the lane starts
-                                  with 4)
+                                  with 8)
 ``park_valid``         out  1     a park bus beat
 ``park_last``          out  1     last beat of a park
 ``park_data``          out  64    beat data

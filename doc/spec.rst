@@ -195,7 +195,7 @@ park reservation             query in        64       the final result is writte
                                                       buffer
 park receiver                lane            1        the top has written the park into its buffer
 re-injection receiver        resolve         1        the lane has taken the re-injection
-result queue                 lane            4        the top moves a result out of the lane's queue
+result queue                 lane            8        the top moves a result out of the lane's queue
 fetch ID                     fetch           8        resolve has taken the burst's counts, or for
                                                       an orphaned ID its response has been dropped
 node write                   resolve         1        the lane reports the write done

@@ -17,7 +17,7 @@ package idx_pkg;
   // Lane flow control
   localparam int WRITE_COUNT_BITS = 18;
   localparam int ENTRY_DEPTH = 8;
-  localparam int RESULT_CREDITS = 4;
+  localparam int RESULT_CREDITS = 8;
   localparam int SCAN_CHAINS = 8;
 
   // Result status

@@ -91,7 +91,7 @@ module idx_reorder (
   assign arriving[FINAL].number = fin_leaf;
 
   for (genvar s = 0; s < SOURCES; s++) begin : g_queue
-    localparam int DEPTH = (s == FINAL) ? 2 : 4;
+    localparam int DEPTH = (s == FINAL) ? 2 : idx_pkg::RESULT_CREDITS;
 
     leaf_t [DEPTH-1:0] queue;
     leaf_t [DEPTH-1:0] queue_next;
