@@ -16,8 +16,8 @@ out of time, or a seeded bug is not caught.
 ==============  ============  ==============  =========  ==============================
 Model           States        Rules fired     Time       Result
 ==============  ============  ==============  =========  ==============================
-messages        2,572,386     14,580,563      135 s      no error
-admission       3,394,576     31,265,220      137 s      no error
+messages        2,572,386     14,580,563      140 s      no error
+admission       3,394,576     31,265,220      148 s      no error
 ==============  ============  ==============  =========  ==============================
 
 Times are wall clock on four threads, most of it spent in the liveness pass.
@@ -103,10 +103,15 @@ The checks are:
 * each credit plus the places that it covers equals its start value (entry 1, park 1,
   re-injection 1),
 * no receiver, queue or sender is written while full,
-* a node write or re-injection waits in the receiver at most 18 cycles before it takes a slot,
+* a node write or re-injection waits in the receiver at most 12 cycles before it takes a slot,
   not counting cycles in which a query at P5 was held for a missing park or result credit,
 * from every state, a state can be reached in which the lane is empty and no node write is
   pending.
+
+The wait limit was checked at 19, 18, 17, 13 and 12, and each run passed. A limit of 11 was not
+run, so 12 is a proven bound but not shown to be the least one. It agrees with the worst case
+that we expect by hand: six first-pass queries fill the loop just as the write arrives, and the
+first slot frees after their second and third passes, 12 cycles later.
 
 What it leaves out:
 
@@ -212,6 +217,6 @@ entry_bypass_credit      queries to one idle lane spaced so that each takes     
                          the bypass, more than eight in a row                   eight queries with the queue empty
 park_sender_busy         two undecided queries in consecutive slots of one      the second repeats its pass once, then parks; both
                          lane                                                   results correct
-node_write_in_full_loop  lane 0 loop full of decided queries, node commit to    the write waits at most 18 cycles in the receiver
+node_write_in_full_loop  lane 0 loop full of decided queries, node commit to    the write waits at most 12 cycles in the receiver
                          lane 0                                                 for a slot; the commit response follows
 =======================  =====================================================  ===================================================

@@ -5,7 +5,7 @@ const
   QUEUE_DEPTH: 1;
   RESULT_CREDITS: 1;
   PARK_BEATS: 4;
-  WAIT_LIMIT: 18;
+  WAIT_LIMIT: 12;
 
   -- seeded bugs, set one at a time by run.sh
   BUG_ENTRY_FIRST: false;
