@@ -54,6 +54,7 @@ help:
 	@echo "Checks"
 	@echo "  make lane-equiv        synthesized lane netlist against the RTL"
 	@echo "  make lane-equiv-placed placed lane netlist against the RTL, scan held off"
+	@echo "  make lane-equiv-routed routed lane netlist against the RTL, scan held off"
 	@echo "  make lane-check        placed lane and settings against the floorplan and scan targets"
 	@echo "  make ci-flow           lane to detailed placement, both proofs and the check"
 	@echo "  make ci-early          sign-off's early run on the placed lane and the synthesized top"
@@ -164,7 +165,7 @@ lane-abstract: lane-final
 
 # equivalence, run where the inputs lie one folder below, without links on the way
 LANE_REAL = $(realpath $(LANE))
-.PHONY: lane-equiv lane-equiv-placed
+.PHONY: lane-equiv lane-equiv-placed lane-equiv-routed
 lane-equiv: lane-synth
 	$(call stage,$(LANE)/equiv_synth,$(LANE)/synth/idx_lane.v tools/idx_lane.synth.eqcheck.yaml,\
 	    $(call equiv_libs,$(LANE_REAL)/equiv) && \
@@ -180,6 +181,15 @@ lane-equiv-placed: lane-place
 	    cd $(LANE_REAL) && $(EQUIV) $(CURDIR)/tools/idx_lane.placed.eqcheck.yaml > equiv/placed.log 2>&1 \
 	    || { tail -5 equiv/placed.log; exit 1; })
 	@tail -1 $(LANE)/equiv/placed.log
+
+lane-equiv-routed: lane-final
+	$(call stage,$(LANE)/equiv_routed,$(LANE)/15_final.v tools/idx_lane.routed.eqcheck.yaml $(RTL),\
+	    $(call equiv_libs,$(LANE_REAL)/equiv) && \
+	    $(call reference_without_scan,idx_lane,$(LANE_REAL)/equiv/idx_lane.noscan.ref.v) && \
+	    $(call netlist_without_scan,$(LANE)/15_final.v,$(LANE_REAL)/equiv/idx_lane.routed.noscan.v) && \
+	    cd $(LANE_REAL) && $(EQUIV) $(CURDIR)/tools/idx_lane.routed.eqcheck.yaml > equiv/routed.log 2>&1 \
+	    || { tail -5 equiv/routed.log; exit 1; })
+	@tail -1 $(LANE)/equiv/routed.log
 
 # floorplan and scan targets
 .PHONY: lane-check

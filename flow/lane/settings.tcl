@@ -81,7 +81,7 @@ set sram_clock_buffer_offset 2.0
 # repair after the tree, in ps, at both corners in one session
 set repair_corners {SS FF}
 set setup_margin 10
-set hold_margin 15
+set hold_margin 20
 # Routed wires came out up to 4% slower in slew than their estimates.
 set slew_margin 10
 
