@@ -462,6 +462,7 @@ module bikaner_idx_tb;
   longint last_write_taken_cycle = -1;
   longint last_read_taken_cycle = -1;
   longint commit_taken_cycle = -1;
+  logic [31:0] last_commit = '0;
 
   // Tasks drive a little after the edge: the simulator may resume them ahead of the
   // edge-triggered blocks that sample the same signals.
@@ -624,6 +625,7 @@ module bikaner_idx_tb;
     cfg_write(NODE_COMMIT, {22'd0, entry[393:392], entry[391:384]}, 4'hF, resp, done);
     if (!done)
       return;
+    last_commit = {22'd0, entry[393:392], entry[391:384]};
     if (resp != 2'b00)
       fail($sformatf("NODE_COMMIT write answered %0d", resp));
     answered = cycle;
@@ -1188,6 +1190,14 @@ module bikaner_idx_tb;
     end
     $display("read and write of one register: read taken at cycle %0d, write at %0d",
              last_read_taken_cycle, last_write_taken_cycle);
+
+    // NODE_COMMIT reads back the last commit; read-only registers ignore writes (the final
+    // checks compare LOOKUP_COUNT with the bench's own count)
+    read_expect(NODE_COMMIT, last_commit, "NODE_COMMIT after the initial load");
+    cfg_write(CONFIG, 32'hFFFF_FFFF, 4'hF, write_resp, write_done);
+    cfg_write(LOOKUP_COUNT, 32'h0BAD_0BAD, 4'hF, write_resp, write_done);
+    read_expect(CONFIG, CONFIG_VALUE, "CONFIG after a write to it");
+    read_expect(LOOKUP_COUNT, 32'(results_total), "LOOKUP_COUNT after a write to it");
 
     // address bits 1:0 are ignored on writes too
     write_ok(NODE_WORD + 16'd28 + 16'd3, 32'hC0DE_0007);
