@@ -57,8 +57,10 @@ help:
 	@echo "  make lane-equiv-routed routed lane netlist against the RTL, scan held off"
 	@echo "  make lane-check        placed lane and settings against the floorplan and scan targets"
 	@echo "  make ci-flow           lane to detailed placement, both proofs and the check"
-	@echo "  make ci-early          sign-off's early run on the placed lane and the synthesized top"
-	@echo "  make ci                what CI runs: sign-off's lock, design and bench, ci-flow, ci-early"
+	@echo "  make ci                every CI step (checks/ci_steps.sh)"
+	@echo "  make model             the protocol models (outside CI)"
+	@echo "  make ci-early-lane     sign-off's early run on the placed lane"
+	@echo "  make ci-early-top      sign-off's early run on the placed top"
 	@echo "  make clean-lane        remove the lane's build folder"
 
 # synthesis
@@ -199,17 +201,21 @@ lane-check: lane-place
 .PHONY: ci-flow
 ci-flow: lane-place lane-equiv lane-equiv-placed lane-check
 
-# sign-off's quick checks
-.PHONY: ci-signoff ci-early ci
-ci-signoff:
-	signoff run signoff/idx_lane.toml --only lock,design,bench
-	signoff run signoff/bikaner_idx.toml --only lock,design,bench
+# sign-off's early runs on the placed levels
+.PHONY: ci-early-lane ci-early-top ci model
+ci-early-lane: lane-place
+	signoff run signoff/idx_lane.toml --early $(LANE)/9_detail_place.def --out build/ci/early_lane -j $(THREADS)
 
-ci-early: lane-place top-synth
-	signoff run signoff/idx_lane.toml --early $(LANE)/9_detail_place.def
-	signoff run signoff/bikaner_idx.toml --early $(TOP)/synth.v
+ci-early-top: top-place
+	signoff run signoff/bikaner_idx.toml --early $(TOP)/10_detail_place.def --out build/ci/early_top -j $(THREADS)
 
-ci: ci-signoff ci-flow ci-early
+# every CI step, one line each and the count at the end
+ci:
+	bash checks/ci_steps.sh
+
+# protocol models, outside CI
+model:
+	bash model/murphi/run.sh
 
 .PHONY: clean-lane
 clean-lane:
