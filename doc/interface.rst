@@ -187,7 +187,7 @@ most the key. Its fence is the last of those separators, taken as fully known, o
 is at most the key, the fence of child lo from the rule above.
 
 If any beat of the burst has ``fetch_rresp`` other than OKAY, the query ends with status fetch
-error, whatever its pass.
+error, whatever its pass, and even when its node has been written since it was read.
 
 Results
 ~~~~~~~

@@ -268,6 +268,20 @@ Both check that every admitted query gets exactly one result, in order, that no 
 taken for a new request, and that nothing deadlocks. ``make model`` runs them outside CI. A
 counterexample becomes a testbench case.
 
+Both models pass, and each was seen to fail on a planted bug. Writing them settled these rules,
+which the RTL follows (the protocol models document gives the cases behind them):
+
+* A third pass resolved at the top never returns to its lane, so the resolve unit keeps its own
+  copy of each lane's node-write count. The copy counts a write when the write is sent on the
+  re-injection bus, and a third pass whose lane has a write on the bus waits for it. Counting at
+  the done pulse would let a third pass finish on a node that had just been overwritten.
+* A stale third pass is sent back to its lane as a re-injection with its old count, so the lane
+  restarts it and stays the only source of ``restart`` and of the commit hold.
+* A fetch error wins over a stale count.
+* The park reservation is returned when the result is written into the reorder buffer. Any
+  earlier return lets a park find no free entry.
+* A bypass of the empty entry queue returns its entry credit like a dequeue.
+
 Clocks, resets and test
 -----------------------
 
