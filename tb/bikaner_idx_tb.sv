@@ -1508,6 +1508,7 @@ module bikaner_idx_tb;
 
   task automatic run_core_reset();
     bit done;
+    bit saw_new;
     longint answered;
     int waited = 0;
     logic [31:0] data;
@@ -1617,6 +1618,11 @@ module bikaner_idx_tb;
     wait_core_running();
     repeat (1000) @(posedge clk);
     stop_traffic(100000);
+    if (update_total > 0) begin
+      telling_queries("after the core resets", saw_new);
+      if (!saw_new)
+        fail("the node committed across the core reset is still old");
+    end
     final_checks();
     $display("FIGURE dropped_bursts %0d", memory_orphan_done);
     $display("FIGURE dropped_queries %0d", dropped_total);
