@@ -22,15 +22,15 @@ detailed_placement
 set sram_clocks {}
 foreach inst [sram_instances] {
     set pin [$inst findITerm $sram_clock_pin]
-    lappend sram_clocks $pin [$pin getNet]
+    lappend sram_clocks $pin
     $pin disconnect
 }
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
-# SRAM clock pins onto the nearest leaf net that drives registers and lies on
-# the free-running part of the tree: gated leaves stop while their gate is off.
+# leaf nets that drive registers on the free-running part of the tree: gated
+# leaves stop while their gate is off
 proc free_running {net} {
     global clock_port
     while {[$net getName] ne $clock_port} {
@@ -65,7 +65,9 @@ foreach net [[block] getNets] {
 if {![llength $leaves]} {
     error "no leaf net of the tree drives registers"
 }
-foreach {pin old} $sram_clocks {
+
+# SRAM clock pins back, each behind its own buffer
+foreach pin $sram_clocks {
     lassign [$pin getAvgXY] found x y
     set best ""
     foreach leaf $leaves {
@@ -77,9 +79,9 @@ foreach {pin old} $sram_clocks {
         }
     }
 
-    # A buffer of the leaf's own kind beside the pin, on the leaf driver's input
-    # net, so that the SRAM is clocked about with the registers and not behind a
-    # long leaf wire.
+    # The buffer is of the nearest leaf's kind, stands beside the pin and hangs
+    # on the leaf driver's input net, so that the SRAM is clocked about with the
+    # registers and not behind a long leaf wire.
     set leaf_driver ""
     foreach iterm [$best getITerms] {
         if {[$iterm isOutputSignal]} {
