@@ -6,7 +6,9 @@ run, and each run that decided something has a short record beside it. Figures
 are read from the run's own reports in ``build/``. Setup and hold slack before
 the clock tree are timed with ideal clocks at the slow corner with the 5% and 10%
 derates and 30 ps of setup uncertainty, and they rest on the SRAMs' typical-only
-view, so they are estimates.
+view, so they are estimates. From the clock tree on, slack is the worse of the
+slow and fast corners with propagated clocks, and after detailed routing it is
+timed on extracted wires.
 
 ========  ==============================================================
 Column    Meaning
@@ -30,6 +32,9 @@ Records
 * ``lane-r2.rst``: the lane outline, and the worst paths at placement
 * ``lane-r3.rst``: the landed lane RTL, its outline and worst paths
 * ``lane-r5.rst``: the lane after its path fixes, in a wider outline
+* ``lane-r6.rst``: the first routed lane, its SRAM pins and clocks
+* ``lane-r7.rst``: the routed lane with a repaired scan enable tree, and its sign-off
+* ``lane-r8.rst``: the routed lane on eight result credits, with more hold margin
 * ``top-r1.rst``: first top synthesis, and the bound on the reset pins
 * ``floorplan_check.rst``: the floorplan check seen to fail on mis-set settings and a damaged layout
 * ``global_place_gate.rst``: the global placement stage seen to fail on each of its faults

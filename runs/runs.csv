@@ -7,3 +7,6 @@ lane-r3,idx_lane,detailed placement,73.6,0,-7.2,-,-,7761,19133
 lane-r4,idx_lane,detailed placement,75.1,0,-7.9,-,-,8131,22538
 lane-r5,idx_lane,detailed placement,49.1,0,-6.3,-,-,8132,22413
 top-r2,bikaner_idx,synthesis,-3,-,-,-,-,5623,23488
+lane-r6,idx_lane,final,85.9,0,12.0,0,0,8367,25401
+lane-r7,idx_lane,final,92.0,0,11.8,0,0,8367,25400
+lane-r8,idx_lane,final,66.9,0,18.1,0,0,8413,26020
