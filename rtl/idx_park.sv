@@ -33,8 +33,10 @@ module idx_park (
   logic [3:0]             receiver_full;
   logic [3:0][1:0]        receiver_beat;
   logic [255:0]           receiver_buffer [4];
+  logic [3:0]             oldest_select;
   logic [3:0]             write_select;
   logic                   write_request;
+  logic                   sram_write;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_receiver
     logic         receiver_clk;
@@ -80,19 +82,24 @@ module idx_park (
 
   // Lowest full lane writes
   always_comb begin
-    write_select = 4'b0000;
+    oldest_select = 4'b0000;
     if (receiver_full[0]) begin
-      write_select = 4'b0001;
+      oldest_select = 4'b0001;
     end else if (receiver_full[1]) begin
-      write_select = 4'b0010;
+      oldest_select = 4'b0010;
     end else if (receiver_full[2]) begin
-      write_select = 4'b0100;
+      oldest_select = 4'b0100;
     end else if (receiver_full[3]) begin
-      write_select = 4'b1000;
+      oldest_select = 4'b1000;
     end
   end
 
+  // A write needs an entry picked ahead (see the free list)
+  logic allocate_valid;
+
   assign write_request = |receiver_full;
+  assign sram_write = write_request && allocate_valid;
+  assign write_select = sram_write ? oldest_select : 4'b0000;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,53 +109,86 @@ module idx_park (
     end
   end
 
-  // Free list. The next entry to take is chosen a cycle ahead from the list as it will be
-  // after this cycle's allocation and free, so the SRAM address comes from a register.
+  // Free list. The next entry to write is picked a cycle ahead among the free entries other
+  // than the current pick, which is also kept one-hot, so the pick waits neither on this
+  // cycle's write or free nor on a decode. An entry freed in this cycle is seen from the next
+  // one on.
   logic [63:0] free_map;
-  logic [63:0] free_next;
+  logic [63:0] free_others;
+  logic [63:0] allocate_onehot;
+  logic [63:0] first_other_onehot;
   logic [5:0]  allocate_entry;
-  logic        allocate_any;
-  logic [5:0]  first_free;
+  logic [5:0]  first_other;
+  logic        other_any;
 
-  always_comb begin
-    free_next = free_map;
-    if (write_request) begin
-      free_next[allocate_entry] = 1'b0;
+  assign free_others = free_map & ~allocate_onehot;
+  assign other_any = |free_others;
+
+  // Lowest free entry in two levels of eight, one-hot first, then encoded
+  function automatic logic [7:0] lowest_of_eight(input logic [7:0] bits);
+    logic [7:0] lower;
+    lower = 8'd0;
+    for (int i = 1; i < 8; i++) begin
+      lower[i] = lower[i - 1] | bits[i - 1];
     end
-    if (free_valid) begin
-      free_next[free_entry] = 1'b1;
-    end
+    return bits & ~lower;
+  endfunction
+
+  logic [7:0] group_any;
+  logic [7:0] group_pick;
+
+  for (genvar group = 0; group < 8; group++) begin : g_free_group
+    logic [7:0] group_first;
+
+    assign group_any[group] = |free_others[8 * group +: 8];
+    assign group_first = lowest_of_eight(free_others[8 * group +: 8]);
+    assign first_other_onehot[8 * group +: 8] = group_pick[group] ? group_first : 8'd0;
   end
 
+  assign group_pick = lowest_of_eight(group_any);
+
   always_comb begin
-    first_free = 6'd0;
-    for (int entry = 63; entry >= 0; entry--) begin
-      if (free_next[entry]) begin
-        first_free = 6'(entry);
+    first_other = 6'd0;
+    for (int entry = 0; entry < 64; entry++) begin
+      if (first_other_onehot[entry]) begin
+        first_other = first_other | 6'(entry);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    allocate_entry <= first_free;
+    if (sram_write || !allocate_valid) begin
+      allocate_entry <= first_other;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_map <= {64{1'b1}};
-      allocate_any <= 1'b1;
+      allocate_onehot <= 64'd0;
+      allocate_valid <= 1'b0;
     end else begin
-      free_map <= free_next;
-      allocate_any <= |free_next;
+      if (sram_write) begin
+        free_map[allocate_entry] <= 1'b0;
+      end
+      if (free_valid) begin
+        free_map[free_entry] <= 1'b1;
+      end
+      if (sram_write || !allocate_valid) begin
+        allocate_onehot <= first_other_onehot;
+        allocate_valid <= other_any;
+      end
     end
   end
 
-  // allocate_entry needs no reset: every entry is free after a reset, so it names a free one.
-  free_list_no_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    write_request |-> (allocate_any && free_map[allocate_entry]));
+  free_list_pick_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    allocate_valid |-> (free_map[allocate_entry] && allocate_onehot == (64'd1 << allocate_entry)));
 
   free_list_no_double_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     free_valid |-> !free_map[free_entry]);
+
+  free_list_distinct : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (sram_write && free_valid) |-> (free_entry != allocate_entry));
 
   // Fetch queue, in round-robin order of entry. The choice is registered, so it lags the
   // queue by a cycle: an entry written is offered a cycle later, and no entry is offered in
@@ -192,7 +232,7 @@ module idx_park (
       queue_granted <= 1'b0;
     end else begin
       for (int entry = 0; entry < 64; entry++) begin
-        if (write_request && allocate_entry == 6'(entry)) begin
+        if (sram_write && allocate_entry == 6'(entry)) begin
           queued[entry] <= 1'b1;
         end else if (fetch_read_grant && queue_choice == 6'(entry)) begin
           queued[entry] <= 1'b0;
@@ -210,23 +250,23 @@ module idx_park (
   assign queue_entry = queue_choice;
 
   fetch_queue_entry_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    write_request |-> !queued[allocate_entry]);
+    sram_write |-> !queued[allocate_entry]);
 
   fetch_queue_choice_queued : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     fetch_read_grant |-> queued[queue_choice]);
 
   // Port arbitration
-  assign resolve_read_grant = resolve_read_request && !write_request;
-  assign fetch_read_grant = fetch_read_request && queue_valid && !write_request && !resolve_read_request;
+  assign resolve_read_grant = resolve_read_request && !sram_write;
+  assign fetch_read_grant = fetch_read_request && queue_valid && !sram_write && !resolve_read_request;
 
   logic         sram_enable;
   logic [5:0]   sram_address;
   logic [255:0] sram_write_data;
 
-  assign sram_enable = write_request || resolve_read_request || fetch_read_grant;
+  assign sram_enable = sram_write || resolve_read_request || fetch_read_grant;
 
   always_comb begin
-    if (write_request) begin
+    if (sram_write) begin
       sram_address = allocate_entry;
     end else if (resolve_read_request) begin
       sram_address = resolve_read_entry;
@@ -240,7 +280,7 @@ module idx_park (
   always_comb begin
     sram_write_data = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      if (write_select[lane]) begin
+      if (oldest_select[lane]) begin
         sram_write_data = {receiver_buffer[lane][255:2], 2'(lane)};
       end
     end
@@ -249,7 +289,7 @@ module idx_park (
   idx_sram_64x256 u_buffer (
     .clk     (clk),
     .ce_in   (sram_enable),
-    .we_in   (write_request),
+    .we_in   (sram_write),
     .addr_in (sram_address),
     .wd_in   (sram_write_data),
     .rd_out  (entry_data)
