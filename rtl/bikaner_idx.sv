@@ -367,21 +367,18 @@ module bikaner_idx (
   logic [5:0]          queue_entry;
   logic                fetch_read_request;
   logic                fetch_read_grant;
-  logic                resolve_read_request;
-  logic [5:0]          resolve_read_entry;
-  logic                resolve_read_grant;
   logic [255:0]        entry_data;
   logic                free_valid;
   logic [5:0]          free_entry;
+  logic                table_load;
+  logic [2:0]          table_load_id;
+  logic [255:0]        table_load_entry;
   logic                beat_valid;
   logic [2:0]          beat_id;
-  logic [5:0]          beat_entry;
-  logic [127:0]        beat_key;
   logic [127:0]        beat_data;
   logic                beat_error;
   logic                beat_last;
-  logic                release_valid;
-  logic [2:0]          release_id;
+  logic [7:0]          release_mask;
 
   idx_park u_park (
     .clk                  (clk),
@@ -395,9 +392,6 @@ module bikaner_idx (
     .queue_entry          (queue_entry),
     .fetch_read_request   (fetch_read_request),
     .fetch_read_grant     (fetch_read_grant),
-    .resolve_read_request (resolve_read_request),
-    .resolve_read_entry   (resolve_read_entry),
-    .resolve_read_grant   (resolve_read_grant),
     .entry_data           (entry_data),
     .free_valid           (free_valid),
     .free_entry           (free_entry)
@@ -409,7 +403,6 @@ module bikaner_idx (
     .both_rst_n         (both_rst_n),
     .rst_pin_n          (rst_n),
     .rst_reg_pin_n      (rst_reg_n),
-    .scan_en            (scan_en),
     .fullkey_base       (fullkey_base),
     .fetch_arvalid      (fetch_arvalid),
     .fetch_arready      (fetch_arready),
@@ -427,15 +420,17 @@ module bikaner_idx (
     .fetch_read_request (fetch_read_request),
     .fetch_read_grant   (fetch_read_grant),
     .entry_data         (entry_data),
+    .free_valid         (free_valid),
+    .free_entry         (free_entry),
+    .table_load         (table_load),
+    .table_load_id      (table_load_id),
+    .table_load_entry   (table_load_entry),
     .beat_valid         (beat_valid),
     .beat_id            (beat_id),
-    .beat_entry         (beat_entry),
-    .beat_key           (beat_key),
     .beat_data          (beat_data),
     .beat_error         (beat_error),
     .beat_last          (beat_last),
-    .release_valid      (release_valid),
-    .release_id         (release_id),
+    .release_mask       (release_mask),
     .ev_fetch           (ev_fetch),
     .ev_dropped         (ev_dropped)
   );
@@ -444,21 +439,15 @@ module bikaner_idx (
     .clk                  (clk),
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
+    .table_load           (table_load),
+    .table_load_id        (table_load_id),
+    .table_load_entry     (table_load_entry),
     .beat_valid           (beat_valid),
     .beat_id              (beat_id),
-    .beat_entry           (beat_entry),
-    .beat_key             (beat_key),
     .beat_data            (beat_data),
     .beat_error           (beat_error),
     .beat_last            (beat_last),
-    .release_valid        (release_valid),
-    .release_id           (release_id),
-    .resolve_read_request (resolve_read_request),
-    .resolve_read_entry   (resolve_read_entry),
-    .resolve_read_grant   (resolve_read_grant),
-    .entry_data           (entry_data),
-    .free_valid           (free_valid),
-    .free_entry           (free_entry),
+    .release_mask         (release_mask),
     .fin_valid            (fin_valid),
     .fin_ready            (fin_ready),
     .fin_lane             (fin_lane),

@@ -1,16 +1,16 @@
-// AXI4 read master for the full-key fetches, one burst on each of the eight IDs.
-// A parked entry is read from the park buffer and its key written into the key table of the
-// ID it will take; the burst address is then formed and loaded into the AR register with
-// that ID. Returned beats are registered at the port and passed on to resolve with the key
-// and park entry of their ID. The AR register and the ID table see only the reset of both domains: a core
-// reset alone marks the outstanding IDs orphaned, and their beats are taken and dropped.
+// AR master for the full-key fetches, one burst on each of the eight IDs.
+// A parked entry is read from the park buffer, handed whole to resolve's table under the ID it
+// will take, and freed; the burst address is then formed from the operand stage into the AR
+// register with that ID.
+// Returned beats are registered at the port and passed on to resolve with their ID. The AR
+// register and the ID table see only the reset of both domains: a core reset alone marks
+// the outstanding IDs orphaned, and their beats are taken and dropped.
 module idx_fetch (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                both_rst_n,
   input  logic                rst_pin_n,
   input  logic                rst_reg_pin_n,
-  input  logic                scan_en,
 
   input  logic [3:0][43:0]    fullkey_base,
 
@@ -30,20 +30,20 @@ module idx_fetch (
   input  logic [5:0]          queue_entry,
   output logic                fetch_read_request,
   input  logic                fetch_read_grant,
-  // Each reader takes only its own fields of the entry
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [255:0]        entry_data,
-  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                free_valid,
+  output logic [5:0]          free_entry,
+
+  output logic                table_load,
+  output logic [2:0]          table_load_id,
+  output logic [255:0]        table_load_entry,
 
   output logic                beat_valid,
   output logic [2:0]          beat_id,
-  output logic [5:0]          beat_entry,
-  output logic [127:0]        beat_key,
   output logic [127:0]        beat_data,
   output logic                beat_error,
   output logic                beat_last,
-  input  logic                release_valid,
-  input  logic [2:0]          release_id,
+  input  logic [7:0]          release_mask,
 
   output logic                ev_fetch,
   output logic                ev_dropped
@@ -53,8 +53,6 @@ module idx_fetch (
   logic [7:0]         id_busy;
   logic [7:0]         id_done;
   logic [7:0]         id_orphan;
-  logic [7:0][5:0]    id_entry;
-  logic [127:0]       id_key [8];
   logic [2:0]         free_id;
   logic               free_any;
 
@@ -74,10 +72,10 @@ module idx_fetch (
   logic          operand_valid;
   logic [5:0]    read_entry;
   logic [2:0]    operand_id;
-  logic [5:0]    operand_entry;
   logic [43:0]   operand_base;
   logic [31:0]   operand_offset;
   logic [3:0]    operand_length;
+  logic          ar_valid;
   logic          ar_load;
 
   assign fetch_read_request = queue_valid && free_any && !read_pending && !operand_valid;
@@ -102,20 +100,26 @@ module idx_fetch (
     end
   end
 
+  // The entry is in resolve's table from here on, so its park buffer place is free.
+  assign free_valid = read_pending;
+  assign free_entry = read_entry;
+
   // Park entry: key in 255:128, lo 101:98, hi 97:94, full-key address 93:70, lane 1:0
   always_ff @(posedge clk) begin
     if (read_pending) begin
       operand_id <= free_id;
-      operand_entry <= read_entry;
       operand_base <= fullkey_base[entry_data[1:0]];
       operand_offset <= {entry_data[93:70], entry_data[101:98], 4'b0000};
       operand_length <= entry_data[97:94] - entry_data[101:98] - 4'd1;
     end
   end
 
-  // AR register
-  logic          ar_valid;
+  // Entries to resolve's table
+  assign table_load = read_pending;
+  assign table_load_id = free_id;
+  assign table_load_entry = entry_data;
 
+  // AR register
   assign ar_load = operand_valid && !ar_valid;
 
   always_ff @(posedge clk) begin
@@ -132,16 +136,16 @@ module idx_fetch (
     end
   end
 
-  // No other request takes an ID between the entry read and the AR load, so the ID chosen at
-  // the read is still free.
-  id_free_at_load : assert property (@(posedge clk) disable iff (both_rst_n !== 1'b1)
-    ar_load |-> !id_busy[operand_id]);
-
   always_ff @(posedge clk) begin
     if (ar_load) begin
       fetch_araddr <= operand_base + {12'd0, operand_offset};
     end
   end
+
+  // No other request takes an ID between the operand load and the AR load, so the ID chosen
+  // for the operands is still free.
+  id_free_at_load : assert property (@(posedge clk) disable iff (both_rst_n !== 1'b1)
+    ar_load |-> !id_busy[operand_id]);
 
   // The request stays presented through a core reset; only a reset of both domains takes
   // it back.
@@ -153,31 +157,6 @@ module idx_fetch (
     end else begin
       ev_fetch <= fetch_arvalid && fetch_arready;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ar_load) begin
-      id_entry[operand_id] <= operand_entry;
-    end
-  end
-
-  // Key table, loaded straight from the park buffer output
-  for (genvar id = 0; id < 8; id++) begin : g_key
-    logic         key_clk;
-    logic [127:0] key;
-
-    idx_clock_gate u_key_gate (
-      .clk       (clk),
-      .enable    (read_pending && free_id == 3'(id)),
-      .scan_en   (scan_en),
-      .gated_clk (key_clk)
-    );
-
-    always_ff @(posedge key_clk) begin
-      key <= entry_data[255:128];
-    end
-
-    assign id_key[id] = key;
   end
 
   // Response input register
@@ -233,10 +212,8 @@ module idx_fetch (
         done_next[response_id] = 1'b1;
       end
     end
-    if (release_valid) begin
-      busy_next[release_id] = 1'b0;
-      done_next[release_id] = 1'b0;
-    end
+    busy_next = busy_next & ~release_mask;
+    done_next = done_next & ~release_mask;
     // Core reset alone: a completed ID is lost with resolve and is free again, and every
     // other busy ID, also one still held in the AR register, waits for its response.
     if (!rst_n) begin
@@ -258,8 +235,9 @@ module idx_fetch (
     end
   end
 
+  // Resolve releases an ID only after its last beat has set the done bit.
   release_of_done_id : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    release_valid |-> id_done[release_id]);
+    (release_mask & ~id_done) == 8'd0);
 
   always_ff @(posedge clk) begin
     if (!both_rst_n) begin
@@ -272,8 +250,6 @@ module idx_fetch (
   // Beats to resolve
   assign beat_valid = response_valid && !id_orphan[response_id] && rst_n;
   assign beat_id = response_id;
-  assign beat_entry = id_entry[response_id];
-  assign beat_key = id_key[response_id];
   assign beat_data = response_data;
   assign beat_error = response_error;
   assign beat_last = response_last;

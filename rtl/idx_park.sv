@@ -1,9 +1,8 @@
 // Park receivers, park buffer, free list and fetch queue.
 // Each lane has a one-message receiver that shifts in the four park beats and is then written
 // into a free entry of the 64x256 park SRAM, lowest lane first; the lane gets its credit back
-// in the cycle after the write. Written entries are marked as waiting for a fetch, and the
-// fetch side takes them in round-robin order of entry. The single SRAM port serves receiver
-// writes first, then resolve reads, then fetch reads.
+// in the cycle after the write. Written entries are queued for a fetch, and the fetch side
+// takes them in round-robin order of entry and frees each entry as it reads it.
 module idx_park (
   input  logic              clk,
   input  logic              rst_n,
@@ -19,10 +18,6 @@ module idx_park (
   input  logic              fetch_read_request,
   output logic              fetch_read_grant,
 
-  input  logic              resolve_read_request,
-  input  logic [5:0]        resolve_read_entry,
-  output logic              resolve_read_grant,
-
   output logic [255:0]      entry_data,
 
   input  logic              free_valid,
@@ -37,6 +32,8 @@ module idx_park (
   logic [3:0]             write_select;
   logic                   write_request;
   logic                   sram_write;
+  logic [255:0]           write_entry;
+  logic [3:0]             receiver_leave;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_receiver
     logic         receiver_clk;
@@ -53,7 +50,7 @@ module idx_park (
         if (park_valid[lane] && park_last[lane]) begin
           receiver_full[lane] <= 1'b1;
           receiver_beat[lane] <= 2'd0;
-        end else if (write_select[lane]) begin
+        end else if (receiver_leave[lane]) begin
           receiver_full[lane] <= 1'b0;
         end
       end
@@ -71,7 +68,9 @@ module idx_park (
       message <= {message[191:0], park_data[lane]};
     end
 
-    assign receiver_buffer[lane] = message;
+    // Entry layout: the four beats with the lane number in the low bits of beat 3, which the
+    // lane sends as zero.
+    assign receiver_buffer[lane] = {message[255:2], 2'(lane)};
 
     receiver_no_overwrite : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(park_valid[lane] && receiver_full[lane]));
@@ -80,32 +79,46 @@ module idx_park (
       park_valid[lane] |-> (park_last[lane] == (receiver_beat[lane] == 2'd3)));
   end
 
-  // Lowest full lane writes
+  // Lowest full lane is written
+  logic [3:0] write_candidates;
+
+  assign write_candidates = receiver_full;
+
   always_comb begin
     oldest_select = 4'b0000;
-    if (receiver_full[0]) begin
+    if (write_candidates[0]) begin
       oldest_select = 4'b0001;
-    end else if (receiver_full[1]) begin
+    end else if (write_candidates[1]) begin
       oldest_select = 4'b0010;
-    end else if (receiver_full[2]) begin
+    end else if (write_candidates[2]) begin
       oldest_select = 4'b0100;
-    end else if (receiver_full[3]) begin
+    end else if (write_candidates[3]) begin
       oldest_select = 4'b1000;
     end
   end
 
-  // A write needs an entry picked ahead (see the free list)
+  always_comb begin
+    write_entry = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (oldest_select[lane]) begin
+        write_entry = receiver_buffer[lane];
+      end
+    end
+  end
+
+  // An SRAM write needs an entry picked ahead (see the free list)
   logic allocate_valid;
 
-  assign write_request = |receiver_full;
+  assign write_request = |write_candidates;
   assign sram_write = write_request && allocate_valid;
   assign write_select = sram_write ? oldest_select : 4'b0000;
+  assign receiver_leave = write_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       park_credit <= 4'b0000;
     end else begin
-      park_credit <= write_select;
+      park_credit <= receiver_leave;
     end
   end
 
@@ -194,6 +207,7 @@ module idx_park (
   // queue by a cycle: an entry written is offered a cycle later, and no entry is offered in
   // the cycle after a grant, when the registered choice may still name the granted entry.
   logic [63:0] queued;
+  logic [63:0] queued_next;
   logic [63:0] queue_turn_mask;
   logic [63:0] queued_ahead;
   logic [5:0]  first_ahead;
@@ -224,6 +238,17 @@ module idx_park (
     queue_choice <= any_ahead ? first_ahead : first_any;
   end
 
+  always_comb begin
+    queued_next = queued;
+    for (int entry = 0; entry < 64; entry++) begin
+      if (sram_write && allocate_entry == 6'(entry)) begin
+        queued_next[entry] = 1'b1;
+      end else if (fetch_read_grant && queue_choice == 6'(entry)) begin
+        queued_next[entry] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queued <= 64'd0;
@@ -231,13 +256,7 @@ module idx_park (
       queue_choice_valid <= 1'b0;
       queue_granted <= 1'b0;
     end else begin
-      for (int entry = 0; entry < 64; entry++) begin
-        if (sram_write && allocate_entry == 6'(entry)) begin
-          queued[entry] <= 1'b1;
-        end else if (fetch_read_grant && queue_choice == 6'(entry)) begin
-          queued[entry] <= 1'b0;
-        end
-      end
+      queued <= queued_next;
       if (fetch_read_grant) begin
         queue_turn_mask <= ({64{1'b1}} << queue_choice) << 1;
       end
@@ -255,43 +274,21 @@ module idx_park (
   fetch_queue_choice_queued : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     fetch_read_grant |-> queued[queue_choice]);
 
-  // Port arbitration
-  assign resolve_read_grant = resolve_read_request && !sram_write;
-  assign fetch_read_grant = fetch_read_request && queue_valid && !sram_write && !resolve_read_request;
+  // Port arbitration: receiver writes first, then fetch reads
+  assign fetch_read_grant = fetch_read_request && queue_valid && !sram_write;
 
   logic         sram_enable;
   logic [5:0]   sram_address;
-  logic [255:0] sram_write_data;
 
-  assign sram_enable = sram_write || resolve_read_request || fetch_read_grant;
-
-  always_comb begin
-    if (sram_write) begin
-      sram_address = allocate_entry;
-    end else if (resolve_read_request) begin
-      sram_address = resolve_read_entry;
-    end else begin
-      sram_address = queue_entry;
-    end
-  end
-
-  // Entry layout: the four beats with the lane number in the low bits of beat 3, which the
-  // lane sends as zero.
-  always_comb begin
-    sram_write_data = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      if (oldest_select[lane]) begin
-        sram_write_data = {receiver_buffer[lane][255:2], 2'(lane)};
-      end
-    end
-  end
+  assign sram_enable = sram_write || fetch_read_grant;
+  assign sram_address = sram_write ? allocate_entry : queue_entry;
 
   idx_sram_64x256 u_buffer (
     .clk     (clk),
     .ce_in   (sram_enable),
     .we_in   (sram_write),
     .addr_in (sram_address),
-    .wd_in   (sram_write_data),
+    .wd_in   (write_entry),
     .rd_out  (entry_data)
   );
 

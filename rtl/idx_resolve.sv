@@ -1,33 +1,30 @@
 // Full-key resolve and the re-injection bus.
-// Every returned beat is compared with the query's key, and per fetch ID we count the
-// separators at most the key and keep the fence of the last of them. A completed ID is
-// taken in turn, its park entry read back and freed, and the query either re-injected into
-// its lane for the next pass or, after the third pass or a fetch error, sent to the reorder
-// buffer. The re-injection bus also carries node writes from the configuration unit.
+// Each fetch ID keeps its parked query in a table loaded by the fetch unit. Every returned
+// beat is compared with the query's key, and per ID we count the separators at most the key
+// and keep the fence of the last of them. A re-injection starts on the bus in the cycle its
+// last beat is registered when the bus and the lane's receiver are free, because only the
+// third beat needs the count; any other completed ID is taken in turn into a hold register
+// and from there re-injected or, after the third pass or a fetch error, sent to the reorder
+// buffer. The ID is released as the last beat of its message is formed. The bus also
+// carries node writes from the configuration unit.
 module idx_resolve (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
 
+  input  logic                table_load,
+  input  logic [2:0]          table_load_id,
+  // Only the fields that the re-injection and the result need are kept
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [255:0]        table_load_entry,
+  /* verilator lint_on UNUSEDSIGNAL */
+
   input  logic                beat_valid,
   input  logic [2:0]          beat_id,
-  input  logic [5:0]          beat_entry,
-  input  logic [127:0]        beat_key,
   input  logic [127:0]        beat_data,
   input  logic                beat_error,
   input  logic                beat_last,
-  output logic                release_valid,
-  output logic [2:0]          release_id,
-
-  output logic                resolve_read_request,
-  output logic [5:0]          resolve_read_entry,
-  input  logic                resolve_read_grant,
-  // Each reader takes only its own fields of the entry
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [255:0]        entry_data,
-  /* verilator lint_on UNUSEDSIGNAL */
-  output logic                free_valid,
-  output logic [5:0]          free_entry,
+  output logic [7:0]          release_mask,
 
   output logic                fin_valid,
   input  logic                fin_ready,
@@ -54,15 +51,118 @@ module idx_resolve (
   output logic                ev_fetch_error
 );
 
-  // Byte compare
+  // Query table, one row per fetch ID
+  typedef struct packed {
+    logic [127:0] key;
+    logic [7:0]   seq;
+    logic [15:0]  tag;
+    logic [1:0]   pass;
+    logic [3:0]   lo;
+    logic         restarted;
+    logic [19:0]  child_base;
+    logic [3:0]   fence_byte;
+    logic [7:0]   fence_value;
+    logic [17:0]  write_count;
+    logic [1:0]   lane;
+  } parked_t;
+
+  parked_t row [8];
+
+  // Park entry: key 255:128, seq 127:120, tag 119:104, pass 103:102, lo 101:98,
+  // restarted 69, child base 63:44, fence 43:32, write count 31:14, lane 1:0
+  parked_t loaded;
+
+  assign loaded = '{key: table_load_entry[255:128],
+                    seq: table_load_entry[127:120],
+                    tag: table_load_entry[119:104],
+                    pass: table_load_entry[103:102],
+                    lo: table_load_entry[101:98],
+                    restarted: table_load_entry[69],
+                    child_base: table_load_entry[63:44],
+                    fence_byte: table_load_entry[43:40],
+                    fence_value: table_load_entry[39:32],
+                    write_count: table_load_entry[31:14],
+                    lane: table_load_entry[1:0]};
+
+  for (genvar id = 0; id < 8; id++) begin : g_row
+    logic    row_clk;
+    parked_t stored;
+
+    idx_clock_gate u_row_gate (
+      .clk       (clk),
+      .enable    (table_load && table_load_id == 3'(id)),
+      .scan_en   (scan_en),
+      .gated_clk (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      stored <= loaded;
+    end
+
+    assign row[id] = stored;
+  end
+
+  // Node-write counts of the lanes, as the lanes report their writes done
+  logic [3:0][17:0] lane_write_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_write_count <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (node_write_done[lane]) begin
+          lane_write_count[lane] <= lane_write_count[lane] + 18'd1;
+        end
+      end
+    end
+  end
+
+  // A third pass ends here, so its count is checked here, registered per ID. A parked count
+  // never runs ahead of the lane's count here, because a lane reports a write before any
+  // read that sees it can park, so a write reported in this cycle makes every row of its
+  // lane stale after the edge. A row is loaded at least three cycles before its first beat.
+  logic [7:0] id_stale;
+
+  always_ff @(posedge clk) begin
+    for (int id = 0; id < 8; id++) begin
+      id_stale[id] <= node_write_done[row[id].lane] ||
+                      lane_write_count[row[id].lane] != row[id].write_count;
+    end
+  end
+
+  // Node write state, used by the decision and the bus
+  typedef enum logic [1:0] {
+    NW_IDLE,
+    NW_SEND,
+    NW_WAIT,
+    NW_CLOSE
+  } node_write_state_t;
+
+  node_write_state_t node_write_state;
+  logic [3:0]        write_in_flight;
+
+  // While a node write to its lane is on its way a third pass waits, and if the count has
+  // moved it is re-injected and the lane restarts it.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_in_flight
+    assign write_in_flight[lane] = nw_lane == 2'(lane) &&
+                                   (node_write_state == NW_SEND || node_write_state == NW_WAIT);
+  end
+
+  // Byte compare of the registered beat against its query's key. Each reader of the table
+  // takes only its own fields.
+  /* verilator lint_off UNUSEDSIGNAL */
+  parked_t       beat_row;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic          compare_valid;
   logic [2:0]    compare_id;
-  logic [5:0]    compare_entry;
   logic [127:0]  compare_data;
-  logic          compare_error;
   logic          compare_last;
+  logic          compare_started;
   logic [15:0]   byte_equal;
   logic [15:0]   byte_below;
+  logic          fast_start;
+
+  assign beat_row = row[beat_id];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -75,13 +175,12 @@ module idx_resolve (
   // Qualified by compare_valid, so loaded every cycle
   always_ff @(posedge clk) begin
     compare_id <= beat_id;
-    compare_entry <= beat_entry;
     compare_data <= beat_data;
-    compare_error <= beat_error;
     compare_last <= beat_last;
+    compare_started <= fast_start;
     for (int b = 0; b < 16; b++) begin
-      byte_equal[b] <= beat_data[127 - 8 * b -: 8] == beat_key[127 - 8 * b -: 8];
-      byte_below[b] <= beat_data[127 - 8 * b -: 8] < beat_key[127 - 8 * b -: 8];
+      byte_equal[b] <= beat_data[127 - 8 * b -: 8] == beat_row.key[127 - 8 * b -: 8];
+      byte_below[b] <= beat_data[127 - 8 * b -: 8] < beat_row.key[127 - 8 * b -: 8];
     end
   end
 
@@ -102,15 +201,19 @@ module idx_resolve (
     differ_value = compare_data[127 - 8 * differ_byte -: 8];
   end
 
-  // Per-ID accumulation
+  // Per-ID accumulation. Errors are gathered a stage earlier than the counts, so that the
+  // last beat's start decision sees every earlier beat's status.
   logic [7:0]        id_done;
   logic [7:0][3:0]   id_count;
   logic [7:0]        id_error;
   logic [7:0][3:0]   id_fence_byte;
   logic [7:0][7:0]   id_fence_value;
-  logic [7:0][5:0]   id_entry;
+  logic [7:0]        completed;
+  logic [7:0]        pick;
   logic              take;
-  logic [2:0]        take_id;
+
+  assign completed = (compare_valid && compare_last && !compare_started) ?
+                     (8'd1 << compare_id) : 8'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -118,22 +221,20 @@ module idx_resolve (
       id_count <= '0;
       id_error <= 8'd0;
     end else begin
-      if (compare_valid) begin
-        if (at_most_key) begin
-          id_count[compare_id] <= id_count[compare_id] + 4'd1;
-        end
-        if (compare_error) begin
-          id_error[compare_id] <= 1'b1;
-        end
-        if (compare_last) begin
-          id_done[compare_id] <= 1'b1;
+      for (int id = 0; id < 8; id++) begin
+        if (release_mask[id]) begin
+          id_count[id] <= 4'd0;
+          id_error[id] <= 1'b0;
+        end else begin
+          if (compare_valid && at_most_key && compare_id == 3'(id)) begin
+            id_count[id] <= id_count[id] + 4'd1;
+          end
+          if (beat_valid && beat_error && beat_id == 3'(id)) begin
+            id_error[id] <= 1'b1;
+          end
         end
       end
-      if (take) begin
-        id_done[take_id] <= 1'b0;
-        id_count[take_id] <= 4'd0;
-        id_error[take_id] <= 1'b0;
-      end
+      id_done <= (id_done | completed) & ~(take ? pick : 8'd0);
     end
   end
 
@@ -142,29 +243,27 @@ module idx_resolve (
       id_fence_byte[compare_id] <= differ_byte;
       id_fence_value[compare_id] <= differ_value;
     end
-    if (compare_valid && compare_last) begin
-      id_entry[compare_id] <= compare_entry;
-    end
   end
 
   beat_on_open_id : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     compare_valid |-> !id_done[compare_id]);
 
-  // Take a completed ID in turn: the lowest one above the last taken, else the lowest
+  // Take a completed ID in turn: the lowest one above the last taken, else the lowest. An ID
+  // whose last beat is in the compare stage is a candidate already.
+  logic [7:0]    candidates;
   logic [7:0]    turn_mask;
-  logic [7:0]    done_ahead;
-  logic [7:0]    pick_candidates;
-  logic [7:0]    pick;
+  logic [7:0]    candidates_ahead;
+  logic [7:0]    pick_from;
+  logic [2:0]    take_id;
   logic          hold_valid;
+  logic [2:0]    hold_id;
+  logic          hold_leave;
 
-  assign done_ahead = id_done & turn_mask;
-  assign pick_candidates = (|done_ahead) ? done_ahead : id_done;
-  assign pick = pick_candidates & (~pick_candidates + 8'd1);
-  assign take = !hold_valid && (|id_done);
-
-  // The fetch ID is free again as soon as its counts are taken
-  assign release_valid = take;
-  assign release_id = take_id;
+  assign candidates = id_done | completed;
+  assign candidates_ahead = candidates & turn_mask;
+  assign pick_from = (|candidates_ahead) ? candidates_ahead : candidates;
+  assign pick = pick_from & (~pick_from + 8'd1);
+  assign take = !hold_valid && (|candidates);
 
   always_comb begin
     take_id = 3'd0;
@@ -175,193 +274,63 @@ module idx_resolve (
     end
   end
 
-  // Completion held for its entry read
-  logic [5:0]    hold_entry;
-  logic [3:0]    hold_count;
-  logic          hold_error;
-  logic [3:0]    hold_fence_byte;
-  logic [7:0]    hold_fence_value;
-  logic          read_pending;
-  logic          message_valid;
-  logic          message_done;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn_mask <= 8'hff;
       hold_valid <= 1'b0;
-      read_pending <= 1'b0;
     end else begin
-      read_pending <= resolve_read_grant;
       if (take) begin
         turn_mask <= ~(pick | (pick - 8'd1));
         hold_valid <= 1'b1;
-      end else if (resolve_read_grant) begin
+      end else if (hold_leave) begin
         hold_valid <= 1'b0;
       end
     end
   end
 
-  logic [5:0]    pick_entry;
-  logic [3:0]    pick_count;
-  logic          pick_error;
-  logic [3:0]    pick_fence_byte;
-  logic [7:0]    pick_fence_value;
+  // The error is complete once the last beat has left the response register, so it is taken
+  // with the ID, as are the lane and pass that the decision needs.
+  /* verilator lint_off UNUSEDSIGNAL */
+  parked_t       take_row;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic          hold_error;
+  logic          hold_third;
+  logic [1:0]    hold_lane;
 
-  always_comb begin
-    pick_entry = '0;
-    pick_count = '0;
-    pick_error = 1'b0;
-    pick_fence_byte = '0;
-    pick_fence_value = '0;
-    for (int id = 0; id < 8; id++) begin
-      pick_entry = pick_entry | ({6{pick[id]}} & id_entry[id]);
-      pick_count = pick_count | ({4{pick[id]}} & id_count[id]);
-      pick_error = pick_error | (pick[id] & id_error[id]);
-      pick_fence_byte = pick_fence_byte | ({4{pick[id]}} & id_fence_byte[id]);
-      pick_fence_value = pick_fence_value | ({8{pick[id]}} & id_fence_value[id]);
-    end
-  end
+  assign take_row = row[take_id];
 
   always_ff @(posedge clk) begin
     if (take) begin
-      hold_entry <= pick_entry;
-      hold_count <= pick_count;
-      hold_error <= pick_error;
-      hold_fence_byte <= pick_fence_byte;
-      hold_fence_value <= pick_fence_value;
+      hold_id <= take_id;
+      hold_error <= id_error[take_id];
+      hold_third <= take_row.pass == 2'd3;
+      hold_lane <= take_row.lane;
     end
   end
 
-  // The entry is read only when the message register is free, because the read data is
-  // valid for one cycle.
-  assign resolve_read_request = hold_valid && !read_pending && !message_valid;
-  assign resolve_read_entry = hold_entry;
+  // Decision on the held ID, whose counts are complete
+  /* verilator lint_off UNUSEDSIGNAL */
+  parked_t       hold_row;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic          hold_final;
+  logic          hold_wait;
+  logic [3:0]    hold_child;
+  logic [19:0]   hold_leaf;
 
-  assign free_valid = read_pending;
-  assign free_entry = hold_entry;
-
-  // Message register
-  logic [1:0]    message_lane;
-  logic [127:0]  message_key;
-  logic [7:0]    message_seq;
-  logic [15:0]   message_tag;
-  logic [1:0]    message_pass;
-  logic [3:0]    message_lo;
-  logic          message_restarted;
-  logic [19:0]   message_child_base;
-  logic [3:0]    message_park_fence_byte;
-  logic [7:0]    message_park_fence_value;
-  logic [17:0]   message_write_count;
-  logic [3:0]    message_count;
-  logic          message_error;
-  logic [3:0]    message_fence_byte;
-  logic [7:0]    message_fence_value;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      message_valid <= 1'b0;
-    end else begin
-      if (read_pending) begin
-        message_valid <= 1'b1;
-      end else if (message_done) begin
-        message_valid <= 1'b0;
-      end
-    end
-  end
-
-  // Park entry: key 255:128, seq 127:120, tag 119:104, pass 103:102, lo 101:98,
-  // restarted 69, child base 63:44, fence 43:32, write count 31:14, lane 1:0
-  logic message_clk;
-
-  idx_clock_gate u_message_gate (
-    .clk       (clk),
-    .enable    (read_pending),
-    .scan_en   (scan_en),
-    .gated_clk (message_clk)
-  );
-
-  always_ff @(posedge message_clk) begin
-    message_lane <= entry_data[1:0];
-    message_key <= entry_data[255:128];
-    message_seq <= entry_data[127:120];
-    message_tag <= entry_data[119:104];
-    message_pass <= entry_data[103:102];
-    message_lo <= entry_data[101:98];
-    message_restarted <= entry_data[69];
-    message_child_base <= entry_data[63:44];
-    message_park_fence_byte <= entry_data[43:40];
-    message_park_fence_value <= entry_data[39:32];
-    message_write_count <= entry_data[31:14];
-    message_count <= hold_count;
-    message_error <= hold_error;
-    message_fence_byte <= hold_fence_byte;
-    message_fence_value <= hold_fence_value;
-  end
-
-  // Node write state, used by the decision and the bus
-  typedef enum logic [1:0] {
-    NW_IDLE,
-    NW_SEND,
-    NW_WAIT,
-    NW_CLOSE
-  } node_write_state_t;
-
-  node_write_state_t node_write_state;
-
-  // Node-write counts of the lanes, as the lanes report their writes done. A third pass
-  // ends here, so its count is checked here: while a node write to its lane is on its way
-  // the query waits, and if the count has moved it is re-injected and the lane restarts it.
-  logic [3:0][17:0] lane_write_count;
-  logic [3:0]       write_in_flight;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lane_write_count <= '0;
-    end else begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (node_write_done[lane]) begin
-          lane_write_count[lane] <= lane_write_count[lane] + 18'd1;
-        end
-      end
-    end
-  end
-
-  for (genvar lane = 0; lane < 4; lane++) begin : g_in_flight
-    assign write_in_flight[lane] = nw_lane == 2'(lane) &&
-                                   (node_write_state == NW_SEND || node_write_state == NW_WAIT);
-  end
-
-  // Decision
-  logic          message_stale;
-  logic          message_wait;
-  logic [3:0]    child;
-  logic [19:0]   leaf;
-  logic [7:0]    next_node;
-  logic [3:0]    next_fence_byte;
-  logic [7:0]    next_fence_value;
-  logic          message_final;
-  logic [63:0]   reinject_info;
-
-  assign child = message_lo + message_count;
-  assign leaf = message_child_base + {16'd0, child};
-  assign next_node = message_child_base[7:0] + {4'd0, child};
-  assign next_fence_byte = (message_count == 4'd0) ? message_park_fence_byte : message_fence_byte;
-  assign next_fence_value = (message_count == 4'd0) ? message_park_fence_value : message_fence_value;
-  assign message_stale = lane_write_count[message_lane] != message_write_count;
-  assign message_wait = !message_error && message_pass == 2'd3 && write_in_flight[message_lane];
-  assign message_final = message_error || (message_pass == 2'd3 && !message_stale);
-
-  assign reinject_info = {message_seq, message_tag, message_pass == 2'd2, next_node,
-                          next_fence_byte, next_fence_value, message_restarted,
-                          message_write_count};
+  assign hold_row = row[hold_id];
+  assign hold_final = hold_error || (hold_third && !id_stale[hold_id]);
+  assign hold_wait = !hold_error && hold_third && write_in_flight[hold_lane];
+  assign hold_child = hold_row.lo + id_count[hold_id];
+  assign hold_leaf = hold_row.child_base + {16'd0, hold_child};
 
   parked_pass_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    message_valid |-> message_pass != 2'd0);
+    hold_valid |-> (hold_row.pass != 2'd0 && hold_lane == hold_row.lane &&
+                    hold_error == id_error[hold_id]));
 
   // Final result to the reorder buffer
   logic          fin_load;
 
-  assign fin_load = message_valid && message_final && !message_wait && (!fin_valid || fin_ready);
+  assign fin_load = hold_valid && hold_final && !hold_wait && (!fin_valid || fin_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -379,19 +348,28 @@ module idx_resolve (
 
   always_ff @(posedge clk) begin
     if (fin_load) begin
-      fin_lane <= message_lane;
-      fin_seq <= message_seq;
-      fin_tag <= message_tag;
-      fin_status <= message_error ? 2'd2 : 2'd0;
-      fin_leaf <= message_error ? 20'd0 : leaf;
-      fin_restarted <= message_restarted;
+      fin_lane <= hold_lane;
+      fin_seq <= hold_row.seq;
+      fin_tag <= hold_row.tag;
+      fin_status <= hold_error ? 2'd2 : 2'd0;
+      fin_leaf <= hold_error ? 20'd0 : hold_leaf;
+      fin_restarted <= hold_row.restarted;
     end
   end
 
   // Re-injection credits, one per lane
   logic [3:0]    credit;
+  logic          slow_start;
   logic          reinject_start;
+  logic [2:0]    start_id;
+  logic [1:0]    start_lane;
   logic          node_write_start;
+  logic          bus_busy;
+  logic          bus_write;
+  logic [2:0]    bus_beat;
+  logic [1:0]    bus_lane;
+  logic [2:0]    bus_id;
+  logic          bus_final_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -400,7 +378,7 @@ module idx_resolve (
       for (int lane = 0; lane < 4; lane++) begin
         if (reinj_credit[lane]) begin
           credit[lane] <= 1'b1;
-        end else if (reinject_start && message_lane == 2'(lane)) begin
+        end else if (reinject_start && start_lane == 2'(lane)) begin
           credit[lane] <= 1'b0;
         end
       end
@@ -410,18 +388,26 @@ module idx_resolve (
   credit_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (reinj_credit & credit) == 4'b0000);
 
-  // Node write handshake
-  logic              bus_busy;
-  logic              bus_write;
-  logic [2:0]        bus_beat;
-  logic [1:0]        bus_lane;
-  logic              bus_final_beat;
+  // A node write goes ahead of a re-injection; both wait for an idle bus. The held ID starts
+  // from the hold register; with the hold register empty, a re-injection whose last beat is
+  // in the response register starts at once.
+  logic          beat_error_all;
+  logic          beat_reinject;
 
-  // A node write goes ahead of a re-injection; both wait for an idle bus.
+  assign beat_error_all = id_error[beat_id] || beat_error;
+  assign beat_reinject = !beat_error_all &&
+                         (beat_row.pass != 2'd3 ||
+                          (id_stale[beat_id] && !write_in_flight[beat_row.lane]));
+
   assign node_write_start = !bus_busy && nw_valid && node_write_state == NW_IDLE;
-  assign reinject_start = !bus_busy && !node_write_start && message_valid && !message_final &&
-                          !message_wait &&
-                          credit[message_lane];
+  assign slow_start = hold_valid && !hold_final && !hold_wait && !bus_busy && !node_write_start &&
+                      credit[hold_lane];
+  assign fast_start = beat_valid && beat_last && beat_reinject && !hold_valid && !bus_busy &&
+                      !node_write_start && credit[beat_row.lane];
+  assign reinject_start = slow_start || fast_start;
+  assign start_id = hold_valid ? hold_id : beat_id;
+  assign start_lane = hold_valid ? hold_lane : beat_row.lane;
+  assign hold_leave = fin_load || slow_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -456,9 +442,9 @@ module idx_resolve (
     end
   end
 
-  // Bus sequencer
+  // Bus sequencer. Beat 0 is formed in the start cycle, and bus_beat counts the beat formed
+  // in each later cycle.
   assign bus_final_beat = bus_busy && (bus_write ? bus_beat == 3'd6 : bus_beat == 3'd2);
-  assign message_done = fin_load || (bus_final_beat && !bus_write);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -470,13 +456,13 @@ module idx_resolve (
       if (node_write_start) begin
         bus_busy <= 1'b1;
         bus_write <= 1'b1;
-        bus_beat <= 3'd0;
+        bus_beat <= 3'd1;
         bus_lane <= nw_lane;
       end else if (reinject_start) begin
         bus_busy <= 1'b1;
         bus_write <= 1'b0;
-        bus_beat <= 3'd0;
-        bus_lane <= message_lane;
+        bus_beat <= 3'd1;
+        bus_lane <= start_lane;
       end else if (bus_final_beat) begin
         bus_busy <= 1'b0;
       end else if (bus_busy) begin
@@ -485,13 +471,55 @@ module idx_resolve (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reinject_start) begin
+      bus_id <= start_id;
+    end
+  end
+
+  // The ID is free again once its message no longer needs the table
+  always_comb begin
+    release_mask = 8'd0;
+    if (fin_load) begin
+      release_mask[hold_id] = 1'b1;
+    end
+    if (bus_final_beat && !bus_write) begin
+      release_mask[bus_id] = 1'b1;
+    end
+  end
+
+  // Third beat of a re-injection, from the counts complete since the last beat's compare
+  /* verilator lint_off UNUSEDSIGNAL */
+  parked_t       bus_row;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]    bus_count;
+  logic [3:0]    bus_child;
+  logic [7:0]    next_node;
+  logic [3:0]    next_fence_byte;
+  logic [7:0]    next_fence_value;
+  logic [63:0]   reinject_info;
+
+  assign bus_row = row[bus_id];
+  assign bus_count = id_count[bus_id];
+  assign bus_child = bus_row.lo + bus_count;
+  assign next_node = bus_row.child_base[7:0] + {4'd0, bus_child};
+  assign next_fence_byte = (bus_count == 4'd0) ? bus_row.fence_byte : id_fence_byte[bus_id];
+  assign next_fence_value = (bus_count == 4'd0) ? bus_row.fence_value : id_fence_value[bus_id];
+
+  assign reinject_info = {bus_row.seq, bus_row.tag, bus_row.pass == 2'd2, next_node,
+                          next_fence_byte, next_fence_value, bus_row.restarted,
+                          bus_row.write_count};
+
   // Bus output registers
   logic [63:0]   bus_data;
 
   always_comb begin
-    if (bus_write) begin
+    if (node_write_start) begin
+      bus_data = {56'd0, nw_node};
+    end else if (reinject_start) begin
+      bus_data = hold_valid ? hold_row.key[127:64] : beat_row.key[127:64];
+    end else if (bus_write) begin
       case (bus_beat)
-        3'd0: bus_data = {56'd0, nw_node};
         3'd1: bus_data = nw_line[63:0];
         3'd2: bus_data = nw_line[127:64];
         3'd3: bus_data = nw_line[191:128];
@@ -499,12 +527,10 @@ module idx_resolve (
         3'd5: bus_data = nw_line[319:256];
         default: bus_data = nw_line[383:320];
       endcase
+    end else if (bus_beat == 3'd1) begin
+      bus_data = bus_row.key[63:0];
     end else begin
-      case (bus_beat)
-        3'd0: bus_data = message_key[127:64];
-        3'd1: bus_data = message_key[63:0];
-        default: bus_data = reinject_info;
-      endcase
+      bus_data = reinject_info;
     end
   end
 
@@ -515,15 +541,17 @@ module idx_resolve (
       reinj_last <= 1'b0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        reinj_valid[lane] <= bus_busy && bus_lane == 2'(lane);
+        reinj_valid[lane] <= (node_write_start && nw_lane == 2'(lane)) ||
+                             (reinject_start && start_lane == 2'(lane)) ||
+                             (bus_busy && bus_lane == 2'(lane));
       end
-      reinj_write <= bus_busy && bus_write;
+      reinj_write <= node_write_start || (bus_busy && bus_write);
       reinj_last <= bus_final_beat;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (bus_busy) begin
+    if (node_write_start || reinject_start || bus_busy) begin
       reinj_data <= bus_data;
     end
   end
