@@ -363,7 +363,14 @@ module bikaner_idx (
   );
 
   // Full-key path
+  logic                direct_offer;
+  logic [1:0]          direct_offer_lane;
+  logic [63:0]         direct_offer_word;
+  logic                direct_take;
+  logic                direct_copy;
+  logic [255:0]        direct_entry;
   logic                queue_valid;
+  logic                queue_any;
   logic [5:0]          queue_entry;
   logic                fetch_read_request;
   logic                fetch_read_grant;
@@ -388,7 +395,14 @@ module bikaner_idx (
     .park_last            (park_last),
     .park_data            (park_data),
     .park_credit          (park_credit),
+    .direct_offer         (direct_offer),
+    .direct_offer_lane    (direct_offer_lane),
+    .direct_offer_word    (direct_offer_word),
+    .direct_take          (direct_take),
+    .direct_copy          (direct_copy),
+    .direct_entry         (direct_entry),
     .queue_valid          (queue_valid),
+    .queue_any            (queue_any),
     .queue_entry          (queue_entry),
     .fetch_read_request   (fetch_read_request),
     .fetch_read_grant     (fetch_read_grant),
@@ -415,7 +429,14 @@ module bikaner_idx (
     .fetch_rid          (fetch_rid),
     .fetch_rresp        (fetch_rresp),
     .fetch_rlast        (fetch_rlast),
+    .direct_offer       (direct_offer),
+    .direct_offer_lane  (direct_offer_lane),
+    .direct_offer_word  (direct_offer_word),
+    .direct_take        (direct_take),
+    .direct_copy        (direct_copy),
+    .direct_entry       (direct_entry),
     .queue_valid        (queue_valid),
+    .queue_any          (queue_any),
     .queue_entry        (queue_entry),
     .fetch_read_request (fetch_read_request),
     .fetch_read_grant   (fetch_read_grant),

@@ -1,7 +1,8 @@
 // AR master for the full-key fetches, one burst on each of the eight IDs.
-// A parked entry is read from the park buffer, handed whole to resolve's table under the ID it
-// will take, and freed; the burst address is then formed from the operand stage into the AR
-// register with that ID.
+// The operand stage takes a parked query's burst fields either straight from a park receiver
+// while its last beat arrives, when nothing is queued and the stage is free, or from the park
+// buffer, read in turn. The burst address is formed from the operands into the AR register,
+// and the whole entry is handed to resolve's table under the ID that the burst takes.
 // Returned beats are registered at the port and passed on to resolve with their ID. The AR
 // register and the ID table see only the reset of both domains: a core reset alone marks
 // the outstanding IDs orphaned, and their beats are taken and dropped.
@@ -26,7 +27,18 @@ module idx_fetch (
   input  logic [1:0]          fetch_rresp,
   input  logic                fetch_rlast,
 
+  input  logic                direct_offer,
+  input  logic [1:0]          direct_offer_lane,
+  // Only the burst fields of beat 2 are taken
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]         direct_offer_word,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                direct_take,
+  input  logic                direct_copy,
+  input  logic [255:0]        direct_entry,
+
   input  logic                queue_valid,
+  input  logic                queue_any,
   input  logic [5:0]          queue_entry,
   output logic                fetch_read_request,
   input  logic                fetch_read_grant,
@@ -80,13 +92,17 @@ module idx_fetch (
 
   assign fetch_read_request = queue_valid && free_any && !read_pending && !operand_valid;
 
+  // Direct path: only with nothing queued, so no queued entry is passed
+  assign direct_take = direct_offer && free_any && !queue_any && !queue_valid && !read_pending &&
+                       !operand_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       operand_valid <= 1'b0;
     end else begin
       read_pending <= fetch_read_grant;
-      if (read_pending) begin
+      if (read_pending || direct_take) begin
         operand_valid <= 1'b1;
       end else if (ar_load) begin
         operand_valid <= 1'b0;
@@ -104,20 +120,28 @@ module idx_fetch (
   assign free_valid = read_pending;
   assign free_entry = read_entry;
 
-  // Park entry: key in 255:128, lo 101:98, hi 97:94, full-key address 93:70, lane 1:0
+  // Park entry: key in 255:128, lo 101:98, hi 97:94, full-key address 93:70, lane 1:0. In
+  // beat 2 alone: lo 37:34, hi 33:30, full-key address 29:6.
   always_ff @(posedge clk) begin
     if (read_pending) begin
       operand_id <= free_id;
       operand_base <= fullkey_base[entry_data[1:0]];
       operand_offset <= {entry_data[93:70], entry_data[101:98], 4'b0000};
       operand_length <= entry_data[97:94] - entry_data[101:98] - 4'd1;
+    end else if (direct_take) begin
+      operand_id <= free_id;
+      operand_base <= fullkey_base[direct_offer_lane];
+      operand_offset <= {direct_offer_word[29:6], direct_offer_word[37:34], 4'b0000};
+      operand_length <= direct_offer_word[33:30] - direct_offer_word[37:34] - 4'd1;
     end
   end
 
-  // Entries to resolve's table
-  assign table_load = read_pending;
-  assign table_load_id = free_id;
-  assign table_load_entry = entry_data;
+  // Entries to resolve's table. A direct message is copied in the cycle after its operands,
+  // when its receiver is full; a park buffer read cannot be pending then, because the direct
+  // path was taken with nothing queued.
+  assign table_load = read_pending || direct_copy;
+  assign table_load_id = direct_copy ? operand_id : free_id;
+  assign table_load_entry = direct_copy ? direct_entry : entry_data;
 
   // AR register
   assign ar_load = operand_valid && !ar_valid;
@@ -146,6 +170,9 @@ module idx_fetch (
   // for the operands is still free.
   id_free_at_load : assert property (@(posedge clk) disable iff (both_rst_n !== 1'b1)
     ar_load |-> !id_busy[operand_id]);
+
+  table_loads_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(read_pending && direct_copy));
 
   // The request stays presented through a core reset; only a reset of both domains takes
   // it back.

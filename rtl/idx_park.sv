@@ -1,8 +1,11 @@
 // Park receivers, park buffer, free list and fetch queue.
-// Each lane has a one-message receiver that shifts in the four park beats and is then written
-// into a free entry of the 64x256 park SRAM, lowest lane first; the lane gets its credit back
-// in the cycle after the write. Written entries are queued for a fetch, and the fetch side
-// takes them in round-robin order of entry and frees each entry as it reads it.
+// Each lane has a one-message receiver that shifts in the four park beats. While the last beat
+// arrives, the fetch unit may take the message's burst fields straight into its address
+// stage, when nothing is queued and an ID is free; that message then goes from the full
+// receiver to resolve's table. Any other full receiver, lowest lane first, is written into a
+// free entry of the 64x256 park SRAM and queued for a fetch. The lane gets its credit back in
+// the cycle after its receiver empties. The fetch side takes queued entries in round-robin
+// order of entry and frees each entry as it reads it.
 module idx_park (
   input  logic              clk,
   input  logic              rst_n,
@@ -13,7 +16,15 @@ module idx_park (
   input  logic [3:0][63:0]  park_data,
   output logic [3:0]        park_credit,
 
+  output logic              direct_offer,
+  output logic [1:0]        direct_offer_lane,
+  output logic [63:0]       direct_offer_word,
+  input  logic              direct_take,
+  output logic              direct_copy,
+  output logic [255:0]      direct_entry,
+
   output logic              queue_valid,
+  output logic              queue_any,
   output logic [5:0]        queue_entry,
   input  logic              fetch_read_request,
   output logic              fetch_read_grant,
@@ -34,6 +45,7 @@ module idx_park (
   logic                   sram_write;
   logic [255:0]           write_entry;
   logic [3:0]             receiver_leave;
+  logic [3:0]             direct_leave;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_receiver
     logic         receiver_clk;
@@ -79,10 +91,58 @@ module idx_park (
       park_valid[lane] |-> (park_last[lane] == (receiver_beat[lane] == 2'd3)));
   end
 
-  // Lowest full lane is written
+  // Direct offer: the lowest lane whose beat 2 (the burst fields) came in the last cycle and
+  // now sits in the low word of its receiver, while its last beat is on the bus. The lane is
+  // chosen from registers alone, so only the last beat's valid reaches the take.
+  logic [3:0]   beat_two_seen;
+  logic [1:0]   direct_lane;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_two_seen <= 4'b0000;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        beat_two_seen[lane] <= park_valid[lane] && receiver_beat[lane] == 2'd2;
+      end
+    end
+  end
+
+  always_comb begin
+    direct_offer_lane = 2'd0;
+    for (int lane = 3; lane >= 0; lane--) begin
+      if (beat_two_seen[lane]) begin
+        direct_offer_lane = 2'(lane);
+      end
+    end
+  end
+
+  assign direct_offer = (|beat_two_seen) && park_valid[direct_offer_lane];
+  assign direct_offer_word = receiver_buffer[direct_offer_lane][63:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      direct_copy <= 1'b0;
+    end else begin
+      direct_copy <= direct_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (direct_take) begin
+      direct_lane <= direct_offer_lane;
+    end
+  end
+
+  assign direct_leave = direct_copy ? (4'b0001 << direct_lane) : 4'b0000;
+  assign direct_entry = receiver_buffer[direct_lane];
+
+  direct_receiver_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    direct_copy |-> receiver_full[direct_lane]);
+
+  // Lowest other full lane is written
   logic [3:0] write_candidates;
 
-  assign write_candidates = receiver_full;
+  assign write_candidates = receiver_full & ~direct_leave;
 
   always_comb begin
     oldest_select = 4'b0000;
@@ -112,7 +172,7 @@ module idx_park (
   assign write_request = |write_candidates;
   assign sram_write = write_request && allocate_valid;
   assign write_select = sram_write ? oldest_select : 4'b0000;
-  assign receiver_leave = write_select;
+  assign receiver_leave = write_select | direct_leave;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -252,11 +312,13 @@ module idx_park (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queued <= 64'd0;
+      queue_any <= 1'b0;
       queue_turn_mask <= {64{1'b1}};
       queue_choice_valid <= 1'b0;
       queue_granted <= 1'b0;
     end else begin
       queued <= queued_next;
+      queue_any <= |queued_next;
       if (fetch_read_grant) begin
         queue_turn_mask <= ({64{1'b1}} << queue_choice) << 1;
       end
@@ -273,6 +335,10 @@ module idx_park (
 
   fetch_queue_choice_queued : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     fetch_read_grant |-> queued[queue_choice]);
+
+  // The direct path is taken only with nothing queued, so it never passes a queued entry.
+  direct_only_when_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    direct_take |-> (direct_offer && !queue_any && !queue_valid));
 
   // Port arbitration: receiver writes first, then fetch reads
   assign fetch_read_grant = fetch_read_request && queue_valid && !sram_write;
