@@ -1,0 +1,155 @@
+# The project's own checks beside sign-off; included by the Makefile.
+# Each fails on a miss and when its inputs are missing.
+
+CHECKS := build/checks
+CHECK_CELLS := $(CHECKS)/cells
+CHECK_ENV := PLATFORM_DIR=$(PLATFORM_DIR)
+
+# final netlists and databases of each level
+LANE_FINAL_DB := $(LANE)/15_final.odb
+LANE_FINAL_NETLIST := $(LANE)/15_final.v
+LANE_SYNTH_NETLIST := build/idx_lane/synth.v
+LANE_STITCHING := $(LANE)/scan_chains.txt
+TOP_SYNTH_NETLIST := $(TOP)/synth.v
+TOP_FINAL_DB ?= $(lastword $(sort $(wildcard $(TOP)/*_final.odb)))
+TOP_FINAL_NETLIST ?= $(TOP_FINAL_DB:.odb=.v)
+TOP_STITCHING := $(TOP)/scan_chains.txt
+TOP_GLOBAL_ROUTE_DEF ?= $(lastword $(sort $(wildcard $(TOP)/*_global_route.def)))
+
+# The flows write no parasitics, so each level's final database is extracted
+# here. Give LANE_SPEF or TOP_SPEF to time with others, such as sign-off's.
+LANE_SPEF ?= $(CHECKS)/spef/idx_lane.spef
+TOP_SPEF ?= $(CHECKS)/spef/bikaner_idx.spef
+
+# longest run of one simulation, in seconds
+SIM_LIMIT := 3600
+
+SRAM_MODELS := sim/fakeram_256x128.v sim/fakeram7_64x256.v sim/fakeregfile_128x64.v
+
+.PHONY: checks checks-scan checks-scan-lane checks-scan-top checks-four-state checks-four-state-synth \
+        checks-four-state-final checks-flat-timing checks-targets checks-targets-lane checks-targets-top \
+        checks-crossing checks-overflow
+
+# every check, each run even when one before has failed
+checks:
+	@failed=""; \
+	for check in checks-scan-lane checks-scan-top checks-four-state-synth checks-four-state-final \
+	        checks-flat-timing checks-targets-lane checks-targets-top checks-crossing checks-overflow; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL ($$failed )"; exit 1; fi; \
+	echo "checks: PASS"
+
+$(CHECK_CELLS)/cells.f: checks/cell_models.tcl
+	tclsh checks/cell_models.tcl $(PLATFORM_DIR)/verilog/stdcell $(CHECK_CELLS)
+
+# scan shift: chains traced in the netlist, then shifted in the simulator
+#   $(call scan_shift,LEVEL,TOP MODULE,CHAINS,NETLISTS,STITCHING RECORDS)
+define scan_shift
+	@for file in $(4); do [ -f $$file ] || { echo "scan shift $(1): FAIL (no netlist $$file)"; exit 1; }; done
+	@mkdir -p $(CHECKS)
+	tclsh checks/scan_shift.tcl $(2) $(3) $(CHECKS)/scan_$(1).chains.f $(4) $(5)
+	@{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(SRAM_MODELS) $(4) checks/scan_shift.sv; } > $(CHECKS)/scan_$(1).f
+	@status=0; timeout $(SIM_LIMIT) $(call sim_netlist,scan_shift_$(1)_tb,$(CHECKS)/scan_$(1).f $(CHECKS)/scan_$(1).chains.f) \
+	    > $(CHECKS)/scan_$(1).log 2>&1 || status=$$?; \
+	grep -E '^chain [0-9]+:|^scan shift' $(CHECKS)/scan_$(1).log || true; \
+	if [ $$status -eq 124 ]; then echo "scan shift $(1): FAIL (time-out after $(SIM_LIMIT) s)"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q '^scan shift: PASS' $(CHECKS)/scan_$(1).log; then \
+	    echo "scan shift $(1): FAIL (see $(CHECKS)/scan_$(1).log)"; exit 1; fi
+endef
+
+checks-scan: checks-scan-lane checks-scan-top
+
+checks-scan-lane: $(CHECK_CELLS)/cells.f
+	$(call scan_shift,lane,idx_lane,8,$(LANE_FINAL_NETLIST),-listing idx_lane $(LANE_STITCHING))
+
+checks-scan-top: $(CHECK_CELLS)/cells.f
+	$(call scan_shift,top,bikaner_idx,9,$(LANE_FINAL_NETLIST) $(or $(TOP_FINAL_NETLIST),no-final-netlist-of-the-top),\
+	    -listing idx_lane $(LANE_STITCHING) -listing bikaner_idx $(TOP_STITCHING))
+
+# four-state run of the top from X, on the synthesized and the final netlists
+#   $(call four_state,NAME,NETLISTS,PLUSARGS)
+define four_state
+	@for file in $(2); do [ -f $$file ] || { echo "four-state $(1): FAIL (no netlist $$file)"; exit 1; }; done
+	@mkdir -p $(CHECKS)
+	@{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(SRAM_MODELS) $(2) checks/four_state.sv; } > $(CHECKS)/four_state_$(1).f
+	@status=0; timeout $(SIM_LIMIT) $(call sim_netlist,four_state_tb,$(CHECKS)/four_state_$(1).f,$(3)) \
+	    > $(CHECKS)/four_state_$(1).log 2>&1 || status=$$?; \
+	grep -E '^[a-z_]+: (known|unknown)|^four-state' $(CHECKS)/four_state_$(1).log || true; \
+	if [ $$status -eq 124 ]; then echo "four-state $(1): FAIL (time-out after $(SIM_LIMIT) s)"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q '^four-state: PASS' $(CHECKS)/four_state_$(1).log; then \
+	    echo "four-state $(1): FAIL (see $(CHECKS)/four_state_$(1).log)"; exit 1; fi
+endef
+
+checks-four-state: checks-four-state-synth checks-four-state-final
+
+checks-four-state-synth: $(CHECK_CELLS)/cells.f
+	$(call four_state,synth,$(LANE_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST),$(FOUR_STATE_ARGS))
+
+checks-four-state-final: $(CHECK_CELLS)/cells.f
+	$(call four_state,final,$(LANE_FINAL_NETLIST) $(or $(TOP_FINAL_NETLIST),no-final-netlist-of-the-top),$(FOUR_STATE_ARGS))
+
+# parasitics of a routed database
+$(CHECKS)/spef/idx_lane.spef: $(LANE_FINAL_DB) checks/extract_spef.tcl
+	$(CHECK_ENV) EXTRACT_DB=$(LANE_FINAL_DB) EXTRACT_SPEF=$@ $(PNR) checks/extract_spef.tcl > $(CHECKS)/extract_lane.log 2>&1 \
+	    || { tail -3 $(CHECKS)/extract_lane.log; exit 1; }
+
+$(CHECKS)/spef/bikaner_idx.spef: $(TOP_FINAL_DB) checks/extract_spef.tcl
+	@[ -n "$(TOP_FINAL_DB)" ] || { echo "extraction: FAIL (no final database of the top)"; exit 1; }
+	$(CHECK_ENV) EXTRACT_DB=$(TOP_FINAL_DB) EXTRACT_SPEF=$@ $(PNR) checks/extract_spef.tcl > $(CHECKS)/extract_top.log 2>&1 \
+	    || { tail -3 $(CHECKS)/extract_top.log; exit 1; }
+
+# flat timing of the top with its lanes, each mode at SS and FF
+checks-flat-timing: $(LANE_SPEF) $(TOP_SPEF)
+	@failed=0; \
+	for mode in func scan_shift; do \
+	    for corner in SS FF; do \
+	        $(CHECK_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) \
+	            FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_LANE_NETLIST=$(LANE_FINAL_NETLIST) FLAT_LANE_SPEF=$(LANE_SPEF) \
+	            FLAT_REPORTS=$(CHECKS)/flat timeout $(SIM_LIMIT) $(PNR) checks/flat_timing.tcl \
+	            > $(CHECKS)/flat.$$mode.$$corner.log 2>&1 || failed=1; \
+	        grep -E '^flat ' $(CHECKS)/flat.$$mode.$$corner.log \
+	            || { echo "flat $$mode $$corner: FAIL (see $(CHECKS)/flat.$$mode.$$corner.log)"; failed=1; }; \
+	    done; \
+	done; \
+	exit $$failed
+
+# targets that sign-off does not measure
+#   $(call targets,DATABASE,ITEMS,CORNER)
+define targets
+	@mkdir -p $(CHECKS)
+	@status=0; $(CHECK_ENV) TARGETS_DB=$(or $(1),no-database) TARGETS_ITEMS=$(2) TARGETS_CORNER=$(3) \
+	    $(PNR) checks/targets.tcl > $(CHECKS)/targets.$(2).$(notdir $(basename $(1)))$(3).log 2>&1 || status=$$?; \
+	grep -E '^[a-z_]+[a-z_ ]*: .*(PASS|FAIL)' $(CHECKS)/targets.$(2).$(notdir $(basename $(1)))$(3).log \
+	    || echo "targets $(2): FAIL (see $(CHECKS)/targets.$(2).$(notdir $(basename $(1)))$(3).log)"; \
+	exit $$status
+endef
+
+checks-targets: checks-targets-lane checks-targets-top checks-crossing checks-overflow
+
+checks-targets-lane:
+	$(call targets,$(LANE_FINAL_DB),layout)
+
+checks-targets-top:
+	$(call targets,$(TOP_FINAL_DB),layout)
+
+checks-crossing:
+	@status=0; \
+	for corner in SS FF; do \
+	    $(CHECK_ENV) TARGETS_DB=$(or $(TOP_FINAL_DB),no-final-database-of-the-top) TARGETS_ITEMS=crossing \
+	        TARGETS_CORNER=$$corner TARGETS_SPEF=$(wildcard $(TOP_SPEF)) $(PNR) checks/targets.tcl \
+	        > $(CHECKS)/targets.crossing.$$corner.log 2>&1 || status=1; \
+	    grep -E '^crossing' $(CHECKS)/targets.crossing.$$corner.log \
+	        || { echo "crossing $$corner: FAIL (see $(CHECKS)/targets.crossing.$$corner.log)"; status=1; }; \
+	done; \
+	exit $$status
+
+# global-route overflow over the strips and the channel, by layer
+checks-overflow:
+	@[ -n "$(TOP_GLOBAL_ROUTE_DEF)" ] || { echo "overflow: FAIL (no global route of the top yet)"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@status=0; $(CHECK_ENV) QT_QPA_PLATFORM=offscreen OVERFLOW_DEF=$(TOP_GLOBAL_ROUTE_DEF) OVERFLOW_REPORTS=$(CHECKS)/overflow \
+	    timeout $(SIM_LIMIT) openroad -no_splash -exit -threads $(THREADS) checks/targets_overflow.tcl \
+	    > $(CHECKS)/overflow.log 2>&1 || status=$$?; \
+	grep -E '^overflow' $(CHECKS)/overflow.log || { echo "overflow: FAIL (see $(CHECKS)/overflow.log)"; status=1; }; \
+	exit $$status
