@@ -222,3 +222,4 @@ clean-lane:
 	rm -rf $(LANE)
 
 include flow/top.mk
+include checks/checks.mk
