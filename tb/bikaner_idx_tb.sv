@@ -1199,6 +1199,15 @@ module bikaner_idx_tb;
     read_expect(CONFIG, CONFIG_VALUE, "CONFIG after a write to it");
     read_expect(LOOKUP_COUNT, 32'(results_total), "LOOKUP_COUNT after a write to it");
 
+    // every staging bit both ways
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < 12; k++)
+        write_ok(NODE_WORD + 16'(4 * k), (pass == 0 ? 32'hA5C3_5A3C : 32'h5A3C_A5C3) ^ 32'(k));
+      for (int k = 0; k < 12; k++)
+        read_expect(NODE_WORD + 16'(4 * k), (pass == 0 ? 32'hA5C3_5A3C : 32'h5A3C_A5C3) ^ 32'(k),
+                    $sformatf("NODE_WORD%0d", k));
+    end
+
     // address bits 1:0 are ignored on writes too
     write_ok(NODE_WORD + 16'd28 + 16'd3, 32'hC0DE_0007);
     read_expect(NODE_WORD + 16'd28, 32'hC0DE_0007, "NODE_WORD7 written at byte address 3");
