@@ -18,6 +18,8 @@ TOP_GLOBAL_ROUTE_DEF ?= $(lastword $(sort $(wildcard $(TOP)/*_global_route.def))
 
 # The flows write no parasitics, so each level's final database is extracted
 # here. Give LANE_SPEF or TOP_SPEF to time with others, such as sign-off's.
+# TOP_SPEF=none times the lanes' wires alone, which tries out the set-up on a
+# top that is not routed yet and always fails.
 LANE_SPEF ?= $(CHECKS)/spef/idx_lane.spef
 TOP_SPEF ?= $(CHECKS)/spef/bikaner_idx.spef
 
@@ -100,7 +102,7 @@ $(CHECKS)/spef/bikaner_idx.spef: $(TOP_FINAL_DB) checks/extract_spef.tcl
 	    || { tail -3 $(CHECKS)/extract_top.log; exit 1; }
 
 # flat timing of the top with its lanes, each mode at SS and FF
-checks-flat-timing: $(LANE_SPEF) $(TOP_SPEF)
+checks-flat-timing: $(filter-out none,$(LANE_SPEF) $(TOP_SPEF))
 	@failed=0; \
 	for mode in func scan_shift; do \
 	    for corner in SS FF; do \
@@ -115,6 +117,8 @@ checks-flat-timing: $(LANE_SPEF) $(TOP_SPEF)
 	exit $$failed
 
 # targets that sign-off does not measure
+# The crossing is timed on extracted wires where the database is routed and on
+# placement estimates where it is not, unless CROSSING_SPEF is given.
 #   $(call targets,DATABASE,ITEMS,CORNER)
 define targets
 	@mkdir -p $(CHECKS)
@@ -137,7 +141,7 @@ checks-crossing:
 	@status=0; \
 	for corner in SS FF; do \
 	    $(CHECK_ENV) TARGETS_DB=$(or $(TOP_FINAL_DB),no-final-database-of-the-top) TARGETS_ITEMS=crossing \
-	        TARGETS_CORNER=$$corner TARGETS_SPEF=$(wildcard $(TOP_SPEF)) $(PNR) checks/targets.tcl \
+	        TARGETS_CORNER=$$corner TARGETS_SPEF=$(CROSSING_SPEF) $(PNR) checks/targets.tcl \
 	        > $(CHECKS)/targets.crossing.$$corner.log 2>&1 || status=1; \
 	    grep -E '^crossing' $(CHECKS)/targets.crossing.$$corner.log \
 	        || { echo "crossing $$corner: FAIL (see $(CHECKS)/targets.crossing.$$corner.log)"; status=1; }; \

@@ -1,6 +1,6 @@
 # Global-route overflow by layer over the top's north and south strips and its
 # horizontal channel, for openroad with QT_QPA_PLATFORM=offscreen
-#   env: OVERFLOW_DEF, OVERFLOW_REPORTS, PLATFORM_DIR
+#   env: OVERFLOW_DEF, OVERFLOW_REPORTS, PLATFORM_DIR, FLOW_SETTINGS_OVERRIDE (optional)
 # The router's own congestion report gives no layer, so the DEF is routed
 # again here with the top's layers and adjustment, and each layer's congestion
 # map is read gcell by gcell.
@@ -10,6 +10,9 @@ set def $::env(OVERFLOW_DEF)
 set reports $::env(OVERFLOW_REPORTS)
 set stage [file rootname [file tail $def]]
 source flow/top/settings.tcl
+if {[info exists ::env(FLOW_SETTINGS_OVERRIDE)]} {
+    source $::env(FLOW_SETTINGS_OVERRIDE)
+}
 
 proc fail {message} {
     global stage
