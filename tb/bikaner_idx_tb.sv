@@ -1416,7 +1416,17 @@ module bikaner_idx_tb;
     longint from_cycle;
     longint to_cycle;
     real rate;
-    run_all_queries(100000);
+
+    // the DRAM stalls at first, so that parked queries fill the park buffer
+    arready_block = 1'b1;
+    next_query = 0;
+    inject_limit = query_total;
+    inject_on = 1'b1;
+    repeat (600) @(posedge clk);
+    $display("flood: %0d queries taken while the fetch port stalled", accepted_total);
+    arready_block = 1'b0;
+    wait_drained(100000);
+    inject_on = 1'b0;
     rate = steady_rate(from_cycle, to_cycle);
     final_checks();
     $display("FIGURE flood_lookups_per_kcycle %0.1f", rate);
