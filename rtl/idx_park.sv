@@ -4,8 +4,8 @@
 // stage, when nothing is queued and an ID is free; that message then goes from the full
 // receiver to resolve's table. Any other full receiver, lowest lane first, is written into a
 // free entry of the 64x256 park SRAM and queued for a fetch. The lane gets its credit back in
-// the cycle after its receiver empties. The fetch side takes queued entries in round-robin
-// order of entry and frees each entry as it reads it.
+// the cycle after its receiver empties. The fetch side takes queued entries in order of
+// arrival and frees each entry as it reads it.
 module idx_park (
   input  logic              clk,
   input  logic              rst_n,
@@ -263,66 +263,57 @@ module idx_park (
   free_list_distinct : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (sram_write && free_valid) |-> (free_entry != allocate_entry));
 
-  // Fetch queue, in round-robin order of entry. The choice is registered, so it lags the
-  // queue by a cycle: an entry written is offered a cycle later, and no entry is offered in
-  // the cycle after a grant, when the registered choice may still name the granted entry.
-  logic [63:0] queued;
-  logic [63:0] queued_next;
-  logic [63:0] queue_turn_mask;
-  logic [63:0] queued_ahead;
-  logic [5:0]  first_ahead;
-  logic [5:0]  first_any;
-  logic        any_ahead;
+  // Fetch queue, in order of arrival: a FIFO of entry numbers. The choice is registered, so
+  // it lags the queue by a cycle: an entry written is offered a cycle later, and no entry is
+  // offered in the cycle after a grant, when the registered choice may still name the granted
+  // entry. queue_any may stay high a cycle after the queue empties, which only delays the
+  // direct path, and keeps the grant out of its input.
+  logic [5:0]  queue_order [64];
+  logic [5:0]  queue_head;
+  logic [5:0]  queue_tail;
+  logic [6:0]  queue_count;
+  logic [6:0]  queue_count_next;
   logic [5:0]  queue_choice;
   logic        queue_choice_valid;
   logic        queue_granted;
 
-  assign queued_ahead = queued & queue_turn_mask;
+  always_ff @(posedge clk) begin
+    if (sram_write) begin
+      queue_order[queue_tail] <= allocate_entry;
+    end
+  end
 
   always_comb begin
-    first_ahead = 6'd0;
-    first_any = 6'd0;
-    any_ahead = 1'b0;
-    for (int entry = 63; entry >= 0; entry--) begin
-      if (queued_ahead[entry]) begin
-        first_ahead = 6'(entry);
-        any_ahead = 1'b1;
-      end
-      if (queued[entry]) begin
-        first_any = 6'(entry);
-      end
+    queue_count_next = queue_count;
+    if (sram_write && !fetch_read_grant) begin
+      queue_count_next = queue_count + 7'd1;
+    end else if (fetch_read_grant && !sram_write) begin
+      queue_count_next = queue_count - 7'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    queue_choice <= any_ahead ? first_ahead : first_any;
-  end
-
-  always_comb begin
-    queued_next = queued;
-    for (int entry = 0; entry < 64; entry++) begin
-      if (sram_write && allocate_entry == 6'(entry)) begin
-        queued_next[entry] = 1'b1;
-      end else if (fetch_read_grant && queue_choice == 6'(entry)) begin
-        queued_next[entry] = 1'b0;
-      end
-    end
+    queue_choice <= queue_order[queue_head];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queued <= 64'd0;
+      queue_head <= 6'd0;
+      queue_tail <= 6'd0;
+      queue_count <= 7'd0;
       queue_any <= 1'b0;
-      queue_turn_mask <= {64{1'b1}};
       queue_choice_valid <= 1'b0;
       queue_granted <= 1'b0;
     end else begin
-      queued <= queued_next;
-      queue_any <= |queued_next;
-      if (fetch_read_grant) begin
-        queue_turn_mask <= ({64{1'b1}} << queue_choice) << 1;
+      if (sram_write) begin
+        queue_tail <= queue_tail + 6'd1;
       end
-      queue_choice_valid <= |queued;
+      if (fetch_read_grant) begin
+        queue_head <= queue_head + 6'd1;
+      end
+      queue_count <= queue_count_next;
+      queue_any <= queue_count != 7'd0 || sram_write;
+      queue_choice_valid <= queue_count != 7'd0;
       queue_granted <= fetch_read_grant;
     end
   end
@@ -330,11 +321,11 @@ module idx_park (
   assign queue_valid = queue_choice_valid && !queue_granted;
   assign queue_entry = queue_choice;
 
-  fetch_queue_entry_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    sram_write |-> !queued[allocate_entry]);
+  fetch_queue_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    sram_write |-> (queue_count != 7'd64 || fetch_read_grant));
 
-  fetch_queue_choice_queued : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    fetch_read_grant |-> queued[queue_choice]);
+  fetch_queue_choice_written : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    fetch_read_grant |-> !free_map[queue_choice]);
 
   // The direct path is taken only with nothing queued, so it never passes a queued entry.
   direct_only_when_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
