@@ -211,6 +211,9 @@ module idx_resolve (
   logic [7:0]        completed;
   logic [7:0]        pick;
   logic              take;
+  logic              take_done;
+  logic              take_compare;
+  logic [7:0]        done_pick;
 
   assign completed = (compare_valid && compare_last && !compare_started) ?
                      (8'd1 << compare_id) : 8'd0;
@@ -234,7 +237,7 @@ module idx_resolve (
           end
         end
       end
-      id_done <= (id_done | completed) & ~(take ? pick : 8'd0);
+      id_done <= (id_done & ~(take_done ? done_pick : 8'd0)) | (take_compare ? 8'd0 : completed);
     end
   end
 
@@ -248,28 +251,42 @@ module idx_resolve (
   beat_on_open_id : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     compare_valid |-> !id_done[compare_id]);
 
-  // Take a completed ID in turn: the lowest one above the last taken, else the lowest. An ID
-  // whose last beat is in the compare stage is a candidate already.
-  logic [7:0]    candidates;
+  // Take a completed ID in turn: the lowest one above the last taken, else the lowest. With
+  // none waiting, an ID whose last beat is in the compare stage is taken at once. The waiting
+  // ones are picked from registers alone, one-hot, and the two sources meet at the end.
   logic [7:0]    turn_mask;
-  logic [7:0]    candidates_ahead;
+  logic [7:0]    done_ahead;
   logic [7:0]    pick_from;
   logic [2:0]    take_id;
   logic          hold_valid;
   logic [2:0]    hold_id;
   logic          hold_leave;
 
-  assign candidates = id_done | completed;
-  assign candidates_ahead = candidates & turn_mask;
-  assign pick_from = (|candidates_ahead) ? candidates_ahead : candidates;
-  assign pick = pick_from & (~pick_from + 8'd1);
-  assign take = !hold_valid && (|candidates);
+  assign done_ahead = id_done & turn_mask;
+  assign pick_from = (|done_ahead) ? done_ahead : id_done;
 
   always_comb begin
-    take_id = 3'd0;
-    for (int id = 0; id < 8; id++) begin
-      if (pick[id]) begin
-        take_id = 3'(id);
+    logic [7:0] lower;
+    lower = 8'd0;
+    for (int id = 1; id < 8; id++) begin
+      lower[id] = lower[id - 1] | pick_from[id - 1];
+    end
+    done_pick = pick_from & ~lower;
+  end
+
+  assign take_done = !hold_valid && (|id_done);
+  assign take_compare = !hold_valid && !(|id_done) && (|completed);
+  assign take = take_done || take_compare;
+  assign pick = take_done ? done_pick : completed;
+
+  always_comb begin
+    take_id = compare_id;
+    if (take_done) begin
+      take_id = 3'd0;
+      for (int id = 0; id < 8; id++) begin
+        if (done_pick[id]) begin
+          take_id = take_id | 3'(id);
+        end
       end
     end
   end
@@ -290,21 +307,40 @@ module idx_resolve (
 
   // The error is complete once the last beat has left the response register, so it is taken
   // with the ID, as are the lane and pass that the decision needs.
-  /* verilator lint_off UNUSEDSIGNAL */
-  parked_t       take_row;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic          hold_error;
   logic          hold_third;
   logic [1:0]    hold_lane;
+  logic          take_error;
+  logic          take_third;
+  logic [1:0]    take_lane;
+  /* verilator lint_off UNUSEDSIGNAL */
+  parked_t       compare_row;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign take_row = row[take_id];
+  assign compare_row = row[compare_id];
+
+  always_comb begin
+    take_error = id_error[compare_id];
+    take_third = compare_row.pass == 2'd3;
+    take_lane = compare_row.lane;
+    if (take_done) begin
+      take_error = 1'b0;
+      take_third = 1'b0;
+      take_lane = 2'd0;
+      for (int id = 0; id < 8; id++) begin
+        take_error = take_error | (done_pick[id] & id_error[id]);
+        take_third = take_third | (done_pick[id] & row[id].pass == 2'd3);
+        take_lane = take_lane | ({2{done_pick[id]}} & row[id].lane);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (take) begin
       hold_id <= take_id;
-      hold_error <= id_error[take_id];
-      hold_third <= take_row.pass == 2'd3;
-      hold_lane <= take_row.lane;
+      hold_error <= take_error;
+      hold_third <= take_third;
+      hold_lane <= take_lane;
     end
   end
 
