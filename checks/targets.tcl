@@ -192,12 +192,18 @@ if {$items eq "crossing"} {
         fail "crossing $corner" "no clock tree yet"
     }
 
-    # parasitics: given, extracted from the routed wires, or estimated
+    # parasitics: given, extracted from the routed wires, or estimated from
+    # the global route or the placement
     set routed 0
+    set guided 0
     foreach net [$block getNets] {
-        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        if {[$net getWire] ne "NULL"} {
             set routed 1
             break
+        }
+        if {[llength [$net getGuides]]} {
+            set guided 1
         }
     }
     set spef [expr {[info exists ::env(TARGETS_SPEF)] ? $::env(TARGETS_SPEF) : ""}]
@@ -210,6 +216,10 @@ if {$items eq "crossing"} {
     } elseif {$routed} {
         extract_parasitics -ext_model_file $kit/rcx_patterns.rules
         set wires "extracted parasitics"
+    } elseif {$guided} {
+        source $kit/setRC.tcl
+        estimate_parasitics -global_routing
+        set wires "wires estimated from the global route"
     } else {
         source $kit/setRC.tcl
         estimate_parasitics -placement
