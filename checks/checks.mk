@@ -14,7 +14,8 @@ TOP_SYNTH_NETLIST := $(TOP)/synth.v
 TOP_FINAL_DB ?= $(lastword $(sort $(wildcard $(TOP)/*_final.odb)))
 TOP_FINAL_NETLIST ?= $(TOP_FINAL_DB:.odb=.v)
 TOP_STITCHING := $(TOP)/scan_chains.txt
-TOP_GLOBAL_ROUTE_DEF ?= $(lastword $(sort $(wildcard $(TOP)/*_global_route.def)))
+TOP_GLOBAL_ROUTE_DB ?= $(lastword $(sort $(wildcard $(TOP)/*_global_route.odb)))
+TOP_CONGESTION_REPORT ?= $(TOP)/reports/$(basename $(notdir $(TOP_GLOBAL_ROUTE_DB))).congestion.rpt
 
 # The flows write no parasitics, so each level's final database is extracted
 # here. Give LANE_SPEF or TOP_SPEF to time with others, such as sign-off's.
@@ -148,12 +149,11 @@ checks-crossing:
 	done; \
 	exit $$status
 
-# global-route overflow over the strips and the channel, by layer
+# global-route overflow over the strips and the channel, with each layer's use
 checks-overflow:
-	@[ -n "$(TOP_GLOBAL_ROUTE_DEF)" ] || { echo "overflow: FAIL (no global route of the top yet)"; exit 1; }
+	@[ -n "$(TOP_GLOBAL_ROUTE_DB)" ] || { echo "overflow: FAIL (no global route of the top yet)"; exit 1; }
 	@mkdir -p $(CHECKS)
-	@status=0; $(CHECK_ENV) QT_QPA_PLATFORM=offscreen OVERFLOW_DEF=$(TOP_GLOBAL_ROUTE_DEF) OVERFLOW_REPORTS=$(CHECKS)/overflow \
-	    timeout $(SIM_LIMIT) openroad -no_splash -exit -threads $(THREADS) checks/targets_overflow.tcl \
-	    > $(CHECKS)/overflow.log 2>&1 || status=$$?; \
-	grep -E '^overflow' $(CHECKS)/overflow.log || { echo "overflow: FAIL (see $(CHECKS)/overflow.log)"; status=1; }; \
+	@status=0; $(CHECK_ENV) OVERFLOW_DB=$(TOP_GLOBAL_ROUTE_DB) OVERFLOW_REPORT=$(TOP_CONGESTION_REPORT) \
+	    $(PNR) checks/targets_overflow.tcl > $(CHECKS)/overflow.log 2>&1 || status=$$?; \
+	grep -E '^(overflow|use)[ :]' $(CHECKS)/overflow.log || { echo "overflow: FAIL (see $(CHECKS)/overflow.log)"; status=1; }; \
 	exit $$status
