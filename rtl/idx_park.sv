@@ -134,37 +134,39 @@ module idx_park (
   end
 
   assign direct_leave = direct_copy ? (4'b0001 << direct_lane) : 4'b0000;
-  assign direct_entry = receiver_buffer[direct_lane];
 
   direct_receiver_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     direct_copy |-> receiver_full[direct_lane]);
 
-  // Lowest other full lane is written
+  // Lowest full lane is written, but not while a direct message is copied, so that both
+  // share one receiver multiplexer.
   logic [3:0] write_candidates;
+  logic [1:0] write_lane;
+  logic [1:0] entry_lane;
 
-  assign write_candidates = receiver_full & ~direct_leave;
+  assign write_candidates = direct_copy ? 4'b0000 : receiver_full;
 
   always_comb begin
     oldest_select = 4'b0000;
+    write_lane = 2'd0;
     if (write_candidates[0]) begin
       oldest_select = 4'b0001;
+      write_lane = 2'd0;
     end else if (write_candidates[1]) begin
       oldest_select = 4'b0010;
+      write_lane = 2'd1;
     end else if (write_candidates[2]) begin
       oldest_select = 4'b0100;
+      write_lane = 2'd2;
     end else if (write_candidates[3]) begin
       oldest_select = 4'b1000;
+      write_lane = 2'd3;
     end
   end
 
-  always_comb begin
-    write_entry = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      if (oldest_select[lane]) begin
-        write_entry = receiver_buffer[lane];
-      end
-    end
-  end
+  assign entry_lane = direct_copy ? direct_lane : write_lane;
+  assign write_entry = receiver_buffer[entry_lane];
+  assign direct_entry = write_entry;
 
   // An SRAM write needs an entry picked ahead (see the free list)
   logic allocate_valid;
