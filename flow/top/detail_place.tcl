@@ -4,10 +4,24 @@ open_stage 9_scan_stitch
 
 set_dont_use $placement_dont_use
 set_routing_layers -signal $signal_layers
+
+# Channels closed while repair moves cells
+# The soft blockages bind global placement alone. Repair moved about 470 cells
+# of the east column into the east end of the horizontal channel, where the
+# lanes box them in, and their wiring overflowed the channel's tracks.
+set closed {}
+foreach blockage [[block] getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend closed [odb::dbBlockage_create [block] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+foreach blockage $closed {
+    odb::dbBlockage_destroy $blockage
+}
 check_placement
 global_connect
 

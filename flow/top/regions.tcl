@@ -21,6 +21,31 @@ foreach inst [[block] getInsts] {
 if {!$members} {
     error "no cell matches $midway_cells"
 }
+
+# Logic that only the two units' registers feed and read joins them. Synthesis
+# leaves it without the units' names, and placed freely it piled up along the
+# region's top and bottom edges, whose vertical tracks then overflowed.
+set units [lsort -unique [lmap pattern $midway_cells {lindex [split $pattern .] 0}]]
+set joined 0
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[string first . $name] >= 0 || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+    set outputs [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"]
+    if {![llength $outputs]} continue
+    set own 1
+    foreach pin [concat [get_fanin -to $outputs -startpoints_only] [get_fanout -from $outputs -endpoints_only]] {
+        set module [lindex [split [string map {\\ {}} [get_full_name [$pin instance]]] .] 0]
+        if {$module ni $units} {
+            set own 0
+            break
+        }
+    }
+    if {$own} {
+        $region addInst $inst
+        incr joined
+    }
+}
+puts "region midway: $joined cells of their logic joined"
 puts [format "region midway: %d cells in %.2f %.2f %.2f %.2f" $members $x0 $y0 $x1 $y1]
 
 # channels between the lanes
