@@ -156,12 +156,15 @@ Full-key path
 An undecided query leaves its slot at P5 and is sent to the top on its lane's 64-bit park bus in
 four beats (key, sequence number, tag, pass, lo, hi, full-key address, child base, fence of child
 lo, restarted flag and the 18-bit node-write count of its read, 237 bits used). The park receiver
-writes the message into a free 256-bit entry of the park buffer and queues a fetch. The fetch
-master issues up to eight bursts, one on each ID, keeps a table from ``fetch_arid`` to park entry,
-and takes responses in any order and interleaved.
+writes the message into a free 256-bit entry of the park buffer and queues a fetch. When no fetch
+is queued, the fetch master takes the burst's fields straight from the receiver instead of
+reading them back. It issues up to eight bursts, one on each ID, keeps the whole parked query in
+a table beside each ID, and takes responses in any order and interleaved.
 
 The resolve unit compares the key with each returned separator as its beat arrives, and the child
-is lo plus the number of separators at most the key. A first or second pass that has been
+is lo plus the number of separators at most the key. It forms the re-injection or the final
+result from the ID's table row, so it never reads the park buffer, and the ID is free again once
+the last re-injection beat or the result has been formed. A first or second pass that has been
 resolved goes back to its lane over the 64-bit re-injection bus in three beats, with its next
 node, its fence and its write count, and the lane admits it ahead of new queries. A resolved
 third pass goes straight to the reorder buffer. A query therefore needs at most one fetch for
@@ -196,8 +199,9 @@ park reservation             query in        64       the final result is writte
 park receiver                lane            1        the top has written the park into its buffer
 re-injection receiver        resolve         1        the lane has taken the re-injection
 result queue                 lane            8        the top moves a result out of the lane's queue
-fetch ID                     fetch           8        resolve has taken the burst's counts, or for
-                                                      an orphaned ID its response has been dropped
+fetch ID                     fetch           8        resolve has formed the re-injection or result,
+                                                      or for an orphaned ID its response has been
+                                                      dropped
 node write                   resolve         1        the lane reports the write done
 ===========================  ==============  =======  ==============================================
 
@@ -206,8 +210,8 @@ The rules that keep the loop live follow from this table:
 * A query is admitted only with an entry-queue credit for its lane, a free sequence number and a
   park reservation. Every query that can still park holds a reservation, so a park always finds
   a park-buffer entry, every lane slot drains, and a re-injection always finds a slot.
-* Park receiver writes take the park buffer's single port ahead of resolve reads, so a receiver
-  never has to hold more than one message.
+* Park receiver writes take the park buffer's single port ahead of the fetch master's reads, so
+  a receiver never has to hold more than one message.
 * A lane sends a result only against a result-queue credit. The top drains those queues into the
   reorder buffer, whose entries are already reserved by the sequence numbers.
 * A node write takes a lane slot ahead of re-injections and new queries, but behind a query that
@@ -227,12 +231,23 @@ lookup rate falls to 8 / (0.061 R), for example to 0.87 lookups a cycle at 150 c
 at 160. The testbench uses a 100-cycle round trip on the sustained workload (6.1 IDs busy on
 average) and 150 cycles in the slow-fetch run.
 
-A query that fetches takes its 24 pipeline cycles, about 22 cycles for the park beats, the park
-write, the fetch queue, the resolve of the last beat and the re-injection beats, and the round
-trip R. Its sequence number is held until its result leaves, and so are the numbers of every
+A query that fetches takes its 24 pipeline cycles, about 12 cycles for the park beats, the fetch
+issue, the resolve of the last beat and the re-injection beats, and the round trip R. Its sequence number is held until its result leaves, and so are the numbers of every
 query admitted after it. At one lookup a cycle the 256 sequence numbers run out 256 cycles after
-its admission, so a single fetch whose round trip exceeds 256 - 46 = 210 cycles stops admission
+its admission, so a single fetch whose round trip exceeds 256 - 36 = 220 cycles stops admission
 until it returns.
+
+The same bound applies to the sum of a query's fetches, and this is where the sustained workload
+falls short of one lookup a cycle. Of its 4,000 queries, 170 need one fetch, 19 need two and
+one needs three (block reads in large objects, whose keys share 14 bytes, are undecided at the
+second and the third level). A two-fetch query spends about 24 + 2 x 112 = 248 cycles in flight
+and a three-fetch query about 360, and while it waits the other 255 sequence numbers are used
+up and the west port closes. Bursts of fetches also queue for the eight IDs, because a mean-value
+count ignores that they arrive at random: in the workload run a quarter of the fetches wait for
+an ID, 31 cycles on average. The workload measures 908 lookups per 1,000 cycles (runs record
+``top-fetch-path``). Meeting 0.99 on such traffic needs a larger sequence window or more fetch
+IDs, both changes of the interface and of the reorder buffer's memories, so the figure stands
+open in the sign-off list with this cause.
 
 The same reasoning sizes the park reservations. Results leave in order, so a query that is
 admitted a cycles after the latest fetching query cannot leave before that query, whose
