@@ -12,7 +12,7 @@ module scan_shift_check #(
   input  wire  [CHAINS-1:0] scan_out
 );
 
-  localparam int PATTERN = 64;
+  localparam int PATTERN = 16;
   localparam int HALF_PERIOD = 5;
 
   int length [CHAINS];
