@@ -51,7 +51,7 @@ $(CHECK_CELLS)/cells.f: checks/cell_models.tcl
 define scan_shift
 	@for file in $(4); do [ -f $$file ] || { echo "scan shift $(1): FAIL (no netlist $$file)"; exit 1; }; done
 	@mkdir -p $(CHECKS)
-	tclsh checks/scan_shift.tcl $(2) $(3) $(CHECKS)/scan_$(1).chains.f $(4) $(5)
+	@tclsh checks/scan_shift.tcl $(2) $(3) $(CHECKS)/scan_$(1).chains.f $(4) $(5)
 	@{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(SRAM_MODELS) $(4) checks/scan_shift.sv; } > $(CHECKS)/scan_$(1).f
 	@status=0; timeout $(SIM_LIMIT) $(call sim_netlist,scan_shift_$(1)_tb,$(CHECKS)/scan_$(1).f $(CHECKS)/scan_$(1).chains.f) \
 	    > $(CHECKS)/scan_$(1).log 2>&1 || status=$$?; \
