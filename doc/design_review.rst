@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before any design work, by reviewers who had no
 part in it. Each finding below comes with the case that fails. R1 to R13 are the findings on the
 first plan. S1 to S5 are the findings of a second review of the changed plan, whose fixes are
-part of the interface specification. Bench runs are named as the testbench names them, and the
+part of the interface specification. M1 was found by measurement on the built design. Bench runs are named as the testbench names them, and the
 protocol models are the Murphi models run by ``make model``.
 
 .. list-table::
@@ -39,7 +39,7 @@ protocol models are the Murphi models run by ``make model``.
        query stops the west port for good.
      - high
      - Park credits for each lane's receiver, and a lane without one repeats the pass. Receiver
-       writes take the park SRAM ahead of resolve reads.
+       writes take the park SRAM ahead of the fetch master's reads.
      - flood, RTL assertion that no receiver is overwritten, protocol models
    * - R4
      - A query parks on a node, and the host commits a new version of that node before the fetch
@@ -154,3 +154,14 @@ protocol models are the Murphi models run by ``make model``.
        (about 32 cycles on average). Only the sequence number is held until the east
        handshake.
      - workload (at least 0.99 lookups a cycle), slow_fetch
+   * - M1
+     - The plan's rate derivation assumes one fetch a query. On the sustained workload, 19 of
+       4,000 queries need two fetches and one needs three. Each spends 250 to 400 cycles in
+       flight, the other sequence numbers run out behind it, and the west port closes. A
+       quarter of the fetches also wait for one of the eight IDs. Measured: 895.8 lookups per
+       1,000 cycles.
+     - high
+     - The top's own cycles per fetch were cut from 22 to 12 (908.0), and the lane's share is
+       the next attempt. A larger sequence window or more fetch IDs would change the interface
+       and the reorder memories, so the figure stays open in the sign-off list.
+     - workload (``lookups_per_kcycle``), run record ``top-fetch-path``
