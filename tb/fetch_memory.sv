@@ -269,6 +269,8 @@ module fetch_memory (
             violation($sformatf("burst at %h, beat %0d has no full separator in the case",
                                 araddr, k));
       end
+      if (int'(araddr[11:0]) + 16 * b.length > 4096)
+        violation($sformatf("burst at %h of %0d beats crosses a 4 KiB boundary", araddr, b.length));
       if (pending[arid].size() != 0)
         violation($sformatf("fetch_arid %0d reused while its burst is outstanding", arid));
       if (error_percent > 0 && ($urandom % 100) < error_percent) begin
