@@ -42,6 +42,8 @@
    "sim/fakeram7_64x256.v",
    "sim/fakeregfile_128x64.v",
    "sim/ICGx1_ASAP7_75t_R.v",
+   "tb/fetch_memory.sv",
+   "tb/cfg_monitor.sv",
    "tb/bikaner_idx_tb.sv"
   ],
   "inc": [],
