@@ -3,8 +3,11 @@
 module bikaner_idx (
   input  logic          clk,
   input  logic          clk_reg,
+  // The raw pins also switch the units' assertions off, which lint counts as synchronous use
+  /* verilator lint_off SYNCASYNCNET */
   input  logic          rst_n,
   input  logic          rst_reg_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   // Query port
   input  logic          query_valid,
@@ -390,6 +393,7 @@ module bikaner_idx (
   idx_park u_park (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .rst_pin_n            (rst_n),
     .scan_en              (scan_en),
     .park_valid           (park_valid),
     .park_last            (park_last),
@@ -459,6 +463,7 @@ module bikaner_idx (
   idx_resolve u_resolve (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .rst_pin_n            (rst_n),
     .scan_en              (scan_en),
     .table_load           (table_load),
     .table_load_id        (table_load_id),

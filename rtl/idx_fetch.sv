@@ -168,10 +168,12 @@ module idx_fetch (
 
   // No other request takes an ID between the operand load and the AR load, so the ID chosen
   // for the operands is still free.
-  id_free_at_load : assert property (@(posedge clk) disable iff (both_rst_n !== 1'b1)
+  id_free_at_load : assert property (@(posedge clk)
+    disable iff (both_rst_n !== 1'b1 || (rst_pin_n !== 1'b1 && rst_reg_pin_n !== 1'b1))
     ar_load |-> !id_busy[operand_id]);
 
-  table_loads_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  table_loads_apart : assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
     !(read_pending && direct_copy));
 
   // The request stays presented through a core reset; only a reset of both domains takes
@@ -211,7 +213,8 @@ module idx_fetch (
     response_last <= fetch_rlast;
   end
 
-  response_on_busy_id : assert property (@(posedge clk) disable iff (both_rst_n !== 1'b1)
+  response_on_busy_id : assert property (@(posedge clk)
+    disable iff (both_rst_n !== 1'b1 || (rst_pin_n !== 1'b1 && rst_reg_pin_n !== 1'b1))
     response_valid |-> (id_busy[response_id] && !id_done[response_id]));
 
   // ID table update
@@ -263,7 +266,8 @@ module idx_fetch (
   end
 
   // Resolve releases an ID only after its last beat has set the done bit.
-  release_of_done_id : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  release_of_done_id : assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
     (release_mask & ~id_done) == 8'd0);
 
   always_ff @(posedge clk) begin

@@ -9,6 +9,9 @@
 module idx_park (
   input  logic              clk,
   input  logic              rst_n,
+  // Raw core reset pin, read only by the assertions, which must stay quiet until the
+  // synchronized reset has reached the flops
+  input  logic              rst_pin_n,
   input  logic              scan_en,
 
   input  logic [3:0]        park_valid,
@@ -84,10 +87,12 @@ module idx_park (
     // lane sends as zero.
     assign receiver_buffer[lane] = {message[255:2], 2'(lane)};
 
-    receiver_no_overwrite : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    receiver_no_overwrite : assert property (@(posedge clk)
+      disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
       !(park_valid[lane] && receiver_full[lane]));
 
-    receiver_four_beats : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    receiver_four_beats : assert property (@(posedge clk)
+      disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
       park_valid[lane] |-> (park_last[lane] == (receiver_beat[lane] == 2'd3)));
   end
 
@@ -135,7 +140,8 @@ module idx_park (
 
   assign direct_leave = direct_copy ? (4'b0001 << direct_lane) : 4'b0000;
 
-  direct_receiver_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  direct_receiver_full : assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
     direct_copy |-> receiver_full[direct_lane]);
 
   // Lowest full lane is written, but not while a direct message is copied, so that both
@@ -256,13 +262,16 @@ module idx_park (
     end
   end
 
-  free_list_pick_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  free_list_pick_free : assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
     allocate_valid |-> (free_map[allocate_entry] && allocate_onehot == (64'd1 << allocate_entry)));
 
-  free_list_no_double_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  free_list_no_double_free : assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
     free_valid |-> !free_map[free_entry]);
 
-  free_list_distinct : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  free_list_distinct : assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
     (sram_write && free_valid) |-> (free_entry != allocate_entry));
 
   // Fetch queue, in order of arrival: a FIFO of entry numbers. The choice is registered, so
@@ -323,14 +332,17 @@ module idx_park (
   assign queue_valid = queue_choice_valid && !queue_granted;
   assign queue_entry = queue_choice;
 
-  fetch_queue_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  fetch_queue_no_overflow : assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
     sram_write |-> (queue_count != 7'd64 || fetch_read_grant));
 
-  fetch_queue_choice_written : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  fetch_queue_choice_written : assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
     fetch_read_grant |-> !free_map[queue_choice]);
 
   // The direct path is taken only with nothing queued, so it never passes a queued entry.
-  direct_only_when_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  direct_only_when_empty : assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
     direct_take |-> (direct_offer && !queue_any && !queue_valid));
 
   // Port arbitration: receiver writes first, then fetch reads

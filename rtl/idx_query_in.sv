@@ -117,7 +117,7 @@ module idx_query_in (
 
     // a credit returned that was never taken
     always_ff @(posedge clk) begin
-      if (core_rst_n) begin
+      if (core_rst_n && rst_n) begin
         assert (returned <= 4'(ENTRY_CREDITS));
       end
     end

@@ -141,7 +141,7 @@ module idx_reorder (
 
     // a result sent without a credit
     always_ff @(posedge clk) begin
-      if (core_rst_n) begin
+      if (core_rst_n && rst_n) begin
         assert (!(arrive[s] & filled[DEPTH-1] & !take[s]));
       end
     end
@@ -298,7 +298,7 @@ module idx_reorder (
 
   // a sequence number written twice
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && rst_n) begin
       assert (!(bank_wen[0] & written_even[bank_waddr[0]]));
       assert (!(bank_wen[1] & written_odd[bank_waddr[1]]));
     end

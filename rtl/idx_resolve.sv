@@ -10,6 +10,9 @@
 module idx_resolve (
   input  logic                clk,
   input  logic                rst_n,
+  // Raw core reset pin, read only by the assertions, which must stay quiet until the
+  // synchronized reset has reached the flops
+  input  logic                rst_pin_n,
   input  logic                scan_en,
 
   input  logic                table_load,
@@ -248,7 +251,8 @@ module idx_resolve (
     end
   end
 
-  beat_on_open_id : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  beat_on_open_id : assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
     compare_valid |-> !id_done[compare_id]);
 
   // Take a completed ID in turn: the lowest one above the last taken, else the lowest. With
@@ -359,7 +363,8 @@ module idx_resolve (
   assign hold_child = hold_row.lo + id_count[hold_id];
   assign hold_leaf = hold_row.child_base + {16'd0, hold_child};
 
-  parked_pass_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  parked_pass_valid : assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
     hold_valid |-> (hold_row.pass != 2'd0 && hold_lane == hold_row.lane &&
                     hold_error == id_error[hold_id]));
 
@@ -421,7 +426,8 @@ module idx_resolve (
     end
   end
 
-  credit_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  credit_no_overflow : assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
     (reinj_credit & credit) == 4'b0000);
 
   // A node write goes ahead of a re-injection; both wait for an idle bus. The held ID starts
