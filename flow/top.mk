@@ -58,7 +58,7 @@ top-place: top-scan-stitch
 # picture of the placed top, and sign-off's early run on it
 .PHONY: top-image top-early clean-top
 top-image: top-place
-	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(TOP) IMAGE_STAGE=10_detail_place \
+	$(TOP_ENV) QT_QPA_PLATFORM=offscreen IMAGE_STAGE=10_detail_place \
 	    openroad -no_splash -exit flow/top/image.tcl > $(TOP)/image.log 2>&1 || { tail -5 $(TOP)/image.log; exit 1; }
 	@echo "picture in $(TOP)/reports/10_detail_place.png"
 
@@ -68,3 +68,68 @@ top-early: top-place
 clean-top:
 	rm -rf $(TOP)/[0-9]*_* $(TOP)/reports $(TOP)/lane_views.stamp $(TOP)/power_sources.toml $(TOP)/scan_chains.txt \
 	    $(TOP)/early
+
+# Stages after placement time SS and FF in one session, with the layout
+# program's own settings from tools/.
+TOP_HOOKS := tools/top_layout_hooks.tcl
+TOP_CORNERS := flow/corners.tcl flow/top/corners.tcl $(TOP_HOOKS)
+TOP_ROUTE_ENV := FLOW_HOOKS=$(TOP_HOOKS)
+
+define top_route_stage
+	$(call stage,$(TOP)/$(1),$(2) $(TOP_COMMON) $(TOP_CORNERS) flow/top/$(3).tcl,\
+	    $(TOP_ENV) $(TOP_ROUTE_ENV) $(PNR) flow/top/$(3).tcl > $(TOP)/$(1).log 2>&1 || { tail -30 $(TOP)/$(1).log; exit 1; })
+endef
+
+.PHONY: top-clock-tree top-repair
+top-clock-tree: top-place
+	$(call top_route_stage,11_clock_tree,$(TOP)/10_detail_place.stamp $(LANE_VIEWS)/idx_lane_FF.lib,clock_tree)
+	@cat $(TOP)/reports/11_clock_tree.clocks.txt $(TOP)/reports/11_clock_tree.slack.txt
+top-repair: top-clock-tree
+	$(call top_route_stage,12_repair,$(TOP)/11_clock_tree.stamp,repair)
+	@cat $(TOP)/reports/12_repair.slack.txt $(TOP)/reports/12_repair.hold_buffers.txt
+
+# Global route is judged before its repair: overflow by layer from its log, by
+# region from its congestion report, and slack by path group.
+.PHONY: top-global-route
+top-global-route: top-repair
+	$(call top_route_stage,13_global_route,$(TOP)/12_repair.stamp,global_route)
+	@sed -n '/Final congestion report/,/^Total/p' $(TOP)/13_global_route.log > $(TOP)/reports/13_global_route.layers.txt
+	@cat $(TOP)/reports/13_global_route.layers.txt $(TOP)/reports/13_global_route.first.regions.txt \
+	    $(TOP)/reports/13_global_route.regions.txt $(TOP)/reports/13_global_route.groups.txt \
+	    $(TOP)/reports/13_global_route.gate.txt
+
+# Detailed routing, fill and the final figures
+.PHONY: top-detail-route top-fill top-final top-gds
+top-detail-route: top-global-route
+	$(call top_route_stage,14_detail_route,$(TOP)/13_global_route.stamp,detail_route)
+	@cat $(TOP)/reports/14_detail_route.groups.txt
+top-fill: top-detail-route
+	$(call top_route_stage,15_fill,$(TOP)/14_detail_route.stamp,fill)
+top-final: top-fill
+	$(call top_route_stage,16_final,$(TOP)/15_fill.stamp,final)
+	@cp $(TOP)/16_final.def $(TOP)/final.def
+	@cat $(TOP)/reports/16_final.summary.txt $(TOP)/reports/16_final.groups.txt \
+	    $(TOP)/reports/16_final.clocks.txt $(TOP)/reports/16_final.hold_buffers.txt
+
+# GDS: the final DEF over the lane's GDS and the kit's cell layouts. The kit
+# ships no layout of the SRAMs, which stay black boxes.
+TOP_LEFS = $(KIT_LEFS) $(foreach master,fakeram7_64x256 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(master).lef) \
+    $(LANE_VIEWS)/idx_lane.lef
+top-gds: top-final
+	$(call stage,$(TOP)/17_gds,$(TOP)/16_final.stamp flow/top/gds.py build/idx_lane/final.gds,\
+	    klayout -zz -r flow/top/gds.py -rd def_file=$(TOP)/16_final.def -rd out=$(TOP)/17_gds.gds \
+	        -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" -rd blocks=build/idx_lane/final.gds \
+	        -rd layouts="$(KIT_LAYOUTS)" -rd black_boxes="fakeram_256x128 fakeram7_64x256 fakeregfile_128x64" \
+	        > $(TOP)/17_gds.log 2>&1 || { tail -5 $(TOP)/17_gds.log; exit 1; })
+	@cp $(TOP)/17_gds.gds $(TOP)/final.gds
+	@tail -1 $(TOP)/17_gds.log
+
+# Pictures: the global route's placement with its congestion map, and the final layout
+.PHONY: top-route-image
+top-route-image: top-final
+	@for stage in 13_global_route:1 16_final:0; do \
+	    $(TOP_ENV) QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$${stage%:*} IMAGE_CONGESTION=$${stage#*:} \
+	        openroad -threads $(THREADS) -no_splash -exit flow/top/image.tcl > $(TOP)/image.log 2>&1 \
+	        || { tail -5 $(TOP)/image.log; exit 1; }; \
+	done
+	@ls $(TOP)/reports/*.png

@@ -33,7 +33,7 @@ if {[llength $parks] != 1} {
 set park [lindex $parks 0]
 set master [$park getMaster]
 set x [expr {$core_left + floor(($core_right - [microns [$master getWidth]] - $core_left) / $site_width) * $site_width}]
-set y [expr {$core_bottom + floor(($park_top - [microns [$master getHeight]] - $core_bottom) / $row_height) * $row_height}]
+set y [expr {floor(($park_top - [microns [$master getHeight]]) / $pin_track_pitch) * $pin_track_pitch}]
 place_fixed $park $x $y $sram_orientation
 
 # reorder banks: bank 0 lowest, bank 1 above it
@@ -41,12 +41,37 @@ set banks [instances_of $reorder_master $reorder_pattern]
 if {[llength $banks] != 2} {
     error "found [llength $banks] $reorder_master instances, expected 2"
 }
-set y $reorder_bottom
+set y [expr {floor($reorder_bottom / $pin_track_pitch) * $pin_track_pitch}]
 foreach inst $banks {
     set master [$inst getMaster]
     set x [expr {$core_left + floor(($core_right - [microns [$master getWidth]] - $core_left) / $site_width) * $site_width}]
     place_fixed $inst $x $y $sram_orientation
-    set y [expr {$core_bottom + ceil(($y + [microns [$master getHeight]] + $reorder_gap - $core_bottom) / $row_height) * $row_height}]
+    set y [expr {ceil(($y + [microns [$master getHeight]] + $reorder_gap) / $pin_track_pitch) * $pin_track_pitch}]
+}
+
+# every signal pin of the macros on a track of its layer
+set off_track 0
+foreach inst [concat $lanes $parks $banks] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        foreach {layer box} [concat {*}[$iterm getGeometries]] {
+            set grid [[block] findTrackGrid $layer]
+            if {$grid eq "NULL"} continue
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                lassign [$grid getGridPatternY 0] origin count step
+                set center [expr {([$box yMin] + [$box yMax]) / 2}]
+            } else {
+                lassign [$grid getGridPatternX 0] origin count step
+                set center [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+            if {($center - $origin) % $step} {
+                incr off_track
+            }
+        }
+    }
+}
+if {$off_track} {
+    error "$off_track macro pin shapes lie off the tracks of their layer"
 }
 
 # keep-outs: rows are cut around every macro, and hard blockages cover the lanes

@@ -36,11 +36,14 @@ set strip 26.73
 # lanes
 # Lower-left corners. Lanes 2 and 3 are mirrored about x, so all four have their
 # channel side (clock, reset, scan and re-injection pins) on the horizontal channel.
+# Each corner puts the lane's M4 and M5 pins on the top's tracks (x a multiple
+# of the 0.048 um pitch, y too for R0 and an odd half pitch for MX), or the
+# router finds no way into them. The channels come to 9.972 and 9.960 um.
 set lane_placement {
-    u_lane0 {12.42  136.08 R0}
-    u_lane1 {191.43 136.08 R0}
-    u_lane2 {12.42  26.73  MX}
-    u_lane3 {191.43 26.73  MX}
+    u_lane0 {12.432  136.08 R0}
+    u_lane1 {191.424 136.08 R0}
+    u_lane2 {12.432  26.76  MX}
+    u_lane3 {191.424 26.76  MX}
 }
 set lane_halo 1.08
 
@@ -55,6 +58,9 @@ set reorder_pattern {u_reorder.g_bank\[([0-9])\].*}
 set reorder_bottom 32.13
 set reorder_gap 4.32
 set sram_orientation R0
+# The SRAMs' pins lie on their own 0.048 um grid, so each SRAM's y is snapped
+# down to that pitch.
+set pin_track_pitch 0.048
 set sram_halo_x 1.08
 set sram_halo_y 1.08
 
@@ -148,3 +154,67 @@ set placement_dont_use {HB*_ASAP7_75t_*}
 # zero, and which of them fails changed from run to run by up to 40 ps. Repair
 # aims past zero so that it takes the whole near-critical set.
 set setup_margin 20
+
+# port buffers, one a port, as the port driver outside
+set port_buffer BUFx2_ASAP7_75t_R
+
+# clock tree
+# The register trees may cross the lanes on M7. Clock wires are estimated as M5,
+# since the platform's default clock value is over twice M5's resistance.
+set repair_corners {SS FF}
+set clock_layers M4-M7
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set sram_clock_buffer_offset 2.0
+
+# lane trunk
+# Four buffers in a row along the middle of the horizontal channel: a root
+# beside the clock pin, a repeater above the western lanes' clock pins, a middle
+# buffer halfway between the two pairs of lanes, and one buffer between the
+# clock pins of each pair.
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_root_offset 4.0
+
+# root delays
+# The lanes' registers are clocked at the trunk's arrival plus the insertion in
+# the lane's view, and the configuration registers at the clk_reg tree's. Both
+# are brought to the mean arrival of the registers they talk to with buffers at
+# the root of the earlier tree, at SS.
+set delay_buffer BUFx4_ASAP7_75t_L
+set lane_balance_tolerance 10
+set register_pattern u_cfg.*
+# The configuration registers are clocked about 15 ps after their neighbours on
+# clk. The two trees share no buffer, so the 5% derates leave the 617 clk_reg to
+# clk ends up to 10 ps short of hold at FF when the means are equal, while the
+# 37 ends the other way have over 40 ps of hold slack.
+set register_balance_target 15
+set register_balance_tolerance 10
+
+# repair after the tree, in ps, at both corners in one session
+# Setup keeps the placement's aim of +20 ps. Routed wires came out up to 4% slower
+# in slew than their estimates in the lane.
+set hold_margin 15
+set slew_margin 10
+
+# global route
+# Repair on global routes pads hold to a smaller margin than on placement. With
+# 15 ps it found 1,070 ends under the margin where 142 failed, added 3,180 hold
+# buffers, and three of them on a reorder bank's write data cost that path 107 ps
+# of setup.
+set routed_hold_margin 5
+# Capacity kept back for pin access and vias, by layer. The router ends once no
+# gcell edge lacks real tracks, and what is left over the adjusted capacity is
+# reported as overflow beside it.
+set routing_adjustment {M2-M7 0.25}
+# Detailed routing starts only when no gcell edge lacks tracks and the clock
+# groups' worst setup and hold slack at SS and FF are above this, in ps. What is
+# left after extraction goes to the routed ECO.
+set route_gate_wns -60
+
+# fill
+# Plain fillers only: they carry no metal but the rails, so they cannot break
+# spacing to the routed wires.
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,235 @@
+# Clock trees of the top: register trees on clk and clk_reg, a trunk to the lanes,
+# SRAMs on the register tree and the root delays that balance them
+source flow/top/corners.tcl
+read_top_corners $repair_corners
+read_db $build/10_detail_place.odb
+apply_hooks
+read_constraints $mode_sdc
+source $kit/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# port buffers and the scan enable tree
+# Inputs held by case analysis get neither a port buffer nor repair, so the
+# holds are lifted for both steps.
+set held [get_ports [list $scan_enable test_mode]]
+unset_case_analysis $held
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+estimate_parasitics -placement
+set_dont_use $placement_dont_use
+repair_design
+unset_dont_use $placement_dont_use
+set_case_analysis 0 $held
+detailed_placement
+
+# macro clock pins off the clock net
+# The tree builder would put the lanes and SRAMs on a macro tree of their own.
+# The lanes get the trunk instead, and the SRAMs join the register tree.
+set clock_net [[block] findNet $clock_port]
+set lane_clocks {}
+set sram_clocks {}
+foreach iterm [$clock_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock]} continue
+    if {[$master getName] eq $lane_master} {
+        lappend lane_clocks $iterm
+    } else {
+        lappend sram_clocks $iterm
+    }
+}
+if {[llength $lane_clocks] != 4 || [llength $sram_clocks] != 5} {
+    error "found [llength $lane_clocks] lane and [llength $sram_clocks] SRAM clock pins on $clock_port, planned 4 and 5"
+}
+foreach iterm [concat $lane_clocks $sram_clocks] {
+    $iterm disconnect
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+
+# SRAMs on the register tree
+# Each clock pin goes to the input net of the nearest leaf buffer that drives
+# registers and lies on the free-running part of the tree, behind a buffer of
+# the leaf's own kind beside the pin, so that the SRAM is clocked about with
+# the registers.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc free_running {net} {
+    global clock_port
+    while {[$net getName] ne $clock_port} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 1
+}
+
+set leaves {}
+foreach net [[block] getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+            incr registers
+        }
+    }
+    if {!$registers || ![free_running $net]} continue
+    lappend leaves [list $driver {*}[$driver getLocation]]
+}
+if {![llength $leaves]} {
+    error "no leaf net of the tree drives registers"
+}
+foreach iterm $sram_clocks {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach leaf $leaves {
+        lassign $leaf driver leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    $iterm connect [[$best findITerm A] getNet]
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set name [string map {\\ {} [ _ ] _ . _ / _} $pin]_clock
+    insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [list $pin] \
+        -location [list [expr {[microns $x] - $sram_clock_buffer_offset}] [microns $y]] \
+        -buffer_name $name -net_name $name
+    puts [format "%s behind %s, beside leaf %s" $pin $name [$best getName]]
+}
+
+# lane trunk
+# Buffers along the middle of the horizontal channel, each sized alike, so that
+# both pairs of lanes see the same path from the clock pin.
+set lanes [instances_of $lane_master]
+lassign [lmap inst $lanes {$inst getBBox}] north_west north_east south_west south_east
+set channel_y [microns [expr {([$south_west yMax] + [$north_west yMin]) / 2}]]
+set west_x [microns [lindex [[[lindex $lanes 0] findITerm $clock_port] getAvgXY] 1]]
+set east_x [microns [lindex [[[lindex $lanes 1] findITerm $clock_port] getAvgXY] 1]]
+set root_x [expr {[microns [[[block] getCoreArea] xMin]] + $trunk_root_offset}]
+foreach iterm $lane_clocks {
+    $iterm connect $clock_net
+}
+proc lane_clock_pins {names} {
+    return [lmap name $names {string cat $name / $::clock_port}]
+}
+set trunk {}
+lappend trunk [insert_buffer -buffer_cell $trunk_buffer -load_pins [lane_clock_pins {u_lane0 u_lane2}] \
+    -location [list $west_x $channel_y] -buffer_name clk_trunk_west -net_name clk_trunk_west]
+lappend trunk [insert_buffer -buffer_cell $trunk_buffer -load_pins [lane_clock_pins {u_lane1 u_lane3}] \
+    -location [list $east_x $channel_y] -buffer_name clk_trunk_east -net_name clk_trunk_east]
+set loads [lmap inst $trunk {string cat [$inst getName] /A}]
+lappend trunk [insert_buffer -buffer_cell $trunk_buffer -load_pins $loads \
+    -location [list [expr {($west_x + $east_x) / 2}] $channel_y] -buffer_name clk_trunk_middle -net_name clk_trunk_middle]
+lappend trunk [insert_buffer -buffer_cell $trunk_buffer -load_pins [list [[lindex $trunk end] getName]/A] \
+    -location [list $west_x $channel_y] -buffer_name clk_trunk_repeater -net_name clk_trunk_repeater]
+lappend trunk [insert_buffer -buffer_cell $trunk_buffer -load_pins [list [[lindex $trunk end] getName]/A] \
+    -location [list $root_x $channel_y] -buffer_name clk_trunk_root -net_name clk_trunk_root]
+set trunk_root [lindex $trunk end]
+
+detailed_placement
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# root delays
+# A buffer at a time goes in front of the earlier root until the gap is within
+# the tolerance. Repair must keep these cells, so they are marked dont_touch
+# once all are in.
+set root_delays {}
+proc root_loads {net except} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $except} {
+            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    return $loads
+}
+
+proc delay_root {loads location name} {
+    global delay_buffer
+    set inst [insert_buffer -buffer_cell $delay_buffer -load_pins $loads -location $location \
+        -buffer_name $name -net_name $name]
+    lappend ::root_delays $inst
+    detailed_placement
+    estimate_parasitics -placement
+    return $inst
+}
+
+set corner [lindex $repair_corners 0]
+set lane_pins [lmap inst $lanes {get_pins [$inst getName]/$clock_port}]
+set registers [register_clock_pins $scan_clock]
+proc lane_gap {} {
+    upvar corner corner lane_pins lane_pins registers registers
+    set slew [tcl::mathfunc::max {*}[lmap pin $lane_pins {get_property $pin slew_max_rise}]]
+    set lanes [expr {[mean_arrival $lane_pins $corner] + [lane_insertion $corner $slew]}]
+    return [expr {$lanes - [mean_arrival $registers $corner]}]
+}
+set gap [lane_gap]
+puts [format "lanes against registers at %s: %+.1f ps" $corner $gap]
+set delays 0
+while {abs($gap) > $lane_balance_tolerance && $delays < 20} {
+    if {$gap > 0} {
+        set loads [root_loads $clock_net $trunk_root]
+    } else {
+        set loads [list [$trunk_root getName]/A]
+    }
+    set inst [delay_root $loads [list $root_x $channel_y] clk_delay]
+    if {$gap < 0} {
+        set trunk_root $inst
+    }
+    incr delays
+    set last $gap
+    set gap [lane_gap]
+    puts [format "delay %d at the %s root: %+.1f ps" $delays [expr {$last > 0 ? "register" : "trunk"}] $gap]
+    if {$last * $gap < 0} break
+}
+
+set register_net [[block] findNet $register_clock]
+set neighbours [register_neighbours]
+set configuration [register_clock_pins $register_clock $register_pattern]
+proc register_gap {} {
+    upvar corner corner neighbours neighbours configuration configuration
+    return [expr {[mean_arrival $configuration $corner] - [mean_arrival $neighbours $corner]}]
+}
+set box [[lindex [[lindex [$register_net getBTerms] 0] getBPins] 0] getBBox]
+set core [[block] getCoreArea]
+set register_location [list [microns [$box xMin]] [microns [expr {[$core yMax] - [dbu 2.0]}]]]
+set gap [register_gap]
+puts [format "clk_reg registers against %d neighbours at %s: %+.1f ps" [llength $neighbours] $corner $gap]
+set delays 0
+while {$gap < $register_balance_target - $register_balance_tolerance && $delays < 30} {
+    delay_root [root_loads $register_net ""] $register_location clk_reg_delay
+    incr delays
+    set gap [register_gap]
+    puts [format "delay %d at the clk_reg root: %+.1f ps" $delays $gap]
+}
+
+foreach inst [concat $trunk $root_delays] {
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets -of_objects [get_pins [$inst getName]/Y]]
+}
+check_placement
+global_connect
+
+# port budgets against the built tree
+read_constraints $mode_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+file mkdir $build/reports
+report_cts -out_file $build/reports/11_clock_tree.cts.txt
+report_clock_balance 11_clock_tree
+report_corners 11_clock_tree
+
+save_stage 11_clock_tree

@@ -1,0 +1,31 @@
+# Detailed route on M2 to M7, once no gcell edge of the global route lacks
+# tracks and timing is nearly met, with the router's violations and the antenna check
+source flow/top/corners.tcl
+
+set file [open $build/reports/13_global_route.gate.txt]
+set gate [read $file]
+close $file
+regexp -line {^short_edges (\S+)} $gate -> short_edges
+regexp -line {^clock_wns (\S+)} $gate -> clock_wns
+if {$short_edges > 0} {
+    error "global route leaves $short_edges gcell edges with more wires than tracks"
+}
+if {$clock_wns < $route_gate_wns} {
+    error "global route misses timing by more than $route_gate_wns ps: worst clock slack $clock_wns ps"
+}
+
+open_top_stage 13_global_route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $build/reports
+
+detailed_route -output_drc $build/reports/14_detail_route.drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_routing_layer
+check_antennas -report_file $build/reports/14_detail_route.antenna.txt
+
+# Saved before extraction, which drops the router's patches from the database.
+save_stage 14_detail_route
+
+extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+report_corners 14_detail_route
+report_groups 14_detail_route
+report_clock_balance 14_detail_route
