@@ -10,3 +10,7 @@ top-r2,bikaner_idx,synthesis,-3,-,-,-,-,5623,23488
 lane-r6,idx_lane,final,85.9,0,12.0,0,0,8367,25401
 lane-r7,idx_lane,final,92.0,0,11.8,0,0,8367,25400
 lane-r8,idx_lane,final,66.9,0,18.1,0,0,8413,26020
+top-g1,bikaner_idx,global route,-839.8,-139132.5,-452.2,4947,-,-,-
+top-g2,bikaner_idx,global route,3.2,0,15.0,1700,-,-,-
+top-g8,bikaner_idx,global route,-34.5,-98.9,15.0,84,-,-,-
+top-g12,bikaner_idx,global route,-84.0,-253.5,12.7,394,-,75647,-
