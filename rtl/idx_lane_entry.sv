@@ -125,9 +125,19 @@ module idx_lane_entry
   assign queue_push = entry_valid_q && !take_bypass;
 
   // Stale check, registered off the SRAM address path against the count as it will be after
-  // this edge. A message waits one cycle after its last beat, until the check has seen it.
+  // this edge. It is first made on the last beat as it arrives, which holds the count, so the
+  // message can take the slot in the next cycle, and again in every cycle that it waits.
+  // Both compares run side by side, so the arriving beat's valid meets only the last select.
+  logic reinj_arrive;
+  logic stale_arriving;
+  logic stale_waiting;
+
+  assign reinj_arrive = reinj_beat && reinj_last;
+  assign stale_arriving = (reinj_data[WRITE_COUNT_BITS-1:0] != write_count_next);
+  assign stale_waiting = (reinj_write_count != write_count_next);
+
   always_ff @(posedge clk) begin
-    stale <= (reinj_write_count != write_count_next);
+    stale <= reinj_arrive ? stale_arriving : stale_waiting;
   end
 
   always_ff @(posedge clk) begin
@@ -135,12 +145,12 @@ module idx_lane_entry
       reinj_full <= 1'b0;
       reinj_ready <= 1'b0;
     end else begin
-      if (reinj_beat && reinj_last) begin
+      if (reinj_arrive) begin
         reinj_full <= 1'b1;
       end else if (take_reinj) begin
         reinj_full <= 1'b0;
       end
-      reinj_ready <= reinj_full && !take_reinj;
+      reinj_ready <= reinj_arrive || (reinj_full && !take_reinj);
     end
   end
 
