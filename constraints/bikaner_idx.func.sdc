@@ -74,8 +74,11 @@ set_output_delay {*}$register -max 900 [get_ports {scan_out[8]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[8]}]
 
 # resets
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$register 0 [get_ports rst_reg_n]
+# Plain -clock input delays on the raw resets. Once the tree is built the
+# mean-arrival reference pin adds the clock's insertion (about 450 ps at SS) to
+# the arrival, which -ignore_clock_latency below does not take off again.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 # The raw reset pins assert asynchronously. They reach only the clears of their
 # synchronizers and the gates on the boundary handshakes, so they get a bound of
 # 1100 ps from the pin. The bound takes in an output's external delay, which
