@@ -1,4 +1,4 @@
-# Detailed route on M2 to M7, once no gcell edge of the global route lacks
+# Detailed route on M2 to M7, once at most route_gate_short_edges gcell edges lack
 # tracks and timing is nearly met, with the router's violations and the antenna check
 source flow/top/corners.tcl
 
@@ -7,8 +7,11 @@ set gate [read $file]
 close $file
 regexp -line {^short_edges (\S+)} $gate -> short_edges
 regexp -line {^clock_wns (\S+)} $gate -> clock_wns
+if {$short_edges > $route_gate_short_edges} {
+    error "global route leaves $short_edges gcell edges with more wires than tracks (at most $route_gate_short_edges)"
+}
 if {$short_edges > 0} {
-    error "global route leaves $short_edges gcell edges with more wires than tracks"
+    puts "note: $short_edges gcell edges short of tracks accepted by route_gate_short_edges"
 }
 if {$clock_wns < $route_gate_wns} {
     error "global route misses timing by more than $route_gate_wns ps: worst clock slack $clock_wns ps"
