@@ -213,6 +213,12 @@ ci-early-top: top-place
 ci:
 	bash checks/ci_steps.sh
 
+# the layout pictures that the documents show, cut down from the flows' own pictures
+.PHONY: pictures
+pictures:
+	convert $(TOP)/reports/10_detail_place.png -resize 640x doc/images/bikaner_idx_placed.png
+	convert $(LANE)/reports/15_final.png -resize 640x doc/images/idx_lane_routed.png
+
 # protocol models, outside CI
 model:
 	bash model/murphi/run.sh
