@@ -10,7 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from idx_model import (  # noqa: E402
-    ADDRESS_MASK, BEAT_BYTES, EMPTY_COUNT, KEY_BYTES, LANES, LEAF_MASK, RECORD_BYTES, SEPARATORS,
+    ADDRESS_MASK, BEAT_BYTES, EMPTY_COUNT, KEY_BYTES, first_difference, LANES, LEAF_MASK, RECORD_BYTES, SEPARATORS,
     STATUS_EMPTY, STATUS_FOUND, Engine, LaneRegisters, build_tree, key_bytes,
     key_from_bytes, lane_of, plain_search, split_sizes,
 )
@@ -233,6 +233,83 @@ def flood_key(rng, lane, prefixes):
             return key
 
 
+# fence trees
+
+FENCE_SEED = 20260505
+FENCE_ZEROS = ((2, 1, 0, 0), (5, 3, 1, 0), (8, 4, 2, 0), (9, 6, 1, 0))
+
+
+def raised(values, position, rng, tail):
+    """Key bytes with one byte raised a little and, with tail, random bytes after it."""
+    values = list(values)
+    step = 4 * rng.randint(1, 12) if position == KEY_BYTES - 1 else rng.randint(1, 0x30)
+    values[position] = values[position] + step
+    if tail:
+        for b in range(position + 1, KEY_BYTES):
+            values[b] = rng.choice((0x00, 0x01, 0x7F, 0x80, 0xFE, rng.getrandbits(8), rng.getrandbits(7)))
+    return values
+
+
+def fence_tree(lane, rng):
+    """Nested prefixes, so that separator 0 of most nodes lies just above the node's fence.
+
+    Root separator g-1 starts level-2 group g with FENCE_ZEROS leading zero bytes, so a key with
+    fewer zeros decides it on the root fence alone. In a group each third-level node starts at
+    the group's first key with one late byte raised, and in a node separator 0 is the fence
+    with byte 15 raised. A key that leaves the fence early then decides separator 0 on the
+    fence bytes (j, f) that the lane carries, and the node's other separators differ from
+    their predecessors at every position from the group's first free byte to byte 15.
+    """
+    starts = []
+    for zeros in FENCE_ZEROS[lane]:
+        starts.append([0] * zeros + [rng.randint(1, 0x70)]
+                      + [rng.getrandbits(7) for _ in range(KEY_BYTES - zeros - 1)])
+    starts = [[0] * KEY_BYTES] + sorted(starts)
+    boundaries = []
+    groups3 = []
+    groups2 = []
+    for g, start in enumerate(starts):
+        if g + 1 < len(starts):
+            floor = first_difference(key_from_bytes(start), key_from_bytes(starts[g + 1])) + 1
+        else:
+            floor = next(b for b in range(KEY_BYTES) if start[b]) + 1
+        positions = sorted(rng.sample(range(floor, KEY_BYTES - 1), 4), reverse=True)
+        blocks = [start] + [raised(start, q, rng, False) for q in positions]
+        for b, block in enumerate(blocks):
+            low = positions[b] + 1 if b < len(positions) else floor
+            members = {tuple(raised(block, KEY_BYTES - 1, rng, False))}
+            size = rng.choice((6, 9, 12))
+            while len(members) < size:
+                members.add(tuple(raised(block, rng.randint(low, KEY_BYTES - 1), rng, True)))
+            if g or b:
+                boundaries.append(tuple(block))
+            boundaries.extend(sorted(members))
+            groups3.append(1 + len(members))
+        groups2.append(len(blocks))
+    keys = [fix_lane(key_from_bytes(list(values)), lane) for values in boundaries]
+    if keys != sorted(set(keys)):
+        raise AssertionError("fence keys out of order after the lane fix")
+    return build_tree(lane, keys, (0x10000 * (lane + 1) + 0x100) & LEAF_MASK, FKA, groups3, groups2)
+
+
+def fence_queries(tree, rng):
+    """Probes round every separator: equal, one either side, and one byte moved either way."""
+    keys = []
+    for boundary in tree.boundaries:
+        values = key_bytes(boundary)
+        keys += [boundary, boundary - 4, boundary + 4]
+        for _ in range(2):
+            probe = list(values)
+            position = rng.randrange(KEY_BYTES - 1)
+            probe[position] = (probe[position] + rng.choice((-1, 1)) * rng.randint(1, 0x40)) & 0xFF
+            keys.append(key_from_bytes(probe))
+    zeros = []
+    for count in range(KEY_BYTES):
+        zeros.append(key_from_bytes([0] * count + [rng.randint(1, 0xFF)] + [rng.getrandbits(8) for _ in range(KEY_BYTES - count - 1)]))
+    keys = [fix_lane(key & ((1 << 128) - 1), tree.lane) for key in keys + zeros]
+    return keys
+
+
 # directed trees
 
 def structured(tenant, obj, block):
@@ -331,10 +408,9 @@ def directed_case():
     tree2.nodes[4].separators = []
     trees.append(tree2)
 
-    # lane 3: empty tree
-    tree3 = build_tree(3, [], 0, FKA, [1], [1])
-    tree3.nodes = {0: tree3.nodes[0]}
-    tree3.nodes[0].count_field = EMPTY_COUNT
+    # lane 3: nested prefixes for the fence that the lane carries (count 15 is tested in lane 2)
+    fence_rng = random.Random(FENCE_SEED)
+    tree3 = fence_tree(3, fence_rng)
     trees.append(tree3)
 
     registers = [
@@ -392,7 +468,9 @@ def directed_case():
     add("lane 2: count 0 root, count 0 and count 13 third-level nodes, count 15 below the root",
         [random_key(rng, 2) for _ in range(16)] + [lane2_keys[i] for i in (0, 1, 2, 13, 14, 15)]
         + [fix_lane(0x10, 2), fix_lane(lane2_keys[0] - 16, 2)])
-    add("lane 3: empty tree (root count 15)", [random_key(rng, 3) for _ in range(6)])
+    add("lane 3: round every separator of the nested-prefix tree, and keys with 0 to 15 leading "
+        "zero bytes, which decide separator 0 of the root and of most nodes on the fence alone",
+        fence_queries(tree3, fence_rng))
 
     check_directed(trees, registers, queries, groups)
     case = Case("directed", DIRECTED_SEED,
@@ -435,7 +513,14 @@ def check_directed(trees, registers, queries, groups):
     assert any(registers[1].leaf_base + (leaf << registers[1].leaf_shift) > ADDRESS_MASK for leaf in leaves)
     reached = {result.visits[-1].node for result in lane2}
     assert {2, 3, 4} <= reached and any(result.status == STATUS_EMPTY for result in lane2)
-    assert all(result.status == STATUS_EMPTY and len(result.visits) == 1 for result in lane3)
+    assert all(result.status == STATUS_FOUND for result in lane3)
+    fence_decided = 0
+    for result in lane3:
+        for visit in result.visits:
+            node = trees[3].nodes[visit.node]
+            if node.separators and first_difference(node.separators[0], node.fence) > visit.fence_position:
+                fence_decided += 1
+    assert fence_decided >= 1000, fence_decided
 
 
 # update helpers
