@@ -244,8 +244,8 @@ second and the third level). A two-fetch query spends about 24 + 2 x 112 = 248 c
 and a three-fetch query about 360, and while it waits the other 255 sequence numbers are used
 up and the west port closes. Bursts of fetches also queue for the eight IDs, because a mean-value
 count ignores that they arrive at random: in the workload run a quarter of the fetches wait for
-an ID, 31 cycles on average. The workload measures 908 lookups per 1,000 cycles (runs record
-``top-fetch-path``). Meeting 0.99 on such traffic needs a larger sequence window or more fetch
+an ID, 31 cycles on average. The workload measures 911.4 lookups per 1,000 cycles (runs record
+``top-fetch-path``, then the lane's stale check on the arriving beat). Meeting 0.99 on such traffic needs a larger sequence window or more fetch
 IDs, both changes of the interface and of the reorder buffer's memories, so the figure stands
 open in the sign-off list with this cause.
 
