@@ -161,7 +161,7 @@ protocol models are the Murphi models run by ``make model``.
        quarter of the fetches also wait for one of the eight IDs. Measured: 895.8 lookups per
        1,000 cycles.
      - high
-     - The top's own cycles per fetch were cut from 22 to 12 (908.0), and the lane's share is
-       also cut by one cycle a re-injection (911.4). A larger sequence window or more fetch IDs would change the interface
+     - The top's own cycles per fetch were cut from 22 to 12 (908.0), and the lane's stale check on the
+       arriving beat saves one cycle a re-injection (911.4). A larger sequence window or more fetch IDs would change the interface
        and the reorder memories, so the figure stays open in the sign-off list.
      - workload (``lookups_per_kcycle``), run record ``top-fetch-path``
