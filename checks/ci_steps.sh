@@ -8,8 +8,8 @@ mkdir -p build/ci
 steps=(
     "model-test      python3 -m pytest -q model/test_idx_model.py"
     "cases-current   python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases"
-    "signoff-top     signoff run signoff/bikaner_idx.toml --only lock,design,bench,mutants --out build/ci/top -j 4"
-    "signoff-lane    signoff run signoff/idx_lane.toml --only lock,design --out build/ci/lane -j 4"
+    "signoff-top     signoff run signoff/bikaner_idx.toml --only lock,design,bench,coverage,mutants --out build/ci/top -j 4"
+    "signoff-lane    signoff run signoff/idx_lane.toml --only lock,design,coverage --out build/ci/lane -j 4"
     "lane-flow       make ci-flow"
     "early-lane      make ci-early-lane"
     "early-top       make ci-early-top"
