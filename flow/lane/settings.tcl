@@ -4,14 +4,14 @@ set design idx_lane
 set mode_sdc constraints/idx_lane.func.sdc
 
 # floorplan
-# The core is sized from the first synthesis so that the routed lane, with its
-# tree, hold buffers and repair (about 16% of the synthesized cell area) and the
-# three SRAMs, fills about 54% of it.
+# The routed lane, with its tree, hold buffers, repair and the three SRAMs,
+# fills 54% of the core. At 3,090 sites a row the routed lane filled 51.7%
+# (8,380 um2 of 16,219), so the core lost 134 sites of width.
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
 set core_rows 360
-set core_sites 3090
+set core_sites 2956
 set core_margin 1.08
 set routed_utilization 54
 

@@ -12,15 +12,17 @@ set lane_lef $lane_views/idx_lane.lef
 set lane_lib $lane_views/idx_lane_SS.lib
 
 # floorplan
-# The die is sized around the lane cluster. A lane is 169.02 x 99.36 um (its LEF),
-# so the 2 x 2 cluster with its channels is 348.03 x 208.71 um. The west column
+# The die is sized around the lane cluster. A lane is 161.784 x 99.36 um (its LEF),
+# so the 2 x 2 cluster with its channels is 333.53 x 208.68 um. The west column
 # holds the query registers, hash and dispatch (12.42 um). The east column holds
-# the 33.25 um park SRAM, the reorder banks, the fetch master and the resolve
-# unit, about 3,000 um2 of cells, and the wiring of 900 SRAM pins (59.02 um).
-# That makes the die 419.472 um wide, and the 1.6 ratio makes it 262.17 um tall,
-# which leaves 26.73 um for each of the north and south strips. They are wider
-# than the 12 um that their east-west wiring needs, and take the park receivers,
-# the configuration slave and part of the reorder logic.
+# the 33.25 um park SRAM, the reorder banks, the fetch master, the resolve unit
+# and the wiring of 900 SRAM pins. The die keeps the 419.472 um width that the
+# earlier 169.02 um lanes gave with a 59 um east column, whose west edge then
+# ran out of routing tracks, so the east column takes the 14.47 um that the
+# lanes gave up (73.49 um). The 1.6 ratio makes the die 262.17 um tall, which
+# leaves 26.73 um for each of the north and south strips. They are wider than
+# the 12 um that their east-west wiring needs, and take the park receivers, the
+# configuration slave and part of the reorder logic.
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
@@ -30,7 +32,7 @@ set aspect_ratio 1.6
 set core_margin 1.08
 set channel 9.99
 set west_column 12.42
-set east_column 59.022
+set east_column 73.494
 set strip 26.73
 
 # lanes
@@ -38,12 +40,12 @@ set strip 26.73
 # channel side (clock, reset, scan and re-injection pins) on the horizontal channel.
 # Each corner puts the lane's M4 and M5 pins on the top's tracks (x a multiple
 # of the 0.048 um pitch, y too for R0 and an odd half pitch for MX), or the
-# router finds no way into them. The channels come to 9.972 and 9.960 um.
+# router finds no way into them. Both channels come to 9.960 um.
 set lane_placement {
     u_lane0 {12.432  136.08 R0}
-    u_lane1 {191.424 136.08 R0}
+    u_lane1 {184.176 136.08 R0}
     u_lane2 {12.432  26.76  MX}
-    u_lane3 {191.424 26.76  MX}
+    u_lane3 {184.176 26.76  MX}
 }
 set lane_halo 1.08
 
@@ -138,7 +140,7 @@ set scan_excluded {*reset_sync*}
 # 131 um from the fetch pins on the north edge now and on the south edge after
 # the ECO.
 set midway_cells {u_fetch.* u_resolve.*}
-set midway_region {361.53 97.1 418.392 165.1}
+set midway_region {347.07 97.1 418.392 165.1}
 
 # Logic spilling out of the region took the east end of the horizontal channel,
 # whose wiring then had no tracks left. Soft blockages keep global placement out
