@@ -46,7 +46,7 @@ proc is_buffer {master} {
     regexp {^(BUF|HB[0-9])} $master
 }
 proc is_inverter {master} {
-    regexp {^INV} $master
+    regexp {^(INV|CKINV)} $master
 }
 
 # The one scan-path end that a net reaches through buffers and inverters: a
