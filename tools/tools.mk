@@ -33,3 +33,14 @@ netlist_without_scan = python3 tools/netlist_without_port.py $(1) scan_out $(2)
 # from file lists; its exit code is non-zero on $error or $fatal.
 #   $(call sim_netlist,TOP,FILE LISTS,PLUSARGS)
 sim_netlist = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) -nospecify --top $(1) $(addprefix -f ,$(2)) $(3)
+
+# Cell models without delays, read from Liberty. Clock gates get none.
+#   $(call cell_models,LIBERTY FILES,OUT)
+cell_models = gatesyn models $(addprefix --lib ,$(1)) -o $(2) > $(2).log 2>&1
+
+# Compiled two-state netlist simulation for long runs, from a random start.
+#   $(call sim_compiled_build,TOP,FILES,BUILD DIR) writes BUILD DIR/TOP
+#   $(call sim_compiled_run,PROGRAM,PLUSARGS)
+sim_compiled_build = $(SIM) verilate --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+    --x-assign unique --x-initial unique --top-module $(1) --Mdir $(3) -o $(1) $(2)
+sim_compiled_run = $(1) $(2) +verilator+rand+reset+2
