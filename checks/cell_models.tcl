@@ -4,6 +4,42 @@
 # under their own names. Every file repeats the shared primitives, which are
 # written once to a file of their own.
 
+# Clock gates, which the models from Liberty leave out: a copy of our own
+# model under the name of every clock gate in the libraries
+#   tclsh checks/cell_models.tcl -clock-gates MODEL OUT LIBERTY..
+if {[lindex $argv 0] eq "-clock-gates"} {
+    set libraries [lassign $argv - model out]
+    set channel [open $model]
+    set text [read $channel]
+    close $channel
+    if {![regexp {module\s+(\w+)} $text -> model_name]} {
+        puts stderr "cell models: no module in $model"
+        exit 1
+    }
+    set names {}
+    foreach library $libraries {
+        set channel [open $library]
+        if {[string match *.gz $library]} {
+            zlib push gunzip $channel
+        }
+        foreach {- name} [regexp -all -inline {cell\s*\(\s*"?(ICG\w+)"?\s*\)} [read $channel]] {
+            lappend names $name
+        }
+        close $channel
+    }
+    if {![llength $names]} {
+        puts stderr "cell models: no clock gate in $libraries"
+        exit 1
+    }
+    set channel [open $out w]
+    foreach name [lsort -unique $names] {
+        puts $channel [regsub "module\\s+$model_name\\y" $text "module $name"]
+    }
+    close $channel
+    puts "cell models: [llength [lsort -unique $names]] clock gates in $out"
+    exit 0
+}
+
 lassign $argv source_dir out_dir
 if {$out_dir eq ""} {
     puts stderr "usage: tclsh checks/cell_models.tcl KIT_VERILOG_DIR OUT_DIR"

@@ -7,13 +7,13 @@ CHECK_ENV := PLATFORM_DIR=$(PLATFORM_DIR)
 
 # final netlists and databases of each level
 LANE_FINAL_DB := $(LANE)/15_final.odb
-LANE_FINAL_NETLIST := $(LANE)/15_final.v
+LANE_FINAL_NETLIST ?= $(LANE)/15_final.v
 LANE_SYNTH_NETLIST := build/idx_lane/synth.v
-LANE_STITCHING := $(LANE)/scan_chains.txt
+LANE_STITCHING ?= $(LANE)/scan_chains.txt
 TOP_SYNTH_NETLIST := $(TOP)/synth.v
 TOP_FINAL_DB ?= $(lastword $(sort $(wildcard $(TOP)/*_final.odb)))
 TOP_FINAL_NETLIST ?= $(TOP_FINAL_DB:.odb=.v)
-TOP_STITCHING := $(TOP)/scan_chains.txt
+TOP_STITCHING ?= $(TOP)/scan_chains.txt
 TOP_GLOBAL_ROUTE_DB ?= $(lastword $(sort $(wildcard $(TOP)/*_global_route.odb)))
 TOP_CONGESTION_REPORT ?= $(TOP)/reports/$(basename $(notdir $(TOP_GLOBAL_ROUTE_DB))).congestion.rpt
 
@@ -46,27 +46,44 @@ checks:
 $(CHECK_CELLS)/cells.f: checks/cell_models.tcl
 	tclsh checks/cell_models.tcl $(PLATFORM_DIR)/verilog/stdcell $(CHECK_CELLS)
 
-# scan shift: chains traced in the netlist, then shifted in the simulator
+# Liberty cell models for the scan shift run, with our clock gate under every
+# clock gate's name
+CELL_LIBERTY := $(foreach vt,R L SL,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+    AO_$(vt)VT_TT_nldm_211120.lib.gz INVBUF_$(vt)VT_TT_nldm_220122.lib.gz OA_$(vt)VT_TT_nldm_211120.lib.gz \
+    SIMPLE_$(vt)VT_TT_nldm_211120.lib.gz SEQ_$(vt)VT_TT_nldm_220123.lib))
+LIBERTY_CELLS := $(CHECKS)/liberty_cells
+
+$(LIBERTY_CELLS)/cells.v: checks/cell_models.tcl sim/ICGx1_ASAP7_75t_R.v
+	@mkdir -p $(LIBERTY_CELLS)
+	$(call cell_models,$(CELL_LIBERTY),$@)
+	tclsh checks/cell_models.tcl -clock-gates sim/ICGx1_ASAP7_75t_R.v $(LIBERTY_CELLS)/clock_gates.v $(CELL_LIBERTY)
+
+# scan shift: chains traced in the netlist, then shifted in the compiled simulator
 #   $(call scan_shift,LEVEL,TOP MODULE,CHAINS,NETLISTS,STITCHING RECORDS)
 define scan_shift
 	@for file in $(4); do [ -f $$file ] || { echo "scan shift $(1): FAIL (no netlist $$file)"; exit 1; }; done
 	@mkdir -p $(CHECKS)
 	@tclsh checks/scan_shift.tcl $(2) $(3) $(CHECKS)/scan_$(1).chains.f $(4) $(5)
-	@{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(SRAM_MODELS) $(4) checks/scan_shift.sv; } > $(CHECKS)/scan_$(1).f
-	@status=0; timeout $(SIM_LIMIT) $(call sim_netlist,scan_shift_$(1)_tb,$(CHECKS)/scan_$(1).f $(CHECKS)/scan_$(1).chains.f) \
-	    > $(CHECKS)/scan_$(1).log 2>&1 || status=$$?; \
+	@rm -rf $(CHECKS)/scan_$(1).build
+	@status=0; timeout $(SIM_LIMIT) $(call sim_compiled_build,scan_shift_$(1)_tb,$(LIBERTY_CELLS)/cells.v \
+	    $(LIBERTY_CELLS)/clock_gates.v $(SRAM_MODELS) $(4) checks/scan_shift.sv,$(CHECKS)/scan_$(1).build) \
+	    > $(CHECKS)/scan_$(1).build.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ]; then echo "scan shift $(1): FAIL (build, see $(CHECKS)/scan_$(1).build.log)"; exit 1; fi
+	@status=0; timeout $(SIM_LIMIT) $(call sim_compiled_run,$(CHECKS)/scan_$(1).build/scan_shift_$(1)_tb,\
+	    $$(cat $(CHECKS)/scan_$(1).chains.f) $(SCAN_ARGS)) > $(CHECKS)/scan_$(1).log 2>&1 || status=$$?; \
 	grep -E '^chain [0-9]+:|^scan shift' $(CHECKS)/scan_$(1).log || true; \
 	if [ $$status -eq 124 ]; then echo "scan shift $(1): FAIL (time-out after $(SIM_LIMIT) s)"; exit 1; fi; \
 	if [ $$status -ne 0 ] || ! grep -q '^scan shift: PASS' $(CHECKS)/scan_$(1).log; then \
 	    echo "scan shift $(1): FAIL (see $(CHECKS)/scan_$(1).log)"; exit 1; fi
+
 endef
 
 checks-scan: checks-scan-lane checks-scan-top
 
-checks-scan-lane: $(CHECK_CELLS)/cells.f
+checks-scan-lane: $(LIBERTY_CELLS)/cells.v
 	$(call scan_shift,lane,idx_lane,8,$(LANE_FINAL_NETLIST),-listing idx_lane $(LANE_STITCHING))
 
-checks-scan-top: $(CHECK_CELLS)/cells.f
+checks-scan-top: $(LIBERTY_CELLS)/cells.v
 	$(call scan_shift,top,bikaner_idx,9,$(LANE_FINAL_NETLIST) $(or $(TOP_FINAL_NETLIST),no-final-netlist-of-the-top),\
 	    -listing idx_lane $(LANE_STITCHING) -listing bikaner_idx $(TOP_STITCHING))
 

@@ -1,45 +1,54 @@
 `timescale 1ns/1ps
 
-// Scan shift from an unknown state. Each chain's output must stay unknown for
-// exactly its length in clock edges, then give back the pattern shifted in,
-// inverted when the chain holds an odd number of inversions. Lengths and
-// polarities come as plusargs (+lengthK=N +invertK=0|1).
+// Scan shift from a random start. Every chain takes a random pattern of its
+// longest chain's length plus MARGIN bits at once, and its output must give the
+// pattern back from exactly its traced length on, inverted when the chain holds
+// an odd number of inversions. Lengths and polarities come as plusargs
+// (+lengthK=N +invertK=0|1), +pattern_seed=N draws another pattern.
 module scan_shift_check #(
-  parameter int CHAINS = 8
+  parameter int CHAINS = 8,
+  parameter int MARGIN = 64
 ) (
   output logic              clk,
   output logic [CHAINS-1:0] scan_in,
   input  wire  [CHAINS-1:0] scan_out
 );
 
-  localparam int PATTERN = 16;
   localparam int HALF_PERIOD = 5;
 
   int length [CHAINS];
   bit invert [CHAINS];
-  bit [PATTERN-1:0] pattern [CHAINS];
-  int arrival [CHAINS];
-  int matched [CHAINS];
+  bit pattern [CHAINS][$];
+  bit shifted_out [CHAINS][$];
   int longest;
+  int edges;
   int failures;
+  int unsigned seed;
 
-  // a 16-bit maximal LFSR, seeded per chain
-  initial begin
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      logic [15:0] state;
-      state = 16'hACE1 ^ 16'(chain * 16'h1F35);
-      for (int index = 0; index < PATTERN; index++) begin
-        pattern[chain][index] = state[0];
-        state = {state[0] ^ state[2] ^ state[3] ^ state[5], state[15:1]};
+  // The first edge at which the chain's output repeats MARGIN pattern bits
+  // with the given inversion, or -1
+  function automatic int measured_length(int chain, bit inverted);
+    for (int start = 0; start + MARGIN <= edges + 1; start++) begin
+      bit same;
+      same = 1'b1;
+      for (int index = 0; index < MARGIN && same; index++) begin
+        same = shifted_out[chain][start + index] == (pattern[chain][index] ^ inverted);
+      end
+      if (same) begin
+        return start;
       end
     end
-  end
+    return -1;
+  endfunction
 
   initial begin
     clk = 1'b0;
     scan_in = '0;
     longest = 0;
     failures = 0;
+    if (!$value$plusargs("pattern_seed=%d", seed)) begin
+      seed = 32'h1d872b41;
+    end
     for (int chain = 0; chain < CHAINS; chain++) begin
       int value;
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain])) begin
@@ -49,43 +58,71 @@ module scan_shift_check #(
         $fatal(1, "scan shift: no polarity for chain %0d", chain);
       end
       invert[chain] = value[0];
-      arrival[chain] = -1;
-      matched[chain] = 0;
       if (length[chain] > longest) begin
         longest = length[chain];
       end
     end
+    edges = longest + MARGIN;
 
-    // edge 0 is the unknown start
-    for (int edge_count = 0; edge_count <= longest + PATTERN; edge_count++) begin
-      if (edge_count > 0) begin
-        #HALF_PERIOD clk = 1'b1;
-        #(HALF_PERIOD - 1);
-      end
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        logic out;
-        out = scan_out[chain];
-        if (arrival[chain] < 0 && out !== 1'bx) begin
-          arrival[chain] = edge_count;
-        end
-        if (edge_count >= length[chain] && edge_count < length[chain] + PATTERN) begin
-          if (out === (pattern[chain][edge_count - length[chain]] ^ invert[chain])) begin
-            matched[chain]++;
-          end
-        end
-      end
-      #1 clk = 1'b0;
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        scan_in[chain] = (edge_count < PATTERN) ? pattern[chain][edge_count] : 1'b0;
+    // a 32-bit xorshift, one stream per chain, the same in every simulator
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int unsigned state;
+      state = seed ^ (32'h9e3779b9 * (chain + 1));
+      for (int index = 0; index < edges; index++) begin
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        pattern[chain].push_back(state[31]);
       end
     end
 
+    // Bit k goes in before edge k + 1. The output after edge e is sampled
+    // just before the falling edge.
+    #HALF_PERIOD;
+    for (int edge_count = 0; edge_count <= edges; edge_count++) begin
+      if (edge_count > 0) begin
+        clk = 1'b1;
+        #(HALF_PERIOD - 1);
+      end
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        shifted_out[chain].push_back(scan_out[chain]);
+      end
+      #1 clk = 1'b0;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        scan_in[chain] = (edge_count < edges) ? pattern[chain][edge_count] : 1'b0;
+      end
+      #(HALF_PERIOD - 1);
+    end
+
     for (int chain = 0; chain < CHAINS; chain++) begin
+      int compared;
+      int matched;
+      int measured;
+      int measured_inverted;
       bit pass;
-      pass = (arrival[chain] == length[chain]) && (matched[chain] == PATTERN);
-      $display("chain %0d: %0d flops, first known bit after %0d edges, %0d of %0d bits %s: %s",
-               chain, length[chain], arrival[chain], matched[chain], PATTERN,
-               invert[chain] ? "inverted" : "as shifted in", pass ? "PASS" : "FAIL");
+      string found;
+      string polarity;
+      compared = 0;
+      matched = 0;
+      for (int edge_count = length[chain]; edge_count <= edges; edge_count++) begin
+        compared++;
+        if (shifted_out[chain][edge_count] == (pattern[chain][edge_count - length[chain]] ^ invert[chain])) begin
+          matched++;
+        end
+      end
+      measured = measured_length(chain, invert[chain]);
+      measured_inverted = measured_length(chain, !invert[chain]);
+      pass = (measured == length[chain]) && (matched == compared) && (compared >= MARGIN);
+      if (measured >= 0) begin
+        found = $sformatf("%0d measured", measured);
+      end else if (measured_inverted >= 0) begin
+        found = $sformatf("%0d measured with the opposite inversion", measured_inverted);
+      end else begin
+        found = "pattern not found";
+      end
+      polarity = invert[chain] ? "inverted" : "as shifted in";
+      $display("chain %0d: %0d flops traced, %s, %0d of %0d bits %s: %s", chain, length[chain], found,
+               matched, compared, polarity, pass ? "PASS" : "FAIL");
       if (!pass) begin
         failures++;
       end
@@ -93,7 +130,7 @@ module scan_shift_check #(
     if (failures != 0) begin
       $error("scan shift: FAIL (%0d of %0d chains)", failures, CHAINS);
     end else begin
-      $display("scan shift: PASS");
+      $display("scan shift: PASS (%0d chains, %0d edges)", CHAINS, edges);
     end
     $finish;
   end
