@@ -1,0 +1,37 @@
+name,figure,value
+idx_lane,bench_backpressure_in_flight,116
+idx_lane,bench_commit_held_seen,2755
+idx_lane,bench_cycles,19842
+idx_lane,bench_dropped_bursts,56
+idx_lane,bench_dropped_queries,456
+idx_lane,bench_fetch_error_results,257
+idx_lane,bench_fetch_id_bound_per_kcycle_rt150,1005
+idx_lane,bench_fetch_ids_busy_mean,4.82
+idx_lane,bench_fetch_ids_busy_mean_rt150,5.14
+idx_lane,bench_flood_fetch_bursts,563
+idx_lane,bench_flood_lookups_per_kcycle,66.1
+idx_lane,bench_fullkey_visits_per_kvisit,17.58
+idx_lane,bench_in_flight_max,257
+idx_lane,bench_latency_cycles,25
+idx_lane,bench_loaded_latency_max_cycles,380
+idx_lane,bench_loaded_latency_median_cycles,255
+idx_lane,bench_loaded_latency_p99_cycles,376
+idx_lane,bench_lookups_per_kcycle,911.4
+idx_lane,bench_lookups_per_kcycle_rt150,708.5
+idx_lane,bench_restarts,310
+idx_lane,bench_seven_latency_cycles,36
+idx_lane,bench_seven_latency_max_cycles,36
+idx_lane,bench_steady_from_ns,15684
+idx_lane,bench_steady_to_ns,19194
+idx_lane,cell_area_um2,4087.88
+idx_lane,core_area_um2,15515.5
+idx_lane,die_area_um2,16074.9
+idx_lane,excepted_endpoints,0
+idx_lane,exceptions,2
+idx_lane,hold_slack_ns,0.010104
+idx_lane,period_ns,1
+idx_lane,power_mw,25.3134
+idx_lane,setup_slack_ns,0.081292
+idx_lane,synth_cells,21098
+idx_lane,timed_endpoints,25582
+idx_lane,wire_length_um,230595
