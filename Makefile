@@ -61,6 +61,8 @@ help:
 	@echo "  make model             the protocol models (outside CI)"
 	@echo "  make ci-early-lane     sign-off's early run on the placed lane"
 	@echo "  make ci-early-top      sign-off's early run on the placed top"
+	@echo "  make checks            the project's own checks (checks/README.rst)"
+	@echo "  make signoff           both levels to GDS, sign-off on each, then the own checks"
 	@echo "  make clean-lane        remove the lane's build folder"
 
 # synthesis
@@ -222,6 +224,23 @@ pictures:
 # protocol models, outside CI
 model:
 	bash model/murphi/run.sh
+
+# Both levels from the committed files to GDS, a whole sign-off run on each and
+# the own checks. Every step runs even after one has failed, so one run shows
+# every miss. It takes about an hour and a half, and runs outside CI.
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory lane-gds lane-abstract lane-equiv-routed || failed="$$failed lane-layout"; \
+	$(MAKE) --no-print-directory top-gds top-image || failed="$$failed top-layout"; \
+	for level in idx_lane bikaner_idx; do \
+	    signoff run signoff/$$level.toml -j $(THREADS) > build/signoff.$$level.log 2>&1; \
+	    tail -1 build/signoff.$$level.log; \
+	    grep -q '^SIGNOFF PASS' build/signoff.$$level.log || failed="$$failed signoff-$$level"; \
+	done; \
+	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL ($$failed )"; exit 1; fi; \
+	echo "signoff: PASS"
 
 .PHONY: clean-lane
 clean-lane:
