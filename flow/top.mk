@@ -3,7 +3,18 @@
 TOP_ENV := FLOW_DESIGN=top FLOW_BUILD=$(TOP) FLOW_THREADS=$(THREADS)
 LANE_VIEWS := build/idx_lane/views
 TOP_COMMON := flow/common.tcl flow/top/open.tcl flow/top/settings.tcl constraints/bikaner_idx.func.sdc \
-    tools/tools.mk $(LANE_VIEWS)/idx_lane.lef $(LANE_VIEWS)/idx_lane_SS.lib $(FLOW_SETTINGS_OVERRIDE)
+    tools/tools.mk $(LANE_VIEWS)/idx_lane.lef $(LANE_VIEWS)/idx_lane_SS.lib $(TOP)/lef/fakeregfile_128x64.lef \
+    $(FLOW_SETTINGS_OVERRIDE)
+
+# The register file with its M4 obstruction out to the pin edge (see the top's
+# settings). Exactly one line may change, or the kit's view is not the one this
+# was written for.
+$(TOP)/lef/fakeregfile_128x64.lef: $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+	@mkdir -p $(@D)
+	@sed '/^  OBS/,/^  END/s/^    RECT 0\.1 0 8\.260 33\.600 ;$$/    RECT 0 0 8.360 33.600 ;/' $< > $@.tmp
+	@changed=$$(diff $< $@.tmp | grep -c '^>' || true); \
+	if [ "$$changed" -ne 1 ]; then echo "register file view: $$changed lines changed, expected 1"; rm -f $@.tmp; exit 1; fi
+	@mv $@.tmp $@
 
 # Once the lane is routed, the top reads the routed lane's own views. Until then
 # they are written here from the lane's latest database, the last stage by number.
@@ -31,7 +42,7 @@ endef
 
 .PHONY: top-floorplan top-macros top-pins top-power-grid top-taps top-scan-swap top-regions \
         top-global-place top-scan-stitch top-place
-top-floorplan: top-synth lane-views
+top-floorplan: top-synth lane-views $(TOP)/lef/fakeregfile_128x64.lef
 	$(call top_stage,1_floorplan,$(TOP)/synth.v,floorplan)
 top-macros: top-floorplan
 	$(call top_stage,2_macros,$(TOP)/1_floorplan.stamp,macros)

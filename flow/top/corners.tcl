@@ -8,7 +8,7 @@ proc read_top_corners {corners} {
     global kit lane_lef lane_views lane_master park_master reorder_master
     read_kit_corners $corners
     foreach master [list $park_master $reorder_master] {
-        read_lef $kit/lef/$master.lef
+        read_lef [macro_lef $master]
     }
     read_lef $lane_lef
     foreach corner $corners {

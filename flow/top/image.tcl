@@ -7,7 +7,7 @@ foreach vt {R L SL} {
     read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach master [list fakeram_256x128 $park_master $reorder_master] {
-    read_lef $kit/lef/$master.lef
+    read_lef [macro_lef $master]
 }
 read_lef $lane_lef
 read_def $build/$stage.def

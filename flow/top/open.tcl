@@ -2,11 +2,19 @@
 source flow/common.tcl
 
 rename read_kit read_cell_kit
+proc macro_lef {master} {
+    global kit reorder_master reorder_lef
+    if {$master eq $reorder_master} {
+        return $reorder_lef
+    }
+    return $kit/lef/$master.lef
+}
+
 proc read_kit {} {
     global kit lane_lef lane_lib park_master reorder_master
     read_cell_kit
     foreach master [list $park_master $reorder_master] {
-        read_lef $kit/lef/$master.lef
+        read_lef [macro_lef $master]
         read_liberty $kit/lib/NLDM/$master.lib
     }
     read_lef $lane_lef

@@ -56,6 +56,12 @@ set park_master fakeram7_64x256
 set park_pattern {u_park.*}
 set park_top 235.44
 set reorder_master fakeregfile_128x64
+# The register file's M4 obstruction starts 0.1 um inside its west edge, beside
+# pins 0.024 um long. The router's pin patches ended in that gap, too close to
+# the obstruction (601 of the 666 violations of the first route on the wide east
+# column). The layout reads a copy whose M4 obstruction reaches the edge and
+# covers the pins, as the node SRAM's does; make writes it.
+set reorder_lef $build/lef/fakeregfile_128x64.lef
 set reorder_pattern {u_reorder.g_bank\[([0-9])\].*}
 set reorder_bottom 32.13
 set reorder_gap 4.32
