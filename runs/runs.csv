@@ -15,3 +15,5 @@ top-g2,bikaner_idx,global route,3.2,0,15.0,1700,-,-,-
 top-g8,bikaner_idx,global route,-34.5,-98.9,15.0,84,-,-,-
 top-g12,bikaner_idx,global route,-84.0,-253.5,12.7,394,-,75647,-
 top-r1,bikaner_idx,final,-7.3,-8.9,10.9,-,1005,75647,51304
+lane-r9,idx_lane,final,36.8,0,10.7,0,0,8380,-
+lane-r10,idx_lane,final,81.3,0,10.1,0,0,8378,25878
