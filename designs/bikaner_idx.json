@@ -73,7 +73,8 @@
    "reg_reset": "+test=reg_reset",
    "backpressure": "+test=backpressure",
    "slow_fetch": "+test=slow_fetch",
-   "seven": "+test=seven"
+   "seven": "+test=seven",
+   "protocol": "+test=protocol"
   }
  },
  "spec": "doc/spec.rst",

@@ -10,9 +10,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from idx_model import (  # noqa: E402
-    ADDRESS_MASK, BEAT_BYTES, EMPTY_COUNT, KEY_BYTES, first_difference, LANES, LEAF_MASK, RECORD_BYTES, SEPARATORS,
-    STATUS_EMPTY, STATUS_FOUND, Engine, LaneRegisters, build_tree, key_bytes,
-    key_from_bytes, lane_of, plain_search, split_sizes,
+    ABOVE, ADDRESS_MASK, BEAT_BYTES, BELOW, EMPTY_COUNT, KEY_BYTES, first_difference, LANES, LEAF_MASK, RECORD_BYTES,
+    SEPARATORS, STATUS_EMPTY, STATUS_FOUND, UNDECIDED, Engine, LaneRegisters, build_tree, child_fence, decode_line,
+    key_bytes, key_from_bytes, lane_of, mark, plain_search, rebuild_separators, split_sizes,
 )
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -523,6 +523,233 @@ def check_directed(trees, registers, queries, groups):
     assert fence_decided >= 1000, fence_decided
 
 
+# protocol trees
+
+PROTOCOL_SEED = 20260606
+
+# Tag ranges of the protocol run; the bench finds each phase's queries by the top nibble.
+ROLE_PROBE = 0x1000
+ROLE_BYPASS = 0x2000
+ROLE_PARK_PAIR = 0x3000
+ROLE_FILL = 0x4000
+ROLE_THIRD_PASS = 0x5000
+ROLE_FIRST_PASS = 0x6000
+ROLE_SECOND_PASS = 0x7000
+
+
+def with_bytes(prefix, tail):
+    return key_from_bytes(list(prefix) + list(tail) + [0] * (KEY_BYTES - len(prefix) - len(tail)))
+
+
+def late_block(start, rng, size, low):
+    """A third-level node: its start and members that differ from it from byte low on."""
+    values = key_bytes(start)
+    members = set()
+    while len(members) < size:
+        members.add(tuple(raised(values, rng.randint(low, KEY_BYTES - 2), rng, True)))
+    return [start] + [key_from_bytes(list(member)) for member in sorted(members)]
+
+
+def protocol_tree(rng):
+    """Lane 0 tree with the child-fence and last-below shapes that the protocol run probes.
+
+    Root separator 0 (R0) differs from the probe key K in byte 2 and root separator 5 in byte 4,
+    so the fence of child 1 is (2, R0[2]) and separator 5 settles the key up to byte 4. The
+    first separator of that child's node (T0) differs from R0 only in byte 7, so the key decides
+    it on the fence alone. A third-level node of group 3 holds twelve separators, of which 3 to
+    10 stay undecided for key U (byte 9 unknown) while separators 2 and 11 are below it.
+    """
+    group_prefix = [0x00, 0x00, 0x30, 0x00, 0x50]
+    r0 = with_bytes([0x00, 0x00, 0x20, 0x11, 0x22, 0x33, 0x44, 0x55], [rng.getrandbits(7) for _ in range(8)])
+    starts = [r0] + [with_bytes(group_prefix + [0x10 * g], []) for g in range(1, 6)]
+
+    # group 0: random keys below R0, the first node starting at the zero key
+    low_keys = set()
+    while len(low_keys) < 129:
+        low_keys.add(low_key(rng))
+    low_keys = sorted(low_keys)
+    groups = [[[None] + low_keys[:12]] + [low_keys[i:i + 13] for i in range(12, len(low_keys), 13)]]
+
+    # group 1: block starts differ from R0 in byte 7 (T0) and later
+    r0_values = key_bytes(r0)
+    block_starts = [r0] + [with_bytes(r0_values[:7] + [0x66 + 0x11 * b], []) for b in range(3)]
+    groups.append([late_block(start, rng, 8, 9) for start in block_starts])
+
+    # groups 2 to 6 under R1 to R5; group 3 holds the last-below node
+    for g, start in enumerate(starts[1:], start=2):
+        prefix = key_bytes(start)[:6]
+        blocks = [late_block(start, rng, 7, 10)]
+        for b in range(1, 4):
+            block_start = with_bytes(prefix + [0x20 * b + 0x50, 0x31, 0x41 + b], [0x5A] * 3)
+            blocks.append(late_block(block_start, rng, 7, 7))
+        if g == 3:
+            blocks[1] = last_below_block(prefix)
+        groups.append(blocks)
+
+    boundaries = []
+    groups3 = []
+    groups2 = []
+    for group in groups:
+        for block in group:
+            keys = [key for key in block if key is not None]
+            boundaries.extend(keys)
+            groups3.append(len(block))
+        groups2.append(len(group))
+    boundaries = [fix_lane(key, 0) for key in boundaries]
+    if boundaries != sorted(set(boundaries)):
+        raise AssertionError("protocol keys out of order after the lane fix")
+    return build_tree(0, boundaries, 0x30000, FKA, groups3, groups2)
+
+
+def low_key(rng):
+    """A lane 0 key below R0: two zero bytes, then a byte under 0x20."""
+    return key_from_bytes([0x00, 0x00, rng.randint(0x01, 0x1F)] + [rng.getrandbits(8) for _ in range(13)])
+
+
+def last_below_block(prefix):
+    """Start F and twelve separators; 3 to 10 share bytes 6 to 8 and stop being known at byte 9."""
+    run = prefix + [0x50, 0x11, 0x22]
+    block = [with_bytes(prefix + [0x10], []), with_bytes(prefix + [0x20], []), with_bytes(prefix + [0x30], []),
+             with_bytes(prefix + [0x40], [])]
+    block += [with_bytes(run + [0xAA, step], []) for step in range(8)]
+    block.append(with_bytes(run + [0xBB], []))
+    return block
+
+
+def protocol_probes(tree, rng):
+    """K and U with variants, then the fence probes round every separator."""
+    k_keys = []
+    for _ in range(6):
+        tail = [rng.getrandbits(8) for _ in range(9)]
+        k_keys.append(key_from_bytes([0x00, 0x00, 0x30, 0x00, rng.randint(0x01, 0x4F), rng.getrandbits(8),
+                                      rng.randint(0x00, 0x1F)] + tail))
+    u_keys = []
+    prefix = [0x00, 0x00, 0x30, 0x00, 0x50, 0x20, 0x50, 0x11, 0x22]
+    for _ in range(6):
+        u_keys.append(key_from_bytes(prefix + [rng.randint(0xBC, 0xFF)] + [rng.getrandbits(8) for _ in range(6)]))
+    keys = [fix_lane(key, 0) for key in k_keys + u_keys]
+    return keys + fence_queries(tree, rng)
+
+
+def check_protocol_shapes(engine, tree, probes):
+    """The first K probe and the first U probe still meet the shapes they were built for."""
+    k, u = probes[0], probes[6]
+    k_values = key_bytes(k)
+    root = engine.lookup(k).visits[0]
+    assert (root.lo, root.hi) == (1, 1) and not engine.lookup(k).fetches
+    line = decode_line(engine.lines[0][0])
+    rebuilt = rebuild_separators(line.partials[:line.count], root.fence_position, root.fence_value, k_values)
+    value, known = rebuilt[5]
+    settled = next(b for b in range(KEY_BYTES) if not known[b] or value[b] != k_values[b])
+    assert settled & 4 and not child_fence(rebuilt, 1, 0, 0, k_values)[0] & 4
+    second = engine.lookup(k).visits[1]
+    line = decode_line(engine.lines[0][second.node])
+    j, f = second.fence_position, second.fence_value
+    own = rebuild_separators(line.partials[:line.count], j, f, k_values)
+    moved = rebuild_separators(line.partials[:line.count], j | settled, f, k_values)
+    assert mark(*own[0], k_values) == BELOW and mark(*moved[0], k_values) == ABOVE
+    visit = engine.lookup(u).visits[2]
+    assert visit.marks[2] == BELOW and visit.marks[11] == BELOW
+    assert visit.marks[3:11] == [UNDECIDED] * 8 and (visit.lo, visit.hi) == (12, 12)
+    assert len(tree.nodes[visit.node].separators) == SEPARATORS
+
+
+def small_tree(lane, rng):
+    keys = sorted({random_key(rng, lane) for _ in range(90)})
+    return grouped_tree(lane, keys, 0x40000 + 0x1000 * lane, rng)
+
+
+def protocol_case():
+    rng = random.Random(PROTOCOL_SEED)
+    tree0 = protocol_tree(rng)
+    trees = [tree0] + [small_tree(lane, rng) for lane in range(1, LANES)]
+    registers = [LaneRegisters(0x0C0_0000_0000 + 0x10_0000_0000 * lane, 6 + lane, 0x600_0000_0000 + lane * 0x1_0000_0000)
+                 for lane in range(LANES)]
+    engine = Engine.from_trees(trees, registers)
+
+    probes = protocol_probes(tree0, rng)
+    check_protocol_shapes(engine, tree0, probes)
+    probes += [random_key(rng, lane) for lane in range(1, LANES) for _ in range(8)]
+
+    # the third-level node that the stale trials rewrite: where the third-pass parkers fetch
+    def fetch_passes(key):
+        result = engine.lookup(key)
+        nodes = [visit.node for visit in result.visits]
+        return [nodes.index(fetch.node) + 1 for fetch in result.fetches]
+
+    candidates = [key for key in tree0.boundaries if key >= tree0.nodes[0].separators[0]]
+    third = [key for key in candidates if fetch_passes(key) == [3]
+             and len(tree0.nodes[engine.lookup(key).visits[2].node].separators) < SEPARATORS]
+    target = engine.lookup(third[len(third) // 2]).visits[2].node
+    node = tree0.nodes[target]
+    for gap in range(len(node.separators) - 1):
+        new_separator = fix_lane((node.separators[gap] + node.separators[gap + 1]) // 2, 0)
+        inserted = insert_separator(tree0, target, new_separator, 0x3F000)
+        updated = engine.copy()
+        updated.commit(0, target, inserted.line())
+        updated.records[0][inserted.full_key_address] = list(inserted.separators)
+
+        # parkers fetch once on either line, so that a restart costs exactly one more burst
+        def same_fetches(key):
+            return len(engine.lookup(key).fetches) == len(updated.lookup(key).fetches)
+
+        third_keys = [key for key in third if engine.lookup(key).visits[2].node == target and same_fetches(key)][:2]
+        if len(third_keys) == 2:
+            break
+
+    first_keys = [key for key in candidates if fetch_passes(key) == [1] and same_fetches(key)][:2]
+    second_keys = [key for key in candidates if fetch_passes(key) == [2] and same_fetches(key)][:2]
+    park_pair = first_keys[:2]
+
+    decided = []
+    while len(decided) < 160:
+        key = fix_lane(low_key(rng), 0)
+        if not engine.lookup(key).fetches and engine.lookup(key).visits[2].node != target:
+            decided.append(key)
+
+    queries = []
+    groups = []
+
+    def add(role, keys, label):
+        first = len(queries)
+        queries.extend((key, role + index) for index, key in enumerate(keys))
+        groups.append((first, len(queries) - 1, label))
+
+    add(ROLE_PROBE, probes,
+        "probes: K (child fence moved by separator 5 would turn the next node's separator 0 above), U (a "
+        "run of eight undecided separators between two below), round every lane 0 separator, and eight "
+        "random keys in each other lane")
+    add(ROLE_BYPASS, decided[:12], "entry_bypass_credit: lane 0 queries 20 cycles apart, each through the empty queue")
+    add(ROLE_PARK_PAIR, park_pair, "park_sender_busy: two root-undecided lane 0 queries on consecutive cycles")
+    add(ROLE_FILL, decided[12:], "node_write_in_full_loop: decided lane 0 queries back to back around node commits")
+    add(ROLE_THIRD_PASS, third_keys, f"third_pass_stale and error_and_stale: parked in their third pass on node {target}")
+    add(ROLE_FIRST_PASS, first_keys, "stale first pass and commit_hold_release: parked in their first pass")
+    add(ROLE_SECOND_PASS, second_keys, "stale second pass: parked in their second pass")
+    assert len(third_keys) == 2 and len(first_keys) == 2 and len(second_keys) == 2
+
+    case = Case("protocol", PROTOCOL_SEED,
+                "Protocol model cases on lane 0: stale passes against node commits, the commit hold, "
+                "the entry bypass, the busy park sender and a node write into a full loop.",
+                trees, registers, queries)
+    case.updates = [(0, target, inserted)]
+    case.groups = groups
+    case.notes = [
+        "Tags carry the phase in their top nibble (1 probe, 2 bypass, 3 park pair, 4 fill, 5 third",
+        "pass, 6 first pass, 7 second pass); the testbench picks each phase's queries by it.",
+        "",
+        f"Update entry 0 rewrites lane 0 node {target} (third level) with separator 0x{new_separator:032x}",
+        f"inserted, a new record at 0x{inserted.full_key_address:06x} and child base 0x{inserted.child_base:05x}, so the",
+        "third-pass parkers change their leaf. The testbench commits the new and the old line in turn.",
+        "Every lane 0 commit changes the lane's node-write count, so a parked query of any pass whose",
+        "fetch returns after the commit must restart from the root. The parkers fetch once on either",
+        "line, so a restart costs exactly one more burst. Every lane 0 key starts with two zero bytes,",
+        "so the root fence (first non-zero byte 2) decides the root's separators, also after a restart.",
+        "",
+        "nfetch counts the fetches on the initial tree.",
+    ]
+    return case
+
+
 # update helpers
 
 def insert_separator(tree, index, new_separator, child_base):
@@ -843,6 +1070,7 @@ def main():
 
     cases.append(directed_case())
     cases.extend(update_cases(work, registers, trees, prefixes, flood_registers))
+    cases.append(protocol_case())
 
     for case in cases:
         stats = write_case(case)

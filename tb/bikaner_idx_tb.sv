@@ -131,6 +131,9 @@ module bikaner_idx_tb;
   logic arready_block = 1'b0;
   int   rvalid_percent = 95;
   int   error_percent = 0;
+  logic fetch_hold = 1'b0;
+  logic fetch_release = 1'b0;
+  logic fetch_release_error = 1'b0;
   int   memory_bursts;
   int   memory_beats;
   int   memory_outstanding;
@@ -167,6 +170,9 @@ module bikaner_idx_tb;
     .arready_block   (arready_block),
     .rvalid_percent  (rvalid_percent),
     .error_percent   (error_percent),
+    .hold            (fetch_hold),
+    .release_held    (fetch_release),
+    .release_error   (fetch_release_error),
     .watch_lane      (watch_lane),
     .watch_fka       (watch_fka),
     .watch_outstanding (watch_outstanding),
@@ -222,6 +228,10 @@ module bikaner_idx_tb;
   logic [15:0]  q_tag [MAX_QUERIES];
   logic [63:0]  q_expect [MAX_QUERIES];
   logic [63:0]  q_alt [MAX_QUERIES];
+  logic [63:0]  q_result [MAX_QUERIES];
+  longint       q_presented [MAX_QUERIES];
+  longint       q_taken [MAX_QUERIES];
+  longint       q_answered [MAX_QUERIES];
 
   // leaf base and shift that the case's expectations were formed with
   logic [43:0] case_leaf_base [4];
@@ -672,6 +682,7 @@ module bikaner_idx_tb;
 
   always @(posedge clk) begin : west
     if (query_valid && query_ready === 1'b1) begin
+      q_taken[presented_query] = cycle;
       board_query.push_back(presented_query);
       board_cycle.push_back(cycle);
       accepted_total++;
@@ -681,6 +692,7 @@ module bikaner_idx_tb;
     end
     if (presented_query < 0 && inject_list.size() != 0) begin
       presented_query = inject_list.pop_front();
+      q_presented[presented_query] = cycle;
       query_valid <= 1'b1;
       query_key <= q_key[presented_query];
       query_tag <= q_tag[presented_query];
@@ -836,6 +848,8 @@ module bikaner_idx_tb;
         accepted = board_cycle.pop_front();
         latency = int'(cycle - accepted);
         check_result(result_data, q, accepted);
+        q_result[q] = result_data;
+        q_answered[q] = cycle;
         if (trace_results)
           $display("trace result %0d query %0d nfetch %0d taken %0d latency %0d data %h", results_total,
                    q, q_nfetch[q], accepted, latency, result_data);
@@ -1003,6 +1017,8 @@ module bikaner_idx_tb;
     read_value(STATUS, value);
     if (value[2:0] != 3'b100)
       fail($sformatf("STATUS %h at the end, expected idle, no commit, out of reset", value));
+    if (value[7:4] != 4'd0)
+      fail($sformatf("STATUS %h at the end: commits held with no query in flight", value));
     read_value(RESTART_COUNT, value);
     restarts_read = int'(value);
 
@@ -1435,6 +1451,7 @@ module bikaner_idx_tb;
 
   int commit_held_seen = 0;
   int status_polls = 0;
+  int status_poll_gap = 10;
   bit poll_status = 1'b0;
 
   task automatic status_poller();
@@ -1446,7 +1463,7 @@ module bikaner_idx_tb;
       status_polls++;
       if (done && data[7:4] != 4'd0)
         commit_held_seen++;
-      repeat (10) @(posedge clk);
+      repeat (status_poll_gap) @(posedge clk);
     end
   endtask
 
@@ -1855,6 +1872,392 @@ module bikaner_idx_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------
+  // Protocol model cases on lane 0
+  // ---------------------------------------------------------------------------------------
+
+  localparam logic [3:0] ROLE_PROBE = 4'h1;
+  localparam logic [3:0] ROLE_BYPASS = 4'h2;
+  localparam logic [3:0] ROLE_PARK_PAIR = 4'h3;
+  localparam logic [3:0] ROLE_FILL = 4'h4;
+  localparam logic [3:0] ROLE_THIRD_PASS = 4'h5;
+  localparam logic [3:0] ROLE_FIRST_PASS = 4'h6;
+  localparam logic [3:0] ROLE_SECOND_PASS = 4'h7;
+
+  // last beat of a held burst, once it is released
+  bit     watch_release = 1'b0;
+  longint released_last_beat = -1;
+
+  always @(posedge clk) begin
+    if (watch_release && fetch_rvalid && fetch_rready === 1'b1 && fetch_rlast) begin
+      released_last_beat = cycle;
+      watch_release = 1'b0;
+    end
+  end
+
+  logic [399:0] version_line [2];
+  int  version = 0;
+
+  function automatic void role_queries(input logic [3:0] role, output int found [$]);
+    found.delete();
+    for (int i = 0; i < query_total; i++)
+      if (q_tag[i][15:12] == role)
+        found.push_back(i);
+  endfunction
+
+  function automatic logic [63:0] version_result(input int q, input int which);
+    return which == 0 ? q_expect[q] : q_alt[q];
+  endfunction
+
+  task automatic read_restarts(output int restarts);
+    logic [31:0] data;
+    read_value(RESTART_COUNT, data);
+    restarts = int'(data);
+  endtask
+
+  task automatic release_fetches(input bit with_error, input bit keep_hold);
+    settle();
+    fetch_hold <= keep_hold;
+    fetch_release_error <= with_error;
+    fetch_release <= 1'b1;
+    watch_release = 1'b1;
+    @(posedge clk);
+    settle();
+    fetch_release <= 1'b0;
+    fetch_release_error <= 1'b0;
+  endtask
+
+  // Present q with its bursts held, and wait until one is outstanding.
+  task automatic park_held(input int q);
+    int waited = 0;
+    settle();
+    fetch_hold <= 1'b1;
+    inject_list.push_back(q);
+    while (memory_outstanding == 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (memory_outstanding != 1)
+      fail($sformatf("query %0d: %0d bursts outstanding, expected its one held burst", q, memory_outstanding));
+  endtask
+
+  task automatic commit_version(input int which, output longint taken, output longint answered);
+    bit done;
+    stage_node(version_line[which], done);
+    commit_taken_cycle = -1;
+    commit_staged(version_line[which], done, answered);
+    taken = commit_taken_cycle;
+    if (!done)
+      fail("protocol commit did not complete");
+    version = which;
+  endtask
+
+  // One parked query against one commit to its lane. Its burst is released d cycles after the
+  // commit is taken. The result must come from the line before or after the commit, a restart
+  // must give the line after, and a burst that ends after the commit's response must restart.
+  int stale_restarts [4];
+  int stale_kept [4];
+
+  task automatic stale_trial(input int q, input int pass, input int d, input bit with_error,
+                             output bit restarted);
+    logic [63:0] old_data;
+    logic [63:0] new_data;
+    logic [63:0] error_result;
+    logic [63:0] data;
+    longint taken;
+    longint answered;
+    int restarts_before;
+    int restarts_after;
+    int held_before;
+    int bursts_before;
+    int bursts_expected;
+    int next_version;
+    longint released;
+    bit done;
+
+    next_version = 1 - version;
+    old_data = version_result(q, version);
+    new_data = version_result(q, next_version);
+    error_result = {2'd2, q_expect[q][61:44], 44'd0};
+    read_restarts(restarts_before);
+    bursts_before = memory_bursts;
+    held_before = commit_held_seen;
+    poll_status = 1'b1;
+    fork
+      status_poller();
+    join_none
+
+    park_held(q);
+    stage_node(version_line[next_version], done);
+    released_last_beat = -1;
+    commit_taken_cycle = -1;
+    fork
+      begin
+        commit_staged(version_line[next_version], done, answered);
+        taken = commit_taken_cycle;
+        version = next_version;
+      end
+      begin
+        repeat (d) @(posedge clk);
+        released = cycle;
+        release_fetches(with_error, 1'b0);
+      end
+    join
+    wait_drained(5000);
+    poll_status = 1'b0;
+    repeat (30) @(posedge clk);
+    read_restarts(restarts_after);
+    data = q_result[q];
+    restarted = restarts_after != restarts_before;
+
+    // a restart walks again from the root, so it adds the query's own fetches once more
+    bursts_expected = with_error ? 1 : restarted ? 1 + int'(q_nfetch[q]) : int'(q_nfetch[q]);
+    if (memory_bursts - bursts_before != bursts_expected)
+      fail($sformatf("pass %0d trial, release %0d: %0d bursts, expected %0d", pass, d,
+                     memory_bursts - bursts_before, bursts_expected));
+    if (restarts_after - restarts_before > 1)
+      fail($sformatf("pass %0d trial: %0d restarts for one query", pass, restarts_after - restarts_before));
+    if (with_error) begin
+      if (data !== error_result)
+        fail($sformatf("pass %0d trial with an error beat, release %0d: result %h, expected fetch error %h",
+                       pass, d, data, error_result));
+      if (restarted)
+        fail($sformatf("pass %0d trial with an error beat, release %0d: the query restarted", pass, d));
+      if (commit_held_seen != held_before)
+        fail($sformatf("pass %0d trial with an error beat: a commit hold was seen", pass));
+    end else begin
+      if (data !== old_data && data !== new_data)
+        fail($sformatf("pass %0d trial, release %0d: result %h is neither %h (before the commit) nor %h (after)",
+                       pass, d, data, old_data, new_data));
+      if (released_last_beat > answered && !restarted)
+        fail($sformatf("pass %0d trial: burst ended at cycle %0d after the commit's response at %0d, and no restart",
+                       pass, released_last_beat, answered));
+      if (restarted && data !== new_data)
+        fail($sformatf("pass %0d trial, release %0d: restarted query gave %h, expected the new line's %h",
+                       pass, d, data, new_data));
+      if (restarted && commit_held_seen == held_before)
+        fail($sformatf("pass %0d trial, release %0d: restart without a commit hold in STATUS", pass, d));
+      if (pass == 3 && old_data !== new_data && !restarted && data !== old_data)
+        fail($sformatf("third pass finished without a restart on the new line (release %0d)", d));
+    end
+    if (restarted)
+      stale_restarts[pass]++;
+    else
+      stale_kept[pass]++;
+    $display("protocol: pass %0d, released %0d cycles from the commit's address%s: last beat at %0d, response at %0d, %s, %s",
+             pass, int'(released - taken), with_error ? " with an error beat" : "", released_last_beat, answered,
+             restarted ? "restarted" : "not restarted",
+             data === error_result ? "fetch error" : data === new_data ? "new line" : "old line");
+  endtask
+
+  task automatic run_protocol();
+    int probes [$];
+    int bypass [$];
+    int pair [$];
+    int fill [$];
+    int third [$];
+    int first [$];
+    int second [$];
+    bit restarted;
+    bit done;
+    longint taken;
+    longint answered;
+    longint released;
+    int base_latency;
+    int worst;
+    int latency;
+    int refused;
+    int restarts;
+    int bursts_before;
+    logic [31:0] data;
+
+    role_queries(ROLE_PROBE, probes);
+    role_queries(ROLE_BYPASS, bypass);
+    role_queries(ROLE_PARK_PAIR, pair);
+    role_queries(ROLE_FILL, fill);
+    role_queries(ROLE_THIRD_PASS, third);
+    role_queries(ROLE_FIRST_PASS, first);
+    role_queries(ROLE_SECOND_PASS, second);
+    if (update_total == 0 || bypass.size() < 9 || pair.size() != 2 || fill.size() < 100 ||
+        third.size() == 0 || first.size() == 0 || second.size() == 0) begin
+      fail("the protocol case lacks a phase's queries or its update line");
+      return;
+    end
+    version_line[1] = update_lines[0];
+    version_line[0] = initial_line(update_lines[0]);
+    for (int p = 0; p < 4; p++) begin
+      stale_restarts[p] = 0;
+      stale_kept[p] = 0;
+    end
+
+    // probes of the child fence and of lo
+    foreach (probes[i])
+      inject_list.push_back(probes[i]);
+    wait_drained(80000);
+    if (memory_bursts != nfetch_sum)
+      fail($sformatf("probes: %0d fetch bursts for %0d full-key visits in the model", memory_bursts, nfetch_sum));
+    round_trip = 30;
+    arready_percent = 100;
+    rvalid_percent = 100;
+
+    // entry_bypass_credit: more than eight queries through the empty entry queue
+    foreach (bypass[i]) begin
+      inject_list.push_back(bypass[i]);
+      repeat (20) @(posedge clk);
+    end
+    wait_drained(2000);
+    foreach (bypass[i]) begin
+      if (q_taken[bypass[i]] != q_presented[bypass[i]] + 1)
+        fail($sformatf("bypass query %0d waited %0d cycles for query_ready", i,
+                       q_taken[bypass[i]] - q_presented[bypass[i]] - 1));
+      if (q_answered[bypass[i]] - q_taken[bypass[i]] != 24)
+        fail($sformatf("bypass query %0d took %0d cycles, expected 24", i,
+                       q_answered[bypass[i]] - q_taken[bypass[i]]));
+    end
+
+    // park_sender_busy: the second of two parks on consecutive cycles repeats its pass once
+    inject_list.push_back(pair[0]);
+    inject_list.push_back(pair[1]);
+    wait_drained(2000);
+    if (q_taken[pair[1]] != q_taken[pair[0]] + 1)
+      fail("park pair not taken on consecutive cycles");
+    latency = int'((q_answered[pair[1]] - q_taken[pair[1]]) - (q_answered[pair[0]] - q_taken[pair[0]]));
+    $display("protocol: park pair latencies %0d and %0d cycles", q_answered[pair[0]] - q_taken[pair[0]],
+             q_answered[pair[1]] - q_taken[pair[1]]);
+    if (latency != 6 && latency != 12)
+      fail($sformatf("second query of the park pair took %0d cycles more than the first, expected one or two passes",
+                     latency));
+
+    // node_write_in_full_loop: a commit's response with lane 0 idle, then with its loop full
+    base_latency = 0;
+    repeat (3) begin
+      commit_version(version, taken, answered);
+      if (int'(answered - taken) > base_latency)
+        base_latency = int'(answered - taken);
+      repeat (20) @(posedge clk);
+    end
+    foreach (fill[i])
+      inject_list.push_back(fill[i]);
+    refused = 0;
+    fork
+      begin
+        while (inject_list.size() != 0) begin
+          @(posedge clk);
+          if (query_valid && query_ready !== 1'b1)
+            refused++;
+        end
+      end
+      begin
+        repeat (40) @(posedge clk);
+        repeat (4) begin
+          commit_version(version, taken, answered);
+          latency = int'(answered - taken);
+          $display("protocol: commit into the full lane 0 loop answered after %0d cycles (idle %0d)",
+                   latency, base_latency);
+          if (latency > base_latency + 14)
+            fail($sformatf("commit into a full loop answered after %0d cycles, more than 12 over the idle %0d",
+                           latency, base_latency));
+        end
+      end
+    join
+    wait_drained(5000);
+    if (refused == 0)
+      fail("the fill stream never met a full entry queue");
+
+    // six queries fill the idle loop while the write is on its way
+    worst = 0;
+    for (int k = 0; k < 16; k++) begin
+      commit_taken_cycle = -1;
+      fork
+        commit_version(version, taken, answered);
+        begin
+          while (commit_taken_cycle < 0)
+            @(posedge clk);
+          repeat (k) @(posedge clk);
+          for (int i = 0; i < 6; i++)
+            inject_list.push_back(fill[(6 * k + i) % fill.size()]);
+        end
+      join
+      wait_drained(2000);
+      latency = int'(answered - taken);
+      if (latency > worst)
+        worst = latency;
+      if (latency > base_latency + 14)
+        fail($sformatf("commit with six queries entering the loop answered after %0d cycles, more than 12 over the idle %0d",
+                       latency, base_latency));
+    end
+    $display("protocol: commit with six queries entering the loop answered after at most %0d cycles (idle %0d)",
+             worst, base_latency);
+    if (worst < base_latency + 8)
+      fail($sformatf("no commit met a full loop: at most %0d cycles against %0d idle", worst, base_latency));
+
+    // stale passes against commits to lane 0
+    check_fetch_count = 1'b0;
+    status_poll_gap = 0;
+    version_either = 1'b1;
+    for (int d = 0; d <= 30; d++)
+      stale_trial(third[0], 3, d, 1'b0, restarted);
+    for (int d = 0; d <= 30; d += 3)
+      stale_trial(first[0], 1, d, 1'b0, restarted);
+    for (int d = 0; d <= 30; d += 3)
+      stale_trial(second[0], 2, d, 1'b0, restarted);
+    for (int p = 1; p <= 3; p++)
+      if (stale_restarts[p] == 0 || stale_kept[p] == 0)
+        fail($sformatf("pass %0d trials: %0d restarts and %0d without, expected both", p, stale_restarts[p],
+                       stale_kept[p]));
+
+    // error_and_stale: an error beat wins over a stale count
+    errors_allowed = 1'b1;
+    for (int d = 0; d <= 30; d += 10)
+      stale_trial(third[0], 3, d, 1'b1, restarted);
+
+    // commit_hold_release: restart a query, keep its second burst, commit twice more
+    read_restarts(restarts);
+    bursts_before = memory_bursts;
+    park_held(first[0]);
+    commit_version(1 - version, taken, answered);
+    release_fetches(1'b0, 1'b1);
+    repeat (200) @(posedge clk);
+    read_value(STATUS, data);
+    if (data[4] !== 1'b1 || memory_outstanding != 1)
+      fail($sformatf("restarted query with its burst held: STATUS %h, %0d bursts outstanding", data,
+                     memory_outstanding));
+    fork
+      commit_version(1 - version, taken, answered);
+      begin
+        repeat (300) @(posedge clk);
+        if (commit_taken_cycle < 0)
+          fail("second commit not yet taken after 300 cycles");
+        read_value(STATUS, data);
+        if (data[1] !== 1'b1 || data[4] !== 1'b1)
+          fail($sformatf("second commit with a restarted query outstanding: STATUS %h, expected busy and held", data));
+        released = cycle;
+        release_fetches(1'b0, 1'b0);
+      end
+    join
+    wait_drained(5000);
+    read_value(RESTART_COUNT, data);
+    if (int'(data) != restarts + 1)
+      fail($sformatf("commit hold case: %0d restarts, expected one", int'(data) - restarts));
+    if (memory_bursts - bursts_before != 1 + int'(q_nfetch[first[0]]))
+      fail($sformatf("commit hold case: %0d bursts, expected %0d", memory_bursts - bursts_before,
+                     1 + int'(q_nfetch[first[0]])));
+    if (answered <= released)
+      fail($sformatf("second commit answered at cycle %0d, before the restarted query's burst at %0d",
+                     answered, released));
+    if (answered > q_answered[first[0]] + 200)
+      fail($sformatf("second commit answered at cycle %0d, long after the restarted result at %0d", answered,
+                     q_answered[first[0]]));
+    if (q_result[first[0]] !== version_result(first[0], 1 - version))
+      fail($sformatf("restarted query gave %h, expected the line of the first commit", q_result[first[0]]));
+    $display("protocol: held commit answered at cycle %0d, burst released at %0d, result at %0d", answered,
+             released, q_answered[first[0]]);
+
+    final_checks();
+    $display("FIGURE protocol_restarts %0d", restarts_read);
+    $display("FIGURE full_loop_commit_cycles %0d", base_latency);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------------------
 
@@ -1883,6 +2286,7 @@ module bikaner_idx_tb;
       "backpressure": run_backpressure();
       "slow_fetch": run_slow_fetch();
       "seven": run_seven();
+      "protocol": run_protocol();
       default: begin
         $display("BENCH FAIL unknown run %s", test);
         $finish;

@@ -26,6 +26,9 @@ module fetch_memory (
   input  logic         arready_block,
   input  int           rvalid_percent,
   input  int           error_percent,
+  input  logic         hold,
+  input  logic         release_held,
+  input  logic         release_error,
   input  logic [1:0]   watch_lane,
   input  logic [23:0]  watch_fka,
 
@@ -56,6 +59,7 @@ module fetch_memory (
     int          error_beat;
     bit          orphan;
     bit          known;
+    bit          held;
   } burst_t;
 
   burst_t pending [8][$];
@@ -246,7 +250,8 @@ module fetch_memory (
     if (arvalid === 1'b1 && arready && !both_resets) begin
       b.length = int'(arlen) + 1;
       b.sent = 0;
-      b.due = cycle + longint'(round_trip);
+      b.due = hold ? longint'(1) << 40 : cycle + longint'(round_trip);
+      b.held = hold;
       b.orphan = ar_orphan || core_in_reset;
       b.error_beat = -1;
       b.known = find_record(araddr, lane, fka, index);
@@ -290,6 +295,21 @@ module fetch_memory (
     end else begin
       ar_waiting = 1'b0;
       ar_orphan = 1'b0;
+    end
+
+    // held bursts become due at once, with an error on their first beat if asked
+    if (release_held) begin
+      for (int i = 0; i < 8; i++)
+        for (int k = 0; k < pending[i].size(); k++)
+          if (pending[i][k].held) begin
+            pending[i][k].held = 1'b0;
+            pending[i][k].due = cycle;
+            if (release_error && pending[i][k].error_beat < 0) begin
+              pending[i][k].error_beat = 0;
+              if (!pending[i][k].orphan)
+                error_bursts[pending[i][k].lane]++;
+            end
+          end
     end
 
     // read data handshake
