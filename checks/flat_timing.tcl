@@ -74,10 +74,32 @@ read_sdc [dict get $inputs sdc]
 set_propagated_clock [all_clocks]
 
 # every driven net needs its parasitics
-sta::with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# Repair leaves a few dead drivers (an inverter or an unread SRAM output with
+# nothing on its net), which extraction skips; only drivers with a load count.
+sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
     fail "annotation report not understood"
 }
+set unannotated 0
+set dead 0
+foreach line [lrange [split $annotation \n] 1 end] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match "Found *" $pin]} continue
+    set found [get_pins -quiet $pin]
+    if {![llength $found]} {
+        fail "annotation report names $pin, which the netlist does not hold"
+    }
+    set others [get_pins -quiet -of_objects [get_nets -of_objects $found]]
+    if {[llength $others] > 1} {
+        incr unannotated
+    } else {
+        incr dead
+    }
+}
+if {$unannotated + $dead != $listed} {
+    fail "annotation report lists $listed drivers, $unannotated + $dead read"
+}
+puts "$name: $dead drivers without a load and without parasitics"
 if {$top_spef ne "none" && $unannotated > 0} {
     fail "$unannotated drivers without parasitics"
 }
