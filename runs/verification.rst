@@ -93,9 +93,9 @@ once. The RTL repeats it twice (65 and 77 cycles), because the park message take
 the top returns the park credit a few cycles after the last one, while the admission model sends
 a park in one cycle. The run accepts one or two passes.
 
-=========  =====================  =====================
-Mutants    Lane before            Lane after
-=========  =====================  =====================
-all        24 of 30               27 of 30
-control    19 of 20               19 of 20
-=========  =====================  =====================
+=========  ===========  ==========  ===========  ==========
+Mutants    Lane before  Lane after  Top before   Top after
+=========  ===========  ==========  ===========  ==========
+all        24 of 30     27 of 30    26 of 30     28 of 30
+control    19 of 20     19 of 20    19 of 20     19 of 20
+=========  ===========  ==========  ===========  ==========
