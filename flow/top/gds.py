@@ -36,15 +36,18 @@ for path in block_files:
     layout.read(path)
 
 
-# The kit's layouts then fill the cells that are still empty, shapes only (the
-# kit's cells are flat), so that a cell that a block brought is drawn once.
+# The kit's layouts then draw every kit cell. The DEF leaves each master an
+# outline shape, which made a cell that no block brought look drawn, so each
+# kit cell is cleared first and takes the kit's shapes alone (the kit's cells
+# are flat).
 def fill_from(path):
     source = pya.Layout()
     source.read(path)
     for cell in source.each_cell():
         target = layout.cell(cell.name)
-        if target is None or not (target.is_empty() or target.is_ghost_cell()):
+        if target is None:
             continue
+        target.clear_shapes()
         target.copy_shapes(cell)
         target.ghost_cell = False
 
