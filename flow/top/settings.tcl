@@ -115,14 +115,15 @@ set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
 # bumps
-# One array a rail at 40 um, the ground array 20 um off the supply array in x and
-# y. Supply sites run from x = 29 to 389 and ground from 49 to 409, so both
-# arrays have sites over each lane's SRAM column and over the park SRAM, and the
-# ground array over the reorder banks too. Each bump is fed as points on the M9
-# straps of its net under its 16 um pad.
+# One array a rail at 40 um, in the same columns from x = 9 to 409, the ground
+# array 20 um above the supply array. Both have sites over each lane's SRAM
+# column, the park SRAM and the reorder banks. With the supply columns at 29 to
+# 389 the drop reached 1.58% at the reorder banks, 25 um east of the last
+# column. Each bump is fed as points on the M9 straps of its net under its
+# 16 um pad.
 set bump_pitch 40.0
 set bump_pad 16.0
-set bump_origin {VDD {29.0 20.0} VSS {49.0 40.0}}
+set bump_origin {VDD {9.0 20.0} VSS {9.0 40.0}}
 set bump_point_step 6.0
 
 # taps
