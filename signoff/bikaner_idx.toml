@@ -55,6 +55,12 @@ lef = "build/idx_lane/views/idx_lane.lef"
 gds = "build/idx_lane/final.gds"
 lib = { slow = "build/idx_lane/views/idx_lane_SS.lib", typical = "build/idx_lane/views/idx_lane_TT.lib", fast = "build/idx_lane/views/idx_lane_FF.lib" }
 
+# Registers are 32-bit words, and the interface ignores address bits 1:0
+[[allow]]
+what = "unread_input"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
+reason = "the configuration port's registers are 32-bit words, and address bits 1:0 are ignored"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_reg_n"]
