@@ -65,3 +65,12 @@ Not done
 Six mutants survive (24 of 30 caught, 19 of 20 control mutants), so the lane's
 run is open on that item. The antenna check does not apply, because the kit
 has no antenna rules.
+
+Second whole run
+----------------
+
+After the testbench gained the ``protocol`` run (``runs/verification.rst``),
+which catches three of the six survivors on lane 0, the whole lane run was
+repeated on the same layout (commit 7f78920) and ended ``SIGNOFF PASS``, with
+mutants at 27 of 30 and 19 of 20 control mutants, and gate-level simulation at
+22 of 22 items. Its figures replaced the first run's in ``runs/signoff.csv``.

@@ -1,4 +1,41 @@
 name,figure,value
+bikaner_idx,bench_backpressure_in_flight,116
+bikaner_idx,bench_commit_held_seen,2755
+bikaner_idx,bench_cycles,19842
+bikaner_idx,bench_dropped_bursts,56
+bikaner_idx,bench_dropped_queries,456
+bikaner_idx,bench_fetch_error_results,257
+bikaner_idx,bench_fetch_id_bound_per_kcycle_rt150,1005
+bikaner_idx,bench_fetch_ids_busy_mean,4.82
+bikaner_idx,bench_fetch_ids_busy_mean_rt150,5.14
+bikaner_idx,bench_flood_fetch_bursts,563
+bikaner_idx,bench_flood_lookups_per_kcycle,66.1
+bikaner_idx,bench_fullkey_visits_per_kvisit,17.58
+bikaner_idx,bench_in_flight_max,257
+bikaner_idx,bench_latency_cycles,25
+bikaner_idx,bench_loaded_latency_max_cycles,380
+bikaner_idx,bench_loaded_latency_median_cycles,255
+bikaner_idx,bench_loaded_latency_p99_cycles,376
+bikaner_idx,bench_lookups_per_kcycle,911.4
+bikaner_idx,bench_lookups_per_kcycle_rt150,708.5
+bikaner_idx,bench_restarts,310
+bikaner_idx,bench_seven_latency_cycles,36
+bikaner_idx,bench_seven_latency_max_cycles,36
+bikaner_idx,bench_steady_from_ns,15684
+bikaner_idx,bench_steady_to_ns,19194
+bikaner_idx,cell_area_um2,6200.64
+bikaner_idx,core_area_um2,108505
+bikaner_idx,die_area_um2,109973
+bikaner_idx,excepted_endpoints,5840
+bikaner_idx,exceptions,8
+bikaner_idx,hold_slack_ns,0.005362
+bikaner_idx,max_delays_ns,1.1
+bikaner_idx,period_ns,1
+bikaner_idx,power_mw,131.424
+bikaner_idx,setup_slack_ns,0.012888
+bikaner_idx,synth_cells,30358
+bikaner_idx,timed_endpoints,35703
+bikaner_idx,wire_length_um,581860
 idx_lane,bench_backpressure_in_flight,116
 idx_lane,bench_commit_held_seen,2755
 idx_lane,bench_cycles,19842
@@ -10,6 +47,7 @@ idx_lane,bench_fetch_ids_busy_mean,4.82
 idx_lane,bench_fetch_ids_busy_mean_rt150,5.14
 idx_lane,bench_flood_fetch_bursts,563
 idx_lane,bench_flood_lookups_per_kcycle,66.1
+idx_lane,bench_full_loop_commit_cycles,16
 idx_lane,bench_fullkey_visits_per_kvisit,17.58
 idx_lane,bench_in_flight_max,257
 idx_lane,bench_latency_cycles,25
@@ -18,6 +56,7 @@ idx_lane,bench_loaded_latency_median_cycles,255
 idx_lane,bench_loaded_latency_p99_cycles,376
 idx_lane,bench_lookups_per_kcycle,911.4
 idx_lane,bench_lookups_per_kcycle_rt150,708.5
+idx_lane,bench_protocol_restarts,50
 idx_lane,bench_restarts,310
 idx_lane,bench_seven_latency_cycles,36
 idx_lane,bench_seven_latency_max_cycles,36
