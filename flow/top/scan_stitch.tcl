@@ -1,5 +1,5 @@
-# Scan chains stitched by location: the top's segment of chains 0 to 7 ahead of
-# lane 0, and chain 8 through the clk_reg flops
+# Scan chains stitched by location: the top's segment of chains 0 to 7 after
+# lane 3, and chain 8 through the clk_reg flops
 source flow/top/open.tcl
 open_stage 8_global_place
 
@@ -79,9 +79,11 @@ proc thread {net flops chain listing} {
 
 set listing [open $build/scan_chains.txt w]
 
-# chains 0 to 7: the top's clk flops in strips from the west, each between its
-# scan_in pin and lane 0's scan input
-set lane0 [[block] findInst u_lane0]
+# chains 0 to 7: the top's clk flops in strips from the west, each between lane
+# 3's scan output and the chain's scan_out pin. With the segment after the lanes,
+# every lane's scan input keeps the driver that the RTL gives it, and only the
+# scan_out ports are rewired.
+set lane3 [[block] findInst u_lane3]
 set count [llength $core]
 set by_x [lsort -integer -index 1 $core]
 set first 0
@@ -90,19 +92,34 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set strip [lrange $by_x $first [expr {$last - 1}]]
     set first $last
 
-    # Placement may have buffered the input, so the segment starts on the net
-    # that now drives the lane's scan input.
-    set input [port "$scan_input\[$chain\]"]
-    set lane_input [$lane0 findITerm "$scan_input\[$chain\]"]
-    set net [$lane_input getNet]
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
-        error "u_lane0/$scan_input\[$chain\] shares its net [$net getName] with other loads"
+    # Placement may have buffered the output, so the segment goes between the
+    # lane's output pin and whatever that net now drives.
+    set lane_output [$lane3 findITerm "$scan_output\[$chain\]"]
+    set net [$lane_output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $lane_output} {
+            lappend loads $iterm
+        }
     }
-    lassign [pin_location $input] x y
-    set net [thread $net [order_from $x $y $strip] $chain $listing]
-    $lane_input disconnect
-    $lane_input connect $net
-    puts [format "chain %d: %d top flops, then u_lane0 to u_lane3" $chain [llength $strip]]
+    set ports [$net getBTerms]
+    if {[llength $loads] + [llength $ports] != 1} {
+        error "u_lane3/$scan_output\[$chain\] drives [llength $loads] pins and [llength $ports] ports, not one"
+    }
+    lassign [$lane_output getAvgXY] found x y
+    if {!$found} {
+        error "u_lane3/$scan_output\[$chain\] has no pin shape"
+    }
+    set tail [thread $net [order_from $x $y $strip] $chain $listing]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $tail
+    }
+    foreach bterm $ports {
+        $bterm disconnect
+        $bterm connect $tail
+    }
+    puts [format "chain %d: u_lane0 to u_lane3, then %d top flops" $chain [llength $strip]]
 }
 
 # chain 8: the clk_reg flops between scan_in[8] and scan_out[8]
