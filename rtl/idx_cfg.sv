@@ -106,8 +106,12 @@ module idx_cfg (
   assign cfg_awready = write_ready_q & rst_reg_n;
   assign cfg_wready = write_ready_q & rst_reg_n;
   assign cfg_bvalid = bvalid_q & rst_reg_n;
-  assign write_take = cfg_awvalid & cfg_wvalid & cfg_awready;
-  assign response_take = cfg_bvalid & cfg_bready;
+  // The port's readies and valids fall with the pin; the registers take the ungated
+  // handshakes, so the raw pin reaches no register. A transfer taken at the first edge after
+  // the pin falls is undone by the synchronized reset at the next edge, and a commit that it
+  // starts is not copied (reg_rst_core_n below).
+  assign write_take = cfg_awvalid & cfg_wvalid & write_ready_q;
+  assign response_take = bvalid_q & cfg_bready;
 
   assign write_addr = cfg_awaddr[15:2];
   assign write_mask = {{8{cfg_wstrb[3]}}, {8{cfg_wstrb[2]}}, {8{cfg_wstrb[1]}}, {8{cfg_wstrb[0]}}};
@@ -259,7 +263,9 @@ module idx_cfg (
   logic copy;
   logic copy_clk;
 
-  assign copy = commit_req & !commit_done & !nw_valid & !commit_hold[node_commit[9:8]];
+  // The copy waits for the register domain to be out of reset, so that a commit request
+  // taken at the first clk_reg edge after rst_reg_n falls never reaches a node.
+  assign copy = commit_req & !commit_done & !nw_valid & !commit_hold[node_commit[9:8]] & reg_rst_core_n;
 
   idx_clock_gate u_copy_gate (
     .clk       (clk),
@@ -332,9 +338,9 @@ module idx_cfg (
 
   assign cfg_arready = arready_q & rst_reg_n;
   assign cfg_rvalid = rvalid_q & rst_reg_n;
-  assign read_take = cfg_arvalid & cfg_arready;
+  assign read_take = cfg_arvalid & arready_q;
   assign read_addr = cfg_araddr[15:2];
-  assign rvalid_next = read_take | (rvalid_q & !(cfg_rvalid & cfg_rready));
+  assign rvalid_next = read_take | (rvalid_q & !cfg_rready);
 
   always_comb begin
     read_data = '0;

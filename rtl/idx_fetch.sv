@@ -155,7 +155,7 @@ module idx_fetch (
       ar_valid <= 1'b1;
       fetch_arid <= operand_id;
       fetch_arlen <= operand_length;
-    end else if (fetch_arvalid && fetch_arready) begin
+    end else if (ar_valid && fetch_arready) begin
       ar_valid <= 1'b0;
     end
   end
@@ -177,14 +177,16 @@ module idx_fetch (
     !(read_pending && direct_copy));
 
   // The request stays presented through a core reset; only a reset of both domains takes
-  // it back.
+  // it back. The AR register takes the ungated handshake, so the raw pins reach no
+  // register: a request taken at the first edge after the second pin falls is cleared with
+  // the ID table by the reset of both domains at the next edge.
   assign fetch_arvalid = ar_valid && (rst_pin_n || rst_reg_pin_n);
 
   always_ff @(posedge clk) begin
     if (!both_rst_n) begin
       ev_fetch <= 1'b0;
     end else begin
-      ev_fetch <= fetch_arvalid && fetch_arready;
+      ev_fetch <= ar_valid && fetch_arready;
     end
   end
 
@@ -195,15 +197,23 @@ module idx_fetch (
   logic          response_error;
   logic          response_last;
 
+  // The port's ready falls with the pin; the input register takes the ungated handshake,
+  // so the raw pin reaches no register. A beat taken at the first edge after the pin falls
+  // meets the synchronized reset in the next cycle and is passed over (response_taken):
+  // the memory presents it again after the release, and its ID stays busy (orphaned).
   assign fetch_rready = rst_pin_n && rst_n;
+
+  logic          response_taken;
 
   always_ff @(posedge clk) begin
     if (!both_rst_n) begin
       response_valid <= 1'b0;
     end else begin
-      response_valid <= fetch_rvalid && fetch_rready;
+      response_valid <= fetch_rvalid && rst_n;
     end
   end
+
+  assign response_taken = response_valid && rst_n;
 
   // Qualified by response_valid, so loaded every cycle
   always_ff @(posedge clk) begin
@@ -223,7 +233,7 @@ module idx_fetch (
   logic [7:0]    done_next;
   logic [7:0]    orphan_next;
 
-  assign orphan_beat = response_valid && id_orphan[response_id];
+  assign orphan_beat = response_taken && id_orphan[response_id];
 
   always_comb begin
     busy_next = id_busy;
@@ -234,7 +244,7 @@ module idx_fetch (
       done_next[operand_id] = 1'b0;
       orphan_next[operand_id] = 1'b0;
     end
-    if (response_valid && response_last) begin
+    if (response_taken && response_last) begin
       if (id_orphan[response_id]) begin
         busy_next[response_id] = 1'b0;
         orphan_next[response_id] = 1'b0;
@@ -279,7 +289,7 @@ module idx_fetch (
   end
 
   // Beats to resolve
-  assign beat_valid = response_valid && !id_orphan[response_id] && rst_n;
+  assign beat_valid = response_taken && !id_orphan[response_id];
   assign beat_id = response_id;
   assign beat_data = response_data;
   assign beat_error = response_error;

@@ -58,9 +58,12 @@ module idx_query_in (
   logic         reserve_left;
   logic         reserve_left_next;
 
-  // port handshake
+  // Port handshake. The port's ready falls with the pin; the skid registers take the
+  // ungated handshake, so the raw pin reaches no register. A query taken at the first edge
+  // after the pin falls is dropped by the synchronized reset at the next edge, before it
+  // leaves the skid registers.
   assign query_ready = ready_q & rst_n;
-  assign take = query_valid & query_ready;
+  assign take = query_valid & ready_q;
 
   // lane hash
   assign lane[0] = ^(input_key & {64{2'b01}});

@@ -334,9 +334,12 @@ module idx_reorder (
   logic        handshake;
   logic        out_load;
 
+  // The port's valid falls with the pin; the buffer takes the ungated handshake, so the
+  // raw pin reaches no register. A result taken at the first edge after the pin falls was
+  // in flight when the reset came, and the reset drops it; its lookup event is masked below.
   assign result_valid = out_valid & rst_n;
   assign result_data = out_data;
-  assign handshake = result_valid & result_ready;
+  assign handshake = out_valid & result_ready;
   assign out_load = !out_valid | handshake;
   assign push_ok = !skid_valid;
 
@@ -366,6 +369,7 @@ module idx_reorder (
   // Releases and events
 
   logic [2:0] taken;
+  logic       lookup_done;
 
   always_comb begin
     taken = '0;
@@ -377,14 +381,18 @@ module idx_reorder (
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       seq_release <= 1'b0;
-      ev_lookup <= 1'b0;
+      lookup_done <= 1'b0;
       reserve_release <= '0;
     end else begin
       seq_release <= handshake;
-      ev_lookup <= handshake;
+      lookup_done <= handshake;
       reserve_release <= taken[1:0];
     end
   end
+
+  // A result counts only if the core reset had not begun when it left: one taken at the
+  // first edge after the pin fell meets the synchronized reset in the next cycle.
+  assign ev_lookup = lookup_done & core_rst_n;
 
   // Commit hold. A restarted query of lane L is counted from its restart until its result
   // leaves a queue head, into the buffer or to the east port. The leaving results are

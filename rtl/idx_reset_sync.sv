@@ -23,7 +23,14 @@ module idx_reset_sync (
     retimed_n <= meta_n[1];
   end
 
-  // In scan test the reset follows the pin
-  assign rst_sync_n = test_mode ? rst_pin_n : retimed_n;
+  // In scan test the reset follows the pin. The bypass is built from two kept terms so
+  // that, with test_mode at 0, the pin's term is the constant 1 and the pin reaches no
+  // user of the reset: a multiplexer alone was mapped with a redundant third term that
+  // passes the pin in functional mode.
+  (* keep *) logic retimed_term_n;
+  (* keep *) logic pin_term_n;
+  assign retimed_term_n = retimed_n | test_mode;
+  assign pin_term_n = rst_pin_n | !test_mode;
+  assign rst_sync_n = retimed_term_n & pin_term_n;
 
 endmodule
