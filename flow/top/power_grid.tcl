@@ -29,7 +29,8 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # lanes: the core's M7 straps cross them and land on their M6 supply pins
-define_pdn_grid -name lanes -macro -cells $lane_master -grid_over_boundary
+define_pdn_grid -name lanes -macro -cells $lane_master -grid_over_boundary \
+    -halo [lrepeat 4 $lane_grid_halo]
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 # SRAMs: the core's M5 straps run over them and take their M4 rails

@@ -104,6 +104,13 @@ set fetch_pitch 0.192
 # cross the lanes and drop onto their M6 supply pins. M8 and M9 form the mesh
 # under the bumps, at a pitch that divides the 40 um bump pitch.
 set rail_width 0.018
+# The core's straps stop lane_grid_halo um short of each lane's edges. Without
+# it the lowest M6 strap of the north strip ran 0.24 um above the north lanes'
+# M5 pin row and the M5 straps came down to it, so a pin under an M5 strap had to
+# leave on M4 or M6 at once: at one pin pair of u_lane0 the router ended with 4
+# violations there in every layout (on M4, and on M6 with M4 kept out). The rows
+# stop 1.08 um from the lanes, which bounds the halo.
+set lane_grid_halo 1.0
 set strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.08}
 set strap_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 1.08}
 set strap_m7 {width 0.544 spacing 3.456 pitch 8.0 offset 2.0}
