@@ -15,6 +15,22 @@ set_wire_rc -clock -layer $clock_wire_layer
 set held [get_ports [list $scan_enable test_mode]]
 unset_case_analysis $held
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+# Setup repair removes buffers that it finds of no use, and took the port buffer
+# of one configuration input in each of two layouts (cfg_wstrb[3], then
+# cfg_araddr[2]). The port buffers are kept as they are from here on.
+set port_buffers {}
+foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $port_buffer} {
+            lappend port_buffers [$inst getName]
+        }
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "[llength $port_buffers] port buffers kept"
 estimate_parasitics -placement
 set_dont_use $placement_dont_use
 repair_design
