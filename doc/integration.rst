@@ -137,8 +137,8 @@ Port                 Dir  Use
 ``scan_out[8:0]``    out  chain outputs
 ===================  ===  =====================================================================
 
-Scan is full. Chain k (0 to 7) runs through the top's own flops and then chain k of lanes 0, 1,
-2 and 3 in turn. Chain 8 holds the register domain. The core chains are
+Scan is full. Chain k (0 to 7) runs through chain k of lanes 0, 1, 2 and 3 in turn and then
+through the top's own flops. Chain 8 holds the register domain. The core chains are
 planned at about 2,900 flops each and chain 8 at about 1,000, and both clocks shift at 100 MHz.
 The reset synchronizer flops are not on any chain. ``test_mode`` and ``scan_en`` must be held low
 in functional operation.

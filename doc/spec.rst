@@ -323,8 +323,14 @@ asynchronous clear followed by a retiming flop without reset. Assertion and rele
 both reach the functional flops on a clock edge, and every flop that sees the reset sees it in
 the same cycle. This matters for the node SRAMs, which keep their contents through a core reset.
 If the write enable and address flops took an asynchronous assertion in different cycles, a
-stray write could land in a retained node. Only the boundary handshake gating uses the raw pins.
-In test mode the synchronizer output follows its pin.
+stray write could land in a retained node. Only the boundary handshake gating uses the raw pins,
+and it drives the ports alone. The units take the ungated handshake, so the pin never reaches a
+register input, where its asynchronous fall could leave a flop metastable. A transfer that a unit
+takes at the first edge after the pin falls is dropped by the synchronized reset at the next
+edge. The fetch unit passes over a beat taken then (the memory presents it again after the
+release, and its ID stays busy), the lookup event of a result taken then is masked, and a node
+commit is copied only while the register reset's core copy is released. In test mode the
+synchronizer output follows its pin.
 
 =====================  ===========  ==========================================================
 Synchronized reset     Domain       Resets
@@ -345,8 +351,8 @@ Scan is full. ASAP7 scan flops have no asynchronous reset, which is why every fu
 uses a synchronous reset and only the synchronizer flops keep asynchronous ones. The synchronizer
 flops are not scanned. Clock gates sit only on a few wide registers that load rarely, through
 ``idx_clock_gate``, with ``scan_en`` on the test enable. A lane has eight chains on ``clk``. At
-the top, chain k (0 to 7) runs through the top's own segment and chain k of each lane in turn,
-and chain 8 holds the ``clk_reg`` flops. At about 5,000 scan flops a lane, a core chain holds
+the top, chain k (0 to 7) runs through chain k of lanes 0 to 3 in turn and then through the top's
+own segment, so that each lane's scan input comes straight from the RTL's source. Chain 8 holds the ``clk_reg`` flops. At about 5,000 scan flops a lane, a core chain holds
 about 2,900 flops (planned), which shifts in about 29 us at 100 MHz.
 
 Memories
