@@ -214,7 +214,7 @@ if {$items eq "crossing"} {
         read_spef $spef
         set wires "parasitics from [file tail $spef]"
     } elseif {$routed} {
-        extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+        extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
         set wires "extracted parasitics"
     } elseif {$guided} {
         source $kit/setRC.tcl

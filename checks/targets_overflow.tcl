@@ -14,6 +14,7 @@
 
 set database $::env(OVERFLOW_DB)
 set stage [file rootname [file tail $database]]
+set build [file dirname $database]
 source flow/top/settings.tcl
 if {[info exists ::env(FLOW_SETTINGS_OVERRIDE)]} {
     source $::env(FLOW_SETTINGS_OVERRIDE)
