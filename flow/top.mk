@@ -109,36 +109,50 @@ top-global-route: top-repair
 	    $(TOP)/reports/13_global_route.regions.txt $(TOP)/reports/13_global_route.groups.txt \
 	    $(TOP)/reports/13_global_route.gate.txt
 
-# Detailed routing, fill and the final figures
-.PHONY: top-detail-route top-fill top-final top-gds
+# Detailed routing, the routed ECO, fill and the final figures
+.PHONY: top-detail-route top-eco top-fill top-final top-gds
 top-detail-route: top-global-route
 	$(call top_route_stage,14_detail_route,$(TOP)/13_global_route.stamp,detail_route)
 	@cat $(TOP)/reports/14_detail_route.groups.txt
-top-fill: top-detail-route
-	$(call top_route_stage,15_fill,$(TOP)/14_detail_route.stamp,fill)
+
+# The routed ECO repairs hold with one corner loaded a session, SS and then FF.
+#   $(call eco_stage,STAGE,CORNER,FROM STAGE)
+define eco_stage
+	$(call stage,$(TOP)/$(1),$(TOP)/$(3).stamp $(TOP_COMMON) $(TOP_CORNERS) flow/top/eco.tcl,\
+	    $(TOP_ENV) $(TOP_ROUTE_ENV) ECO_CORNER=$(2) ECO_FROM=$(3) ECO_TO=$(1) $(PNR) flow/top/eco.tcl \
+	        > $(TOP)/$(1).log 2>&1 || { tail -30 $(TOP)/$(1).log; exit 1; })
+	@grep -h '^eco ' $(TOP)/$(1).log
+	@cat $(TOP)/reports/$(1).before.slack.txt $(TOP)/reports/$(1).slack.txt | grep -E '^[A-Z]+ (setup|hold) worst'
+endef
+
+top-eco: top-detail-route
+	$(call eco_stage,15_eco_ss,SS,14_detail_route)
+	$(call eco_stage,16_eco_ff,FF,15_eco_ss)
+top-fill: top-eco
+	$(call top_route_stage,17_fill,$(TOP)/16_eco_ff.stamp,fill)
 top-final: top-fill
-	$(call top_route_stage,16_final,$(TOP)/15_fill.stamp,final)
-	@cp $(TOP)/16_final.def $(TOP)/final.def
-	@cat $(TOP)/reports/16_final.summary.txt $(TOP)/reports/16_final.groups.txt \
-	    $(TOP)/reports/16_final.clocks.txt $(TOP)/reports/16_final.hold_buffers.txt
+	$(call top_route_stage,18_final,$(TOP)/17_fill.stamp,final)
+	@cp $(TOP)/18_final.def $(TOP)/final.def
+	@cat $(TOP)/reports/18_final.summary.txt $(TOP)/reports/18_final.groups.txt \
+	    $(TOP)/reports/18_final.clocks.txt $(TOP)/reports/18_final.hold_buffers.txt
 
 # GDS: the final DEF over the lane's GDS and the kit's cell layouts. The kit
 # ships no layout of the SRAMs, which stay black boxes.
 TOP_LEFS = $(KIT_LEFS) $(foreach master,fakeram7_64x256 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(master).lef) \
     $(LANE_VIEWS)/idx_lane.lef
 top-gds: top-final
-	$(call stage,$(TOP)/17_gds,$(TOP)/16_final.stamp flow/top/gds.py build/idx_lane/final.gds,\
-	    klayout -zz -r flow/top/gds.py -rd def_file=$(TOP)/16_final.def -rd out=$(TOP)/17_gds.gds \
+	$(call stage,$(TOP)/19_gds,$(TOP)/18_final.stamp flow/top/gds.py build/idx_lane/final.gds,\
+	    klayout -zz -r flow/top/gds.py -rd def_file=$(TOP)/18_final.def -rd out=$(TOP)/19_gds.gds \
 	        -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" -rd blocks=build/idx_lane/final.gds \
 	        -rd layouts="$(KIT_LAYOUTS)" -rd black_boxes="fakeram_256x128 fakeram7_64x256 fakeregfile_128x64" \
-	        > $(TOP)/17_gds.log 2>&1 || { tail -5 $(TOP)/17_gds.log; exit 1; })
-	@cp $(TOP)/17_gds.gds $(TOP)/final.gds
-	@tail -1 $(TOP)/17_gds.log
+	        > $(TOP)/19_gds.log 2>&1 || { tail -5 $(TOP)/19_gds.log; exit 1; })
+	@cp $(TOP)/19_gds.gds $(TOP)/final.gds
+	@tail -1 $(TOP)/19_gds.log
 
 # Pictures: the global route's placement with its congestion map, and the final layout
 .PHONY: top-route-image
 top-route-image: top-final
-	@for stage in 13_global_route:1 16_final:0; do \
+	@for stage in 13_global_route:1 18_final:0; do \
 	    $(TOP_ENV) QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$${stage%:*} IMAGE_CONGESTION=$${stage#*:} \
 	        openroad -threads $(THREADS) -no_splash -exit flow/top/image.tcl > $(TOP)/image.log 2>&1 \
 	        || { tail -5 $(TOP)/image.log; exit 1; }; \

@@ -1,14 +1,14 @@
 # Final database, DEF and netlist, then the routed top's figures
 source flow/top/corners.tcl
-open_top_stage 15_fill
+open_top_stage 17_fill
 file mkdir $build/reports
 
 # Written before extraction, which drops the router's patches from the database.
-save_stage 16_final
-write_verilog -remove_cells {TAPCELL* FILLER*} $build/16_final.v
+save_stage 18_final
+write_verilog -remove_cells {TAPCELL* FILLER*} $build/18_final.v
 
 # router violations on the finished layout
-detailed_route -check_only -output_drc $build/reports/16_final.drc.rpt
+detailed_route -check_only -output_drc $build/reports/18_final.drc.rpt
 
 # utilization: standard cells with the trees, repair buffers and taps, and the
 # SRAMs and lanes, over the core
@@ -39,11 +39,11 @@ foreach net [[block] getNets] {
 }
 
 extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
-report_corners 16_final
-report_groups 16_final
-report_clock_balance 16_final
-report_hold_buffers 16_final
-set summary [open $build/reports/16_final.summary.txt w]
+report_corners 18_final
+report_groups 18_final
+report_clock_balance 18_final
+report_hold_buffers 18_final
+set summary [open $build/reports/18_final.summary.txt w]
 puts $summary [format "utilization %.1f%% (cells %.0f um2 in %d instances, macros %.0f um2, core %.0f um2)" \
     [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $cells $macro_area $core_area]
 puts $summary [format "wire length %.0f um" [microns $length]]

@@ -235,6 +235,11 @@ set route_gate_wns -90
 # violations at a north pin of u_lane0, none near those edges.
 set route_gate_short_edges 3
 
+# routed ECO
+# Hold is checked again on the routed database with one corner loaded, so that
+# clk_reg takes its own corner's latency, and repaired below this margin.
+set eco_hold_margin 5
+
 # fill
 # Plain fillers only: they carry no metal but the rails, so they cannot break
 # spacing to the routed wires.

@@ -1,0 +1,92 @@
+# Routed ECO: hold repair with one corner loaded, then the changed nets routed again
+source flow/top/corners.tcl
+set corner $::env(ECO_CORNER)
+set from_stage $::env(ECO_FROM)
+set to_stage $::env(ECO_TO)
+
+# With both corners in one session, clk_reg (generated from clk) can take the
+# other corner's latency, which hides hold misses between the two clocks. Each
+# corner is checked, and repaired where it falls short, in a session of its own.
+set repair_corners [list $corner]
+read_top_corners $repair_corners
+read_db $build/$from_stage.odb
+apply_hooks
+set ::clock_tree_built 1
+read_constraints $mode_sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+dict for {layers adjustment} $routing_adjustment {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+file mkdir $build/reports
+
+extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+report_corners $to_stage.before
+
+# repair
+# The repair pads every endpoint that meets hold narrowly, whether or not one
+# fails: at FF that was 714 buffers, which cost an SS setup path 18 ps. It runs
+# only where this corner shows hold under the margin.
+sta::with_output_to_variable text {report_worst_slack -min -digits 3}
+if {![regexp {worst slack min (-?[0-9.]+)} $text -> worst]} {
+    error "no worst hold slack in '$text'"
+}
+if {$worst >= $eco_hold_margin} {
+    puts "eco $corner: worst hold $worst ps, nothing under the $eco_hold_margin ps margin, database unchanged"
+    save_stage $to_stage
+    extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+    report_corners $to_stage
+    report_groups $to_stage
+    exit
+}
+
+# Only the new buffers may move: every placed cell is locked around the
+# legalisation, so that no routed cell shifts under its wires.
+set before {}
+foreach inst [[block] getInsts] {
+    dict set before [$inst getName] 1
+}
+global_route -start_incremental
+set locked {}
+foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# The nets of each new cell lose their wires and are routed again.
+set added 0
+set rerouted {}
+foreach inst [[block] getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    incr added
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set rerouted [$net getName] $net
+    }
+}
+dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+puts "eco $corner: worst hold $worst ps, $added cells added, [dict size $rerouted] nets routed again"
+
+detailed_route -output_drc $build/reports/$to_stage.drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_routing_layer
+check_antennas -report_file $build/reports/$to_stage.antenna.txt
+
+# Saved before extraction, which drops the router's patches from the database.
+save_stage $to_stage
+
+extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+report_corners $to_stage
+report_groups $to_stage
