@@ -74,15 +74,12 @@ set_output_delay {*}$register -max 900 [get_ports {scan_out[8]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[8]}]
 
 # resets
-# Plain -clock input delays on the raw resets. Once the tree is built the
-# mean-arrival reference pin adds the clock's insertion (about 450 ps at SS) to
-# the arrival, which -ignore_clock_latency below does not take off again.
-set_input_delay -clock clk 0 [get_ports rst_n]
-set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
-# The raw reset pins assert asynchronously. They reach only the clears of their
-# synchronizers and the gates on the boundary handshakes, so they get a bound of
-# 1100 ps from the pin. The bound takes in an output's external delay, which
-# leaves the configuration port's handshakes 200 ps on chip.
-set_max_delay 1100 -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
-# An asynchronous assertion has no hold or removal relation to either clock.
-set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
+# In test mode every synchronized reset follows its pin, so each pin reaches the
+# reset of every functional flop of its domain through the reset tree, a path of
+# over 1 ns. The pins are timed like the other inputs of their domains, at the
+# shift period, with none of the functional mode's bound on the asynchronous
+# assertion.
+set_input_delay {*}$core -max 400 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$register -max 900 [get_ports rst_reg_n]
+set_input_delay {*}$register -min 0 [get_ports rst_reg_n]
