@@ -27,7 +27,7 @@ Figure                            top-r1          top-r2
 ================================  ==============  ==============
 RTL commit                        d006420         8a471de
 east column (um)                  59.02           73.49
-global route, edges short        2               3
+global route, edges short         2               3
 router violations                 1,005           4
 clk setup WNS SS, routed (ps)     -7.3            +1.9
 hold WNS FF, routed (ps)          +10.9           +11.9

@@ -48,7 +48,7 @@ overflow after repair           4,947       1,700       84          394
   north and south strips        12          21          3           0
 edges short of real tracks      -           -           0           2
 clk setup, SS (ps)              -839.8      +3.2        -34.5       -84.0
-hold, SS / FF (ps)              -452 / -419 34.2 / 15.0 35.7 / 15.0 37.8 / 12.7
+hold, SS / FF (ps)              -452/-419   34.2/15.0   35.7/15.0   37.8/12.7
 ==============================  ==========  ==========  ==========  ==========
 
 ``top-g12`` put the lanes and SRAMs on the routing tracks (next section), which
