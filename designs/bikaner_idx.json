@@ -74,7 +74,8 @@
    "backpressure": "+test=backpressure",
    "slow_fetch": "+test=slow_fetch",
    "seven": "+test=seven",
-   "protocol": "+test=protocol"
+   "protocol": "+test=protocol",
+   "test_mode": "+test=test_mode"
   }
  },
  "spec": "doc/spec.rst",

@@ -1047,6 +1047,14 @@ def main():
                   "same full-key share."]
     cases.append(slow)
 
+    test_keys, _, _ = tuned_workload_keys(WORKLOAD_SEED + 6, work, engine, 600)
+    test_mode = Case("test_mode", WORKLOAD_SEED + 6,
+                     "Workload traffic with test_mode high, where every synchronized reset follows its pin.",
+                     work.trees, registers, tagged(test_keys, 0xF000))
+    test_mode.notes = ["Trees and registers are those of the workload run, with a fresh query stream at the",
+                       "same full-key share."]
+    cases.append(test_mode)
+
     # flood
     trees, prefixes = flood_trees(FLOOD_SEED)
     flood_registers = [LaneRegisters(0x200_0000_0000 + lane * 0x100_0000, 8 + lane, 0x900_0000_0000

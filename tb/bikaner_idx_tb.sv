@@ -188,6 +188,7 @@ module bikaner_idx_tb;
   cfg_monitor cfg_check (
     .clk_reg    (clk_reg),
     .rst_reg_n  (rst_reg_n),
+    .test_mode  (test_mode),
     .checks_on  (checks_on),
     .awvalid    (cfg_awvalid),
     .awready    (cfg_awready),
@@ -339,6 +340,7 @@ module bikaner_idx_tb;
 
   logic [2:0] core_sync = 3'b000;
   int core_edges_since_release = 0;
+  int release_edges;
   int core_reset_count = 0;
   int reg_reset_count = 0;
 
@@ -365,17 +367,22 @@ module bikaner_idx_tb;
       core_edges_since_release <= core_edges_since_release + 1;
   end
 
-  assign core_in_reset = !rst_n || !core_sync[2];
+  // In test mode the synchronized resets follow their pins, so the domains come out of reset
+  // at the first edge after a pin rises instead of the third.
+  assign release_edges = test_mode ? 1 : 3;
+  assign core_in_reset = !rst_n || (!test_mode && !core_sync[2]);
 
   longint core_release_cycle = -1;
 
   always @(negedge core_in_reset)
     core_release_cycle = cycle;
 
-  // boundary handshakes follow the core reset pin and stay low until the release
+  // Boundary handshakes follow the core reset pin and stay low until the release. In test mode
+  // fetch_rready may rise with the pin itself, so there it is checked only while the pin is low.
   always @(posedge clk) begin
-    if (!rst_n || core_edges_since_release < 3) begin
-      if (query_ready !== 1'b0 || result_valid !== 1'b0 || fetch_rready !== 1'b0)
+    if (!rst_n || core_edges_since_release < release_edges) begin
+      if (query_ready !== 1'b0 || result_valid !== 1'b0 ||
+          ((!rst_n || !test_mode) && fetch_rready !== 1'b0))
         fail($sformatf("query_ready %b, result_valid %b, fetch_rready %b during the core reset",
                        query_ready, result_valid, fetch_rready));
     end else if (checks_on && $isunknown({query_ready, result_valid})) begin
@@ -457,7 +464,14 @@ module bikaner_idx_tb;
     end
   endtask
 
+  longint reg_fall_cycle = -1;
+  longint reg_rise_cycle = -1;
+
+  always @(posedge rst_reg_n)
+    reg_rise_cycle = cycle;
+
   always @(negedge rst_reg_n) begin
+    reg_fall_cycle = cycle;
     reg_reset_count++;
     cfg_awvalid = 1'b0;
     cfg_wvalid = 1'b0;
@@ -834,7 +848,7 @@ module bikaner_idx_tb;
     longint accepted;
     int latency;
 
-    if (result_held && rst_n && core_edges_since_release >= 3 &&
+    if (result_held && rst_n && core_edges_since_release >= release_edges &&
         (result_valid !== 1'b1 || result_data !== held_result))
       fail("result withdrawn or changed before result_ready");
     if (checks_on && rst_n && result_valid === 1'b1 && $isunknown(result_data))
@@ -2258,6 +2272,120 @@ module bikaner_idx_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------
+  // Test mode
+  // ---------------------------------------------------------------------------------------
+
+  // clk edges after the rise of rst_n until query_ready and fetch_rready are both high
+  task automatic core_opening(output int edges);
+    edges = 0;
+    while (edges < 8) begin
+      @(posedge clk);
+      settle();
+      edges++;
+      if (query_ready === 1'b1 && fetch_rready === 1'b1)
+        break;
+    end
+  endtask
+
+  // clk_reg edges after the rise of rst_reg_n until cfg_arready is high
+  task automatic register_opening(output int edges);
+    edges = 0;
+    while (edges < 8) begin
+      @(posedge clk_reg);
+      settle();
+      edges++;
+      if (cfg_arready === 1'b1)
+        break;
+    end
+  endtask
+
+  task automatic run_test_mode();
+    int edges;
+    int after_fall;
+    int after_rise;
+    int first_edges;
+    int results_before;
+    int bursts_before;
+    int orphans_before;
+    logic [31:0] data;
+
+    // lookups from power-up
+    run_all_queries(50000);
+    read_expect(LOOKUP_COUNT, 32'(results_total), "LOOKUP_COUNT after the first pass");
+    read_expect(FETCH_COUNT, 32'(memory_bursts), "FETCH_COUNT after the first pass");
+
+    // Core reset with queries in flight. Queries that need a fetch are left out from here on,
+    // because the register resets below clear the full-key bases.
+    inject_nofetch_only = 1'b1;
+    start_traffic(1'b1);
+    repeat (300) @(posedge clk);
+    $display("test mode: core reset at cycle %0d with %0d queries in flight", cycle,
+             board_query.size());
+    core_reset(6);
+    core_opening(edges);
+    $display("test mode: core side open %0d edges after rst_n rose", edges);
+    if (edges > 2)
+      fail($sformatf("core side not open until %0d clk edges after rst_n rose in test mode", edges));
+    results_before = results_total;
+    repeat (300) @(posedge clk);
+    if (results_total == results_before)
+      fail("no result in 300 cycles after the core reset");
+
+    // Register reset with results leaving every cycle. Every result delivered from the first
+    // edge after the rise must be counted, and none delivered before the fall.
+    repeat (300) @(posedge clk);
+    reg_reset(6);
+    repeat (300) @(posedge clk);
+    stop_traffic(50000);
+    after_fall = 0;
+    after_rise = 0;
+    first_edges = 0;
+    foreach (result_cycles[i]) begin
+      if (result_cycles[i] > reg_fall_cycle)
+        after_fall++;
+      if (result_cycles[i] > reg_rise_cycle)
+        after_rise++;
+      if (result_cycles[i] > reg_rise_cycle && result_cycles[i] <= reg_rise_cycle + 2)
+        first_edges++;
+    end
+    read_value(LOOKUP_COUNT, data);
+    $display("test mode: LOOKUP_COUNT %0d after the register reset, %0d results since rst_reg_n rose, %0d since it fell",
+             data, after_rise, after_fall);
+    if (data < 32'(after_rise) || data > 32'(after_fall))
+      fail($sformatf("LOOKUP_COUNT %0d after a register reset in test mode, expected %0d to %0d",
+                     data, after_rise, after_fall));
+    if (first_edges == 0)
+      fail("no result in the two cycles after rst_reg_n rose, so the counter's release went unseen");
+    load_registers();
+
+    // register reset on an idle engine, then a pass counted from zero
+    reg_reset(4);
+    register_opening(edges);
+    $display("test mode: register side open %0d edges after rst_reg_n rose", edges);
+    if (edges > 2)
+      fail($sformatf("cfg_arready not high until %0d clk_reg edges after rst_reg_n rose in test mode",
+                     edges));
+    read_expect(LOOKUP_COUNT, 32'd0, "LOOKUP_COUNT after a register reset");
+    read_expect(FETCH_COUNT, 32'd0, "FETCH_COUNT after a register reset");
+    read_expect(FETCH_ERROR_COUNT, 32'd0, "FETCH_ERROR_COUNT after a register reset");
+    read_expect(DROPPED_COUNT, 32'd0, "DROPPED_COUNT after a register reset");
+    read_expect(RESTART_COUNT, 32'd0, "RESTART_COUNT after a register reset");
+    load_registers();
+    results_before = results_total;
+    bursts_before = memory_bursts;
+    orphans_before = memory_orphan_done;
+    inject_nofetch_only = 1'b0;
+    run_all_queries(50000);
+
+    check_counters = 1'b0;
+    final_checks();
+    read_expect(LOOKUP_COUNT, 32'(results_total - results_before), "LOOKUP_COUNT after the last pass");
+    read_expect(FETCH_COUNT, 32'(memory_bursts - bursts_before), "FETCH_COUNT after the last pass");
+    read_expect(FETCH_ERROR_COUNT, 32'd0, "FETCH_ERROR_COUNT after the last pass");
+    read_expect(DROPPED_COUNT, 32'(memory_orphan_done - orphans_before), "DROPPED_COUNT after the last pass");
+  endtask
+
+  // ---------------------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------------------
 
@@ -2267,6 +2395,7 @@ module bikaner_idx_tb;
       error_results[l] = 0;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    test_mode = test == "test_mode";
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     load_case();
@@ -2287,6 +2416,7 @@ module bikaner_idx_tb;
       "slow_fetch": run_slow_fetch();
       "seven": run_seven();
       "protocol": run_protocol();
+      "test_mode": run_test_mode();
       default: begin
         $display("BENCH FAIL unknown run %s", test);
         $finish;

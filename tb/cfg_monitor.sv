@@ -4,6 +4,7 @@
 module cfg_monitor (
   input  logic        clk_reg,
   input  logic        rst_reg_n,
+  input  logic        test_mode,
   input  logic        checks_on,
 
   input  logic        awvalid,
@@ -65,12 +66,13 @@ module cfg_monitor (
     bit w_taken;
     bit ar_taken;
 
-    // held low until the synchronized release, three edges after the pin rises
+    // held low until the synchronized release, three edges after the pin rises or, in test
+    // mode, the first
     if (!rst_reg_n)
       edges_since_release = 0;
     else if (edges_since_release < 100)
       edges_since_release++;
-    if (!rst_reg_n || edges_since_release <= 3) begin
+    if (!rst_reg_n || edges_since_release <= (test_mode ? 1 : 3)) begin
       if ({awready, wready, arready, bvalid, rvalid} !== 5'b0)
         violation($sformatf("handshake outputs %b high during the register reset",
                             {awready, wready, arready, bvalid, rvalid}));
