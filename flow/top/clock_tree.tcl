@@ -16,17 +16,19 @@ set held [get_ports [list $scan_enable test_mode]]
 unset_case_analysis $held
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 # Setup repair removes buffers that it finds of no use, and took the port buffer
-# of one configuration input in each of two layouts (cfg_wstrb[3], then
-# cfg_araddr[2]). The port buffers are kept as they are from here on.
+# of one configuration input in each of three layouts (cfg_wstrb[3],
+# cfg_araddr[2], cfg_wstrb[0]). The buffer or inverter alone on each port's net,
+# the one that buffer_ports inserts or one that placement's repair left there
+# (where buffer_ports adds none), is kept as it is from here on.
 set port_buffers {}
 foreach bterm [[block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] eq $port_buffer} {
-            lappend port_buffers [$inst getName]
-        }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend port_buffers [$inst getName]
     }
 }
 set_dont_touch [get_cells $port_buffers]
