@@ -23,16 +23,13 @@ file mkdir $build/reports
 extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
 report_corners $to_stage.before
 
-# repair
-# The repair pads every endpoint that meets hold narrowly, whether or not one
-# fails: at FF that was 714 buffers, which cost an SS setup path 18 ps. It runs
-# only where this corner shows hold under the margin.
+# repair, only where this corner misses hold
 sta::with_output_to_variable text {report_worst_slack -min -digits 3}
 if {![regexp {worst slack min (-?[0-9.]+)} $text -> worst]} {
     error "no worst hold slack in '$text'"
 }
-if {$worst >= $eco_hold_margin} {
-    puts "eco $corner: worst hold $worst ps, nothing under the $eco_hold_margin ps margin, database unchanged"
+if {$worst >= 0} {
+    puts "eco $corner: worst hold $worst ps, no miss, database unchanged"
     save_stage $to_stage
     extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
     report_corners $to_stage

@@ -237,8 +237,11 @@ set route_gate_short_edges 3
 
 # routed ECO
 # Hold is checked again on the routed database with one corner loaded, so that
-# clk_reg takes its own corner's latency, and repaired below this margin.
-set eco_hold_margin 5
+# clk_reg takes its own corner's latency, and only a miss is repaired. The
+# repair pads every endpoint that meets hold narrowly unless its margin is below
+# zero: at FF with a 5 ps margin it added 266 buffers for a worst hold of +2.8 ps
+# and cost 8 SS setup paths up to 74 ps, which that session could not see.
+set eco_hold_margin -0.001
 
 # fill
 # Plain fillers only: they carry no metal but the rails, so they cannot break
