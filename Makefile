@@ -219,6 +219,7 @@ ci:
 .PHONY: pictures
 pictures:
 	convert $(TOP)/reports/10_detail_place.png -resize 640x doc/images/bikaner_idx_placed.png
+	convert $(TOP)/reports/18_final.png -resize 640x doc/images/bikaner_idx_routed.png
 	convert $(LANE)/reports/15_final.png -resize 640x doc/images/idx_lane_routed.png
 
 # protocol models, outside CI
@@ -232,7 +233,7 @@ model:
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory lane-gds lane-abstract lane-equiv-routed || failed="$$failed lane-layout"; \
-	$(MAKE) --no-print-directory top-gds top-image || failed="$$failed top-layout"; \
+	$(MAKE) --no-print-directory top-gds top-image top-route-image || failed="$$failed top-layout"; \
 	for level in idx_lane bikaner_idx; do \
 	    signoff run signoff/$$level.toml -j $(THREADS) > build/signoff.$$level.log 2>&1; \
 	    tail -1 build/signoff.$$level.log; \

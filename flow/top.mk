@@ -149,10 +149,12 @@ top-gds: top-final
 	@cp $(TOP)/19_gds.gds $(TOP)/final.gds
 	@tail -1 $(TOP)/19_gds.log
 
-# Pictures: the global route's placement with its congestion map, and the final layout
+# Picture of the final layout. The picture program's congestion heat map stays
+# empty for the top's global route (GUI-0072), so congestion is read from the
+# router's region report (reports/13_global_route.regions.txt) instead.
 .PHONY: top-route-image
 top-route-image: top-final
-	@for stage in 13_global_route:1 18_final:0; do \
+	@for stage in 18_final:0; do \
 	    $(TOP_ENV) QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$${stage%:*} IMAGE_CONGESTION=$${stage#*:} \
 	        openroad -threads $(THREADS) -no_splash -exit flow/top/image.tcl > $(TOP)/image.log 2>&1 \
 	        || { tail -5 $(TOP)/image.log; exit 1; }; \
