@@ -35,6 +35,13 @@ Records
 * ``lane-r6.rst``: the first routed lane, its SRAM pins and clocks
 * ``lane-r7.rst``: the routed lane with a repaired scan enable tree, and its sign-off
 * ``lane-r8.rst``: the routed lane on eight result credits, with more hold margin
+* ``lane-r10.rst``: the lane that signs off, and its whole sign-off runs
 * ``top-r1.rst``: first top synthesis, and the bound on the reset pins
+* ``top_floorplan.rst``, ``top_placement.rst``, ``top_channels.rst``, ``top_global_route.rst``,
+  ``top_detail_route.rst``: the top's floorplan, placement, channels and routes as they were settled
+* ``top-fetch-path.rst``: the fetch path and the sustained rate
+* ``top-r2.rst``: the top routed to GDS, and its first whole sign-off run
+* ``top-r3.rst``: the reset crossing fix and the other fixes of that run, and the second whole run
+* ``verification.rst``: coverage, mutants and the bench runs added for them
 * ``floorplan_check.rst``: the floorplan check seen to fail on mis-set settings and a damaged layout
 * ``global_place_gate.rst``: the global placement stage seen to fail on each of its faults

@@ -18,3 +18,4 @@ top-r1,bikaner_idx,final,-7.3,-8.9,10.9,-,1005,75647,51304
 lane-r9,idx_lane,final,36.8,0,10.7,0,0,8380,-
 lane-r10,idx_lane,final,81.3,0,10.1,0,0,8378,25878
 top-r2,bikaner_idx,final,12.9,0,5.4,3,4,6201,-
+top-r3,bikaner_idx,final,54.0,0,3.9,0,0,6199,-

@@ -10,6 +10,7 @@ bikaner_idx,bench_fetch_ids_busy_mean,4.82
 bikaner_idx,bench_fetch_ids_busy_mean_rt150,5.14
 bikaner_idx,bench_flood_fetch_bursts,563
 bikaner_idx,bench_flood_lookups_per_kcycle,66.1
+bikaner_idx,bench_full_loop_commit_cycles,16
 bikaner_idx,bench_fullkey_visits_per_kvisit,17.58
 bikaner_idx,bench_in_flight_max,257
 bikaner_idx,bench_latency_cycles,25
@@ -18,24 +19,25 @@ bikaner_idx,bench_loaded_latency_median_cycles,255
 bikaner_idx,bench_loaded_latency_p99_cycles,376
 bikaner_idx,bench_lookups_per_kcycle,911.4
 bikaner_idx,bench_lookups_per_kcycle_rt150,708.5
+bikaner_idx,bench_protocol_restarts,50
 bikaner_idx,bench_restarts,310
 bikaner_idx,bench_seven_latency_cycles,36
 bikaner_idx,bench_seven_latency_max_cycles,36
 bikaner_idx,bench_steady_from_ns,15684
 bikaner_idx,bench_steady_to_ns,19194
-bikaner_idx,cell_area_um2,6200.64
+bikaner_idx,cell_area_um2,6198.54
 bikaner_idx,core_area_um2,108505
 bikaner_idx,die_area_um2,109973
-bikaner_idx,excepted_endpoints,5840
-bikaner_idx,exceptions,8
-bikaner_idx,hold_slack_ns,0.005362
+bikaner_idx,excepted_endpoints,34
+bikaner_idx,exceptions,6
+bikaner_idx,hold_slack_ns,0.003906
 bikaner_idx,max_delays_ns,1.1
 bikaner_idx,period_ns,1
-bikaner_idx,power_mw,131.424
-bikaner_idx,setup_slack_ns,0.012888
-bikaner_idx,synth_cells,30358
-bikaner_idx,timed_endpoints,35703
-bikaner_idx,wire_length_um,581860
+bikaner_idx,power_mw,131.643
+bikaner_idx,setup_slack_ns,0.054016
+bikaner_idx,synth_cells,29523
+bikaner_idx,timed_endpoints,35702
+bikaner_idx,wire_length_um,591479
 idx_lane,bench_backpressure_in_flight,116
 idx_lane,bench_commit_held_seen,2755
 idx_lane,bench_cycles,19842
