@@ -490,3 +490,11 @@ cross-domain hold           ``clk_reg`` to ``clk`` at SS and FF          routed 
 ==========================  ===========================================  =====================================
 
 All figures in this table are planned until the run named beside them has measured them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f696474, after the top's first whole sign-off run. Its last change
+made the units take the ungated boundary handshakes and kept the raw reset pins off every
+register input (Clocks, resets and test). From here on an RTL change needs a reason from a
+report, a review or a failing test, written in its commit message.
