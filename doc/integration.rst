@@ -62,6 +62,9 @@ clock after the pin changes. A reset pulse must therefore last at least three ri
 own clock, with that clock running. The boundary handshake outputs of each domain are gated by
 its raw pin, so the Liberty models have a timing arc from ``rst_n`` to ``query_ready``,
 ``result_valid`` and ``fetch_rready``, and from ``rst_reg_n`` to the ``cfg`` readies and valids.
+In test mode each synchronized reset follows its pin, so in scan the reset pins act as ordinary
+inputs of their domains, and the scan-shift constraints time them with their domains' input
+delays at the 10 ns shift period.
 
 At power-up both resets must be low together for at least three rising edges of ``clk_reg``
 (six of ``clk``), because only a reset of both domains together clears the fetch ID table. They
