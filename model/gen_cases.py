@@ -654,15 +654,67 @@ def check_protocol_shapes(engine, tree, probes):
     assert len(tree.nodes[visit.node].separators) == SEPARATORS
 
 
-def small_tree(lane, rng):
-    keys = sorted({random_key(rng, lane) for _ in range(90)})
-    return grouped_tree(lane, keys, 0x40000 + 0x1000 * lane, rng)
+TOP_PREFIX = 0xF0
+
+
+def top_child_tree(lane, rng):
+    """Root of twelve separators whose last one, S, has a byte below 0x80 in position 1.
+
+    Ninety random keys below S fill root children 0 to 11. Child 12 holds thirteen third-level
+    nodes whose keys all share bytes 0 and 1 with S, so a key above them that first differs
+    from S in byte 1 takes the fence (1, S[1]) to child 12 of the root and again to child 12 of
+    the second level. There every separator copies byte 1 from that fence.
+    """
+    low = rng.randint(0x10, 0x60)
+    below = set()
+    while len(below) < 90:
+        key = random_key(rng, lane)
+        if key >> 120 < TOP_PREFIX:
+            below.add(key)
+    above = set()
+    while len(above) < 13 * 5:
+        tail = [rng.getrandbits(8) for _ in range(KEY_BYTES - 2)]
+        above.add(fix_lane(key_from_bytes([TOP_PREFIX, low] + tail), lane))
+    start = min(above)
+    keys = sorted(below) + sorted(above)
+    groups3 = split_sizes(len(below) + 1, 5, 9, rng, parts=13) + split_sizes(len(above), 4, 6, rng, parts=13)
+    groups2 = split_sizes(13, 1, 2, rng, parts=SEPARATORS) + [13]
+    tree = build_tree(lane, keys, 0x40000 + 0x1000 * lane, FKA, groups3, groups2)
+    assert tree.nodes[0].separators[-1] == start and len(tree.nodes[0].separators) == SEPARATORS
+    return tree
+
+
+def top_child_probes(tree, rng):
+    """Keys above every separator that first differ from S in byte 1, mostly by less than 0x80."""
+    start = key_bytes(tree.nodes[0].separators[-1])
+    steps = [rng.randint(1, 0x7F) for _ in range(8)] + [rng.randint(0x80, 0xFF - start[1]) for _ in range(2)]
+    keys = []
+    for step in steps:
+        tail = [rng.getrandbits(8) for _ in range(KEY_BYTES - 2)]
+        keys.append(fix_lane(key_from_bytes([start[0], start[1] + step] + tail), tree.lane))
+    return keys
+
+
+def check_top_child(engine, tree, key):
+    """Both upper visits end in child 12 with a fence byte below 0x80 that decides the next node."""
+    values = key_bytes(key)
+    result = engine.lookup(key)
+    assert not result.fetches
+    for level in (0, 1):
+        visit = result.visits[level]
+        assert (visit.lo, visit.hi) == (SEPARATORS, SEPARATORS)
+        after = result.visits[level + 1]
+        assert after.fence_position == 1 and after.fence_value < 0x80
+        line = decode_line(engine.lines[tree.lane][after.node])
+        own = rebuild_separators(line.partials[:line.count], 1, after.fence_value, values)
+        moved = rebuild_separators(line.partials[:line.count], 1, after.fence_value | 0x80, values)
+        assert mark(*own[0], values) == BELOW and mark(*moved[0], values) == ABOVE
 
 
 def protocol_case():
     rng = random.Random(PROTOCOL_SEED)
     tree0 = protocol_tree(rng)
-    trees = [tree0] + [small_tree(lane, rng) for lane in range(1, LANES)]
+    trees = [tree0] + [top_child_tree(lane, rng) for lane in range(1, LANES)]
     registers = [LaneRegisters(0x0C0_0000_0000 + 0x10_0000_0000 * lane, 6 + lane, 0x600_0000_0000 + lane * 0x1_0000_0000)
                  for lane in range(LANES)]
     engine = Engine.from_trees(trees, registers)
@@ -670,6 +722,10 @@ def protocol_case():
     probes = protocol_probes(tree0, rng)
     check_protocol_shapes(engine, tree0, probes)
     probes += [random_key(rng, lane) for lane in range(1, LANES) for _ in range(8)]
+    for tree in trees[1:]:
+        top_probes = top_child_probes(tree, rng)
+        check_top_child(engine, tree, top_probes[0])
+        probes += top_probes
 
     # the third-level node that the stale trials rewrite: where the third-pass parkers fetch
     def fetch_passes(key):
@@ -717,8 +773,9 @@ def protocol_case():
 
     add(ROLE_PROBE, probes,
         "probes: K (child fence moved by separator 5 would turn the next node's separator 0 above), U (a "
-        "run of eight undecided separators between two below), round every lane 0 separator, and eight "
-        "random keys in each other lane")
+        "run of eight undecided separators between two below), round every lane 0 separator, eight "
+        "random keys in each other lane, and in lanes 1 to 3 keys above the last root separator S that "
+        "carry the fence (1, S[1]) with S[1] below 0x80 to child 12 at the root and the second level")
     add(ROLE_BYPASS, decided[:12], "entry_bypass_credit: lane 0 queries 20 cycles apart, each through the empty queue")
     add(ROLE_PARK_PAIR, park_pair, "park_sender_busy: two root-undecided lane 0 queries on consecutive cycles")
     add(ROLE_FILL, decided[12:], "node_write_in_full_loop: decided lane 0 queries back to back around node commits")
