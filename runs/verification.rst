@@ -1,5 +1,5 @@
-Verification: coverage, lane mutants and the protocol run
-=========================================================
+Verification: coverage, mutants, the protocol run and the test-mode run
+======================================================================
 
 Both sign-off configurations run the same testbench, the lane's with ``u_lane0`` as the design
 under test. Line and branch coverage were already well over the 90% bar, so CI now runs the
@@ -93,9 +93,114 @@ once. The RTL repeats it twice (65 and 77 cycles), because the park message take
 the top returns the park credit a few cycles after the last one, while the admission model sends
 a park in one cycle. The run accepts one or two passes.
 
-=========  ===========  ==========  ===========  ==========
-Mutants    Lane before  Lane after  Top before   Top after
-=========  ===========  ==========  ===========  ==========
-all        24 of 30     27 of 30    26 of 30     28 of 30
-control    19 of 20     19 of 20    19 of 20     19 of 20
-=========  ===========  ==========  ===========  ==========
+Top survivors of the whole run at 034b69c
+-----------------------------------------
+
+The top's whole sign-off run at commit 034b69c caught 28 of 30 mutants and 19 of 20 control
+mutants. Mutant 29 was proved equivalent, and three survived. The numbers below are those of
+the top's list.
+
+========  =============================================  =========================================
+Mutant    Change                                         Outcome
+========  =============================================  =========================================
+15        ``u_lane1.scan_out[2]`` stuck at 1             not caught, scan is not tested by the
+                                                         bench, as for lane mutant 8
+21        bit 7 of separator 11's fence byte set in      caught by new ``protocol`` probes in
+          lane 3 (``compare_fence_f`` into the           lanes 1 to 3
+          ``fence_f`` sum of ``idx_child_select``)
+97        the direct path no longer waits for            not caught, it changes only the order of
+          ``queue_any``                                  fetches, which the interface leaves free
+========  =============================================  =========================================
+
+Mutant 21 acts only when separator 11 is the last one marked below, so the node holds twelve
+separators and the visit is decided with lo 12. It must happen in pass 1 or 2, the separator's
+deciding byte f must be below 0x80, and the next node must copy that byte from the fence, which
+happens when its partial keys start after the fence position. The key's own byte then lies above
+f, and whenever it is below f + 0x80 the mutated fence turns the next node's separators above.
+No lane 3 tree of the existing runs has a node where a query reaches child 12 in an upper pass,
+and a replay of every case with the fence byte changed this way in the model changed no result
+and no fetch count. The ``protocol`` case now gives lanes 1 to 3 a tree whose root has twelve
+separators, the last one S with byte 1 below 0x80, and whose child 12 is a second-level node of
+twelve separators over keys that share bytes 0 and 1 with S. Ten probes in each lane lie above
+all of them and first differ from S in byte 1, eight of them by less than 0x80. The case
+generator checks that the fence (1, S[1]) reaches both lower levels and that the same fence with
+bit 7 set would mark the next node's separator 0 above. With the mutant applied to a copy of
+the RTL, all eight such probes of lane 3 fail::
+
+    BENCH FAIL 8 failures, 0 fetch-port and 0 configuration-port violations; first: result 1722
+    for query 1722 (tag 16ba, accepted at cycle 32798) is 316ba0f00860b600, expected
+    316ba0f008613600
+
+Mutant 97 differs from the design only in the cycle after a park has been written into an
+empty fetch queue. There ``queue_any`` is already high, but ``queue_valid`` is still low because
+the queue's choice register lags by a cycle. A park whose last beat arrives in that cycle is
+taken by the direct path, and its burst goes out ahead of the queued one. For example, take
+parks from three lanes whose last beats arrive at cycles s-1, s and s+2 on an idle fetch port.
+The first one takes the direct path, and the second finds the operand stage busy and is written
+into the buffer at s+1. The design then presents the second burst at s+7 and the third at s+10,
+while the mutant presents the third at s+4 and the second at s+7.
+
+The window opens once in the workload run, where a local trace of the park and fetch stages
+shows the swap. Lane 3's park was written at cycle 17384, and lane 2's last beat came at 17385.
+
+=======================================  ======  ======
+Burst                                    Design  Mutant
+=======================================  ======  ======
+lane 3, ``fetch_araddr`` 0x8030001a350   17390   17401
+lane 2, ``fetch_araddr`` 0x80200018850   17401   17387
+=======================================  ======  ======
+
+Nothing else changes. The third park's receiver is freed in the same cycle either way, so the
+lanes see the same credits, and the direct entry reaches resolve's table under a free ID while
+no buffer read can be pending. Results, their order, the counters and ``STATUS`` stay the same,
+and only the order of the read-address requests and the timing of the third query's burst and
+result differ at the ports. The interface specification (section Where requests meet) leaves the
+order of fetches free and gives no latency for a query that fetches. The design itself can let a
+park whose last beat comes one cycle after another's go first, because the direct path takes it
+while the earlier message is still being written. A bench check could only catch the mutant by
+fixing the park path's cycle timing, which the specification does not give, so we leave it as a
+mutant that the ports cannot tell from the design. The assertion ``direct_only_when_empty`` in
+``idx_park`` does catch it, and it gives the only error of the workload run with the mutant, but
+sign-off reads the RTL without assertions.
+
+Test-mode run
+-------------
+
+The ``test_mode`` run holds ``test_mode`` high from power-up with ``scan_en`` low, so every
+synchronized reset follows its pin. It runs every query of its case once, then gives a core
+reset with queries in flight, after which ``query_ready`` and ``fetch_rready`` must be high
+within two ``clk`` edges of the rise of ``rst_n``. A register reset while results leave every
+cycle must leave ``LOOKUP_COUNT`` between the results delivered after the rise of ``rst_reg_n``
+and those delivered after its fall, with at least one result in the first two cycles after the
+rise. A register reset on an idle engine must then open ``cfg_arready`` within two ``clk_reg``
+edges and clear every counter, and a second pass of the queries must be counted from zero. The
+run killed the surviving mutant of ``u_reg_core_reset_sync.pin_term_n``.
+
+The run has these known weaknesses:
+
+* ``fetch_rready`` is checked only while ``rst_n`` is low, because in test mode it rises with
+  the pin itself.
+* The mutant that the run was added for already dies during the initial node load, because the
+  register reset's core copy also gates the copy of a node commit. That the counter checks work
+  was shown only on a variant of the RTL without the test-mode bypass.
+* The check on the counter's release depends on the design counting a result one cycle after
+  its handshake.
+* ``LOOKUP_COUNT`` is checked only within bounds while results flow. It is checked exactly only
+  after the register reset on the idle engine.
+* No fetch burst is in flight at either test-mode reset, and no reset of both domains is given
+  in test mode after power-up.
+* The release timing at power-up in test mode is covered only by the reset monitors.
+
+Mutant counts
+-------------
+
+The lane's figures are unchanged in the run at 034b69c.
+
+==============  ==============  ==============  =====================
+Mutants         Before          With protocol   Whole run at 034b69c
+==============  ==============  ==============  =====================
+lane, all       24 of 30        27 of 30        27 of 30
+lane, control   19 of 20        19 of 20        19 of 20
+top, all        26 of 30        28 of 30        28 of 30
+top, control    19 of 20        19 of 20        19 of 20
+==============  ==============  ==============  =====================
