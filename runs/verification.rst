@@ -1,5 +1,5 @@
 Verification: coverage, mutants, the protocol run and the test-mode run
-======================================================================
+=======================================================================
 
 Both sign-off configurations run the same testbench, the lane's with ``u_lane0`` as the design
 under test. Line and branch coverage were already well over the 90% bar, so CI now runs the
