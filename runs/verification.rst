@@ -93,10 +93,10 @@ once. The RTL repeats it twice (65 and 77 cycles), because the park message take
 the top returns the park credit a few cycles after the last one, while the admission model sends
 a park in one cycle. The run accepts one or two passes.
 
-Top survivors of the whole run at 034b69c
+Top survivors of the whole run at e55bd49
 -----------------------------------------
 
-The top's whole sign-off run at commit 034b69c caught 28 of 30 mutants and 19 of 20 control
+The top's whole sign-off run at commit e55bd49 (run B of the README) caught 28 of 30 mutants and 19 of 20 control
 mutants. Mutant 29 was proved equivalent, and three survived. The numbers below are those of
 the top's list.
 
@@ -194,10 +194,11 @@ The run has these known weaknesses:
 Mutant counts
 -------------
 
-The lane's figures are unchanged in the run at 034b69c.
+The top's last column comes from its whole run at e55bd49 and the lane's from the lane's whole
+run on the same RTL, whose figures are unchanged.
 
 ==============  ==============  ==============  =====================
-Mutants         Before          With protocol   Whole run at 034b69c
+Mutants         Before          With protocol   Whole runs, RTL frozen
 ==============  ==============  ==============  =====================
 lane, all       24 of 30        27 of 30        27 of 30
 lane, control   19 of 20        19 of 20        19 of 20
