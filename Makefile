@@ -51,6 +51,10 @@ help:
 	@echo "  make lane-gds          final GDS with the kit's cell layouts"
 	@echo "  make lane-abstract     LEF and SS, TT, FF timing views of the routed lane"
 	@echo "  make lane-image        pictures of the global route with its congestion, and of the final layout"
+	@echo "ECO revision of the top (eco/)"
+	@echo "  make eco-fetch         fetch bus to the south edge on the base's final database, repair, route"
+	@echo "  make eco-gds           hold per corner, fill, final figures and GDS of the ECO revision"
+	@echo "  make eco-checks        own checks on the ECO revision's top"
 	@echo "Checks"
 	@echo "  make lane-equiv        synthesized lane netlist against the RTL"
 	@echo "  make lane-equiv-placed placed lane netlist against the RTL, scan held off"
@@ -62,7 +66,7 @@ help:
 	@echo "  make ci-early-lane     sign-off's early run on the placed lane"
 	@echo "  make ci-early-top      sign-off's early run on the placed top"
 	@echo "  make checks            the project's own checks (checks/README.rst)"
-	@echo "  make signoff           both levels to GDS, sign-off on each, then the own checks"
+	@echo "  make signoff           both levels and the ECO revision to GDS, sign-off on each, then the own checks"
 	@echo "  make clean-lane        remove the lane's build folder"
 
 # synthesis
@@ -221,6 +225,7 @@ pictures:
 	convert $(TOP)/reports/10_detail_place.png -resize 640x doc/images/bikaner_idx_placed.png
 	convert $(TOP)/reports/18_final.png -resize 640x doc/images/bikaner_idx_routed.png
 	convert $(LANE)/reports/15_final.png -resize 640x doc/images/idx_lane_routed.png
+	convert $(ECO)/reports/18_final.png -resize 640x doc/images/bikaner_idx_eco_routed.png
 
 # protocol models, outside CI
 model:
@@ -234,12 +239,14 @@ signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory lane-gds lane-abstract lane-equiv-routed || failed="$$failed lane-layout"; \
 	$(MAKE) --no-print-directory top-gds top-image top-route-image || failed="$$failed top-layout"; \
-	for level in idx_lane bikaner_idx; do \
+	$(MAKE) --no-print-directory eco-gds eco-image || failed="$$failed eco-layout"; \
+	for level in idx_lane bikaner_idx bikaner_idx_eco; do \
 	    signoff run signoff/$$level.toml -j $(THREADS) > build/signoff.$$level.log 2>&1; \
 	    tail -1 build/signoff.$$level.log; \
 	    grep -q '^SIGNOFF PASS' build/signoff.$$level.log || failed="$$failed signoff-$$level"; \
 	done; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL ($$failed )"; exit 1; fi; \
 	echo "signoff: PASS"
 
@@ -249,3 +256,4 @@ clean-lane:
 
 include flow/top.mk
 include checks/checks.mk
+include eco/eco.mk

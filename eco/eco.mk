@@ -1,0 +1,69 @@
+# ECO revision of bikaner_idx: the fetch bus on the south edge and the tighter
+# query and result budgets, as scripts on the base's final database. The lane
+# is not changed. Included by the Makefile.
+
+ECO := build/bikaner_idx_eco
+ECO_ENV := FLOW_DESIGN=top FLOW_BUILD=$(ECO) FLOW_THREADS=$(THREADS) FLOW_SETTINGS_OVERRIDE=eco/settings.tcl \
+    FLOW_HOOKS=$(TOP_HOOKS)
+ECO_COMMON := $(TOP_COMMON) $(TOP_CORNERS) eco/settings.tcl constraints/bikaner_idx_eco.func.sdc
+
+#   $(call eco_route_stage,STAGE,INPUTS,SCRIPT,ENVIRONMENT)
+define eco_route_stage
+	$(call stage,$(ECO)/$(1),$(2) $(ECO_COMMON) $(3),\
+	    $(ECO_ENV) $(4) $(PNR) $(3) > $(ECO)/$(1).log 2>&1 || { tail -30 $(ECO)/$(1).log; exit 1; })
+endef
+
+.PHONY: eco-fetch eco-hold eco-final eco-gds
+eco-fetch: top-final
+	$(call eco_route_stage,14_fetch_south,$(TOP)/18_final.stamp,eco/fetch_south.tcl)
+	@grep -h '^eco fetch' $(ECO)/14_fetch_south.log
+	@cat $(ECO)/reports/14_fetch_south.groups.txt
+
+# hold with one corner loaded a session, as in the base
+eco-hold: eco-fetch
+	$(call eco_route_stage,15_eco_ss,$(ECO)/14_fetch_south.stamp,flow/top/eco.tcl,ECO_CORNER=SS ECO_FROM=14_fetch_south ECO_TO=15_eco_ss)
+	@grep -h '^eco ' $(ECO)/15_eco_ss.log
+	$(call eco_route_stage,16_eco_ff,$(ECO)/15_eco_ss.stamp,flow/top/eco.tcl,ECO_CORNER=FF ECO_FROM=15_eco_ss ECO_TO=16_eco_ff)
+	@grep -h '^eco ' $(ECO)/16_eco_ff.log
+
+eco-final: eco-hold
+	$(call eco_route_stage,17_fill,$(ECO)/16_eco_ff.stamp,flow/top/fill.tcl)
+	$(call eco_route_stage,18_final,$(ECO)/17_fill.stamp,flow/top/final.tcl)
+	@cp $(ECO)/18_final.def $(ECO)/final.def
+	@cat $(ECO)/reports/18_final.summary.txt $(ECO)/reports/18_final.groups.txt \
+	    $(ECO)/reports/18_final.clocks.txt $(ECO)/reports/18_final.hold_buffers.txt
+
+eco-gds: eco-final
+	$(call stage,$(ECO)/19_gds,$(ECO)/18_final.stamp flow/top/gds.py build/idx_lane/final.gds,\
+	    klayout -zz -r flow/top/gds.py -rd def_file=$(ECO)/18_final.def -rd out=$(ECO)/19_gds.gds \
+	        -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" -rd blocks=build/idx_lane/final.gds \
+	        -rd layouts="$(KIT_LAYOUTS)" -rd black_boxes="fakeram_256x128 fakeram7_64x256 fakeregfile_128x64" \
+	        > $(ECO)/19_gds.log 2>&1 || { tail -5 $(ECO)/19_gds.log; exit 1; })
+	@cp $(ECO)/19_gds.gds $(ECO)/final.gds
+	@tail -1 $(ECO)/19_gds.log
+
+# The project's own checks on the ECO revision's top: scan shift, the four-state
+# run and flat timing on its netlist, and the top's layout and crossing targets.
+# The lane and the global route's overflow are the base's.
+ECO_CHECKS := build/checks_eco
+ECO_CHECK_VARS := CHECKS=$(ECO_CHECKS) CHECK_CELLS=build/checks/cells LIBERTY_CELLS=build/checks/liberty_cells \
+    TOP_FINAL_DB=$(ECO)/18_final.odb TOP_STITCHING=$(TOP)/scan_chains.txt \
+    TOP_SPEF=$(ECO_CHECKS)/spef/bikaner_idx.spef LANE_SPEF=build/checks/spef/idx_lane.spef \
+    FLAT_FUNC_SDC=constraints/bikaner_idx_eco.func.sdc
+
+.PHONY: eco-checks
+eco-checks: build/checks/spef/idx_lane.spef build/checks/cells/cells.f build/checks/liberty_cells/cells.v
+	@failed=""; \
+	for check in checks-scan-top checks-four-state-final checks-flat-timing checks-targets-top checks-crossing; do \
+	    $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco checks: FAIL ($$failed )"; exit 1; fi; \
+	echo "eco checks: PASS"
+
+# picture of the ECO revision's final layout
+.PHONY: eco-image
+eco-image: eco-final
+	$(ECO_ENV) QT_QPA_PLATFORM=offscreen IMAGE_STAGE=18_final IMAGE_CONGESTION=0 \
+	    openroad -threads $(THREADS) -no_splash -exit flow/top/image.tcl > $(ECO)/image.log 2>&1 \
+	    || { tail -5 $(ECO)/image.log; exit 1; }
+	@ls $(ECO)/reports/*.png
