@@ -125,6 +125,7 @@ checks-flat-timing: $(filter-out none,$(LANE_SPEF) $(TOP_SPEF))
 	for mode in func scan_shift; do \
 	    for corner in SS FF; do \
 	        $(CHECK_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) \
+	            FLAT_FUNC_SDC=$(FLAT_FUNC_SDC) \
 	            FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_LANE_NETLIST=$(LANE_FINAL_NETLIST) FLAT_LANE_SPEF=$(LANE_SPEF) \
 	            FLAT_REPORTS=$(CHECKS)/flat timeout $(SIM_LIMIT) $(PNR) checks/flat_timing.tcl \
 	            > $(CHECKS)/flat.$$mode.$$corner.log 2>&1 || failed=1; \

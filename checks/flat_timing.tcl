@@ -1,6 +1,7 @@
 # Flat timing of the top with its four lanes, one mode and corner a session
 #   env: FLAT_MODE (func, scan_shift), FLAT_CORNER (SS, FF), FLAT_TOP_NETLIST,
-#        FLAT_TOP_SPEF, FLAT_LANE_NETLIST, FLAT_LANE_SPEF, FLAT_REPORTS, PLATFORM_DIR
+#        FLAT_TOP_SPEF, FLAT_LANE_NETLIST, FLAT_LANE_SPEF, FLAT_REPORTS, PLATFORM_DIR,
+#        FLAT_FUNC_SDC (default constraints/bikaner_idx.func.sdc)
 # The generated clock clk_reg takes its latency from the corners loaded, so
 # each corner gets a session of its own.
 
@@ -16,8 +17,12 @@ proc fail {message} {
     exit 1
 }
 
+set sdc constraints/bikaner_idx.$mode.sdc
+if {$mode eq "func" && [info exists ::env(FLAT_FUNC_SDC)] && $::env(FLAT_FUNC_SDC) ne ""} {
+    set sdc $::env(FLAT_FUNC_SDC)
+}
 set inputs [dict create top_netlist $::env(FLAT_TOP_NETLIST) lane_netlist $::env(FLAT_LANE_NETLIST) \
-    lane_spef $::env(FLAT_LANE_SPEF) sdc constraints/bikaner_idx.$mode.sdc]
+    lane_spef $::env(FLAT_LANE_SPEF) sdc $sdc]
 # Before the top is routed, "none" times the lanes' wires alone. That tries
 # out the set-up but gives no figure, so the run still fails.
 set top_spef $::env(FLAT_TOP_SPEF)
