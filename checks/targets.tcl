@@ -1,9 +1,12 @@
 # Targets of the specification that sign-off does not measure, on one database
-#   env: TARGETS_DB, TARGETS_ITEMS (layout or crossing), TARGETS_CORNER (crossing
-#        only: SS or FF), TARGETS_SPEF (crossing only, optional), PLATFORM_DIR
+#   env: TARGETS_DB, TARGETS_ITEMS (layout, crossing or budgets), TARGETS_CORNER
+#        (crossing and budgets: SS or FF), TARGETS_SPEF (crossing only, optional),
+#        TARGETS_SDC and TARGETS_BUDGETS (budgets only), PLATFORM_DIR
 # layout, lane: routed utilization, SLVT share
 # layout, top: outline ratio, channels between lanes, SLVT share
 # crossing, top: hold between clk_reg and clk after the tree, with hold buffers
+# budgets, top: the external delay that an SDC gives each port of a group, against
+#        the group's budget (the ECO revision's query and result ports)
 
 set kit $::env(PLATFORM_DIR)
 set database $::env(TARGETS_DB)
@@ -48,7 +51,7 @@ foreach vt {R L SL} {
 foreach master {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64} {
     read_lef $kit/lef/$master.lef
 }
-if {$items eq "crossing"} {
+if {$items in {crossing budgets}} {
     set corner $::env(TARGETS_CORNER)
     if {$corner ni {SS FF}} {
         fail $items "unknown corner $corner"
@@ -257,7 +260,46 @@ if {$items eq "crossing"} {
     }
 }
 
-if {$items ni {layout crossing}} {
+# Each port's external delay is read from its worst path on clk, so a port
+# whose delay cannot be read fails.
+if {$items eq "budgets"} {
+    set sdc $::env(TARGETS_SDC)
+    if {![file readable $sdc]} {
+        fail budgets "$sdc is missing"
+    }
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    foreach {pattern budget} $::env(TARGETS_BUDGETS) {
+        set least 1e30
+        set ports 0
+        foreach port [get_ports $pattern] {
+            set name [get_full_name $port]
+            if {[get_property $port direction] eq "input"} {
+                sta::with_output_to_variable text {report_checks -from $port -to [get_clocks clk] -path_delay max -digits 1}
+                set found [regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+[v^]\s+input external delay} $text -> delay]
+            } else {
+                sta::with_output_to_variable text {report_checks -from [get_clocks clk] -to $port -path_delay max -digits 1}
+                set found [regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+output external delay} $text -> delay]
+            }
+            if {!$found} {
+                fail "budget $pattern" "no external delay read for $name"
+            }
+            set delay [expr {abs($delay)}]
+            if {$delay < $least} {
+                set least $delay
+            }
+            incr ports
+        }
+        if {$ports == 0} {
+            fail "budget $pattern" "no port matches"
+        }
+        result "budget $pattern $corner" [format "%d ports, least external delay %.1f ps, at least %s ps, %s" \
+            $ports $least $budget [file tail $sdc]] [expr {$least >= $budget}]
+    }
+}
+
+if {$items ni {layout crossing budgets}} {
     fail $items "unknown items"
 }
 exit $failed

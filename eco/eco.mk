@@ -54,7 +54,8 @@ ECO_CHECK_VARS := CHECKS=$(ECO_CHECKS) CHECK_CELLS=build/checks/cells LIBERTY_CE
 .PHONY: eco-checks
 eco-checks: build/checks/spef/idx_lane.spef build/checks/cells/cells.f build/checks/liberty_cells/cells.v
 	@failed=""; \
-	for check in checks-scan-top checks-four-state-final checks-flat-timing checks-targets-top checks-crossing; do \
+	for check in checks-scan-top checks-four-state-final checks-flat-timing checks-targets-top checks-crossing \
+	        checks-eco-budgets; do \
 	    $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco checks: FAIL ($$failed )"; exit 1; fi; \
@@ -67,3 +68,15 @@ eco-image: eco-final
 	    openroad -threads $(THREADS) -no_splash -exit flow/top/image.tcl > $(ECO)/image.log 2>&1 \
 	    || { tail -5 $(ECO)/image.log; exit 1; }
 	@ls $(ECO)/reports/*.png
+
+# The ECO's query and result budgets, which sign-off holds only to the base's
+# limits, read from its SDC on its final database
+ECO_BUDGETS := query_* 520 result_* 550
+.PHONY: checks-eco-budgets
+checks-eco-budgets:
+	@mkdir -p $(ECO_CHECKS)
+	@status=0; $(CHECK_ENV) TARGETS_DB=$(ECO)/18_final.odb TARGETS_ITEMS=budgets TARGETS_CORNER=SS \
+	    TARGETS_SDC=$(or $(ECO_BUDGET_SDC),constraints/bikaner_idx_eco.func.sdc) TARGETS_BUDGETS="$(ECO_BUDGETS)" \
+	    $(PNR) checks/targets.tcl > $(ECO_CHECKS)/budgets.log 2>&1 || status=1; \
+	grep -E '^budget' $(ECO_CHECKS)/budgets.log || { echo "budgets: FAIL (see $(ECO_CHECKS)/budgets.log)"; status=1; }; \
+	exit $$status
