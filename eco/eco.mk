@@ -80,3 +80,14 @@ checks-eco-budgets:
 	    $(PNR) checks/targets.tcl > $(ECO_CHECKS)/budgets.log 2>&1 || status=1; \
 	grep -E '^budget' $(ECO_CHECKS)/budgets.log || { echo "budgets: FAIL (see $(ECO_CHECKS)/budgets.log)"; status=1; }; \
 	exit $$status
+
+# hand-off views of the ECO revision, one corner a session
+.PHONY: eco-views
+eco-views: eco-final
+	$(call stage,$(ECO)/20_views,$(ECO)/18_final.stamp $(ECO_COMMON) flow/top/views.tcl,\
+	    for corner in SS TT FF; do \
+	        $(ECO_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(ECO)/views \
+	            $(PNR) flow/top/views.tcl > $(ECO)/20_views.$$corner.log 2>&1 \
+	            || { tail -20 $(ECO)/20_views.$$corner.log; exit 1; }; \
+	        tail -1 $(ECO)/20_views.$$corner.log; \
+	    done)

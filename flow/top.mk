@@ -152,7 +152,7 @@ top-gds: top-final
 # Picture of the final layout. The picture program's congestion heat map stays
 # empty for the top's global route (GUI-0072), so congestion is read from the
 # router's region report (reports/13_global_route.regions.txt) instead.
-.PHONY: top-route-image
+.PHONY: top-route-image top-views
 top-route-image: top-final
 	@for stage in 18_final:0; do \
 	    $(TOP_ENV) QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$${stage%:*} IMAGE_CONGESTION=$${stage#*:} \
@@ -160,3 +160,13 @@ top-route-image: top-final
 	        || { tail -5 $(TOP)/image.log; exit 1; }; \
 	done
 	@ls $(TOP)/reports/*.png
+
+# Hand-off views of the routed top, one corner a session
+top-views: top-final
+	$(call stage,$(TOP)/20_views,$(TOP)/18_final.stamp $(TOP_COMMON) $(TOP_CORNERS) flow/top/views.tcl,\
+	    for corner in SS TT FF; do \
+	        $(TOP_ENV) $(TOP_ROUTE_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(TOP)/views \
+	            $(PNR) flow/top/views.tcl > $(TOP)/20_views.$$corner.log 2>&1 \
+	            || { tail -20 $(TOP)/20_views.$$corner.log; exit 1; }; \
+	        tail -1 $(TOP)/20_views.$$corner.log; \
+	    done)
