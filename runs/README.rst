@@ -19,7 +19,8 @@ stage     last stage reached
 wns_ps    worst setup slack (a synthesis row gives synthesis's estimate)
 tns_ps    total negative setup slack
 hold_ps   worst hold slack
-overflow  global routing overflow, ``-`` before global routing
+overflow  global routing overflow, ``-`` before global routing and for the ECO, whose
+          global routes are incremental
 drc       router violations, ``-`` before detailed routing
 area_um2  cell and macro area, taps included after the tap stage
 cells     standard cells, taps left out
@@ -42,6 +43,7 @@ Records
 * ``top-fetch-path.rst``: the fetch path and the sustained rate
 * ``top-r2.rst``: the top routed to GDS, and its first whole sign-off run
 * ``top-r3.rst``: the reset crossing fix and the other fixes of that run, and the second whole run
+* ``eco-r1.rst``: the ECO revision with the fetch bus on the south edge, and its whole runs
 * ``verification.rst``: coverage, mutants and the bench runs added for them
 * ``floorplan_check.rst``: the floorplan check seen to fail on mis-set settings and a damaged layout
 * ``global_place_gate.rst``: the global placement stage seen to fail on each of its faults

@@ -19,3 +19,4 @@ lane-r9,idx_lane,final,36.8,0,10.7,0,0,8380,-
 lane-r10,idx_lane,final,81.3,0,10.1,0,0,8378,25878
 top-r2,bikaner_idx,final,12.9,0,5.4,3,4,6201,-
 top-r3,bikaner_idx,final,54.0,0,3.9,0,0,6199,-
+eco-r1,bikaner_idx,final,54.5,0,4.0,-,0,6200,-
