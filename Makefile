@@ -270,6 +270,7 @@ signoff:
 	$(MAKE) --no-print-directory lane-gds lane-abstract lane-equiv-routed || failed="$$failed lane-layout"; \
 	$(MAKE) --no-print-directory top-gds top-image top-route-image || failed="$$failed top-layout"; \
 	$(MAKE) --no-print-directory eco-gds eco-image || failed="$$failed eco-layout"; \
+	$(MAKE) --no-print-directory handoff > build/handoff.log 2>&1 || failed="$$failed handoff"; \
 	for level in idx_lane bikaner_idx bikaner_idx_eco; do \
 	    signoff run signoff/$$level.toml -j $(THREADS) > build/signoff.$$level.log 2>&1; \
 	    tail -1 build/signoff.$$level.log; \

@@ -13,7 +13,9 @@ Views
 -----
 
 Two revisions are delivered, the base revision and the ECO revision. Each comes with the views
-below, built by the Makefile from a clean checkout.
+below, built by the Makefile from a clean checkout. ``make handoff`` gathers them in
+``build/handoff/``, with a folder for each revision of the top (``base``, ``eco``) and one for
+the lane (``idx_lane``).
 
 =====================  =========================================================================
 View                   Contents
@@ -24,9 +26,13 @@ LEF                    abstract of ``bikaner_idx`` with pins, routing blockages 
 Liberty                timing models of the block at SS (0.63 V, 100 C), typical and FF
 Verilog netlist        routed netlist of the top and of ``idx_lane``, with scan
 SPEF                   parasitics of the routed top and lane
-SDC                    constraints for the ``func`` and ``scan_shift`` modes
-pin order              pins of each edge in order
-ECO script             the script that turns the base database into the ECO revision
+SDC                    constraints for the ``func`` and ``scan_shift`` modes, kept under
+                       ``constraints/``, because the ECO revision's functional SDC sources the
+                       base's
+pin order              signal pins of each edge in order, with layer and position
+                       (``bikaner_idx.pins.txt``)
+ECO script             the scripts that turn the base database into the ECO revision
+                       (``eco/script``)
 =====================  =========================================================================
 
 Timing figures that include the SRAMs rest on typical-only views (see the SRAM section), so the
@@ -101,6 +107,10 @@ flop and a short wire. The budgets below are the delays outside the block, on ``
 the configuration port, and the fetch port keeps its budget when it moves to the south edge.
 The block's share is the period less the external delay and the
 30 ps setup uncertainty. Hold is checked with an external delay of 0 ps at SS and FF.
+The delays count from the mean clock arrival at the domain's registers. The SDC gets that
+reference from the sign-off command's helper (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``),
+which adds a ``-reference_pin`` once the tree is built, so a chip flow without the helper must
+give the same reference in its own way.
 
 =====================  =====  ===========  ==========  ==========  ==============
 Interface              Edge   Clock        External,   External,   Block's share,
@@ -172,18 +182,23 @@ read data when the macro is not enabled.
 ECO revision
 ------------
 
-The ECO revision is built from the base database by the ECO script. The outline, the clock tree,
-the SRAMs and every pin apart from the fetch bus are the same in both revisions.
+The ECO revision is built from the base database by the ECO script (``make eco-gds``, scripts in
+``eco/``). The outline, the clock tree, the SRAMs, the lanes and every pin apart from the fetch
+bus are the same in both revisions, and so are the RTL and the synthesized netlist.
 
 ==========================  ===========================  ===========================
 Item                        Base revision                ECO revision
 ==========================  ===========================  ===========================
-fetch bus pins              north edge                   south edge, same order
+fetch bus pins              north edge                   south edge, same order and x
 query external delay        400 ps                       520 ps
 result external delay       450 ps                       550 ps
-fetch bus latency           no fixed latency             may grow by a register slice
-query latency               24 cycles planned            unchanged
+fetch bus latency           no fixed latency             unchanged, no register added
+query latency               24 cycles                    unchanged
+lane                        ``idx_lane``                 the same layout and views
 ==========================  ===========================  ===========================
 
-The fetch bus carries no fixed latency, so a register slice added on it by the ECO changes no
-protocol rule at the port.
+The fetch master sits midway down the east column, so the routes to the south pins are about as
+long as those to the north pins were. The ECO therefore needed no register slice on the fetch
+bus. It moves each fetch port's buffer next to its new pin, takes out the repeaters that served
+the north pins, and buffers and repairs the new routes. The change counts and the port timing of
+both revisions are in the run record ``eco-r1``.

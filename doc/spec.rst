@@ -467,6 +467,13 @@ three ways:
 The ECO is a script on the frozen database, with its own sign-off configuration that has the same
 limits, a ``[frozen]`` table and the tighter budgets. The query path keeps its 24 planned cycles.
 
+As built, the ECO needed neither the register slice nor any RTL change. The base layout met the
+query and result ports with 178 to 191 ps of setup slack at SS, so the extra 120 and 100 ps of
+external delay left 57 ps and more. The fetch bus moved as planned. Each port buffer goes next to
+its new pin, the repeaters that were placed for the north pins are taken out, and repair buffers
+the new routes from the fetch master, which sits midway. The ECO changes about 1.6% of the top's
+cells and none of a lane's (run record ``eco-r1``).
+
 Budgets to watch
 ----------------
 
