@@ -68,3 +68,8 @@ max = 26
 figure = "bench_fullkey_visits_per_kvisit"
 min = 15
 max = 19.9
+
+# Outline at RTL freeze: 419.472 x 262.17 um (ratio 1.6), four lanes with 10 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 109973

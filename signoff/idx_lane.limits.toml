@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 3.0
+
+# Outline at RTL freeze: 161.784 x 99.36 um, sized for 54% routed utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16075
