@@ -31,7 +31,7 @@ SRAM_MODELS := sim/fakeram_256x128.v sim/fakeram7_64x256.v sim/fakeregfile_128x6
 
 .PHONY: checks checks-scan checks-scan-lane checks-scan-top checks-four-state checks-four-state-synth \
         checks-four-state-final checks-flat-timing checks-targets checks-targets-lane checks-targets-top \
-        checks-crossing checks-overflow
+        checks-crossing checks-overflow checks-hold-buffers
 
 # every check, each run even when one before has failed
 checks:
@@ -174,4 +174,16 @@ checks-overflow:
 	@status=0; $(CHECK_ENV) OVERFLOW_DB=$(TOP_GLOBAL_ROUTE_DB) OVERFLOW_REPORT=$(TOP_CONGESTION_REPORT) \
 	    $(PNR) checks/targets_overflow.tcl > $(CHECKS)/overflow.log 2>&1 || status=$$?; \
 	grep -E '^(overflow|use)[ :]' $(CHECKS)/overflow.log || { echo "overflow: FAIL (see $(CHECKS)/overflow.log)"; status=1; }; \
+	exit $$status
+
+# hold buffers of each level's final database by what they pad: scan inputs,
+# SRAM inputs, lane inputs, the clk_reg and clk crossing, other logic
+checks-hold-buffers:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for level in lane:$(LANE_FINAL_DB) top:$(or $(TOP_FINAL_DB),no-final-database-of-the-top); do \
+	    $(CHECK_ENV) HOLD_DB=$${level#*:} HOLD_LANE_VIEWS=$(LANE_VIEWS) $(PNR) checks/hold_buffers.tcl \
+	        > $(CHECKS)/hold_buffers.$${level%%:*}.log 2>&1 || status=1; \
+	    sed -n '/^hold buffers/,$$p' $(CHECKS)/hold_buffers.$${level%%:*}.log; \
+	done; \
 	exit $$status
