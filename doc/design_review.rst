@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before any design work, by reviewers who had no
 part in it. Each finding below comes with the case that fails. R1 to R13 are the findings on the
 first plan. S1 to S5 are the findings of a second review of the changed plan, whose fixes are
-part of the interface specification. M1 was found by measurement on the built design. Bench runs are named as the testbench names them, and the
+part of the interface specification. M1 was found by measurement on the built design. W1 to W5 are the findings of a third review, of
+the widened sequence window (specification, section Reorder buffer). Bench runs are named as the testbench names them, and the
 protocol models are the Murphi models run by ``make model``.
 
 .. list-table::
@@ -165,3 +166,44 @@ protocol models are the Murphi models run by ``make model``.
        arriving beat saves one cycle a re-injection (911.4). A larger sequence window or more fetch IDs would change the interface
        and the reorder memories, so the figure stays open in the sign-off list.
      - workload (``lookups_per_kcycle``), run record ``top-fetch-path``
+   * - W1
+     - Results leave in order, one a cycle, so a query that waits D cycles leaves a gap of about
+       D - 24 cycles at the east port that is never made up. The workload's three-fetch query
+       (D about 363) lies inside the counted interval, so ``lookups_per_kcycle`` stays below 990
+       with any window.
+     - high
+     - The figure is kept as it is measured. The bench also reports the west port's rate
+       (``admitted_per_kcycle``), and the specification gives the bound on both.
+     - workload and slow_fetch (both figures), run record ``top-rate-window``
+   * - W2
+     - Three results share a row. A slot-0 write of the whole word after a slot-1 write loses
+       slot 1, and a row written at the edge at which it is read for the head returns unknown
+       data for the head.
+     - high
+     - Every write uses the register file's bit mask, and a queue head is never written in a
+       cycle in which its row is read. The project's register-file model applies the mask and
+       returns unknown data on a collision.
+     - window (at least 380 in flight, wraps, random ``result_ready``, no unknown result bit),
+       reorder protocol model
+   * - W3
+     - The leaf address (lane select, 0 to 31 bit shift, 44-bit add) after a register-file read
+       of about 240 ps does not fit in one cycle at SS.
+     - high
+     - The address logic starts from a register, or meets the path with 100 ps to spare at
+       synthesis.
+     - synthesis and sign-off timing of the top
+   * - W4
+     - It was not stated in which cycle the leaf registers apply to a waiting result, and a
+       register reset alone now reaches up to 383 results that wait in the buffer.
+     - medium
+     - The address is formed once, as the result leaves the buffer or the bypass, and the skid
+       buffer keeps it. The interface specification says which results a register reset alone
+       reaches.
+     - window (leaf registers changed and a register reset while results wait), reg_reset
+   * - W5
+     - The 9-bit sequence number adds a pin to each lane's west edge and a wire to each strip,
+       so the frozen lanes, both revisions of the top and their sign-off runs are out of date.
+     - low
+     - The lanes, the top and the ECO revision are rebuilt and signed off again, and the pin
+       counts are updated in the floorplan tables.
+     - floorplan check, the sign-off runs of every level

@@ -53,8 +53,10 @@ A register reset alone (``rst_reg_n`` low, ``rst_n`` high) has these effects:
 * ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and ``cfg_rvalid`` are low
   while it lasts, and any AXI4-Lite transfer in progress ends without a response.
 * Every register, the node staging words and the status counters return to their reset values.
-* Lookups go on. Each result uses the register values of the cycle in which it is formed, so
-  results formed during and after the reset use zero bases and shifts.
+* Lookups go on. The leaf address of a result is formed from the register values of the cycle
+  in which the result leaves the reorder buffer or its bypass toward the east port, so every
+  result that leaves during or after the reset uses zero bases and shifts, including results
+  that were already waiting in the reorder buffer when the reset began (up to 383).
 * A node commit that the core side has already copied completes. A commit is never half
   written, because the core side copies the whole line in one cycle before it sends it.
 
@@ -365,7 +367,7 @@ Port                   Dir  Bits  Meaning
 ``entry_valid``        in   1     a query for this lane
 ``entry_key``          in   128   key, shared by the four lanes
 ``entry_tag``          in   16    tag, shared
-``entry_seq``          in   8     sequence number, shared
+``entry_seq``          in   9     sequence number, shared
 ``entry_credit``       out  1     an entry-queue place was freed (the top starts with 8)
 ``reinj_valid``        in   1     a re-injection bus beat for this lane
 ``reinj_write``        in   1     the beat belongs to a node write
@@ -374,7 +376,7 @@ Port                   Dir  Bits  Meaning
 ``reinj_credit``       out  1     the re-injection receiver was freed (the top starts with 1)
 ``node_write_done``    out  1     a node write has been written (the top sends one at a time)
 ``leaf_valid``         out  1     a result
-``leaf_seq``           out  8     its sequence number
+``leaf_seq``           out  9     its sequence number
 ``leaf_tag``           out  16    its tag
 ``leaf_status``        out  2     found or empty tree
 ``leaf_number``        out  20    leaf number
@@ -399,12 +401,12 @@ Beat  Bits 63:0
 0     key[127:64]
 1     key[63:0]
 2     seq[7:0], tag[15:0], pass[1:0] (1 to 3), lo[3:0], hi[3:0], full_key_address[23:0],
-      restarted, five zero bits
+      restarted, seq[8], four zero bits
 3     child_base[19:0], fence_j[3:0], fence_f[7:0] (fence of child lo), write_count[17:0],
       fourteen zero bits
 ====  ==============================================================================================
 
-The re-injection message (``reinj_write`` low) has three beats. ``third_pass`` is high when the
+The re-injection message (``reinj_write`` low) has four beats. ``third_pass`` is high when the
 re-injected pass is the third.
 
 ====  ==============================================================================================
@@ -414,6 +416,7 @@ Beat  Bits 63:0
 1     key[63:0]
 2     ``{seq[7:0], tag[15:0], third_pass, node[7:0], fence_j[3:0], fence_f[7:0], restarted,
       write_count[17:0]}``
+3     ``{63'b0, seq[8]}``
 ====  ==============================================================================================
 
 The node write message (``reinj_write`` high) has seven beats.

@@ -16,7 +16,7 @@ Operation
 ---------
 
 A query (a 128-bit key and a 16-bit tag) is taken on the west port. The top hashes the key to one
-of four lanes, gives it an 8-bit sequence number and broadcasts it to the lanes. Each lane holds
+of four lanes, gives it a 9-bit sequence number and broadcasts it to the lanes. Each lane holds
 the top three levels of its own tree, 256 nodes in three 256x128 SRAMs, and walks the query
 through them in three passes (root, second level, third level). A pass reads one node line,
 rebuilds the node's separators from their partial keys, compares all of them with the key at
@@ -54,8 +54,9 @@ top     ``idx_fetch``           AXI4 read master, eight bursts in flight on ``fe
 top     ``idx_resolve``         full-key compare of each returned beat, re-injection bus (which
                                 also carries node writes), resolved third passes to the reorder
                                 buffer
-top     ``idx_reorder``         result queues for each lane, reorder buffer in two 128x64
-                                two-port SRAMs, head bypass, east skid buffer, leaf address
+top     ``idx_reorder``         result queues for each lane, reorder buffer of 384 packed
+                                results in two 128x64 two-port SRAMs, head bypass, leaf address,
+                                east skid buffer
 lane    ``idx_lane_entry``      entry queue of eight, re-injection receiver, slot admission
 lane    ``idx_node_read``       SRAM address, node writes, node register
 lane    ``idx_node_decode``     separator rebuild (a prefix scan over the separators)
@@ -128,8 +129,8 @@ within the spare cycles, and the slot model then gives at most 0.84 lookups a cy
 the throughput requirement. So the port is not gated, the testbench reports the loaded
 distribution, and the README gives it beside the pipeline figure.
 
-Lanes finish out of order, and the reorder buffer restores arrival order. It has 256 entries,
-one for each sequence number, in two banks selected by sequence bit 0.
+Lanes finish out of order, and the reorder buffer restores arrival order. It has 384 entries,
+one for each sequence number, packed three to a row across its two banks (see Reorder buffer).
 
 Node format
 -----------
@@ -155,7 +156,7 @@ Full-key path
 
 An undecided query leaves its slot at P5 and is sent to the top on its lane's 64-bit park bus in
 four beats (key, sequence number, tag, pass, lo, hi, full-key address, child base, fence of child
-lo, restarted flag and the 18-bit node-write count of its read, 237 bits used). The park receiver
+lo, restarted flag and the 18-bit node-write count of its read, 238 bits used). The park receiver
 writes the message into a free 256-bit entry of the park buffer and queues a fetch. When no fetch
 is queued, the fetch master takes the burst's fields straight from the receiver instead of
 reading them back. It issues up to eight bursts, one on each ID, keeps the whole parked query in
@@ -165,7 +166,7 @@ The resolve unit compares the key with each returned separator as its beat arriv
 is lo plus the number of separators at most the key. It forms the re-injection or the final
 result from the ID's table row, so it never reads the park buffer, and the ID is free again once
 the last re-injection beat or the result has been formed. A first or second pass that has been
-resolved goes back to its lane over the 64-bit re-injection bus in three beats, with its next
+resolved goes back to its lane over the 64-bit re-injection bus in four beats, with its next
 node, its fence and its write count, and the lane admits it ahead of new queries. A resolved
 third pass goes straight to the reorder buffer. A query therefore needs at most one fetch for
 each node it visits, unless it is restarted.
@@ -193,7 +194,7 @@ credit to leave, the query stays in its slot and repeats its pass.
 Credit                       Counted by      Initial  Returned when
 ===========================  ==============  =======  ==============================================
 entry queue, each lane       query in        8        the lane moves a query out of its entry queue
-sequence number              query in        256      the result leaves at the east handshake
+sequence number              query in        384      the result leaves at the east handshake
 park reservation             query in        64       the final result is written into the reorder
                                                       buffer
 park receiver                lane            1        the top has written the park into its buffer
@@ -231,23 +232,24 @@ lookup rate falls to 8 / (0.061 R), for example to 0.87 lookups a cycle at 150 c
 at 160. The testbench uses a 100-cycle round trip on the sustained workload (6.1 IDs busy on
 average) and 150 cycles in the slow-fetch run.
 
-A query that fetches takes its 24 pipeline cycles, about 12 cycles for the park beats, the fetch
-issue, the resolve of the last beat and the re-injection beats, and the round trip R. Its sequence number is held until its result leaves, and so are the numbers of every
-query admitted after it. At one lookup a cycle the 256 sequence numbers run out 256 cycles after
-its admission, so a single fetch whose round trip exceeds 256 - 36 = 220 cycles stops admission
-until it returns.
+A query that fetches takes its 24 pipeline cycles, about 13 cycles for the park beats, the
+fetch issue, the resolve of the last beat and the re-injection beats, and the round trip R. Its
+sequence number is held until its result leaves, and so are the numbers of every query admitted
+after it. At one lookup a cycle the 384 sequence numbers run out 384 cycles after its admission,
+so a single fetch whose round trip exceeds 384 - 37 = 347 cycles stops admission until it
+returns.
 
-The same bound applies to the sum of a query's fetches, and this is where the sustained workload
-falls short of one lookup a cycle. Of its 4,000 queries, 170 need one fetch, 19 need two and
-one needs three (block reads in large objects, whose keys share 14 bytes, are undecided at the
-second and the third level). A two-fetch query spends about 24 + 2 x 112 = 248 cycles in flight
-and a three-fetch query about 360, and while it waits the other 255 sequence numbers are used
-up and the west port closes. Bursts of fetches also queue for the eight IDs, because a mean-value
-count ignores that they arrive at random: in the workload run a quarter of the fetches wait for
-an ID, 31 cycles on average. The workload measures 911.4 lookups per 1,000 cycles (runs record
-``top-fetch-path``, then the lane's stale check on the arriving beat). Meeting 0.99 on such traffic needs a larger sequence window or more fetch
-IDs, both changes of the interface and of the reorder buffer's memories, so the figure stands
-open in the sign-off list with this cause.
+The same bound applies to the sum of a query's fetches, and this is what sizes the window. Of
+the sustained workload's 4,000 queries, 170 need one fetch, 19 need two and one needs three
+(block reads in large objects, whose keys share 14 bytes, are undecided at the second and the
+third level). A two-fetch query spends about 24 + 2 x 113 = 250 cycles in flight and a
+three-fetch query about 363, and bursts of fetches also queue for the eight IDs, because a
+mean-value count ignores that they arrive at random. With the first plan's 256 sequence numbers
+the two- and three-fetch queries used up the window and closed the west port, and the workload
+measured 911.4 lookups per 1,000 cycles (runs records ``top-fetch-path`` and
+``top-rate-window``). The eight IDs, the round trip and the SRAM sizes are fixed, so the window
+was widened inside the same two 128x64 memories by storing a compact result (see Reorder
+buffer). The window model of the ``top-rate-window`` record gives its bound on the workload.
 
 The same reasoning sizes the park reservations. Results leave in order, so a query that is
 admitted a cycles after the latest fetching query cannot leave before that query, whose
@@ -259,7 +261,64 @@ query held its reservation until its result left, the 64 reservations would allo
 result is written into the reorder buffer. A query then holds it for about 25 cycles when it
 does not fetch and about 146 when it does, about 32 cycles on average, so 64 reservations carry
 about two lookups a cycle. The sequence numbers, which must be held until the east handshake,
-are busy about 130 on average out of 256.
+are busy about 130 on average out of 384.
+
+Reorder buffer
+--------------
+
+A sequence number is 9 bits, ``{row[6:0], slot[1:0]}``, with slot 0, 1 or 2. The query-in unit
+hands them out in the order row 0 slot 0, row 0 slot 1, row 0 slot 2, row 1 slot 0 and so on,
+and row 127 slot 2 is followed by row 0 slot 0, so there are 384 of them. The lanes and the park
+and re-injection messages carry all nine bits.
+
+The buffer stores a result as 40 bits, ``{status[1:0], lane[1:0], tag[15:0],
+leaf_number[19:0]}``. The leaf address is not stored. It is formed once, in the cycle in which
+the result leaves the buffer or the head bypass toward the east output register (or the skid
+buffer behind it), from the ``LEAF_BASE`` and ``LEAF_SHIFT`` registers of that cycle, and the
+skid buffer keeps the formed result. Row r of the buffer is word r of bank
+0 together with word r of bank 1, and it holds the three results of that row:
+
+=====  ===============================================  =========================
+Slot   Bank 0 word r                                    Bank 1 word r
+=====  ===============================================  =========================
+0      bits 39:0 = result bits 39:0                     none
+1      bits 63:40 = result bits 39:16                   bits 63:48 = result bits 15:0
+2      none                                             bits 39:0 = result bits 39:0
+=====  ===============================================  =========================
+
+Bits 47:40 of bank 1 are never written and never used. Every write uses the register file's bit
+mask, so it changes only its own slot's bits.
+
+Each bank takes one write a cycle. A slot-0 result writes bank 0 alone, a slot-2 result bank 1
+alone, and a slot-1 result both. Among the queue heads that may be written (every head except
+the one that holds the head sequence number, which takes the bypass, and the one that holds the
+next sequence number while the head leaves), the resolve unit's queue comes first and then lanes
+0 to 3. The first of them in that order is written. If it uses one bank only, the first head in
+the same order whose slot uses only the other bank is written in the same cycle. A slot-1 result
+therefore waits while higher-priority heads keep a bank busy, and it is written as soon as it is
+the first in the order, which the queue credits bound.
+
+The buffer is read ahead of the head pointer, in both banks at the head's row, and the head's
+slot is taken from the two words. The register file's views do not say what a read returns
+while the same word is written, so a queue head is never written in a cycle in which its row is
+being read. It waits one cycle, and the read and the write of a word never meet. The leaf address
+logic must start from a register: either the read data is registered before it (the read then
+runs two cycles ahead), or the design meets the path with 100 ps to spare at synthesis. A valid
+bit for each sequence number (384 in all) is set by the write and cleared when the result leaves
+from the buffer.
+
+The window helps admission, but the east port still returns one result a cycle in order. A query
+that waits D cycles therefore leaves a gap of about D - 24 cycles at the east port once, when the
+loaded latency first rises to D, and the port never catches up on it. Over a finite run the
+result rate is at most n / (n + D - 24) for the slowest query in the counted interval, whatever
+the window. The workload's three-fetch query (D of about 363 cycles plus its ID waits) lies in
+the interval between its 10% and 90% results, and bounds the workload's figure below 990 on its
+own (see the ``top-rate-window`` record).
+
+For example, with the head at row 5 slot 1 and the results of row 5 slot 2 (lane 3) and row 6
+slot 0 (lane 1) waiting at their queue heads, both are written in one cycle, into bank 1 and bank
+0 of rows 5 and 6. A result for row 6 slot 1 arriving next to them would wait a cycle, because
+it needs both banks.
 
 Node writes
 -----------
@@ -417,19 +476,19 @@ because the park SRAM sets the east column's width and the ratio sets the rest.
 Lanes route M1 to M6 and the top M7, so the top can cross a lane only north to south on M7.
 East-west top wiring runs only in the horizontal channel and the two strips, which is why the
 park and re-injection buses are 64 bits wide and take several beats. A strip carries the result
-and park buses of two lanes with their credits and restart pulses, 2 x (49 + 67 + 1) = 234 wires.
+and park buses of two lanes with their credits and restart pulses, 2 x (50 + 67 + 1) = 236 wires.
 On M4 (48 nm pitch) and M6 (64 nm pitch) a 12 um strip has 250 + 187 = 437 tracks, so the strip
 is about 54% used before repeater rails and strap vias. An 8 um strip, with 291 tracks, would
 have been about 80% used. The horizontal channel carries the query broadcast to lanes 1 and 3 and
-the re-injection bus, about 260 wires on 364 tracks.
+the re-injection bus, about 261 wires on 364 tracks.
 
 ==================  =============================================================  ==========
 Lane edge (R0)      Ports                                                          Pins
 ==================  =============================================================  ==========
-west                query broadcast in (``entry_*``) and ``entry_credit``          154
+west                query broadcast in (``entry_*``) and ``entry_credit``          155
 channel (south)     re-injection bus in, ``reinj_credit``, ``node_write_done``,    88
                     ``clk`` (mid-edge), ``rst_n``, scan
-outer (north)       result bus and park bus out with their credits, ``restart``    117
+outer (north)       result bus and park bus out with their credits, ``restart``    118
 ==================  =============================================================  ==========
 
 Lanes 1 and 3 take the query broadcast along the horizontal channel from the west column. The
@@ -483,7 +542,7 @@ Budget                      Planned                                      Checked
 cells                       22,000 a lane, 13,000 top logic              first synthesis
 pass loop, P1               240 ps SRAM, wire and setup within 970 ps    placed timing at SS
 lane port split             0.55 ns of the period outside a lane         lane constraints, then flat timing
-strip and channel routing   234 wires a strip, 260 in the channel        top global route, overflow by layer
+strip and channel routing   236 wires a strip, 261 in the channel        top global route, overflow by layer
 utilization                 54% in each routed lane                      own script on the routed lane
 channels                    10 um at most                                own script on the top floorplan
 SLVT                        25% of cells at most, each level             own script
@@ -505,3 +564,8 @@ The RTL is frozen at commit f696474, after the top's first whole sign-off run. I
 made the units take the ungated boundary handshakes and kept the raw reset pins off every
 register input (Clocks, resets and test). From here on an RTL change needs a reason from a
 report, a review or a failing test, written in its commit message.
+
+One such change followed. The sustained rate stayed short of its goal after two attempts on the
+fetch path, so the sequence window was widened from 256 to 384 inside the same reorder memories
+(section Reorder buffer). It was reviewed as a change of the plan before its RTL was written
+(design review, items W1 to W5), and every level was rebuilt from it.
