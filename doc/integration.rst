@@ -2,72 +2,113 @@ Bikaner-IDX integration notes
 =============================
 
 Bikaner-IDX is delivered to the chip as one hard block, ``bikaner_idx``, with four lane
-partitions inside it. The planned outline is about 370 x 232 um. The block routes signals up to
-M7 and carries its power mesh on M8 and M9, which the chip reaches through bumps over the block.
-Queries enter on the west edge, results leave on the east edge, and the fetch and configuration
-ports sit on the north edge (the fetch port moves to the south edge in the ECO revision). The
-ports and registers are specified in the Bikaner-IDX interface specification, and the design
-itself in the Bikaner-IDX specification.
+partitions (``idx_lane``) inside it. The outline is 419.472 x 262.17 um. The block routes its
+signals up to M7 and carries its power mesh on M8 and M9, which the chip reaches through bumps
+over the block. Queries enter on the west edge, results leave on the east edge, and the fetch
+and configuration ports sit on the north edge. The ECO revision moves the fetch port to the
+south edge. The ports and registers are specified in the Bikaner-IDX interface specification,
+and the design itself in the Bikaner-IDX specification.
+
+Every figure below that was measured names its run. Unless noted otherwise, the clock and port
+figures come from the hand-off steps at commit f36e102 (``handoff-sdc`` and
+``handoff-sdc-check``, one timing session a corner) on the final layouts of the base revision
+(``top-r3``, the layout of commit e55bd49) and the ECO revision (``eco-r1``, commit 4ab81e6).
+They will change when the block is rebuilt, and the hand-off folder of that build then has the
+current ones.
 
 Views
 -----
 
-Two revisions are delivered, the base revision and the ECO revision. Each comes with the views
-below, built by the Makefile from a clean checkout. ``make handoff`` gathers them in
-``build/handoff/``, with a folder for each revision of the top (``base``, ``eco``) and one for
-the lane (``idx_lane``).
+Two revisions are delivered, the base revision and the ECO revision. ``make handoff`` writes
+them to ``build/handoff/``, with a folder for each revision of the top (``base``, ``eco``) and
+one for the lane (``idx_lane``), which both revisions share. Every view can be read without the
+project's tools.
 
 =====================  =========================================================================
 View                   Contents
 =====================  =========================================================================
-GDS                    the whole block, lanes merged in
+GDS                    the whole block with its lanes merged in (SRAMs as the kit's black boxes)
 LEF                    abstract of ``bikaner_idx`` with pins, routing blockages to M7 and the
-                       M8 and M9 supply straps
-Liberty                timing models of the block at SS (0.63 V, 100 C), typical and FF
+                       M9 supply straps as pins
+Liberty                timing models of the block at SS, TT and FF, one corner a session, from
+                       the constraints without the port driving cell
 Verilog netlist        routed netlist of the top and of ``idx_lane``, with scan
-SPEF                   parasitics of the routed top and lane
-SDC                    constraints for the ``func`` and ``scan_shift`` modes, kept under
-                       ``constraints/``, because the ECO revision's functional SDC sources the
-                       base's
+SPEF                   parasitics of the routed top and lane, one file a corner
+SDC                    stand-alone constraints for the ``func`` and ``scan_shift`` modes, one
+                       file a mode and corner (see Port timing)
 pin order              signal pins of each edge in order, with layer and position
                        (``bikaner_idx.pins.txt``)
 ECO script             the scripts that turn the base database into the ECO revision
                        (``eco/script``)
 =====================  =========================================================================
 
-Timing figures that include the SRAMs rest on typical-only views (see the SRAM section), so the
-Liberty models and every slack quoted for the block are estimates on that account.
+The first line of each view names its revision and the commit it was built from, for example
+``/* bikaner_idx base revision at SS, from commit f36e102d83fc-modified */``. The suffix
+``-modified`` is added when ``rtl``, ``constraints``, ``flow``, ``eco`` or ``tools`` had
+uncommitted changes at the time. GDS and SPEF have no room for a comment, so ``MANIFEST.txt``
+lists every file with its revision, commit and SHA-256. The folder's ``README.rst`` names the
+make target that writes each file.
+
+The Liberty models and every slack quoted for the block rest in part on the SRAMs' typical-only
+views (see SRAM models), so they are estimates on that account.
 
 Clocks
 ------
 
-=============  ==========  ============  =================================================
-Clock          Period      Pin edge      Notes
-=============  ==========  ============  =================================================
-``clk``        1.0 ns      west          core clock, both levels' datapaths
-``clk_reg``    2.0 ns      north         register clock, ``idx_cfg`` only
-either         10 ns       as above      ``scan_shift`` mode, both clocks
-=============  ==========  ============  =================================================
+=============  ==========  ============================  =========================================
+Clock          Period      Pin                           Drives
+=============  ==========  ============================  =========================================
+``clk``        1.0 ns      west, M4, y = 131.100 um      both levels' datapaths, every lane flop
+``clk_reg``    2.0 ns      north, M5, x = 345.420 um     ``idx_cfg`` only (810 flops)
+either         10 ns       as above                      ``scan_shift`` mode, both clocks
+=============  ==========  ============================  =========================================
 
 ``clk_reg`` must be a synchronous divide-by-two of ``clk`` from the chip's clock generator, with
 rising edges aligned at the block's pins. The block's constraints define it as a clock generated
 from ``clk`` on the ``clk_reg`` port, and the paths between the domains (about 770 bits) are
 timed as synchronous single-cycle paths with no synchronizer. Inside the block the ``clk_reg``
-tree has a root delay that lines ``idx_cfg`` up with the ``clk`` arrival at the registers it talks
-to. Any difference in arrival between the two pins is therefore chip-level skew on these paths,
-and the chip's timing must include it with the block's Liberty models, which carry both clocks'
-insertion delays. The uncertainty assumed inside the block is 30 ps for setup and 8 ps for hold.
+tree has a root delay that lines ``idx_cfg`` up with the ``clk`` arrival at the registers it
+talks to. Any difference in arrival between the two pins is therefore skew on these paths, which
+the chip's timing must include. The uncertainty assumed inside the block is 30 ps for setup and
+8 ps for hold.
+
+The clock insertion is the delay from the block's clock pin to the clock pins of its registers,
+with the constraints' derates (5% early and late) and the input driven by ``BUFx2_ASAP7_75t_R``.
+The table gives the earliest and latest arrival over the top's own registers and their mean, in
+ps, read in a session of the layout tool on each final database with the hand-off SPEF and the
+project's constraints, one corner a session (a session script that is not part of the
+project). The lanes' registers sit within 19 ps of the top's mean at SS and 1 ps at FF (the clock
+balance report of the final layout). The Liberty models carry the same insertion as
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables.
+
+======  ===========  ============================  ===========================
+Corner  Clock        Base: earliest, mean, latest  ECO: earliest, mean, latest
+======  ===========  ============================  ===========================
+SS      ``clk``      324.8, 361.6, 411.7           325.4, 361.6, 413.1
+SS      ``clk_reg``  359.2, 389.0, 427.5           359.1, 389.3, 428.6
+TT      ``clk``      248.7, 277.3, 317.5           248.3, 277.3, 318.4
+TT      ``clk_reg``  268.7, 290.8, 320.9           268.6, 291.0, 321.7
+FF      ``clk``      205.4, 229.8, 264.6           204.8, 229.7, 265.3
+FF      ``clk_reg``  215.6, 233.4, 258.6           215.5, 233.6, 259.3
+======  ===========  ============================  ===========================
 
 Resets
 ------
 
 ``rst_n`` resets the core domain and ``rst_reg_n`` the register domain. Both are active low and
 may be asserted and released at any time with respect to the clocks. Each is synchronized inside
-the block, and assertion and release reach the logic within three rising edges of the domain's
-clock after the pin changes. A reset pulse must therefore last at least three rising edges of its
-own clock, with that clock running. The boundary handshake outputs of each domain are gated by
-its raw pin, so the Liberty models have a timing arc from ``rst_n`` to ``query_ready``,
-``result_valid`` and ``fetch_rready``, and from ``rst_reg_n`` to the ``cfg`` readies and valids.
+the block by two flops with asynchronous clear and a retiming flop, so assertion and release both
+reach the functional flops on a clock edge. Assertion takes effect at the first rising edge of
+the domain's clock after the pin falls and release at the third rising edge after it rises. A
+reset pulse must therefore last at least three rising edges of its own clock, with that clock
+running. ``rst_reg_n`` is also synchronized into the core domain, where it clears the status
+counters.
+
+The boundary handshake outputs of each domain are gated by its raw pin, so they fall as soon as
+the pin falls and stay low until the synchronized reset is released. The Liberty models have a
+timing arc from ``rst_n`` to ``query_ready``, ``result_valid`` and ``fetch_rready``, and from
+``rst_reg_n`` to the ``cfg`` readies and valids. The functional constraints bound the raw reset
+pins to 1100 ps from the pin, including an output's external delay, and check no hold from them.
 In test mode each synchronized reset follows its pin, so in scan the reset pins act as ordinary
 inputs of their domains, and the scan-shift constraints time them with their domains' input
 delays at the 10 ns shift period.
@@ -92,9 +133,12 @@ both together            everything except the node SRAMs
 
 During a core reset alone the block still presents a fetch request that was pending when the
 reset came, until ``fetch_arready`` takes it, because AXI4 does not allow it to be withdrawn. The
-fetch port must therefore stay live through a core reset of the block. The responses to requests
-outstanding at the release are taken and dropped after the release. Every rule on what a reset
-alone does at the ports is given in the interface specification, section Clocks and resets.
+fetch port must therefore stay live through a core reset of the block. Every ID outstanding at
+the release is marked orphaned, and its response is taken and dropped after the release. A node
+commit in progress is held off and sent to the lane again after the release. During a register
+reset alone lookups go on, and results formed during and after it use zero bases and shifts.
+Every rule on what a reset alone does at the ports is given in the interface specification,
+section Clocks and resets.
 
 The first cycle after a reset ends is a normal cycle. A query, a configuration access or a fetch
 response may be presented there, and the block takes it as soon as its ready is high.
@@ -105,38 +149,87 @@ Port timing
 Every functional port is registered at the boundary, so the block's side of each path is one
 flop and a short wire. The budgets below are the delays outside the block, on ``clk`` except for
 the configuration port, and the fetch port keeps its budget when it moves to the south edge.
-The block's share is the period less the external delay and the
-30 ps setup uncertainty. Hold is checked with an external delay of 0 ps at SS and FF.
-The delays count from the mean clock arrival at the domain's registers. The SDC gets that
-reference from the sign-off command's helper (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``),
-which adds a ``-reference_pin`` once the tree is built, so a chip flow without the helper must
-give the same reference in its own way.
+The block's share is the period less the external delay and the 30 ps setup uncertainty. Hold
+is checked with an external delay of 0 ps.
 
-=====================  =====  ===========  ==========  ==========  ==============
-Interface              Edge   Clock        External,   External,   Block's share,
-                                           base        ECO         base and ECO
-=====================  =====  ===========  ==========  ==========  ==============
-query (``query_*``)    west   ``clk``      400 ps      520 ps      570, 450 ps
-result (``result_*``)  east   ``clk``      450 ps      550 ps      520, 420 ps
-fetch (``fetch_*``)    north  ``clk``      500 ps      500 ps      470, 470 ps
-config (``cfg_*``)     north  ``clk_reg``  900 ps      900 ps      1,070 ps
-=====================  =====  ===========  ==========  ==========  ==============
+=====================  ================  ===========  ==========  ==========  ==============
+Interface              Edge              Clock        External,   External,   Block's share,
+                                                      base        ECO         base and ECO
+=====================  ================  ===========  ==========  ==========  ==============
+query (``query_*``)    west              ``clk``      400 ps      520 ps      570, 450 ps
+result (``result_*``)  east              ``clk``      450 ps      550 ps      520, 420 ps
+fetch (``fetch_*``)    north, ECO south  ``clk``      500 ps      500 ps      470, 470 ps
+config (``cfg_*``)     north             ``clk_reg``  900 ps      900 ps      1,070 ps
+=====================  ================  ===========  ==========  ==========  ==============
+
+The external delays count from the clock at the registers of the port's domain, not from the
+clock pin. The project's constraints place that reference at the register whose clock arrival
+is nearest the domain's mean, which a procedure of the sign-off tools finds on the routed layout
+(``at_mean_arrival``, one corner a session). The hand-off SDC has the reference resolved. Each
+port delay names that register's clock pin with ``-reference_pin``, and the file's header gives
+the pin's early and late arrival at its corner. For example, the base revision's
+``bikaner_idx.func.SS.sdc`` begins::
+
+    # bikaner_idx base revision, func mode, SS corner, from commit f36e102d83fc-modified (ps, fF)
+    # Written from constraints/bikaner_idx.func.sdc on the routed layout. Each port delay counts from the clock
+    # at the register clock pin given with it, whose arrival at this corner is:
+    #   clk      u_resolve.g_row[5].stored[204]$_DFF_P_/CLK, 333.3 ps early, 389.8 ps late
+    #   clk_reg  u_cfg.g_word[10].word[28]$_SDFFE_PP0P_/CLK, 362.5 ps early, 415.5 ps late
+
+and its query inputs read::
+
+    set_input_delay -clock clk -reference_pin [get_pins {u_resolve.g_row[5].stored[204]$_DFF_P_/CLK}] -max 400 [get_ports {query_valid query_key* query_tag*}]
+
+At SS a query input may therefore change up to 389.8 + 400 = 789.8 ps after the rising edge at
+the ``clk`` pin. An output takes the early arrival for ``-max``, so at SS ``result_valid`` must
+be valid at its pin 1000 + 333.3 - 450 - 30 = 853.3 ps after the ``clk`` pin's edge, plus the
+credit for the clock path that the launching register shares with the reference pin. Hold takes
+the early arrival for inputs and the late one for outputs. The registers chosen differ by corner
+and revision, so each corner has its own file. A chip flow that times the block by its Liberty
+model, where no register pin exists, applies the same arithmetic with the arrivals in the
+header.
+
+The hand-off SDC is otherwise the project's, with the ECO's budgets written in place of the
+base's. ``make handoff-sdc-check`` times each final database once with the project's
+constraints and once with the written file, at SS and FF in both modes, and fails where the
+worst slack of a port group moves by more than 1 ps, or where a written file sources anything
+or names ``/opt``. In the hand-off run of commit f36e102 every group of both revisions and the
+lane agreed within 0.001 ps. The worst port slacks of the functional mode, in ps, over every
+path group (the reset bound included), were:
+
+==========  =============  =============  =============  =============
+Group       Base SS        Base FF        ECO SS         ECO FF
+            setup / hold   setup / hold   setup / hold   setup / hold
+==========  =============  =============  =============  =============
+``query``   182.3 / 67.8   334.5 / 21.2   57.1 / 67.1    222.6 / 21.1
+``result``  187.3 / 59.3   343.3 / 17.9   86.0 / 59.2    243.4 / 18.5
+``fetch``   107.4 / 26.1   294.8 / 3.6    85.0 / 11.5    262.6 / 7.0
+``cfg``     71.2 / 32.0    133.5 / 8.8    71.2 / 32.2    133.5 / 9.0
+==========  =============  =============  =============  =============
 
 Pins
 ----
 
-======  ================================================================  =====
-Edge    Pins in the base revision                                         Count
-======  ================================================================  =====
-west    ``query_*``, ``clk``, ``rst_n``                                   148
-east    ``result_*``                                                      66
-north   ``fetch_*``, ``cfg_*``, ``clk_reg``, ``rst_reg_n``                305
-south   ``test_mode``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``   20
-======  ================================================================  =====
+Signal pins are on M4 on the west and east edges and on M5 on the north and south edges.
+Positions are pin centres in um from the block's lower left corner, along the edge.
 
-The fetch bus has 189 pins. In the ECO revision they leave the north edge, which keeps 116, and
-join the south edge in the same order, which then holds 209. The pin order view gives the exact
-positions of each revision.
+======  ===========================================================  ======  ============  ======
+Edge    Pins                                                         Layer   Span (um)     Count
+======  ===========================================================  ======  ============  ======
+west    ``query_*`` (146), ``clk``, ``rst_n``                        M4      117.8-162.3   148
+east    ``result_*``                                                 M4      106.1-131.7   66
+north   ``cfg_*`` (114), ``clk_reg``, ``rst_reg_n``                  M5      300.0-356.0   116
+north   ``fetch_*``, base revision only                              M5      371.4-407.5   189
+south   ``fetch_*``, ECO revision only                               M5      371.4-407.5   189
+south   ``scan_in[8:0]``, ``scan_out[8:0]``, ``scan_en``,            M5      235.0-275.0   20
+        ``test_mode``
+======  ===========================================================  ======  ============  ======
+
+The north edge holds 305 pins in the base revision and 116 in the ECO revision, and the south
+edge 20 and 209. The fetch pins keep their order and x positions when they move, so only y
+changes. For example, ``fetch_araddr[0]`` is on M5 at (380.076, 262.128) in the base revision
+and at (380.076, 0.042) in the ECO revision. All other pins are the same in both revisions. The
+pin order view of each revision gives every pin.
 
 Test
 ----
@@ -151,29 +244,53 @@ Port                 Dir  Use
 ===================  ===  =====================================================================
 
 Scan is full. Chain k (0 to 7) runs through chain k of lanes 0, 1, 2 and 3 in turn and then
-through the top's own flops. Chain 8 holds the register domain. The core chains are
-planned at about 2,900 flops each and chain 8 at about 1,000, and both clocks shift at 100 MHz.
+through the top's own flops. Chain 8 holds the register domain. Both clocks shift at 100 MHz.
 The reset synchronizer flops are not on any chain. ``test_mode`` and ``scan_en`` must be held low
 in functional operation.
 
 Power and IR drop
 -----------------
 
-The block runs from one supply at 0.63 V at SS. Its static IR drop limit is 2% of the supply on
-each rail, measured from the bumps, and shared as 1.5% in the top's grid and 0.5% inside each
-lane. The drop in the package and bumps is outside that budget and is the chip's. The block
-expects bumps at 40 um pitch on each rail, with sites over the SRAM columns of the lanes and over
-the east column's SRAMs. The power analysis adds 3 mW for each 256x128 and 64x256 SRAM and 2 mW
-for each 128x64, 43 mW for the 15 macros. The planned mean density is about 1 W/mm2, about
-86 mW for the block, with the SRAM columns near 2 W/mm2. These are planned figures, and the
-power run on the sustained workload's activity replaces them.
+The block has one supply, ``VDD``, and one ground, ``VSS``. Both are LEF pins on the M9 straps,
+which run north to south over the whole height, 1.6 um wide at an 8 um pitch, ``VDD`` and
+``VSS`` alternating 4 um apart. The M8 straps below them run east to west at the same pitch.
+The chip connects to the M9 straps from its bumps, at 40 um pitch on each rail. The grid was
+analysed with ``VDD`` bumps at x = 9 + 40i and y = 20 + 40j um and ``VSS`` bumps 20 um higher,
+x from 9 to 409 um, 66 sites a rail. These sites sit over each lane's SRAM column, the park SRAM
+and the reorder banks. A chip bump map must give at least this density over those areas, or the
+top's drop will be above its share.
+
+The static IR drop limit is 2% of the supply on each rail, measured from the bumps. The drops of
+the two levels add, so it is shared as follows. The drop in the package and bumps is outside
+that budget and is the chip's.
+
+=========================  =======  ===============================
+Level                      Share    Measured
+=========================  =======  ===============================
+each lane, inside its M6   0.5%     0.11% (lane sign-off, run A)
+top, M7 to M9 from bumps   1.5%     1.12% (runs B and D)
+block                      2%       1.23%
+=========================  =======  ===============================
+
+The SRAMs have no power views that the analysis can use, so it adds a fixed 3 mW for each
+256x128 (12) and 64x256 (1) SRAM and 2 mW for each 128x64 (2), 43 mW for the 15 macros. With
+them, sign-off's power of the block is 131.6 mW in the base revision and 131.7 mW in the ECO
+revision (runs B and D, run record ``eco-r1``).
 
 SRAM models
 -----------
 
 The block uses three macros of the ASAP7 kit, ``fakeram_256x128`` (12), ``fakeram7_64x256`` (1)
 and ``fakeregfile_128x64`` (2). Their timing views are typical only (0.7 V, 25 C), so the block
-is timed with a 10% derate on them, and every timing figure that involves them is an estimate.
+is timed with a 10% derate on them, early and late, at every corner. The following rest on that
+estimate:
+
+* every slack of a path that starts or ends at an SRAM, in the lane and at the top, and with
+  them the block's internal setup and hold figures,
+* the Liberty models at SS and FF, to the extent that their arcs pass SRAMs (the port paths do
+  not, because every port is registered at the boundary),
+* the SRAMs' 43 mW in the power figure, which is assumed rather than computed.
+
 The kit's simulation models cannot be used (the 64x256 model is an empty stub, and the register
 file's has the wrong ports), so the project ships its own models under the macro names. A chip
 simulation of the block's netlist must use these models. They write the whole word and return X
@@ -202,3 +319,31 @@ long as those to the north pins were. The ECO therefore needed no register slice
 bus. It moves each fetch port's buffer next to its new pin, takes out the repeaters that served
 the north pins, and buffers and repairs the new routes. The change counts and the port timing of
 both revisions are in the run record ``eco-r1``.
+
+Rebuilding the views
+--------------------
+
+Each view is rebuilt by make from a clean checkout. A target runs the stages before it, and a
+stage runs again only when its inputs change. The programs behind each step are listed in
+``tools/README.rst``.
+
+===========================  ================================================================
+Make target                  Writes
+===========================  ================================================================
+``make lane-gds``            the lane's final database, netlist and GDS
+``make lane-abstract``       the lane's LEF and Liberty at SS, TT and FF
+``make top-gds``             the base revision's final database, netlist and GDS
+``make top-views``           the base revision's LEF, Liberty at SS, TT and FF and pin order
+``make eco-gds``             the ECO revision's final database, netlist and GDS
+``make eco-views``           the same views for the ECO revision
+``make handoff``             all of the above, then the hand-off folder ``build/handoff/``
+``make handoff-sdc``         the stand-alone SDC of each level, mode and corner, and the SPEF
+                             of each corner, from the final databases
+``make handoff-sdc-check``   the port slack comparison of the written SDC against the
+                             project's constraints, at SS and FF
+===========================  ================================================================
+
+``make handoff`` runs ``handoff-views``, ``handoff-sdc``, ``handoff-sdc-check`` and
+``handoff-readme`` in turn and stops at the first that fails. ``HANDOFF=DIR`` writes the folder
+elsewhere, for example ``make handoff-sdc handoff-sdc-check HANDOFF=build/try`` after the
+layouts are built.
