@@ -262,10 +262,13 @@ dict for {clock reference} $references {
     puts $sink [format "#   %-8s %s, %.1f ps early, %.1f ps late" $clock $name $early $late]
 }
 puts $sink ""
-foreach item [lrange $kept 0 end-1] {
+foreach item $kept {
     lassign $item kind text
     puts $sink $text
 }
+puts $sink "# clock trees"
+puts $sink "# The trees are built, so the clocks are propagated."
+puts $sink "set_propagated_clock \[all_clocks\]"
 close $sink
 
 # The written file must stand alone.
