@@ -10,7 +10,7 @@ south edge. The ports and registers are specified in the Bikaner-IDX interface s
 and the design itself in the Bikaner-IDX specification.
 
 Every figure below that was measured names its run. Unless noted otherwise, the clock and port
-figures come from the hand-off steps at commit f36e102 (``handoff-sdc`` and
+figures come from the hand-off steps at commit 2f70ab6 (``handoff-sdc`` and
 ``handoff-sdc-check``, one timing session a corner) on the final layouts of the base revision
 (``top-r3``, the layout of commit e55bd49) and the ECO revision (``eco-r1``, commit 4ab81e6).
 They will change when the block is rebuilt, and the hand-off folder of that build then has the
@@ -43,7 +43,7 @@ ECO script             the scripts that turn the base database into the ECO revi
 =====================  =========================================================================
 
 The first line of each view names its revision and the commit it was built from, for example
-``/* bikaner_idx base revision at SS, from commit f36e102d83fc-modified */``. The suffix
+``/* bikaner_idx base revision at SS, from commit 2f70ab63917d-modified */``. The suffix
 ``-modified`` is added when ``rtl``, ``constraints``, ``flow``, ``eco`` or ``tools`` had
 uncommitted changes at the time. GDS and SPEF have no room for a comment, so ``MANIFEST.txt``
 lists every file with its revision, commit and SHA-256. The folder's ``README.rst`` names the
@@ -170,7 +170,7 @@ port delay names that register's clock pin with ``-reference_pin``, and the file
 the pin's early and late arrival at its corner. For example, the base revision's
 ``bikaner_idx.func.SS.sdc`` begins::
 
-    # bikaner_idx base revision, func mode, SS corner, from commit f36e102d83fc-modified (ps, fF)
+    # bikaner_idx base revision, func mode, SS corner, from commit 2f70ab63917d-modified (ps, fF)
     # Written from constraints/bikaner_idx.func.sdc on the routed layout. Each port delay counts from the clock
     # at the register clock pin given with it, whose arrival at this corner is:
     #   clk      u_resolve.g_row[5].stored[204]$_DFF_P_/CLK, 333.3 ps early, 389.8 ps late
@@ -189,11 +189,18 @@ and revision, so each corner has its own file. A chip flow that times the block 
 model, where no register pin exists, applies the same arithmetic with the arrivals in the
 header.
 
+Timers differ in how they read ``-reference_pin`` on an output delay. The layout tool takes the
+pin's early arrival for setup and credits the clock path that the launching register shares with
+the pin. OpenSTA 3.1 and the OpenROAD build that sign-off runs take the late arrival without that
+credit. With the same files the base's fetch outputs at SS have +107.4 ps of setup slack in the
+former and +131.9 ps in the latter, and the other groups agree within 1 ps. A chip budget should
+take the early arrival, which is the tighter reading.
+
 The hand-off SDC is otherwise the project's, with the ECO's budgets written in place of the
-base's. ``make handoff-sdc-check`` times each final database once with the project's
+base's, and it ends with ``set_propagated_clock [all_clocks]``. ``make handoff-sdc-check`` times each final database once with the project's
 constraints and once with the written file, at SS and FF in both modes, and fails where the
 worst slack of a port group moves by more than 1 ps, or where a written file sources anything
-or names ``/opt``. In the hand-off run of commit f36e102 every group of both revisions and the
+or names ``/opt``. In the hand-off run of commit 2f70ab6 every group of both revisions and the
 lane agreed within 0.001 ps. The worst port slacks of the functional mode, in ps, over every
 path group (the reset bound included), were:
 
