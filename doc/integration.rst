@@ -201,7 +201,9 @@ base's, and it ends with ``set_propagated_clock [all_clocks]``. ``make handoff-s
 constraints and once with the written file, at SS and FF in both modes, and fails where the
 worst slack of a port group moves by more than 1 ps, or where a written file sources anything
 or names ``/opt``. In the hand-off run of commit 2f70ab6 every group of both revisions and the
-lane agreed within 0.001 ps. The worst port slacks of the functional mode, in ps, over every
+lane agreed within 0.001 ps. Sign-off's own timer picks the register by a slightly different
+rule. On the base at SS it chose another ``clk`` register (``u_park.queue_order[31][3]``),
+which moved the port slacks by at most 0.8 ps against the written file. The worst port slacks of the functional mode, in ps, over every
 path group (the reset bound included), were:
 
 ==========  =============  =============  =============  =============
