@@ -96,7 +96,7 @@ module bikaner_idx (
   logic [3:0]          entry_valid;
   logic [127:0]        entry_key;
   logic [15:0]         entry_tag;
-  logic [7:0]          entry_seq;
+  logic [8:0]          entry_seq;
   logic [3:0]          entry_credit;
   logic [3:0]          reinj_valid;
   logic                reinj_write;
@@ -105,7 +105,7 @@ module bikaner_idx (
   logic [3:0]          reinj_credit;
   logic [3:0]          node_write_done;
   logic [3:0]          leaf_valid;
-  logic [3:0][7:0]     leaf_seq;
+  logic [3:0][8:0]     leaf_seq;
   logic [3:0][15:0]    leaf_tag;
   logic [3:0][1:0]     leaf_status;
   logic [3:0][19:0]    leaf_number;
@@ -265,7 +265,7 @@ module bikaner_idx (
   logic                fin_valid;
   logic                fin_ready;
   logic [1:0]          fin_lane;
-  logic [7:0]          fin_seq;
+  logic [8:0]          fin_seq;
   logic [15:0]         fin_tag;
   logic [1:0]          fin_status;
   logic [19:0]         fin_leaf;

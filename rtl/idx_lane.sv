@@ -16,7 +16,7 @@ module idx_lane
   input  logic                     entry_valid,
   input  logic [KEY_BITS-1:0]      entry_key,
   input  logic [15:0]              entry_tag,
-  input  logic [7:0]               entry_seq,
+  input  logic [8:0]               entry_seq,
   output logic                     entry_credit,
 
   // Re-injection bus
@@ -29,7 +29,7 @@ module idx_lane
 
   // Result bus
   output logic                     leaf_valid,
-  output logic [7:0]               leaf_seq,
+  output logic [8:0]               leaf_seq,
   output logic [15:0]              leaf_tag,
   output logic [1:0]               leaf_status,
   output logic [CHILD_BASE_BITS-1:0] leaf_number,

@@ -1,9 +1,10 @@
 // Lane entry and slot admission.
 // New queries land in the entry register at the lane boundary. They go straight into the pass
 // loop when the entry queue is empty and the P0 slot is free, and wait in the eight-deep queue
-// otherwise. The re-injection receiver holds one three-beat message. The free P0 slot goes to a
-// node write first (held off here by write_pending), then the re-injection, then the queue, and
-// a re-injection whose node-write count is stale restarts from the root.
+// otherwise. The re-injection receiver holds one four-beat message, whose last beat carries only
+// the top sequence bit. The free P0 slot goes to a node write first (held off here by
+// write_pending), then the re-injection, then the queue, and a re-injection whose node-write
+// count is stale restarts from the root.
 module idx_lane_entry
   import idx_pkg::*;
 (
@@ -15,7 +16,7 @@ module idx_lane_entry
   input  logic                        entry_valid,
   input  logic [KEY_BITS-1:0]         entry_key,
   input  logic [15:0]                 entry_tag,
-  input  logic [7:0]                  entry_seq,
+  input  logic [8:0]                  entry_seq,
   output logic                        entry_credit,
 
   // Re-injection bus
@@ -38,7 +39,7 @@ module idx_lane_entry
   output query_t                      admit_query
 );
 
-  localparam int ENTRY_BITS = KEY_BITS + 16 + 8;
+  localparam int ENTRY_BITS = KEY_BITS + 16 + 9;
   localparam int POINTER_BITS = $clog2(ENTRY_DEPTH);
 
   // Entry register
@@ -71,14 +72,18 @@ module idx_lane_entry
   logic         reinj_full;
   logic         reinj_ready;
   logic [191:0] reinj_message;
+  logic         reinj_seq_top;
   logic         reinj_gated_clk;
   logic         reinj_beat;
+  logic         reinj_arrive;
 
   assign reinj_beat = reinj_valid && !reinj_write;
+  assign reinj_arrive = reinj_beat && reinj_last;
 
+  // beats 0 to 2
   idx_clock_gate u_reinj_gate (
     .clk       (clk),
-    .enable    (reinj_beat),
+    .enable    (reinj_beat && !reinj_last),
     .scan_en   (scan_en),
     .gated_clk (reinj_gated_clk)
   );
@@ -87,9 +92,16 @@ module idx_lane_entry
     reinj_message <= {reinj_message[127:0], reinj_data};
   end
 
+  // beat 3
+  always_ff @(posedge clk) begin
+    if (reinj_arrive) begin
+      reinj_seq_top <= reinj_data[0];
+    end
+  end
+
   // Message fields
   logic [KEY_BITS-1:0]         reinj_key;
-  logic [7:0]                  reinj_seq;
+  logic [8:0]                  reinj_seq;
   logic [15:0]                 reinj_tag;
   logic                        reinj_third_pass;
   logic [7:0]                  reinj_node;
@@ -99,7 +111,8 @@ module idx_lane_entry
   logic [WRITE_COUNT_BITS-1:0] reinj_write_count;
 
   assign reinj_key = reinj_message[191:64];
-  assign {reinj_seq, reinj_tag, reinj_third_pass, reinj_node, reinj_fence_j, reinj_fence_f,
+  assign reinj_seq[8] = reinj_seq_top;
+  assign {reinj_seq[7:0], reinj_tag, reinj_third_pass, reinj_node, reinj_fence_j, reinj_fence_f,
           reinj_restarted, reinj_write_count} = reinj_message[63:0];
 
   // Entry queue state
@@ -125,19 +138,11 @@ module idx_lane_entry
   assign queue_push = entry_valid_q && !take_bypass;
 
   // Stale check, registered off the SRAM address path against the count as it will be after
-  // this edge. It is first made on the last beat as it arrives, which holds the count, so the
-  // message can take the slot in the next cycle, and again in every cycle that it waits.
-  // Both compares run side by side, so the arriving beat's valid meets only the last select.
-  logic reinj_arrive;
-  logic stale_arriving;
-  logic stale_waiting;
-
-  assign reinj_arrive = reinj_beat && reinj_last;
-  assign stale_arriving = (reinj_data[WRITE_COUNT_BITS-1:0] != write_count_next);
-  assign stale_waiting = (reinj_write_count != write_count_next);
-
+  // this edge. The count came in with beat 2 and is already held while beat 3 arrives, so the
+  // check made in that cycle lets the message take the slot in the next one, and it is made
+  // again in every cycle that the message waits.
   always_ff @(posedge clk) begin
-    stale <= reinj_arrive ? stale_arriving : stale_waiting;
+    stale <= (reinj_write_count != write_count_next);
   end
 
   always_ff @(posedge clk) begin

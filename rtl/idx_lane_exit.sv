@@ -31,7 +31,7 @@ module idx_lane_exit
 
   // Result bus
   output logic                            leaf_valid,
-  output logic [7:0]                      leaf_seq,
+  output logic [8:0]                      leaf_seq,
   output logic [15:0]                     leaf_tag,
   output logic [1:0]                      leaf_status,
   output logic [CHILD_BASE_BITS-1:0]      leaf_number,
@@ -135,8 +135,8 @@ module idx_lane_exit
 
   assign park_words[0] = loop_query.key[127:64];
   assign park_words[1] = loop_query.key[63:0];
-  assign park_words[2] = {loop_query.seq, loop_query.tag, loop_query.pass, loop_lo, loop_hi,
-                          loop_fullkey_address, loop_query.restarted, 5'd0};
+  assign park_words[2] = {loop_query.seq[7:0], loop_query.tag, loop_query.pass, loop_lo, loop_hi,
+                          loop_fullkey_address, loop_query.restarted, loop_query.seq[8], 4'd0};
   assign park_words[3] = {loop_child_base, loop_query.fence_j, loop_query.fence_f,
                           loop_query.write_count, 14'd0};
 

@@ -38,7 +38,7 @@ package idx_pkg;
   typedef struct packed {
     logic [KEY_BITS-1:0] key;
     logic [15:0] tag;
-    logic [7:0] seq;
+    logic [8:0] seq;
     logic [1:0] pass;
     logic [NODE_INDEX_BITS-1:0] node;
     logic [3:0] fence_j;

@@ -18,7 +18,7 @@ module idx_query_in (
   output logic [3:0]   entry_valid,
   output logic [127:0] entry_key,
   output logic [15:0]  entry_tag,
-  output logic [7:0]   entry_seq,
+  output logic [8:0]   entry_seq,
   input  logic [3:0]   entry_credit,
 
   // releases from the reorder buffer
@@ -29,7 +29,7 @@ module idx_query_in (
 );
 
   localparam int unsigned ENTRY_CREDITS = 8;
-  localparam int unsigned SEQUENCES     = 256;
+  localparam int unsigned SEQUENCES     = 384;
   localparam int unsigned RESERVATIONS  = 64;
 
   logic         ready_q;
@@ -53,7 +53,7 @@ module idx_query_in (
   logic [8:0]   seq_count;
   logic         seq_left;
   logic         seq_left_next;
-  logic [7:0]   seq_number;
+  logic [8:0]   seq_number;
   logic [6:0]   reserve_count;
   logic         reserve_left;
   logic         reserve_left_next;
@@ -136,8 +136,12 @@ module idx_query_in (
     end
   end
 
-  // sequence numbers
+  // Sequence numbers run {row, slot} with slot 0 to 2, three to a reorder buffer row
   logic [8:0] seq_released;
+  logic [8:0] seq_following;
+
+  assign seq_following = (seq_number[1:0] == 2'd2) ? {seq_number[8:2] + 7'd1, 2'd0}
+                                                   : {seq_number[8:2], seq_number[1:0] + 2'd1};
 
   assign seq_released = seq_count - 9'(seq_release);
   assign seq_left_next = admit ? (seq_released != 9'(SEQUENCES - 1)) : (seq_released != 9'(SEQUENCES));
@@ -151,7 +155,7 @@ module idx_query_in (
       seq_count <= seq_released + 9'(admit);
       seq_left  <= seq_left_next;
       if (admit) begin
-        seq_number <= seq_number + 8'd1;
+        seq_number <= seq_following;
       end
     end
   end

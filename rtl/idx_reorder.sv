@@ -1,11 +1,10 @@
 // Result collection and in-order return on the east port.
-// Each lane's results land in a four-entry queue, and final results from the resolve unit in a
-// two-entry queue. The leaf address of a queue head is formed in the cycle in which it leaves.
-// Every cycle each bank (sequence number bit 0) may take one queue head into the reorder buffer,
-// while the queue head that holds the next sequence number to leave goes straight to the east
-// port. The buffer is read one cycle ahead of the head pointer, and a queue head that the next
-// read would want stays in its queue for the bypass instead of being written, so one result a
-// cycle can leave from either path.
+// Results land in a queue for each lane and one for the resolve unit, and each cycle up to two
+// queue heads are written into the reorder buffer, where a row of the two banks packs three
+// 40-bit results under the register file's bit mask. Reads run up to two numbers ahead of the
+// head of the return order into two staging registers, the head's result leaves from there or
+// straight from its queue (the bypass), and its leaf address is formed on the way into the east
+// output register.
 module idx_reorder (
   input  logic              clk,
   input  logic              core_rst_n,
@@ -13,7 +12,7 @@ module idx_reorder (
 
   // lane results
   input  logic [3:0]        leaf_valid,
-  input  logic [3:0][7:0]   leaf_seq,
+  input  logic [3:0][8:0]   leaf_seq,
   input  logic [3:0][15:0]  leaf_tag,
   input  logic [3:0][1:0]   leaf_status,
   input  logic [3:0][19:0]  leaf_number,
@@ -25,7 +24,7 @@ module idx_reorder (
   input  logic              fin_valid,
   output logic              fin_ready,
   input  logic [1:0]        fin_lane,
-  input  logic [7:0]        fin_seq,
+  input  logic [8:0]        fin_seq,
   input  logic [15:0]       fin_tag,
   input  logic [1:0]        fin_status,
   input  logic [19:0]       fin_leaf,
@@ -48,7 +47,7 @@ module idx_reorder (
 
   // a result as it arrives
   typedef struct packed {
-    logic [7:0]  seq;
+    logic [8:0]  seq;
     logic [15:0] tag;
     logic [1:0]  status;
     logic [1:0]  lane;
@@ -56,16 +55,24 @@ module idx_reorder (
     logic [19:0] number;
   } leaf_t;
 
+  // a result as the buffer keeps it
+  typedef struct packed {
+    logic [1:0]  status;
+    logic [1:0]  lane;
+    logic [15:0] tag;
+    logic [19:0] number;
+  } stored_t;
+
   localparam int SOURCES = 5;
   localparam int FINAL = 4;
 
   leaf_t [SOURCES-1:0]       head;
   logic  [SOURCES-1:0]       head_valid;
-  logic  [SOURCES-1:0][63:0] head_result;
+  stored_t [SOURCES-1:0]     head_result;
   logic  [SOURCES-1:0]       take;
 
-  // Result queues, four entries for each lane and two for the resolve unit. Entries move
-  // toward slot 0, the head, and filled is a thermometer code of the occupancy.
+  // Result queues, eight entries for each lane and two for the resolve unit. Entries move
+  // toward entry 0, the head, and filled is a thermometer code of the occupancy.
 
   leaf_t [SOURCES-1:0] arriving;
   logic  [SOURCES-1:0] arrive;
@@ -99,9 +106,6 @@ module idx_reorder (
     logic  [DEPTH-1:0] filled_next;
     logic  [DEPTH-1:0] at_count;
     logic  [DEPTH-1:0] at_last;
-    logic  [4:0]       shift;
-    logic  [43:0]      base;
-    logic  [43:0]      address;
 
     assign at_count = ~filled & {filled[DEPTH-2:0], 1'b1};
     assign at_last = filled & ~{1'b0, filled[DEPTH-1:1]};
@@ -149,18 +153,8 @@ module idx_reorder (
     assign head[s] = queue[0];
     assign head_valid[s] = filled[0];
 
-    // leaf address at the head, from the lane registers of this cycle
-    if (s == FINAL) begin : g_final_lane
-      assign shift = leaf_shift[queue[0].lane];
-      assign base = leaf_base[queue[0].lane];
-    end else begin : g_own_lane
-      assign shift = leaf_shift[s];
-      assign base = leaf_base[s];
-    end
-
-    assign address = base + (44'(queue[0].number) << shift);
-    assign head_result[s] = {queue[0].status, queue[0].lane, queue[0].tag,
-                             (queue[0].status == idx_pkg::STATUS_FOUND) ? address : 44'd0};
+    assign head_result[s] = '{status: queue[0].status, lane: queue[0].lane, tag: queue[0].tag,
+                              number: queue[0].number};
 
     // The resolve unit sees a registered ready, so the queue keeps room for the result that
     // may arrive in the cycle after it fills.
@@ -183,97 +177,278 @@ module idx_reorder (
     end
   end
 
-  // Head of the return order. The banks hold the even and the odd sequence numbers, so the
-  // valid bits of head_seq and head_seq + 1 lie at word head_seq_plus1[7:1] of the even bank
-  // and word head_seq[7:1] of the odd bank, one lookup in each.
+  // Return order. A sequence number is {row, slot}, with slots 0 to 2. The head is the next
+  // number to leave, and reads of the buffer run ahead of it from the fetch pointer. A read
+  // takes two cycles, one in the register file and one in the staging registers, so the
+  // leaf address always starts from a register.
 
-  logic [7:0]         head_seq;
-  logic [7:0]         head_seq_plus1;
-  logic [7:0]         head_seq_next;
-  logic [127:0]       written_even;
-  logic [127:0]       written_odd;
-  logic               written_head;
-  logic               written_after;
-  logic               read_ok;
+  function automatic logic [8:0] seq_after(input logic [8:0] seq);
+    if (seq[1:0] == 2'd2) begin
+      return {seq[8:2] + 7'd1, 2'd0};
+    end
+    return {seq[8:2], seq[1:0] + 2'd1};
+  endfunction
+
+  function automatic logic slot_bit(input logic [2:0] row_bits, input logic [1:0] slot);
+    case (slot)
+      2'd0:    return row_bits[0];
+      2'd1:    return row_bits[1];
+      default: return row_bits[2];
+    endcase
+  endfunction
+
+  logic [8:0]         head_seq;
+  logic [8:0]         head_plus1;
+  logic [8:0]         head_plus2;
+  logic [8:0]         fetch_seq;
+  logic [8:0]         fetch_plus1;
+  logic [8:0]         fetch_plus2;
+  logic [8:0]         fetch_plus3;
+  logic [127:0][2:0]  written;
+  logic [1:0]         set_valid;
+  logic [1:0][8:0]    set_seq;
+  logic               clear_valid;
+  logic [8:0]         clear_seq;
+  logic               written_fetch;
+  logic               written_fetch1;
+  logic               advance_one;
+  logic               advance_two;
+  logic               fetch_at_head;
+  logic               skip;
+  logic               skipped;
+  logic [8:0]         read_seq;
+  logic               read;
+  logic               room;
+  logic               in_flight;
+  logic [1:0]         in_flight_slot;
   logic [1:0][63:0]   bank_rdata;
+  stored_t            read_result;
+  stored_t [1:0]      stage;
+  logic [1:0]         staged;
+  logic [1:0]         held;
+  logic               front_ok;
+  logic               head_ahead;
   logic [SOURCES-1:0] bypass_hit;
-  logic [SOURCES-1:0] next_hit;
+  logic [SOURCES-1:0] near_hit;
+  logic [SOURCES-1:0] row_at_fetch;
+  logic [SOURCES-1:0] row_at_fetch1;
   logic               push_ok;
   logic               push;
-  logic [63:0]        push_data;
-  logic               lookup;
+  logic               pop;
+  stored_t            leaving;
+
+  assign fetch_plus2 = seq_after(fetch_plus1);
+  assign fetch_plus3 = seq_after(fetch_plus2);
+
+  // A write sets its valid bit a cycle later from set_valid, and a read clears it a cycle
+  // later. Valid bits are looked up only at the fetch pointer, so the late clear is never
+  // seen.
+  function automatic logic written_at(input logic [8:0] seq, input logic [127:0][2:0] bits,
+                                      input logic [1:0] pending, input logic [1:0][8:0] at);
+    return slot_bit(bits[seq[8:2]], seq[1:0]) | (pending[0] & (at[0] == seq))
+         | (pending[1] & (at[1] == seq));
+  endfunction
+
+  // A head that is not in the buffer can only come through the bypass, so the reads may go
+  // on past it from the next number.
+  assign fetch_at_head = fetch_seq == head_seq;
+  assign skip = fetch_at_head & !written_fetch;
+  assign read_seq = skip ? fetch_plus1 : fetch_seq;
+
+  // Leaving. The front of the staging registers is the head unless the reads skipped it.
+  assign held = 2'(staged[0]) + 2'(staged[1]) + 2'(in_flight);
+  assign front_ok = staged[0] & !skipped;
+  assign push = push_ok & (front_ok | (|bypass_hit));
+  assign pop = push_ok & front_ok;
+  assign room = (held < 2'd2) | pop;
+  assign read = (skip ? written_fetch1 : written_fetch) & room;
 
   for (genvar s = 0; s < SOURCES; s++) begin : g_hit
     assign bypass_hit[s] = head_valid[s] & (head[s].seq == head_seq);
-    assign next_hit[s] = head_valid[s] & (head[s].seq == head_seq_plus1);
+    assign near_hit[s] = head_valid[s]
+                       & ((head[s].seq == head_plus1) | (head[s].seq == head_plus2));
+    assign row_at_fetch[s] = head[s].seq[8:2] == fetch_seq[8:2];
+    assign row_at_fetch1[s] = head[s].seq[8:2] == fetch_plus1[8:2];
   end
 
-  assign push = push_ok & (read_ok | (|bypass_hit));
-  assign head_seq_next = push ? head_seq_plus1 : head_seq;
-
-  assign written_head = head_seq[0] ? written_odd[head_seq[7:1]] : written_even[head_seq[7:1]];
-  assign written_after = head_seq[0] ? written_even[head_seq_plus1[7:1]] : written_odd[head_seq[7:1]];
-  assign lookup = push ? written_after : written_head;
-
-  // At most one source holds the head, so the push data is an AND-OR of all of them.
+  // At most one source holds the head, so the leaving result is an AND-OR of all of them.
   always_comb begin
-    push_data = '0;
-    if (read_ok) begin
-      push_data = bank_rdata[head_seq[0]];
-    end
+    leaving = front_ok ? stage[0] : '0;
     for (int s = 0; s < SOURCES; s++) begin
-      push_data = push_data | ({64{bypass_hit[s]}} & head_result[s]);
+      leaving = leaving | ({40{bypass_hit[s]}} & head_result[s]);
     end
   end
 
-  // Writes into the two banks. A queue head that holds the sequence number of the next read
-  // stays for the bypass, so a word is never written and read at one edge.
-
-  logic [1:0][SOURCES-1:0] candidate;
-  logic [1:0][SOURCES-1:0] grant;
-  logic [1:0]              bank_wen;
-  logic [1:0][6:0]         bank_waddr;
-  logic [1:0][63:0]        bank_wdata;
-
-  for (genvar b = 0; b < 2; b++) begin : g_bank
-    for (genvar s = 0; s < SOURCES; s++) begin : g_candidate
-      assign candidate[b][s] = head_valid[s] & (head[s].seq[0] == 1'(b)) & !bypass_hit[s]
-                             & !(push & next_hit[s]);
-    end
-
-    // fixed priority, final results first
-    always_comb begin
-      grant[b] = '0;
-      if (candidate[b][FINAL]) begin
-        grant[b][FINAL] = 1'b1;
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      head_seq <= '0;
+      head_plus1 <= 9'd1;
+      head_plus2 <= 9'd2;
+      fetch_seq <= '0;
+      fetch_plus1 <= 9'd1;
+      skipped <= 1'b0;
+      in_flight <= 1'b0;
+    end else begin
+      if (push) begin
+        head_seq <= head_plus1;
+        head_plus1 <= head_plus2;
+        head_plus2 <= seq_after(head_plus2);
+      end
+      if (advance_two) begin
+        fetch_seq <= fetch_plus2;
+        fetch_plus1 <= fetch_plus3;
+      end else if (advance_one) begin
+        fetch_seq <= fetch_plus1;
+        fetch_plus1 <= fetch_plus2;
+      end
+      if (skipped) begin
+        skipped <= !push;
       end else begin
-        for (int s = FINAL - 1; s >= 0; s--) begin
-          if (candidate[b][s]) begin
-            grant[b] = '0;
-            grant[b][s] = 1'b1;
-          end
+        skipped <= read & skip & !push;
+      end
+      in_flight <= read;
+    end
+  end
+
+  assign advance_two = read & skip;
+  assign advance_one = !advance_two & (read | (fetch_at_head & push));
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      in_flight_slot <= read_seq[1:0];
+    end
+  end
+
+  // the slot of the row that arrives from the register file
+  always_comb begin
+    case (in_flight_slot)
+      2'd0:    read_result = bank_rdata[0][39:0];
+      2'd1:    read_result = {bank_rdata[0][63:40], bank_rdata[1][63:48]};
+      default: read_result = bank_rdata[1][39:0];
+    endcase
+  end
+
+  // Staging registers, two entries moving toward entry 0
+  logic [1:0] staged_next;
+
+  always_comb begin
+    case ({pop, in_flight})
+      2'b01:   staged_next = {staged[0], 1'b1};
+      2'b10:   staged_next = {1'b0, staged[1]};
+      default: staged_next = staged;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      staged <= '0;
+    end else begin
+      staged <= staged_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      stage[0] <= (in_flight & !staged[1]) ? read_result : stage[1];
+    end else if (in_flight & !staged[0]) begin
+      stage[0] <= read_result;
+    end
+    if (in_flight & (pop ? staged[1] : staged[0])) begin
+      stage[1] <= read_result;
+    end
+  end
+
+  staging_no_overflow : assert property (@(posedge clk)
+    disable iff (core_rst_n !== 1'b1 || rst_n !== 1'b1)
+    !(in_flight & staged[1] & !pop));
+
+  // Writes into the two banks. A slot-0 result takes bank 0, a slot-2 result bank 1 and a
+  // slot-1 result both. The head's holder stays for the bypass, and so do the holders of
+  // the two numbers after it while the head leaves or waits in the staging registers,
+  // because a result written now would come back from the buffer too late for them. No head
+  // is written into the row being read, because the register file leaves a read of the word
+  // written at the same edge undefined.
+
+  // FINAL first, then lanes 0 to 3
+  function automatic logic [SOURCES-1:0] first_of(input logic [SOURCES-1:0] request);
+    logic [SOURCES-1:0] pick;
+    pick = '0;
+    if (request[FINAL]) begin
+      pick[FINAL] = 1'b1;
+    end else begin
+      for (int s = FINAL - 1; s >= 0; s--) begin
+        if (request[s]) begin
+          pick = '0;
+          pick[s] = 1'b1;
         end
       end
     end
+    return pick;
+  endfunction
+
+  logic [SOURCES-1:0]      row_read;
+  logic [SOURCES-1:0]      candidate;
+  logic [SOURCES-1:0]      in_slot0;
+  logic [SOURCES-1:0]      in_slot1;
+  logic [SOURCES-1:0]      in_slot2;
+  logic [SOURCES-1:0]      first;
+  logic                    first_both;
+  logic [1:0][SOURCES-1:0] grant;
+  logic [1:0]              bank_wen;
+  logic [1:0][8:0]         bank_wseq;
+  logic [1:0][63:0]        bank_wdata;
+  logic [1:0][63:0]        bank_wmask;
+
+  assign head_ahead = push | ((held != 2'd0) & !skipped);
+
+  for (genvar s = 0; s < SOURCES; s++) begin : g_candidate
+    assign row_read[s] = read & (skip ? row_at_fetch1[s] : row_at_fetch[s]);
+    assign candidate[s] = head_valid[s] & !bypass_hit[s] & !(head_ahead & near_hit[s])
+                        & !row_read[s];
+    assign in_slot0[s] = head[s].seq[1:0] == 2'd0;
+    assign in_slot1[s] = head[s].seq[1:0] == 2'd1;
+    assign in_slot2[s] = head[s].seq[1:0] == 2'd2;
+  end
+
+  // The first candidate is written. Unless it needs both banks, the first one whose slot lies
+  // in the other bank goes with it.
+  assign first = first_of(candidate);
+  assign first_both = |(first & in_slot1);
+  assign grant[0] = first_both ? first : first_of(candidate & in_slot0);
+  assign grant[1] = first_both ? first : first_of(candidate & in_slot2);
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    stored_t writing;
 
     always_comb begin
-      bank_waddr[b] = '0;
-      bank_wdata[b] = '0;
+      bank_wseq[b] = '0;
+      writing = '0;
       for (int s = 0; s < SOURCES; s++) begin
-        bank_waddr[b] = bank_waddr[b] | ({7{grant[b][s]}} & head[s].seq[7:1]);
-        bank_wdata[b] = bank_wdata[b] | ({64{grant[b][s]}} & head_result[s]);
+        bank_wseq[b] = bank_wseq[b] | ({9{grant[b][s]}} & head[s].seq);
+        writing = writing | ({40{grant[b][s]}} & head_result[s]);
       end
     end
 
-    assign bank_wen[b] = |candidate[b];
+    assign bank_wen[b] = |grant[b];
+
+    // Bank 0 holds slot 0 in bits 39:0 and the top of slot 1 in 63:40, bank 1 slot 2 in
+    // bits 39:0 and the rest of slot 1 in 63:48. Bits 47:40 of bank 1 stay masked off.
+    if (b == 0) begin : g_low
+      assign bank_wdata[b] = {writing[39:16], writing};
+      assign bank_wmask[b] = first_both ? {{24{1'b1}}, 40'd0} : {24'd0, {40{1'b1}}};
+    end else begin : g_high
+      assign bank_wdata[b] = {writing[15:0], 8'd0, writing};
+      assign bank_wmask[b] = first_both ? {{16{1'b1}}, 48'd0} : {24'd0, {40{1'b1}}};
+    end
 
     idx_sram_128x64 u_bank (
       .clk       (clk),
       .wen_in    (bank_wen[b]),
-      .waddr_in  (bank_waddr[b]),
+      .waddr_in  (bank_wseq[b][8:2]),
       .wdata_in  (bank_wdata[b]),
-      .ren_in    (lookup & (head_seq_next[0] == 1'(b))),
-      .raddr_in  (head_seq_next[7:1]),
+      .wmask_in  (bank_wmask[b]),
+      .ren_in    (read),
+      .raddr_in  (read_seq[8:2]),
       .rdata_out (bank_rdata[b])
     );
   end
@@ -282,48 +457,96 @@ module idx_reorder (
     assign take[s] = (push_ok & bypass_hit[s]) | grant[0][s] | grant[1][s];
   end
 
+  // Valid bits at the fetch pointer and the number after it, looked up a cycle ahead for the
+  // four places that the pointer can reach, so the write arbitration starts from registers
+  logic [3:0]      found_ahead;
+  logic [3:0][8:0] seq_ahead;
+  logic [1:0]      written_ahead;
+
+  assign seq_ahead = {fetch_plus3, fetch_plus2, fetch_plus1, fetch_seq};
+
+  for (genvar k = 0; k < 4; k++) begin : g_ahead
+    assign found_ahead[k] = written_at(seq_ahead[k], written, set_valid, set_seq)
+                          | (bank_wen[0] & (bank_wseq[0] == seq_ahead[k]))
+                          | (bank_wen[1] & (bank_wseq[1] == seq_ahead[k]));
+  end
+
+  always_comb begin
+    if (advance_two) begin
+      written_ahead = found_ahead[3:2];
+    end else if (advance_one) begin
+      written_ahead = found_ahead[2:1];
+    end else begin
+      written_ahead = found_ahead[1:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      head_seq <= '0;
-      head_seq_plus1 <= 8'd1;
-      read_ok <= 1'b0;
+      written_fetch <= 1'b0;
+      written_fetch1 <= 1'b0;
     end else begin
-      if (push) begin
-        head_seq <= head_seq_plus1;
-        head_seq_plus1 <= head_seq_plus1 + 8'd1;
-      end
-      read_ok <= lookup;
+      written_fetch <= written_ahead[0];
+      written_fetch1 <= written_ahead[1];
     end
   end
 
-  // a sequence number written twice
+  // a sequence number written twice, and a write into the row being read
   always_ff @(posedge clk) begin
     if (core_rst_n && rst_n) begin
-      assert (!(bank_wen[0] & written_even[bank_waddr[0]]));
-      assert (!(bank_wen[1] & written_odd[bank_waddr[1]]));
+      for (int b = 0; b < 2; b++) begin
+        assert (!(bank_wen[b] & written_at(bank_wseq[b], written, set_valid, set_seq)));
+        assert (!(bank_wen[b] & read & (bank_wseq[b][8:2] == read_seq[8:2])));
+      end
     end
   end
 
-  // one valid bit per sequence number
+  // Valid bits, one per sequence number, set a cycle after the write and cleared a cycle
+  // after the read
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      set_valid <= '0;
+      clear_valid <= 1'b0;
+    end else begin
+      set_valid <= bank_wen;
+      clear_valid <= read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    set_seq <= bank_wseq;
+    clear_seq <= read_seq;
+  end
+
   for (genvar a = 0; a < 128; a++) begin : g_written
-    always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
-        written_even[a] <= 1'b0;
-        written_odd[a] <= 1'b0;
-      end else begin
-        if (bank_wen[0] & (bank_waddr[0] == 7'(a))) begin
-          written_even[a] <= 1'b1;
-        end else if (push & read_ok & (head_seq == {7'(a), 1'b0})) begin
-          written_even[a] <= 1'b0;
-        end
-        if (bank_wen[1] & (bank_waddr[1] == 7'(a))) begin
-          written_odd[a] <= 1'b1;
-        end else if (push & read_ok & (head_seq == {7'(a), 1'b1})) begin
-          written_odd[a] <= 1'b0;
+    for (genvar slot = 0; slot < 3; slot++) begin : g_slot
+      always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+          written[a][slot] <= 1'b0;
+        end else begin
+          if ((set_valid[0] & (set_seq[0] == {7'(a), 2'(slot)}))
+              | (set_valid[1] & (set_seq[1] == {7'(a), 2'(slot)}))) begin
+            written[a][slot] <= 1'b1;
+          end else if (clear_valid & (clear_seq == {7'(a), 2'(slot)})) begin
+            written[a][slot] <= 1'b0;
+          end
         end
       end
     end
   end
+
+  // Leaf address of the leaving result, from its lane's registers of this cycle
+
+  logic [4:0]  leave_shift;
+  logic [43:0] leave_base;
+  logic [43:0] leave_address;
+  logic [63:0] push_data;
+
+  assign leave_shift = leaf_shift[leaving.lane];
+  assign leave_base = leaf_base[leaving.lane];
+  assign leave_address = leave_base + (44'(leaving.number) << leave_shift);
+  assign push_data = {leaving.status, leaving.lane, leaving.tag,
+                      (leaving.status == idx_pkg::STATUS_FOUND) ? leave_address : 44'd0};
 
   // East skid buffer
 

@@ -32,7 +32,7 @@ module idx_resolve (
   output logic                fin_valid,
   input  logic                fin_ready,
   output logic [1:0]          fin_lane,
-  output logic [7:0]          fin_seq,
+  output logic [8:0]          fin_seq,
   output logic [15:0]         fin_tag,
   output logic [1:0]          fin_status,
   output logic [19:0]         fin_leaf,
@@ -57,7 +57,7 @@ module idx_resolve (
   // Query table, one row per fetch ID
   typedef struct packed {
     logic [127:0] key;
-    logic [7:0]   seq;
+    logic [8:0]   seq;
     logic [15:0]  tag;
     logic [1:0]   pass;
     logic [3:0]   lo;
@@ -71,12 +71,12 @@ module idx_resolve (
 
   parked_t row [8];
 
-  // Park entry: key 255:128, seq 127:120, tag 119:104, pass 103:102, lo 101:98,
-  // restarted 69, child base 63:44, fence 43:32, write count 31:14, lane 1:0
+  // Park entry: key 255:128, seq[7:0] 127:120, tag 119:104, pass 103:102, lo 101:98,
+  // restarted 69, seq[8] 68, child base 63:44, fence 43:32, write count 31:14, lane 1:0
   parked_t loaded;
 
   assign loaded = '{key: table_load_entry[255:128],
-                    seq: table_load_entry[127:120],
+                    seq: {table_load_entry[68], table_load_entry[127:120]},
                     tag: table_load_entry[119:104],
                     pass: table_load_entry[103:102],
                     lo: table_load_entry[101:98],
@@ -485,8 +485,8 @@ module idx_resolve (
   end
 
   // Bus sequencer. Beat 0 is formed in the start cycle, and bus_beat counts the beat formed
-  // in each later cycle.
-  assign bus_final_beat = bus_busy && (bus_write ? bus_beat == 3'd6 : bus_beat == 3'd2);
+  // in each later cycle. A node write has seven beats and a re-injection four.
+  assign bus_final_beat = bus_busy && (bus_write ? bus_beat == 3'd6 : bus_beat == 3'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -548,7 +548,7 @@ module idx_resolve (
   assign next_fence_byte = (bus_count == 4'd0) ? bus_row.fence_byte : id_fence_byte[bus_id];
   assign next_fence_value = (bus_count == 4'd0) ? bus_row.fence_value : id_fence_value[bus_id];
 
-  assign reinject_info = {bus_row.seq, bus_row.tag, bus_row.pass == 2'd2, next_node,
+  assign reinject_info = {bus_row.seq[7:0], bus_row.tag, bus_row.pass == 2'd2, next_node,
                           next_fence_byte, next_fence_value, bus_row.restarted,
                           bus_row.write_count};
 
@@ -571,8 +571,10 @@ module idx_resolve (
       endcase
     end else if (bus_beat == 3'd1) begin
       bus_data = bus_row.key[63:0];
-    end else begin
+    end else if (bus_beat == 3'd2) begin
       bus_data = reinject_info;
+    end else begin
+      bus_data = {63'd0, bus_row.seq[8]};
     end
   end
 

@@ -4,6 +4,7 @@ module idx_sram_128x64 (
   input  logic        wen_in,
   input  logic [6:0]  waddr_in,
   input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
   input  logic        ren_in,
   input  logic [6:0]  raddr_in,
   output logic [63:0] rdata_out
@@ -14,7 +15,7 @@ module idx_sram_128x64 (
     .wen_in    (wen_in),
     .waddr_in  (waddr_in),
     .wdata_in  (wdata_in),
-    .wmask_in  ({64{1'b1}}),
+    .wmask_in  (wmask_in),
     .rclk      (clk),
     .ren_in    (ren_in),
     .raddr_in  (raddr_in),
