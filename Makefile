@@ -9,6 +9,8 @@ SHELL := /bin/bash
 RTL := $(wildcard rtl/*.sv)
 LANE := build/lane
 TOP := build/bikaner_idx
+# the lane's synthesized netlist, final layout and views, as the top reads them
+LANE_SHARE := build/idx_lane
 LANE_ENV := FLOW_DESIGN=lane FLOW_BUILD=$(LANE) FLOW_THREADS=$(THREADS)
 
 # A stage runs again only when the content of its inputs changes. Its stamp holds
@@ -40,9 +42,9 @@ help:
 	@echo "  make lane-taps         well taps and end caps"
 	@echo "  make lane-scan-swap    scan flops in place of plain flops"
 	@echo "  make lane-global-place timing-driven global placement and its checks"
-	@echo "  make lane-scan-stitch  eight scan chains by location"
+	@echo "  make lane-scan-stitch  eight scan chains by location, for placement"
 	@echo "  make lane-place        repair and detailed placement, with timing reports"
-	@echo "  make lane-clock-tree   clock tree, SRAM clocks on the register tree"
+	@echo "  make lane-clock-tree   clock tree, SRAM clocks on the register tree, chains again in clock-leaf order"
 	@echo "  make lane-repair       setup and hold repair at SS and FF"
 	@echo "  make lane-global-route global route, repair on its wires, congestion report"
 	@echo "  make lane-detail-route detailed route, router violations, antenna check"
@@ -78,7 +80,7 @@ help:
 lane-synth:
 	$(call stage,$(LANE)/synth,$(RTL) tools/synth.tcl tools/tools.mk constraints/idx_lane.func.sdc,\
 	    $(SYNTH) idx_lane $(LANE)/synth > $(LANE)/synth.log 2>&1 || { tail -20 $(LANE)/synth.log; exit 1; })
-	@mkdir -p build/idx_lane && cp $(LANE)/synth/idx_lane.v build/idx_lane/synth.v
+	@mkdir -p $(LANE_SHARE) && cp $(LANE)/synth/idx_lane.v $(LANE_SHARE)/synth.v
 	@cat $(LANE)/synth/vt.txt
 
 top-synth:
@@ -120,7 +122,7 @@ lane-place: lane-scan-stitch
 # Stages after the tree time both corners in one session.
 .PHONY: lane-clock-tree lane-repair lane-global-route lane-detail-route
 lane-clock-tree: lane-place
-	$(call lane_stage,10_clock_tree,$(LANE)/9_detail_place.stamp flow/corners.tcl,clock_tree)
+	$(call lane_stage,10_clock_tree,$(LANE)/9_detail_place.stamp flow/corners.tcl flow/scan_order.tcl,clock_tree)
 	@cat $(LANE)/reports/10_clock_tree.slack.txt
 lane-repair: lane-clock-tree
 	$(call lane_stage,11_repair,$(LANE)/10_clock_tree.stamp flow/corners.tcl,repair)
@@ -138,7 +140,7 @@ lane-fill: lane-detail-route
 	$(call lane_stage,14_fill,$(LANE)/13_detail_route.stamp,fill)
 lane-final: lane-fill
 	$(call lane_stage,15_final,$(LANE)/14_fill.stamp flow/corners.tcl,final)
-	@mkdir -p build/idx_lane && cp $(LANE)/15_final.def build/idx_lane/final.def
+	@mkdir -p $(LANE_SHARE) && cp $(LANE)/15_final.def $(LANE_SHARE)/final.def
 	@cat $(LANE)/reports/15_final.summary.txt $(LANE)/reports/15_final.slack.txt
 
 # GDS: the final DEF over the kit's cell layouts. The kit ships no layout of the
@@ -153,7 +155,7 @@ lane-gds: lane-final
 	    klayout -zz -r flow/gds.py -rd def_file=$(LANE)/15_final.def -rd out=$(LANE)/16_gds.gds \
 	        -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd layouts="$(KIT_LAYOUTS)" \
 	        -rd black_boxes=fakeram_256x128 > $(LANE)/16_gds.log 2>&1 || { tail -5 $(LANE)/16_gds.log; exit 1; })
-	@cp $(LANE)/16_gds.gds build/idx_lane/final.gds
+	@cp $(LANE)/16_gds.gds $(LANE_SHARE)/final.gds
 	@tail -1 $(LANE)/16_gds.log
 
 # Pictures: the global route's placement with its congestion map, and the final layout
@@ -165,7 +167,7 @@ lane-image: lane-final
 	@ls $(LANE)/reports/*.png
 
 # Abstract and timing views of the routed lane for the top, one corner a session
-LANE_VIEWS := build/idx_lane/views
+LANE_VIEWS := $(LANE_SHARE)/views
 lane-abstract: lane-final
 	$(call stage,$(LANE)/17_abstract,$(LANE)/15_final.stamp flow/lane_abstract.tcl $(LANE_COMMON),\
 	    for corner in SS TT FF; do \
@@ -249,7 +251,7 @@ handoff: top-views eco-views lane-abstract lane-gds build/checks/spef/idx_lane.s
 	        $$out/constraints/; \
 	done
 	mkdir -p $(HANDOFF)/idx_lane $(HANDOFF)/eco/script
-	cp build/idx_lane/final.gds $(HANDOFF)/idx_lane/idx_lane.gds
+	cp $(LANE_SHARE)/final.gds $(HANDOFF)/idx_lane/idx_lane.gds
 	cp $(LANE)/15_final.v $(HANDOFF)/idx_lane/idx_lane.v
 	cp build/checks/spef/idx_lane.spef $(LANE_VIEWS)/idx_lane.lef $(LANE_VIEWS)/idx_lane_SS.lib \
 	    $(LANE_VIEWS)/idx_lane_TT.lib $(LANE_VIEWS)/idx_lane_FF.lib $(HANDOFF)/idx_lane/

@@ -103,6 +103,38 @@ detailed_placement
 check_placement
 global_connect
 
+# scan chains again, in clock-leaf order
+# Stitched by location, neighbouring flops in a chain sat on different leaves
+# and more than half the SI pins needed hold buffers. Flops on one leaf now follow
+# each other, and each chain keeps its strip, its length and its ends.
+source flow/scan_order.tcl
+set old {}
+set tails {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set flops [trace_chain [[[block] findBTerm "$scan_input\[$chain\]"] getNet]]
+    lappend old $flops
+    lappend tails [chain_tail [lindex $flops end] "$scan_output\[$chain\]"]
+}
+set entries {}
+foreach flops $old {
+    foreach inst $flops {
+        lappend entries [flop_entry $inst]
+    }
+}
+set new [lmap strip [leaf_strips $entries $scan_chains] {strip_up_and_down $strip}]
+set before [lmap flops $old {list [leaf_changes $flops] [chain_length $flops]}]
+set removed [restitch $old $new $tails]
+set chain 0
+foreach flops $new was $before {
+    puts [format "chain %d: %d flops, leaf changes %d (was %d), %.0f um (was %.0f um)" $chain [llength $flops] \
+        [leaf_changes $flops] [lindex $was 0] [chain_length $flops] [lindex $was 1]]
+    incr chain
+}
+puts "$removed chain buffers left without loads removed"
+write_chains $build/scan_chains.txt $new
+detailed_placement
+check_placement
+
 # port budgets against the built tree
 set ::clock_tree_built 1
 read_constraints $mode_sdc

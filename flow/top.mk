@@ -1,7 +1,7 @@
 # bikaner_idx layout on the lane's views; included by the Makefile
 
 TOP_ENV := FLOW_DESIGN=top FLOW_BUILD=$(TOP) FLOW_THREADS=$(THREADS)
-LANE_VIEWS := build/idx_lane/views
+LANE_VIEWS := $(LANE_SHARE)/views
 TOP_COMMON := flow/common.tcl flow/top/open.tcl flow/top/settings.tcl constraints/bikaner_idx.func.sdc \
     tools/tools.mk $(LANE_VIEWS)/idx_lane.lef $(LANE_VIEWS)/idx_lane_SS.lib $(TOP)/lef/fakeregfile_128x64.lef \
     $(FLOW_SETTINGS_OVERRIDE)
@@ -93,7 +93,7 @@ endef
 
 .PHONY: top-clock-tree top-repair
 top-clock-tree: top-place
-	$(call top_route_stage,11_clock_tree,$(TOP)/10_detail_place.stamp $(LANE_VIEWS)/idx_lane_FF.lib,clock_tree)
+	$(call top_route_stage,11_clock_tree,$(TOP)/10_detail_place.stamp $(LANE_VIEWS)/idx_lane_FF.lib flow/scan_order.tcl,clock_tree)
 	@cat $(TOP)/reports/11_clock_tree.clocks.txt $(TOP)/reports/11_clock_tree.slack.txt
 top-repair: top-clock-tree
 	$(call top_route_stage,12_repair,$(TOP)/11_clock_tree.stamp,repair)
@@ -141,9 +141,9 @@ top-final: top-fill
 TOP_LEFS = $(KIT_LEFS) $(foreach master,fakeram7_64x256 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(master).lef) \
     $(LANE_VIEWS)/idx_lane.lef
 top-gds: top-final
-	$(call stage,$(TOP)/19_gds,$(TOP)/18_final.stamp flow/top/gds.py build/idx_lane/final.gds,\
+	$(call stage,$(TOP)/19_gds,$(TOP)/18_final.stamp flow/top/gds.py $(LANE_SHARE)/final.gds,\
 	    klayout -zz -r flow/top/gds.py -rd def_file=$(TOP)/18_final.def -rd out=$(TOP)/19_gds.gds \
-	        -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" -rd blocks=build/idx_lane/final.gds \
+	        -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" -rd blocks=$(LANE_SHARE)/final.gds \
 	        -rd layouts="$(KIT_LAYOUTS)" -rd black_boxes="fakeram_256x128 fakeram7_64x256 fakeregfile_128x64" \
 	        > $(TOP)/19_gds.log 2>&1 || { tail -5 $(TOP)/19_gds.log; exit 1; })
 	@cp $(TOP)/19_gds.gds $(TOP)/final.gds

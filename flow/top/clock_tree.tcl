@@ -241,6 +241,49 @@ foreach inst [concat $trunk $root_delays] {
 check_placement
 global_connect
 
+# scan chains again, in clock-leaf order
+# Chains 0 to 7 keep their strip of clk flops after lane 3, and chain 8 its
+# clk_reg flops. Flops on one leaf now follow each other, where stitching by
+# location had put most neighbours in a chain on different leaves.
+source flow/scan_order.tcl
+set lane3 [[block] findInst u_lane3]
+set old {}
+set tails {}
+set starts {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set lane_output [$lane3 findITerm "$scan_output\[$chain\]"]
+    set flops [trace_chain [$lane_output getNet]]
+    lappend old $flops
+    lappend tails [chain_tail [lindex $flops end] "$scan_output\[$chain\]"]
+    lappend starts [lrange [$lane_output getAvgXY] 1 2]
+}
+set core_entries {}
+foreach flops $old {
+    foreach inst $flops {
+        lappend core_entries [flop_entry $inst]
+    }
+}
+set new [lmap strip [leaf_strips $core_entries $scan_chains] start $starts {strip_from {*}$start $strip}]
+
+set input [[block] findBTerm "$scan_input\[$register_chain\]"]
+set flops [trace_chain [$input getNet]]
+lappend old $flops
+lappend tails [chain_tail [lindex $flops end] "$scan_output\[$register_chain\]"]
+set box [[lindex [$input getBPins] 0] getBBox]
+lappend new [strip_from [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    [lmap inst $flops {flop_entry $inst}]]
+
+set before [lmap flops $old {list [leaf_changes $flops] [chain_length $flops]}]
+set removed [restitch $old $new $tails]
+set chain 0
+foreach flops $new was $before {
+    puts [format "chain %d: %d top flops, leaf changes %d (was %d), %.0f um (was %.0f um)" $chain [llength $flops] \
+        [leaf_changes $flops] [lindex $was 0] [chain_length $flops] [lindex $was 1]]
+    incr chain
+}
+puts "$removed chain buffers left without loads removed"
+write_chains $build/scan_chains.txt $new
+
 # port budgets against the built tree
 read_constraints $mode_sdc
 set_propagated_clock [all_clocks]
