@@ -233,32 +233,6 @@ pictures:
 	convert $(LANE)/reports/15_final.png -resize 640x doc/images/idx_lane_routed.png
 	convert $(ECO)/reports/18_final.png -resize 640x doc/images/bikaner_idx_eco_routed.png
 
-# Hand-off: both revisions of the top and the lane, each with GDS, LEF, Liberty
-# at SS, TT and FF, netlist, SPEF, SDC and pin order, and the ECO script.
-# The SDC files keep their constraints/ paths, since the ECO's sources the base's.
-HANDOFF := build/handoff
-.PHONY: handoff
-handoff: top-views eco-views lane-abstract lane-gds build/checks/spef/idx_lane.spef
-	rm -rf $(HANDOFF)
-	@for revision in base:$(TOP):bikaner_idx eco:$(ECO):bikaner_idx_eco; do \
-	    name=$${revision%%:*}; rest=$${revision#*:}; build=$${rest%%:*}; sdc=$${rest#*:}; \
-	    out=$(HANDOFF)/$$name; mkdir -p $$out/constraints; \
-	    cp $$build/final.gds $$out/bikaner_idx.gds; \
-	    cp $$build/18_final.v $$out/bikaner_idx.v; \
-	    cp $$build/views/bikaner_idx.lef $$build/views/bikaner_idx.spef $$build/views/bikaner_idx.pins.txt \
-	        $$build/views/bikaner_idx_SS.lib $$build/views/bikaner_idx_TT.lib $$build/views/bikaner_idx_FF.lib $$out/; \
-	    cp constraints/bikaner_idx.func.sdc constraints/bikaner_idx.scan_shift.sdc constraints/$$sdc.func.sdc \
-	        $$out/constraints/; \
-	done
-	mkdir -p $(HANDOFF)/idx_lane $(HANDOFF)/eco/script
-	cp $(LANE_SHARE)/final.gds $(HANDOFF)/idx_lane/idx_lane.gds
-	cp $(LANE)/15_final.v $(HANDOFF)/idx_lane/idx_lane.v
-	cp build/checks/spef/idx_lane.spef $(LANE_VIEWS)/idx_lane.lef $(LANE_VIEWS)/idx_lane_SS.lib \
-	    $(LANE_VIEWS)/idx_lane_TT.lib $(LANE_VIEWS)/idx_lane_FF.lib $(HANDOFF)/idx_lane/
-	cp constraints/idx_lane.func.sdc constraints/idx_lane.scan_shift.sdc $(HANDOFF)/idx_lane/
-	cp eco/settings.tcl eco/fetch_south.tcl eco/eco.mk $(HANDOFF)/eco/script/
-	@find $(HANDOFF) -type f | sort
-
 # protocol models, outside CI
 model:
 	bash model/murphi/run.sh
@@ -290,3 +264,4 @@ clean-lane:
 include flow/top.mk
 include checks/checks.mk
 include eco/eco.mk
+include flow/handoff.mk
