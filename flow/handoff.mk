@@ -60,7 +60,7 @@ handoff-views:
 	        $(call handoff_copy,$$build/views/bikaner_idx_$$corner.lib,$$out/bikaner_idx_$$corner.lib,/*,*/,bikaner_idx $$name revision at $$corner); \
 	    done; \
 	done
-	test -s build/idx_lane/final.gds && cp build/idx_lane/final.gds $(HANDOFF)/idx_lane/idx_lane.gds
+	test -s $(LANE_SHARE)/final.gds && cp $(LANE_SHARE)/final.gds $(HANDOFF)/idx_lane/idx_lane.gds
 	@$(call handoff_copy,$(LANE)/15_final.v,$(HANDOFF)/idx_lane/idx_lane.v,//,,idx_lane routed netlist of both revisions)
 	@$(call handoff_copy,$(LANE_VIEWS)/idx_lane.lef,$(HANDOFF)/idx_lane/idx_lane.lef,#,,idx_lane abstract of both revisions)
 	@for corner in $(HANDOFF_CORNERS); do \
