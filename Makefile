@@ -239,21 +239,26 @@ model:
 
 # Both levels from the committed files to GDS, a whole sign-off run on each and
 # the own checks. Every step runs even after one has failed, so one run shows
-# every miss. It takes about an hour and a half, and runs outside CI.
+# every miss. It takes about three hours, and runs outside CI. SIGNOFF_FLAGS
+# passes --record or --release to every sign-off run, and SIGNOFF_JOBS keeps
+# the sign-off runs at four jobs, which the top's run needs in memory.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
-	@failed=""; \
+	@failed=""; date -u +"signoff: started %F %T UTC"; \
 	$(MAKE) --no-print-directory lane-gds lane-abstract lane-equiv-routed || failed="$$failed lane-layout"; \
 	$(MAKE) --no-print-directory top-gds top-image top-route-image || failed="$$failed top-layout"; \
 	$(MAKE) --no-print-directory eco-gds eco-image || failed="$$failed eco-layout"; \
 	$(MAKE) --no-print-directory handoff > build/handoff.log 2>&1 || failed="$$failed handoff"; \
 	for level in idx_lane bikaner_idx bikaner_idx_eco; do \
-	    signoff run signoff/$$level.toml -j $(THREADS) > build/signoff.$$level.log 2>&1; \
-	    tail -1 build/signoff.$$level.log; \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff.$$level.log 2>&1; \
+	    date -u +"signoff: $$level ended %T UTC"; tail -1 build/signoff.$$level.log; \
 	    grep -q '^SIGNOFF PASS' build/signoff.$$level.log || failed="$$failed signoff-$$level"; \
 	done; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
+	date -u +"signoff: ended %F %T UTC"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL ($$failed )"; exit 1; fi; \
 	echo "signoff: PASS"
 
