@@ -1,5 +1,5 @@
 #!/bin/bash
-# Check the two Murphi protocol models, then check that each seeded bug is caught.
+# Check the Murphi protocol models, then check that each seeded bug is caught.
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -38,12 +38,16 @@ run() {
     elif [ "$expect" = pass ]; then
         if [ $code -eq 0 ] && grep -q 'No error found' "$log"; then
             echo "PASS  $name: $explored, ${seconds} s"
-        else
+        elif grep -q 'error trace for' "$log"; then
             echo "FAIL  $name: $(grep -A 2 'error trace for' "$log" | tail -n 1 | sed 's/^[[:space:]]*//')"
+            status=1
+        else
+            echo "FAIL  $name: exit $code$(grep -o 'cover "[^"]*" not hit' "$log" | sed 's/^/, /' | tr -d '\n')"
             status=1
         fi
     else
-        if [ $code -eq 1 ] && grep -q 'error(s) found' "$log"; then
+        # an unhit cover also ends in an error, so a seeded bug counts only with a trace
+        if [ $code -eq 1 ] && grep -q 'error trace for' "$log"; then
             echo "PASS  $name caught: $(grep -A 2 'error trace for' "$log" | tail -n 1 | sed 's/^[[:space:]]*//')"
         else
             echo "FAIL  $name: seeded bug not caught (exit $code)"
@@ -67,12 +71,16 @@ seed() {
 
 run messages "$here/messages.m" pass
 run admission "$here/admission.m" pass
+run reorder "$here/reorder.m" pass
 
 for flag in BUG_ORPHAN_REUSE BUG_EARLY_RESERVATION BUG_COUNT_AT_DONE; do
     copy=$(seed messages $flag) && run "messages_${flag,,}" "$copy" fail
 done
 for flag in BUG_ENTRY_FIRST BUG_BYPASS_KEEPS_CREDIT; do
     copy=$(seed admission $flag) && run "admission_${flag,,}" "$copy" fail
+done
+for flag in BUG_SLOT1_ONE_BANK BUG_WRITE_NEXT_HEAD BUG_WRITE_READ_ROW BUG_NO_MASK; do
+    copy=$(seed reorder $flag) && run "reorder_${flag,,}" "$copy" fail
 done
 
 exit $status
