@@ -41,8 +41,13 @@ proc report_corners {name} {
     foreach corner $repair_corners {
         foreach {side kind} {max setup min hold} {
             sta::with_output_to_variable ends {report_checks -path_delay $side -corner $corner -format end -group_path_count 1}
+            # one endpoint a path group: the worst is the least of them
             set slack "-"
-            regexp -line {\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $ends -> slack
+            foreach {line value} [regexp -all -line -inline {\)[ \t]+[^ \t\n]+[ \t]+[^ \t\n]+[ \t]+(-?[0-9.]+)} $ends] {
+                if {$slack eq "-" || $value < $slack} {
+                    set slack $value
+                }
+            }
             lappend summary "$corner $kind worst $slack"
             report_checks -path_delay $side -corner $corner -group_path_count 5 -fields {fanout capacitance slew} \
                 > $build/reports/$name.$corner.$kind.txt

@@ -159,7 +159,11 @@ proc crossing_slack {side from to corner} {
         report_checks -path_delay $side -from [get_clocks $from] -to [get_clocks $to] -scene $corner -format end
     }
     set slack "-"
-    regexp -line {\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $text -> slack
+    foreach {line value} [regexp -all -line -inline {\)[ \t]+[^ \t\n]+[ \t]+[^ \t\n]+[ \t]+(-?[0-9.]+)} $text] {
+        if {$slack eq "-" || $value < $slack} {
+            set slack $value
+        }
+    }
     return $slack
 }
 
