@@ -2,25 +2,29 @@ Protocol models
 ===============
 
 The park, fetch, re-injection and reorder rules decide whether every query gets exactly one
-result, in order, and whether anything can deadlock, so we check them with two small Murphi
+result, in order, and whether anything can deadlock, so we check them with three small Murphi
 models before the RTL of ``idx_park``, ``idx_fetch``, ``idx_resolve`` and ``idx_reorder`` is
 final. The first model holds the messages between the units. The second holds one lane's pass
 loop cycle by cycle, where the admission logic reads the credits and the receivers and writes
-them again a few cycles later.
+them again a few cycles later. The third holds the packed reorder buffer cycle by cycle, with
+its bank writes, the read ahead of the head and the east port.
 
-Both run under Rumur. ``model/murphi/run.sh`` translates each model, compiles the verifier with
-``-O2 -mcx16`` and four threads, runs it with a limit of five minutes, and then runs the seeded
-copies described below, each of which must fail. The script exits non-zero if a model fails, runs
-out of time, or a seeded bug is not caught.
+All three run under Rumur. ``model/murphi/run.sh`` translates each model, compiles the verifier
+with ``-O2 -mcx16`` and four threads, runs it with a limit of five minutes, and then runs the
+seeded copies described below, each of which must fail with an error trace. The script exits
+non-zero if a model fails, runs out of time, leaves one of its covers unhit, or a seeded bug is
+not caught.
 
 ==============  ============  ==============  =========  ==============================
 Model           States        Rules fired     Time       Result
 ==============  ============  ==============  =========  ==============================
-messages        2,572,386     14,580,563      140 s      no error
-admission       3,394,576     31,265,220      148 s      no error
+messages        2,572,386     14,580,563      134 s      no error
+admission       3,394,576     31,265,220      139 s      no error
+reorder         87,074        884,404         58 s       no error
 ==============  ============  ==============  =========  ==============================
 
-Times are wall clock on four threads, most of it spent in the liveness pass.
+Times are wall clock on four threads, most of it spent in the liveness pass. The figures are
+from ``MURPHI_BUILD=build/murphi_reorder bash model/murphi/run.sh`` at commit 4081ae4.
 
 Message model
 -------------
@@ -117,12 +121,79 @@ What it leaves out:
 
 * The entry queue has one place instead of eight, and the lane starts with one result credit
   instead of four. The park message is four beats, but the re-injection and node-write messages
-  arrive in one cycle instead of three and seven beats. The top holds at most one parked query
+  arrive in one cycle instead of four and seven beats. The top holds at most one parked query
   of the lane.
 * Queries carry no key, count or restart flag. A stale re-injection simply enters at pass 1.
 * The bound on the receiver wait holds only while the top returns park and result credits. The
   top can keep them, because the re-injection and park traffic of the other lanes is not in
   this model.
+
+Reorder model
+-------------
+
+``model/murphi/reorder.m`` holds the reorder buffer of the specification (section Reorder
+buffer) at two rows of three slots, so six sequence numbers, one rule firing per clock edge.
+This is the smallest buffer in which writes of one row meet, two writes share a cycle and the
+head wraps. Results come from three queues: the resolve unit's queue of one place, which is
+first in the write order, and two lane queues of two places each. Each bank word is two
+fields, the low one for slot 0 (bank 0) or slot 2 (bank 1) and the high one for a half of
+slot 1. A field holds the identity of the result whose bits it has, or old data, and a write
+changes only its own fields. As in the project's register-file model, read data are defined
+only after a read, and a read of a word that is written at the same edge returns unknown
+data.
+
+Each cycle the query-in unit may admit a query while a sequence number is free, each queue may
+take any admitted result that has not yet arrived (against its credit), and the sink raises
+``result_ready`` at will. Results therefore arrive in every order and with every spacing. The
+rest of the cycle follows the plan. The head's result leaves from the buffer or by the bypass
+into the east output register, or into the skid buffer while the sink stalls. Up to two queue
+heads are written, and the row of the next head is read for the next cycle. A credit returns
+at the edge that frees its place and can be used in the next cycle, which covers any later
+return.
+
+The checks are:
+
+* every admitted sequence number is in exactly one place (not yet arrived, a queue, the
+  buffer, the output register or the skid buffer), and the sequence credit plus the results
+  in flight equals six,
+* results leave at the east handshake in admission order,
+* a stored result's fields hold its own identity, so no write clobbers another slot, and a
+  write that would is also caught where it happens,
+* a result taken from the buffer for the head has its own bits in its slot, none unknown,
+* no result is written twice, no bank takes two writes in a cycle, and no queue is written
+  beyond its credit,
+* the head leaves in the first cycle in which its result is stored or at a queue head and the
+  skid buffer is empty,
+* a queue head that may be written waits at most four cycles for a bank,
+* from every state, a state can be reached in which every admitted result has left.
+
+Covers make sure that the cases of interest are reached, and a cover that is never hit fails
+the run. They are two writes in one cycle, a slot-1 write into both banks, a slot-1 head that
+waits for a bank, a queue head held back from the row being read, the holder of the next number
+held back while the head leaves, the head's result queued behind another result, both ways out
+of the buffer, the skid buffer in use, and all six sequence numbers in flight.
+
+The wait limit passes at four and fails at three. The failing trace shows that the bound comes
+from the sequence window, not from the queue credits (see Findings).
+
+What it leaves out:
+
+* The read runs one cycle ahead, the reading of the plan in which the leaf address logic meets
+  its path after the register file. The RTL takes the other option, a read two cycles ahead
+  into staging registers, and its fetch pointer, its skip past a head that is not stored and
+  its exclusion of the two numbers after the head are not in this model.
+* Results carry only their identity. The leaf address, which is formed as a result leaves the
+  buffer or the bypass, is not modelled.
+* Two lanes instead of four, and queues of one and two places. An earlier version of the model
+  with three rows (nine numbers) had explored two million states when it was stopped after ten
+  minutes.
+* No core or register reset, no commit hold and no park reservation.
+
+The wider sequence number reaches neither of the other models. The message model keeps its
+three sequence numbers abstract, and its reorder buffer takes one result a step. In the
+admission model the park message is still four beats (the extra bit lies in beat 2), and a
+re-injection is taken whole from the receiver, so the fourth beat does not change the wait that
+it checks. Neither model was changed.
 
 Decisions
 ---------
@@ -162,15 +233,44 @@ D10    A park decision at P5 needs the park credit and an idle park sender. The 
        A query without the credit repeats its pass.
 D11    A node write takes the P0 slot, writes the SRAM at P1, and leaves the slot empty for the
        rest of the pass, so it costs one slot-pass of the loop.
+D12    The reorder buffer reads a row only when the result that it reads for is stored, that is
+       when its valid bit is set before the edge, and the head takes its result from the read
+       data in the next cycle only if that read was made. A row read in every cycle deadlocks
+       under the rule that no queue head is written into the row being read (see Findings).
+D13    The head leaves when its result is loaded into the east output register or the skid
+       buffer, which it can only while the skid buffer is empty. In that cycle the holder of the
+       next number is not written. The sequence credit returns at the east handshake.
+D14    The holder of the head's number is never written, also while the skid buffer is full.
+       It waits for the bypass.
 =====  ============================================================================================
 
 Findings
 --------
 
-Neither model found a fault in the settled rules once the decisions above were made. D1 is
-the one that the model forced: the third pass is finished in the top, which had no node-write
-count of its own, and the seeded copy BUG_COUNT_AT_DONE shows that a count taken from
-``node_write_done`` is too late.
+Neither of the first two models found a fault in the settled rules once the decisions above
+were made. D1 is the one that the model forced: the third pass is finished in the top, which
+had no node-write count of its own, and the seeded copy BUG_COUNT_AT_DONE shows that a count
+taken from ``node_write_done`` is too late.
+
+The reorder model found no wrong result under D12 to D14. Two points of the plan did not hold
+as written, and neither is a fault once D12 is followed.
+
+The plan says that a queue head is never written into the row being read, but not when a row
+is read. If the row of the head is read in every cycle, a copy of the model reaches a state
+from which no result can leave. Lane 1's queue holds row 1 slot 2 ahead of row 1 slot 1, and
+the head is row 1 slot 0. Once the head leaves by the bypass, the new head's result waits
+behind row 1 slot 2, which is never written, because row 1 is read in every cycle. D12 reads a
+row only for a stored result, so here row 1 is not read and slot 2 is written.
+
+The plan also says that the queue credits bound the wait of a slot-1 result. They bound how
+many results a queue holds at once, not how many arrive while the result waits. In the
+failing trace of the wait limit, lane 1's queue holds row 0 slot 1 with the head (row 0 slot 0)
+behind it. The resolve queue and lane 0 then deliver row 0 slot 2, row 1 slot 0, row 1 slot 1
+and row 1 slot 2 one after the other, each is written ahead of it, and it waits four cycles
+with the head stuck behind it. That is more than the three places of the two queues ahead of
+it. The wait ends at the latest when every other number in the window is written, so it is
+bounded by the sequence window (383 numbers in the RTL), and the east port stalls for as long
+when the head sits behind the waiting result.
 
 Each model is also run with one seeded bug at a time, by a flag in the model that ``run.sh``
 sets in a copy, and each must fail:
@@ -190,6 +290,15 @@ BUG_ENTRY_FIRST           admission  the entry queue is served ahead of node wri
                                      a steady entry stream keeps a node write waiting ("receiver
                                      waited too long for a slot")
 BUG_BYPASS_KEEPS_CREDIT   admission  the bypass returns no entry credit ("entry credit")
+BUG_SLOT1_ONE_BANK        reorder    a slot-1 result is written into bank 0 only; its other half is
+                                     old data ("stored results hold their own bits")
+BUG_WRITE_NEXT_HEAD       reorder    the holder of the next number is written while the head leaves;
+                                     its row was not read, so the new head waits a cycle with its
+                                     result stored ("head held back with its result available")
+BUG_WRITE_READ_ROW        reorder    a queue head is written into the row being read; the head reads
+                                     an unknown word ("head read unknown bits")
+BUG_NO_MASK               reorder    writes ignore the bit mask; a slot-1 write wipes the stored slot 0
+                                     of its word ("write clobbers a stored result")
 ========================  =========  ===================================================================
 
 Bench cases
@@ -219,4 +328,14 @@ park_sender_busy         two undecided queries in consecutive slots of one      
                          lane                                                   results correct
 node_write_in_full_loop  lane 0 loop full of decided queries, node commit to    the write waits at most 12 cycles in the receiver
                          lane 0                                                 for a slot; the commit response follows
+head_behind_row          the head's result queued in one lane behind a result   the result ahead is written, the head leaves by
+                         of the same row that is not yet stored                 the bypass; results in order
+row_read_collision       the head's result stored, results for the other two    they are written only in cycles in which the row is
+                         slots of its row at queue heads, ``result_ready``      not read; no unknown bit on ``result_data``
+                         low for a few cycles
+next_head_bypass         the head leaves from the buffer as the result of the   the next result leaves by the bypass in the
+                         next number reaches a queue head                       following cycle, with no idle cycle between them
+slot1_wait               lane 3 holds a slot-1 result with the head's result    the slot-1 result is written once it is first in
+                         behind it; the resolve queue and lanes 0 to 2          the order; results in order; the east stall is
+                         deliver one-bank results of later rows every cycle     reported
 =======================  =====================================================  ===================================================
