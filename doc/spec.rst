@@ -295,8 +295,10 @@ the one that holds the head sequence number, which takes the bypass, and the one
 next sequence number while the head leaves), the resolve unit's queue comes first and then lanes
 0 to 3. The first of them in that order is written. If it uses one bank only, the first head in
 the same order whose slot uses only the other bank is written in the same cycle. A slot-1 result
-therefore waits while higher-priority heads keep a bank busy, and it is written as soon as it is
-the first in the order, which the queue credits bound.
+therefore waits while higher-priority heads keep a bank busy. The queue credits do not bound
+that wait, since the results written ahead of it may come from the window's whole depth, but
+every one of them is a later sequence number, so the head always leaves in the end. The reorder
+protocol model found a wait of four cycles at its size of two rows.
 
 The buffer is read ahead of the head pointer, in both banks at the head's row, and the head's
 slot is taken from the two words. The register file's views do not say what a read returns
