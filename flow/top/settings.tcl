@@ -150,11 +150,15 @@ set scan_output scan_out
 set scan_excluded {*reset_sync*}
 
 # regions
-# The fetch master and the resolve unit stay midway down the east column, about
-# 131 um from the fetch pins on the north edge now and on the south edge after
-# the ECO.
+# The fetch master and the resolve unit stay midway down the east column, the
+# region's centre 139 um below the fetch pins on the north edge now and 124 um
+# above them on the south edge after the ECO. Placement pulls both units to the
+# region's top edge and leaves its bottom empty, so the top edge sits at 150.1 um
+# to keep the filled part (112 to 150 um) level with the horizontal channel. At
+# 165.1 um the channel's wiring turned north where it enters the east column and
+# overflowed the channel's top gcell row there.
 set midway_cells {u_fetch.* u_resolve.*}
-set midway_region {347.07 97.1 418.392 165.1}
+set midway_region {347.07 97.1 418.392 150.1}
 
 # Logic spilling out of the region took the east end of the horizontal channel,
 # whose wiring then had no tracks left. Soft blockages keep global placement out
