@@ -44,6 +44,7 @@ Records
 * ``top-r2.rst``: the top routed to GDS, and its first whole sign-off run
 * ``top-r3.rst``: the reset crossing fix and the other fixes of that run, and the second whole run
 * ``eco-r1.rst``: the ECO revision with the fetch bus on the south edge, and its whole runs
+* ``top-overflow.rst``: the overflow at the east column's west edge, and the lowered midway region
 * ``verification.rst``: coverage, mutants and the bench runs added for them
 * ``floorplan_check.rst``: the floorplan check seen to fail on mis-set settings and a damaged layout
 * ``global_place_gate.rst``: the global placement stage seen to fail on each of its faults
