@@ -113,7 +113,7 @@ set tails {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set flops [trace_chain [[[block] findBTerm "$scan_input\[$chain\]"] getNet]]
     lappend old $flops
-    lappend tails [chain_tail [lindex $flops end] "$scan_output\[$chain\]"]
+    lappend tails [list [chain_tail "$scan_output\[$chain\]"]]
 }
 set entries {}
 foreach flops $old {

@@ -260,52 +260,37 @@ proc chain_sinks {net} {
     return $flops
 }
 
-# Loads of the last flop's QN that carry the chain on: those that reach the
-# given output pin or port through buffers and inverters
-proc chain_tail {last target} {
-    set net [[$last findITerm QN] getNet]
-    set tail {}
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq $target} {
-            lappend tail $bterm
+# The pin or port that carries a chain's end on to its output, walked back from
+# the output through buffers and inverters that serve it alone. A cell that
+# also drives logic stays where it is, so that only the output side moves.
+proc chain_tail {target} {
+    set bterm [[block] findBTerm $target]
+    if {$bterm eq "NULL"} {
+        error "no port $target"
+    }
+    set item $bterm
+    set net [$bterm getNet]
+    while {1} {
+        set driver ""
+        set others 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {$iterm ne $item} {
+                incr others
+            }
         }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {[leads_to $iterm $target]} {
-            lappend tail $iterm
+        foreach other [$net getBTerms] {
+            if {$other ne $item} {
+                incr others
+            }
         }
-    }
-    if {![llength $tail]} {
-        error "[$last getName]/QN does not lead to $target"
-    }
-    return $tail
-}
-
-proc leads_to {iterm target} {
-    set inst [$iterm getInst]
-    set pin [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
-    if {$pin eq $target} {
-        return 1
-    }
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        return 0
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq $target} {
-            return 1
+        if {$others || $driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+            return $item
         }
+        set item [$driver findITerm A]
+        set net [$item getNet]
     }
-    foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [leads_to $load $target]} {
-            return 1
-        }
-    }
-    return 0
 }
 
 proc write_chains {file chains} {

@@ -268,7 +268,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set lane_output [$lane3 findITerm "$scan_output\[$chain\]"]
     set flops [trace_chain [$lane_output getNet]]
     lappend old $flops
-    lappend tails [chain_tail [lindex $flops end] "$scan_output\[$chain\]"]
+    lappend tails [list [chain_tail "$scan_output\[$chain\]"]]
     lappend starts [lrange [$lane_output getAvgXY] 1 2]
 }
 set core_entries {}
@@ -282,7 +282,7 @@ set new [lmap strip [leaf_strips $core_entries $scan_chains] start $starts {stri
 set input [[block] findBTerm "$scan_input\[$register_chain\]"]
 set flops [trace_chain [$input getNet]]
 lappend old $flops
-lappend tails [chain_tail [lindex $flops end] "$scan_output\[$register_chain\]"]
+lappend tails [list [chain_tail "$scan_output\[$register_chain\]"]]
 set box [[lindex [$input getBPins] 0] getBBox]
 lappend new [strip_from [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
     [lmap inst $flops {flop_entry $inst}]]
