@@ -153,9 +153,9 @@ proc chain_length {flops} {
 }
 
 # Rewires chains whose flops are already stitched, in the new order. The head is
-# the net at the first flop's SI, the tail the loads of the last flop's QN that
-# lead to the chain's output (a port, a port buffer or the next segment). Buffers
-# that repair put into the old chains and that drive nothing afterwards go.
+# the net at the old first flop's SI, and each chain's tails (from chain_tail)
+# move to its new last flop. Buffers that repair put into the old chains and
+# that drive nothing afterwards go.
 proc restitch {old new tails} {
     set heads {}
     set candidates {}

@@ -48,3 +48,5 @@ Records
 * ``verification.rst``: coverage, mutants and the bench runs added for them
 * ``floorplan_check.rst``: the floorplan check seen to fail on mis-set settings and a damaged layout
 * ``global_place_gate.rst``: the global placement stage seen to fail on each of its faults
+* ``hold-buffers.rst``: hold buffers by class, the scan chains restitched by clock leaf and the
+  ``clk_reg`` delay set at FF
