@@ -54,9 +54,9 @@ and a latch would not pass the chain traces of ``checks/scan_shift.tcl`` and
 The first builds with the restitch failed the routed lane's equivalence proof
 (``NOT-EQUIVALENT`` at ``park_data[13]``). The chain's end had been moved by
 following the old last flop's fanout towards ``scan_out``, which also moved an
-inverter that feeds logic (the D input of ``u_decode.decode_header[31]``). The end is now found from the
-output backwards, through buffers that serve the output alone (commit
-a894462), and the proof passes.
+inverter that feeds logic (the D input of ``u_decode.decode_header[31]``). The
+end is now found from the output backwards, through buffers that serve the
+output alone (commit a894462), and the proof passes.
 
 clk_reg to clk
 --------------
@@ -135,8 +135,9 @@ The base figures are those of the databases in ``build/lane`` and
 ``build/bikaner_idx`` as found. The new lane is ``make lane-gds
 lane-abstract`` and the new top ``make top-gds`` on its views, with ``LANE``,
 ``TOP`` and ``LANE_SHARE`` set to a build folder of their own and the lane's
-views given to the top's settings. Both ran on the RTL of commit 2f70ab6 (the
-RTL change of 71b6b72 is not in them) with the flow of commit a894462.
+views given to the top's settings. Both ran on the files of commit 2f70ab6 with
+this work's flow files as of commit a894462, so the RTL change of 71b6b72 and
+the lowered midway region of f1331f4 are not in them.
 
 Checks on the new build
 -----------------------
