@@ -65,7 +65,7 @@
   "seconds": 40,
   "plusargs": {
    "workload": "+test=workload",
-   "latency": "+test=latency",
+   "latency": "+test=latency +then=seven",
    "directed": "+test=directed",
    "flood": "+test=flood",
    "update": "+test=update",
@@ -73,9 +73,9 @@
    "reg_reset": "+test=reg_reset",
    "backpressure": "+test=backpressure",
    "slow_fetch": "+test=slow_fetch",
-   "seven": "+test=seven",
    "protocol": "+test=protocol",
-   "test_mode": "+test=test_mode"
+   "test_mode": "+test=test_mode",
+   "window": "+test=window"
   }
  },
  "spec": "doc/spec.rst",

@@ -23,6 +23,7 @@ WORKLOAD_SEED = 20260101
 FLOOD_SEED = 20260202
 DIRECTED_SEED = 20260303
 UPDATE_SEED = 20260404
+WINDOW_SEED = 20260707
 SHARE_LOW = 0.015
 SHARE_HIGH = 0.020
 SHARE_TARGET = 0.0175
@@ -1137,6 +1138,8 @@ def main():
     cases.extend(update_cases(work, registers, trees, prefixes, flood_registers))
     cases.append(protocol_case())
 
+    cases.append(window_case(work))
+
     for case in cases:
         stats = write_case(case)
         share = stats["fetch_visits"] / stats["visits"] if stats["visits"] else 0.0
@@ -1283,6 +1286,94 @@ def update_cases(work, registers, flood, prefixes, flood_registers):
     ]
     cases.append(reg)
     return cases
+
+
+# sequence window
+
+WINDOW_FIRST = 1596
+WINDOW_SECOND = 480
+HEAD_TAG = 0xD000
+
+
+def window_case(work):
+    """Rows of three results filled behind a held head, in blocks of four rows."""
+    rng = random.Random(WINDOW_SEED)
+    registers = workload_registers(full_key_base=False)
+    engine = Engine.from_trees(work.trees, registers)
+
+    def fetch_levels(key):
+        result = engine.lookup(key)
+        nodes = [visit.node for visit in result.visits]
+        return [nodes.index(fetch.node) + 1 for fetch in result.fetches]
+
+    # a stored key that is a third-level separator fetches there alone; object reads give the heads
+    decided = [[key for key in work.stored[lane] if not engine.lookup(key).fetches] for lane in range(LANES)]
+    third = [key for lane in range(LANES) for key in work.stored[lane] if fetch_levels(key) == [3]]
+    rng.shuffle(third)
+    third_keys = iter(third)
+    heads = []
+    while len(heads) < 2:
+        key = object_key(rng, rng.randrange(LANES), work.objects)
+        if fetch_levels(key) == [1]:
+            heads.append(key)
+
+    def other_lanes(*taken):
+        lanes = [lane for lane in range(LANES) if lane not in taken]
+        rng.shuffle(lanes)
+        return lanes
+
+    def block(index):
+        lane = index % LANES
+        b, c = other_lanes(lane)[:2]
+        keys = [rng.choice(decided[lane]) for _ in range(7)]
+        keys += [rng.choice(decided[b]), rng.choice(decided[c])]
+        fetching = index % 3
+        x, y = other_lanes()[:2]
+        row = [rng.choice(decided[x]), rng.choice(decided[y])]
+        row.insert(fetching, next(third_keys))
+        return keys + row
+
+    def stream(count):
+        keys = []
+        index = 0
+        while len(keys) < count:
+            keys += block(index)
+            index += 1
+        return keys[:count]
+
+    # each head takes slot 0 of its row, with two decided queries beside it, so blocks start at slot 0
+    queries = []
+    starts = []
+    for head, count in ((heads[0], WINDOW_FIRST), (heads[1], WINDOW_SECOND)):
+        starts.append(len(queries))
+        queries.append((head, HEAD_TAG | len(queries)))
+        for key in [rng.choice(decided[lane]) for lane in other_lanes(lane_of(head))[:2]] + stream(count):
+            queries.append((key, 0x2000 + len(queries)))
+
+    case = Case("window", WINDOW_SEED,
+                "Results waiting behind a held head in the widened sequence window, with register changes.",
+                work.trees, registers, queries)
+    second = starts[1]
+    case.groups = [
+        (0, 0, "head of the first phase: one fetch in its first pass, burst held by the memory"),
+        (1, second - 1, "first phase, filled behind the head, then streamed with result_ready at random"),
+        (second, second, "head of the second phase, as query 0"),
+        (second + 1, len(queries) - 1, "second phase, around a register reset"),
+    ]
+    case.notes = [
+        "Trees are those of the workload run. Every FULLKEY_BASE is zero, so a register reset leaves",
+        "the fetch addresses unchanged. The two head queries carry tag 0xDxxx and each needs one fetch",
+        "in its first pass. Every other query is either decided in its lane or needs exactly one",
+        "fetch in its third pass, whose result reaches the reorder buffer from the resolve unit.",
+        "",
+        "Query k takes sequence number k mod 384, row (k mod 384) / 3 and slot k mod 3. Each head",
+        "takes slot 0 of its row with two decided queries beside it, and then its phase streams",
+        "blocks of twelve queries, four rows. The first seven go to lane b mod 4 for block b,",
+        "so that the seventh, slot 0 of the third row, waits for a slot in its lane while slots 1 and",
+        "2 (two other lanes) finish first. The fourth row holds one third-pass fetch, in slot b mod 3,",
+        "and two decided queries of two different lanes, which reach the buffer long before it.",
+    ]
+    return case
 
 
 if __name__ == "__main__":

@@ -694,9 +694,22 @@ module bikaner_idx_tb;
   longint board_cycle [$];
   int     dropped_total = 0;
 
+  // sequence numbers run 0 to 383 in order of admission from each core reset on
+  localparam int SEQUENCE_NUMBERS = 384;
+  longint admit_cycles [$];
+  longint last_accept_cycle = -1;
+  int     admitted_since_reset = 0;
+  int     wraps_full = 0;
+
   always @(posedge clk) begin : west
     if (query_valid && query_ready === 1'b1) begin
       q_taken[presented_query] = cycle;
+      if (admitted_since_reset % SEQUENCE_NUMBERS == 0 && admitted_since_reset != 0 &&
+          board_query.size() > 2 * SEQUENCE_NUMBERS / 3)
+        wraps_full++;
+      admitted_since_reset++;
+      admit_cycles.push_back(cycle);
+      last_accept_cycle = cycle;
       board_query.push_back(presented_query);
       board_cycle.push_back(cycle);
       accepted_total++;
@@ -732,6 +745,7 @@ module bikaner_idx_tb;
   // queries in flight when the core reset falls are dropped without a result
   always @(negedge rst_n) begin
     core_reset_count++;
+    admitted_since_reset = 0;
     dropped_total += board_query.size();
     board_query.delete();
     board_cycle.delete();
@@ -765,6 +779,13 @@ module bikaner_idx_tb;
   logic [63:0] held_result;
   longint last_result_cycle = 0;
   int     in_flight_max = 0;
+
+  // Where a run knows that every result of a lane leaves after a register change, it sets
+  // fixed_from for that lane and the result must carry exactly that base and shift.
+  longint      fixed_from [4] = '{-1, -1, -1, -1};
+  logic [43:0] fixed_base [4];
+  logic [4:0]  fixed_shift [4];
+  int          fixed_checked = 0;
 
   function automatic logic [43:0] leaf_address_in(input int lane, input logic [43:0] expected,
                                                   input leaf_state_t s, output bit known);
@@ -841,6 +862,25 @@ module bikaner_idx_tb;
     end
     if (unknown)
       unchecked_addresses++;
+    check_fixed_address(data, q);
+  endtask
+
+  task automatic check_fixed_address(input logic [63:0] data, input int q);
+    int lane;
+    leaf_state_t s;
+    logic [43:0] expected;
+    bit known;
+    lane = int'(q_expect[q][61:60]);
+    if (fixed_from[lane] < 0 || cycle <= fixed_from[lane] || q_expect[q][63:62] != 2'd0)
+      return;
+    s.since = fixed_from[lane];
+    s.base = fixed_base[lane];
+    s.shift = fixed_shift[lane];
+    expected = leaf_address_in(lane, q_expect[q][43:0], s, known);
+    fixed_checked++;
+    if (data[43:0] !== expected)
+      fail($sformatf("query %0d (lane %0d) left after the register change with leaf address %h, expected %h from base %h shift %0d",
+                     q, lane, data[43:0], expected, s.base, s.shift));
   endtask
 
   always @(posedge clk) begin : east
@@ -1004,6 +1044,16 @@ module bikaner_idx_tb;
     return 1000.0 * real'(b - a) / real'(to_cycle - from_cycle);
   endfunction
 
+  // west handshakes between the 10% and the 90% admission
+  function automatic real admitted_rate();
+    int n = admit_cycles.size();
+    int a = n / 10;
+    int b = n - n / 10 - 1;
+    if (n < 20)
+      return 0.0;
+    return 1000.0 * real'(b - a) / real'(admit_cycles[b] - admit_cycles[a]);
+  endfunction
+
   function automatic int percentile(input int p);
     int sorted [$];
     int index;
@@ -1105,6 +1155,7 @@ module bikaner_idx_tb;
     rate = steady_rate(from_cycle, to_cycle);
     final_checks();
     $display("FIGURE lookups_per_kcycle %0.1f", rate);
+    $display("FIGURE admitted_per_kcycle %0.1f", admitted_rate());
     $display("FIGURE fullkey_visits_per_kvisit %0.2f",
              1000.0 * real'(memory_bursts) / real'(3 * results_total + 3 * restarts_read));
     $display("FIGURE loaded_latency_p99_cycles %0d", percentile(99));
@@ -1827,10 +1878,10 @@ module bikaner_idx_tb;
     if (accepted_total != accepted_then)
       fail($sformatf("%0d queries taken in 500 cycles with the east port blocked and %0d in flight",
                      accepted_total - accepted_then, accepted_then));
-    // 256 sequence numbers, the west input register and the east output register
-    if (accepted_total - results_total > 258)
-      fail($sformatf("%0d queries in flight, more than the 256 sequence numbers allow",
-                     accepted_total - results_total));
+    // the sequence numbers, the west input register and the east output register
+    if (accepted_total - results_total > SEQUENCE_NUMBERS + 2)
+      fail($sformatf("%0d queries in flight, more than the %0d sequence numbers allow",
+                     accepted_total - results_total, SEQUENCE_NUMBERS));
     $display("FIGURE backpressure_in_flight %0d", accepted_total - results_total);
     ready_block = 1'b0;
     ready_percent = 30;
@@ -1856,6 +1907,11 @@ module bikaner_idx_tb;
     beats_per_burst = real'(memory_beats) / real'(memory_bursts > 0 ? memory_bursts : 1);
     bursts_per_lookup = real'(memory_bursts) / real'(results_total);
     $display("FIGURE lookups_per_kcycle_rt150 %0.1f", rate);
+    $display("FIGURE admitted_per_kcycle_rt150 %0.1f", admitted_rate());
+    $display("FIGURE loaded_latency_p99_cycles_rt150 %0d", percentile(99));
+    $display("FIGURE loaded_latency_max_cycles_rt150 %0d", latency_max);
+    $display("FIGURE loaded_latency_median_cycles_rt150 %0d", percentile(50));
+    $display("FIGURE in_flight_max_rt150 %0d", in_flight_max);
     $display("FIGURE fetch_ids_busy_mean_rt150 %0.2f",
              real'(busy_sum) / real'(busy_cycles > 0 ? busy_cycles : 1));
     if (bursts_per_lookup > 0.0)
@@ -2272,6 +2328,102 @@ module bikaner_idx_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------
+  // Sequence window
+  // ---------------------------------------------------------------------------------------
+
+  localparam logic [3:0] ROLE_HEAD = 4'hD;
+
+  // Hold the head's burst and send the queries behind it until the west port has been closed
+  // for 300 cycles with only that burst outstanding, so every other result waits in the buffer.
+  task automatic fill_behind(input int head, input int last);
+    int waited = 0;
+    park_held(head);
+    settle();
+    fetch_hold <= 1'b0;
+    next_query = head + 1;
+    inject_limit = last + 1;
+    inject_on = 1'b1;
+    while (waited < 20000 && !(cycle - last_accept_cycle > 300 && memory_outstanding == 1)) begin
+      @(posedge clk);
+      waited++;
+    end
+    $display("window: %0d queries in flight behind query %0d, %0d bursts outstanding", board_query.size(),
+             head, memory_outstanding);
+    if (board_query.size() < SEQUENCE_NUMBERS - 4)
+      fail($sformatf("%0d queries in flight behind a held head, expected at least %0d of the %0d sequence numbers",
+                     board_query.size(), SEQUENCE_NUMBERS - 4, SEQUENCE_NUMBERS));
+  endtask
+
+  task automatic run_window();
+    int heads [$];
+    int lane = 1;
+    int results_before;
+    int checked_before;
+    int checked_lane;
+    logic [43:0] base = 44'h5A5_1234_5000;
+    logic [4:0]  shift = 5'd7;
+
+    role_queries(ROLE_HEAD, heads);
+    if (heads.size() != 2 || heads[0] != 0) begin
+      fail("the window case needs two head queries, the first at entry 0");
+      return;
+    end
+    check_counters = 1'b0;
+    round_trip = 100;
+    ready_percent = 50;
+
+    // lane 1's leaf registers change while every result waits behind the head
+    fill_behind(heads[0], heads[1] - 1);
+    results_before = results_total;
+    write_ok(LANE_REGS + 16'(32 * lane), base[31:0]);
+    write_ok(LANE_REGS + 16'(32 * lane + 4), {20'd0, base[43:32]});
+    write_ok(LANE_REGS + 16'(32 * lane + 8), {27'd0, shift});
+    repeat (20) @(posedge clk);
+    if (results_total != results_before)
+      fail($sformatf("%0d results left while the head's burst was held", results_total - results_before));
+    fixed_from[lane] = cycle;
+    fixed_base[lane] = base;
+    fixed_shift[lane] = shift;
+    checked_before = fixed_checked;
+    release_fetches(1'b0, 1'b0);
+    wait_drained(50000);
+    inject_on = 1'b0;
+    fixed_from[lane] = -1;
+    checked_lane = fixed_checked - checked_before;
+    $display("window: %0d lane %0d results after the register change, %0d wraps with more than two-thirds in flight",
+             checked_lane, lane, wraps_full);
+    if (checked_lane < 50)
+      fail($sformatf("only %0d lane %0d results were checked against the changed registers", checked_lane, lane));
+    if (wraps_full < 2)
+      fail($sformatf("the sequence numbers wrapped %0d times with more than %0d in flight, expected at least twice",
+                     wraps_full, 2 * SEQUENCE_NUMBERS / 3));
+
+    // a register reset while every result waits behind the head; the registers stay at zero
+    fill_behind(heads[1], query_total - 1);
+    results_before = results_total;
+    reg_reset(6);
+    repeat (20) @(posedge clk);
+    if (results_total != results_before)
+      fail($sformatf("%0d results left while the head's burst was held", results_total - results_before));
+    for (int l = 0; l < 4; l++) begin
+      fixed_from[l] = cycle;
+      fixed_base[l] = 44'd0;
+      fixed_shift[l] = 5'd0;
+    end
+    checked_before = fixed_checked;
+    release_fetches(1'b0, 1'b0);
+    wait_drained(50000);
+    inject_on = 1'b0;
+    $display("window: %0d results after the register reset", fixed_checked - checked_before);
+    if (fixed_checked - checked_before < 300)
+      fail($sformatf("only %0d results were checked against the reset registers", fixed_checked - checked_before));
+    read_expect(LOOKUP_COUNT, 32'(results_total - results_before), "LOOKUP_COUNT after the register reset");
+    final_checks();
+    $display("FIGURE window_in_flight_max %0d", in_flight_max);
+    $display("FIGURE window_wraps_full %0d", wraps_full);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
   // Test mode
   // ---------------------------------------------------------------------------------------
 
@@ -2389,8 +2541,58 @@ module bikaner_idx_tb;
   // Main
   // ---------------------------------------------------------------------------------------
 
+  task automatic run_named(input string name);
+    case (name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "directed": run_directed();
+      "flood": run_flood();
+      "update": run_update();
+      "core_reset": run_core_reset();
+      "reg_reset": run_reg_reset();
+      "backpressure": run_backpressure();
+      "slow_fetch": run_slow_fetch();
+      "seven": run_seven();
+      "protocol": run_protocol();
+      "test_mode": run_test_mode();
+      "window": run_window();
+      default: begin
+        $display("BENCH FAIL unknown run %s", name);
+        $finish;
+      end
+    endcase
+  endtask
+
+  // A second run in the same simulation (+then=RUN) takes its queries from its own case, which
+  // must hold the same trees and registers, because nothing is loaded again.
+  logic [399:0] first_nodes [0:MAX_NODES-1];
+  logic [47:0]  first_regs [0:MAX_REGS-1];
+
+  task automatic follow_with(input string name);
+    int nodes_before = node_total;
+    int regs_before = reg_total;
+    first_nodes = node_lines;
+    first_regs = reg_lines;
+    test = name;
+    load_case();
+    if (node_total != nodes_before || reg_total != regs_before)
+      fail($sformatf("run %s follows in the same simulation but its case has other trees or registers", name));
+    for (int i = 0; i < node_total; i++)
+      if (node_lines[i] !== first_nodes[i])
+        fail($sformatf("run %s follows in the same simulation but node entry %0d differs", name, i));
+    for (int i = 0; i < reg_total; i++)
+      if (reg_lines[i] !== first_regs[i])
+        fail($sformatf("run %s follows in the same simulation but register entry %0d differs", name, i));
+    latencies.delete();
+    accept_cycles.delete();
+    latency_max = 0;
+    next_query = 0;
+    repeat (20) @(posedge clk);
+  endtask
+
   initial begin : main
     int seed;
+    string then_test;
     for (int l = 0; l < 4; l++)
       error_results[l] = 0;
     if (!$value$plusargs("test=%s", test))
@@ -2404,24 +2606,11 @@ module bikaner_idx_tb;
     load_registers();
     load_nodes();
     repeat (20) @(posedge clk);
-    case (test)
-      "workload": run_workload();
-      "latency": run_latency();
-      "directed": run_directed();
-      "flood": run_flood();
-      "update": run_update();
-      "core_reset": run_core_reset();
-      "reg_reset": run_reg_reset();
-      "backpressure": run_backpressure();
-      "slow_fetch": run_slow_fetch();
-      "seven": run_seven();
-      "protocol": run_protocol();
-      "test_mode": run_test_mode();
-      default: begin
-        $display("BENCH FAIL unknown run %s", test);
-        $finish;
-      end
-    endcase
+    run_named(test);
+    if ($value$plusargs("then=%s", then_test)) begin
+      follow_with(then_test);
+      run_named(then_test);
+    end
     finish_run();
   end
 
