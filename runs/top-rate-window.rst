@@ -1,11 +1,11 @@
 Sustained rate: loss breakdown, window model and candidates
 ===========================================================
 
-Draft. The workload run gives 911.4 lookups per 1,000 cycles against the 990 of the
-specification (section Throughput and fetch round trip), and the slow-fetch run gives 708.5. We
+The workload run gave 911.4 lookups per 1,000 cycles against the 990 of the
+specification (section Throughput and fetch round trip), and the slow-fetch run gave 708.5. We
 traced both runs on the RTL at commit 036ea8d, split every closed west-port cycle by its cause,
 built a cycle model of the window on the measured times and used it to bound the candidate
-changes. No RTL was changed.
+changes. The packed reorder buffer was then built (section Built change).
 
 Loss breakdown
 --------------
@@ -199,18 +199,15 @@ workload (+0.80%) is close to the 1% tolerance.
 Commands
 --------
 
-All runs at commit 036ea8d with the simulator at four threads. The probe is a scratch copy of
+All runs at commit 036ea8d with the simulator at four threads (``tools/README.rst`` names it;
+``$(SIM) sim`` in ``tools/tools.mk`` is the command). The probe is a scratch copy of
 ``tb/bikaner_idx_tb.sv`` with a probe included before ``endmodule`` and the workload's round trip
-read from ``+rt``, kept in ``build/rate/bench``.
+read from ``+rt``, kept in ``build/rate/bench``. Each probed run compiles
+``build/rate/bench/files.f`` with top ``bikaner_idx_tb`` and runs with ``+test=workload +trace``,
+``+test=slow_fetch +trace``, and ``+test=workload +trace +rt=70`` (also 85, 115 and 130).
 
 ::
 
-    poppy sim -f build/rate/bench/files.f -Ibuild/rate/bench --top bikaner_idx_tb \
-        --threads 4 --build-threads 4 +test=workload +trace
-    poppy sim -f build/rate/bench/files.f -Ibuild/rate/bench --top bikaner_idx_tb \
-        --threads 4 --build-threads 4 +test=slow_fetch +trace
-    poppy sim -f build/rate/bench/files.f -Ibuild/rate/bench --top bikaner_idx_tb \
-        --threads 4 --build-threads 4 +test=workload +trace +rt=70     # also 85, 115, 130
     python3 model/window_model.py --expect 911.4
     python3 model/window_model.py --case slow_fetch --expect 708.5
     python3 model/window_model.py --expect 950
@@ -220,3 +217,40 @@ read from ``+rt``, kept in ``build/rate/bench``.
 
 The probed runs all ended ``BENCH PASS``, and the unprobed bench gave the same two figures (911.4
 and 708.5).
+
+Built change
+------------
+
+Candidate a was reviewed as a change of the plan (design review, items W1 to W5), which added
+the bound on the east figure, the rule that a row is never written while it is read, and a
+register in front of the leaf-address logic. The reorder protocol model was written for it, and
+the RTL followed at commit 71b6b72: 9-bit sequence numbers, a fourth re-injection beat, the
+packed buffer read two cycles ahead into staging registers, and the leaf address formed once on
+the way to the output register. The bench gained the ``window`` run (at least 380 queries in
+flight, sequence wraps, the leaf registers changed and a register reset while results wait).
+
+=====================================  ===========  ===========
+Figure (bench, Verilator)              256 window   384 window
+=====================================  ===========  ===========
+workload ``lookups_per_kcycle``        911.4        954.9
+workload ``admitted_per_kcycle``       --           994.7
+slow fetch ``lookups_per_kcycle``      708.5        860.6
+slow fetch ``admitted_per_kcycle``     --           912.7
+``in_flight_max``                      257          385
+loaded latency median / p99 / max      255 / 376 / 380   376 / 391 / 391
+``latency_cycles``                     25           25
+top cells after synthesis              29,523       30,500
+=====================================  ===========  ===========
+
+The model gave 960.7 and 887.3 for the two runs, so the RTL is 6 and 27 below it. The workload
+figure stays short of 990, as the model and review item W1 said it would: once the window no
+longer closes, every result waits for the worst latency before it, and the gap that the
+slowest query leaves at the east port is never made up. The engine admits 994.7 queries per
+1,000 cycles on the same run. After three attempts the figure stands in the sign-off list with
+this bound. Reaching 990 on the east figure would need a query's fetches not to run in series,
+which candidate c shows eight IDs cannot carry.
+
+The figures before are from commit 036ea8d and after from 71b6b72 with the bench of 58f5316,
+where ``admitted_per_kcycle`` was added. The cell counts come from ``flow/cell_breakdown.tcl`` on
+each synthesized netlist.
+
