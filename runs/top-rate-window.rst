@@ -229,18 +229,18 @@ packed buffer read two cycles ahead into staging registers, and the leaf address
 the way to the output register. The bench gained the ``window`` run (at least 380 queries in
 flight, sequence wraps, the leaf registers changed and a register reset while results wait).
 
-=====================================  ===========  ===========
-Figure (bench, Verilator)              256 window   384 window
-=====================================  ===========  ===========
-workload ``lookups_per_kcycle``        911.4        954.9
-workload ``admitted_per_kcycle``       --           994.7
-slow fetch ``lookups_per_kcycle``      708.5        860.6
-slow fetch ``admitted_per_kcycle``     --           912.7
-``in_flight_max``                      257          385
-loaded latency median / p99 / max      255 / 376 / 380   376 / 391 / 391
-``latency_cycles``                     25           25
-top cells after synthesis              29,523       30,500
-=====================================  ===========  ===========
+=====================================  ===============  ===============
+Figure (bench, Verilator)              256 window       384 window
+=====================================  ===============  ===============
+workload ``lookups_per_kcycle``        911.4            954.9
+workload ``admitted_per_kcycle``       --               994.7
+slow fetch ``lookups_per_kcycle``      708.5            860.6
+slow fetch ``admitted_per_kcycle``     --               912.7
+``in_flight_max``                      257              385
+loaded latency median / p99 / max      255 / 376 / 380  376 / 391 / 391
+``latency_cycles``                     25               25
+top cells after synthesis              29,523           30,500
+=====================================  ===============  ===============
 
 The model gave 960.7 and 887.3 for the two runs, so the RTL is 6 and 27 below it. The workload
 figure stays short of 990, as the model and review item W1 said it would: once the window no
