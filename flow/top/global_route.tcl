@@ -24,7 +24,12 @@ repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $placement_dont_use
-repair_timing -hold -hold_margin $routed_hold_margin
+# The layout program's hooks can add options, such as one that pads only the
+# ends under the margin.
+if {![info exists routed_hold_options]} {
+    set routed_hold_options {}
+}
+repair_timing -hold -hold_margin $routed_hold_margin {*}$routed_hold_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/13_global_route.congestion.rpt
 check_placement
