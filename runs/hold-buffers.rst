@@ -170,3 +170,65 @@ Not checked
 
 Sign-off was not run on these layouts. The top was not built with the restitch
 alone, so its scan figures include the ``clk_reg`` change.
+
+Repair on global routes
+-----------------------
+
+The hold repair of the global-route stage found 113 ends under its 5 ps margin
+and inserted 2,058 buffers. We first suspected the two corners loaded in one
+session, so we timed the ``12_repair`` database after ``global_route`` and
+``estimate_parasitics -global_routing``, once with SS and FF loaded as the stage
+loads them and once with FF alone:
+
+==============================================  ============  ==========
+FF hold, clk_reg to clk (617 ends)              SS and FF     FF alone
+==============================================  ============  ==========
+ends under 5 ps                                 96            16
+ends under 0 ps                                 14            0
+worst (``u_cfg.nw_line[378]/D``), ps            -1.68         +3.55
+launch clock at ``g_word[11].word[26]/CLK``     229.42        231.07
+capture clock at ``nw_line[378]/CLK``           282.94        279.36
+==============================================  ============  ==========
+
+The two sessions differ by a few ps, mostly in the delay of the clock gate
+``u_cfg.u_copy_gate`` on the capture side (37.8 against 32.1 ps). The source
+latency of ``clk_reg`` is 0 in both, because ``clk_reg`` is a port and its
+generated clock has no path from ``clk``. The mix of corners is real but it is
+not what drives the count. A trial stage that repaired hold in a session of its
+own with FF alone still found 112 ends under the margin, inserted 2,068
+buffers, and broke SS setup on the crossing by 34.7 ps, which that session
+cannot see. It was not kept.
+
+The cause is the repair itself. By default it keeps slack in hand at every end
+that already meets its margin, so the whole crossing was padded for about 100
+ends that were short by a few ps. The stage now passes the layout program an
+option that pads only the ends under the margin (set in the program's hooks,
+see ``tools/README.rst``). It inserts 142 buffers, and every end meets the
+5 ps margin at FF after the repair.
+
+=================================  ================  ================
+Top, from the same ``12_repair``   before            after
+=================================  ================  ================
+hold buffers inserted at stage 13  2,058             142
+hold buffers, final                3,367             1,451
+crossing class, final              1,752             601
+SRAM class, final                  422               255
+instances, final                   48,489            46,573
+setup SS / hold FF, stage 13       +29.8 / +14.0     +29.8 / +5.3
+setup SS / hold FF, detail route   +26.9 / +11.8     +39.8 / +0.5
+setup SS / hold FF, final          +26.9 / +11.8     +39.8 / +0.5
+crossing hold SS / FF, final       +115.5 / +39.7    +71.3 / +25.7
+routed ECO, SS and FF              no miss           no miss
+=================================  ================  ================
+
+Counts are from the stages' hold-buffer reports and slacks from their slack
+reports. Stages 13 to 18 of the top were run with the layout program as make
+runs them, four threads, on a copy of the ``12_repair`` database of the build
+above, once with the stage as it was and once with this change, on the files
+of commit 4538ca3. The run with the old stage reproduces that build's final
+figures. The routed ECO found no hold miss at either corner in either run.
+
+Hold at FF now ends at +0.5 ps on the routed top. That is enough, since the
+routed ECO repairs any end under zero with one corner loaded. The margin was
+left at 5 ps. ``make checks-hold-buffers``, ``checks-crossing``,
+``checks-flat-timing``, the GDS and sign-off were not run on this build.
