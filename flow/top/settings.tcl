@@ -222,8 +222,10 @@ set slew_margin 10
 # Repair on global routes pads hold to a smaller margin than on placement. With
 # 15 ps it found 1,070 ends under the margin where 142 failed, added 3,180 hold
 # buffers, and three of them on a reorder bank's write data cost that path 107 ps
-# of setup.
-set routed_hold_margin 5
+# of setup. Only the ends under the margin are padded (the global-route hook),
+# and detailed routing then took about 5 ps of FF hold from them, so the margin
+# is 10 ps, which leaves some at the final database.
+set routed_hold_margin 10
 # Capacity kept back for pin access and vias, by layer. The router ends once no
 # gcell edge lacks real tracks, and what is left over the adjusted capacity is
 # reported as overflow beside it.
