@@ -41,6 +41,8 @@ Records
 * ``top_floorplan.rst``, ``top_placement.rst``, ``top_channels.rst``, ``top_global_route.rst``,
   ``top_detail_route.rst``: the top's floorplan, placement, channels and routes as they were settled
 * ``top-fetch-path.rst``: the fetch path and the sustained rate
+* ``top-rate-window.rst``: the sustained rate's losses by cause, the window model, the candidate
+  changes and the 384-entry window that was built
 * ``top-r2.rst``: the top routed to GDS, and its first whole sign-off run
 * ``top-r3.rst``: the reset crossing fix and the other fixes of that run, and the second whole run
 * ``eco-r1.rst``: the ECO revision with the fetch bus on the south edge, and its whole runs
