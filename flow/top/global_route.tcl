@@ -8,6 +8,15 @@ dict for {layers adjustment} $routing_adjustment {
 set reports $build/reports
 file mkdir $reports
 
+# empty congestion reports
+# The router writes a congestion report only when some gcell edge is left over
+# capacity, and a clean route leaves an older file in place. Both reports are
+# emptied before routing, so that an empty one means no edge is over and the
+# stage and checks-overflow never read a report of an earlier route.
+foreach report {13_global_route.first.congestion.rpt 13_global_route.congestion.rpt} {
+    close [open $reports/$report w]
+}
+
 # first route, as placed
 global_route -allow_congestion -verbose -congestion_report_file $reports/13_global_route.first.congestion.rpt
 lassign [report_congestion_regions $reports/13_global_route.first.congestion.rpt 13_global_route.first] \
