@@ -172,3 +172,93 @@ Not run: the routed ECO, fill, the final database and GDS, the hand-off views,
 the ECO revision on the new base, ``make checks`` beyond ``checks-overflow``
 (scan shift was restitched by placement and not checked), static IR drop and every
 sign-off check. The README's figures still describe ``top-r3``.
+
+Second round: the failure on the new base
+-----------------------------------------
+
+On the base built with the new RTL (``build/bikaner_idx``), ``checks-overflow``
+failed again by one track on one edge in the north strip and one in the channel.
+Those figures did not come from that route. The route of the build ended with no
+gcell edge over capacity (the router's final table is all zeros), but
+``reports/13_global_route.congestion.rpt`` was dated 2026-12-22 21:48, seven
+hours before the route (05:10), and held the 48 markers of an earlier route. The
+router writes its congestion report only when some edge is left over capacity,
+and a clean route leaves an older file alone. The stage's regions report and its
+detailed-route gate read the same files (``overflow 54``, ``first_overflow 50``
+in the build's gate file, against 0 and 0 on a fresh route of the same database).
+
+Both points were tried on a copy of the base's ``12_repair.odb``. With the stale
+report copied into the reports folder, a clean route left it at 19,243 bytes. With
+``-congestion_iterations 1``, which leaves overflow, the router overwrote an
+emptied file (53,634 bytes).
+
+The fix empties both congestion reports before the first route
+(``flow/top/global_route.tcl``, commit 6793839). An empty report then means that
+the route has no edge over capacity, and a route that does keep some still writes
+its own markers, which the hold placement below shows.
+
+The gcell grid
+~~~~~~~~~~~~~~
+
+The router's gcells are 0.57 um square with the origin at (0, 0), so the lane
+edges cut into four rows:
+
+==========================  ========  ===================  ==============
+Edge                        y (um)    gcell row (um)       cut by the lane
+==========================  ========  ===================  ==============
+north lanes, top            235.44    235.41 to 235.98     0.03
+north lanes, bottom         136.08    135.66 to 136.23     0.15
+south lanes, top            126.12    125.97 to 126.54     0.15
+south lanes, bottom         26.76     26.22 to 26.79       0.03
+==========================  ========  ===================  ==============
+
+Aligning the grid to these edges could not be done with this router. With
+``-grid_origin {0 420}`` its log gives the new origin, but the gcell lines in the
+database stay at 0, 0.57, 1.14 um and both congestion reports are byte for byte
+those of the run without it. A gcell grid set in the database before the route
+(lines at 0, 0.42, 0.99 um) was replaced by the router's own. Moving the lanes
+onto gcell lines is not possible either, because their y must stay on the
+0.048 um pin tracks and the 0.27 um rows, and the first spacing shared with the
+0.57 um gcells is 41.04 um.
+
+Results
+~~~~~~~
+
+Each placement's ``12_repair.odb`` was copied into ``build/overflow2/NAME`` with
+the base's congestion reports beside it, as in a rebuilt folder, and the global
+route stage was run as ``flow/top.mk`` runs it (``TOP_ENV``, the hooks, four
+threads). The scripts are those of 8802551 before the fix and 6793839 after it.
+The check was ``make checks-overflow TOP_GLOBAL_ROUTE_DB=B/13_global_route.odb
+TOP_CONGESTION_REPORT=B/reports/13_global_route.congestion.rpt CHECKS=B/checks``.
+Slack is the worst over the path groups, in ps.
+
+================================  ======================  ======================
+Placement and figure              before (8802551)        after (6793839)
+================================  ======================  ======================
+base: north strip horizontal      1 edge by 1, FAIL       0, PASS
+base: channel horizontal          1 edge by 1, FAIL       0, PASS
+base: gate overflow, first        54, 50 (stale)          0, 0
+base: setup SS, hold FF           +23.3, +10.1            +23.3, +10.1
+``build/hold/top``: channel       1 edge by 1, FAIL       1 edge by 1, FAIL
+``build/hold/top``: others        PASS                    PASS
+``build/hold/top``: setup, hold   +23.8, +10.2            +23.8, +10.2
+``build/overflow/final``: all     PASS                    PASS
+``build/overflow/final``: s, h    +50.3, +10.2            +50.3, +10.2
+================================  ======================  ======================
+
+The route itself is unchanged by the fix, so the slack is the same before and
+after. On ``build/hold/top`` the failing edge is the clipped channel row at the
+lanes' east edge again (345.42 to 345.99 x 135.66 to 136.23 um, capacity 16, use
+17). The same placement passed with the 5 ps hold margin of 8165ff7, so that
+edge still has about one track of margin and depends on how many hold buffers the
+repair puts in the channel's east end.
+
+Open points and what was not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clipped channel row is not fixed. The router cuts its own capacity in the
+rows that a lane edge enters (16 derated tracks where 0.75 of the 23 real tracks
+would give 17), and neither the grid nor the lanes can move to avoid them. The
+region adjustment only takes capacity away. Detailed routing, the routed ECO, fill
+and ``make checks`` beyond ``checks-overflow`` were not run on any of the three
+placements, and the base build was not rerun with the fix.
