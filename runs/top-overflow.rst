@@ -257,7 +257,7 @@ Open points and what was not run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clipped channel row is not fixed. The router cuts its own capacity in the
-rows that a lane edge enters (16 derated tracks where 0.75 of the 23 real tracks
+rows that a lane edge enters (16 derated tracks where 0.75 of the 23 real tracks counted in the first round
 would give 17), and neither the grid nor the lanes can move to avoid them. The
 region adjustment only takes capacity away. Detailed routing, the routed ECO, fill
 and ``make checks`` beyond ``checks-overflow`` were not run on any of the three
