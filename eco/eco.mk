@@ -91,3 +91,38 @@ eco-views: eco-final
 	            || { tail -20 $(ECO)/20_views.$$corner.log; exit 1; }; \
 	        tail -1 $(ECO)/20_views.$$corner.log; \
 	    done)
+
+# The testbench's latency run, with seven after it as the bench list gives it,
+# on final netlists: the kit's cell models in four states from X, timing checks
+# off and no delays. The bench reaches the top through its ports only.
+# sim/ICGx1_ASAP7_75t_R.v is left out because the kit's models hold that cell.
+#   $(call netlist_latency,NAME,NETLISTS)
+LATENCY_OUT ?= build/ecolat
+LATENCY_ARGS ?= +test=latency +then=seven
+LATENCY_BENCH := tb/fetch_memory.sv tb/cfg_monitor.sv tb/bikaner_idx_tb.sv
+ECO_LATENCY_NETLIST ?= $(ECO)/18_final.v
+
+define netlist_latency
+	@for file in $(2) $(LATENCY_BENCH) $(SRAM_MODELS); do \
+	    [ -f $$file ] || { echo "latency $(1): FAIL (no file $$file)"; exit 1; }; done
+	@mkdir -p $(LATENCY_OUT)
+	@{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(SRAM_MODELS) $(2) $(LATENCY_BENCH); } > $(LATENCY_OUT)/latency_$(1).f
+	@status=0; timeout $(SIM_LIMIT) $(call sim_netlist,bikaner_idx_tb,$(LATENCY_OUT)/latency_$(1).f,$(LATENCY_ARGS)) \
+	    > $(LATENCY_OUT)/latency_$(1).log 2>&1 || status=$$?; \
+	grep -E '^FIGURE (seven_)?latency_cycles|^BENCH' $(LATENCY_OUT)/latency_$(1).log || true; \
+	if [ $$status -eq 124 ]; then echo "latency $(1): FAIL (time-out after $(SIM_LIMIT) s)"; exit 1; fi; \
+	if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $(LATENCY_OUT)/latency_$(1).log \
+	        || ! grep -q '^BENCH PASS' $(LATENCY_OUT)/latency_$(1).log \
+	        || ! grep -q '^FIGURE latency_cycles' $(LATENCY_OUT)/latency_$(1).log \
+	        || { case "$(LATENCY_ARGS)" in *then=seven*) ! grep -q '^FIGURE seven_latency_cycles' $(LATENCY_OUT)/latency_$(1).log;; \
+	            *) false;; esac; }; then \
+	    echo "latency $(1): FAIL (see $(LATENCY_OUT)/latency_$(1).log)"; exit 1; fi; \
+	echo "latency $(1): PASS"
+endef
+
+.PHONY: eco-latency top-latency
+eco-latency: $(CHECK_CELLS)/cells.f
+	$(call netlist_latency,eco,$(LANE_FINAL_NETLIST) $(ECO_LATENCY_NETLIST))
+
+top-latency: $(CHECK_CELLS)/cells.f
+	$(call netlist_latency,top,$(LANE_FINAL_NETLIST) $(or $(TOP_FINAL_NETLIST),no-final-netlist-of-the-top))
