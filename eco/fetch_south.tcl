@@ -186,6 +186,32 @@ foreach inst [[block] getInsts] {
         }
     }
 }
+
+# The cells on paths from and to the query and result ports, whose budgets the
+# ECO raises, where the base's slack does not cover the change.
+set odb_names {}
+foreach inst [[block] getInsts] {
+    dict set odb_names [string map {\\ {}} [$inst getName]] [$inst getName]
+}
+set budget_ends [concat \
+    [find_timing_paths -path_delay max -to [get_ports {query_ready result_valid result_data[*]}] \
+        -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_setup_margin] \
+    [find_timing_paths -path_delay max -from [get_ports {query_valid query_key[*] query_tag[*] result_ready}] \
+        -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_setup_margin]]
+set budget_cells 0
+foreach end $budget_ends {
+    foreach pin [[$end path] pins] {
+        set inst [$pin instance]
+        if {$inst eq "NULL" || $inst eq ""} continue
+        set name [get_full_name $inst]
+        if {[dict exists $odb_names $name] && ![dict exists $free [dict get $odb_names $name]]} {
+            dict set free [dict get $odb_names $name] 1
+            incr budget_cells
+        }
+    }
+}
+puts "setup repair: [llength $budget_ends] query and result paths under the margin, $budget_cells cells on them"
+
 set kept {}
 foreach inst [[block] getInsts] {
     set name [$inst getName]
