@@ -240,8 +240,10 @@ model:
 # Both levels from the committed files to GDS, a whole sign-off run on each and
 # the own checks. Every step runs even after one has failed, so one run shows
 # every miss. It takes about three hours, and runs outside CI. SIGNOFF_FLAGS
-# passes --record or --release to every sign-off run, and SIGNOFF_JOBS keeps
-# the sign-off runs at four jobs, which the top's run needs in memory.
+# passes --record or --release to every sign-off run (not both: a release
+# compares its figures with a record written by an earlier run), and
+# SIGNOFF_JOBS keeps the sign-off runs at four jobs, which the top's run needs
+# in memory.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
@@ -252,7 +254,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-gds eco-image || failed="$$failed eco-layout"; \
 	$(MAKE) --no-print-directory handoff > build/handoff.log 2>&1 || failed="$$failed handoff"; \
 	for level in idx_lane bikaner_idx bikaner_idx_eco; do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff.$$level.log 2>&1; \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff.$$level.log 2>&1 || true; \
 	    date -u +"signoff: $$level ended %T UTC"; tail -1 build/signoff.$$level.log; \
 	    grep -q '^SIGNOFF PASS' build/signoff.$$level.log || failed="$$failed signoff-$$level"; \
 	done; \
