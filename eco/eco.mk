@@ -93,9 +93,11 @@ eco-views: eco-final
 	    done)
 
 # The testbench's latency run, with seven after it as the bench list gives it,
-# on final netlists: the kit's cell models in four states from X, timing checks
-# off and no delays. The bench reaches the top through its ports only.
-# sim/ICGx1_ASAP7_75t_R.v is left out because the kit's models hold that cell.
+# on final netlists. The bench reaches the top through its ports only. As in the
+# scan shift check, the netlists are compiled in two states from a random start
+# on the Liberty cell models, without delays or timing checks. The four-state
+# simulator had not finished this run after 40 minutes, the compiled one takes
+# half a minute.
 #   $(call netlist_latency,NAME,NETLISTS)
 LATENCY_OUT ?= build/ecolat
 LATENCY_ARGS ?= +test=latency +then=seven
@@ -106,8 +108,12 @@ define netlist_latency
 	@for file in $(2) $(LATENCY_BENCH) $(SRAM_MODELS); do \
 	    [ -f $$file ] || { echo "latency $(1): FAIL (no file $$file)"; exit 1; }; done
 	@mkdir -p $(LATENCY_OUT)
-	@{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(SRAM_MODELS) $(2) $(LATENCY_BENCH); } > $(LATENCY_OUT)/latency_$(1).f
-	@status=0; timeout $(SIM_LIMIT) $(call sim_netlist,bikaner_idx_tb,$(LATENCY_OUT)/latency_$(1).f,$(LATENCY_ARGS)) \
+	@rm -rf $(LATENCY_OUT)/latency_$(1).build
+	@status=0; timeout $(SIM_LIMIT) $(call sim_compiled_build,bikaner_idx_tb,$(LIBERTY_CELLS)/cells.v \
+	    $(LIBERTY_CELLS)/clock_gates.v $(SRAM_MODELS) $(2) $(LATENCY_BENCH),$(LATENCY_OUT)/latency_$(1).build) \
+	    > $(LATENCY_OUT)/latency_$(1).build.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ]; then echo "latency $(1): FAIL (build, see $(LATENCY_OUT)/latency_$(1).build.log)"; exit 1; fi
+	@status=0; timeout $(SIM_LIMIT) $(call sim_compiled_run,$(LATENCY_OUT)/latency_$(1).build/bikaner_idx_tb,$(LATENCY_ARGS)) \
 	    > $(LATENCY_OUT)/latency_$(1).log 2>&1 || status=$$?; \
 	grep -E '^FIGURE (seven_)?latency_cycles|^BENCH' $(LATENCY_OUT)/latency_$(1).log || true; \
 	if [ $$status -eq 124 ]; then echo "latency $(1): FAIL (time-out after $(SIM_LIMIT) s)"; exit 1; fi; \
@@ -121,8 +127,8 @@ define netlist_latency
 endef
 
 .PHONY: eco-latency top-latency
-eco-latency: $(CHECK_CELLS)/cells.f
+eco-latency: $(LIBERTY_CELLS)/cells.v
 	$(call netlist_latency,eco,$(LANE_FINAL_NETLIST) $(ECO_LATENCY_NETLIST))
 
-top-latency: $(CHECK_CELLS)/cells.f
+top-latency: $(LIBERTY_CELLS)/cells.v
 	$(call netlist_latency,top,$(LANE_FINAL_NETLIST) $(or $(TOP_FINAL_NETLIST),no-final-netlist-of-the-top))
