@@ -96,8 +96,8 @@ eco-views: eco-final
 # on final netlists. The bench reaches the top through its ports only. As in the
 # scan shift check, the netlists are compiled in two states from a random start
 # on the Liberty cell models, without delays or timing checks. The four-state
-# simulator had not finished this run after 40 minutes, the compiled one takes
-# half a minute.
+# simulator showed no result of this run after 20 minutes, the compiled one
+# takes half a minute.
 #   $(call netlist_latency,NAME,NETLISTS)
 LATENCY_OUT ?= build/ecolat
 LATENCY_ARGS ?= +test=latency +then=seven
