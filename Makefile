@@ -57,6 +57,8 @@ help:
 	@echo "  make eco-fetch         fetch bus to the south edge on the base's final database, repair, route"
 	@echo "  make eco-gds           hold per corner, fill, final figures and GDS of the ECO revision"
 	@echo "  make eco-checks        own checks on the ECO revision's top"
+	@echo "  make eco-latency       the testbench's latency run on the ECO revision's final netlist"
+	@echo "  make top-latency       the same on the base's final netlist"
 	@echo "Hand-off"
 	@echo "  make top-views         LEF, Liberty at SS, TT and FF, SPEF and pin order of the base top"
 	@echo "  make eco-views         the same for the ECO revision"
