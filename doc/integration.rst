@@ -9,12 +9,12 @@ and configuration ports sit on the north edge. The ECO revision moves the fetch 
 south edge. The ports and registers are specified in the Bikaner-IDX interface specification,
 and the design itself in the Bikaner-IDX specification.
 
-Every figure below that was measured names its run. Unless noted otherwise, the clock and port
-figures come from the hand-off steps at commit 2f70ab6 (``handoff-sdc`` and
-``handoff-sdc-check``, one timing session a corner) on the final layouts of the base revision
-(``top-r3``, the layout of commit e55bd49) and the ECO revision (``eco-r1``, commit 4ab81e6).
-They will change when the block is rebuilt, and the hand-off folder of that build then has the
-current ones.
+Every figure below that was measured names its run. Unless noted otherwise, the figures come
+from the release build of d77223e, which is ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of that commit. Its final layouts of both revisions, its hand-off folder (``make
+handoff``, one timing session a corner) and its sign-off runs of each level give the outline,
+pins, clock and port figures, IR drop and power. They will change when the block is rebuilt, and
+the hand-off folder of that build then has the current ones.
 
 Views
 -----
@@ -43,7 +43,7 @@ ECO script             the scripts that turn the base database into the ECO revi
 =====================  =========================================================================
 
 The first line of each view names its revision and the commit it was built from, for example
-``/* bikaner_idx base revision at SS, from commit 2f70ab63917d-modified */``. The suffix
+``/* bikaner_idx base revision at SS, from commit d77223ee75a6 */``. The suffix
 ``-modified`` is added when ``rtl``, ``constraints``, ``flow``, ``eco`` or ``tools`` had
 uncommitted changes at the time. GDS and SPEF have no room for a comment, so ``MANIFEST.txt``
 lists every file with its revision, commit and SHA-256. The folder's ``README.rst`` names the
@@ -66,30 +66,36 @@ either         10 ns       as above                      ``scan_shift`` mode, bo
 ``clk_reg`` must be a synchronous divide-by-two of ``clk`` from the chip's clock generator, with
 rising edges aligned at the block's pins. The block's constraints define it as a clock generated
 from ``clk`` on the ``clk_reg`` port, and the paths between the domains (about 770 bits) are
-timed as synchronous single-cycle paths with no synchronizer. Inside the block the ``clk_reg``
-tree has a root delay that lines ``idx_cfg`` up with the ``clk`` arrival at the registers it
-talks to. Any difference in arrival between the two pins is therefore skew on these paths, which
-the chip's timing must include. The uncertainty assumed inside the block is 30 ps for setup and
-8 ps for hold.
+timed as synchronous single-cycle paths with no synchronizer. Any difference in arrival between
+the two pins is therefore skew on these paths, which the chip's timing must include. The
+uncertainty assumed inside the block is 30 ps for setup and 8 ps for hold.
+
+Inside the block the ``clk_reg`` tree has a root delay, set at FF, that clocks ``idx_cfg``
+slightly after the ``clk`` registers it talks to. The two trees share no buffer, so with equal
+means the derates would leave the ``clk_reg`` to ``clk`` paths short of hold at FF. In the base
+revision the configuration registers are clocked 25.6 ps after those neighbours at FF and
+57.7 ps after them at SS (the clock balance report of the final layout,
+``reports/18_final.clocks.txt``), and the ECO revision is within 0.1 ps of that.
 
 The clock insertion is the delay from the block's clock pin to the clock pins of its registers,
 with the constraints' derates (5% early and late) and the input driven by ``BUFx2_ASAP7_75t_R``.
-The table gives the earliest and latest arrival over the top's own registers and their mean, in
-ps, read in a session of the layout tool on each final database with the hand-off SPEF and the
-project's constraints, one corner a session (a session script that is not part of the
-project). The lanes' registers sit within 19 ps of the top's mean at SS and 1 ps at FF (the clock
-balance report of the final layout). The Liberty models carry the same insertion as
-``min_clock_tree_path`` and ``max_clock_tree_path`` tables.
+The table gives, in ps, the earliest and latest arrival over the top's own registers (7,667 on
+``clk`` and 810 on ``clk_reg``, clock gates left out) and the mean of their early and late
+arrivals. They were read by ``flow/clock_insertion.tcl`` on each final database with the
+hand-off SPEF and the project's constraints, one corner a session. The lanes' registers are
+clocked within 1.2 ps of the top's mean at SS and 3.3 ps at FF, slightly ahead of it at both
+(the clock balance report). The Liberty models carry the insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables over the clock pin's transition.
 
 ======  ===========  ============================  ===========================
 Corner  Clock        Base: earliest, mean, latest  ECO: earliest, mean, latest
 ======  ===========  ============================  ===========================
-SS      ``clk``      324.8, 361.6, 411.7           325.4, 361.6, 413.1
-SS      ``clk_reg``  359.2, 389.0, 427.5           359.1, 389.3, 428.6
-TT      ``clk``      248.7, 277.3, 317.5           248.3, 277.3, 318.4
-TT      ``clk_reg``  268.7, 290.8, 320.9           268.6, 291.0, 321.7
-FF      ``clk``      205.4, 229.8, 264.6           204.8, 229.7, 265.3
-FF      ``clk_reg``  215.6, 233.4, 258.6           215.5, 233.6, 259.3
+SS      ``clk``      316.2, 355.0, 401.4           316.9, 355.4, 402.4
+SS      ``clk_reg``  383.2, 413.1, 442.7           383.1, 413.0, 442.5
+TT      ``clk``      239.8, 269.1, 307.0           240.3, 269.3, 307.3
+TT      ``clk_reg``  285.6, 307.7, 330.1           285.4, 307.6, 329.9
+FF      ``clk``      196.4, 220.7, 256.0           196.8, 220.9, 256.2
+FF      ``clk_reg``  227.7, 246.3, 264.5           227.7, 246.2, 264.3
 ======  ===========  ============================  ===========================
 
 Resets
@@ -170,19 +176,19 @@ port delay names that register's clock pin with ``-reference_pin``, and the file
 the pin's early and late arrival at its corner. For example, the base revision's
 ``bikaner_idx.func.SS.sdc`` begins::
 
-    # bikaner_idx base revision, func mode, SS corner, from commit 2f70ab63917d-modified (ps, fF)
+    # bikaner_idx base revision, func mode, SS corner, from commit d77223ee75a6 (ps, fF)
     # Written from constraints/bikaner_idx.func.sdc on the routed layout. Each port delay counts from the clock
     # at the register clock pin given with it, whose arrival at this corner is:
-    #   clk      u_resolve.g_row[5].stored[204]$_DFF_P_/CLK, 333.3 ps early, 389.8 ps late
-    #   clk_reg  u_cfg.g_word[10].word[28]$_SDFFE_PP0P_/CLK, 362.5 ps early, 415.5 ps late
+    #   clk      u_resolve.compare_data[0]$_DFF_P_/CLK, 328.4 ps early, 381.7 ps late
+    #   clk_reg  u_cfg.g_word[9].word[9]$_SDFFE_PP0P_/CLK, 384.4 ps early, 441.8 ps late
 
 and its query inputs read::
 
-    set_input_delay -clock clk -reference_pin [get_pins {u_resolve.g_row[5].stored[204]$_DFF_P_/CLK}] -max 400 [get_ports {query_valid query_key* query_tag*}]
+    set_input_delay -clock clk -reference_pin [get_pins {u_resolve.compare_data[0]$_DFF_P_/CLK}] -max 400 [get_ports {query_valid query_key* query_tag*}]
 
-At SS a query input may therefore change up to 389.8 + 400 = 789.8 ps after the rising edge at
+At SS a query input may therefore change up to 381.7 + 400 = 781.7 ps after the rising edge at
 the ``clk`` pin. An output takes the early arrival for ``-max``, so at SS ``result_valid`` must
-be valid at its pin 1000 + 333.3 - 450 - 30 = 853.3 ps after the ``clk`` pin's edge, plus the
+be valid at its pin 1000 + 328.4 - 450 - 30 = 848.4 ps after the ``clk`` pin's edge, plus the
 credit for the clock path that the launching register shares with the reference pin. Hold takes
 the early arrival for inputs and the late one for outputs. The registers chosen differ by corner
 and revision, so each corner has its own file. A chip flow that times the block by its Liberty
@@ -192,28 +198,38 @@ header.
 Timers differ in how they read ``-reference_pin`` on an output delay. The layout tool takes the
 pin's early arrival for setup and credits the clock path that the launching register shares with
 the pin. OpenSTA 3.1 and the OpenROAD build that sign-off runs take the late arrival without that
-credit. With the same files the base's fetch outputs at SS have +107.4 ps of setup slack in the
-former and +131.9 ps in the latter, and the other groups agree within 1 ps. A chip budget should
-take the early arrival, which is the tighter reading.
+credit. With the hand-off files alone (netlist, SPEF, SDC and the lane's Liberty model at SS),
+the base's fetch outputs have +112.5 ps of setup slack in the former and +129.6 ps in the
+latter, and the worst slacks of the other groups agree within 0.4 ps. A chip budget should take
+the early arrival, which is the tighter reading.
 
 The hand-off SDC is otherwise the project's, with the ECO's budgets written in place of the
-base's, and it ends with ``set_propagated_clock [all_clocks]``. ``make handoff-sdc-check`` times each final database once with the project's
-constraints and once with the written file, at SS and FF in both modes, and fails where the
-worst slack of a port group moves by more than 1 ps, or where a written file sources anything
-or names ``/opt``. In the hand-off run of commit 2f70ab6 every group of both revisions and the
-lane agreed within 0.001 ps. Sign-off's own timer picks the register by a slightly different
-rule. On the base at SS it chose another ``clk`` register (``u_park.queue_order[31][3]``),
-which moved the port slacks by at most 0.8 ps against the written file. The worst port slacks of the functional mode, in ps, over every
-path group (the reset bound included), were:
+base's, and it ends with ``set_propagated_clock [all_clocks]``. ``make handoff-sdc-check`` times
+each final database once with the project's constraints and once with the written file, at SS
+and FF in both modes, and fails where the worst slack of a port group moves by more than 1 ps,
+or where a written file sources anything or names ``/opt``. In the release build every group of
+both revisions and the lane agreed within 0.001 ps.
+
+Sign-off's own timer picks the register by a slightly different rule. On the base at SS it chose
+other registers for both clocks (``u_query_in.entry_tag[11]`` on ``clk`` and
+``u_cfg.g_word[2].word[3]`` on ``clk_reg``). With those pins in place of the written ones, the
+layout tool's port slacks moved by at most 1.6 ps, except the fetch group's setup, which fell
+from +112.5 to +95.8 ps. The fetch registers share less of their clock path with the new pin, so
+the credit on their outputs dropped from 36.2 to 17.9 ps. OpenSTA 3.1, which takes no such
+credit, moved the same outputs by 0.2 ps. In a timer that takes the credit, the fetch outputs'
+slack therefore depends on the choice of reference register.
+
+The worst port slacks of the functional mode, in ps, over every path group (the reset bound
+included), were:
 
 ==========  =============  =============  =============  =============
 Group       Base SS        Base FF        ECO SS         ECO FF
             setup / hold   setup / hold   setup / hold   setup / hold
 ==========  =============  =============  =============  =============
-``query``   182.3 / 67.8   334.5 / 21.2   57.1 / 67.1    222.6 / 21.1
-``result``  187.3 / 59.3   343.3 / 17.9   86.0 / 59.2    243.4 / 18.5
-``fetch``   107.4 / 26.1   294.8 / 3.6    85.0 / 11.5    262.6 / 7.0
-``cfg``     71.2 / 32.0    133.5 / 8.8    71.2 / 32.2    133.5 / 9.0
+``query``   73.9 / 72.3    281.7 / 22.6   54.8 / 73.3    200.0 / 24.4
+``result``  129.2 / 48.5   309.8 / 12.3   29.2 / 49.5    211.4 / 14.5
+``fetch``   112.5 / 27.2   288.5 / 7.0    5.8 / 7.5      246.0 / 7.8
+``cfg``     71.9 / 38.1    134.7 / 14.9   71.9 / 38.9    134.7 / 15.2
 ==========  =============  =============  =============  =============
 
 Pins
@@ -225,8 +241,8 @@ Positions are pin centres in um from the block's lower left corner, along the ed
 ======  ===========================================================  ======  ============  ======
 Edge    Pins                                                         Layer   Span (um)     Count
 ======  ===========================================================  ======  ============  ======
-west    ``query_*`` (146), ``clk``, ``rst_n``                        M4      117.8-162.3   148
-east    ``result_*``                                                 M4      106.1-131.7   66
+west    ``query_*`` (146), ``clk``, ``rst_n``                        M4      117.1-170.7   148
+east    ``result_*``                                                 M4      106.1-135.9   66
 north   ``cfg_*`` (114), ``clk_reg``, ``rst_reg_n``                  M5      300.0-356.0   116
 north   ``fetch_*``, base revision only                              M5      371.4-407.5   189
 south   ``fetch_*``, ECO revision only                               M5      371.4-407.5   189
@@ -276,15 +292,17 @@ that budget and is the chip's.
 =========================  =======  ===============================
 Level                      Share    Measured
 =========================  =======  ===============================
-each lane, inside its M6   0.5%     0.11% (lane sign-off, run A)
-top, M7 to M9 from bumps   1.5%     1.12% (runs B and D)
-block                      2%       1.23%
+each lane, inside its M6   0.5%     0.13% (sign-off run of ``idx_lane``)
+top, M7 to M9 from bumps   1.5%     1.12% (older layouts ``top-r3`` and ``eco-r1``)
+block                      2%       1.25% (sum of the two rows above)
 =========================  =======  ===============================
 
 The SRAMs have no power views that the analysis can use, so it adds a fixed 3 mW for each
 256x128 (12) and 64x256 (1) SRAM and 2 mW for each 128x64 (2), 43 mW for the 15 macros. With
-them, sign-off's power of the block is 131.6 mW in the base revision and 131.7 mW in the ECO
-revision (runs B and D, run record ``eco-r1``).
+them, sign-off's power of the block was 131.6 mW in the base revision and 131.7 mW in the ECO
+revision on the older layouts ``top-r3`` and ``eco-r1`` (run record ``eco-r1``). The sign-off
+runs of ``bikaner_idx`` and ``bikaner_idx_eco`` in the release build give the top's IR drop and
+the power of both revisions.
 
 SRAM models
 -----------
@@ -326,8 +344,17 @@ lane                        ``idx_lane``                 the same layout and vie
 The fetch master sits midway down the east column, so the routes to the south pins are about as
 long as those to the north pins were. The ECO therefore needed no register slice on the fetch
 bus. It moves each fetch port's buffer next to its new pin, takes out the repeaters that served
-the north pins, and buffers and repairs the new routes. The change counts and the port timing of
-both revisions are in the run record ``eco-r1``.
+the north pins, and buffers and repairs the new routes.
+
+Setup repair may change the fetch nets' own cells and their neighbours, and also the cells on
+paths from and to the query and result ports that are under the 20 ps setup margin in the ECO's
+constraints. Every other cell is held. The second group is needed because the tighter query
+budget leaves the sequence logic of the 384-entry window short at SS (``query_valid`` to
+``u_query_in.idle``). In the release build the ECO took out 258 repeaters, added 144 cells, moved
+202 and resized 77, and routed 683 nets again. Setup repair found 2 query and result paths under
+the margin, with 31 cells on them, and could change 501 cells in all. The final layout of the
+ECO revision ends at +9.4 ps setup at SS and +2.1 and +2.4 ps hold at SS and FF (its slack
+report). The run record ``eco-r1`` describes the first ECO, on an older layout.
 
 Rebuilding the views
 --------------------
