@@ -293,16 +293,15 @@ that budget and is the chip's.
 Level                      Share    Measured
 =========================  =======  ===============================
 each lane, inside its M6   0.5%     0.13% (sign-off run of ``idx_lane``)
-top, M7 to M9 from bumps   1.5%     1.12% (older layouts ``top-r3`` and ``eco-r1``)
-block                      2%       1.25% (sum of the two rows above)
+top, M7 to M9 from bumps   1.5%     1.12% (sign-off run of ``bikaner_idx``)
+block                      2%       1.25%
 =========================  =======  ===============================
 
 The SRAMs have no power views that the analysis can use, so it adds a fixed 3 mW for each
 256x128 (12) and 64x256 (1) SRAM and 2 mW for each 128x64 (2), 43 mW for the 15 macros. With
-them, sign-off's power of the block was 131.6 mW in the base revision and 131.7 mW in the ECO
-revision on the older layouts ``top-r3`` and ``eco-r1`` (run record ``eco-r1``). The sign-off
-runs of ``bikaner_idx`` and ``bikaner_idx_eco`` in the release build give the top's IR drop and
-the power of both revisions.
+them, sign-off's power of the block is 132.2 mW in the base revision. The ECO revision had
+131.7 mW on the older layout ``eco-r1`` (run record ``eco-r1``), and the sign-off run of
+``bikaner_idx_eco`` in the release build gives its IR drop and power on the current layout.
 
 SRAM models
 -----------
@@ -341,9 +340,10 @@ query latency               24 cycles                    unchanged
 lane                        ``idx_lane``                 the same layout and views
 ==========================  ===========================  ===========================
 
-The fetch master sits midway down the east column, so the routes to the south pins are about as
-long as those to the north pins were. The ECO therefore needed no register slice on the fetch
-bus. It moves each fetch port's buffer next to its new pin, takes out the repeaters that served
+The fetch master and the resolve unit are placed in a region midway down the east column
+(y from 97.1 to 150.1 um), whose centre is 139 um from the north edge and 124 um from the south
+edge, so the routes to the south pins are a little shorter than those to the north pins were.
+The ECO therefore needed no register slice on the fetch bus. It moves each fetch port's buffer next to its new pin, takes out the repeaters that served
 the north pins, and buffers and repairs the new routes.
 
 Setup repair may change the fetch nets' own cells and their neighbours, and also the cells on
