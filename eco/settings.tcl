@@ -15,3 +15,11 @@ set fetch_side bottom
 # base's margin of 20 ps.
 set eco_port_buffer_rows 2
 set eco_setup_margin 20
+
+# The routed hold repair's buffers land on the fetch response nets from the
+# south edge, which are long. The two weakest delay cells broke the slew limit
+# at SS there (0.44 to 0.56 ns against 0.32), also when added in the FF
+# session, which cannot see SS slews, so they are barred, and the new cells are
+# sized for slew and capacitance.
+set eco_hold_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}
+set eco_size_new_cells 1

@@ -51,7 +51,29 @@ foreach inst [[block] getInsts] {
         lappend locked $inst
     }
 }
+# A revision can bar the weakest delay cells from its hold repair.
+if {[info exists eco_hold_dont_use]} {
+    set_dont_use $eco_hold_dont_use
+}
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Where the revision's settings ask for it, the new cells are sized for slew
+# and capacitance with every other cell held: in the ECO revision a hold buffer
+# on a fetch response net from the south edge broke both limits at SS.
+if {[info exists eco_size_new_cells] && $eco_size_new_cells} {
+    set held {}
+    foreach inst [[block] getInsts] {
+        if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    estimate_parasitics -placement
+    repair_design -slew_margin $slew_margin
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+}
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
