@@ -293,15 +293,13 @@ that budget and is the chip's.
 Level                      Share    Measured
 =========================  =======  ===============================
 each lane, inside its M6   0.5%     0.13% (sign-off run of ``idx_lane``)
-top, M7 to M9 from bumps   1.5%     1.12% (sign-off run of ``bikaner_idx``)
+top, M7 to M9 from bumps   1.5%     1.12% (sign-off runs of both revisions)
 block                      2%       1.25%
 =========================  =======  ===============================
 
 The SRAMs have no power views that the analysis can use, so it adds a fixed 3 mW for each
 256x128 (12) and 64x256 (1) SRAM and 2 mW for each 128x64 (2), 43 mW for the 15 macros. With
-them, sign-off's power of the block is 132.2 mW in the base revision. The ECO revision had
-131.7 mW on the older layout ``eco-r1`` (run record ``eco-r1``), and the sign-off run of
-``bikaner_idx_eco`` in the release build gives its IR drop and power on the current layout.
+them, sign-off's power of the block is 132.2 mW in both revisions.
 
 SRAM models
 -----------
@@ -340,11 +338,12 @@ query latency               24 cycles                    unchanged
 lane                        ``idx_lane``                 the same layout and views
 ==========================  ===========================  ===========================
 
-The fetch master and the resolve unit are placed in a region midway down the east column
-(y from 97.1 to 150.1 um), whose centre is 139 um from the north edge and 124 um from the south
-edge, so the routes to the south pins are a little shorter than those to the north pins were.
-The ECO therefore needed no register slice on the fetch bus. It moves each fetch port's buffer next to its new pin, takes out the repeaters that served
-the north pins, and buffers and repairs the new routes.
+The fetch master and the resolve unit are placed in a region midway down the east column (y from
+97.1 to 150.1 um), whose centre is 139 um from the north edge and 124 um from the south edge, so
+the routes to the south pins are a little shorter than those to the north pins were. The ECO
+therefore needed no register slice on the fetch bus. It moves each fetch port's buffer next to
+its new pin, takes out the repeaters that served the north pins, and buffers and repairs the new
+routes.
 
 Setup repair may change the fetch nets' own cells and their neighbours, and also the cells on
 paths from and to the query and result ports that are under the 20 ps setup margin in the ECO's
@@ -355,6 +354,12 @@ budget leaves the sequence logic of the 384-entry window short at SS (``query_va
 the margin, with 31 cells on them, and could change 501 cells in all. The final layout of the
 ECO revision ends at +9.4 ps setup at SS and +2.1 and +2.4 ps hold at SS and FF (its slack
 report). The run record ``eco-r1`` describes the first ECO, on an older layout.
+
+The ECO revision of the release build is not signed off. Its sign-off run fails the electrical
+check on a hold buffer that only the ECO revision has (``hold16408``, in front of
+``u_fetch.response_data[116]``). It drives 23.2 fF where 23.04 fF is allowed and leaves six pins
+over the 320 ps slew limit at SS, the worst that register's data input at 544 ps. The base
+revision passes every check of its sign-off run and leaves only the throughput goal open.
 
 Rebuilding the views
 --------------------
