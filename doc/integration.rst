@@ -358,8 +358,10 @@ report). The run record ``eco-r1`` describes the first ECO, on an older layout.
 The ECO revision of the release build is not signed off. Its sign-off run fails the electrical
 check on a hold buffer that only the ECO revision has (``hold16408``, in front of
 ``u_fetch.response_data[116]``). It drives 23.2 fF where 23.04 fF is allowed and leaves six pins
-over the 320 ps slew limit at SS, the worst that register's data input at 544 ps. The base
-revision passes every check of its sign-off run and leaves only the throughput goal open.
+over the 320 ps slew limit at SS, the worst that register's data input at 544 ps. The ECO's hold
+stages were changed after d77223e to size their new cells for slew and capacitance (commit
+0be03da), and no build with that change has been signed off yet. The base revision passes every
+check of its sign-off run and leaves only the throughput goal open.
 
 Rebuilding the views
 --------------------
