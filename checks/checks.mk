@@ -111,11 +111,13 @@ checks-four-state-final: $(CHECK_CELLS)/cells.f
 
 # parasitics of a routed database
 $(CHECKS)/spef/idx_lane.spef: $(LANE_FINAL_DB) checks/extract_spef.tcl
+	@mkdir -p $(CHECKS)/spef
 	$(CHECK_ENV) EXTRACT_DB=$(LANE_FINAL_DB) EXTRACT_SPEF=$@ $(PNR) checks/extract_spef.tcl > $(CHECKS)/extract_lane.log 2>&1 \
 	    || { tail -3 $(CHECKS)/extract_lane.log; exit 1; }
 
 $(CHECKS)/spef/bikaner_idx.spef: $(TOP_FINAL_DB) checks/extract_spef.tcl
 	@[ -n "$(TOP_FINAL_DB)" ] || { echo "extraction: FAIL (no final database of the top)"; exit 1; }
+	@mkdir -p $(CHECKS)/spef
 	$(CHECK_ENV) EXTRACT_DB=$(TOP_FINAL_DB) EXTRACT_SPEF=$@ $(PNR) checks/extract_spef.tcl > $(CHECKS)/extract_top.log 2>&1 \
 	    || { tail -3 $(CHECKS)/extract_top.log; exit 1; }
 
