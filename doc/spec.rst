@@ -535,6 +535,12 @@ its new pin, the repeaters that were placed for the north pins are taken out, an
 the new routes from the fetch master, which sits midway. The ECO changes about 1.6% of the top's
 cells and none of a lane's (run record ``eco-r1``).
 
+On the 384-entry window the base's path from ``query_valid`` into the query unit's idle flag
+had less slack, so the ECO's setup repair also takes the cells of every query and result port
+path that falls under its margin. Its routed hold repair uses no HB1 or HB2 delay cells, because
+those broke the slew limit on the long fetch response nets from the south edge (run record
+``eco-r2``).
+
 Budgets to watch
 ----------------
 
