@@ -355,12 +355,14 @@ the margin, with 31 cells on them, and could change 501 cells in all. The final 
 ECO revision ends at +9.4 ps setup at SS and +2.1 and +2.4 ps hold at SS and FF (its slack
 report). The run record ``eco-r1`` describes the first ECO, on an older layout.
 
-The ECO revision of the release build is not signed off. Its sign-off run fails the electrical
-check on a hold buffer that only the ECO revision has (``hold16408``, in front of
-``u_fetch.response_data[116]``). It drives 23.2 fF where 23.04 fF is allowed and leaves six pins
-over the 320 ps slew limit at SS, the worst that register's data input at 544 ps. The ECO's hold
-stages were changed after d77223e to size their new cells for slew and capacitance (commit
-0be03da), and no build with that change has been signed off yet. The base revision passes every
+The ECO revision of the release build failed sign-off's electrical check on a hold buffer that
+only the ECO revision has (``hold16408``, in front of ``u_fetch.response_data[116]``): it drove
+23.2 fF where 23.04 fF is allowed and left six pins over the 320 ps slew limit at SS. Commit
+0be03da bars the two weakest delay cells from the ECO's hold repair and sizes its new cells. The
+ECO revision rebuilt with it passes the electrical check and every other check but the open
+throughput goal (run record ``eco-r2``), with +25.1 ps setup at SS and +6.5 ps hold at FF. Its
+hand-off views must be written again with ``make handoff`` at 0be03da or later, because the
+release build's ``build/handoff`` holds the failing revision's. The base revision passes every
 check of its sign-off run and leaves only the throughput goal open.
 
 Rebuilding the views

@@ -24,6 +24,10 @@ overflow  global routing overflow, ``-`` before global routing and for the ECO, 
 drc       router violations, ``-`` before detailed routing
 area_um2  cell and macro area, taps included after the tap stage
 cells     standard cells, taps left out
+hold_*    hold buffers of the final database by what they pad (``make
+          checks-hold-buffers``): scan inputs, SRAM inputs, the
+          ``clk_reg`` to ``clk`` crossing, and the rest; ``-`` where not
+          counted
 ========  ==============================================================
 
 Records
@@ -46,6 +50,9 @@ Records
 * ``top-r2.rst``: the top routed to GDS, and its first whole sign-off run
 * ``top-r3.rst``: the reset crossing fix and the other fixes of that run, and the second whole run
 * ``eco-r1.rst``: the ECO revision with the fetch bus on the south edge, and its whole runs
+* ``top-r4.rst``: the lane and the top rebuilt on the 384-entry window, and their whole runs
+* ``eco-r2.rst``: the ECO revision on that base, its two fixes and its whole run
+* ``release-1.0.rst``: the release run, its report lines, own checks and what was not run
 * ``top-overflow.rst``: the overflow at the east column's west edge, and the lowered midway region
 * ``verification.rst``: coverage, mutants and the bench runs added for them
 * ``floorplan_check.rst``: the floorplan check seen to fail on mis-set settings and a damaged layout
