@@ -361,8 +361,9 @@ only the ECO revision has (``hold16408``, in front of ``u_fetch.response_data[11
 0be03da bars the two weakest delay cells from the ECO's hold repair and sizes its new cells. The
 ECO revision rebuilt with it passes the electrical check and every other check but the open
 throughput goal (run record ``eco-r2``), with +25.1 ps setup at SS and +6.5 ps hold at FF. Its
-hand-off views must be written again with ``make handoff`` at 0be03da or later, because the
-release build's ``build/handoff`` holds the failing revision's. The base revision passes every
+hand-off views were written again by ``make handoff`` at commit 0e2e0a4 (the release build's
+``build/handoff`` holds the failing revision's), and there the ECO's fetch outputs have +53.6 ps of
+setup at SS. The base revision passes every
 check of its sign-off run and leaves only the throughput goal open.
 
 Rebuilding the views

@@ -69,5 +69,6 @@ levels`` passes. For the same reason the run took the lanes' power from their Li
 0.0 ps hold at SS, +0.4 ps scan-shift hold at FF, and the query and result budgets of 520 and 550
 ps read from its SDC. ``make eco-latency`` gives 25 cycles and ``BENCH PASS``.
 
-Not run: a whole ECO run in the release build itself after the fix, and ``make handoff`` for the
-rebuilt revision (``build/handoff`` of the release build holds the failing revision's views).
+``make handoff`` on commit 0e2e0a4 in the same build wrote both revisions' views again, with every
+port-slack comparison within 1 ps. Not run: a whole ECO run in the release build itself after the
+fix.

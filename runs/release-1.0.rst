@@ -80,8 +80,10 @@ Hand-off
 
 ``make handoff`` wrote 51 files in ``build/handoff`` at d77223e, with every port-slack comparison
 between the project's constraints and the stand-alone SDC within 1 ps (``handoff sdc: PASS``).
-The ECO views there are those of the failing ECO database. The rebuilt ECO's views come from
-``make handoff`` on commit 0be03da or later, which was not run as part of this record.
+The ECO views there are those of the failing ECO database. ``make handoff`` was run again on
+commit 0e2e0a4 in the build of the rebuilt ECO (the base there is the release build's, with the
+same DEF): 51 files, all 96 port-slack comparisons within 1 ps, and the ECO's fetch outputs at
++53.6 ps setup at SS, where the failing revision had +5.8 ps.
 
 Not run
 -------
