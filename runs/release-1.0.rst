@@ -41,6 +41,14 @@ and given a whole run of its own (run D of the README)::
 It ran from 08:16 to 09:04 UTC in a build of its own, where the lane had no sign-off run, so the
 ``levels`` item failed. With the lane's run copied in, that item passes alone.
 
+Release run of the lane
+-----------------------
+
+``signoff run signoff/idx_lane.toml --release -j 4`` in the release build, against the record of
+its passing run, from 09:06 to 09:24 UTC::
+
+    SIGNOFF PASS idx_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 Own checks
 ----------
 
@@ -88,12 +96,11 @@ same DEF): 51 files, all 96 port-slack comparisons within 1 ps, and the ECO's fe
 Not run
 -------
 
-* ``signoff run --release`` on any level. A release compares its figures with a record, and the
-  record can only be written by an earlier run (``--record`` and ``--release`` together stop
-  with an error, which the first attempt of this run met at 05:30). The recording runs ended at
-  08:11 and 09:04, too late for three more whole runs. The lane would be judged on the record
-  of its passing run. The top and the ECO revision fail a release by definition while their goal
-  is open.
+* ``signoff run --release`` on the top and the ECO revision. A release compares its figures with
+  a record, and the record can only be written by an earlier run (``--record`` and ``--release``
+  together stop with an error, which the first attempt of this run met at 05:30). The recording
+  runs ended at 08:11 and 09:04, which left time for the lane's release run alone. The top and
+  the ECO revision fail a release by definition while their goal is open.
 * A second ``make signoff`` on the landing commit, which differs from d77223e in the ECO's hold
   stages, the check rules' folders, documents and run records.
 * The four-state simulator's ``protocol`` run (it fails on the RTL before and after the window
