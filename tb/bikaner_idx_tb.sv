@@ -2234,15 +2234,19 @@ module bikaner_idx_tb;
       fail("the fill stream never met a full entry queue");
 
     // six queries fill the idle loop while the write is on its way
+    // Count from the clk_reg edge ahead of the commit's address and push after a settle.
+    // Counting from the take raced with the take and with the west driver, and a simulator
+    // that lost the race started a cycle late, past the only offset that met a full loop.
     worst = 0;
     for (int k = 0; k < 16; k++) begin
       commit_taken_cycle = -1;
+      @(posedge clk_reg);
+      settle();
       fork
         commit_version(version, taken, answered);
         begin
-          while (commit_taken_cycle < 0)
-            @(posedge clk);
           repeat (k) @(posedge clk);
+          settle();
           for (int i = 0; i < 6; i++)
             inject_list.push_back(fill[(6 * k + i) % fill.size()]);
         end
