@@ -46,6 +46,54 @@ bikaner_idx,setup_slack_ns,0.025714
 bikaner_idx,synth_cells,30500
 bikaner_idx,timed_endpoints,37208
 bikaner_idx,wire_length_um,575101
+bikaner_idx-eco,bench_admitted_per_kcycle,994.7
+bikaner_idx-eco,bench_admitted_per_kcycle_rt150,912.7
+bikaner_idx-eco,bench_backpressure_in_flight,116
+bikaner_idx-eco,bench_commit_held_seen,3826
+bikaner_idx-eco,bench_cycles,19662
+bikaner_idx-eco,bench_dropped_bursts,53
+bikaner_idx-eco,bench_dropped_queries,453
+bikaner_idx-eco,bench_fetch_error_results,266
+bikaner_idx-eco,bench_fetch_id_bound_per_kcycle_rt150,1005
+bikaner_idx-eco,bench_fetch_ids_busy_mean,5.3
+bikaner_idx-eco,bench_fetch_ids_busy_mean_rt150,6.16
+bikaner_idx-eco,bench_flood_fetch_bursts,563
+bikaner_idx-eco,bench_flood_lookups_per_kcycle,67.1
+bikaner_idx-eco,bench_full_loop_commit_cycles,16
+bikaner_idx-eco,bench_fullkey_visits_per_kvisit,17.58
+bikaner_idx-eco,bench_in_flight_max,385
+bikaner_idx-eco,bench_in_flight_max_rt150,385
+bikaner_idx-eco,bench_latency_cycles,25
+bikaner_idx-eco,bench_loaded_latency_max_cycles,391
+bikaner_idx-eco,bench_loaded_latency_max_cycles_rt150,536
+bikaner_idx-eco,bench_loaded_latency_median_cycles,376
+bikaner_idx-eco,bench_loaded_latency_median_cycles_rt150,404
+bikaner_idx-eco,bench_loaded_latency_p99_cycles,391
+bikaner_idx-eco,bench_loaded_latency_p99_cycles_rt150,536
+bikaner_idx-eco,bench_lookups_per_kcycle,954.9
+bikaner_idx-eco,bench_lookups_per_kcycle_rt150,860.6
+bikaner_idx-eco,bench_protocol_restarts,50
+bikaner_idx-eco,bench_restarts,477
+bikaner_idx-eco,bench_seven_latency_cycles,36
+bikaner_idx-eco,bench_seven_latency_max_cycles,36
+bikaner_idx-eco,bench_steady_from_ns,15684
+bikaner_idx-eco,bench_steady_to_ns,19034
+bikaner_idx-eco,bench_window_in_flight_max,385
+bikaner_idx-eco,bench_window_wraps_full,5
+bikaner_idx-eco,cell_area_um2,5989.77
+bikaner_idx-eco,core_area_um2,108505
+bikaner_idx-eco,die_area_um2,109973
+bikaner_idx-eco,eco_cells_changed,725
+bikaner_idx-eco,excepted_endpoints,34
+bikaner_idx-eco,exceptions,6
+bikaner_idx-eco,hold_slack_ns,0.006472
+bikaner_idx-eco,max_delays_ns,1.1
+bikaner_idx-eco,period_ns,1
+bikaner_idx-eco,power_mw,132.223
+bikaner_idx-eco,setup_slack_ns,0.025148
+bikaner_idx-eco,synth_cells,30500
+bikaner_idx-eco,timed_endpoints,37208
+bikaner_idx-eco,wire_length_um,582861
 idx_lane,bench_admitted_per_kcycle,994.7
 idx_lane,bench_admitted_per_kcycle_rt150,912.7
 idx_lane,bench_backpressure_in_flight,116
@@ -90,51 +138,3 @@ idx_lane,setup_slack_ns,0.065147
 idx_lane,synth_cells,21080
 idx_lane,timed_endpoints,25652
 idx_lane,wire_length_um,230591
-bikaner_idx-eco,bench_admitted_per_kcycle,994.7
-bikaner_idx-eco,bench_admitted_per_kcycle_rt150,912.7
-bikaner_idx-eco,bench_backpressure_in_flight,116
-bikaner_idx-eco,bench_commit_held_seen,3826
-bikaner_idx-eco,bench_cycles,19662
-bikaner_idx-eco,bench_dropped_bursts,53
-bikaner_idx-eco,bench_dropped_queries,453
-bikaner_idx-eco,bench_fetch_error_results,266
-bikaner_idx-eco,bench_fetch_id_bound_per_kcycle_rt150,1005
-bikaner_idx-eco,bench_fetch_ids_busy_mean,5.3
-bikaner_idx-eco,bench_fetch_ids_busy_mean_rt150,6.16
-bikaner_idx-eco,bench_flood_fetch_bursts,563
-bikaner_idx-eco,bench_flood_lookups_per_kcycle,67.1
-bikaner_idx-eco,bench_full_loop_commit_cycles,16
-bikaner_idx-eco,bench_fullkey_visits_per_kvisit,17.58
-bikaner_idx-eco,bench_in_flight_max,385
-bikaner_idx-eco,bench_in_flight_max_rt150,385
-bikaner_idx-eco,bench_latency_cycles,25
-bikaner_idx-eco,bench_loaded_latency_max_cycles,391
-bikaner_idx-eco,bench_loaded_latency_max_cycles_rt150,536
-bikaner_idx-eco,bench_loaded_latency_median_cycles,376
-bikaner_idx-eco,bench_loaded_latency_median_cycles_rt150,404
-bikaner_idx-eco,bench_loaded_latency_p99_cycles,391
-bikaner_idx-eco,bench_loaded_latency_p99_cycles_rt150,536
-bikaner_idx-eco,bench_lookups_per_kcycle,954.9
-bikaner_idx-eco,bench_lookups_per_kcycle_rt150,860.6
-bikaner_idx-eco,bench_protocol_restarts,50
-bikaner_idx-eco,bench_restarts,477
-bikaner_idx-eco,bench_seven_latency_cycles,36
-bikaner_idx-eco,bench_seven_latency_max_cycles,36
-bikaner_idx-eco,bench_steady_from_ns,15684
-bikaner_idx-eco,bench_steady_to_ns,19034
-bikaner_idx-eco,bench_window_in_flight_max,385
-bikaner_idx-eco,bench_window_wraps_full,5
-bikaner_idx-eco,cell_area_um2,5989.77
-bikaner_idx-eco,core_area_um2,108505
-bikaner_idx-eco,die_area_um2,109973
-bikaner_idx-eco,eco_cells_changed,725
-bikaner_idx-eco,excepted_endpoints,34
-bikaner_idx-eco,exceptions,6
-bikaner_idx-eco,hold_slack_ns,0.006472
-bikaner_idx-eco,max_delays_ns,1.1
-bikaner_idx-eco,period_ns,1
-bikaner_idx-eco,power_mw,30.8403
-bikaner_idx-eco,setup_slack_ns,0.025148
-bikaner_idx-eco,synth_cells,30500
-bikaner_idx-eco,timed_endpoints,37208
-bikaner_idx-eco,wire_length_um,582861
