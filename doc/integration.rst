@@ -10,7 +10,7 @@ south edge. The ports and registers are specified in the Bikaner-IDX interface s
 and the design itself in the Bikaner-IDX specification.
 
 Every figure below that was measured names its run. Unless noted otherwise, the figures come
-from the release build of d77223e, which is ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+from the release build of d779ea5, which is ``make signoff SIGNOFF_FLAGS=--release`` on a clean
 checkout of that commit. Its final layouts of both revisions, its hand-off folder (``make
 handoff``, one timing session a corner) and its sign-off runs of each level give the outline,
 pins, clock and port figures, IR drop and power. They will change when the block is rebuilt, and
@@ -43,7 +43,7 @@ ECO script             the scripts that turn the base database into the ECO revi
 =====================  =========================================================================
 
 The first line of each view names its revision and the commit it was built from, for example
-``/* bikaner_idx base revision at SS, from commit d77223ee75a6 */``. The suffix
+``/* bikaner_idx base revision at SS, from commit d779ea5eeab1 */``. The suffix
 ``-modified`` is added when ``rtl``, ``constraints``, ``flow``, ``eco`` or ``tools`` had
 uncommitted changes at the time. GDS and SPEF have no room for a comment, so ``MANIFEST.txt``
 lists every file with its revision, commit and SHA-256. The folder's ``README.rst`` names the
@@ -176,7 +176,7 @@ port delay names that register's clock pin with ``-reference_pin``, and the file
 the pin's early and late arrival at its corner. For example, the base revision's
 ``bikaner_idx.func.SS.sdc`` begins::
 
-    # bikaner_idx base revision, func mode, SS corner, from commit d77223ee75a6 (ps, fF)
+    # bikaner_idx base revision, func mode, SS corner, from commit d779ea5eeab1 (ps, fF)
     # Written from constraints/bikaner_idx.func.sdc on the routed layout. Each port delay counts from the clock
     # at the register clock pin given with it, whose arrival at this corner is:
     #   clk      u_resolve.compare_data[0]$_DFF_P_/CLK, 328.4 ps early, 381.7 ps late
@@ -355,16 +355,14 @@ the margin, with 31 cells on them, and could change 501 cells in all. The final 
 ECO revision ends at +9.4 ps setup at SS and +2.1 and +2.4 ps hold at SS and FF (its slack
 report). The run record ``eco-r1`` describes the first ECO, on an older layout.
 
-The ECO revision of the release build failed sign-off's electrical check on a hold buffer that
+An earlier build of the ECO revision failed sign-off's electrical check on a hold buffer that
 only the ECO revision has (``hold16408``, in front of ``u_fetch.response_data[116]``): it drove
-23.2 fF where 23.04 fF is allowed and left six pins over the 320 ps slew limit at SS. Commit
-0be03da bars the two weakest delay cells from the ECO's hold repair and sizes its new cells. The
-ECO revision rebuilt with it passes the electrical check and every other check but the open
-throughput goal (run record ``eco-r2``), with +25.1 ps setup at SS and +6.5 ps hold at FF. Its
-hand-off views were written again by ``make handoff`` at commit 0e2e0a4 (the release build's
-``build/handoff`` holds the failing revision's), and there the ECO's fetch outputs have +53.6 ps of
-setup at SS. The base revision passes every
-check of its sign-off run and leaves only the throughput goal open.
+23.2 fF where 23.04 fF is allowed and left six pins over the 320 ps slew limit at SS. The ECO's
+hold repair now leaves out the two weakest delay cells and sizes its new cells (run record
+``eco-r2``). In the release build the ECO revision passes the electrical check and every other
+check but the open throughput goal, with +25.1 ps setup at SS and +6.5 ps hold at FF, and its
+fetch outputs have +53.6 ps of setup at SS in the hand-off comparison. The base revision passes
+every check of its sign-off run and leaves only the throughput goal open.
 
 Rebuilding the views
 --------------------

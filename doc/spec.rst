@@ -569,7 +569,7 @@ Size as built
 ~~~~~~~~~~~~~
 
 The plan counted about 101,000 cells, 22,000 in each lane and 13,000 in the top's own logic. The
-table gives the cells of the release build of commit d77223e, counted by ``flow/cell_breakdown.tcl``
+table gives the cells of the release build of commit d779ea5, counted by ``flow/cell_breakdown.tcl``
 from the name that each step gives its cells (filler cells are not counted).
 
 ================  ========  ============  ========  ======  ======  ==========  =========
