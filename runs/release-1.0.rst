@@ -11,8 +11,8 @@ nothing that the build or the checks read.
 The run
 -------
 
-The run started at 11:46:18 UTC and ended at 13:48:38 UTC (2 hours 2 minutes). The three levels' layouts
-and the hand-off views took the first six minutes at eight threads, and the sign-off runs one
+The run started at 11:46:18 UTC and ended at 13:48:38 UTC (2 hours 2 minutes). The three
+levels' layouts and the hand-off views took the first six minutes at eight threads, and the sign-off runs one
 level at a time at four jobs. The report lines of each level::
 
     signoff: idx_lane ended 12:07:56 UTC
@@ -47,8 +47,9 @@ Level                  Verdict       Items open or failed
 ``bikaner_idx``        FAIL          ``goals:bench_lookups_per_kcycle`` (954.9 of 990), open in
                                      ``signoff/pending``, which a release does not accept
 ``bikaner_idx-eco``    FAIL          ``goals:bench_lookups_per_kcycle`` (954.9 of 990), open in
-                                     ``signoff/pending``; ``record:power_mw`` (132.22 against a
-                                     recorded 30.84, see below)
+                                     ``signoff/pending``; in the first run also
+                                     ``record:power_mw`` (132.22 against a stale 30.84, see
+                                     below), which passes in the second
 =====================  ============  =========================================================
 
 Every other figure of the three runs lies within 2% of the record. The ECO revision's recorded
@@ -56,7 +57,16 @@ power came from its earlier run in a build of its own, where the lane had no sig
 the lanes' power was left out of the total. In this build the lane's run stands beside it, and
 the ECO's power (132.22 mW) equals the base's (132.21 mW), as it should for 725 changed cells of
 hold and port repair. The figure was recorded again with ``signoff run
-signoff/bikaner_idx_eco.toml --only power --record`` in the same build, after the run.
+signoff/bikaner_idx_eco.toml --only power --record`` in the same build, after the run, and a
+second whole run of the ECO revision with the release bars in that build (``--release -j 4 --out
+build/signoff_eco_release2``, 13:57 to 14:45 UTC) failed only on the open goal::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail bench_lookups_per_kcycle: 954.9 (at least 990) [open: 954.9 of 990; ...]
+    PASS  record       50 of 50 items passed, 0 s
+    SIGNOFF FAIL bikaner_idx-eco (not signed off): 29 passed; failed: goals; not applicable: lock, antenna, rebuilt, faults
+
 The layouts are the same as those of the build of d77223e and of the rebuilt ECO revision: the
 hand-off manifest gives the same GDS checksums for the lane, the base and the ECO revision.
 
