@@ -5,8 +5,9 @@ Release 1.0 is the design at commit d779ea5, built from a clean checkout by one 
 THREADS=8 SIGNOFF_FLAGS=--release`` run, which judged each level with the release bars against
 the record in ``runs/signoff.csv``. The lane is signed off. Neither revision of the top is,
 because the sustained-rate goal stands open after three attempts, and a release allows no open
-item. The later commits add the fence probe of the model, this record and documents, and change
-nothing that the build or the checks read.
+item. The later commits add the fence probe of the model, this record and documents, renew the ECO
+revision's power figure in the sign-off record (below), and change nothing that the build
+reads.
 
 The run
 -------
