@@ -3,7 +3,8 @@
 
 module bikaner_idx_tb;
 
-  localparam int MAX_QUERIES = 16384;
+  localparam int MAX_QUERIES = 40960;
+  localparam int COLD_QUERIES = 4000;
   localparam int MAX_NODES = 1280;
   localparam int MAX_REGS = 1024;
   localparam logic [43:0] MASK44 = {44{1'b1}};
@@ -278,6 +279,11 @@ module bikaner_idx_tb;
       {q_nfetch[query_total], q_key[query_total], q_tag[query_total], q_expect[query_total],
        q_alt[query_total]} = query_lines[query_total][279:0];
       query_total++;
+    end
+    if (query_total == MAX_QUERIES) begin
+      $display("BENCH FAIL %squeries.hex fills all %0d query lines, so its end was not seen",
+               case_dir, MAX_QUERIES);
+      $finish;
     end
     node_total = 0;
     while (node_total < MAX_NODES && node_lines[node_total][399:392] !== 8'hFF)
@@ -1031,10 +1037,15 @@ module bikaner_idx_tb;
   bit  check_counters = 1'b1;
   int  restarts_read = 0;
 
-  function automatic real steady_rate(output longint from_cycle, output longint to_cycle);
+  function automatic real steady_rate(output longint from_cycle, output longint to_cycle,
+                                      input int first_results = 0);
     int n = result_cycles.size();
-    int a = n / 10;
-    int b = n - n / 10 - 1;
+    int a;
+    int b;
+    if (first_results > 0 && first_results < n)
+      n = first_results;
+    a = n / 10;
+    b = n - n / 10 - 1;
     from_cycle = 0;
     to_cycle = 0;
     if (n < 20)
@@ -1138,7 +1149,10 @@ module bikaner_idx_tb;
   task automatic run_workload();
     longint from_cycle;
     longint to_cycle;
+    longint cold_from_cycle;
+    longint cold_to_cycle;
     real rate;
+    real cold_rate;
     logic [31:0] data;
     round_trip = 100;
     arready_percent = 100;
@@ -1152,9 +1166,11 @@ module bikaner_idx_tb;
       fail($sformatf("STATUS %h with queries in flight, expected not idle and out of reset", data));
     wait_drained(100000);
     inject_on = 1'b0;
+    cold_rate = steady_rate(cold_from_cycle, cold_to_cycle, COLD_QUERIES);
     rate = steady_rate(from_cycle, to_cycle);
     final_checks();
     $display("FIGURE lookups_per_kcycle %0.1f", rate);
+    $display("FIGURE cold_lookups_per_kcycle %0.1f", cold_rate);
     $display("FIGURE admitted_per_kcycle %0.1f", admitted_rate());
     $display("FIGURE fullkey_visits_per_kvisit %0.2f",
              1000.0 * real'(memory_bursts) / real'(3 * results_total + 3 * restarts_read));
