@@ -10,7 +10,9 @@ result, per 1,000 cycles) with the closed west-port cycles by cause.
     python3 model/window_model.py                      # the candidate table
     python3 model/window_model.py --case slow_fetch    # the same at a 150-cycle round trip
     python3 model/window_model.py --window 384 --reorder packed --order age
-    python3 model/window_model.py --expect 911.4       # exit 1 unless within --tolerance %
+    python3 model/window_model.py --queries 4000 --expect 911.4   # exit 1 unless within --tolerance %
+    python3 model/window_model.py --streams 1,101,201,301,401   # grant orders, 40,000 queries each
+    python3 model/window_model.py --case slow_fetch --grants
 
 The times below were measured on the RTL at commit 036ea8d with a probe in a copy of the
 testbench. They are inputs of the model, not results of it.
@@ -81,31 +83,51 @@ def case_engine(case):
     return Engine(lines, records, registers)
 
 
+def query_plan(engine, key):
+    """A query as (lane, [(level, burst beats, candidate children's beats)])."""
+    result = engine.lookup(key)
+    lane = lane_of(key)
+    fetches = []
+    for level, visit in enumerate(result.visits, 1):
+        if visit.lo == visit.hi:
+            continue
+        children = []
+        if level < 3:
+            base = decode_line(engine.lines[lane][visit.node]).child_base
+            for child in range(visit.lo, visit.hi + 1):
+                line = decode_line(engine.lines[lane].get((base + child) & 0xFF, 0))
+                children.append(max(1, min(line.count, 12)))
+        fetches.append((level, visit.hi - visit.lo, children))
+    return lane, fetches
+
+
 def read_queries(case):
-    """Each query as (lane, [(level, burst beats, candidate children's beats)])."""
     engine = case_engine(case)
     queries = []
     for row in case_rows(case, "queries.hex"):
         if not row.startswith("01"):
             continue
         nfetch, key = int(row[2:4], 16), int(row[4:36], 16)
-        result = engine.lookup(key)
-        if len(result.fetches) != nfetch:
-            raise SystemExit(f"query {len(queries)}: {len(result.fetches)} fetches, the case says {nfetch}")
-        lane = lane_of(key)
-        fetches = []
-        for level, visit in enumerate(result.visits, 1):
-            if visit.lo == visit.hi:
-                continue
-            children = []
-            if level < 3:
-                base = decode_line(engine.lines[lane][visit.node]).child_base
-                for child in range(visit.lo, visit.hi + 1):
-                    line = decode_line(engine.lines[lane].get((base + child) & 0xFF, 0))
-                    children.append(max(1, min(line.count, 12)))
-            fetches.append((level, visit.hi - visit.lo, children))
-        queries.append((lane, fetches))
+        queries.append(query_plan(engine, key))
+        if len(queries[-1][1]) != nfetch:
+            raise SystemExit(f"query {len(queries) - 1}: {len(queries[-1][1])} fetches, the case says {nfetch}")
     return queries
+
+
+def stream_keys(offset, count):
+    """Workload keys drawn at a seed offset, with the workload case's block-read share.
+
+    Offset 1 is the workload's own seed, so its first 4,000 keys are the workload case.
+    """
+    work = gen_cases.workload_set(gen_cases.WORKLOAD_SEED)
+    engine = Engine.from_trees(work.trees, gen_cases.workload_registers())
+    _, _, share = gen_cases.tuned_workload_keys(gen_cases.WORKLOAD_SEED + 1, work, engine, 4000)
+    return engine, gen_cases.workload_keys(gen_cases.WORKLOAD_SEED + offset, work, count, share)
+
+
+def stream_queries(offset, count):
+    engine, keys = stream_keys(offset, count)
+    return [query_plan(engine, key) for key in keys]
 
 
 def rounds_of(fetches, speculative):
@@ -124,6 +146,14 @@ def rounds_of(fetches, speculative):
     return rounds
 
 
+GRANT_ORDERS = {
+    "arrival": lambda plans, rounds: lambda f: (f[0], f[1]),
+    "age": lambda plans, rounds: lambda f: (f[1], f[0]),
+    "refetch": lambda plans, rounds: lambda f: (rounds[f[1]] == 0, f[0], f[1]),
+    "pass": lambda plans, rounds: lambda f: (-plans[f[1]][0][0], f[0], f[1]),
+}
+
+
 class Lane:
     """Pass loop of six stages: a query enters when its P0 slot is free for all its passes."""
 
@@ -138,7 +168,7 @@ class Lane:
 
 
 def simulate(queries, window=256, ids=8, round_trip=100, reservations=64, order="arrival",
-             speculative=False, reorder="parity", early_release=0):
+             speculative=False, reorder="parity", early_release=0, reserve=False):
     n = len(queries)
     lanes = [Lane() for _ in range(4)]
     plans = [deque(rounds_of(fetches, speculative)) for _, fetches in queries]
@@ -150,6 +180,7 @@ def simulate(queries, window=256, ids=8, round_trip=100, reservations=64, order=
     east = [None] * n
     bursts_left = [0] * n
     last_release = [0] * n
+    rounds_done = [0] * n
     fetch_queue = []               # (ready, query, beats)
     id_free = [0] * ids
     bus_free = 0
@@ -200,11 +231,21 @@ def simulate(queries, window=256, ids=8, round_trip=100, reservations=64, order=
                     to_queue(q, lane_entry[q] + TO_QUEUE, lane)
                 next_in += 1
 
-        # one fetch a cycle takes a free ID, the first to arrive or the oldest query
+        # one fetch a cycle takes a free ID in the order chosen
         ready = [f for f in fetch_queue if f[0] + GRANT_AFTER_PARK <= cycle]
         free = [i for i in range(ids) if id_free[i] <= cycle]
-        if ready and free:
-            f = min(ready, key=(lambda f: (f[1], f[0])) if order == "age" else (lambda f: (f[0], f[1])))
+        f = None
+        if reserve:
+            # the last ID only serves the query at the head of the reorder order
+            head = [f for f in ready if f[1] == next_out]
+            if ids - 1 in free and head:
+                f = min(head)
+                free = [ids - 1]
+            else:
+                free = [i for i in free if i != ids - 1]
+        if f is None and ready and free:
+            f = min(ready, key=GRANT_ORDERS[order](plans, rounds_done))
+        if f is not None:
             fetch_queue.remove(f)
             _, q, beats = f
             release = cycle + round_trip + HOLD_OVER + beats - 1
@@ -217,6 +258,7 @@ def simulate(queries, window=256, ids=8, round_trip=100, reservations=64, order=
             id_free[free[0]] = release - early_release + GRANT_AFTER_FREE
             last_release[q] = max(last_release[q], release)
             if bursts_left[q] == 0:
+                rounds_done[q] += 1
                 _, resolved, _ = plans[q].popleft()
                 done = last_release[q]
                 if resolved == 3:
@@ -290,6 +332,31 @@ CANDIDATES = [
     ("a + d, window 384, IDs to the oldest query", dict(window=384, reorder="packed", order="age")),
 ]
 
+BUILT = dict(window=384, reorder="packed")
+
+GRANTS = [
+    ("arrival order (built)", dict()),
+    ("oldest query first", dict(order="age")),
+    ("refetch class first, arrival in class", dict(order="refetch")),
+    ("pass 2 and 3 first, arrival in class", dict(order="pass")),
+    ("one ID kept for the head query", dict(reserve=True)),
+    ("refetch class first, one ID for the head", dict(order="refetch", reserve=True)),
+    ("oldest first, one ID for the head", dict(order="age", reserve=True)),
+    ("arrival order, ID freed at the last beat", dict(early_release=3)),
+    ("oldest first, ID freed at the last beat", dict(order="age", early_release=3)),
+    ("refetch class first, ID freed at the last beat", dict(order="refetch", early_release=3)),
+]
+
+
+def grant_table(streams, round_trip):
+    """Rate of each grant rule on each stream, and its worst stream."""
+    print(f"{'grant':48s} " + " ".join(f"{name:>7s}" for name, _ in streams) + f" {'worst':>7s} {'latency':>7s}")
+    for name, options in GRANTS:
+        results = [simulate(queries, round_trip=round_trip, **BUILT, **options) for _, queries in streams]
+        rates = [r["rate"] for r in results]
+        print(f"{name:48s} " + " ".join(f"{rate:7.1f}" for rate in rates)
+              + f" {min(rates):7.1f} {max(r['worst'] for r in results):7d}", flush=True)
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
@@ -297,14 +364,26 @@ def main():
     parser.add_argument("--round-trip", type=int, help="cycles, 100 (150 for slow_fetch) if not given")
     parser.add_argument("--window", type=int)
     parser.add_argument("--reservations", type=int)
-    parser.add_argument("--order", choices=["arrival", "age"])
+    parser.add_argument("--order", choices=sorted(GRANT_ORDERS))
     parser.add_argument("--reorder", choices=["parity", "packed"])
     parser.add_argument("--speculative", action="store_true")
     parser.add_argument("--expect", type=float, help="measured rate that today's design must reproduce")
     parser.add_argument("--tolerance", type=float, default=1.0, help="percent, for --expect")
+    parser.add_argument("--grants", action="store_true", help="the grant-order table at window 384")
+    parser.add_argument("--streams", help="workload seed offsets, for example 1,101,201,301,401")
+    parser.add_argument("--queries", type=int, help="queries in each stream (40,000 if not given), "
+                        "or the first so many of the case")
     args = parser.parse_args()
 
-    queries = read_queries(args.case)
+    if args.streams:
+        count = args.queries or 40000
+        streams = [(f"+{offset}", stream_queries(int(offset), count)) for offset in args.streams.split(",")]
+        print(f"workload streams at seed offsets {args.streams}, {count} queries each, "
+              f"round trip {args.round_trip or 100}")
+        grant_table(streams, args.round_trip or 100)
+        return 0
+
+    queries = read_queries(args.case)[:args.queries]
     round_trip = args.round_trip or (150 if args.case == "slow_fetch" else 100)
     counts = [sum(1 for q in queries if len(q[1]) == k) for k in range(4)]
     print(f"case {args.case}: {len(queries)} queries, {'/'.join(map(str, counts))} with 0/1/2/3 "
@@ -314,6 +393,9 @@ def main():
              if k in ("window", "reservations", "order", "reorder") and v is not None}
     if args.speculative:
         given["speculative"] = True
+    if args.grants:
+        grant_table([(args.case, queries)], round_trip)
+        return 0
     if args.expect is not None:
         rows = [("today, window 256", {})]
     else:
