@@ -59,3 +59,5 @@ Records
 * ``global_place_gate.rst``: the global placement stage seen to fail on each of its faults
 * ``hold-buffers.rst``: hold buffers by class, the scan chains restitched by clock leaf and the
   ``clk_reg`` delay set at FF
+* ``top-grant-order.rst``: the fetch-ID grant rules on 40,000-query workload streams, their cost,
+  and refetches granted ahead of first fetches
