@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before any design work, by reviewers who had no
 part in it. Each finding below comes with the case that fails. R1 to R13 are the findings on the
 first plan. S1 to S5 are the findings of a second review of the changed plan, whose fixes are
-part of the interface specification. M1 was found by measurement on the built design. W1 to W5 are the findings of a third review, of
+part of the interface specification. M1 and M2 were found by measurement on the built design. W1 to W5 are the findings of a third review, of
 the widened sequence window (specification, section Reorder buffer). Bench runs are named as the testbench names them, and the
 protocol models are the Murphi models run by ``make model``.
 
@@ -207,3 +207,15 @@ protocol models are the Murphi models run by ``make model``.
      - The lanes, the top and the ECO revision are rebuilt and signed off again, and the pin
        counts are updated in the floorplan tables.
      - floorplan check, the sign-off runs of every level
+   * - M2
+     - The workload offered 4,000 queries to an idle engine and counted 3,200 results. The loaded
+       latency builds up from 24 cycles to about 380 once at the start, and in-order return
+       leaves that build-up as a gap at the east port (about 150 cycles among the counted
+       results). The figure, 954.9 against 994.7 admitted, measured the run's length and not
+       the sustained rate.
+     - high
+     - The workload offers 40,000 queries of the same stream, whose first 4,000 are the old
+       case, and counts from the 10% to the 90% result as before (991.3). The first 4,000 are
+       reported as ``cold_lookups_per_kcycle`` (954.9).
+     - workload (``lookups_per_kcycle``, ``cold_lookups_per_kcycle``), run record
+       ``workload-length``
