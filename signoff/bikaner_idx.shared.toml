@@ -59,3 +59,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# Power over the counted part of the workload run, which excludes the loading of the trees
+# and the build-up from an idle engine
+[power]
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
