@@ -61,3 +61,5 @@ Records
   ``clk_reg`` delay set at FF
 * ``top-grant-order.rst``: the fetch-ID grant rules on 40,000-query workload streams, their cost,
   and refetches granted ahead of first fetches
+* ``workload-length.rst``: the workload run lengthened to 40,000 queries, its cold-start figure,
+  and the bench, gate-level and power run times
