@@ -99,8 +99,8 @@ refetch first, parks a cycle later     996.2  997.7  996.7  991.1  994.8  991.1
 =====================================  =====  =====  =====  =====  =====  =====
 
 Refetch first with the ID freed at the last beat gives 995.9 and 991.8 on stream 301 and 996.6
-and 995.5 on stream 401 at round trips of 98 and 102. Refetch first is at most 0.8 below oldest first
-on any stream and round trip, and 1.1 to 2.2 above it on stream 301.
+and 995.5 on stream 401 at round trips of 98 and 102. Refetch first is at most 0.8 below oldest
+first on any stream and round trip, and 1.1 to 2.2 above it on stream 301.
 
 Cost
 ----
@@ -161,6 +161,30 @@ No rule brings every stream to 990 in the bench with margin. In the model refetc
 order, so the bench may show 986 to 991 on that stream. At a round trip of 102 the model gives
 989.5. Freeing the ID at the last beat as well gives 994.0 in the model (991.8 at 102) and is the
 next step if the built rule stays below 990.
+
+A first fetch cannot wait for ever behind refetches. Every refetch follows a granted fetch of
+the same query, and a query restarts at most once, because commits to its lane are held after a
+restart, so it makes at most six fetches. The refetches therefore run out unless first fetches
+are granted.
+
+Checking the order
+------------------
+
+The bench does not see the grant order today, which is why the top's mutant 97 (``!queue_any``
+stuck at 1 in ``direct_take``) survives. The mutant lets the direct path take a park in a cycle
+where an entry has been written into the park buffer but is not yet offered, so it passes that
+entry. The RTL's ``direct_only_when_empty`` assertion would catch it, but no run makes a park's
+last beat arrive in that cycle with an ID free. Two additions would test the order:
+
+* a directed sweep with IDs free in which parks from two lanes end in the same cycle (one is
+  taken directly, the other written) and a third lane's park ends 0 to 4 cycles later
+* a sweep that holds all eight IDs with slow responses, queues first fetches of young queries,
+  then lets an older query's second fetch park, and frees one ID
+
+A scoreboard then replays the rule from a monitor of the park-buffer writes (entry and sequence
+number) and of the re-injection bus (sequence numbers), and checks every AR request against the
+head of the refetch queue, or of the first-fetch queue when no refetch is queued, allowing the
+one-cycle lag. A direct fetch is allowed only while the reference holds no written entry.
 
 What was not run
 ----------------
