@@ -67,30 +67,55 @@ module bikaner_idx (
   logic reg_rst_core_n;
   logic reg_rst_n;
   logic both_rst_n;
+  logic core_clear_n;
+  logic core_next_n;
+  logic reg_core_next_n;
+  logic reg_clear_n;
 
   idx_reset_sync u_core_reset_sync (
-    .clk        (clk),
-    .rst_pin_n  (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_rst_n)
+    .clk         (clk),
+    .rst_pin_n   (rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (core_rst_n),
+    .rst_clear_n (core_clear_n),
+    .rst_next_n  (core_next_n)
   );
 
+  /* verilator lint_off PINCONNECTEMPTY */
   idx_reset_sync u_reg_core_reset_sync (
-    .clk        (clk),
-    .rst_pin_n  (rst_reg_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (reg_rst_core_n)
+    .clk         (clk),
+    .rst_pin_n   (rst_reg_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (reg_rst_core_n),
+    .rst_clear_n (),
+    .rst_next_n  (reg_core_next_n)
   );
 
   idx_reset_sync u_reg_reset_sync (
-    .clk        (clk_reg),
-    .rst_pin_n  (rst_reg_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (reg_rst_n)
+    .clk         (clk_reg),
+    .rst_pin_n   (rst_reg_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (reg_rst_n),
+    .rst_clear_n (reg_clear_n),
+    .rst_next_n  ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Both synchronized resets are on clk, so their OR is low exactly while both are.
   assign both_rst_n = core_rst_n | reg_rst_core_n;
+
+  // Clear of the fetch request. The OR above can glitch low when one reset rises at the edge
+  // where the other falls, so it must not clear a register asynchronously. This flop takes
+  // the OR of what the two retimed flops take, so it is low exactly while both retimed
+  // resets are, and as a flop output it cannot glitch.
+  logic both_retimed_n;
+  (* keep *) logic both_clear_n;
+
+  always_ff @(posedge clk) begin
+    both_retimed_n <= core_next_n | reg_core_next_n;
+  end
+
+  assign both_clear_n = both_retimed_n | test_mode;
 
   // Lane buses
   logic [3:0]          entry_valid;
@@ -277,6 +302,7 @@ module bikaner_idx (
   idx_query_in u_query_in (
     .clk             (clk),
     .core_rst_n      (core_rst_n),
+    .core_clear_n    (core_clear_n),
     .rst_n           (rst_n),
     .query_valid     (query_valid),
     .query_ready     (query_ready),
@@ -295,6 +321,7 @@ module bikaner_idx (
   idx_reorder u_reorder (
     .clk             (clk),
     .core_rst_n      (core_rst_n),
+    .core_clear_n    (core_clear_n),
     .rst_n           (rst_n),
     .leaf_valid      (leaf_valid),
     .leaf_seq        (leaf_seq),
@@ -329,7 +356,7 @@ module bikaner_idx (
     .core_rst_n      (core_rst_n),
     .reg_rst_core_n  (reg_rst_core_n),
     .reg_rst_n       (reg_rst_n),
-    .rst_reg_n       (rst_reg_n),
+    .reg_clear_n     (reg_clear_n),
     .scan_en         (scan_en),
     .cfg_awvalid     (cfg_awvalid),
     .cfg_awready     (cfg_awready),
@@ -419,6 +446,8 @@ module bikaner_idx (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .both_rst_n         (both_rst_n),
+    .clear_n            (core_clear_n),
+    .both_clear_n       (both_clear_n),
     .rst_pin_n          (rst_n),
     .rst_reg_pin_n      (rst_reg_n),
     .fullkey_base       (fullkey_base),

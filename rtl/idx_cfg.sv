@@ -10,7 +10,7 @@ module idx_cfg (
   input  logic              core_rst_n,
   input  logic              reg_rst_core_n,
   input  logic              reg_rst_n,
-  input  logic              rst_reg_n,
+  input  logic              reg_clear_n,
   input  logic              scan_en,
 
   // AXI4-Lite slave
@@ -103,13 +103,12 @@ module idx_cfg (
   logic        bvalid_q;
   logic        response_take;
 
-  assign cfg_awready = write_ready_q & rst_reg_n;
-  assign cfg_wready = write_ready_q & rst_reg_n;
-  assign cfg_bvalid = bvalid_q & rst_reg_n;
-  // The port's readies and valids fall with the pin; the registers take the ungated
-  // handshakes, so the raw pin reaches no register. A transfer taken at the first edge after
-  // the pin falls is undone by the synchronized reset at the next edge, and a commit that it
-  // starts is not copied (reg_rst_core_n below).
+  // The readies and bvalid come straight from their registers. A transfer taken at the
+  // first edge after rst_reg_n falls is undone by the synchronized reset at the next edge, and
+  // a commit that it starts is not copied (reg_rst_core_n below).
+  assign cfg_awready = write_ready_q;
+  assign cfg_wready = write_ready_q;
+  assign cfg_bvalid = bvalid_q;
   assign write_take = cfg_awvalid & cfg_wvalid & write_ready_q;
   assign response_take = bvalid_q & cfg_bready;
 
@@ -144,27 +143,44 @@ module idx_cfg (
 
   // A write is taken only with no response and no commit outstanding, and only after both
   // channels have presented, so the two readies rise together for one cycle.
-  always_ff @(posedge clk_reg) begin
-    if (!reg_rst_n) begin
+  // The port registers are also cleared asynchronously, so they fall in the cycle in which
+  // the domain enters reset. The synchronous clear stays for scan capture, where the
+  // asynchronous one is held off.
+  always_ff @(posedge clk_reg or negedge reg_clear_n) begin
+    if (!reg_clear_n) begin
       write_ready_q <= 1'b0;
       bvalid_q <= 1'b0;
+    end else if (!reg_rst_n) begin
+      write_ready_q <= 1'b0;
+      bvalid_q <= 1'b0;
+    end else begin
+      write_ready_q <= !write_ready_q & cfg_awvalid & cfg_wvalid & !bvalid_q & !commit_req & !commit_done;
+      if (write_take) begin
+        if (!write_commit) begin
+          bvalid_q <= 1'b1;
+        end
+      end else if (commit_req & commit_done) begin
+        bvalid_q <= 1'b1;
+      end else if (response_take) begin
+        bvalid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (!reg_rst_n) begin
       cfg_bresp <= RESP_OKAY;
       commit_req <= 1'b0;
     end else begin
-      write_ready_q <= !write_ready_q & cfg_awvalid & cfg_wvalid & !bvalid_q & !commit_req & !commit_done;
       if (write_take) begin
         if (write_commit) begin
           commit_req <= 1'b1;
         end else begin
-          bvalid_q <= 1'b1;
           cfg_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
         end
       end else if (commit_req & commit_done) begin
         commit_req <= 1'b0;
-        bvalid_q <= 1'b1;
         cfg_bresp <= RESP_OKAY;
-      end else if (response_take) begin
-        bvalid_q <= 1'b0;
       end
     end
   end
@@ -336,8 +352,8 @@ module idx_cfg (
   logic [31:0] read_data;
   logic        read_mapped;
 
-  assign cfg_arready = arready_q & rst_reg_n;
-  assign cfg_rvalid = rvalid_q & rst_reg_n;
+  assign cfg_arready = arready_q;
+  assign cfg_rvalid = rvalid_q;
   assign read_take = cfg_arvalid & arready_q;
   assign read_addr = cfg_araddr[15:2];
   assign rvalid_next = read_take | (rvalid_q & !cfg_rready);
@@ -375,17 +391,24 @@ module idx_cfg (
     end
   end
 
-  always_ff @(posedge clk_reg) begin
-    if (!reg_rst_n) begin
+  always_ff @(posedge clk_reg or negedge reg_clear_n) begin
+    if (!reg_clear_n) begin
       arready_q <= 1'b0;
       rvalid_q <= 1'b0;
-      cfg_rresp <= RESP_OKAY;
+    end else if (!reg_rst_n) begin
+      arready_q <= 1'b0;
+      rvalid_q <= 1'b0;
     end else begin
       arready_q <= !rvalid_next;
       rvalid_q <= rvalid_next;
-      if (read_take) begin
-        cfg_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (!reg_rst_n) begin
+      cfg_rresp <= RESP_OKAY;
+    end else if (read_take) begin
+      cfg_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
     end
   end
 

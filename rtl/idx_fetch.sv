@@ -10,6 +10,8 @@ module idx_fetch (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                both_rst_n,
+  input  logic                clear_n,
+  input  logic                both_clear_n,
   input  logic                rst_pin_n,
   input  logic                rst_reg_pin_n,
 
@@ -146,17 +148,28 @@ module idx_fetch (
   // AR register
   assign ar_load = operand_valid && !ar_valid;
 
+  // The valid also clears asynchronously, in the cycle in which both domains are in reset,
+  // from both_clear_n and not from both_rst_n, which can glitch as one reset rises while
+  // the other falls.
+  always_ff @(posedge clk or negedge both_clear_n) begin
+    if (!both_clear_n) begin
+      ar_valid <= 1'b0;
+    end else if (!both_rst_n) begin
+      ar_valid <= 1'b0;
+    end else if (ar_load) begin
+      ar_valid <= 1'b1;
+    end else if (ar_valid && fetch_arready) begin
+      ar_valid <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!both_rst_n) begin
-      ar_valid <= 1'b0;
       fetch_arid <= 3'd0;
       fetch_arlen <= 4'd0;
     end else if (ar_load) begin
-      ar_valid <= 1'b1;
       fetch_arid <= operand_id;
       fetch_arlen <= operand_length;
-    end else if (ar_valid && fetch_arready) begin
-      ar_valid <= 1'b0;
     end
   end
 
@@ -176,11 +189,10 @@ module idx_fetch (
     disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
     !(read_pending && direct_copy));
 
-  // The request stays presented through a core reset; only a reset of both domains takes
-  // it back. The AR register takes the ungated handshake, so the raw pins reach no
-  // register: a request taken at the first edge after the second pin falls is cleared with
-  // the ID table by the reset of both domains at the next edge.
-  assign fetch_arvalid = ar_valid && (rst_pin_n || rst_reg_pin_n);
+  // The request stays presented through a core reset, and only a reset of both domains
+  // takes it back. One taken at the first edge after the second pin falls is lost with the
+  // ID table at the next edge.
+  assign fetch_arvalid = ar_valid;
 
   always_ff @(posedge clk) begin
     if (!both_rst_n) begin
@@ -197,23 +209,32 @@ module idx_fetch (
   logic          response_error;
   logic          response_last;
 
-  // The port's ready falls with the pin; the input register takes the ungated handshake,
-  // so the raw pin reaches no register. A beat taken at the first edge after the pin falls
-  // meets the synchronized reset in the next cycle and is passed over (response_taken):
-  // the memory presents it again after the release, and its ID stays busy (orphaned).
-  assign fetch_rready = rst_pin_n && rst_n;
-
+  // The ready is low from the cycle in which the core domain enters reset until the cycle
+  // after it leaves. A beat taken at the first edge after the pin falls is in the input
+  // register while the synchronized reset is low. It still updates the ID table, so its
+  // ID is orphaned, or freed by a last beat, but it is not passed to resolve.
+  logic          ready_q;
   logic          response_taken;
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= rst_n;
+    end
+  end
+
+  assign fetch_rready = ready_q;
 
   always_ff @(posedge clk) begin
     if (!both_rst_n) begin
       response_valid <= 1'b0;
     end else begin
-      response_valid <= fetch_rvalid && rst_n;
+      response_valid <= fetch_rvalid && ready_q;
     end
   end
 
-  assign response_taken = response_valid && rst_n;
+  assign response_taken = response_valid;
 
   // Qualified by response_valid, so loaded every cycle
   always_ff @(posedge clk) begin
@@ -289,7 +310,7 @@ module idx_fetch (
   end
 
   // Beats to resolve
-  assign beat_valid = response_taken && !id_orphan[response_id];
+  assign beat_valid = response_taken && rst_n && !id_orphan[response_id];
   assign beat_id = response_id;
   assign beat_data = response_data;
   assign beat_error = response_error;

@@ -6,6 +6,7 @@
 module idx_query_in (
   input  logic         clk,
   input  logic         core_rst_n,
+  input  logic         core_clear_n,
   input  logic         rst_n,
 
   // west port
@@ -58,11 +59,9 @@ module idx_query_in (
   logic         reserve_left;
   logic         reserve_left_next;
 
-  // Port handshake. The port's ready falls with the pin; the skid registers take the
-  // ungated handshake, so the raw pin reaches no register. A query taken at the first edge
-  // after the pin falls is dropped by the synchronized reset at the next edge, before it
-  // leaves the skid registers.
-  assign query_ready = ready_q & rst_n;
+  // Port handshake. A query taken at the first edge after rst_n falls is dropped by the
+  // synchronized reset at the next edge, before it leaves the skid registers.
+  assign query_ready = ready_q;
   assign take = query_valid & ready_q;
 
   // lane hash
@@ -82,11 +81,20 @@ module idx_query_in (
     if (!core_rst_n) begin
       input_valid <= 1'b0;
       skid_valid  <= 1'b0;
-      ready_q     <= 1'b0;
     end else begin
       input_valid <= input_valid_next;
       skid_valid  <= skid_valid_next;
-      ready_q     <= !skid_valid_next & seq_left_next & reserve_left_next;
+    end
+  end
+
+  // The ready also clears asynchronously, in the cycle in which the domain enters reset
+  always_ff @(posedge clk or negedge core_clear_n) begin
+    if (!core_clear_n) begin
+      ready_q <= 1'b0;
+    end else if (!core_rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= !skid_valid_next & seq_left_next & reserve_left_next;
     end
   end
 

@@ -8,6 +8,7 @@
 module idx_reorder (
   input  logic              clk,
   input  logic              core_rst_n,
+  input  logic              core_clear_n,
   input  logic              rst_n,
 
   // lane results
@@ -557,22 +558,29 @@ module idx_reorder (
   logic        handshake;
   logic        out_load;
 
-  // The port's valid falls with the pin; the buffer takes the ungated handshake, so the
-  // raw pin reaches no register. A result taken at the first edge after the pin falls was
-  // in flight when the reset came, and the reset drops it; its lookup event is masked below.
-  assign result_valid = out_valid & rst_n;
+  // A result taken at the first edge after rst_n falls has left, and it is counted
+  assign result_valid = out_valid;
   assign result_data = out_data;
   assign handshake = out_valid & result_ready;
   assign out_load = !out_valid | handshake;
   assign push_ok = !skid_valid;
 
+  // The valid also clears asynchronously, in the cycle in which the domain enters reset
+  always_ff @(posedge clk or negedge core_clear_n) begin
+    if (!core_clear_n) begin
+      out_valid <= 1'b0;
+    end else if (!core_rst_n) begin
+      out_valid <= 1'b0;
+    end else if (out_load) begin
+      out_valid <= skid_valid | push;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       if (out_load) begin
-        out_valid <= skid_valid | push;
         skid_valid <= 1'b0;
       end else if (push) begin
         skid_valid <= 1'b1;
@@ -604,18 +612,20 @@ module idx_reorder (
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       seq_release <= 1'b0;
-      lookup_done <= 1'b0;
       reserve_release <= '0;
     end else begin
       seq_release <= handshake;
-      lookup_done <= handshake;
       reserve_release <= taken[1:0];
     end
   end
 
-  // A result counts only if the core reset had not begun when it left: one taken at the
-  // first edge after the pin fell meets the synchronized reset in the next cycle.
-  assign ev_lookup = lookup_done & core_rst_n;
+  // No reset: a result taken at the first edge after the pin falls has left the port, also in
+  // test mode, where the synchronized reset is already low at that edge, so it must count.
+  always_ff @(posedge clk) begin
+    lookup_done <= handshake;
+  end
+
+  assign ev_lookup = lookup_done;
 
   // Commit hold. A restarted query of lane L is counted from its restart until its result
   // leaves a queue head, into the buffer or to the east port. The leaving results are

@@ -3,7 +3,9 @@ module idx_reset_sync (
   input  logic clk,
   input  logic rst_pin_n,
   input  logic test_mode,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic rst_clear_n,
+  output logic rst_next_n
 );
 
   logic [1:0] meta_n;
@@ -32,5 +34,13 @@ module idx_reset_sync (
   assign retimed_term_n = retimed_n | test_mode;
   assign pin_term_n = rst_pin_n | !test_mode;
   assign rst_sync_n = retimed_term_n & pin_term_n;
+
+  // Asynchronous clear for the registers that drive output ports. It is taken from the
+  // retimed term alone, a flop output that cannot glitch and is held high in test mode, so
+  // no reset pin reaches an output port in either mode.
+  assign rst_clear_n = retimed_term_n;
+
+  // The retimed flop's next value, for a register that must match an OR of retimed resets
+  assign rst_next_n = meta_n[1];
 
 endmodule
