@@ -79,10 +79,10 @@ set_output_delay {*}$register -min 0 [get_ports {scan_out[8]}]
 # the arrival, which -ignore_clock_latency below does not take off again.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
-# The raw reset pins assert asynchronously. They reach only the clears of their
-# synchronizers and the gates on the boundary handshakes, so they get a bound of
-# 1100 ps from the pin. The bound takes in an output's external delay, which
-# leaves the configuration port's handshakes 200 ps on chip.
+# The raw reset pins assert asynchronously and reach only the clears of their
+# synchronizer flops. The boundary handshakes come from registers cleared by
+# the synchronized resets, so no pin reaches an output. The bound of 1100 ps
+# from the pin keeps the assertion within about a cycle of clk.
 set_max_delay 1100 -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
 # An asynchronous assertion has no hold or removal relation to either clock.
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
