@@ -21,20 +21,47 @@ Port           Direction   Meaning
 
 Each reset is synchronized into its own domain. Assertion takes effect at the first rising edge
 of the domain's clock after the pin falls, and release at the third rising edge after the pin
-rises, so every functional flop sees a synchronous reset. The boundary handshake signals of a domain are gated by that domain's reset
-pin directly, so they fall as soon as the pin falls and stay low until the synchronized reset is
-released. ``rst_reg_n`` is also synchronized into the core domain, where it clears the status
-counters. Power-up is a reset of both domains together.
+rises, so every functional flop sees a synchronous reset. ``rst_reg_n`` is also synchronized
+into the core domain, where it clears the status counters. Power-up is a reset of both domains
+together.
+
+No output depends on an input through logic alone, and the reset pins are no exception. The
+handshake outputs of a domain come from registers that the synchronized reset also clears
+asynchronously, so they fall just after the first rising edge after the pin falls, in the cycle
+in which the domain's logic enters reset. A port can therefore still take a transfer at that
+edge. The logic that takes it is not yet in reset, and the reset wipes it at the next edge, just
+as it wipes a transfer taken a cycle earlier. The sections below say what becomes of such a
+transfer on each port.
+
+In a core reset, with edge 1 the first rising edge of ``clk`` after ``rst_n`` falls and edge R
+the first after it rises, the ports behave as follows. A register reset follows the same pattern
+on ``clk_reg`` for the five AXI4-Lite handshake outputs, which behave like ``query_ready``.
+
+========  ===========================================  ==========================================
+Edge      ``query_ready``, ``result_valid``            ``fetch_rready``
+========  ===========================================  ==========================================
+1         last edge at which a query or result can be  last edge at which a beat can be taken,
+          taken, both fall just after it               falls just after it
+2 to R+2  low, the domain is in reset until just       low
+          after R+2
+R+3       each rises just after it if the engine can   rises just after it
+          take a query or has a result
+R+4       first edge at which a query can be taken     first edge at which a beat can be taken
+========  ===========================================  ==========================================
+
+In test mode each synchronized reset follows its pin, so the outputs fall just after the first
+rising edge at which the pin is low and can rise just after the first edge at which it is high.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 A core reset alone (``rst_n`` low, ``rst_reg_n`` high) has these effects:
 
-* ``query_ready``, ``result_valid`` and ``fetch_rready`` are low from the falling edge of
-  ``rst_n`` until the core domain is out of reset.
+* ``query_ready``, ``result_valid`` and ``fetch_rready`` are low from just after edge 1 until
+  the core domain is out of reset, as in the table above.
 * Every query in flight is dropped without a result, and the lanes, park buffer, reorder buffer,
-  sequence numbers and credits return to their reset state.
+  sequence numbers and credits return to their reset state. A query taken at edge 1 is dropped
+  too. A result taken at edge 1 has left and counts in ``LOOKUP_COUNT``.
 * The node SRAMs and every register of the register map keep their contents.
 * The fetch read-address channel and the fetch ID table are not reset. A request that is being
   presented on ``fetch_ar*`` stays presented until ``fetch_arready`` takes it, because AXI4 does
@@ -42,6 +69,10 @@ A core reset alone (``rst_n`` low, ``rst_reg_n`` high) has these effects:
   released, or whose request is accepted during the reset, is marked orphaned. The response of
   an orphaned ID is accepted and dropped, and ``DROPPED_COUNT`` counts one for its last beat.
   The ID is reused only after that. Only a reset of both domains together clears the ID table.
+* A fetch beat taken at edge 1 is entered in the ID table like any other. If it is the last beat
+  of its burst, its ID is free after the reset (or, if the ID was already orphaned, the beat is
+  dropped and counted as above). Otherwise the ID is orphaned and the rest of its burst is
+  dropped. So no ID waits for a beat that the memory has already delivered.
 * A node commit in progress is held off. Its write response is not given during the reset, and
   the line is sent to the lane again after the release.
 
@@ -51,7 +82,10 @@ Register reset alone
 A register reset alone (``rst_reg_n`` low, ``rst_n`` high) has these effects:
 
 * ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and ``cfg_rvalid`` are low
-  while it lasts, and any AXI4-Lite transfer in progress ends without a response.
+  from just after the first ``clk_reg`` edge after ``rst_reg_n`` falls until the register domain
+  is out of reset, and any AXI4-Lite transfer in progress ends without a response. This includes
+  a read or write taken at that first edge, whose response is never given, and a node commit
+  taken there is not sent to the lane.
 * Every register, the node staging words and the status counters return to their reset values.
 * Lookups go on. The leaf address of a result is formed from the register values of the cycle
   in which the result leaves the reorder buffer or its bypass toward the east port, so every
@@ -59,6 +93,15 @@ A register reset alone (``rst_reg_n`` low, ``rst_n`` high) has these effects:
   that were already waiting in the reorder buffer when the reset began (up to 383).
 * A node commit that the core side has already copied completes. A commit is never half
   written, because the core side copies the whole line in one cycle before it sends it.
+
+Reset of both domains
+~~~~~~~~~~~~~~~~~~~~~
+
+While both resets are asserted, the fetch read-address register and the ID table are cleared as
+well. ``fetch_arvalid`` falls just after the first ``clk`` edge at which both synchronized resets
+are low, and a request taken at that edge is forgotten with every other outstanding burst. The
+fetch memory must therefore be reset with both domains, as it is at power-up, and must not
+answer a burst after the release that it accepted before it.
 
 Query port (west)
 -----------------
