@@ -81,9 +81,24 @@ time and 4.6 s on a final netlist, and all twelve runs about 13 s at RTL. The tw
 stay well inside the bench's 40 seconds. The whole gate-level check (96 runs at four jobs,
 builds included) took 504 s, and every run passed from all four starts.
 
+The four-state simulator (``tools/README.rst``) also passes the new workload run with the same
+figures, 991.3 and 954.9.
+
 The power check took 568 s at four jobs, of which the activity simulation of the workload on
 the final netlist took 31.6 s (56 us simulated). It reports ``workload_ns`` 32,281, the counted
-window, and 100% of 163,880 pins annotated.
+window, and 100% of 163,880 pins annotated. It gave 34.6 mW over that window (macros 20.9,
+internal 21.7, switching 5.4, clock 3.4). The lanes count only with what their Liberty views
+state in this run:
+
+::
+
+    note: activity is counted from 19435 to 51716 ns of the run's 55948.5
+    note: the power of idx_lane, fakeram7_64x256, fakeregfile_128x64 is only what Liberty and
+          power.macro_mw state, if anything, so power and IR drop are estimates
+
+The release build's record of 132.2 mW includes the lanes' own runs (25.3 mW each), so the two
+figures cannot be compared. The earlier figure of a run without the lanes was 30.84 mW over the
+whole workload run, which was mostly tree loading.
 
 Commands
 --------
@@ -101,12 +116,15 @@ and 994.7 from the old bench on the old case.
     build/workload/so_clean/bench/obj/bench +verilator+seed+1 +test=workload +period_ns=1
 
 The power run used the shared sign-off settings of commit 1ea934c, which add the power window,
-and the final layout of the release build.
+and the final layout of the release build. It was run again with ``--only power --out
+build/workload/so_power`` and the lane's sign-off folder linked beside it, and gave the same
+34.6 mW.
 
 What was not run
 ----------------
 
-The window model was not run on the longer stream. Coverage and mutants were not run. They
+The power with the lanes' own figures was not measured, because the run above did not take
+them. The window model was not run on the longer stream. Coverage and mutants were not run. They
 repeat the bench runs, and the longer workload adds about 2 s to each repetition at RTL. The
 sign-off record (``runs/signoff.csv``) still holds the 4,000-query figures and must be written
 again from a run with ``--record``. Until then the record check compares 991.3 with 954.9.
