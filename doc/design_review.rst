@@ -6,7 +6,8 @@ part in it. Each finding below comes with the case that fails. R1 to R13 are the
 first plan. S1 to S5 are the findings of a second review of the changed plan, whose fixes are
 part of the interface specification. M1 and M2 were found by measurement on the built design. W1 to W5 are the findings of a third review, of
 the widened sequence window (specification, section Reorder buffer). Bench runs are named as the testbench names them, and the
-protocol models are the Murphi models run by ``make model``.
+protocol models are the Murphi models run by ``make model``. G1 to G3 are the findings of a fourth review, of the planned
+refetch-first grant order (specification, section Full-key path), which release 1.1 does not build.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +220,31 @@ protocol models are the Murphi models run by ``make model``.
        reported as ``cold_lookups_per_kcycle`` (954.9).
      - workload (``lookups_per_kcycle``, ``cold_lookups_per_kcycle``), run record
        ``workload-length``
+   * - G1
+     - The offer register takes a first fetch while every ID is busy (or while ``fetch_arready``
+       is low). A refetch of the head query queued ten cycles later waits until that first fetch
+       is granted, so it loses one ID interval (about 12 cycles at a 100-cycle round trip), and
+       the rule "the oldest queued refetch is offered" does not predict the AR order.
+     - high
+     - Open. The choice is to be recomputed every cycle until the grant, with only the AR
+       register holding its request. Until then the rule is not built.
+     - not yet: a grant-order sweep with all eight IDs held by slow responses, a first fetch
+       offered, then a refetch parked, then one ID freed
+   * - G2
+     - A refetch of a younger query passes the head query's first fetch (the head parks its
+       third-level first fetch late after hash conflicts while a younger query's refetch is
+       queued), and within the refetch class a younger query's fetch written earlier passes the
+       head's. The classes stand in for age only on average.
+     - medium
+     - Open. Granting first any queued entry whose sequence number is the reorder head's
+       needs a 64-entry compare of sequence numbers copied into flops; the window model is to
+       bound it against refetch first before it is chosen.
+     - not yet: window model on the five streams
+   * - G3
+     - The 40,000-query figure of 991.3 leaves 42 cycles over 32,000 counted results, and one
+       rise of the head latency 42 cycles above its earlier maximum fails the goal. The plan
+       gave no bench measurement of the change, only the model (991.5 worst).
+     - medium
+     - Open. The change is measured on the RTL on five streams before and after (run record
+       ``top-grant-order``), and the goal is judged on the bench's stream.
+     - not yet: the workload run and four scratch streams on the RTL of the change

@@ -162,25 +162,28 @@ is queued, the fetch master takes the burst's fields straight from the receiver 
 reading them back. It issues up to eight bursts, one on each ID, keeps the whole parked query in
 a table beside each ID, and takes responses in any order and interleaved.
 
-Queued fetches are granted in two classes. A refetch is a fetch of a query that has been
-re-injected since its sequence number was handed out, and every other fetch is a first fetch.
-When an ID is free, the fetch master is offered the oldest queued refetch, and the oldest queued
-first fetch only when no refetch is queued. Age within a class is the order in which the entries
-were written into the park buffer, and parks from several lanes in one cycle are written lowest
-lane first. The ID is any free ID, lowest number first. The query that holds the reorder head is
-usually one with two or three fetches in series, and this order lets its later fetches pass the
-first fetches of younger queries (run record ``top-grant-order``).
+Queued fetches are granted in order of arrival: the fetch queue is a FIFO of park-buffer entry
+numbers, written lowest lane first when several lanes park in one cycle, and the ID is any free
+ID, lowest number first. The direct path is taken only when nothing is queued, so it never passes
+a queued fetch.
 
-Neither the park message nor the lane marks a refetch, so the park buffer keeps a refetch bit for
-each of the 384 sequence numbers. Resolve sets a query's bit when it starts the query's
-re-injection, and query-in clears it when it hands the number to a new query. When the park
-buffer writes an entry, it reads the bit with the entry's sequence number (entry bits 127:120 and
-68) and queues the entry number in the refetch queue or in the first-fetch queue, each a FIFO of
-64. The choice between the two heads is registered, with the same one-cycle lag as a single
-queue. An entry is offered no earlier than the cycle after it was queued, no entry is offered in
-the cycle after a grant, and a refetch queued while a first fetch is already offered is taken
-after that first fetch. The direct path is taken only when both queues are empty, so it never
-passes a queued fetch of either class. A core reset clears the refetch bits with the queues.
+Planned grant order (not in release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In steady state the window closes only behind a head query whose second or third fetch waits for
+an ID behind the first fetches of younger queries. The change planned for the next revision grants
+queued fetches in two classes. A refetch is a fetch of a query that has been re-injected since its
+sequence number was handed out, and every other fetch is a first fetch. The oldest queued refetch
+is offered ahead of any first fetch, and age within a class is the park-buffer write order. The
+park buffer keeps a refetch bit for each of the 384 sequence numbers, set by resolve when it starts
+the query's re-injection and cleared by query-in when it hands the number to a new query. At a
+park-buffer write the bit is read with the entry's sequence number (entry bits 127:120 and 68), and
+the entry number goes into a refetch FIFO or a first-fetch FIFO of 64 each. The choice between the
+two heads is registered, the direct path is taken only with both FIFOs empty, and a core reset
+clears the bits with the FIFOs. The window model gives 991.5 to 998.4 on five 40,000-query streams
+with this order against 985.5 to 995.7 in arrival order (run record ``top-grant-order``). The
+review of this plan found three faults, listed in the design review as G1 to G3, and the choice
+must be recomputed every cycle until the grant (G1) before the rule is built.
 
 The resolve unit compares the key with each returned separator as its beat arrives, and the child
 is lo plus the number of separators at most the key. It forms the re-injection or the final
@@ -260,9 +263,9 @@ so a single fetch whose round trip exceeds 384 - 37 = 347 cycles stops admission
 returns.
 
 The same bound applies to the sum of a query's fetches, and this is what sizes the window. Of
-the sustained workload's 4,000 queries, 170 need one fetch, 19 need two and one needs three
-(block reads in large objects, whose keys share 14 bytes, are undecided at the second and the
-third level). A two-fetch query spends about 24 + 2 x 113 = 250 cycles in flight and a
+the first 4,000 queries of the sustained workload, 170 need one fetch, 19 need two and one
+needs three (block reads in large objects, whose keys share 14 bytes, are undecided at the
+second and the third level). A two-fetch query spends about 24 + 2 x 113 = 250 cycles in flight and a
 three-fetch query about 363, and bursts of fetches also queue for the eight IDs, because a
 mean-value count ignores that they arrive at random. With the first plan's 256 sequence numbers
 the two- and three-fetch queries used up the window and closed the west port, and the workload
@@ -271,9 +274,35 @@ measured 911.4 lookups per 1,000 cycles (runs records ``top-fetch-path`` and
 was widened inside the same two 128x64 memories by storing a compact result (see Reorder
 buffer). The window model of the ``top-rate-window`` record gives its bound on the workload.
 
+The sustained rate is measured over a long run, because in-order return turns the start of a
+run into a one-time loss. An idle engine answers a query in 24 cycles, and under load the
+latency at the head of the reorder buffer grows to a steady level of about 380 cycles (the
+median is 383 and the maximum 473 over 40,000 queries), set by the fetching queries ahead. A
+result that waits D cycles leaves a gap of about D - 24 cycles at the east port while this
+latency builds up, and since the port passes at most one result a cycle the gap is never made
+up. The build-up costs about 350 cycles once. A 4,000-query run counts 3,200 results (the 10% to
+the 90% result), and about 150 of those cycles fall among them, so its figure stays near 955
+while admissions run at 995. That figure measures the length of the run rather than the rate
+that the engine sustains. The workload run therefore offers 40,000 queries. Its first 4,000 are
+the earlier workload, and the testbench reports them separately as ``cold_lookups_per_kcycle``.
+
+===============  ====================  ====================  ==================
+Queries offered  Lookups per 1,000     Admitted per 1,000    Full-key visits
+                 cycles                cycles                per 1,000 visits
+===============  ====================  ====================  ==================
+4,000            954.9                 994.7                 17.58
+16,000           993.2                 993.7                 17.35
+40,000           991.3                 991.3                 16.94
+===============  ====================  ====================  ==================
+
+The figure converges within about 2 after 16,000 queries, and the 40,000-query run gives it
+with its full-key share inside the required range. All rows come from the testbench at commit
+6491e87 (``+test=workload``, Verilator). The 40,000-query row is the committed case, and the two
+shorter rows are the same case cut to its first 4,000 and 16,000 queries.
+
 Over 40,000 queries the window closes only behind a head query whose second or third fetch waits
 for an ID. With fetches granted in order of arrival the model gives 985.5 to 995.7 on five
-streams of the workload's generator, and with refetches first (section Full-key path) 991.5 to
+streams of the workload's generator, and with the planned refetch-first order (section Full-key path) 991.5 to
 998.4 (run record ``top-grant-order``).
 
 The same reasoning sizes the park reservations. Results leave in order, so a query that is
@@ -409,14 +438,45 @@ asynchronous clear followed by a retiming flop without reset. Assertion and rele
 both reach the functional flops on a clock edge, and every flop that sees the reset sees it in
 the same cycle. This matters for the node SRAMs, which keep their contents through a core reset.
 If the write enable and address flops took an asynchronous assertion in different cycles, a
-stray write could land in a retained node. Only the boundary handshake gating uses the raw pins,
-and it drives the ports alone. The units take the ungated handshake, so the pin never reaches a
-register input, where its asynchronous fall could leave a flop metastable. A transfer that a unit
-takes at the first edge after the pin falls is dropped by the synchronized reset at the next
-edge. The fetch unit passes over a beat taken then (the memory presents it again after the
-release, and its ID stays busy), the lookup event of a result taken then is masked, and a node
-commit is copied only while the register reset's core copy is released. In test mode the
-synchronizer output follows its pin.
+stray write could land in a retained node. In functional mode the raw pins reach only the clears
+of the synchronizer flops, so a pin never reaches a register input, where its asynchronous fall
+could leave a flop metastable. In no mode does a pin reach an output port.
+
+The handshake outputs come straight from registers, one for each handshake (table below). Each
+is cleared synchronously by its domain's synchronized reset, like every other flop, and also
+asynchronously by the synchronizer's retimed term, the output of its retiming flop. That term
+falls just after the first edge after the pin falls, so the outputs fall in the cycle in which
+the domain's logic enters reset, and it rises with the synchronized reset, so the release is
+unchanged. A flop output cannot glitch, and the term is held high in test mode, where the
+synchronous clear alone resets these registers and scan capture tests it.
+
+A transfer that a port takes at the first edge after the pin falls is therefore taken by logic
+that is not yet in reset, and the synchronized reset drops it at the next edge. The port has
+really taken it, so the units account for it. A query is dropped with the other queries in
+flight. A result has left, and its lookup event counts. A fetch beat goes into the input
+register and updates the ID table in the first reset cycle, which orphans its ID or, for a last
+beat, frees it, but it is not passed to resolve. A node commit is copied only while the register
+reset's core copy is released.
+
+The fetch request register sees the reset of both domains. ``both_rst_n``, the OR of the two
+synchronized core-domain resets, can glitch low when one rises at the same edge as the other
+falls, so it is used only as a synchronous clear. The asynchronous clear comes from a flop of its
+own, which takes the OR of what the two retiming flops take at the same edge. It is therefore low
+exactly while both retimed terms are, and it cannot glitch. In test mode it is held high like
+the other clears, and the synchronizer outputs follow their pins.
+
+=====================  ==========  ===========================  ==================================
+Output register        Domain      Asynchronous clear           Ports
+=====================  ==========  ===========================  ==================================
+``write_ready_q``      register    register retimed term        ``cfg_awready``, ``cfg_wready``
+``bvalid_q``           register    register retimed term        ``cfg_bvalid``
+``arready_q``          register    register retimed term        ``cfg_arready``
+``rvalid_q``           register    register retimed term        ``cfg_rvalid``
+``ready_q`` (query)    core        core retimed term            ``query_ready``
+``out_valid``          core        core retimed term            ``result_valid``
+``ready_q`` (fetch)    core        core retimed term            ``fetch_rready``
+``ar_valid``           both        flop of both retimed terms   ``fetch_arvalid``
+=====================  ==========  ===========================  ==================================
 
 =====================  ===========  ==========================================================
 Synchronized reset     Domain       Resets
@@ -434,8 +494,8 @@ drops every query in flight, while the node SRAMs, the registers and the fetch I
 register reset returns the registers to zero while lookups go on.
 
 Scan is full. ASAP7 scan flops have no asynchronous reset, which is why every functional flop
-uses a synchronous reset and only the synchronizer flops keep asynchronous ones. The synchronizer
-flops are not scanned. Clock gates sit only on a few wide registers that load rarely, through
+uses a synchronous reset and only the synchronizer flops and the eight output registers above
+keep asynchronous ones. These are not scanned, because the scan swap replaces plain flops only. Clock gates sit only on a few wide registers that load rarely, through
 ``idx_clock_gate``, with ``scan_en`` on the test enable. A lane has eight chains on ``clk``. At
 the top, chain k (0 to 7) runs through chain k of lanes 0 to 3 in turn and then through the top's
 own segment, so that each lane's scan input comes straight from the RTL's source. Chain 8 holds the ``clk_reg`` flops. At about 5,000 scan flops a lane, a core chain holds
