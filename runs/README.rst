@@ -63,3 +63,5 @@ Records
   and refetches granted ahead of first fetches
 * ``workload-length.rst``: the workload run lengthened to 40,000 queries, its cold-start figure,
   and the bench, gate-level and power run times
+* ``top-grant-rtl.rst``: refetches granted first in the RTL of a branch that is not merged, the
+  bench on the five streams and the slow-fetch run before and after, and the synthesized size
