@@ -226,8 +226,9 @@ refetch-first grant order (specification, section Full-key path), which release 
        is granted, so it loses one ID interval (about 12 cycles at a 100-cycle round trip), and
        the rule "the oldest queued refetch is offered" does not predict the AR order.
      - high
-     - Open. The choice is to be recomputed every cycle until the grant, with only the AR
-       register holding its request. Until then the rule is not built.
+     - The choice is made again every cycle until the grant, and only the AR register holds its
+       request. This is so in the unmerged branch RTL (run record ``top-grant-rtl``), where holding
+       the offer instead read lower on all five streams.
      - not yet: a grant-order sweep with all eight IDs held by slow responses, a first fetch
        offered, then a refetch parked, then one ID freed
    * - G2
@@ -245,6 +246,8 @@ refetch-first grant order (specification, section Full-key path), which release 
        rise of the head latency 42 cycles above its earlier maximum fails the goal. The plan
        gave no bench measurement of the change, only the model (991.5 worst).
      - medium
-     - Open. The change is measured on the RTL on five streams before and after (run record
-       ``top-grant-order``), and the goal is judged on the bench's stream.
-     - not yet: the workload run and four scratch streams on the RTL of the change
+     - Measured on the unmerged branch RTL: the workload run reads 995.7 (991.3 before) and the
+       worst stream 988.6 (982.0 before), so one stream of five stays below 990. The goal is
+       judged on the bench's stream.
+     - the workload run and four scratch streams on the branch RTL (run record
+       ``top-grant-rtl``)
