@@ -346,7 +346,9 @@ module bikaner_idx_tb;
 
   logic [2:0] core_sync = 3'b000;
   int core_edges_since_release = 0;
+  int core_edges_in_reset = 0;
   int release_edges;
+  int low_edges;
   int core_reset_count = 0;
   int reg_reset_count = 0;
 
@@ -367,10 +369,15 @@ module bikaner_idx_tb;
 
   always @(posedge clk) begin
     core_sync <= {core_sync[1:0], rst_n};
-    if (!rst_n)
+    if (!rst_n) begin
       core_edges_since_release <= 0;
-    else if (core_edges_since_release < 1000)
-      core_edges_since_release <= core_edges_since_release + 1;
+      if (core_edges_in_reset < 1000)
+        core_edges_in_reset <= core_edges_in_reset + 1;
+    end else begin
+      core_edges_in_reset <= 0;
+      if (core_edges_since_release < 1000)
+        core_edges_since_release <= core_edges_since_release + 1;
+    end
   end
 
   // In test mode the synchronized resets follow their pins, so the domains come out of reset
@@ -378,29 +385,34 @@ module bikaner_idx_tb;
   assign release_edges = test_mode ? 1 : 3;
   assign core_in_reset = !rst_n || (!test_mode && !core_sync[2]);
 
+  // The handshake registers see the release one edge after the logic does, at edge R+3. In
+  // test mode their clear follows the pin, so they may rise just after edge R.
+  assign low_edges = test_mode ? 1 : 4;
+
   longint core_release_cycle = -1;
 
   always @(negedge core_in_reset)
     core_release_cycle = cycle;
 
-  // Boundary handshakes follow the core reset pin and stay low until the release. In test mode
-  // fetch_rready may rise with the pin itself, so there it is checked only while the pin is low.
+  // Boundary handshakes may still be high at edge 1, the first edge after rst_n falls, and
+  // must be low from the next edge on until they are released.
   always @(posedge clk) begin
-    if (!rst_n || core_edges_since_release < release_edges) begin
-      if (query_ready !== 1'b0 || result_valid !== 1'b0 ||
-          ((!rst_n || !test_mode) && fetch_rready !== 1'b0))
+    if ((!rst_n && core_edges_in_reset > 0) || (rst_n && core_edges_since_release < low_edges)) begin
+      if (query_ready !== 1'b0 || result_valid !== 1'b0 || fetch_rready !== 1'b0)
         fail($sformatf("query_ready %b, result_valid %b, fetch_rready %b during the core reset",
                        query_ready, result_valid, fetch_rready));
-    end else if (checks_on && $isunknown({query_ready, result_valid})) begin
+    end else if (checks_on && rst_n && $isunknown({query_ready, result_valid})) begin
       fail("query_ready or result_valid unknown");
     end
   end
 
-  always @(negedge rst_n) begin
-    #0.01;
-    if (query_ready !== 1'b0 || result_valid !== 1'b0 || fetch_rready !== 1'b0)
-      fail($sformatf("query_ready %b, result_valid %b, fetch_rready %b right after rst_n fell",
-                     query_ready, result_valid, fetch_rready));
+  always @(posedge clk) begin
+    if (!rst_n && core_edges_in_reset == 0) begin
+      #0.01;
+      if (query_ready !== 1'b0 || result_valid !== 1'b0 || fetch_rready !== 1'b0)
+        fail($sformatf("query_ready %b, result_valid %b, fetch_rready %b right after edge 1 of the core reset",
+                       query_ready, result_valid, fetch_rready));
+    end
   end
 
   // ---------------------------------------------------------------------------------------
@@ -748,13 +760,18 @@ module bikaner_idx_tb;
     end
   end
 
-  // queries in flight when the core reset falls are dropped without a result
-  always @(negedge rst_n) begin
-    core_reset_count++;
-    admitted_since_reset = 0;
-    dropped_total += board_query.size();
-    board_query.delete();
-    board_cycle.delete();
+  // Queries in flight at edge 1 of a core reset are dropped without a result. The drop waits
+  // until the west and east blocks have seen that edge, because a query taken there is dropped
+  // too while a result taken there has left.
+  always @(posedge clk) begin
+    if (!rst_n && core_edges_in_reset == 0) begin
+      #0.01;
+      core_reset_count++;
+      admitted_since_reset = 0;
+      dropped_total += board_query.size();
+      board_query.delete();
+      board_cycle.delete();
+    end
   end
 
   // ---------------------------------------------------------------------------------------

@@ -29,6 +29,7 @@ module cfg_monitor (
   int  writes_open;
   int  reads_open;
   int  edges_since_release;
+  int  edges_in_reset;
   bit  b_waiting;
   bit  r_waiting;
   bit  r_due;
@@ -43,6 +44,7 @@ module cfg_monitor (
     writes_open = 0;
     reads_open = 0;
     edges_since_release = 0;
+    edges_in_reset = 0;
     b_waiting = 1'b0;
     r_waiting = 1'b0;
     r_due = 1'b0;
@@ -53,26 +55,38 @@ module cfg_monitor (
     $error("configuration port: %s (time %0t)", what, $time);
   endtask
 
-  // readies and valids fall with the reset pin
-  always @(negedge rst_reg_n) begin
-    #0.01;
-    if ({awready, wready, arready, bvalid, rvalid} !== 5'b0)
-      violation($sformatf("handshake outputs %b not low right after rst_reg_n fell",
-                          {awready, wready, arready, bvalid, rvalid}));
+  // readies and valids fall just after the first clk_reg edge after the pin falls
+  bit pin_was_low = 1'b0;
+
+  always @(posedge clk_reg) begin
+    pin_was_low <= !rst_reg_n;
+    if (!rst_reg_n && !pin_was_low) begin
+      #0.01;
+      if ({awready, wready, arready, bvalid, rvalid} !== 5'b0)
+        violation($sformatf("handshake outputs %b not low right after edge 1 of the register reset",
+                            {awready, wready, arready, bvalid, rvalid}));
+    end
   end
 
   always @(posedge clk_reg) begin
     bit aw_taken;
     bit w_taken;
     bit ar_taken;
+    bit held_low;
 
-    // held low until the synchronized release, three edges after the pin rises or, in test
-    // mode, the first
-    if (!rst_reg_n)
+    // A transfer may still be taken at edge 1 and then gets no response, so that edge is
+    // checked like any other. From edge 2 the outputs stay low up to edge R+3 after the pin
+    // rises or, in test mode, up to edge R.
+    held_low = rst_reg_n ? edges_since_release <= (test_mode ? 0 : 3) : edges_in_reset > 0;
+    if (!rst_reg_n) begin
       edges_since_release = 0;
-    else if (edges_since_release < 100)
-      edges_since_release++;
-    if (!rst_reg_n || edges_since_release <= (test_mode ? 1 : 3)) begin
+      edges_in_reset++;
+    end else begin
+      edges_in_reset = 0;
+      if (edges_since_release < 100)
+        edges_since_release++;
+    end
+    if (held_low) begin
       if ({awready, wready, arready, bvalid, rvalid} !== 5'b0)
         violation($sformatf("handshake outputs %b high during the register reset",
                             {awready, wready, arready, bvalid, rvalid}));

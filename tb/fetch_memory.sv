@@ -70,6 +70,7 @@ module fetch_memory (
   bit     ar_waiting;
   bit     ar_orphan;
   int     both_reset_edges;
+  int     core_low_edges;
   logic [43:0] held_addr;
   logic [3:0]  held_len;
   logic [2:0]  held_id;
@@ -198,6 +199,7 @@ module fetch_memory (
     ar_waiting = 1'b0;
     ar_orphan = 1'b0;
     both_reset_edges = 0;
+    core_low_edges = 0;
   end
 
   always @(posedge clk) begin : slave
@@ -231,20 +233,14 @@ module fetch_memory (
       violation("fetch request with unknown address, length or ID");
     if (checks_on && !both_resets && $isunknown({arvalid, rready}))
       violation("fetch_arvalid or fetch_rready unknown");
-    if (checks_on && !rst_n && rready === 1'b1)
-      violation("fetch_rready high while rst_n is low");
+    if (checks_on && !rst_n && core_low_edges > 0 && rready === 1'b1)
+      violation("fetch_rready high after edge 1 of the core reset");
+    if (!rst_n)
+      core_low_edges++;
+    else
+      core_low_edges = 0;
     if (core_in_reset && arvalid === 1'b1)
       ar_orphan = 1'b1;
-
-    // a core reset orphans every burst outstanding
-    if (core_in_reset) begin
-      for (int i = 0; i < 8; i++)
-        for (int k = 0; k < pending[i].size(); k++)
-          if (!pending[i][k].orphan) begin
-            pending[i][k].orphan = 1'b1;
-            orphan_bursts++;
-          end
-    end
 
     // read address handshake
     if (arvalid === 1'b1 && arready && !both_resets) begin
@@ -297,6 +293,29 @@ module fetch_memory (
       ar_orphan = 1'b0;
     end
 
+    // read data handshake
+    if (rvalid && rready === 1'b1) begin
+      beats++;
+      pending[beat_id][0].sent++;
+      if (pending[beat_id][0].sent == pending[beat_id][0].length) begin
+        if (pending[beat_id][0].orphan)
+          orphan_done++;
+        void'(pending[beat_id].pop_front());
+      end
+      beat_shown = 1'b0;
+    end
+
+    // A core reset orphans every burst outstanding. It comes after the data handshake because
+    // a beat taken at edge 1 is delivered, so a last beat there frees its ID.
+    if (core_in_reset) begin
+      for (int i = 0; i < 8; i++)
+        for (int k = 0; k < pending[i].size(); k++)
+          if (!pending[i][k].orphan) begin
+            pending[i][k].orphan = 1'b1;
+            orphan_bursts++;
+          end
+    end
+
     // held bursts become due at once, with an error on their first beat if asked
     if (release_held) begin
       for (int i = 0; i < 8; i++)
@@ -310,18 +329,6 @@ module fetch_memory (
                 error_bursts[pending[i][k].lane]++;
             end
           end
-    end
-
-    // read data handshake
-    if (rvalid && rready === 1'b1) begin
-      beats++;
-      pending[beat_id][0].sent++;
-      if (pending[beat_id][0].sent == pending[beat_id][0].length) begin
-        if (pending[beat_id][0].orphan)
-          orphan_done++;
-        void'(pending[beat_id].pop_front());
-      end
-      beat_shown = 1'b0;
     end
 
     // next beat: any ID whose head burst is due, chosen at random so that IDs interleave
