@@ -83,3 +83,8 @@ set_input_delay {*}$core -max 400 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$register -max 900 [get_ports rst_reg_n]
 set_input_delay {*}$register -min 0 [get_ports rst_reg_n]
+# The synchronizer flops are off the chains and bypassed in test mode, so the
+# release of their clears has no removal relation to the shift clocks. Their
+# clears are the only asynchronous pins that the reset pins reach in this mode.
+set_false_path -hold -from [get_ports {rst_n rst_reg_n}] \
+    -to [get_cells -hierarchical *reset_sync*meta_n*]
