@@ -23,6 +23,19 @@ file mkdir $build/reports
 extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
 report_corners $to_stage.before
 
+# Sign-off times the top's SRAMs with their typical views at every corner, and
+# at FF it found their data pins up to 5 ps shorter of hold than this session.
+# A larger hold uncertainty on their clock pins pads those ends alone.
+if {[info exists eco_macro_hold_uncertainty]} {
+    set macro_clock_pins {}
+    foreach inst [[block] getInsts] {
+        if {[lsearch -exact [list $park_master $reorder_master] [[$inst getMaster] getName]] >= 0} {
+            lappend macro_clock_pins [get_pins [$inst getName]/clk]
+        }
+    }
+    set_clock_uncertainty -hold $eco_macro_hold_uncertainty $macro_clock_pins
+}
+
 # repair, only where this corner misses hold
 sta::with_output_to_variable text {report_worst_slack -min -digits 3}
 if {![regexp {worst slack min (-?[0-9.]+)} $text -> worst]} {

@@ -248,6 +248,9 @@ set route_gate_short_edges 3
 # zero: at FF with a 5 ps margin it added 266 buffers for a worst hold of +2.8 ps
 # and cost 8 SS setup paths up to 74 ps, which that session could not see.
 set eco_hold_margin -0.001
+# hold uncertainty at the park and reorder SRAMs' clock pins in the routed ECO,
+# in ps: the SDC's 8 and 6 more (see flow/top/eco.tcl)
+set eco_macro_hold_uncertainty 14
 
 # fill
 # Plain fillers only: they carry no metal but the rails, so they cannot break
