@@ -28,8 +28,11 @@ module bikaner_idx_tb;
   longint cycle = 0;
   logic clk = 1'b0;
   logic clk_reg = 1'b0;
-  logic rst_n = 1'b0;
-  logic rst_reg_n = 1'b0;
+  // The reset pins start high and power_up lowers them at time 0. A pin that starts low never
+  // falls, so a four-state simulator never clears the synchronizers and the handshake outputs
+  // stay unknown past edge 1.
+  logic rst_n = 1'b1;
+  logic rst_reg_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [8:0] scan_in = '0;
