@@ -110,11 +110,16 @@ reset pulse must therefore last at least three rising edges of its own clock, wi
 running. ``rst_reg_n`` is also synchronized into the core domain, where it clears the status
 counters.
 
-The boundary handshake outputs of each domain are gated by its raw pin, so they fall as soon as
-the pin falls and stay low until the synchronized reset is released. The Liberty models have a
-timing arc from ``rst_n`` to ``query_ready``, ``result_valid`` and ``fetch_rready``, and from
-``rst_reg_n`` to the ``cfg`` readies and valids. The functional constraints bound the raw reset
-pins to 1100 ps from the pin, including an output's external delay, and check no hold from them.
+The boundary handshake outputs of each domain come straight from registers. They stay as they
+were up to the first rising edge of the domain's clock after the pin falls, fall just after it,
+and stay low until the synchronized reset is released. A transfer taken at that first edge is
+really taken by the port and then dropped by the reset (a query gets no result, a result counts,
+a fetch beat counts as delivered, and a configuration transfer gets no response). No output
+depends combinationally on an input, so the Liberty models have no arc from a reset pin to an
+output. The functional constraints bound the raw reset pins to 1100 ps from the pin, and they
+reach only the clears of the synchronizer flops. At power-up the fetch memory must be reset with
+both domains, because a request taken at the edge where both resets take effect is lost with the
+ID table.
 In test mode each synchronized reset follows its pin, so in scan the reset pins act as ordinary
 inputs of their domains, and the scan-shift constraints time them with their domains' input
 delays at the 10 ns shift period.
