@@ -367,7 +367,9 @@ node write and lookup on one node in one cycle             the write waits for a
 two queries, same lane, same cycle at the west port        cannot happen, because the port
                                                            takes one query a cycle
 parks from several lanes in one cycle                      written to the park buffer in order of lane
-                                                           index, and the order of fetches is free
+                                                           index, and a fetch never passes a park that
+                                                           was already written (the ID is any free
+                                                           one)
 fetch responses on different IDs                           order is free, and beats may interleave
 results of several lanes in one cycle                      order of writing is free, and the east
                                                            port order is always arrival order
