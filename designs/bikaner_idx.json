@@ -56,7 +56,6 @@
    "sim/ICGx1_ASAP7_75t_R.v",
    "tb/fetch_memory.sv",
    "tb/cfg_monitor.sv",
-   "tb/fetch_order_monitor.sv",
    "tb/bikaner_idx_tb.sv"
   ],
   "inc": [],

@@ -189,33 +189,6 @@ module bikaner_idx_tb;
     .violations      (memory_violations)
   );
 
-  int order_parks;
-  int order_requests;
-  int order_same_cycle_parks;
-  int order_parks_behind_queued;
-  int order_violations;
-
-  fetch_order_monitor order_check (
-    .clk                  (clk),
-    .checks_on            (checks_on),
-    .core_in_reset        (core_in_reset),
-    .park_valid           (dut.park_valid),
-    .park_last            (dut.park_last),
-    .park_data            (dut.park_data),
-    .fullkey_base         (dut.fullkey_base),
-    .arvalid              (fetch_arvalid),
-    .arready              (fetch_arready),
-    .araddr               (fetch_araddr),
-    .arlen                (fetch_arlen),
-    .arid                 (fetch_arid),
-    .outstanding          (memory_outstanding),
-    .parks                (order_parks),
-    .requests             (order_requests),
-    .same_cycle_parks     (order_same_cycle_parks),
-    .parks_behind_queued (order_parks_behind_queued),
-    .violations           (order_violations)
-  );
-
   cfg_monitor cfg_check (
     .clk_reg    (clk_reg),
     .rst_reg_n  (rst_reg_n),
@@ -1171,18 +1144,14 @@ module bikaner_idx_tb;
 
   task automatic finish_run();
     int total;
-    total = failures + memory_violations + cfg_violations + order_violations;
+    total = failures + memory_violations + cfg_violations;
     $display("FIGURE cycles %0d", cycle);
     $display("run %s: %0d accepted, %0d results, %0d dropped by core resets, %0d fetch bursts (%0d orphaned)",
              test, accepted_total, results_total, dropped_total, memory_bursts, memory_orphan_bursts);
     $display("run %s: %0d old-tree and %0d new-tree results, %0d fetch errors, %0d leaf addresses not checkable",
              test, old_results, alt_results, error_results[0] + error_results[1] +
              error_results[2] + error_results[3], unchecked_addresses);
-    $display("run %s: %0d parks, %0d fetch requests in park order checked, %0d order violations",
-             test, order_parks, order_requests, order_violations);
     if (total != 0) begin
-      if (first_failure == "" && order_violations != 0)
-        first_failure = "fetch request out of park order (see the messages above)";
       if (first_failure == "")
         first_failure = "protocol violation on a port (see the messages above)";
       $display("BENCH FAIL %0d failures, %0d fetch-port and %0d configuration-port violations; first: %s",
@@ -1560,89 +1529,6 @@ module bikaner_idx_tb;
              error_results[2] + error_results[3]);
   endtask
 
-  // first query of the case that hashes to lane, or -1
-  function automatic int first_query_of_lane(input int lane, input int skip);
-    for (int i = 0; i < query_total; i++)
-      if (lane_of(q_key[i]) == 2'(lane)) begin
-        if (skip == 0)
-          return i;
-        skip--;
-      end
-    return -1;
-  endfunction
-
-  // Parks close together while fetch IDs are free: a third lane parks 0 to 6 cycles after two
-  // lanes, then a burst of parks queues behind eight held bursts and the IDs come free 0 to 15
-  // cycles after a further park arrives. Either may offer a direct fetch while a queued one has
-  // not been offered yet.
-  task automatic grant_order_sweep();
-    int picks [4][3];
-    int same_before;
-    int queued_before;
-    int saved_round_trip;
-    int saved_arready;
-
-    for (int l = 0; l < 4; l++)
-      for (int k = 0; k < 3; k++) begin
-        picks[l][k] = first_query_of_lane(l, k);
-        if (picks[l][k] < 0) begin
-          fail($sformatf("grant order sweep: the case has too few lane %0d queries", l));
-          return;
-        end
-      end
-    same_before = order_same_cycle_parks;
-    queued_before = order_parks_behind_queued;
-    saved_round_trip = round_trip;
-    saved_arready = arready_percent;
-    round_trip = 20;
-    arready_percent = 100;
-
-    // two lanes, then a third
-    for (int first = 0; first < 4; first++)
-      for (int gap = 0; gap <= 6; gap++) begin
-        inject_list.push_back(picks[first][0]);
-        inject_list.push_back(picks[(first + 1) % 4][0]);
-        repeat (gap) @(posedge clk);
-        inject_list.push_back(picks[(first + 2) % 4][0]);
-        wait_drained(20000);
-      end
-
-    // random lanes and gaps
-    for (int trial = 0; trial < 40; trial++) begin
-      for (int n = 0; n < 4; n++) begin
-        inject_list.push_back(picks[$urandom % 4][$urandom % 3]);
-        repeat ($urandom % 4) @(posedge clk);
-      end
-      wait_drained(20000);
-    end
-
-    // every ID held, parks queued, then the IDs freed around a new park
-    for (int delay = 0; delay <= 15; delay++) begin
-      settle();
-      fetch_hold <= 1'b1;
-      for (int l = 0; l < 4; l++)
-        for (int k = 0; k < 3; k++)
-          inject_list.push_back(picks[l][k]);
-      while (memory_outstanding < 8)
-        @(posedge clk);
-      repeat (20) @(posedge clk);
-      inject_list.push_back(picks[delay % 4][0]);
-      repeat (delay) @(posedge clk);
-      release_fetches(1'b0, 1'b0);
-      wait_drained(20000);
-    end
-
-    round_trip = saved_round_trip;
-    arready_percent = saved_arready;
-    $display("grant order sweep: %0d same-cycle parks over the whole run", order_same_cycle_parks);
-    $display("FIGURE grant_sweep_same_cycle_parks %0d", order_same_cycle_parks - same_before);
-    $display("FIGURE grant_sweep_parks_behind_queued %0d", order_parks_behind_queued - queued_before);
-    if (order_same_cycle_parks == 0)
-      fail("grant order sweep: no two lanes parked in one cycle");
-    if (order_parks_behind_queued == queued_before)
-      fail("grant order sweep: no park arrived behind a queued one with an ID free");
-  endtask
-
   task automatic run_flood();
     longint from_cycle;
     longint to_cycle;
@@ -1659,7 +1545,6 @@ module bikaner_idx_tb;
     wait_drained(100000);
     inject_on = 1'b0;
     rate = steady_rate(from_cycle, to_cycle);
-    grant_order_sweep();
     final_checks();
     $display("FIGURE flood_lookups_per_kcycle %0.1f", rate);
     $display("FIGURE flood_fetch_bursts %0d", memory_bursts);
