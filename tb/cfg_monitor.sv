@@ -58,6 +58,10 @@ module cfg_monitor (
   // readies and valids fall just after the first clk_reg edge after the pin falls
   bit pin_was_low = 1'b0;
 
+  // Until the first edge the output registers hold their power-up state, so a valid seen
+  // there answers no transfer and is not judged.
+  bit powered_up = 1'b0;
+
   always @(posedge clk_reg) begin
     pin_was_low <= !rst_reg_n;
     if (!rst_reg_n && !pin_was_low) begin
@@ -108,9 +112,9 @@ module cfg_monitor (
         violation("write address and write data taken in different cycles");
       if (b_waiting && (bvalid !== 1'b1 || bresp !== held_bresp))
         violation("write response withdrawn or changed before cfg_bready");
-      if (bvalid && writes_open == 0)
+      if (bvalid && writes_open == 0 && powered_up)
         violation("write response with no write taken");
-      if (bvalid && bready) begin
+      if (bvalid && bready && (powered_up || writes_open != 0)) begin
         writes_open--;
         writes++;
       end
@@ -127,9 +131,9 @@ module cfg_monitor (
         violation("read not answered in the cycle after its address was taken");
       if (r_waiting && (rvalid !== 1'b1 || rdata !== held_rdata || rresp !== held_rresp))
         violation("read data withdrawn or changed before cfg_rready");
-      if (rvalid && reads_open == 0)
+      if (rvalid && reads_open == 0 && powered_up)
         violation("read data with no read address taken");
-      if (rvalid && rready) begin
+      if (rvalid && rready && (powered_up || reads_open != 0)) begin
         reads_open--;
         reads++;
       end
@@ -143,6 +147,7 @@ module cfg_monitor (
       held_rdata = rdata;
       held_rresp = rresp;
     end
+    powered_up = 1'b1;
   end
 
 endmodule
