@@ -183,27 +183,27 @@ lane-abstract: lane-final
 LANE_REAL = $(realpath $(LANE))
 .PHONY: lane-equiv lane-equiv-placed lane-equiv-routed
 lane-equiv: lane-synth
-	$(call stage,$(LANE)/equiv_synth,$(LANE)/synth/idx_lane.v tools/idx_lane.synth.eqcheck.yaml,\
+	$(call stage,$(LANE)/equiv_synth,$(LANE)/synth/idx_lane.v tools/idx_lane.synth.equiv.yaml,\
 	    $(call equiv_libs,$(LANE_REAL)/equiv) && \
-	    cd $(LANE_REAL) && $(EQUIV) $(CURDIR)/tools/idx_lane.synth.eqcheck.yaml > equiv/synth.log 2>&1 \
+	    cd $(LANE_REAL) && $(EQUIV) $(CURDIR)/tools/idx_lane.synth.equiv.yaml > equiv/synth.log 2>&1 \
 	    || { tail -5 equiv/synth.log; exit 1; })
 	@tail -1 $(LANE)/equiv/synth.log
 
 lane-equiv-placed: lane-place
-	$(call stage,$(LANE)/equiv_placed,$(LANE)/9_detail_place.v tools/idx_lane.placed.eqcheck.yaml $(RTL),\
+	$(call stage,$(LANE)/equiv_placed,$(LANE)/9_detail_place.v tools/idx_lane.placed.equiv.yaml $(RTL),\
 	    $(call equiv_libs,$(LANE_REAL)/equiv) && \
 	    $(call reference_without_scan,idx_lane,$(LANE_REAL)/equiv/idx_lane.noscan.ref.v) && \
 	    $(call netlist_without_scan,$(LANE)/9_detail_place.v,$(LANE_REAL)/equiv/idx_lane.noscan.v) && \
-	    cd $(LANE_REAL) && $(EQUIV) $(CURDIR)/tools/idx_lane.placed.eqcheck.yaml > equiv/placed.log 2>&1 \
+	    cd $(LANE_REAL) && $(EQUIV) $(CURDIR)/tools/idx_lane.placed.equiv.yaml > equiv/placed.log 2>&1 \
 	    || { tail -5 equiv/placed.log; exit 1; })
 	@tail -1 $(LANE)/equiv/placed.log
 
 lane-equiv-routed: lane-final
-	$(call stage,$(LANE)/equiv_routed,$(LANE)/15_final.v tools/idx_lane.routed.eqcheck.yaml $(RTL),\
+	$(call stage,$(LANE)/equiv_routed,$(LANE)/15_final.v tools/idx_lane.routed.equiv.yaml $(RTL),\
 	    $(call equiv_libs,$(LANE_REAL)/equiv) && \
 	    $(call reference_without_scan,idx_lane,$(LANE_REAL)/equiv/idx_lane.noscan.ref.v) && \
 	    $(call netlist_without_scan,$(LANE)/15_final.v,$(LANE_REAL)/equiv/idx_lane.routed.noscan.v) && \
-	    cd $(LANE_REAL) && $(EQUIV) $(CURDIR)/tools/idx_lane.routed.eqcheck.yaml > equiv/routed.log 2>&1 \
+	    cd $(LANE_REAL) && $(EQUIV) $(CURDIR)/tools/idx_lane.routed.equiv.yaml > equiv/routed.log 2>&1 \
 	    || { tail -5 equiv/routed.log; exit 1; })
 	@tail -1 $(LANE)/equiv/routed.log
 
