@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the testbench's case folders under tests/cases from the reference model."""
 
+import argparse
 import copy
 import random
 import sys
@@ -1388,5 +1389,14 @@ def window_case(work):
     return case
 
 
+def parse_args(argv=None):
+    parser = argparse.ArgumentParser(
+        description="Write every case folder under tests/cases from the reference model. "
+                    "Takes no arguments: the seeds and sizes are fixed in this file, so the "
+                    "committed cases can be checked by running it and comparing.")
+    return parser.parse_args(argv)
+
+
 if __name__ == "__main__":
+    parse_args()
     main()
