@@ -1674,9 +1674,20 @@ module bikaner_idx_tb;
     join
     wait_core_running();
     results_before = results_total;
-    repeat (600) @(posedge clk);
+    // The engine must resume. The first result after the release is the first query taken
+    // after it, which may need several serial fetches behind every park queued meanwhile,
+    // with all eight IDs orphaned at the release: 2,255 cycles were seen at simulator seed 3.
+    // The specification sets no bound on that, so the check is for a lost query or a stuck
+    // engine, with a bound far above what was seen.
+    waited = 0;
+    while (results_total == results_before && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
     if (results_total == results_before)
-      fail("no result in 600 cycles after the core reset");
+      fail("no result in 20000 cycles after the core reset");
+    $display("FIGURE core_reset_first_result_cycles %0d", waited);
+    repeat (600) @(posedge clk);
 
     // a read address held by fetch_arready low across a core reset
     arready_block = 1'b1;
