@@ -9,12 +9,17 @@ and configuration ports sit on the north edge. The ECO revision moves the fetch 
 south edge. The ports and registers are specified in the Bikaner-IDX interface specification,
 and the design itself in the Bikaner-IDX specification.
 
-Every figure below that was measured names its run. Unless noted otherwise, the figures come
-from the release build of d779ea5, which is ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-checkout of that commit. Its final layouts of both revisions, its hand-off folder (``make
-handoff``, one timing session a corner) and its sign-off runs of each level give the outline,
-pins, clock and port figures, IR drop and power. They will change when the block is rebuilt, and
-the hand-off folder of that build then has the current ones.
+Every figure below that was measured names its run. The sections Performance and Resets give
+figures of the testbench on the RTL of release 1.1 (commit 4133062), as the top's sign-off run of
+its build measured them. The layout figures of the other sections (clock insertion, port
+timing, pins, IR drop and power, the ECO revision) come from the release build of release 1.0
+(d779ea5), which is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of that commit,
+with its final layouts, its hand-off folder (``make handoff``, one timing session a corner) and
+its sign-off runs. Release 1.1 rebuilt the top with registered reset handshakes, so those
+figures have moved. Its own are in the hand-off folder of the clean-checkout build of 4133062
+(``make handoff``), and were not copied into these notes. The outline and
+the lane are the same in both releases. Release 1.1's sign-off figures of each level are in
+``runs/release-1.1.rst``.
 
 Views
 -----
@@ -153,6 +158,42 @@ section Clocks and resets.
 
 The first cycle after a reset ends is a normal cycle. A query, a configuration access or a fetch
 response may be presented there, and the block takes it as soon as its ready is high.
+
+After a core reset in traffic the block takes queries as soon as its ready rises, but results
+may take long to resume. Every ID that was outstanding waits for its orphaned burst, and the first
+query taken after the release is the first result to leave. Where it needs several serial
+fetches, each waits behind the parks queued meanwhile: the testbench saw the first result 225 to
+251 cycles after the release at most initial states, and 2,255 cycles at one.
+
+Performance
+-----------
+
+Figures of the testbench at 1.0 GHz with a 100-cycle fetch round trip, unless noted. Results
+leave in the order the queries were taken, one a cycle at most.
+
+==========================================  =============  ==================================
+Figure                                      Value          Run
+==========================================  =============  ==================================
+Pipeline latency, west pin to east pin      24 cycles      specification (25 at the bench's
+with no full-key fetch                                     pins, ``latency`` run)
+Sustained rate, 10% to 90% result of the    991.3 per      ``workload``, 40,000 queries
+workload                                    1,000 cycles
+Cold start: the first 4,000 queries from    954.9 per      ``workload``
+an idle engine                              1,000 cycles
+Queries admitted, same interval             991.3          ``workload``
+Loaded latency (median / p99 / max)         383 / 445 /    ``workload``
+                                            473 cycles
+Sustained rate at a 150-cycle round trip    860.6          ``slow_fetch`` (912.7 admitted,
+                                                           latency median 404, max 536)
+==========================================  =============  ==================================
+
+The cold-start figure is lower because the loaded latency builds up once from an idle engine to
+its steady level: results leave in order, so the first query that waits D cycles leaves a gap of
+about D - 24 cycles at the east port, which is never made up. A host that sends bursts of a few
+thousand queries after idle should plan for the cold-start rate; a sustained stream gets the
+sustained rate. Other streams of the same mix gave 982.0 to 994.3 per 1,000 cycles
+(``runs/top-grant-rtl.rst``). The figures come from the simulator on the RTL, which the top's
+sign-off run repeats.
 
 Port timing
 -----------
@@ -364,10 +405,11 @@ An earlier build of the ECO revision failed sign-off's electrical check on a hol
 only the ECO revision has (``hold16408``, in front of ``u_fetch.response_data[116]``): it drove
 23.2 fF where 23.04 fF is allowed and left six pins over the 320 ps slew limit at SS. The ECO's
 hold repair now leaves out the two weakest delay cells and sizes its new cells (run record
-``eco-r2``). In the release build the ECO revision passes the electrical check and every other
-check but the open throughput goal, with +25.1 ps setup at SS and +6.5 ps hold at FF, and its
-fetch outputs have +53.6 ps of setup at SS in the hand-off comparison. The base revision passes
-every check of its sign-off run and leaves only the throughput goal open.
+``eco-r2``). In the release 1.0 build the ECO revision passed the electrical check and every
+other check but the throughput goal then open, with +25.1 ps setup at SS and +6.5 ps hold at FF,
+and its fetch outputs had +53.6 ps of setup at SS in the hand-off comparison. In the release 1.1
+build (4133062) both revisions end ``SIGNOFF PASS``: the base at +61.5 ps setup at SS and
++10.7 ps hold at FF, the ECO revision at +21.2 ps and +4.5 ps (``runs/release-1.1.rst``).
 
 Rebuilding the views
 --------------------

@@ -53,6 +53,8 @@ Records
 * ``top-r4.rst``: the lane and the top rebuilt on the 384-entry window, and their whole runs
 * ``eco-r2.rst``: the ECO revision on that base, its two fixes and its whole run
 * ``release-1.0.rst``: the release run, its report lines, own checks and what was not run
+* ``release-1.1.rst``: the record run of release 1.1 on all three levels, the lane's checksum,
+  the rebuilt ECO revision's change counts, the own checks and the release bars
 * ``top-overflow.rst``: the overflow at the east column's west edge, and the lowered midway region
 * ``verification.rst``: coverage, mutants and the bench runs added for them
 * ``floorplan_check.rst``: the floorplan check seen to fail on mis-set settings and a damaged layout

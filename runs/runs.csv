@@ -23,3 +23,5 @@ eco-r1,bikaner_idx,final,54.5,0,4.0,-,0,6200,-,-,-,-,-
 lane-r11,idx_lane,final,65.1,0,15.0,-,0,8303,24486,206,641,0,417
 top-r4,bikaner_idx,final,25.7,0,5.3,0,0,6209,38808,170,108,8,322
 eco-r2,bikaner_idx,final,25.1,0,6.5,-,0,6204,38699,170,108,8,262
+top-r5,bikaner_idx,final,61.5,0,10.7,0,0,6058,39684,217,202,383,605
+eco-r3,bikaner_idx,final,21.2,0,4.5,-,0,6054,39599,-,-,-,-
