@@ -1774,6 +1774,51 @@ module bikaner_idx_tb;
     final_checks();
     $display("FIGURE dropped_bursts %0d", memory_orphan_done);
     $display("FIGURE dropped_queries %0d", dropped_total);
+    both_reset_with_request();
+  endtask
+
+  // A reset of both domains while a fetch request waits for fetch_arready. The request is
+  // taken back just after the first clk edge at which both resets take effect, which the fetch
+  // memory checks at the next edge (after power-up). Both pins fall together between edges and
+  // stay low for eight clk_reg cycles; queries taken after the release must still complete.
+  task automatic both_reset_with_request();
+    int waited = 0;
+    int sent = 0;
+    arready_block = 1'b1;
+    for (int i = 0; i < query_total && sent < 4; i++)
+      if (q_nfetch[i] != 0) begin
+        inject_list.push_back(i);
+        sent++;
+      end
+    while (fetch_arvalid !== 1'b1 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (fetch_arvalid !== 1'b1) begin
+      fail("no fetch request to hold across a reset of both domains");
+      return;
+    end
+    repeat (3) @(posedge clk);
+    if (fetch_arvalid !== 1'b1)
+      fail("fetch request withdrawn before fetch_arready");
+    $display("reset of both domains at cycle %0d with a read address waiting", cycle);
+    @(posedge clk_reg);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+    repeat (8) @(posedge clk_reg);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    rst_reg_n = 1'b1;
+    inject_list.delete();
+    wait_core_running();
+    repeat (20) @(posedge clk);
+    load_registers();
+    arready_block = 1'b0;
+    wait_drained(20000);
+    repeat (200) @(posedge clk);
+    if (memory_outstanding != 0)
+      fail($sformatf("%0d fetch bursts outstanding after the reset of both domains", memory_outstanding));
   endtask
 
   // Send only the queries whose result tells the old node from the new one, and check that

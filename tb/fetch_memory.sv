@@ -222,12 +222,15 @@ module fetch_memory (
         violation($sformatf("request changed while waiting: %h/%0d/%0d became %h/%0d/%0d",
                             held_addr, held_len, held_id, araddr, arlen, arid));
     end
-    // power-up: AXI4 wants ARVALID low while the master is in reset
+    // AXI4 wants ARVALID low while the master is in reset. The request register is cleared
+    // just after the first edge at which both pins are low, so it must be low from the second
+    // edge on. At power-up the synchronizer flops start unknown and are cleared only by that
+    // first edge in simulation, so there the check starts at the third edge.
     if (both_resets)
       both_reset_edges++;
     else
       both_reset_edges = 0;
-    if (both_reset_edges > 2 && arvalid !== 1'b0)
+    if (both_reset_edges > (checks_on ? 1 : 2) && arvalid !== 1'b0)
       violation("fetch_arvalid not low during a reset of both domains");
     if (checks_on && arvalid === 1'b1 && $isunknown({araddr, arlen, arid}))
       violation("fetch request with unknown address, length or ID");
