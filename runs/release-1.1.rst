@@ -68,7 +68,29 @@ release 1.0's survivor 97), and two new ones in the clear of the fetch request w
 enter reset: 18 (``core_next_n`` stuck at 1 in ``both_retimed_n``) and 98 (``both_retimed_n``
 stuck at 1 in ``both_clear_n``). No bench run resets both domains together while a request
 waits, and the bench's check allows ``fetch_arvalid`` up to the third edge of such a reset, so
-the asynchronous clear is not observed. Better tests are not written.
+the asynchronous clear is not observed.
+
+After the record run the ``core_reset`` run gained a reset of both domains with a request
+waiting, and the fetch memory now requires ``fetch_arvalid`` low from the second edge of such a
+reset (commit c830286). Hand-mutated RTL copies with mutant 18 or 98 fail the run at that edge
+(``fetch_arvalid not low during a reset of both domains``), and all twelve runs pass on the RTL
+from zero, all-ones and random initial state (seeds 1 and 3). Sign-off's design, bench, coverage,
+gate-level and mutant checks of the top were then run on that bench in the record build
+(``signoff run signoff/bikaner_idx.toml --only design,bench,coverage,gatesim,mutants -j 4``, in
+a clean checkout of c830286 whose build folder holds this build's results)::
+
+    PASS  design       14 of 14 items passed, 35 s
+    PASS  coverage     3 of 3 items passed, 335 s
+    PASS  bench        16 of 16 items passed, 339 s
+    PASS  gatesim      24 of 24 items passed, 522 s
+    PASS  mutants      2 of 2 items passed, 798 s
+            note: survivor 15 (all): rtl/idx_lane.sv:49: u_lane1.scan_out[2] stuck at 1 (Yosys's $dff, pin Q, bit 2 of 8)
+            note: survivor 96 (control): rtl/idx_fetch.sv:98: '!queue_any' stuck at 1 in 'direct_offer && free_any && !queue_any', in the logic of u_fetch.direct_take
+    SIGNOFF PARTIAL bikaner_idx (not signed off): 5 passed; not run: ...
+
+29 of 30 mutants are caught (19 of 20 control mutants). No better test for 96 is written: the
+fetch order rule concerns parks inside the design, whose times depend on each lane's loop phase,
+and the bench may not read them.
 
 The lane
 --------
