@@ -416,6 +416,8 @@ module bikaner_idx (
   logic                beat_error;
   logic                beat_last;
   logic [7:0]          release_mask;
+  logic                refetch_mark;
+  logic [8:0]          refetch_mark_seq;
 
   idx_park u_park (
     .clk                  (clk),
@@ -439,7 +441,11 @@ module bikaner_idx (
     .fetch_read_grant     (fetch_read_grant),
     .entry_data           (entry_data),
     .free_valid           (free_valid),
-    .free_entry           (free_entry)
+    .free_entry           (free_entry),
+    .refetch_mark         (refetch_mark),
+    .refetch_mark_seq     (refetch_mark_seq),
+    .handout_valid        (|entry_valid),
+    .handout_seq          (entry_seq)
   );
 
   idx_fetch u_fetch (
@@ -522,6 +528,8 @@ module bikaner_idx (
     .nw_node              (nw_node),
     .nw_line              (nw_line),
     .nw_done              (nw_done),
+    .refetch_mark         (refetch_mark),
+    .refetch_mark_seq     (refetch_mark_seq),
     .ev_fetch_error       (ev_fetch_error)
   );
 

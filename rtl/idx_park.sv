@@ -4,8 +4,10 @@
 // stage, when nothing is queued and an ID is free; that message then goes from the full
 // receiver to resolve's table. Any other full receiver, lowest lane first, is written into a
 // free entry of the 64x256 park SRAM and queued for a fetch. The lane gets its credit back in
-// the cycle after its receiver empties. The fetch side takes queued entries in order of
-// arrival and frees each entry as it reads it.
+// the cycle after its receiver empties. A refetch bit for each sequence number tells whether
+// the query has been re-injected since it was admitted, and the entry is queued by that bit as
+// a refetch or a first fetch. The fetch side takes refetches ahead of first fetches, each class
+// in order of arrival, and frees each entry as it reads it.
 module idx_park (
   input  logic              clk,
   input  logic              rst_n,
@@ -35,7 +37,12 @@ module idx_park (
   output logic [255:0]      entry_data,
 
   input  logic              free_valid,
-  input  logic [5:0]        free_entry
+  input  logic [5:0]        free_entry,
+
+  input  logic              refetch_mark,
+  input  logic [8:0]        refetch_mark_seq,
+  input  logic              handout_valid,
+  input  logic [8:0]        handout_seq
 );
 
   // Receivers
@@ -274,57 +281,144 @@ module idx_park (
     disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
     (sram_write && free_valid) |-> (free_entry != allocate_entry));
 
-  // Fetch queue, in order of arrival: a FIFO of entry numbers. The choice is registered, so
-  // it lags the queue by a cycle: an entry written is offered a cycle later, and no entry is
-  // offered in the cycle after a grant, when the registered choice may still name the granted
-  // entry. queue_any may stay high a cycle after the queue empties, which only delays the
+  // Refetch bits, three slots to a row as the sequence numbers run. Resolve marks a query a
+  // cycle after its re-injection starts, and query-in clears the number in the cycle after it
+  // hands it out, both from registers. The two never name the same number, because a number
+  // that is being re-injected is in flight and cannot be handed out.
+  logic [127:0][2:0] refetch_bits;
+
+  function automatic logic slot_bit(input logic [2:0] row_bits, input logic [1:0] slot);
+    case (slot)
+      2'd0:    return row_bits[0];
+      2'd1:    return row_bits[1];
+      default: return row_bits[2];
+    endcase
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refetch_bits <= '0;
+    end else begin
+      for (int row = 0; row < 128; row++) begin
+        for (int slot = 0; slot < 3; slot++) begin
+          if (handout_valid && handout_seq == {7'(row), 2'(slot)}) begin
+            refetch_bits[row][slot] <= 1'b0;
+          end else if (refetch_mark && refetch_mark_seq == {7'(row), 2'(slot)}) begin
+            refetch_bits[row][slot] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  refetch_mark_apart : assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
+    (refetch_mark && handout_valid) |-> (refetch_mark_seq != handout_seq));
+
+  refetch_slot_valid : assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
+    (refetch_mark |-> refetch_mark_seq[1:0] != 2'd3) and
+    (handout_valid |-> handout_seq[1:0] != 2'd3));
+
+  // Class of the entry being written: park entry bits 127:120 and 68 hold its sequence number
+  logic [8:0] write_seq;
+  logic       write_refetch;
+  logic       push_refetch;
+  logic       push_first;
+
+  assign write_seq = {write_entry[68], write_entry[127:120]};
+  assign write_refetch = slot_bit(refetch_bits[write_seq[8:2]], write_seq[1:0]);
+  assign push_refetch = sram_write && write_refetch;
+  assign push_first = sram_write && !write_refetch;
+
+  // A query parks again at least a lane pass after its re-injection, so its mark is in.
+  refetch_mark_before_park : assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
+    sram_write |-> !(refetch_mark && refetch_mark_seq == write_seq));
+
+  // Fetch queues: a FIFO of entry numbers for each class. The choice between the two heads is
+  // registered, so it lags the queues by a cycle: an entry written is offered a cycle later,
+  // and no entry is offered in the cycle after a grant, when the registered choice may still
+  // name the granted entry. The choice is made again in every cycle, so a refetch queued
+  // while a first fetch is offered displaces it from the next cycle on unless it is granted
+  // first. queue_any may stay high a cycle after both queues empty, which only delays the
   // direct path, and keeps the grant out of its input.
-  logic [5:0]  queue_order [64];
-  logic [5:0]  queue_head;
-  logic [5:0]  queue_tail;
-  logic [6:0]  queue_count;
-  logic [6:0]  queue_count_next;
+  logic [5:0]  refetch_order [64];
+  logic [5:0]  refetch_head;
+  logic [5:0]  refetch_tail;
+  logic [6:0]  refetch_count;
+  logic [5:0]  first_order [64];
+  logic [5:0]  first_head;
+  logic [5:0]  first_tail;
+  logic [6:0]  first_count;
+  logic        refetch_any;
+  logic        first_any;
   logic [5:0]  queue_choice;
+  logic        choice_refetch;
   logic        queue_choice_valid;
   logic        queue_granted;
+  logic        pop_refetch;
+  logic        pop_first;
 
+  assign refetch_any = refetch_count != 7'd0;
+  assign first_any = first_count != 7'd0;
+  assign pop_refetch = fetch_read_grant && choice_refetch;
+  assign pop_first = fetch_read_grant && !choice_refetch;
+
+  // Both queues take the entry number at their tails and only the class's tail moves, so the
+  // refetch bit reaches no write enable. The place past a tail is never a queued one, since a
+  // queue that holds all 64 entries leaves no free entry to write.
   always_ff @(posedge clk) begin
     if (sram_write) begin
-      queue_order[queue_tail] <= allocate_entry;
-    end
-  end
-
-  always_comb begin
-    queue_count_next = queue_count;
-    if (sram_write && !fetch_read_grant) begin
-      queue_count_next = queue_count + 7'd1;
-    end else if (fetch_read_grant && !sram_write) begin
-      queue_count_next = queue_count - 7'd1;
+      refetch_order[refetch_tail] <= allocate_entry;
+      first_order[first_tail] <= allocate_entry;
     end
   end
 
   always_ff @(posedge clk) begin
-    queue_choice <= queue_order[queue_head];
+    queue_choice <= refetch_any ? refetch_order[refetch_head] : first_order[first_head];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_head <= 6'd0;
-      queue_tail <= 6'd0;
-      queue_count <= 7'd0;
+      refetch_head <= 6'd0;
+      refetch_tail <= 6'd0;
+      refetch_count <= 7'd0;
+      first_head <= 6'd0;
+      first_tail <= 6'd0;
+      first_count <= 7'd0;
       queue_any <= 1'b0;
       queue_choice_valid <= 1'b0;
+      choice_refetch <= 1'b0;
       queue_granted <= 1'b0;
     end else begin
-      if (sram_write) begin
-        queue_tail <= queue_tail + 6'd1;
+      if (push_refetch) begin
+        refetch_tail <= refetch_tail + 6'd1;
       end
-      if (fetch_read_grant) begin
-        queue_head <= queue_head + 6'd1;
+      if (pop_refetch) begin
+        refetch_head <= refetch_head + 6'd1;
       end
-      queue_count <= queue_count_next;
-      queue_any <= queue_count != 7'd0 || sram_write;
-      queue_choice_valid <= queue_count != 7'd0;
+      if (push_refetch && !pop_refetch) begin
+        refetch_count <= refetch_count + 7'd1;
+      end else if (pop_refetch && !push_refetch) begin
+        refetch_count <= refetch_count - 7'd1;
+      end
+
+      if (push_first) begin
+        first_tail <= first_tail + 6'd1;
+      end
+      if (pop_first) begin
+        first_head <= first_head + 6'd1;
+      end
+      if (push_first && !pop_first) begin
+        first_count <= first_count + 7'd1;
+      end else if (pop_first && !push_first) begin
+        first_count <= first_count - 7'd1;
+      end
+
+      queue_any <= refetch_any || first_any || sram_write;
+      queue_choice_valid <= refetch_any || first_any;
+      choice_refetch <= refetch_any;
       queue_granted <= fetch_read_grant;
     end
   end
@@ -332,18 +426,60 @@ module idx_park (
   assign queue_valid = queue_choice_valid && !queue_granted;
   assign queue_entry = queue_choice;
 
+  // Assertion helper: whether an entry number sits between a queue's head and tail
+  function automatic logic queued_in(input logic [5:0] order [64], input logic [5:0] head,
+                                     input logic [6:0] count, input logic [5:0] entry);
+    for (int place = 0; place < 64; place++) begin
+      if (7'(place) < count && order[6'(head + 6'(place))] == entry) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Every entry is queued once, in one class, since an entry written is in neither queue.
+  fetch_queue_entry_once : assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
+    sram_write |-> (!queued_in(refetch_order, refetch_head, refetch_count, allocate_entry) &&
+                    !queued_in(first_order, first_head, first_count, allocate_entry)));
+
+  fetch_queue_one_class : assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
+    (pop_refetch |-> !queued_in(first_order, first_head, first_count, queue_choice)) and
+    (pop_first |-> !queued_in(refetch_order, refetch_head, refetch_count, queue_choice)));
+
+  // The entries held are exactly the queued ones and the one read in the last cycle.
+  fetch_queue_holds_written : assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
+    32'(refetch_count) + 32'(first_count) + 32'(queue_granted) == 32'(64 - $countones(free_map)));
+
+  fetch_queue_count_limit : assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
+    refetch_count <= 7'd64 && first_count <= 7'd64 && 8'(refetch_count) + 8'(first_count) <= 8'd64);
+
   fetch_queue_no_overflow : assert property (@(posedge clk)
     disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
-    sram_write |-> (queue_count != 7'd64 || fetch_read_grant));
+    (push_refetch |-> (refetch_count != 7'd64 || pop_refetch)) and
+    (push_first |-> (first_count != 7'd64 || pop_first)));
+
+  fetch_queue_no_underflow : assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
+    (pop_refetch |-> refetch_any) and (pop_first |-> first_any));
 
   fetch_queue_choice_written : assert property (@(posedge clk)
     disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
     fetch_read_grant |-> !free_map[queue_choice]);
 
-  // The direct path is taken only with nothing queued, so it never passes a queued entry.
+  // No first fetch is offered over a refetch that was queued before the last cycle.
+  fetch_queue_refetch_first : assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
+    (queue_valid && !choice_refetch) |-> $past(!refetch_any));
+
+  // The direct path is taken only with both queues empty, so it never passes a queued entry.
   direct_only_when_empty : assert property (@(posedge clk)
     disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
-    direct_take |-> (direct_offer && !queue_any && !queue_valid));
+    direct_take |-> (direct_offer && !queue_any && !queue_valid &&
+                     refetch_count == 7'd0 && first_count == 7'd0));
 
   // Port arbitration: receiver writes first, then fetch reads
   assign fetch_read_grant = fetch_read_request && queue_valid && !sram_write;

@@ -6,7 +6,8 @@
 // third beat needs the count; any other completed ID is taken in turn into a hold register
 // and from there re-injected or, after the third pass or a fetch error, sent to the reorder
 // buffer. The ID is released as the last beat of its message is formed. The bus also
-// carries node writes from the configuration unit.
+// carries node writes from the configuration unit. Every re-injection marks its sequence
+// number for the park buffer, whose next fetch of that query is then a refetch.
 module idx_resolve (
   input  logic                clk,
   input  logic                rst_n,
@@ -50,6 +51,9 @@ module idx_resolve (
   input  logic [7:0]          nw_node,
   input  logic [383:0]        nw_line,
   output logic                nw_done,
+
+  output logic                refetch_mark,
+  output logic [8:0]          refetch_mark_seq,
 
   output logic                ev_fetch_error
 );
@@ -542,6 +546,11 @@ module idx_resolve (
   logic [63:0]   reinject_info;
 
   assign bus_row = row[bus_id];
+
+  // Refetch mark, in the cycle after the start, from the bus registers
+  assign refetch_mark = bus_busy && !bus_write && bus_beat == 3'd1;
+  assign refetch_mark_seq = bus_row.seq;
+
   assign bus_count = id_count[bus_id];
   assign bus_child = bus_row.lo + bus_count;
   assign next_node = bus_row.child_base[7:0] + {4'd0, bus_child};
