@@ -214,38 +214,42 @@ while {abs($gap) > $lane_balance_tolerance && $delays < 20} {
     if {$last * $gap < 0} break
 }
 
-# The clk_reg delay is set at FF, where the crossing's hold is decided. Set at
-# SS, the delay buffers, whose delay shrinks more from SS to FF than the clk
-# tree's wires do, left clk_reg 6 ps ahead of its clk neighbours at FF though 12
-# ps behind them at SS, and hold repair padded 455 clk_reg to clk ends. Each
-# buffer adds about 13 ps at FF and 21 ps at SS, so the loop stops at the low
-# edge of the window to keep the crossing's setup at SS.
+# The clk_reg delay is set at FF, where the crossing's hold is decided, and
+# aims at the worst clk_reg to clk end rather than the mean arrival. With the
+# means balanced, the node-write line registers on clk still stood up to 25 ps
+# after their configuration words, and hold repair then padded the whole
+# crossing (385 ends). Each buffer adds about 14 ps at FF and 21 ps at SS.
 set hold_corner [lindex $repair_corners end]
+set setup_corner [lindex $repair_corners 0]
 set register_net [[block] findNet $register_clock]
 set neighbours [register_neighbours]
 set configuration [register_clock_pins $register_clock $register_pattern]
-proc register_gap {} {
-    upvar hold_corner corner neighbours neighbours configuration configuration
+proc register_gap {corner} {
+    upvar neighbours neighbours configuration configuration
     return [expr {[mean_arrival $configuration $corner] - [mean_arrival $neighbours $corner]}]
 }
 set box [[lindex [[lindex [$register_net getBTerms] 0] getBPins] 0] getBBox]
 set core [[block] getCoreArea]
 set register_location [list [microns [$box xMin]] [microns [expr {[$core yMax] - [dbu 2.0]}]]]
-set gap [register_gap]
-puts [format "clk_reg registers against %d neighbours at %s: %+.1f ps" [llength $neighbours] $hold_corner $gap]
+set hold [crossing_slack min $register_clock $scan_clock $hold_corner]
+puts [format "clk_reg registers against %d neighbours at %s: %+.1f ps, worst crossing hold %.1f ps" \
+    [llength $neighbours] $hold_corner [register_gap $hold_corner] $hold]
 set delays 0
-while {$gap < $register_balance_target - $register_balance_tolerance && $delays < 30} {
+while {$hold < $register_hold_target && $delays < 30} {
     delay_root [root_loads $register_net ""] $register_location clk_reg_delay
     incr delays
-    set gap [register_gap]
-    puts [format "delay %d at the clk_reg root: %+.1f ps" $delays $gap]
+    set hold [crossing_slack min $register_clock $scan_clock $hold_corner]
+    puts [format "delay %d at the clk_reg root: %+.1f ps, worst crossing hold %.1f ps" $delays \
+        [register_gap $hold_corner] $hold]
 }
-set corner [lindex $repair_corners 0]
-puts [format "clk_reg registers against their neighbours at %s: %+.1f ps" $corner \
-    [expr {[mean_arrival $configuration $corner] - [mean_arrival $neighbours $corner]}]]
-if {abs($gap - $register_balance_target) > $register_balance_tolerance} {
-    error [format "clk_reg registers %+.1f ps from their neighbours at %s, target %+.1f +- %.1f" \
-        $gap $hold_corner $register_balance_target $register_balance_tolerance]
+foreach corner $repair_corners {
+    puts [format "clk_reg registers against their neighbours at %s: %+.1f ps, crossing hold %s ps, setup %s ps" \
+        $corner [register_gap $corner] [crossing_slack min $register_clock $scan_clock $corner] \
+        [crossing_slack max $register_clock $scan_clock $corner]]
+}
+if {$hold < $register_hold_target} {
+    error [format "worst clk_reg to clk hold %.1f ps at %s after %d root delays, target %.1f" \
+        $hold $hold_corner $delays $register_hold_target]
 }
 
 foreach inst [concat $trunk $root_delays] {

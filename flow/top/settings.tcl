@@ -205,12 +205,10 @@ set trunk_root_offset 4.0
 set delay_buffer BUFx4_ASAP7_75t_L
 set lane_balance_tolerance 10
 set register_pattern u_cfg.*
-# The configuration registers are clocked about 15 ps after their neighbours on
-# clk. The two trees share no buffer, so the 5% derates leave the 617 clk_reg to
-# clk ends up to 10 ps short of hold at FF when the means are equal, while the
-# 37 ends the other way have over 40 ps of hold slack.
-set register_balance_target 15
-set register_balance_tolerance 10
+# The clk_reg root delay brings the worst clk_reg to clk end to the hold
+# margin of the repair after the tree, so that the repair finds no crossing
+# end to pad.
+set register_hold_target 15
 
 # repair after the tree, in ps, at both corners in one session
 # Setup keeps the placement's aim of +20 ps. Routed wires came out up to 4% slower
