@@ -31,7 +31,7 @@ SRAM_MODELS := sim/fakeram_256x128.v sim/fakeram7_64x256.v sim/fakeregfile_128x6
 
 .PHONY: checks checks-scan checks-scan-lane checks-scan-top checks-four-state checks-four-state-synth \
         checks-four-state-final checks-flat-timing checks-targets checks-targets-lane checks-targets-top \
-        checks-crossing checks-overflow checks-hold-buffers
+        checks-crossing checks-overflow checks-hold-buffers grant-assertions
 
 # every check, each run even when one before has failed
 checks:
@@ -189,3 +189,16 @@ checks-hold-buffers:
 	    sed -n '/^hold buffers/,$$p' $(CHECKS)/hold_buffers.$${level%%:*}.log; \
 	done; \
 	exit $$status
+
+# fetch grant assertions of the park buffer, each failed by a fault of
+# checks/grant_mutants/ on a copy of rtl/. The script fills in the file list,
+# folders and plusargs of the two commands.
+GRANT_ASSERTIONS_BUILD ?= build/grant_assertions
+GRANT_BUILD_FLAGS := --assert -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+GRANT_RUN_FLAGS := +verilator+error+limit+10
+
+grant-assertions:
+	@GRANT_ASSERTIONS_BUILD=$(GRANT_ASSERTIONS_BUILD) GRANT_RUN_LIMIT=$(SIM_LIMIT) \
+	GRANT_SIM_BUILD='$(call sim_compiled_build,bikaner_idx_tb,$$files,$$objects) $(GRANT_BUILD_FLAGS)' \
+	GRANT_SIM_RUN='$(call sim_compiled_run,$$program,$$args) $(GRANT_RUN_FLAGS)' \
+	    bash checks/grant_assertions.sh
