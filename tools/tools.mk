@@ -44,3 +44,11 @@ cell_models = gatesyn models $(addprefix --lib ,$(1)) -o $(2) > $(2).log 2>&1
 sim_compiled_build = $(SIM) verilate --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
     --x-assign unique --x-initial unique --top-module $(1) --Mdir $(3) -o $(1) $(2)
 sim_compiled_run = $(1) $(2) +verilator+rand+reset+2
+
+# Assertions on and a quick compile, and every failure of a cycle printed,
+# for the checks that look for one named assertion. A failure line reads
+# "[TIME] ... bikaner_idx_tb.SCOPE: MESSAGE"; the pattern gives "TIME SCOPE".
+sim_assert_build_flags := --assert -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+sim_assert_run_flags := +verilator+error+limit+10
+sim_failure_pattern := s/^\[([0-9]+)\].*[ .]bikaner_idx_tb\.([A-Za-z0-9_.]+): .*/\1 \2/p
+export sim_failure_pattern
