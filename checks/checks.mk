@@ -194,11 +194,9 @@ checks-hold-buffers:
 # checks/grant_mutants/ on a copy of rtl/. The script fills in the file list,
 # folders and plusargs of the two commands.
 GRANT_ASSERTIONS_BUILD ?= build/grant_assertions
-GRANT_BUILD_FLAGS := --assert -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
-GRANT_RUN_FLAGS := +verilator+error+limit+10
 
 grant-assertions:
 	@GRANT_ASSERTIONS_BUILD=$(GRANT_ASSERTIONS_BUILD) GRANT_RUN_LIMIT=$(SIM_LIMIT) \
-	GRANT_SIM_BUILD='$(call sim_compiled_build,bikaner_idx_tb,$$files,$$objects) $(GRANT_BUILD_FLAGS)' \
-	GRANT_SIM_RUN='$(call sim_compiled_run,$$program,$$args) $(GRANT_RUN_FLAGS)' \
+	GRANT_SIM_BUILD='$(call sim_compiled_build,bikaner_idx_tb,$$files,$$objects) $(sim_assert_build_flags)' \
+	GRANT_SIM_RUN='$(call sim_compiled_run,$$program,$$args) $(sim_assert_run_flags)' \
 	    bash checks/grant_assertions.sh

@@ -29,8 +29,8 @@ assertions="fetch_queue_entry_once fetch_queue_one_class fetch_queue_holds_writt
 # full queue unless the counts are already wrong, which fetch_queue_holds_written reports.
 unreached="fetch_queue_no_overflow"
 
-if [ -z "${GRANT_SIM_BUILD:-}" ] || [ -z "${GRANT_SIM_RUN:-}" ]; then
-    echo "grant assertions: FAIL (GRANT_SIM_BUILD and GRANT_SIM_RUN are not set, see make grant-assertions)"
+if [ -z "${GRANT_SIM_BUILD:-}" ] || [ -z "${GRANT_SIM_RUN:-}" ] || [ -z "${sim_failure_pattern:-}" ]; then
+    echo "grant assertions: FAIL (the build and run commands or the failure pattern are not set, see make grant-assertions)"
     exit 1
 fi
 
@@ -75,7 +75,7 @@ bench_run() {
 # Failures at the earliest failing time of a log, as "TIME NAME..", named by their scope
 # under the bench top, the park buffer's own without their prefix
 first_failures() {
-    sed -nE 's/^\[([0-9]+)\].*[ .]bikaner_idx_tb\.([A-Za-z0-9_.]+): .*/\1 \2/p' "$1" \
+    sed -nE "$sim_failure_pattern" "$1" \
         | sed 's/ dut\.u_park\./ /' \
         | awk 'NR == 1 { time = $1 } $1 == time { print }' | sort -u -k2 \
         | awk '{ time = $1; names = names " " $2 } END { if (time != "") print time names }'
