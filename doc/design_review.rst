@@ -6,8 +6,11 @@ part in it. Each finding below comes with the case that fails. R1 to R13 are the
 first plan. S1 to S5 are the findings of a second review of the changed plan, whose fixes are
 part of the interface specification. M1 and M2 were found by measurement on the built design. W1 to W5 are the findings of a third review, of
 the widened sequence window (specification, section Reorder buffer). Bench runs are named as the testbench names them, and the
-protocol models are the Murphi models run by ``make model``. G1 to G3 are the findings of a fourth review, of the planned
-refetch-first grant order (specification, section Full-key path), which release 1.1 does not build.
+protocol models are the Murphi models run by ``make model``. G1 to G3 are the findings of a fourth review, of the
+refetch-first grant order (specification, section Full-key path), which release 1.2 builds. V1 to V4
+are the findings of the review of release 1.1. L1 to L10 are the findings of a fifth review, of
+freeing the fetch ID at the last response beat, which saw only the requirements, the two
+specifications and the planned change. Release 1.2 does not build that change.
 
 .. list-table::
    :header-rows: 1
@@ -227,10 +230,10 @@ refetch-first grant order (specification, section Full-key path), which release 
        the rule "the oldest queued refetch is offered" does not predict the AR order.
      - high
      - The choice is made again every cycle until the grant, and only the AR register holds its
-       request. This is so in the unmerged branch RTL (run record ``top-grant-rtl``), where holding
-       the offer instead read lower on all five streams.
-     - not yet: a grant-order sweep with all eight IDs held by slow responses, a first fetch
-       offered, then a refetch parked, then one ID freed
+       request. Built so in release 1.2 (run record ``top-grant-rtl``), where holding the offer
+       instead read lower on all five streams.
+     - the park buffer's assertion ``fetch_queue_refetch_first``, seen to fail on a mutated copy
+       (``make grant-assertions``). Not yet: a grant-order sweep from the ports (see V4)
    * - G2
      - A refetch of a younger query passes the head query's first fetch (the head parks its
        third-level first fetch late after hash conflicts while a younger query's refetch is
@@ -246,8 +249,103 @@ refetch-first grant order (specification, section Full-key path), which release 
        rise of the head latency 42 cycles above its earlier maximum fails the goal. The plan
        gave no bench measurement of the change, only the model (991.5 worst).
      - medium
-     - Measured on the unmerged branch RTL: the workload run reads 995.7 (991.3 before) and the
-       worst stream 988.6 (982.0 before), so one stream of five stays below 990. The goal is
+     - Measured on the built RTL of release 1.2: the workload run reads 995.7 (991.3 before) and
+       the worst stream 988.6 (982.0 before), so one stream of five stays below 990. The goal is
        judged on the bench's stream.
-     - the workload run and four scratch streams on the branch RTL (run record
-       ``top-grant-rtl``)
+     - the workload run and the four other streams of ``model/gen_cases.py --workload-stream``
+       (run record ``release-1.2``)
+   * - V1
+     - The ``clk_reg`` to ``clk`` crossing carried 383 hold buffers in release 1.1 against 9 in
+       release 1.0, and kept +103.8 ps of hold at SS and +35.2 ps at FF.
+     - medium
+     - The repair after the tree (functional mode, FF) padded them. The root delay of ``clk_reg``
+       balanced the mean arrivals (+11.0 ps at FF on the new RTL), but the node-write line
+       registers stood up to 25 ps after their configuration words, so 10 ends were under the
+       15 ps margin, and the repair then padded 305 ends. The root delay now goes in until the
+       worst crossing end has the margin at FF (one buffer more).
+     - top layout, ``reports/*.hold_buffers.txt`` at the repair and final stages, and sign-off's
+       hold check (run record ``release-1.2``)
+   * - V2
+     - The workload clears 990 by 1.3 with arrival order, and streams 301 and 401 miss it.
+     - medium
+     - Refetch-first grant built (G1 to G3). Freeing the ID at the last beat is not built (L1 to
+       L10).
+     - workload and four other streams (run record ``release-1.2``)
+   * - V3
+     - The integration notes gave release 1.0's clock insertion, port slacks and IR drop.
+     - low
+     - The notes give the figures of the hand-off views of release 1.2's record build.
+     - ``make handoff`` in the record build
+   * - V4
+     - Top mutant 96 survives, and G1's grant-order sweep is not written. A check from the ports is
+       possible: with the queries of one lane all parking at their first pass, the park order is
+       their admission order, so the bench can hold the IDs busy, free one in a swept cycle as a
+       park arrives, and check the order of the read addresses.
+     - medium
+     - Open. Both need bench changes, and the bench is held at release 1.1 for this release. The
+       park buffer's assertions of the grant rule stand in.
+     - not yet: the sweep; ``make grant-assertions`` for the assertions
+   * - L1
+     - A freed ID is granted again while resolve still forms the re-injection or result from its
+       table row, so the new grant overwrites key, sequence number and write count. The results
+       are wrong leaves, a sequence number in flight twice and one lost (the east port stops), a
+       lost restarted flag (a commit held for ever) and the refetch bit set on the wrong query.
+     - high
+     - Not built. The fix is an outcome store in resolve, written from the last beat, with the ID
+       freed in the cycle of that copy.
+     - none, change not built
+   * - L2
+     - The burst's running state (separator count, error flag, fence) races the new burst on the
+       same ID, which AXI4 allows three cycles after the old last beat.
+     - high
+     - Not built. The last beat's update goes to the outcome store only, the grant clears the
+       running state, and no request goes out before its row is written.
+     - none, change not built
+   * - L3
+     - An outcome store of one entry holds ``fetch_rready`` low for every ID while one
+       re-injection waits, and the model's 994.0 assumes neither the store nor that stall.
+     - medium
+     - Not built. A store of two entries leaving in any order, the rule written into Flow
+       control, and the window model run again with the copy point and the stall.
+     - none, change not built
+   * - L4
+     - A row held for resolve in the ID table outlives a core reset, and after enough resets no
+       row is left.
+     - high
+     - Not built. The store stays in the core domain, so that a core reset clears it.
+     - none, change not built
+   * - L5
+     - More IDs are orphaned by a core reset just after a last beat, so ``DROPPED_COUNT`` moves.
+     - medium
+     - Not built. The bench predicts dropped responses from the ports.
+     - none, change not built
+   * - L6
+     - ``FETCH_ERROR_COUNT`` and ``STATUS`` idle must not move to the ID's release.
+     - medium
+     - Not built. Count errors where the result is formed, and let idle include the store.
+     - none, change not built
+   * - L7
+     - The interface's rule that a fetch never passes a park already written no longer holds with
+       refetch first.
+     - low
+     - The interface specification states the built order (section Where requests meet).
+     - interface specification
+   * - L8
+     - The change needs the protocol models extended and run before the RTL, and a rebuild of every
+       level.
+     - medium
+     - Not built.
+     - none, change not built
+   * - L9
+     - A release taken from the pins must pass the ID pick, the class choice and a 256-bit row
+       write in about 470 ps.
+     - low
+     - Not built. Free from the input register.
+     - none, change not built
+   * - L10
+     - The specification said the three-fetch query bounds the workload's figure below 990, which
+       the 40,000-query figures contradict.
+     - low
+     - The sentence now speaks of the 4,000-query workload, where it held (specification,
+       section Reorder buffer).
+     - specification

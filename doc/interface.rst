@@ -268,6 +268,15 @@ IDs and may interleave beat by beat. Responses on one ID come in order, and ``fe
 must mark the last beat of each burst. ``fetch_rready`` is high outside a core reset whenever
 the engine can take a beat.
 
+Requests are issued in two classes. A refetch is a fetch for a query that has already been sent
+back to its lane once since it was taken at the west port, and every other fetch is a first
+fetch. While any refetch waits, the oldest waiting refetch is the next request on ``fetch_ar*``,
+and otherwise the oldest waiting first fetch. Age within a class is the order in which the
+queries parked, lowest lane first in one cycle, and a fetch waits from the cycle after its query
+is written into the park buffer. A request that is presented stays presented until
+``fetch_arready`` takes it, and a refetch that becomes ready meanwhile goes after it. The ID is the
+lowest free ID.
+
 Configuration port (north)
 --------------------------
 
@@ -367,9 +376,9 @@ node write and lookup on one node in one cycle             the write waits for a
 two queries, same lane, same cycle at the west port        cannot happen, because the port
                                                            takes one query a cycle
 parks from several lanes in one cycle                      written to the park buffer in order of lane
-                                                           index, and a fetch never passes a park that
-                                                           was already written (the ID is any free
-                                                           one)
+                                                           index, and fetched refetch first, in park
+                                                           order within each class (section Fetch
+                                                           port)
 fetch responses on different IDs                           order is free, and beats may interleave
 results of several lanes in one cycle                      order of writing is free, and the east
                                                            port order is always arrival order

@@ -162,28 +162,29 @@ is queued, the fetch master takes the burst's fields straight from the receiver 
 reading them back. It issues up to eight bursts, one on each ID, keeps the whole parked query in
 a table beside each ID, and takes responses in any order and interleaved.
 
-Queued fetches are granted in order of arrival: the fetch queue is a FIFO of park-buffer entry
-numbers, written lowest lane first when several lanes park in one cycle, and the ID is any free
-ID, lowest number first. The direct path is taken only when nothing is queued, so it never passes
-a queued fetch.
+Queued fetches are granted in two classes. A refetch is a fetch of a query that has been
+re-injected since its sequence number was handed out, and every other fetch is a first fetch.
+The oldest queued refetch is offered ahead of any first fetch, and age within a class is the
+park-buffer write order, lowest lane first when several lanes park in one cycle. The ID is any
+free ID, lowest number first.
 
-Planned grant order (not in release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The park buffer keeps a refetch bit for each of the 384 sequence numbers (128 rows of three
+slots). Resolve sets a number's bit in the cycle after it starts the query's re-injection, and
+the top clears it in the cycle after query-in hands the number to a new query. A query parks
+again at the earliest a full lane pass after its re-injection starts, so a park write never
+meets a bit that is still being set. At a park-buffer write the bit is read with the entry's
+sequence number (entry bits 127:120 and 68), and the entry number goes into a refetch FIFO or a
+first-fetch FIFO of 64 places each. The choice between the two heads is registered and made
+again in every cycle until the grant (design review G1). A refetch written while a first fetch
+is offered therefore comes after it if that first fetch is granted in the same cycle, and
+displaces it from the next cycle on otherwise. The direct path is taken only when both FIFOs are
+empty, so it never passes a queued fetch. A core reset clears the bits with the FIFOs.
 
-In steady state the window closes only behind a head query whose second or third fetch waits for
-an ID behind the first fetches of younger queries. The change planned for the next revision grants
-queued fetches in two classes. A refetch is a fetch of a query that has been re-injected since its
-sequence number was handed out, and every other fetch is a first fetch. The oldest queued refetch
-is offered ahead of any first fetch, and age within a class is the park-buffer write order. The
-park buffer keeps a refetch bit for each of the 384 sequence numbers, set by resolve when it starts
-the query's re-injection and cleared by query-in when it hands the number to a new query. At a
-park-buffer write the bit is read with the entry's sequence number (entry bits 127:120 and 68), and
-the entry number goes into a refetch FIFO or a first-fetch FIFO of 64 each. The choice between the
-two heads is registered, the direct path is taken only with both FIFOs empty, and a core reset
-clears the bits with the FIFOs. The window model gives 991.5 to 998.4 on five 40,000-query streams
-with this order against 985.5 to 995.7 in arrival order (run record ``top-grant-order``). The
-review of this plan found three faults, listed in the design review as G1 to G3, and the choice
-must be recomputed every cycle until the grant (G1) before the rule is built.
+In steady state the window closes only behind a head query whose second or third fetch waits
+for an ID behind the first fetches of younger queries, and this order lets such a fetch go
+first. The window model gives 991.5 to 998.4 lookups per 1,000 cycles on five 40,000-query
+streams with it, against 985.5 to 995.7 in arrival order (run record ``top-grant-order``). The
+bench figures are in section Throughput and fetch round trip.
 
 The resolve unit compares the key with each returned separator as its beat arrives, and the child
 is lo plus the number of separators at most the key. It forms the re-injection or the final
@@ -300,10 +301,23 @@ with its full-key share inside the required range. All rows come from the testbe
 6491e87 (``+test=workload``, Verilator). The 40,000-query row is the committed case, and the two
 shorter rows are the same case cut to its first 4,000 and 16,000 queries.
 
-Over 40,000 queries the window closes only behind a head query whose second or third fetch waits
-for an ID. With fetches granted in order of arrival the model gives 985.5 to 995.7 on five
-streams of the workload's generator, and with the planned refetch-first order (section Full-key path) 991.5 to
-998.4 (run record ``top-grant-order``).
+The table was measured with fetches granted in order of arrival. Over 40,000 queries the window
+closes only behind a head query whose second or third fetch waits for an ID, and the refetch-first
+grant (section Full-key path) lets that fetch go first. On five 40,000-query streams of the
+workload's generator (seed offsets 1, 101, 201, 301 and 401) the bench gives the following at
+commit 9097436, against arrival order at 76e809d (run record ``release-1.2``).
+
+================  =====  =====  =====  =====  =====
+Grant order       1      101    201    301    401
+================  =====  =====  =====  =====  =====
+arrival           991.3  994.3  993.9  982.0  983.3
+refetch first     995.7  997.4  995.2  988.6  993.1
+================  =====  =====  =====  =====  =====
+
+Stream 1 is the workload case. Stream 301 stays below 990. It has the most full-key visits of the
+five (17.36 per 1,000 visits against 16.83 to 16.94), so its IDs are busy longest, and the window
+model puts it at 991.5, 2.9 above the bench. The model gives 994.0 for it if the ID is also freed
+at the last response beat, a change that is not built (design review, L1 to L10).
 
 The same reasoning sizes the park reservations. Results leave in order, so a query that is
 admitted a cycles after the latest fetching query cannot leave before that query, whose
@@ -367,9 +381,10 @@ The window helps admission, but the east port still returns one result a cycle i
 that waits D cycles therefore leaves a gap of about D - 24 cycles at the east port once, when the
 loaded latency first rises to D, and the port never catches up on it. Over a finite run the
 result rate is at most n / (n + D - 24) for the slowest query in the counted interval, whatever
-the window. The workload's three-fetch query (D of about 363 cycles plus its ID waits) lies in
-the interval between its 10% and 90% results, and bounds the workload's figure below 990 on its
-own (see the ``top-rate-window`` record).
+the window. In the 4,000-query workload the three-fetch query (D of about 363 cycles plus its ID waits) lies
+in the interval between the 10% and 90% results and bounded that figure below 990 on its own (see
+the ``top-rate-window`` record). Over 40,000 queries the loaded latency is already near 380 cycles
+when such a query arrives, so only its rise above that level is lost.
 
 For example, with the head at row 5 slot 1 and the results of row 5 slot 2 (lane 3) and row 6
 slot 0 (lane 1) waiting at their queue heads, both are written in one cycle, into bank 1 and bank
@@ -679,8 +694,12 @@ one of them. Walking back from each register to the gates in front of it gives t
 registers and the write arbitration), resolve 7,013 (the ID table, which keeps each of the eight
 parked queries whole, and the re-injection sequencer), the configuration unit 4,365 (node
 staging and its core-domain copy), park 4,156 (four 256-bit park receivers), query-in 1,742 and
-the fetch master 1,042. The 384-entry window added 977 cells to the 29,523 before it. Sign-off
-holds the top to 26,000 cells with its 1.5 times bar, which the top's synthesized 30,500 meet.
+the fetch master 1,042. The 384-entry window added 977 cells to the 29,523 before it. The
+refetch-first grant of release 1.2 adds 3,672 more, to 34,144 synthesized cells, nearly all in
+the park buffer (4,179 to 7,808 by the same count): the 384 refetch bits with their set and clear
+decode and read, and the two 64-place FIFOs. Resolve and the top's glue are within 1% of their
+earlier size. Sign-off holds the top to 26,000 cells with its 1.5 times bar (39,000), which the
+top's synthesized 34,144 meet.
 
 Hold buffers were cut by restitching the scan chains in clock-leaf order after the tree, by
 setting the ``clk_reg`` root delay at the fast corner, and by padding on global routes only the

@@ -71,7 +71,11 @@ Assertion                       Checks
 Each was seen to fail on a hand-mutated copy of the RTL (a push into both queues, the direct path
 without its queue condition, a first-fetch count that never falls, an entry left in the free
 list, a swapped pop, a wrong class bit, marks on slot 3, marks at the hand-out number and marks
-at the park write). With the refetch mark tied low the bench gives exactly the base figures (991.3,
+at the park write). The check ``make grant-assertions``, written for release 1.2, repeats these
+faults from patches and names the assertion that each must trip. It finds ten of the eleven seen
+to fail. No fault reaches ``fetch_queue_no_overflow``, because no bench run holds more than 62 of
+the 64 entries and a broken count trips ``fetch_queue_holds_written`` first, so the sentence above
+does not hold for that one. With the refetch mark tied low the bench gives exactly the base figures (991.3,
 maximum latency 473), so the split queue alone changes nothing.
 
 Results
