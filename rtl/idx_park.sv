@@ -317,8 +317,7 @@ module idx_park (
 
   refetch_slot_valid : assert property (@(posedge clk)
     disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
-    (refetch_mark |-> refetch_mark_seq[1:0] != 2'd3) and
-    (handout_valid |-> handout_seq[1:0] != 2'd3));
+    !(refetch_mark && refetch_mark_seq[1:0] == 2'd3) && !(handout_valid && handout_seq[1:0] == 2'd3));
 
   // Class of the entry being written: park entry bits 127:120 and 68 hold its sequence number
   logic [8:0] write_seq;
@@ -445,8 +444,8 @@ module idx_park (
 
   fetch_queue_one_class : assert property (@(posedge clk)
     disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
-    (pop_refetch |-> !queued_in(first_order, first_head, first_count, queue_choice)) and
-    (pop_first |-> !queued_in(refetch_order, refetch_head, refetch_count, queue_choice)));
+    !(pop_refetch && queued_in(first_order, first_head, first_count, queue_choice)) &&
+    !(pop_first && queued_in(refetch_order, refetch_head, refetch_count, queue_choice)));
 
   // The entries held are exactly the queued ones and the one read in the last cycle.
   fetch_queue_holds_written : assert property (@(posedge clk)
@@ -459,12 +458,12 @@ module idx_park (
 
   fetch_queue_no_overflow : assert property (@(posedge clk)
     disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
-    (push_refetch |-> (refetch_count != 7'd64 || pop_refetch)) and
-    (push_first |-> (first_count != 7'd64 || pop_first)));
+    !(push_refetch && refetch_count == 7'd64 && !pop_refetch) &&
+    !(push_first && first_count == 7'd64 && !pop_first));
 
   fetch_queue_no_underflow : assert property (@(posedge clk)
     disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
-    (pop_refetch |-> refetch_any) and (pop_first |-> first_any));
+    !(pop_refetch && !refetch_any) && !(pop_first && !first_any));
 
   fetch_queue_choice_written : assert property (@(posedge clk)
     disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
