@@ -436,16 +436,26 @@ module idx_park (
     return 1'b0;
   endfunction
 
+  // The assertions take these as signals, since the simulator cannot sample an array argument.
+  // They drive nothing else, so synthesis removes them.
+  logic written_in_refetch;
+  logic written_in_first;
+  logic choice_in_refetch;
+  logic choice_in_first;
+
+  assign written_in_refetch = queued_in(refetch_order, refetch_head, refetch_count, allocate_entry);
+  assign written_in_first = queued_in(first_order, first_head, first_count, allocate_entry);
+  assign choice_in_refetch = queued_in(refetch_order, refetch_head, refetch_count, queue_choice);
+  assign choice_in_first = queued_in(first_order, first_head, first_count, queue_choice);
+
   // Every entry is queued once, in one class, since an entry written is in neither queue.
   fetch_queue_entry_once : assert property (@(posedge clk)
     disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
-    sram_write |-> (!queued_in(refetch_order, refetch_head, refetch_count, allocate_entry) &&
-                    !queued_in(first_order, first_head, first_count, allocate_entry)));
+    sram_write |-> (!written_in_refetch && !written_in_first));
 
   fetch_queue_one_class : assert property (@(posedge clk)
     disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1)
-    !(pop_refetch && queued_in(first_order, first_head, first_count, queue_choice)) &&
-    !(pop_first && queued_in(refetch_order, refetch_head, refetch_count, queue_choice)));
+    !(pop_refetch && choice_in_first) && !(pop_first && choice_in_refetch));
 
   // The entries held are exactly the queued ones and the one read in the last cycle.
   fetch_queue_holds_written : assert property (@(posedge clk)
