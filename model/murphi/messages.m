@@ -13,6 +13,9 @@ const
   BUG_ORPHAN_REUSE: false;
   BUG_EARLY_RESERVATION: false;
   BUG_COUNT_AT_DONE: false;
+  BUG_FIRST_FETCH_FIRST: false;
+  BUG_MARK_KEPT: false;
+  BUG_HELD_CHOICE: false;
 
 type
   lane_t: scalarset(LANES);
@@ -20,6 +23,7 @@ type
   id_t: scalarset(IDS);
   seq_t: 0..SEQS-1;
   slot_t: scalarset(LOOP_SLOTS);
+  place_t: 0..ENTRIES-1;
   beat_t: 1..BEATS;
 
   -- pass 1 stands for every pass that re-injects, pass 2 for the third
@@ -34,6 +38,7 @@ type
     pass: pass_t;
     restarted: boolean;
     count: count_t;
+    reinjected: boolean;
   end;
 
   owner_t: record
@@ -48,6 +53,12 @@ type
     lane: lane_t;
     query: query_t;
     id: id_t;
+  end;
+
+  -- entry numbers in write order, oldest at place 0
+  order_t: record
+    count: 0..ENTRIES;
+    entry: array [place_t] of entry_t;
   end;
 
   id_state_t: enum { ID_FREE, ID_BUSY, ID_ORPHANED };
@@ -97,6 +108,9 @@ var
   -- park
   park_receiver: array [lane_t] of query_t;
   park: array [entry_t] of park_entry_t;
+  refetch: array [seq_t] of boolean;
+  refetch_queue: order_t;
+  first_queue: order_t;
 
   -- fetch and the memory behind it
   ar_valid: boolean;
@@ -104,6 +118,10 @@ var
   ar_owner: owner_t;
   id_table: array [id_t] of id_row_t;
   memory: array [id_t] of burst_t;
+
+  -- registered choice, in the held-choice copy only
+  offer_valid: boolean;
+  offer: entry_t;
 
   -- resolve
   reinj_credit: array [lane_t] of 0..1;
@@ -177,6 +195,49 @@ begin
   p.state := ENTRY_FREE;
 end;
 
+procedure clear_order(var o: order_t);
+begin
+  undefine o;
+  o.count := 0;
+end;
+
+procedure push(var o: order_t; e: entry_t);
+begin
+  o.entry[o.count] := e;
+  o.count := o.count + 1;
+end;
+
+procedure pop(var o: order_t);
+begin
+  for p: place_t do
+    if p + 1 < o.count then
+      o.entry[p] := o.entry[p + 1];
+    endif;
+  end;
+  o.count := o.count - 1;
+  undefine o.entry[o.count];
+end;
+
+function occurrences(o: order_t; e: entry_t): 0..ENTRIES;
+var n: 0..ENTRIES;
+begin
+  n := 0;
+  for p: place_t do
+    if p < o.count then
+      if o.entry[p] = e then n := n + 1; endif;
+    endif;
+  end;
+  return n;
+end;
+
+-- The bit of a query whose result is formed is set as if the query had been
+-- re-injected. It is next read after the hand-out clears it, so its value is
+-- of no account, and a fixed one keeps it out of the state.
+procedure result_formed(s: seq_t);
+begin
+  refetch[s] := true;
+end;
+
 procedure clear_core();
 begin
   next_seq := 0;
@@ -205,8 +266,13 @@ begin
   for e: entry_t do
     clear_entry(park[e]);
   end;
+  clear_order(refetch_queue);
+  clear_order(first_queue);
+  offer_valid := false;
+  undefine offer;
   clear_final(fin);
   for s: seq_t do
+    refetch[s] := false;
     filled[s] := false;
     fate[s] := FATE_FREE;
   end;
@@ -261,11 +327,15 @@ ruleset l: lane_t do
     entry_queue[l].seq := next_seq;
     entry_queue[l].pass := 1;
     entry_queue[l].restarted := false;
+    entry_queue[l].reinjected := false;
     undefine entry_queue[l].count;
     entry_credit[l] := 0;
     reservations := reservations - 1;
     assert fate[next_seq] = FATE_FREE "sequence number reused while in flight";
     fate[next_seq] := FATE_LIVE;
+    if !BUG_MARK_KEPT then
+      refetch[next_seq] := false;
+    endif;
     admitted[admitted_count] := next_seq;
     admitted_count := admitted_count + 1;
     in_use := in_use + 1;
@@ -327,6 +397,7 @@ ruleset l: lane_t; k: slot_t do
     result_queue[l].lane := l;
     result_queue[l].seq := loop[l][k].seq;
     result_queue[l].restarted := loop[l][k].restarted;
+    result_formed(loop[l][k].seq);
     leaf_credit[l] := 0;
     clear_query(loop[l][k]);
   end;
@@ -379,28 +450,98 @@ ruleset l: lane_t do
     out_of_reset() & park_receiver[l].valid
   ==>
   var found: boolean;
+  var target: entry_t;
   begin
     found := false;
     for e: entry_t do
       if !found & park[e].state = ENTRY_FREE then
         found := true;
-        park[e].state := ENTRY_QUEUED;
-        park[e].lane := l;
-        park[e].query := park_receiver[l];
-        undefine park[e].id;
+        target := e;
       endif;
     end;
     assert found "park with no free entry";
+
+    park[target].state := ENTRY_QUEUED;
+    park[target].lane := l;
+    park[target].query := park_receiver[l];
+    undefine park[target].id;
+    if refetch[park_receiver[l].seq] then
+      push(refetch_queue, target);
+    else
+      push(first_queue, target);
+    endif;
+
     clear_query(park_receiver[l]);
     park_credit[l] := 1;
   end;
 end;
 
-ruleset e: entry_t; i: id_t do
+-- grant order: the oldest refetch, else the oldest first fetch
+function choice(): entry_t;
+begin
+  if BUG_FIRST_FETCH_FIRST & first_queue.count > 0 then
+    return first_queue.entry[0];
+  endif;
+  if refetch_queue.count > 0 then
+    return refetch_queue.entry[0];
+  endif;
+  return first_queue.entry[0];
+end;
+
+function grant_ready(): boolean;
+begin
+  if BUG_HELD_CHOICE then
+    return offer_valid;
+  endif;
+  return refetch_queue.count + first_queue.count > 0;
+end;
+
+-- The class is checked against the queries themselves, not the queues.
+procedure check_grant(e: entry_t);
+var first_waits: boolean;
+begin
+  first_waits := false;
+  for x: entry_t do
+    if x != e & park[x].state = ENTRY_QUEUED then
+      assert park[e].query.reinjected | !park[x].query.reinjected
+        "first fetch granted while a refetch is queued";
+      first_waits := first_waits | !park[x].query.reinjected;
+    endif;
+  end;
+  cover "refetch granted while a first fetch waits" park[e].query.reinjected & first_waits;
+end;
+
+-- Only the held-choice copy keeps its choice until the grant. The built
+-- choice is made again every cycle, which here is at the grant itself.
+rule "fetch holds its choice"
+  BUG_HELD_CHOICE & out_of_reset() & !offer_valid & refetch_queue.count + first_queue.count > 0
+==>
+begin
+  offer_valid := true;
+  offer := choice();
+end;
+
+ruleset i: id_t do
   rule "fetch issues request"
-    out_of_reset() & park[e].state = ENTRY_QUEUED & !ar_valid & id_table[i].state = ID_FREE
+    out_of_reset() & grant_ready() & !ar_valid & id_table[i].state = ID_FREE
   ==>
+  var e: entry_t;
   begin
+    if BUG_HELD_CHOICE then
+      e := offer;
+      offer_valid := false;
+      undefine offer;
+    else
+      e := choice();
+    endif;
+    check_grant(e);
+    if refetch_queue.count > 0 & refetch_queue.entry[0] = e then
+      pop(refetch_queue);
+    else
+      assert first_queue.count > 0 & first_queue.entry[0] = e "grant of an entry at no queue head";
+      pop(first_queue);
+    endif;
+
     ar_valid := true;
     ar_id := i;
     ar_owner := owner_of(park[e].query);
@@ -477,13 +618,16 @@ ruleset i: id_t; bad: boolean do
           fin.lane := l;
           fin.seq := q.seq;
           fin.restarted := q.restarted;
+          result_formed(q.seq);
         else
           assert reinj_credit[l] = 1 & reinj_receiver[l].kind = REINJ_NONE "re-injection receiver overrun";
           reinj_receiver[l].kind := REINJ_QUERY;
           reinj_receiver[l].stale_last := q.pass = 2;
           reinj_receiver[l].query := q;
           reinj_receiver[l].query.pass := 2;
+          reinj_receiver[l].query.reinjected := true;
           reinj_credit[l] := 0;
+          refetch[q.seq] := true;
         endif;
         clear_entry(park[e]);
         undefine id_table[i];
@@ -631,6 +775,30 @@ invariant "one fetch per busy ID"
   forall i: id_t do
     id_table[i].state = ID_BUSY ->
       (park[id_table[i].entry].state = ENTRY_FETCHING & park[id_table[i].entry].id = i)
+  end;
+
+function refetch_bit_agrees(q: query_t): boolean;
+begin
+  return refetch[q.seq] = q.reinjected;
+end;
+
+invariant "refetch bit marks the re-injected queries"
+  (forall l: lane_t do
+    (entry_queue[l].valid -> refetch_bit_agrees(entry_queue[l]))
+    & (forall k: slot_t do loop[l][k].valid -> refetch_bit_agrees(loop[l][k]) end)
+    & (reinj_receiver[l].kind = REINJ_QUERY -> refetch_bit_agrees(reinj_receiver[l].query))
+    & (park_receiver[l].valid -> refetch_bit_agrees(park_receiver[l]))
+  end)
+  & (forall e: entry_t do
+    park[e].state != ENTRY_FREE -> refetch_bit_agrees(park[e].query)
+  end);
+
+invariant "queued entries wait once, in the queue of their class"
+  forall e: entry_t do
+    occurrences(refetch_queue, e) + occurrences(first_queue, e)
+      = (park[e].state = ENTRY_QUEUED ? 1 : 0)
+    & (occurrences(refetch_queue, e) > 0 -> park[e].query.reinjected)
+    & (occurrences(first_queue, e) > 0 -> !park[e].query.reinjected)
   end;
 
 function restarted_in_flight(l: lane_t): 0..8;

@@ -73,7 +73,8 @@ run messages "$here/messages.m" pass
 run admission "$here/admission.m" pass
 run reorder "$here/reorder.m" pass
 
-for flag in BUG_ORPHAN_REUSE BUG_EARLY_RESERVATION BUG_COUNT_AT_DONE; do
+for flag in BUG_ORPHAN_REUSE BUG_EARLY_RESERVATION BUG_COUNT_AT_DONE \
+        BUG_FIRST_FETCH_FIRST BUG_MARK_KEPT BUG_HELD_CHOICE; do
     copy=$(seed messages $flag) && run "messages_${flag,,}" "$copy" fail
 done
 for flag in BUG_ENTRY_FIRST BUG_BYPASS_KEEPS_CREDIT; do
