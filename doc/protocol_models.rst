@@ -18,13 +18,16 @@ not caught.
 ==============  ============  ==============  =========  ==============================
 Model           States        Rules fired     Time       Result
 ==============  ============  ==============  =========  ==============================
-messages        2,572,386     14,580,563      134 s      no error
-admission       3,394,576     31,265,220      139 s      no error
-reorder         87,074        884,404         58 s       no error
+messages        3,349,429     18,624,113      206 s      no error
+admission       3,394,576     31,265,220      151 s      no error
+reorder         87,074        884,404         65 s       no error
 ==============  ============  ==============  =========  ==============================
 
-Times are wall clock on four threads, most of it spent in the liveness pass. The figures are
-from ``MURPHI_BUILD=build/murphi_reorder bash model/murphi/run.sh`` at commit 4081ae4.
+Times are wall clock on four threads, most of it spent in the liveness pass, which runs on one
+thread. The figures are from ``MURPHI_BUILD=build/murphi_grant bash model/murphi/run.sh`` at
+commit d34f58c. The message model had 2,572,386 states (134 s) before its grant followed the
+refetch-first order. The growth comes from the order of two fetches in one queue and from
+whether a query has been re-injected, which the model did not need to know before.
 
 Message model
 -------------
@@ -41,14 +44,35 @@ message that arrives where it is not expected is an error. The parts are:
   re-injections and node writes), the node-write count, and the park and result senders with
   their credits. A visit is decided or undecided at will, and a query without the credit that it
   needs stays in the loop.
-* ``idx_park``: one receiver per lane and the two entries.
-* ``idx_fetch``: the AR register, the ID table (free, busy, orphaned) and a memory that answers
-  each ID with one burst, in any order between IDs and possibly with an error.
+* ``idx_park``: one receiver per lane, the two entries, the refetch bit of each sequence
+  number, and the refetch and first-fetch queues.
+* ``idx_fetch``: the grant, the AR register, the ID table (free, busy, orphaned) and a memory
+  that answers each ID with one burst, in any order between IDs and possibly with an error.
 * ``idx_resolve``: its copy of each lane's node-write count, re-injections, final results and
   node writes.
 * ``idx_reorder``: one result-queue place per lane, the reorder buffer, the east port, and the
   commit-hold counter of each lane.
 * ``idx_cfg``: one node commit to either lane, re-sent after a core reset.
+
+The grant follows the order built at commit 9097436 (specification, section Full-key path). A
+refetch bit is kept for each of the three sequence numbers. Resolve sets it when it starts the
+query's re-injection, query-in clears it when it hands the number to a new query, and the core
+reset clears all three. At a park write the bit of the query's number puts the entry number
+into the refetch queue or the first-fetch queue, each a FIFO. The grant takes the head of the
+refetch queue if it holds one and the head of the first-fetch queue otherwise. Before that
+commit the model let the fetch master take any queued entry, which covered every order but
+checked none.
+
+A step of the model is not a cycle, so the choice is made in the grant step itself, which is
+what a choice made again in every cycle comes to. The registered choice's lag of one cycle is
+not modelled. A refetch written in the cycle in which a first fetch is granted is the
+interleaving in which the grant comes first. The direct path has no rule of its own, because
+with both queues empty it is a park write followed at once by the grant of that entry.
+
+The bit of a query whose result has been formed is set, as if the query had been re-injected.
+Nothing reads it before the hand-out clears it, so the value does not matter, and a fixed value
+keeps the bits of free numbers out of the state. Every reused number therefore starts with its
+bit set, and a missing clear is found at the first reuse.
 
 The checks are:
 
@@ -62,10 +86,20 @@ The checks are:
   and a stale third pass sent back to its lane is found stale there,
 * a park always finds a free entry, and each credit plus the messages that it covers equals its
   start value,
+* the refetch bit of every query in a lane, a receiver or a park entry is set exactly when the
+  query has been re-injected since it was admitted (a flag that the query carries for the
+  check),
+* every queued entry is in exactly one queue, the refetch queue if its query has been
+  re-injected and the first-fetch queue otherwise, and the grant takes a queue head,
+* no first fetch is granted while a refetch is queued, judged from the queries in the park
+  entries and not from the queues,
 * the commit hold of a lane equals the number of its restarted queries whose results are not yet
   in the reorder buffer,
 * no deadlock: from every state a state can be reached in which no query is in flight, the
   commit is done, and every fetch ID (orphaned ones too) is free again.
+
+A cover asks for a refetch granted while a first fetch waits, so the run fails if the order is
+never put to use.
 
 The reset may happen in the first state, so the states after it include a copy of every run
 without a reset. That is why the liveness check asks for a drained state after the reset, and a
@@ -82,6 +116,7 @@ What it leaves out:
   admission model.
 * Credits return in the same step that frees the place. Timing is not modelled, and a register
   reset is not modelled.
+* A queue holds at most two fetches, so the order within a class is exercised on pairs.
 * One node commit, so a second commit held by a restart is not exercised. An earlier version
   with two commits, two loop slots and two-beat bursts, but with ``node_write_done`` folded
   into the lane's write, explored 86.5 million states without a safety error. Its liveness pass
@@ -272,6 +307,11 @@ it. The wait ends at the latest when every other number in the window is written
 bounded by the sequence window (383 numbers in the RTL), and the east port stalls for as long
 when the head sits behind the waiting result.
 
+The message model found no fault in the grant order as built. A copy without the core reset's
+clear of the refetch bits also passed (3,271,300 states), because a number's bit is cleared at
+its hand-out before any query with that number can park. The reset's clear is therefore not
+needed for the order, and it only puts the bits in a known state.
+
 Each model is also run with one seeded bug at a time, by a flag in the model that ``run.sh``
 sets in a copy, and each must fail:
 
@@ -286,6 +326,15 @@ BUG_EARLY_RESERVATION     messages   the reservation returns when the query leav
                                      entry")
 BUG_COUNT_AT_DONE         messages   the resolve count moves at ``node_write_done``; a third pass is
                                      finished on an overwritten node
+BUG_FIRST_FETCH_FIRST     messages   the grant takes the first-fetch head ahead of the refetch head; a
+                                     re-injected query parks behind a first fetch and is passed
+                                     ("first fetch granted while a refetch is queued")
+BUG_MARK_KEPT             messages   the hand-out leaves the refetch bit set; the number's next query
+                                     is admitted with its bit still set ("refetch bit marks the
+                                     re-injected queries")
+BUG_HELD_CHOICE           messages   the choice is held from when it is made until the grant; a refetch
+                                     parked in between waits behind the first fetch on offer ("first
+                                     fetch granted while a refetch is queued")
 BUG_ENTRY_FIRST           admission  the entry queue is served ahead of node writes and re-injections;
                                      a steady entry stream keeps a node write waiting ("receiver
                                      waited too long for a slot")
