@@ -9,17 +9,24 @@ and configuration ports sit on the north edge. The ECO revision moves the fetch 
 south edge. The ports and registers are specified in the Bikaner-IDX interface specification,
 and the design itself in the Bikaner-IDX specification.
 
-Every figure below that was measured names its run. The sections Performance and Resets give
-figures of the testbench on the RTL of release 1.1 (commit 4133062), as the top's sign-off run of
-its build measured them. The layout figures of the other sections (clock insertion, port
-timing, pins, IR drop and power, the ECO revision) come from the release build of release 1.0
-(d779ea5), which is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of that commit,
-with its final layouts, its hand-off folder (``make handoff``, one timing session a corner) and
-its sign-off runs. Release 1.1 rebuilt the top with registered reset handshakes, so those
-figures have moved. Its own are in the hand-off folder of the clean-checkout build of 4133062
-(``make handoff``), and were not copied into these notes. The outline and
-the lane are the same in both releases. Release 1.1's sign-off figures of each level are in
+Every figure below that was measured names its run. The layout figures (clock insertion and
+balance, port timing, pins, IR drop and power, the ECO revision) come from the record build of
+release 1.2 (commit d620259), which is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a
+clean checkout of that commit. The clock insertion was read from its final databases by
+``flow/clock_insertion.tcl``, and the clock balance from each revision's
+``reports/18_final.clocks.txt``. The port slacks come from its hand-off step (``make handoff``,
+one timing session a corner, with the comparison in ``build/handoff.log``), and the SDC example,
+the pins and the timers' readings from the files of its hand-off folder. IR drop and power come
+from its sign-off runs (``build/signoff/<level>/report.json``). Release 1.2 rebuilt the top with a
+refetch-first fetch grant and a ``clk_reg`` root delay that is set for hold at FF, so the top's
+figures have moved since release 1.0 (d779ea5). The outline is the same, and the lane is release
+1.0's layout (same GDS). Release 1.1's sign-off figures of each level are in
 ``runs/release-1.1.rst``.
+
+The section Performance gives the testbench's figures on the RTL of release 1.2, as the top's
+sign-off run in the same build measured them. The times to the first result after a core reset
+(section Resets) were measured on the RTL of release 1.1 at several initial states. The top's
+sign-off run of release 1.2 gave 225 cycles again at its own seed.
 
 Views
 -----
@@ -48,7 +55,7 @@ ECO script             the scripts that turn the base database into the ECO revi
 =====================  =========================================================================
 
 The first line of each view names its revision and the commit it was built from, for example
-``/* bikaner_idx base revision at SS, from commit d779ea5eeab1 */``. The suffix
+``/* bikaner_idx base revision at SS, from commit d6202596725a */``. The suffix
 ``-modified`` is added when ``rtl``, ``constraints``, ``flow``, ``eco`` or ``tools`` had
 uncommitted changes at the time. GDS and SPEF have no room for a comment, so ``MANIFEST.txt``
 lists every file with its revision, commit and SHA-256. The folder's ``README.rst`` names the
@@ -78,29 +85,29 @@ uncertainty assumed inside the block is 30 ps for setup and 8 ps for hold.
 Inside the block the ``clk_reg`` tree has a root delay, set at FF, that clocks ``idx_cfg``
 slightly after the ``clk`` registers it talks to. The two trees share no buffer, so with equal
 means the derates would leave the ``clk_reg`` to ``clk`` paths short of hold at FF. In the base
-revision the configuration registers are clocked 25.6 ps after those neighbours at FF and
-57.7 ps after them at SS (the clock balance report of the final layout,
-``reports/18_final.clocks.txt``), and the ECO revision is within 0.1 ps of that.
+revision the configuration registers are clocked 38.5 ps after those neighbours at FF and
+83.4 ps after them at SS (the clock balance report of the final layout,
+``reports/18_final.clocks.txt``), and the ECO revision is within 0.4 ps of that.
 
 The clock insertion is the delay from the block's clock pin to the clock pins of its registers,
 with the constraints' derates (5% early and late) and the input driven by ``BUFx2_ASAP7_75t_R``.
-The table gives, in ps, the earliest and latest arrival over the top's own registers (7,667 on
+The table gives, in ps, the earliest and latest arrival over the top's own registers (8,457 on
 ``clk`` and 810 on ``clk_reg``, clock gates left out) and the mean of their early and late
 arrivals. They were read by ``flow/clock_insertion.tcl`` on each final database with the
 hand-off SPEF and the project's constraints, one corner a session. The lanes' registers are
-clocked within 1.2 ps of the top's mean at SS and 3.3 ps at FF, slightly ahead of it at both
-(the clock balance report). The Liberty models carry the insertion as ``min_clock_tree_path`` and
-``max_clock_tree_path`` tables over the clock pin's transition.
+clocked at most 1.8 ps after the top's mean at SS and 8.6 to 8.9 ps ahead of it at FF in the two
+revisions (the clock balance report). The Liberty models carry the insertion as
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables over the clock pin's transition.
 
 ======  ===========  ============================  ===========================
 Corner  Clock        Base: earliest, mean, latest  ECO: earliest, mean, latest
 ======  ===========  ============================  ===========================
-SS      ``clk``      316.2, 355.0, 401.4           316.9, 355.4, 402.4
-SS      ``clk_reg``  383.2, 413.1, 442.7           383.1, 413.0, 442.5
-TT      ``clk``      239.8, 269.1, 307.0           240.3, 269.3, 307.3
-TT      ``clk_reg``  285.6, 307.7, 330.1           285.4, 307.6, 329.9
-FF      ``clk``      196.4, 220.7, 256.0           196.8, 220.9, 256.2
-FF      ``clk_reg``  227.7, 246.3, 264.5           227.7, 246.2, 264.3
+SS      ``clk``      336.4, 378.2, 428.9           336.4, 378.6, 429.4
+SS      ``clk_reg``  430.8, 464.3, 497.0           430.3, 463.7, 496.4
+TT      ``clk``      257.1, 290.2, 331.5           257.2, 290.5, 332.1
+TT      ``clk_reg``  321.0, 345.7, 370.0           320.6, 345.3, 369.6
+FF      ``clk``      211.8, 241.0, 278.6           211.9, 241.3, 279.2
+FF      ``clk_reg``  255.9, 276.0, 295.3           255.6, 275.7, 295.0
 ======  ===========  ============================  ===========================
 
 Resets
@@ -176,24 +183,25 @@ Figure                                      Value          Run
 ==========================================  =============  ==================================
 Pipeline latency, west pin to east pin      24 cycles      specification (25 at the bench's
 with no full-key fetch                                     pins, ``latency`` run)
-Sustained rate, 10% to 90% result of the    991.3 per      ``workload``, 40,000 queries
+Sustained rate, 10% to 90% result of the    995.9 per      ``workload``, 40,000 queries
 workload                                    1,000 cycles
-Cold start: the first 4,000 queries from    954.9 per      ``workload``
+Cold start: the first 4,000 queries from    959.5 per      ``workload``
 an idle engine                              1,000 cycles
-Queries admitted, same interval             991.3          ``workload``
-Loaded latency (median / p99 / max)         383 / 445 /    ``workload``
-                                            473 cycles
-Sustained rate at a 150-cycle round trip    860.6          ``slow_fetch`` (912.7 admitted,
-                                                           latency median 404, max 536)
+Queries admitted, same interval             996.1          ``workload``
+Loaded latency (median / p99 / max)         381 / 408 /    ``workload``
+                                            414 cycles
+Sustained rate at a 150-cycle round trip    881.5          ``slow_fetch`` (938.4 admitted,
+                                                           latency median 403, max 528)
 ==========================================  =============  ==================================
 
 The cold-start figure is lower because the loaded latency builds up once from an idle engine to
 its steady level: results leave in order, so the first query that waits D cycles leaves a gap of
 about D - 24 cycles at the east port, which is never made up. A host that sends bursts of a few
 thousand queries after idle should plan for the cold-start rate; a sustained stream gets the
-sustained rate. Other streams of the same mix gave 982.0 to 994.3 per 1,000 cycles
-(``runs/top-grant-rtl.rst``). The figures come from the simulator on the RTL, which the top's
-sign-off run repeats.
+sustained rate. Other streams of the same mix gave 988.6 to 997.4 per 1,000 cycles with the
+refetch-first grant, measured on the branch it was taken from (``runs/top-grant-rtl.rst``). The
+figures of the table come from the simulator on the RTL, in the top's sign-off run of the
+release 1.2 record build.
 
 Port timing
 -----------
@@ -222,19 +230,19 @@ port delay names that register's clock pin with ``-reference_pin``, and the file
 the pin's early and late arrival at its corner. For example, the base revision's
 ``bikaner_idx.func.SS.sdc`` begins::
 
-    # bikaner_idx base revision, func mode, SS corner, from commit d779ea5eeab1 (ps, fF)
+    # bikaner_idx base revision, func mode, SS corner, from commit d6202596725a (ps, fF)
     # Written from constraints/bikaner_idx.func.sdc on the routed layout. Each port delay counts from the clock
     # at the register clock pin given with it, whose arrival at this corner is:
-    #   clk      u_resolve.compare_data[0]$_DFF_P_/CLK, 328.4 ps early, 381.7 ps late
-    #   clk_reg  u_cfg.g_word[9].word[9]$_SDFFE_PP0P_/CLK, 384.4 ps early, 441.8 ps late
+    #   clk      u_cfg.dropped_count[24]$_SDFF_PP0_/CLK, 348.2 ps early, 408.3 ps late
+    #   clk_reg  u_cfg.g_lane[3].fullkey_lo[23]$_SDFFE_PP0P_/CLK, 433.2 ps early, 495.3 ps late
 
 and its query inputs read::
 
-    set_input_delay -clock clk -reference_pin [get_pins {u_resolve.compare_data[0]$_DFF_P_/CLK}] -max 400 [get_ports {query_valid query_key* query_tag*}]
+    set_input_delay -clock clk -reference_pin [get_pins {u_cfg.dropped_count[24]$_SDFF_PP0_/CLK}] -max 400 [get_ports {query_valid query_key* query_tag*}]
 
-At SS a query input may therefore change up to 381.7 + 400 = 781.7 ps after the rising edge at
+At SS a query input may therefore change up to 408.3 + 400 = 808.3 ps after the rising edge at
 the ``clk`` pin. An output takes the early arrival for ``-max``, so at SS ``result_valid`` must
-be valid at its pin 1000 + 328.4 - 450 - 30 = 848.4 ps after the ``clk`` pin's edge, plus the
+be valid at its pin 1000 + 348.2 - 450 - 30 = 868.2 ps after the ``clk`` pin's edge, plus the
 credit for the clock path that the launching register shares with the reference pin. Hold takes
 the early arrival for inputs and the late one for outputs. The registers chosen differ by corner
 and revision, so each corner has its own file. A chip flow that times the block by its Liberty
@@ -245,25 +253,29 @@ Timers differ in how they read ``-reference_pin`` on an output delay. The layout
 pin's early arrival for setup and credits the clock path that the launching register shares with
 the pin. OpenSTA 3.1 and the OpenROAD build that sign-off runs take the late arrival without that
 credit. With the hand-off files alone (netlist, SPEF, SDC and the lane's Liberty model at SS),
-the base's fetch outputs have +112.5 ps of setup slack in the former and +129.6 ps in the
-latter, and the worst slacks of the other groups agree within 0.4 ps. A chip budget should take
-the early arrival, which is the tighter reading.
+the base's fetch outputs have +148.8 ps of setup slack in the former and +180.4 ps in the
+latter. The worst slacks of the other groups agree within 0.8 ps, except ``cfg`` setup (+263.1
+and +272.4 ps) and ``result`` hold (+44.7 and +49.6 ps). There the timers differ on the delay of
+a few complex gates of the data path, which the reference pin does not touch (an OA332 gate on
+the worst configuration input path is 8.7 ps slower in the layout tool). A chip budget should
+take the early arrival, which is the tighter reading.
 
 The hand-off SDC is otherwise the project's, with the ECO's budgets written in place of the
 base's, and it ends with ``set_propagated_clock [all_clocks]``. ``make handoff-sdc-check`` times
 each final database once with the project's constraints and once with the written file, at SS
 and FF in both modes, and fails where the worst slack of a port group moves by more than 1 ps,
-or where a written file sources anything or names ``/opt``. In the release build every group of
-both revisions and the lane agreed within 0.001 ps.
+or where a written file sources anything or names ``/opt``. In the record build of release 1.2
+every group of both revisions and the lane agreed within 0.001 ps.
 
 Sign-off's own timer picks the register by a slightly different rule. On the base at SS it chose
-other registers for both clocks (``u_query_in.entry_tag[11]`` on ``clk`` and
-``u_cfg.g_word[2].word[3]`` on ``clk_reg``). With those pins in place of the written ones, the
-layout tool's port slacks moved by at most 1.6 ps, except the fetch group's setup, which fell
-from +112.5 to +95.8 ps. The fetch registers share less of their clock path with the new pin, so
-the credit on their outputs dropped from 36.2 to 17.9 ps. OpenSTA 3.1, which takes no such
-credit, moved the same outputs by 0.2 ps. In a timer that takes the credit, the fetch outputs'
-slack therefore depends on the choice of reference register.
+other registers for both clocks (``u_park.g_receiver[0].message[98]`` on ``clk`` and
+``u_cfg.g_lane[2].leaf_lo[26]`` on ``clk_reg``, its ``timing/func/SS/effective.sdc``). With those
+pins in place of the written ones, the layout tool's port slacks moved by at most 2.9 ps, and the
+fetch outputs' setup rose from +148.8 to +151.6 ps. The worst fetch register shares as much of
+its clock path with the new pin as with the written one, so the credit on its output stayed at
+28.4 ps. OpenSTA 3.1, which takes no such credit, moved the same outputs by 0.1 ps. In a timer
+that takes the credit, the fetch outputs' slack still depends on the choice of reference
+register, because the credit is the clock path that the launching register shares with it.
 
 The worst port slacks of the functional mode, in ps, over every path group (the reset bound
 included), were:
@@ -272,10 +284,10 @@ included), were:
 Group       Base SS        Base FF        ECO SS         ECO FF
             setup / hold   setup / hold   setup / hold   setup / hold
 ==========  =============  =============  =============  =============
-``query``   73.9 / 72.3    281.7 / 22.6   54.8 / 73.3    200.0 / 24.4
-``result``  129.2 / 48.5   309.8 / 12.3   29.2 / 49.5    211.4 / 14.5
-``fetch``   112.5 / 27.2   288.5 / 7.0    5.8 / 7.5      246.0 / 7.8
-``cfg``     71.9 / 38.1    134.7 / 14.9   71.9 / 38.9    134.7 / 15.2
+``query``   103.6 / 78.9   304.3 / 23.7   27.1 / 80.1    200.0 / 25.2
+``result``  179.6 / 44.7   329.5 / 15.6   80.8 / 46.5    226.8 / 19.0
+``fetch``   147.8 / 36.1   304.8 / 11.6   64.0 / 12.1    257.0 / 9.4
+``cfg``     263.1 / 47.8   673.0 / 18.5   263.2 / 47.6   673.0 / 18.3
 ==========  =============  =============  =============  =============
 
 Pins
@@ -287,7 +299,7 @@ Positions are pin centres in um from the block's lower left corner, along the ed
 ======  ===========================================================  ======  ============  ======
 Edge    Pins                                                         Layer   Span (um)     Count
 ======  ===========================================================  ======  ============  ======
-west    ``query_*`` (146), ``clk``, ``rst_n``                        M4      117.1-170.7   148
+west    ``query_*`` (146), ``clk``, ``rst_n``                        M4      117.2-179.9   148
 east    ``result_*``                                                 M4      106.1-135.9   66
 north   ``cfg_*`` (114), ``clk_reg``, ``rst_reg_n``                  M5      300.0-356.0   116
 north   ``fetch_*``, base revision only                              M5      371.4-407.5   189
@@ -338,14 +350,17 @@ that budget and is the chip's.
 =========================  =======  ===============================
 Level                      Share    Measured
 =========================  =======  ===============================
-each lane, inside its M6   0.5%     0.13% (sign-off run of ``idx_lane``)
-top, M7 to M9 from bumps   1.5%     1.12% (sign-off runs of both revisions)
-block                      2%       1.25%
+each lane, inside its M6   0.5%     0.14% (sign-off run of ``idx_lane``)
+top, M7 to M9 from bumps   1.5%     1.25% (sign-off run of ``bikaner_idx``)
+block                      2%       1.39%
 =========================  =======  ===============================
 
 The SRAMs have no power views that the analysis can use, so it adds a fixed 3 mW for each
 256x128 (12) and 64x256 (1) SRAM and 2 mW for each 128x64 (2), 43 mW for the 15 macros. With
-them, sign-off's power of the block is 132.2 mW in both revisions.
+them, sign-off's power of the block on the bench's workload at TT is 148.5 mW in the base
+revision. The sign-off run of the ECO revision in the release 1.2 record build had not ended when
+these figures were taken, so its figures here are still release 1.1's: 1.24% IR drop at the top
+and 146.6 mW (``runs/release-1.1.rst``).
 
 SRAM models
 -----------
@@ -395,11 +410,11 @@ Setup repair may change the fetch nets' own cells and their neighbours, and also
 paths from and to the query and result ports that are under the 20 ps setup margin in the ECO's
 constraints. Every other cell is held. The second group is needed because the tighter query
 budget leaves the sequence logic of the 384-entry window short at SS (``query_valid`` to
-``u_query_in.idle``). In the release build the ECO took out 258 repeaters, added 144 cells, moved
-202 and resized 77, and routed 683 nets again. Setup repair found 2 query and result paths under
-the margin, with 31 cells on them, and could change 501 cells in all. The final layout of the
-ECO revision ends at +9.4 ps setup at SS and +2.1 and +2.4 ps hold at SS and FF (its slack
-report). The run record ``eco-r1`` describes the first ECO, on an older layout.
+``u_query_in.idle``). In the record build of release 1.2 the ECO took out 202 repeaters, added
+141 cells, moved 197 and resized 58, and routed 621 nets again. Setup repair found 2 query and
+result paths under the margin, with 14 cells on them, and could change 462 cells in all. The
+final layout of the ECO revision ends at +30.6 ps setup at SS and +7.9 and +5.1 ps hold at SS and
+FF (its slack report). The run record ``eco-r1`` describes the first ECO, on an older layout.
 
 An earlier build of the ECO revision failed sign-off's electrical check on a hold buffer that
 only the ECO revision has (``hold16408``, in front of ``u_fetch.response_data[116]``): it drove
@@ -409,7 +424,9 @@ hold repair now leaves out the two weakest delay cells and sizes its new cells (
 other check but the throughput goal then open, with +25.1 ps setup at SS and +6.5 ps hold at FF,
 and its fetch outputs had +53.6 ps of setup at SS in the hand-off comparison. In the release 1.1
 build (4133062) both revisions end ``SIGNOFF PASS``: the base at +61.5 ps setup at SS and
-+10.7 ps hold at FF, the ECO revision at +21.2 ps and +4.5 ps (``runs/release-1.1.rst``).
++10.7 ps hold at FF, the ECO revision at +21.2 ps and +4.5 ps (``runs/release-1.1.rst``). In the
+record build of release 1.2 the base ends ``SIGNOFF PASS`` at +45.4 ps setup at SS and +9.3 ps
+hold at FF.
 
 Rebuilding the views
 --------------------
