@@ -1,137 +1,137 @@
 name,figure,value
-bikaner_idx,bench_admitted_per_kcycle,991.3
-bikaner_idx,bench_admitted_per_kcycle_rt150,912.7
+bikaner_idx,bench_admitted_per_kcycle,996.1
+bikaner_idx,bench_admitted_per_kcycle_rt150,938.4
 bikaner_idx,bench_backpressure_in_flight,116
-bikaner_idx,bench_cold_lookups_per_kcycle,954.9
-bikaner_idx,bench_commit_held_seen,3826
+bikaner_idx,bench_cold_lookups_per_kcycle,959.5
+bikaner_idx,bench_commit_held_seen,2117
 bikaner_idx,bench_core_reset_first_result_cycles,225
-bikaner_idx,bench_cycles,55948
-bikaner_idx,bench_dropped_bursts,50
-bikaner_idx,bench_dropped_queries,469
-bikaner_idx,bench_fetch_error_results,266
+bikaner_idx,bench_cycles,55782
+bikaner_idx,bench_dropped_bursts,54
+bikaner_idx,bench_dropped_queries,457
+bikaner_idx,bench_fetch_error_results,239
 bikaner_idx,bench_fetch_id_bound_per_kcycle_rt150,1005
-bikaner_idx,bench_fetch_ids_busy_mean,5.05
-bikaner_idx,bench_fetch_ids_busy_mean_rt150,6.16
+bikaner_idx,bench_fetch_ids_busy_mean,5.08
+bikaner_idx,bench_fetch_ids_busy_mean_rt150,6.32
 bikaner_idx,bench_flood_fetch_bursts,563
-bikaner_idx,bench_flood_lookups_per_kcycle,67.1
+bikaner_idx,bench_flood_lookups_per_kcycle,57.7
 bikaner_idx,bench_full_loop_commit_cycles,16
 bikaner_idx,bench_fullkey_visits_per_kvisit,16.94
 bikaner_idx,bench_in_flight_max,385
 bikaner_idx,bench_in_flight_max_rt150,385
 bikaner_idx,bench_latency_cycles,25
-bikaner_idx,bench_loaded_latency_max_cycles,473
-bikaner_idx,bench_loaded_latency_max_cycles_rt150,536
-bikaner_idx,bench_loaded_latency_median_cycles,383
-bikaner_idx,bench_loaded_latency_median_cycles_rt150,404
-bikaner_idx,bench_loaded_latency_p99_cycles,445
-bikaner_idx,bench_loaded_latency_p99_cycles_rt150,536
-bikaner_idx,bench_lookups_per_kcycle,991.3
-bikaner_idx,bench_lookups_per_kcycle_rt150,860.6
+bikaner_idx,bench_loaded_latency_max_cycles,414
+bikaner_idx,bench_loaded_latency_max_cycles_rt150,528
+bikaner_idx,bench_loaded_latency_median_cycles,381
+bikaner_idx,bench_loaded_latency_median_cycles_rt150,403
+bikaner_idx,bench_loaded_latency_p99_cycles,408
+bikaner_idx,bench_loaded_latency_p99_cycles_rt150,528
+bikaner_idx,bench_lookups_per_kcycle,995.9
+bikaner_idx,bench_lookups_per_kcycle_rt150,881.5
 bikaner_idx,bench_protocol_restarts,50
-bikaner_idx,bench_restarts,477
+bikaner_idx,bench_restarts,676
 bikaner_idx,bench_seven_latency_cycles,36
 bikaner_idx,bench_seven_latency_max_cycles,36
-bikaner_idx,bench_steady_from_ns,19435
-bikaner_idx,bench_steady_to_ns,51716
+bikaner_idx,bench_steady_from_ns,19419
+bikaner_idx,bench_steady_to_ns,51550
 bikaner_idx,bench_window_in_flight_max,385
 bikaner_idx,bench_window_wraps_full,5
-bikaner_idx,cell_area_um2,6057.77
+bikaner_idx,cell_area_um2,6643.27
 bikaner_idx,core_area_um2,108505
 bikaner_idx,die_area_um2,109973
 bikaner_idx,excepted_endpoints,22
 bikaner_idx,exceptions,7
-bikaner_idx,hold_slack_ns,0.010739
+bikaner_idx,hold_slack_ns,0.009299
 bikaner_idx,max_delays_ns,1.1
 bikaner_idx,period_ns,1
-bikaner_idx,power_mw,146.545
-bikaner_idx,setup_slack_ns,0.06149
-bikaner_idx,synth_cells,30472
-bikaner_idx,timed_endpoints,37208
-bikaner_idx,wire_length_um,581621
-bikaner_idx-eco,bench_admitted_per_kcycle,991.3
-bikaner_idx-eco,bench_admitted_per_kcycle_rt150,912.7
+bikaner_idx,power_mw,148.506
+bikaner_idx,setup_slack_ns,0.045442
+bikaner_idx,synth_cells,34144
+bikaner_idx,timed_endpoints,40360
+bikaner_idx,wire_length_um,602759
+bikaner_idx-eco,bench_admitted_per_kcycle,996.1
+bikaner_idx-eco,bench_admitted_per_kcycle_rt150,938.4
 bikaner_idx-eco,bench_backpressure_in_flight,116
-bikaner_idx-eco,bench_cold_lookups_per_kcycle,954.9
-bikaner_idx-eco,bench_commit_held_seen,3826
+bikaner_idx-eco,bench_cold_lookups_per_kcycle,959.5
+bikaner_idx-eco,bench_commit_held_seen,2117
 bikaner_idx-eco,bench_core_reset_first_result_cycles,225
-bikaner_idx-eco,bench_cycles,55948
-bikaner_idx-eco,bench_dropped_bursts,50
-bikaner_idx-eco,bench_dropped_queries,469
-bikaner_idx-eco,bench_fetch_error_results,266
+bikaner_idx-eco,bench_cycles,55782
+bikaner_idx-eco,bench_dropped_bursts,54
+bikaner_idx-eco,bench_dropped_queries,457
+bikaner_idx-eco,bench_fetch_error_results,239
 bikaner_idx-eco,bench_fetch_id_bound_per_kcycle_rt150,1005
-bikaner_idx-eco,bench_fetch_ids_busy_mean,5.05
-bikaner_idx-eco,bench_fetch_ids_busy_mean_rt150,6.16
+bikaner_idx-eco,bench_fetch_ids_busy_mean,5.08
+bikaner_idx-eco,bench_fetch_ids_busy_mean_rt150,6.32
 bikaner_idx-eco,bench_flood_fetch_bursts,563
-bikaner_idx-eco,bench_flood_lookups_per_kcycle,67.1
+bikaner_idx-eco,bench_flood_lookups_per_kcycle,57.7
 bikaner_idx-eco,bench_full_loop_commit_cycles,16
 bikaner_idx-eco,bench_fullkey_visits_per_kvisit,16.94
 bikaner_idx-eco,bench_in_flight_max,385
 bikaner_idx-eco,bench_in_flight_max_rt150,385
 bikaner_idx-eco,bench_latency_cycles,25
-bikaner_idx-eco,bench_loaded_latency_max_cycles,473
-bikaner_idx-eco,bench_loaded_latency_max_cycles_rt150,536
-bikaner_idx-eco,bench_loaded_latency_median_cycles,383
-bikaner_idx-eco,bench_loaded_latency_median_cycles_rt150,404
-bikaner_idx-eco,bench_loaded_latency_p99_cycles,445
-bikaner_idx-eco,bench_loaded_latency_p99_cycles_rt150,536
-bikaner_idx-eco,bench_lookups_per_kcycle,991.3
-bikaner_idx-eco,bench_lookups_per_kcycle_rt150,860.6
+bikaner_idx-eco,bench_loaded_latency_max_cycles,414
+bikaner_idx-eco,bench_loaded_latency_max_cycles_rt150,528
+bikaner_idx-eco,bench_loaded_latency_median_cycles,381
+bikaner_idx-eco,bench_loaded_latency_median_cycles_rt150,403
+bikaner_idx-eco,bench_loaded_latency_p99_cycles,408
+bikaner_idx-eco,bench_loaded_latency_p99_cycles_rt150,528
+bikaner_idx-eco,bench_lookups_per_kcycle,995.9
+bikaner_idx-eco,bench_lookups_per_kcycle_rt150,881.5
 bikaner_idx-eco,bench_protocol_restarts,50
-bikaner_idx-eco,bench_restarts,477
+bikaner_idx-eco,bench_restarts,676
 bikaner_idx-eco,bench_seven_latency_cycles,36
 bikaner_idx-eco,bench_seven_latency_max_cycles,36
-bikaner_idx-eco,bench_steady_from_ns,19435
-bikaner_idx-eco,bench_steady_to_ns,51716
+bikaner_idx-eco,bench_steady_from_ns,19419
+bikaner_idx-eco,bench_steady_to_ns,51550
 bikaner_idx-eco,bench_window_in_flight_max,385
 bikaner_idx-eco,bench_window_wraps_full,5
-bikaner_idx-eco,cell_area_um2,6053.88
+bikaner_idx-eco,cell_area_um2,6642.27
 bikaner_idx-eco,core_area_um2,108505
 bikaner_idx-eco,die_area_um2,109973
-bikaner_idx-eco,eco_cells_changed,651
+bikaner_idx-eco,eco_cells_changed,640
 bikaner_idx-eco,excepted_endpoints,22
 bikaner_idx-eco,exceptions,7
-bikaner_idx-eco,hold_slack_ns,0.00454
+bikaner_idx-eco,hold_slack_ns,0.010345
 bikaner_idx-eco,max_delays_ns,1.1
 bikaner_idx-eco,period_ns,1
-bikaner_idx-eco,power_mw,146.572
-bikaner_idx-eco,setup_slack_ns,0.021181
-bikaner_idx-eco,synth_cells,30472
-bikaner_idx-eco,timed_endpoints,37208
-bikaner_idx-eco,wire_length_um,588682
-idx_lane,bench_admitted_per_kcycle,991.3
-idx_lane,bench_admitted_per_kcycle_rt150,912.7
+bikaner_idx-eco,power_mw,148.534
+bikaner_idx-eco,setup_slack_ns,0.033662
+bikaner_idx-eco,synth_cells,34144
+bikaner_idx-eco,timed_endpoints,40360
+bikaner_idx-eco,wire_length_um,610425
+idx_lane,bench_admitted_per_kcycle,996.1
+idx_lane,bench_admitted_per_kcycle_rt150,938.4
 idx_lane,bench_backpressure_in_flight,116
-idx_lane,bench_cold_lookups_per_kcycle,954.9
-idx_lane,bench_commit_held_seen,3826
+idx_lane,bench_cold_lookups_per_kcycle,959.5
+idx_lane,bench_commit_held_seen,2117
 idx_lane,bench_core_reset_first_result_cycles,225
-idx_lane,bench_cycles,55948
-idx_lane,bench_dropped_bursts,50
-idx_lane,bench_dropped_queries,469
-idx_lane,bench_fetch_error_results,266
+idx_lane,bench_cycles,55782
+idx_lane,bench_dropped_bursts,54
+idx_lane,bench_dropped_queries,457
+idx_lane,bench_fetch_error_results,239
 idx_lane,bench_fetch_id_bound_per_kcycle_rt150,1005
-idx_lane,bench_fetch_ids_busy_mean,5.05
-idx_lane,bench_fetch_ids_busy_mean_rt150,6.16
+idx_lane,bench_fetch_ids_busy_mean,5.08
+idx_lane,bench_fetch_ids_busy_mean_rt150,6.32
 idx_lane,bench_flood_fetch_bursts,563
-idx_lane,bench_flood_lookups_per_kcycle,67.1
+idx_lane,bench_flood_lookups_per_kcycle,57.7
 idx_lane,bench_full_loop_commit_cycles,16
 idx_lane,bench_fullkey_visits_per_kvisit,16.94
 idx_lane,bench_in_flight_max,385
 idx_lane,bench_in_flight_max_rt150,385
 idx_lane,bench_latency_cycles,25
-idx_lane,bench_loaded_latency_max_cycles,473
-idx_lane,bench_loaded_latency_max_cycles_rt150,536
-idx_lane,bench_loaded_latency_median_cycles,383
-idx_lane,bench_loaded_latency_median_cycles_rt150,404
-idx_lane,bench_loaded_latency_p99_cycles,445
-idx_lane,bench_loaded_latency_p99_cycles_rt150,536
-idx_lane,bench_lookups_per_kcycle,991.3
-idx_lane,bench_lookups_per_kcycle_rt150,860.6
+idx_lane,bench_loaded_latency_max_cycles,414
+idx_lane,bench_loaded_latency_max_cycles_rt150,528
+idx_lane,bench_loaded_latency_median_cycles,381
+idx_lane,bench_loaded_latency_median_cycles_rt150,403
+idx_lane,bench_loaded_latency_p99_cycles,408
+idx_lane,bench_loaded_latency_p99_cycles_rt150,528
+idx_lane,bench_lookups_per_kcycle,995.9
+idx_lane,bench_lookups_per_kcycle_rt150,881.5
 idx_lane,bench_protocol_restarts,50
-idx_lane,bench_restarts,477
+idx_lane,bench_restarts,676
 idx_lane,bench_seven_latency_cycles,36
 idx_lane,bench_seven_latency_max_cycles,36
-idx_lane,bench_steady_from_ns,19435
-idx_lane,bench_steady_to_ns,51716
+idx_lane,bench_steady_from_ns,19419
+idx_lane,bench_steady_to_ns,51550
 idx_lane,cell_area_um2,4013.42
 idx_lane,core_area_um2,15515.5
 idx_lane,die_area_um2,16074.9
@@ -139,7 +139,7 @@ idx_lane,excepted_endpoints,0
 idx_lane,exceptions,2
 idx_lane,hold_slack_ns,0.014957
 idx_lane,period_ns,1
-idx_lane,power_mw,27.9921
+idx_lane,power_mw,28.0021
 idx_lane,setup_slack_ns,0.065147
 idx_lane,synth_cells,21080
 idx_lane,timed_endpoints,25652
