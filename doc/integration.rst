@@ -351,16 +351,14 @@ that budget and is the chip's.
 Level                      Share    Measured
 =========================  =======  ===============================
 each lane, inside its M6   0.5%     0.14% (sign-off run of ``idx_lane``)
-top, M7 to M9 from bumps   1.5%     1.25% (sign-off run of ``bikaner_idx``)
+top, M7 to M9 from bumps   1.5%     1.25% (sign-off runs of both revisions)
 block                      2%       1.39%
 =========================  =======  ===============================
 
 The SRAMs have no power views that the analysis can use, so it adds a fixed 3 mW for each
 256x128 (12) and 64x256 (1) SRAM and 2 mW for each 128x64 (2), 43 mW for the 15 macros. With
-them, sign-off's power of the block on the bench's workload at TT is 148.5 mW in the base
-revision. The sign-off run of the ECO revision in the release 1.2 record build had not ended when
-these figures were taken, so its figures here are still release 1.1's: 1.24% IR drop at the top
-and 146.6 mW (``runs/release-1.1.rst``).
+them, sign-off's power of the block on the bench's workload at TT is 148.5 mW in both
+revisions.
 
 SRAM models
 -----------
@@ -425,8 +423,8 @@ other check but the throughput goal then open, with +25.1 ps setup at SS and +6.
 and its fetch outputs had +53.6 ps of setup at SS in the hand-off comparison. In the release 1.1
 build (4133062) both revisions end ``SIGNOFF PASS``: the base at +61.5 ps setup at SS and
 +10.7 ps hold at FF, the ECO revision at +21.2 ps and +4.5 ps (``runs/release-1.1.rst``). In the
-record build of release 1.2 the base ends ``SIGNOFF PASS`` at +45.4 ps setup at SS and +9.3 ps
-hold at FF.
+record build of release 1.2 both end ``SIGNOFF PASS`` again: the base at +45.4 ps setup at SS and
++9.3 ps hold at FF, the ECO revision at +33.7 ps and +10.3 ps.
 
 Rebuilding the views
 --------------------
