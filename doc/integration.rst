@@ -82,9 +82,11 @@ timed as synchronous single-cycle paths with no synchronizer. Any difference in 
 the two pins is therefore skew on these paths, which the chip's timing must include. The
 uncertainty assumed inside the block is 30 ps for setup and 8 ps for hold.
 
-Inside the block the ``clk_reg`` tree has a root delay, set at FF, that clocks ``idx_cfg``
-slightly after the ``clk`` registers it talks to. The two trees share no buffer, so with equal
-means the derates would leave the ``clk_reg`` to ``clk`` paths short of hold at FF. In the base
+Inside the block the ``clk_reg`` tree has a root delay that clocks ``idx_cfg`` after the
+``clk`` registers it talks to. The two trees share no buffer, so with equal means the derates
+would leave the ``clk_reg`` to ``clk`` paths short of hold at FF. The delay is added at the
+clock tree stage until the worst of these paths has the repair's 15 ps hold margin at FF, and the
+``clk`` tree comes out faster after routing than its estimate, so the offset grows. In the base
 revision the configuration registers are clocked 38.5 ps after those neighbours at FF and
 83.4 ps after them at SS (the clock balance report of the final layout,
 ``reports/18_final.clocks.txt``), and the ECO revision is within 0.4 ps of that.
@@ -199,8 +201,8 @@ its steady level: results leave in order, so the first query that waits D cycles
 about D - 24 cycles at the east port, which is never made up. A host that sends bursts of a few
 thousand queries after idle should plan for the cold-start rate; a sustained stream gets the
 sustained rate. Other streams of the same mix gave 988.6 to 997.4 per 1,000 cycles with the
-refetch-first grant, measured on the branch it was taken from (``runs/top-grant-rtl.rst``). The
-figures of the table come from the simulator on the RTL, in the top's sign-off run of the
+refetch-first grant, measured by the simulator on copies of the workload case
+(``runs/release-1.2.rst``), so one stream of five stays below the 990 goal. The figures of the table come from the simulator on the RTL, in the top's sign-off run of the
 release 1.2 record build.
 
 Port timing
