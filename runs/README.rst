@@ -65,5 +65,9 @@ Records
   and refetches granted ahead of first fetches
 * ``workload-length.rst``: the workload run lengthened to 40,000 queries, its cold-start figure,
   and the bench, gate-level and power run times
-* ``top-grant-rtl.rst``: refetches granted first in the RTL of a branch that is not merged, the
-  bench on the five streams and the slow-fetch run before and after, and the synthesized size
+* ``top-grant-rtl.rst``: refetches granted first in the RTL, first on a branch and merged for
+  release 1.2, the bench on the five streams and the slow-fetch run before and after, and the
+  synthesized size
+* ``release-1.2.rst``: the refetch-first grant on the five streams, the review of freeing the ID
+  at the last beat, the ``clk_reg`` root delay set on the worst crossing end, the record run of
+  all three levels and the release bars

@@ -25,3 +25,5 @@ top-r4,bikaner_idx,final,25.7,0,5.3,0,0,6209,38808,170,108,8,322
 eco-r2,bikaner_idx,final,25.1,0,6.5,-,0,6204,38699,170,108,8,262
 top-r5,bikaner_idx,final,61.5,0,10.7,0,0,6058,39684,217,202,383,605
 eco-r3,bikaner_idx,final,21.2,0,4.5,-,0,6054,39599,-,-,-,-
+top-r6,bikaner_idx,final,45.4,0,9.3,4,0,6643,43330,211,196,12,414
+eco-r4,bikaner_idx,final,33.7,0,10.3,-,0,6642,43277,-,-,-,-
