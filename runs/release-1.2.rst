@@ -20,7 +20,7 @@ The workload run and the ``slow_fetch`` run on the bench, at a 100-cycle round t
 Streams 101 to 401 are the workload case drawn at another seed offset by ``python3
 model/gen_cases.py --workload-stream OFFSET --out DIR``, which gives the committed case byte for
 byte at offset 1. The bench ran from each stream's folder in the compiled two-state simulator
-with assertions on, at its default initial state (``+verilator+rand+reset+2``).
+with assertions on, from the random initial state that the make include gives it.
 
 =====================  ======  =====  =====  =====  =====  =====  ==========
 Figure                 Grant   1      101    201    301    401    slow_fetch
