@@ -273,7 +273,17 @@ The release bars
 After the record was committed (f02ceda), the clone was brought to that commit and each level
 is judged with the release bars in the same build, one level at a time (``signoff run
 signoff/<level>.toml -j 4 --release --out build/signoff_rel_<level>``), starting at 09:48 UTC.
-No result had come when this was written.
+The base top's run::
+
+    release bikaner_idx started 09:48:27
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       51 of 51 items passed, 0 s
+    SIGNOFF PASS bikaner_idx: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    release bikaner_idx ended 10:54:25
+
+The ECO revision's and the lane's runs had not ended when this was written. The base top's run
+overlapped the continuous-integration run of a728a07, which ran in another folder at four
+threads.
 
 Not run
 -------
