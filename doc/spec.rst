@@ -444,9 +444,13 @@ clock at the boundary. The constraints declare it as a clock generated from ``cl
 two) on the ``clk_reg`` port, so the paths between the two domains are timed as synchronous
 paths and need no synchronizer. About 770 bits cross between them on the same edge (bases,
 shifts and the node line one way, commit handshake and counter events the other). The
-``clk_reg`` tree clocks far fewer flops than the ``clk`` tree, so it gets a root delay that brings
-``idx_cfg`` within about 30 ps of the mean ``clk`` arrival at the registers it talks to, checked
-at SS and FF. Without it each of these bits would miss hold by 50 to 70 ps.
+``clk_reg`` tree clocks far fewer flops than the ``clk`` tree, so it gets a root delay. Without
+it each of these bits would miss hold by 50 to 70 ps. The delay goes in until the worst
+``clk_reg`` to ``clk`` path has the repair's 15 ps hold margin at FF, because balancing only the
+mean arrivals left the node-write line registers up to 25 ps late against their configuration
+words, and the repair then padded the whole crossing (design review V1). In release 1.2
+``idx_cfg`` is clocked 38.5 ps after its ``clk`` neighbours at FF and 83.4 ps after them at SS
+on the routed top, and the crossing keeps +78.7 ps of setup at SS.
 
 Each reset pin is synchronized into its domain by ``idx_reset_sync``, two flops with
 asynchronous clear followed by a retiming flop without reset. Assertion and release therefore
