@@ -281,8 +281,22 @@ The base top's run::
     SIGNOFF PASS bikaner_idx: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
     release bikaner_idx ended 10:54:25
 
-The ECO revision's and the lane's runs had not ended when this was written. The base top's run
-overlapped the continuous-integration run of a728a07, which ran in another folder at four
+The ECO revision's run, then the lane's::
+
+    release bikaner_idx_eco started 10:54:25
+    PASS  frozen       7 of 7 items passed, 508 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       52 of 52 items passed, 0 s
+    SIGNOFF PASS bikaner_idx-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    release bikaner_idx_eco ended 11:55:58
+
+    release idx_lane started 11:55:58
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       48 of 48 items passed, 0 s
+    SIGNOFF PASS idx_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    release idx_lane ended 12:13:32
+
+All three levels pass the release bars. The base top's run overlapped the continuous-integration run of a728a07, which ran in another folder at four
 threads.
 
 Not run
