@@ -70,4 +70,4 @@ Records
   synthesized size
 * ``release-1.2.rst``: the refetch-first grant on the five streams, the review of freeing the ID
   at the last beat, the ``clk_reg`` root delay set on the worst crossing end, the record run of
-  all three levels and the release bars
+  all three levels, the release bars, and the north strip's overflow laid out again on a branch

@@ -296,8 +296,94 @@ The ECO revision's run, then the lane's::
     SIGNOFF PASS idx_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     release idx_lane ended 12:13:32
 
-All three levels pass the release bars. The base top's run overlapped the continuous-integration run of a728a07, which ran in another folder at four
-threads.
+All three levels pass the release bars. The base top's run overlapped the continuous-integration
+run of a728a07, which ran in another folder at four threads.
+
+The north strip's overflow, laid out again
+------------------------------------------
+
+After the release bars, the top was laid out again for the one own target that failed, on a
+branch (commit 9cd268e), and not released. Everything in this section but the sign-off runs was
+run in a working build at four threads and judged at global route.
+
+What the corner holds. The two edges lie in the strip's lowest gcell row at the north-east lane's
+corner (345.96, 235.44 um), and five edges of the east column's top-west corner just below were
+over too (7 tracks, outside the target). The first route, before the repair on global routes,
+had none over. The 19 nets on the worst edge are park receivers (``u_park.g_receiver`` message
+registers) and repair's repeaters in the strip's lowest rows at x = 290 to 345 um, driving park
+receivers and logic in the east column at y = 194 to 235 um, and three nets of the ``clk`` tree.
+Such a net leaves the strip through its lowest row and turns south at the lane's corner, the
+shortest way into the east column. In an 18 um square round the corner placement had put 482
+cells, 118 of them the park buffer's, whose pins take the same gcells' tracks.
+
+Attempts, each from placement with one change (global route after repair,
+``reports/13_global_route.regions.txt``; edges and tracks over the adjusted capacity):
+
+=====================================================  ============  ============  =========
+Change                                                 north strip   east column   SS setup
+                                                       edges,        edges,        ``clk``
+                                                       tracks        tracks        (ps)
+=====================================================  ============  ============  =========
+none (the layout of d620259)                           2, 4          5, 7          +27.6
+its repaired placement routed again from scratch       1, 1          2, 3          --
+soft blockage over the corner, x 336 to 356 um,        2, 1, moved   0, 0          +21.9
+y 226 to 246 um                                        to x = 330
+routability-driven global placement                    1, 0          4, 5          +0.5
+routability-driven, with that soft blockage            1, 2          1, 1          +16.2
+hard blockage over the corner; partial (40%) round it  --            --            --
+soft blockage from x = 300 to 360 um, y 226 to 242 um  0, 0          1, 1          +20.3
+=====================================================  ============  ============  =========
+
+The channel stayed at 0 in every run, and the south strip too, but for 1 edge of 1 track in the
+routability-driven run with the blockage. The hard and partial blockages stopped at detailed
+placement, since the rows' fixed end cells lie under them (DPL-0033). A blockage over the corner
+alone moved the edges west along the same row. The last one keeps global placement out of the
+strip's lowest 6.6 um from x = 300 um and out of the east column's first 13 um, so that the
+wiring that turns the corner finds its tracks; it is soft, like the channels' blockages, so that
+repair may still put repeaters there. Its one east-column edge lies at x = 370 um, y = 149 um,
+inside the midway region. On the final database, against d620259's (flow reports): SS setup of
+the ``clk`` group +47.6 against +48.3 ps, FF hold +11.7 against +8.9 ps, 51,001 placed
+instances against 50,664, and 1,136 hold buffers against 833, since the repair on global routes
+padded 457 ends against 238. The crossing from ``clk_reg`` to ``clk`` had no hold buffer
+(+99.8 ps SS, +36.7 ps FF).
+
+``make checks`` passed on that layout (flat timing +44.7 ps setup at SS and +6.8 ps hold at FF,
+the overflow 0 edges in the strips and the channel), and ``make eco-checks`` on its ECO revision
+(flat hold +1.5 ps at FF). A record run on a clean checkout of 9cd268e (``make signoff THREADS=8
+SIGNOFF_FLAGS=--record``, from 15:05 UTC) built the same layouts, with the lane's GDS again at
+release 1.0's checksum, and gave::
+
+    signoff: idx_lane ended 15:34:55 UTC
+    SIGNOFF PASS idx_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    signoff: bikaner_idx ended 16:41:09 UTC
+    SIGNOFF PASS bikaner_idx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The base top passed with +42.1 ps of setup at SS and +6.8 ps of hold at FF (+45.4 and +9.3 ps
+on d620259's layout), 43,667 placed cells (43,330), 148.4 mW and 1.25% of IR drop.
+
+The ECO revision built on it fails sign-off. A run of its ``timing`` group in the working build
+(same GDS checksums) gave::
+
+    FAIL  slack        43 of 45 items passed, 564 s
+            fail hold/func/SS: -0.006027 ns (at least 0), fetch_rdata[122] to u_fetch.response_data[122]$_DFF_P_/D; 2 of 20000 endpoints miss, by 0.01057 ns in all
+            fail hold/scan_shift/SS: -0.006027 ns (at least 0), fetch_rdata[122] to u_fetch.response_data[122]$_DFF_P_/D; 2 of 20000 endpoints miss, by 0.01057 ns in all
+
+The path is the south fetch pin, one repeater (``BUFx3_ASAP7_75t_SL`` on 25 fF of wire) and the
+fetch response register, 62 ps of data against a capture clock 63 to 65 ps after the port
+delay's reference register. The ECO's hold stage at SS read +1.4 ps on the same path and changed
+nothing: on the database it judged (``14_fetch_south``) the reference register that the
+constraints choose at the domain's mean arrival arrived at 365.7 ps, and on the final database
+the choice arrived at 359.9 ps (-4.5 ps in the hand-off's port slacks). Sign-off's timer chose
+``u_cfg.nw_line[278]`` (367.0 ps early) and put the capture clock at 432.2 ps, 9 ps later than
+the layout tool (423.1 ps). The project's flat timing (``make eco-checks``) read +2.6 ps of
+hold at SS on that revision, so it did not see the miss either. The release 1.2 ECO revision keeps +12.1 ps on the same port group
+(hand-off port slacks). On the same branch (commit 689fe29) the ECO's hold stage gives the 136
+registers behind the fetch bus's input pins 18 ps of hold uncertainty, 10 ps over the SDC's 8, so
+that their ends are padded with that margin. The stage at SS then added 9 cells (18 nets routed
+again) and the one at FF none, and sign-off's ``timing`` group on that ECO revision passed
+(``slack`` 45 of 45). That fix calls for a new record run and new release bars on all three
+levels, which could not end within this release's time. Release 1.2 stays on the layout of
+d620259, and the overflow stays in ``signoff/pending`` with this attempt named there.
 
 Not run
 -------
@@ -310,5 +396,6 @@ Not run
 * The bench's ``+seed`` plusarg changes no figure: it seeds the main process only, and the
   fetch memory and the result port draw from their own generators. The twelve runs were varied
   with the simulator's seed instead.
-* The north strip's overflow was not laid out again.
+* The layout with the corner blockage (9cd268e) had no ECO fix, no whole sign-off run of its ECO
+  revision and no release bars.
 * The protocol run under the four-state simulator was not repeated.
