@@ -381,9 +381,29 @@ hold at SS on that revision, so it did not see the miss either. The release 1.2 
 registers behind the fetch bus's input pins 18 ps of hold uncertainty, 10 ps over the SDC's 8, so
 that their ends are padded with that margin. The stage at SS then added 9 cells (18 nets routed
 again) and the one at FF none, and sign-off's ``timing`` group on that ECO revision passed
-(``slack`` 45 of 45). That fix calls for a new record run and new release bars on all three
-levels, which could not end within this release's time. Release 1.2 stays on the layout of
-d620259, and the overflow stays in ``signoff/pending`` with this attempt named there.
+(``slack`` 45 of 45); the fetch inputs' hold at SS came to +12.2 ps in the hand-off's port
+slacks, and the base's GDS did not change (``d0f65ee672fb...``). The ECO revision's GDS at
+689fe29 is ``d80e2787fe11...``. ``make eco-checks`` passed on it (flat timing +27.6 ps setup at
+SS, +19.3 ps hold at SS and +7.2 ps at FF), and ``make eco-latency`` and ``make top-latency``
+gave 25 and 36 cycles with ``BENCH PASS``.
+
+A whole run of that ECO revision with ``--record`` in the record build (16:45 to 17:51 UTC)
+ended::
+
+    ERROR frozen       0 of 1 items passed, 24 s
+            error run: files.def: build/bikaner_idx_eco/final.def is empty or is not a file
+    ERROR goals        5 of 6 items passed, 0 s
+            error eco_cells_changed: this run measured no figure cells_added; ...
+    SIGNOFF FAIL bikaner_idx-eco (not signed off): 27 passed; failed: frozen, goals; not applicable: lock, antenna, rebuilt, faults, record
+
+The two errors are the run's, not the design's: ``make handoff`` ran beside it in the same build
+and copied ``final.def`` again at 16:47, while ``frozen`` read it at 16:45, and
+``eco_cells_changed`` takes its count from ``frozen``. Every other check passed, among them
+``slack``, ``drc``, ``equiv``, ``gatesim`` and ``mutants`` (setup +38.5 ps, hold +6.5 ps,
+148.4 mW). A second run, then a record and the release bars on all three levels, take about
+five hours, which could not end within this session. Release 1.2 therefore stays on the layout of
+d620259, and the overflow stays in ``signoff/pending`` with this attempt named there. The two
+changes are on the branch ``corner-blockage`` (9cd268e, 689fe29), ready for the next release.
 
 Not run
 -------
@@ -396,6 +416,7 @@ Not run
 * The bench's ``+seed`` plusarg changes no figure: it seeds the main process only, and the
   fetch memory and the result port draw from their own generators. The twelve runs were varied
   with the simulator's seed instead.
-* The layout with the corner blockage (9cd268e) had no ECO fix, no whole sign-off run of its ECO
-  revision and no release bars.
+* The layouts with the corner blockage (9cd268e, and 689fe29 for the ECO revision) had no
+  complete whole run of the ECO revision, no record and no release bars; the ECO revision's one
+  whole run erred on a file that a hand-off step beside it was writing.
 * The protocol run under the four-state simulator was not repeated.
