@@ -400,8 +400,18 @@ The two errors are the run's, not the design's: ``make handoff`` ran beside it i
 and copied ``final.def`` again at 16:47, while ``frozen`` read it at 16:45, and
 ``eco_cells_changed`` takes its count from ``frozen``. Every other check passed, among them
 ``slack``, ``drc``, ``equiv``, ``gatesim`` and ``mutants`` (setup +38.5 ps, hold +6.5 ps,
-148.4 mW). A second run, then a record and the release bars on all three levels, take about
-five hours, which could not end within this session. Release 1.2 therefore stays on the layout of
+148.4 mW). A second whole run of it, with nothing beside it (18:08 to 19:18 UTC), passed every
+check of the design, ``frozen`` 7 of 7 among them, with 661 cells changed against the base (at
+most 4,127), setup +38.5 ps at SS, hold +6.5 ps at FF and 1.25% of IR drop, and ended::
+
+    FAIL  record       50 of 51 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): eco_cells_changed
+    SIGNOFF FAIL bikaner_idx-eco (not signed off): 29 passed; failed: record; not applicable: lock, antenna, rebuilt, faults
+
+Its record was the one the erring run had written, without ``eco_cells_changed``; the check
+fails on the missing figure, not on a figure out of its bar. A record from one clean
+``make signoff --record`` and the release bars on all three levels take about five hours, which
+could not end within this session. Release 1.2 therefore stays on the layout of
 d620259, and the overflow stays in ``signoff/pending`` with this attempt named there. The two
 changes are on the branch ``corner-blockage`` (9cd268e, 689fe29), ready for the next release.
 
@@ -416,7 +426,8 @@ Not run
 * The bench's ``+seed`` plusarg changes no figure: it seeds the main process only, and the
   fetch memory and the result port draw from their own generators. The twelve runs were varied
   with the simulator's seed instead.
-* The layouts with the corner blockage (9cd268e, and 689fe29 for the ECO revision) had no
-  complete whole run of the ECO revision, no record and no release bars; the ECO revision's one
-  whole run erred on a file that a hand-off step beside it was writing.
+* The layouts with the corner blockage (9cd268e, and 689fe29 for the ECO revision) have no
+  record from one clean ``make signoff --record`` and no release bars. The ECO revision's first
+  whole run erred on a file that a hand-off step beside it was writing, and its second failed
+  only the record check, on a figure that the first run's record lacked.
 * The protocol run under the four-state simulator was not repeated.
