@@ -411,7 +411,7 @@ most 4,127), setup +38.5 ps at SS, hold +6.5 ps at FF and 1.25% of IR drop, and 
 Its record was the one the erring run had written, without ``eco_cells_changed``; the check
 fails on the missing figure, not on a figure out of its bar. A record from one clean
 ``make signoff --record`` and the release bars on all three levels take about five hours, which
-could not end within this session. Release 1.2 therefore stays on the layout of
+could not end in the time left for this release. Release 1.2 therefore stays on the layout of
 d620259, and the overflow stays in ``signoff/pending`` with this attempt named there. The two
 changes are on the branch ``corner-blockage`` (9cd268e, 689fe29), ready for the next release.
 
