@@ -246,6 +246,9 @@ model:
 # compares its figures with a record written by an earlier run), and
 # SIGNOFF_JOBS keeps the sign-off runs at four jobs, which the top's run needs
 # in memory.
+# The steps run one after another. The hand-off comes after the layouts and
+# before the first sign-off run, never beside one, so that it reads the same
+# files that sign-off then judges.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
@@ -255,6 +258,7 @@ signoff:
 	$(MAKE) --no-print-directory top-gds top-image top-route-image || failed="$$failed top-layout"; \
 	$(MAKE) --no-print-directory eco-gds eco-image || failed="$$failed eco-layout"; \
 	$(MAKE) --no-print-directory handoff > build/handoff.log 2>&1 || failed="$$failed handoff"; \
+	tail -1 build/handoff.log; \
 	for level in idx_lane bikaner_idx bikaner_idx_eco; do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff.$$level.log 2>&1 || true; \
 	    date -u +"signoff: $$level ended %T UTC"; tail -1 build/signoff.$$level.log; \

@@ -26,10 +26,12 @@ eco-hold: eco-fetch
 	$(call eco_route_stage,16_eco_ff,$(ECO)/15_eco_ss.stamp,flow/top/eco.tcl,ECO_CORNER=FF ECO_FROM=15_eco_ss ECO_TO=16_eco_ff)
 	@grep -h '^eco ' $(ECO)/16_eco_ff.log
 
+# final.def and final.gds change only with their content, as in the base
 eco-final: eco-hold
 	$(call eco_route_stage,17_fill,$(ECO)/16_eco_ff.stamp,flow/top/fill.tcl)
 	$(call eco_route_stage,18_final,$(ECO)/17_fill.stamp,flow/top/final.tcl)
-	@cp $(ECO)/18_final.def $(ECO)/final.def
+	@cmp -s $(ECO)/18_final.def $(ECO)/final.def || \
+	    { cp $(ECO)/18_final.def $(ECO)/final.def.tmp && mv $(ECO)/final.def.tmp $(ECO)/final.def; }
 	@cat $(ECO)/reports/18_final.summary.txt $(ECO)/reports/18_final.groups.txt \
 	    $(ECO)/reports/18_final.clocks.txt $(ECO)/reports/18_final.hold_buffers.txt
 
@@ -39,7 +41,8 @@ eco-gds: eco-final
 	        -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" -rd blocks=build/idx_lane/final.gds \
 	        -rd layouts="$(KIT_LAYOUTS)" -rd black_boxes="fakeram_256x128 fakeram7_64x256 fakeregfile_128x64" \
 	        > $(ECO)/19_gds.log 2>&1 || { tail -5 $(ECO)/19_gds.log; exit 1; })
-	@cp $(ECO)/19_gds.gds $(ECO)/final.gds
+	@cmp -s $(ECO)/19_gds.gds $(ECO)/final.gds || \
+	    { cp $(ECO)/19_gds.gds $(ECO)/final.gds.tmp && mv $(ECO)/final.gds.tmp $(ECO)/final.gds; }
 	@tail -1 $(ECO)/19_gds.log
 
 # The project's own checks on the ECO revision's top: scan shift, the four-state
@@ -80,17 +83,6 @@ checks-eco-budgets:
 	    $(PNR) checks/targets.tcl > $(ECO_CHECKS)/budgets.log 2>&1 || status=1; \
 	grep -E '^budget' $(ECO_CHECKS)/budgets.log || { echo "budgets: FAIL (see $(ECO_CHECKS)/budgets.log)"; status=1; }; \
 	exit $$status
-
-# hand-off views of the ECO revision, one corner a session
-.PHONY: eco-views
-eco-views: eco-final
-	$(call stage,$(ECO)/20_views,$(ECO)/18_final.stamp $(ECO_COMMON) flow/top/views.tcl,\
-	    for corner in SS TT FF; do \
-	        $(ECO_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(ECO)/views \
-	            $(PNR) flow/top/views.tcl > $(ECO)/20_views.$$corner.log 2>&1 \
-	            || { tail -20 $(ECO)/20_views.$$corner.log; exit 1; }; \
-	        tail -1 $(ECO)/20_views.$$corner.log; \
-	    done)
 
 # The testbench's latency run, with seven after it as the bench list gives it,
 # on final netlists. The bench reaches the top through its ports only. As in the

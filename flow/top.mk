@@ -130,9 +130,14 @@ top-eco: top-detail-route
 	$(call eco_stage,16_eco_ff,FF,15_eco_ss)
 top-fill: top-eco
 	$(call top_route_stage,17_fill,$(TOP)/16_eco_ff.stamp,fill)
+
+# The copies for sign-off (final.def, final.gds) are written only when their
+# content changed, and by rename, so that a make of a finished build never
+# rewrites a file that a sign-off run is reading.
 top-final: top-fill
 	$(call top_route_stage,18_final,$(TOP)/17_fill.stamp,final)
-	@cp $(TOP)/18_final.def $(TOP)/final.def
+	@cmp -s $(TOP)/18_final.def $(TOP)/final.def || \
+	    { cp $(TOP)/18_final.def $(TOP)/final.def.tmp && mv $(TOP)/final.def.tmp $(TOP)/final.def; }
 	@cat $(TOP)/reports/18_final.summary.txt $(TOP)/reports/18_final.groups.txt \
 	    $(TOP)/reports/18_final.clocks.txt $(TOP)/reports/18_final.hold_buffers.txt
 
@@ -146,13 +151,14 @@ top-gds: top-final
 	        -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" -rd blocks=$(LANE_SHARE)/final.gds \
 	        -rd layouts="$(KIT_LAYOUTS)" -rd black_boxes="fakeram_256x128 fakeram7_64x256 fakeregfile_128x64" \
 	        > $(TOP)/19_gds.log 2>&1 || { tail -5 $(TOP)/19_gds.log; exit 1; })
-	@cp $(TOP)/19_gds.gds $(TOP)/final.gds
+	@cmp -s $(TOP)/19_gds.gds $(TOP)/final.gds || \
+	    { cp $(TOP)/19_gds.gds $(TOP)/final.gds.tmp && mv $(TOP)/final.gds.tmp $(TOP)/final.gds; }
 	@tail -1 $(TOP)/19_gds.log
 
 # Picture of the final layout. The picture program's congestion heat map stays
 # empty for the top's global route (GUI-0072), so congestion is read from the
 # router's region report (reports/13_global_route.regions.txt) instead.
-.PHONY: top-route-image top-views
+.PHONY: top-route-image
 top-route-image: top-final
 	@for stage in 18_final:0; do \
 	    $(TOP_ENV) QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$${stage%:*} IMAGE_CONGESTION=$${stage#*:} \
@@ -160,13 +166,3 @@ top-route-image: top-final
 	        || { tail -5 $(TOP)/image.log; exit 1; }; \
 	done
 	@ls $(TOP)/reports/*.png
-
-# Hand-off views of the routed top, one corner a session
-top-views: top-final
-	$(call stage,$(TOP)/20_views,$(TOP)/18_final.stamp $(TOP_COMMON) $(TOP_CORNERS) flow/top/views.tcl,\
-	    for corner in SS TT FF; do \
-	        $(TOP_ENV) $(TOP_ROUTE_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(TOP)/views \
-	            $(PNR) flow/top/views.tcl > $(TOP)/20_views.$$corner.log 2>&1 \
-	            || { tail -20 $(TOP)/20_views.$$corner.log; exit 1; }; \
-	        tail -1 $(TOP)/20_views.$$corner.log; \
-	    done)
