@@ -441,17 +441,25 @@ Make target                  Writes
 ``make lane-gds``            the lane's final database, netlist and GDS
 ``make lane-abstract``       the lane's LEF and Liberty at SS, TT and FF
 ``make top-gds``             the base revision's final database, netlist and GDS
-``make top-views``           the base revision's LEF, Liberty at SS, TT and FF and pin order
 ``make eco-gds``             the ECO revision's final database, netlist and GDS
-``make eco-views``           the same views for the ECO revision
-``make handoff``             all of the above, then the hand-off folder ``build/handoff/``
+``make top-views``           the base revision's LEF, Liberty at SS, TT and FF and pin order,
+                             in ``build/handoff/work/base/views``
+``make eco-views``           the same views for the ECO revision, in
+                             ``build/handoff/work/eco/views``
+``make handoff``             the hand-off folder ``build/handoff/`` from the built layouts
 ``make handoff-sdc``         the stand-alone SDC of each level, mode and corner, and the SPEF
                              of each corner, from the final databases
 ``make handoff-sdc-check``   the port slack comparison of the written SDC against the
                              project's constraints, at SS and FF
 ===========================  ================================================================
 
-``make handoff`` runs ``handoff-views``, ``handoff-sdc``, ``handoff-sdc-check`` and
-``handoff-readme`` in turn and stops at the first that fails. ``HANDOFF=DIR`` writes the folder
-elsewhere, for example ``make handoff-sdc handoff-sdc-check HANDOFF=build/try`` after the
-layouts are built.
+The hand-off runs no layout step. The layouts are built first
+(``make lane-gds lane-abstract top-gds eco-gds``, or ``make signoff``), and ``make handoff``
+then reads their final databases, netlists, GDS and the lane's views, and writes below
+``build/handoff/`` only. It can therefore run while sign-off reads the same build. It first
+checks that every file it reads is there (``handoff-inputs``) and fails naming each missing one
+with the target that writes it. It then runs ``top-views``, ``eco-views``, ``handoff-views``,
+``handoff-sdc``, ``handoff-sdc-check`` and ``handoff-readme`` in turn and stops at the first
+that fails. The views of the top and the logs of every session stay in ``build/handoff/work/``,
+which is not part of the hand-off and is left out of ``MANIFEST.txt``. ``HANDOFF=DIR`` writes
+the folder elsewhere, for example ``make handoff-sdc handoff-sdc-check HANDOFF=build/try``.
