@@ -200,3 +200,8 @@ grant-assertions:
 	GRANT_SIM_BUILD='$(call sim_compiled_build,bikaner_idx_tb,$$files,$$objects) $(sim_assert_build_flags)' \
 	GRANT_SIM_RUN='$(call sim_compiled_run,$$program,$$args) $(sim_assert_run_flags)' \
 	    bash checks/grant_assertions.sh
+
+# placed top against its floorplan's keep-outs
+.PHONY: top-check
+top-check: top-place
+	$(TOP_ENV) $(PNR) checks/top_floorplan_check.tcl

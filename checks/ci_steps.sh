@@ -13,6 +13,7 @@ steps=(
     "lane-flow       make ci-flow"
     "early-lane      make ci-early-lane"
     "early-top       make ci-early-top"
+    "top-floorplan   make top-check"
 )
 
 passed=0

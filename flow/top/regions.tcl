@@ -1,4 +1,4 @@
-# Placement region of the fetch master and resolve unit, and soft blockages over the channels
+# Placement region of the fetch master and resolve unit, and soft blockages over the channels and the north-east corner
 source flow/top/open.tcl
 open_stage 6_scan_swap
 
@@ -57,5 +57,22 @@ create_blockage -$channel_blockage -region [list \
 create_blockage -$channel_blockage -region [list \
     [microns [$south_west xMax]] [microns [$south_west yMin]] \
     [microns [$north_east xMin]] [microns [$north_east yMax]]]
+
+# corner where the strip meets the east column, beside the park SRAM
+set corner_box [[[block] findInst $corner_lane] getBBox]
+set corner_x [microns [$corner_box xMax]]
+set corner_y [microns [$corner_box yMax]]
+set park_box [[lindex [instances_of $park_master $park_pattern] 0] getBBox]
+lassign $corner_reach west south east north
+if {abs([microns [$park_box yMax]] - $corner_y) > $row_height} {
+    error "park SRAM top [microns [$park_box yMax]] is not level with the corner of $corner_lane at $corner_y"
+}
+if {$corner_x + $east > [microns [$park_box xMin]] - $sram_halo_x} {
+    error "corner blockage reaches into the park SRAM's keep-out"
+}
+create_blockage -soft -region [list [expr {$corner_x - $west}] [expr {$corner_y - $south}] \
+    [expr {$corner_x + $east}] [expr {$corner_y + $north}]]
+puts [format "corner blockage: %.2f %.2f %.2f %.2f" [expr {$corner_x - $west}] [expr {$corner_y - $south}] \
+    [expr {$corner_x + $east}] [expr {$corner_y + $north}]]
 
 save_stage 7_regions

@@ -165,6 +165,18 @@ set midway_region {347.07 97.1 418.392 150.1}
 # of the channels and leave them to the repeaters that repair adds.
 set channel_blockage soft
 
+# The wiring from the north strip's lowest rows to the resolve and fetch units
+# turns south where the north-east lane's corner meets the east column, beside
+# the park SRAM, and placement packed 482 park receivers and repeaters into an
+# 18 um square there, which overflowed the strip's gcell edges at the corner. A
+# soft blockage around that corner keeps global placement out of the strip's
+# lowest rows and the east column's first microns, so that the turning wires
+# find their tracks, while repair may still put repeaters there. Its reach from
+# the corner, west, south, east and north, comes from the layout that cleared
+# the overflow, in the release 1.2 run record.
+set corner_lane u_lane1
+set corner_reach {46.0 9.4 14.0 6.6}
+
 # placement
 # The HB cells are delay cells for hold repair. Placement repair took them as
 # repeaters on long wires, six in a row on one park SRAM output.
@@ -249,6 +261,13 @@ set eco_hold_margin -0.001
 # hold uncertainty at the park and reorder SRAMs' clock pins in the routed ECO,
 # in ps: the SDC's 8 and 6 more (see flow/top/eco.tcl)
 set eco_macro_hold_uncertainty 14
+# Sign-off extracts the parasitics afresh and picks the port budgets' reference
+# register itself, and its port hold slacks at SS came out up to 7.4 ps short
+# of this session's (release 1.2 run record). The registers behind the input
+# pins of both revisions are padded to the SDC's hold uncertainty and this
+# correlation margin (derived in the release 1.3 run record, port gap).
+set sdc_hold_uncertainty 8
+set port_hold_margin 10
 
 # fill
 # Plain fillers only: they carry no metal but the rails, so they cannot break
