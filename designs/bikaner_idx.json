@@ -67,7 +67,7 @@
    "workload": "+test=workload",
    "latency": "+test=latency +then=seven",
    "directed": "+test=directed",
-   "flood": "+test=flood",
+   "flood": "+test=flood +then=grant_order,park_full",
    "update": "+test=update",
    "core_reset": "+test=core_reset",
    "reg_reset": "+test=reg_reset",

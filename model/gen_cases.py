@@ -1166,6 +1166,22 @@ def main():
     ]
     cases.append(flood)
 
+    # Runs that follow flood in one simulation, so they keep its trees and registers
+    grant_order = Case("grant_order", FLOOD_SEED, "The flood run's trees and queries, for the fetch grant order.",
+                       trees, flood_registers, tagged(flood_keys, 0xB000))
+    grant_order.notes = [
+        "The bench picks the queries with one fetch. Those of lanes 2 and 3 hold the fetch IDs, and",
+        "those of lanes 0 and 1 park two cycles apart while one ID comes free.",
+    ]
+    cases.append(grant_order)
+    park_full = Case("park_full", FLOOD_SEED, "The flood run's trees and queries, for a full park buffer.",
+                     trees, flood_registers, tagged(flood_keys, 0xC000))
+    park_full.notes = [
+        "Every root visit is undecided, so with every fetch ID orphaned the first 64 queries taken",
+        "fill the park buffer.",
+    ]
+    cases.append(park_full)
+
     cases.append(directed_case())
     cases.extend(update_cases(work, registers, trees, prefixes, flood_registers))
     cases.append(protocol_case())

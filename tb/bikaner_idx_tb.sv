@@ -127,6 +127,33 @@ module bikaner_idx_tb;
     .scan_out      (scan_out)
   );
 
+  // Random stimulus. Each generator (fetch memory, west driver, east ready pattern) keeps a
+  // state of its own, started from +seed and its stream number, because simulators differ in
+  // whether $urandom has a state for each process. Without +seed the seed comes from the
+  // simulator's own.
+  int          random_seed;
+  int unsigned memory_random_start;
+  int unsigned west_random;
+  int unsigned east_random;
+
+  function automatic int unsigned random_start(input int seed, input int stream);
+    int unsigned state;
+    state = 32'(seed) * 32'h9E3779B9 + 32'(stream) * 32'h7F4A7C15 + 32'h2545F491;
+    state ^= state >> 16;
+    state *= 32'h85EBCA6B;
+    state ^= state >> 13;
+    state *= 32'hC2B2AE35;
+    state ^= state >> 16;
+    return state == 0 ? 32'd1 : state;
+  endfunction
+
+  function automatic int unsigned random_below(inout int unsigned state, input int unsigned n);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state % n;
+  endfunction
+
   // DRAM model and port checkers
   logic checks_on = 1'b0;
   logic core_in_reset;
@@ -137,6 +164,7 @@ module bikaner_idx_tb;
   int   error_percent = 0;
   logic fetch_hold = 1'b0;
   logic fetch_release = 1'b0;
+  logic fetch_release_oldest = 1'b0;
   logic fetch_release_error = 1'b0;
   int   memory_bursts;
   int   memory_beats;
@@ -176,9 +204,11 @@ module bikaner_idx_tb;
     .error_percent   (error_percent),
     .hold            (fetch_hold),
     .release_held    (fetch_release),
+    .release_oldest  (fetch_release_oldest),
     .release_error   (fetch_release_error),
     .watch_lane      (watch_lane),
     .watch_fka       (watch_fka),
+    .seed            (memory_random_start),
     .watch_outstanding (watch_outstanding),
     .bursts          (memory_bursts),
     .beats           (memory_beats),
@@ -241,6 +271,7 @@ module bikaner_idx_tb;
   // leaf base and shift that the case's expectations were formed with
   logic [43:0] case_leaf_base [4];
   logic [4:0]  case_leaf_shift [4];
+  logic [43:0] case_fullkey_base [4];
 
   function automatic bit file_exists(input string path);
     int fd;
@@ -254,6 +285,8 @@ module bikaner_idx_tb;
   task automatic load_case();
     logic [31:0] lo [4];
     logic [11:0] hi [4];
+    logic [31:0] fullkey_lo [4];
+    logic [11:0] fullkey_hi [4];
 
     case_dir = {"tests/cases/", test, "/"};
     if (!file_exists({case_dir, "queries.hex"}) || !file_exists({case_dir, "nodes.hex"})) begin
@@ -301,6 +334,8 @@ module bikaner_idx_tb;
     for (int l = 0; l < 4; l++) begin
       lo[l] = 32'd0;
       hi[l] = 12'd0;
+      fullkey_lo[l] = 32'd0;
+      fullkey_hi[l] = 12'd0;
       case_leaf_shift[l] = 5'd0;
     end
     for (int i = 0; i < reg_total; i++)
@@ -311,9 +346,15 @@ module bikaner_idx_tb;
           hi[l] = reg_lines[i][11:0];
         if (reg_lines[i][47:32] == LANE_REGS + 16'(32 * l + 8))
           case_leaf_shift[l] = reg_lines[i][4:0];
+        if (reg_lines[i][47:32] == LANE_REGS + 16'(32 * l + 12))
+          fullkey_lo[l] = reg_lines[i][31:0];
+        if (reg_lines[i][47:32] == LANE_REGS + 16'(32 * l + 16))
+          fullkey_hi[l] = reg_lines[i][11:0];
       end
-    for (int l = 0; l < 4; l++)
+    for (int l = 0; l < 4; l++) begin
       case_leaf_base[l] = {hi[l], lo[l]};
+      case_fullkey_base[l] = {fullkey_hi[l], fullkey_lo[l]};
+    end
 
     $display("case %s: %0d queries, %0d nodes, %0d update nodes, %0d register writes",
              test, query_total, node_total, update_total, reg_total);
@@ -751,7 +792,7 @@ module bikaner_idx_tb;
         while (next_query < query_total && q_nfetch[next_query] != 0)
           next_query++;
       if (inject_on && next_query < query_total && next_query < inject_limit &&
-          ($urandom % 100) < inject_percent) begin
+          random_below(west_random, 100) < inject_percent) begin
         presented_query = next_query;
         next_query++;
         query_valid <= 1'b1;
@@ -948,7 +989,7 @@ module bikaner_idx_tb;
     if (board_query.size() > in_flight_max)
       in_flight_max = board_query.size();
 
-    result_ready <= !ready_block && (($urandom % 100) < ready_percent);
+    result_ready <= !ready_block && (random_below(east_random, 100) < ready_percent);
   end
 
   // ---------------------------------------------------------------------------------------
@@ -2634,6 +2675,296 @@ module bikaner_idx_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------
+  // Grant order and a full park buffer
+  // ---------------------------------------------------------------------------------------
+
+  // Lane of a full-key address, from the 4 GiB window above each lane's FULLKEY_BASE
+  function automatic int fetch_lane(input logic [43:0] address);
+    for (int l = 0; l < 4; l++)
+      if (((address - case_fullkey_base[l]) & MASK44) >> 32 == 44'd0)
+        return l;
+    return -1;
+  endfunction
+
+  bit     watch_requests = 1'b0;
+  int     request_lanes [$];
+  longint request_cycles [$];
+  longint release_oldest_at = -1;
+
+  always @(posedge clk) begin
+    if (watch_requests && fetch_arvalid === 1'b1 && fetch_arready) begin
+      request_lanes.push_back(fetch_lane(fetch_araddr));
+      request_cycles.push_back(cycle);
+    end
+    fetch_release_oldest <= cycle == release_oldest_at;
+  end
+
+  // queries of the case with exactly one fetch, by lane
+  function automatic void one_fetch_queries(output int by_lane [4][$]);
+    for (int l = 0; l < 4; l++)
+      by_lane[l].delete();
+    for (int i = 0; i < query_total; i++)
+      if (q_nfetch[i] == 8'd1)
+        by_lane[lane_of(q_key[i])].push_back(i);
+  endfunction
+
+  // Present q so that it is taken at the edge counted as taken_at
+  task automatic present_at(input int q, input longint taken_at);
+    while (cycle < taken_at - 2)
+      @(posedge clk);
+    settle();
+    inject_list.push_back(q);
+    while (cycle < taken_at)
+      @(posedge clk);
+    settle();
+    if (q_taken[q] != taken_at)
+      fail($sformatf("grant order: query %0d taken at cycle %0d, planned for %0d", q, q_taken[q], taken_at));
+  endtask
+
+  // Eight held bursts from lanes 2 and 3 take every ID. Two queries of lanes 0 and 1 that park
+  // at their first pass are taken two cycles apart, so their parks reach the top two cycles
+  // apart (the lanes are idle and their passes take the same cycles). The memory releases the
+  // oldest held burst `offset` cycles after the first query is taken, which frees one ID. The
+  // first park is in the fetch queue when the second arrives, so by the grant rule (refetches
+  // first, first fetches in park order, the direct path only with the queue empty) its burst
+  // must be requested first, wherever the ID comes free.
+  localparam int GRANT_FIRST_OFFSET = -16;
+  localparam int GRANT_LAST_OFFSET = 8;
+  localparam int REFETCH_TRIALS = 4;
+
+  int grant_cases = 0;
+  int grant_gaps [$];
+
+  task automatic grant_trial(input int offset, input int trial, ref int by_lane [4][$]);
+    int first_lane;
+    int first;
+    int second;
+    int seen [$];
+    int waited;
+    longint taken_at;
+    longint first_request;
+
+    settle();
+    fetch_hold <= 1'b1;
+    for (int k = 0; k < 8; k++)
+      inject_list.push_back(by_lane[2 + k % 2][(8 * trial + k) % by_lane[2 + k % 2].size()]);
+    waited = 0;
+    while (memory_outstanding < 8 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (memory_outstanding != 8)
+      fail($sformatf("grant order: %0d bursts held, expected 8", memory_outstanding));
+
+    // lane 0 first in even trials, lane 1 in odd ones
+    first_lane = trial % 2;
+    first = by_lane[first_lane][trial % by_lane[first_lane].size()];
+    second = by_lane[1 - first_lane][trial % by_lane[1 - first_lane].size()];
+    request_lanes.delete();
+    request_cycles.delete();
+    watch_requests = 1'b1;
+    taken_at = cycle + 40;
+    release_oldest_at = taken_at + offset;
+    present_at(first, taken_at);
+    present_at(second, taken_at + 2);
+
+    // one ID is free, so one of the two bursts goes out and the other waits
+    waited = 0;
+    while (request_lanes.size() == 0 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    first_request = request_cycles.size() != 0 ? request_cycles[0] : -1;
+    release_oldest_at = -1;
+    release_fetches(1'b0, 1'b0);
+    wait_drained(4000);
+    watch_requests = 1'b0;
+
+    foreach (request_lanes[i])
+      if (request_lanes[i] == 0 || request_lanes[i] == 1)
+        seen.push_back(request_lanes[i]);
+    if (seen.size() != 2 || seen[0] != first_lane || seen[1] != 1 - first_lane)
+      fail($sformatf("grant order, held burst released %0d cycles from the first query's handshake: requests from lanes %p, expected lane %0d then lane %0d",
+                     offset, seen, first_lane, 1 - first_lane));
+    else
+      grant_gaps.push_back(int'(request_cycles[request_lanes.size() - 1] - first_request));
+    if (trace_results)
+      $display("trace grant offset %0d lanes %p at %p", offset, request_lanes, request_cycles);
+    grant_cases++;
+    repeat (20) @(posedge clk);
+  endtask
+
+  // The oldest held burst belongs to a lane 2 or 3 query that fetches again in a later pass.
+  // A lane 0 query parks meanwhile and takes its ID once it is released, and a lane 1 query
+  // parks before the first one comes back for its next fetch. When the next ID comes free
+  // both wait, and the refetch must go first although the lane 1 park is older.
+  task automatic refetch_trial(input int trial, ref int by_lane [4][$], ref int refetching [$]);
+    int head;
+    int behind;
+    int older;
+    int seen [$];
+    int expected [$];
+    int waited;
+
+    head = refetching[trial % refetching.size()];
+    behind = by_lane[0][(trial + 7) % by_lane[0].size()];
+    older = by_lane[1][(trial + 7) % by_lane[1].size()];
+    settle();
+    fetch_hold <= 1'b1;
+    inject_list.push_back(head);
+    waited = 0;
+    while (memory_outstanding < 1 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int k = 0; k < 7; k++)
+      inject_list.push_back(by_lane[2 + k % 2][(7 * trial + k + 3) % by_lane[2 + k % 2].size()]);
+    while (memory_outstanding < 8 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (memory_outstanding != 8)
+      fail($sformatf("refetch order: %0d bursts held, expected 8", memory_outstanding));
+
+    request_lanes.delete();
+    request_cycles.delete();
+    watch_requests = 1'b1;
+    inject_list.push_back(behind);
+    repeat (60) @(posedge clk);
+    settle();
+    release_oldest_at = cycle + 1;
+    inject_list.push_back(older);
+    repeat (300) @(posedge clk);
+    settle();
+    release_oldest_at = cycle + 1;
+    waited = 0;
+    while (request_lanes.size() < 2 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    release_oldest_at = -1;
+    release_fetches(1'b0, 1'b0);
+    wait_drained(4000);
+    watch_requests = 1'b0;
+
+    expected = '{0, lane_of(q_key[head]), 1};
+    for (int i = 0; i < request_lanes.size() && i < 3; i++)
+      seen.push_back(request_lanes[i]);
+    if (seen != expected)
+      fail($sformatf("refetch order: requests from lanes %p, expected %p (refetch of query %0d ahead of the older first fetch)",
+                     seen, expected, head));
+    if (trace_results)
+      $display("trace refetch head %0d lanes %p at %p", head, request_lanes, request_cycles);
+    grant_cases++;
+    repeat (20) @(posedge clk);
+  endtask
+
+  task automatic run_grant_order();
+    int by_lane [4][$];
+    int refetching [$];
+    int trial = 0;
+
+    arready_percent = 100;
+    rvalid_percent = 100;
+    round_trip = 20;
+    one_fetch_queries(by_lane);
+    for (int l = 0; l < 4; l++)
+      if (by_lane[l].size() == 0)
+        fail($sformatf("grant order: no lane %0d query with one fetch in the case", l));
+    for (int i = 0; i < query_total; i++)
+      if (q_nfetch[i] > 8'd1 && lane_of(q_key[i]) >= 2)
+        refetching.push_back(i);
+    if (refetching.size() == 0)
+      fail("grant order: no lane 2 or 3 query with more than one fetch in the case");
+    if (failures == 0) begin
+      for (int offset = GRANT_FIRST_OFFSET; offset <= GRANT_LAST_OFFSET; offset++)
+        grant_trial(offset, trial++, by_lane);
+      for (int k = 0; k < REFETCH_TRIALS; k++)
+        refetch_trial(k, by_lane, refetching);
+    end
+    final_checks();
+    $display("FIGURE grant_order_cases %0d", grant_cases);
+  endtask
+
+  // Eight held bursts take every ID and a core reset orphans them, so no fetch can start.
+  // Every query of the case parks at the root, and the park reservations admit 64, which all
+  // wait in the park buffer. query_ready comes from a register, so one more query may be taken
+  // in the cycle of the last admission and wait at the west input. The port must then stay
+  // closed with no request on the fetch port, and once the memory answers the orphaned bursts
+  // every query must complete.
+  int park_full_taken = 0;
+  int park_full_stalled = 0;
+
+  task automatic run_park_full();
+    int by_lane [4][$];
+    int taken_before;
+    int results_before;
+    int waited;
+
+    check_fetch_count = 1'b0;
+    arready_percent = 100;
+    rvalid_percent = 100;
+    round_trip = 20;
+    one_fetch_queries(by_lane);
+
+    settle();
+    fetch_hold <= 1'b1;
+    for (int k = 0; k < 8; k++)
+      inject_list.push_back(by_lane[k % 4][k / 4]);
+    waited = 0;
+    while (memory_outstanding < 8 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (memory_outstanding != 8)
+      fail($sformatf("park buffer fill: %0d bursts held, expected 8", memory_outstanding));
+    repeat (60) @(posedge clk);
+    core_reset(4);
+    wait_core_running();
+
+    taken_before = accepted_total;
+    results_before = results_total;
+    request_lanes.delete();
+    watch_requests = 1'b1;
+    next_query = 0;
+    inject_limit = query_total;
+    inject_on = 1'b1;
+    repeat (600) @(posedge clk);
+    park_full_taken = accepted_total - taken_before;
+    waited = 0;
+    while (query_valid && query_ready !== 1'b1 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    park_full_stalled = waited;
+    if (park_full_taken < 64 || park_full_taken > 65)
+      fail($sformatf("park buffer fill: %0d queries taken with every ID orphaned, expected 64 and at most one more waiting at the west input",
+                     park_full_taken));
+    if (waited < 400)
+      fail($sformatf("park buffer fill: query_ready rose after %0d cycles with the park buffer full",
+                     waited));
+    if (request_lanes.size() != 0)
+      fail($sformatf("park buffer fill: %0d fetch requests with every ID orphaned", request_lanes.size()));
+    if (results_total != results_before)
+      fail("park buffer fill: results came while every query waited for a fetch");
+    watch_requests = 1'b0;
+
+    // the orphans' responses free the IDs, and the buffer drains
+    release_fetches(1'b0, 1'b0);
+    wait_drained(20000);
+    inject_on = 1'b0;
+    if (accepted_total - taken_before != query_total)
+      fail($sformatf("park buffer fill: %0d of %0d queries taken after the release",
+                     accepted_total - taken_before, query_total));
+    final_checks();
+    if (memory_bursts - memory_orphan_bursts != nfetch_sum)
+      fail($sformatf("%0d fetch bursts besides the orphans for results whose model needs %0d",
+                     memory_bursts - memory_orphan_bursts, nfetch_sum));
+    $display("FIGURE park_full_taken %0d", park_full_taken);
+    $display("FIGURE park_full_stall_cycles %0d", park_full_stalled);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------------------
 
@@ -2652,6 +2983,8 @@ module bikaner_idx_tb;
       "protocol": run_protocol();
       "test_mode": run_test_mode();
       "window": run_window();
+      "grant_order": run_grant_order();
+      "park_full": run_park_full();
       default: begin
         $display("BENCH FAIL unknown run %s", name);
         $finish;
@@ -2687,15 +3020,20 @@ module bikaner_idx_tb;
   endtask
 
   initial begin : main
-    int seed;
+    string then_list;
     string then_test;
+    int comma;
     for (int l = 0; l < 4; l++)
       error_results[l] = 0;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     test_mode = test == "test_mode";
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
+    if (!$value$plusargs("seed=%d", random_seed))
+      random_seed = int'($urandom);
+    memory_random_start = random_start(random_seed, 1);
+    west_random = random_start(random_seed, 2);
+    east_random = random_start(random_seed, 3);
+    $display("seed %0d", random_seed);
     load_case();
     trace_results = $test$plusargs("trace");
     power_up();
@@ -2703,10 +3041,16 @@ module bikaner_idx_tb;
     load_nodes();
     repeat (20) @(posedge clk);
     run_named(test);
-    if ($value$plusargs("then=%s", then_test)) begin
-      follow_with(then_test);
-      run_named(then_test);
-    end
+    if ($value$plusargs("then=%s", then_list))
+      while (then_list.len() != 0) begin
+        comma = 0;
+        while (comma < then_list.len() && then_list[comma] != ",")
+          comma++;
+        then_test = then_list.substr(0, comma - 1);
+        then_list = comma < then_list.len() ? then_list.substr(comma + 1, then_list.len() - 1) : "";
+        follow_with(then_test);
+        run_named(then_test);
+      end
     finish_run();
   end
 

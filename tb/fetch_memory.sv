@@ -28,9 +28,11 @@ module fetch_memory (
   input  int           error_percent,
   input  logic         hold,
   input  logic         release_held,
+  input  logic         release_oldest,
   input  logic         release_error,
   input  logic [1:0]   watch_lane,
   input  logic [23:0]  watch_fka,
+  input  int unsigned  seed,
 
   output int           bursts,
   output int           beats,
@@ -56,6 +58,7 @@ module fetch_memory (
     int          length;
     int          sent;
     longint      due;
+    longint      taken;
     int          error_beat;
     bit          orphan;
     bit          known;
@@ -74,6 +77,18 @@ module fetch_memory (
   logic [43:0] held_addr;
   logic [3:0]  held_len;
   logic [2:0]  held_id;
+
+  // Own random state, started from the bench's seed for this generator. Simulators differ in
+  // whether $urandom has a state for each process, so it is not used.
+  int unsigned random_state;
+  bit          random_seeded = 1'b0;
+
+  function automatic int unsigned random_below(input int unsigned n);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state % n;
+  endfunction
 
   // load the case
   initial begin : load
@@ -213,6 +228,10 @@ module fetch_memory (
 
     cycle++;
     both_resets = !rst_n && !rst_reg_n;
+    if (!random_seeded) begin
+      random_state = seed;
+      random_seeded = 1'b1;
+    end
 
     // read-address checks: a presented request stays, unchanged, until taken
     if (checks_on && ar_waiting && !both_resets) begin
@@ -251,6 +270,7 @@ module fetch_memory (
       b.sent = 0;
       b.due = hold ? longint'(1) << 40 : cycle + longint'(round_trip);
       b.held = hold;
+      b.taken = cycle;
       b.orphan = ar_orphan || core_in_reset;
       b.error_beat = -1;
       b.known = find_record(araddr, lane, fka, index);
@@ -277,8 +297,8 @@ module fetch_memory (
         violation($sformatf("burst at %h of %0d beats crosses a 4 KiB boundary", araddr, b.length));
       if (pending[arid].size() != 0)
         violation($sformatf("fetch_arid %0d reused while its burst is outstanding", arid));
-      if (error_percent > 0 && ($urandom % 100) < error_percent) begin
-        b.error_beat = int'($urandom % b.length);
+      if (error_percent > 0 && random_below(100) < error_percent) begin
+        b.error_beat = int'(random_below(b.length));
         if (!b.orphan)
           error_bursts[b.lane]++;
       end
@@ -334,14 +354,27 @@ module fetch_memory (
           end
     end
 
+    // the held burst taken first becomes due alone
+    if (release_oldest) begin
+      int oldest = -1;
+      for (int i = 0; i < 8; i++)
+        if (pending[i].size() != 0 && pending[i][0].held &&
+            (oldest < 0 || pending[i][0].taken < pending[oldest][0].taken))
+          oldest = i;
+      if (oldest >= 0) begin
+        pending[oldest][0].held = 1'b0;
+        pending[oldest][0].due = cycle;
+      end
+    end
+
     // next beat: any ID whose head burst is due, chosen at random so that IDs interleave
     if (!beat_shown) begin
       candidates.delete();
       for (int i = 0; i < 8; i++)
         if (pending[i].size() != 0 && pending[i][0].due <= cycle + 1)
           candidates.push_back(i);
-      if (candidates.size() != 0 && ($urandom % 100) < rvalid_percent) begin
-        pick = candidates[$urandom % candidates.size()];
+      if (candidates.size() != 0 && random_below(100) < rvalid_percent) begin
+        pick = candidates[random_below(candidates.size())];
         b = pending[pick][0];
         beat_id = pick;
         beat_shown = 1'b1;
@@ -358,7 +391,7 @@ module fetch_memory (
 
     outstanding = busy_count();
     watch_outstanding = watch_count();
-    arready <= !arready_block && !(!rst_n && !rst_reg_n) && (($urandom % 100) < arready_percent);
+    arready <= !arready_block && !(!rst_n && !rst_reg_n) && (random_below(100) < arready_percent);
   end
 
 endmodule
