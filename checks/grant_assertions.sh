@@ -19,15 +19,12 @@ direct_ignores_queue     directed  direct_only_when_empty
 sequence_into_slot3      directed  refetch_slot_valid
 mark_at_handout_number   directed  refetch_mark_apart
 mark_from_park_entry     directed  refetch_mark_before_park
+write_past_full          flood     fetch_queue_no_overflow
 "
 
 assertions="fetch_queue_entry_once fetch_queue_one_class fetch_queue_holds_written fetch_queue_count_limit
     fetch_queue_no_overflow fetch_queue_no_underflow fetch_queue_refetch_first direct_only_when_empty
     refetch_mark_apart refetch_slot_valid refetch_mark_before_park"
-
-# No bench run fills the park buffer (62 of 64 entries at most), so no write can meet a
-# full queue unless the counts are already wrong, which fetch_queue_holds_written reports.
-unreached="fetch_queue_no_overflow"
 
 if [ -z "${GRANT_SIM_BUILD:-}" ] || [ -z "${GRANT_SIM_RUN:-}" ] || [ -z "${sim_failure_pattern:-}" ]; then
     echo "grant assertions: FAIL (the build and run commands or the failure pattern are not set, see make grant-assertions)"
@@ -142,8 +139,6 @@ for name in $assertions; do
     total=$((total + 1))
     if [[ " $caught_names " == *" $name "* ]]; then
         covered=$((covered + 1))
-    elif [[ " $unreached " == *" $name "* ]]; then
-        echo "$name: no fault, not reachable on the bench's runs"
     else
         echo "$name: no fault caught by it"
         failed=1
