@@ -3,10 +3,10 @@ source flow/top/open.tcl
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "10_detail_place"}]
 open_stage $stage
 
-# targets: the plan's channels, and the corner keep-out that cleared the north strip
+# targets: the plan's channels, and the keep-out along the north strip that cleared its overflow
 set target_channel 9.96
 set target_corner_lane u_lane1
-set target_corner_reach {46.0 9.4 14.0 6.6}
+set target_corner_reach {9.4 14.0 6.6}
 set tolerance 0.005
 
 set faults {}
@@ -59,7 +59,7 @@ foreach width $widths {
 find_soft "horizontal channel" $horizontal
 find_soft "vertical channel" $vertical
 
-# north-east corner, level with the park SRAM's top
+# north strip over the north-east lane and round its corner, level with the park SRAM's top
 if {$corner_lane ne $target_corner_lane || $corner_reach ne $target_corner_reach} {
     fault "settings: corner keep-out at $corner_lane reaching $corner_reach, target $target_corner_lane reaching $target_corner_reach"
 }
@@ -78,8 +78,8 @@ if {[llength $parks] != 1} {
         fault "corner keep-out reaches into the park SRAM's halo"
     }
 }
-lassign $target_corner_reach west south east north
-find_soft "north-east corner" [list [expr {$x - $west}] [expr {$y - $south}] [expr {$x + $east}] [expr {$y + $north}]]
+lassign $target_corner_reach south east north
+find_soft "north strip and corner" [list [microns [$corner xMin]] [expr {$y - $south}] [expr {$x + $east}] [expr {$y + $north}]]
 
 if {[llength $faults]} {
     puts "top floorplan: FAIL ([llength $faults] faults)"

@@ -58,21 +58,21 @@ create_blockage -$channel_blockage -region [list \
     [microns [$south_west xMax]] [microns [$south_west yMin]] \
     [microns [$north_east xMin]] [microns [$north_east yMax]]]
 
-# corner where the strip meets the east column, beside the park SRAM
+# strip along the north-east lane's north edge and round its corner, level with the park SRAM's top
 set corner_box [[[block] findInst $corner_lane] getBBox]
 set corner_x [microns [$corner_box xMax]]
 set corner_y [microns [$corner_box yMax]]
 set park_box [[lindex [instances_of $park_master $park_pattern] 0] getBBox]
-lassign $corner_reach west south east north
+lassign $corner_reach south east north
 if {abs([microns [$park_box yMax]] - $corner_y) > $row_height} {
     error "park SRAM top [microns [$park_box yMax]] is not level with the corner of $corner_lane at $corner_y"
 }
 if {$corner_x + $east > [microns [$park_box xMin]] - $sram_halo_x} {
     error "corner blockage reaches into the park SRAM's keep-out"
 }
-create_blockage -soft -region [list [expr {$corner_x - $west}] [expr {$corner_y - $south}] \
+set corner_blockage [list [microns [$corner_box xMin]] [expr {$corner_y - $south}] \
     [expr {$corner_x + $east}] [expr {$corner_y + $north}]]
-puts [format "corner blockage: %.2f %.2f %.2f %.2f" [expr {$corner_x - $west}] [expr {$corner_y - $south}] \
-    [expr {$corner_x + $east}] [expr {$corner_y + $north}]]
+create_blockage -soft -region $corner_blockage
+puts [format "corner blockage: %.2f %.2f %.2f %.2f" {*}$corner_blockage]
 
 save_stage 7_regions

@@ -165,17 +165,18 @@ set midway_region {347.07 97.1 418.392 150.1}
 # of the channels and leave them to the repeaters that repair adds.
 set channel_blockage soft
 
-# The wiring from the north strip's lowest rows to the resolve and fetch units
-# turns south where the north-east lane's corner meets the east column, beside
-# the park SRAM, and placement packed 482 park receivers and repeaters into an
-# 18 um square there, which overflowed the strip's gcell edges at the corner. A
-# soft blockage around that corner keeps global placement out of the strip's
-# lowest rows and the east column's first microns, so that the turning wires
-# find their tracks, while repair may still put repeaters there. Its reach from
-# the corner, west, south, east and north, comes from the layout that cleared
-# the overflow, in the release 1.2 run record.
+# Both north lanes send their park outputs east along the north strip's lowest
+# rows to the park SRAM, over the north-east lane's north edge, and turn south
+# where that lane's corner meets the east column. Placement packed park
+# receivers and repeaters into those rows (482 cells in an 18 um square at the
+# corner), and the strip's gcell edges there overflowed. A soft blockage keeps
+# global placement out of the strip's lowest rows along the whole north edge of
+# that lane and round its corner into the east column, so that the eastbound
+# wiring finds its tracks, while repair may still put repeaters there. Its
+# reach south, east and north of the corner is in um. A blockage over the last
+# 46 um of the edge alone moved the overflow 45 um west along the same rows.
 set corner_lane u_lane1
-set corner_reach {46.0 9.4 14.0 6.6}
+set corner_reach {9.4 14.0 6.6}
 
 # placement
 # The HB cells are delay cells for hold repair. Placement repair took them as
