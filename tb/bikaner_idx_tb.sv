@@ -1717,7 +1717,7 @@ module bikaner_idx_tb;
     results_before = results_total;
     // The engine must resume. The first result after the release is the first query taken
     // after it, which may need several serial fetches behind every park queued meanwhile,
-    // with all eight IDs orphaned at the release: 2,255 cycles were seen at simulator seed 3.
+    // with all eight IDs orphaned at the release: 2,255 cycles were seen once.
     // The specification sets no bound on that, so the check is for a lost query or a stuck
     // engine, with a bound far above what was seen.
     waited = 0;
