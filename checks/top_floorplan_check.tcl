@@ -1,11 +1,11 @@
-# Placed top against its floorplan's keep-outs: the channels between the lanes and the north-east corner
+# Placed top against its floorplan's keep-outs: the channels between the lanes and the outer strips of the eastern lanes
 source flow/top/open.tcl
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "10_detail_place"}]
 open_stage $stage
 
-# targets: the plan's channels, and the keep-out along the north strip that cleared its overflow
+# targets: the plan's channels, and the keep-outs along the outer strips that cleared their overflow
 set target_channel 9.96
-set target_corner_lane u_lane1
+set target_corner_lanes {u_lane1 u_lane3}
 set target_corner_reach {9.4 14.0 6.6}
 set tolerance 0.005
 
@@ -59,27 +59,31 @@ foreach width $widths {
 find_soft "horizontal channel" $horizontal
 find_soft "vertical channel" $vertical
 
-# north strip over the north-east lane and round its corner, level with the park SRAM's top
-if {$corner_lane ne $target_corner_lane || $corner_reach ne $target_corner_reach} {
-    fault "settings: corner keep-out at $corner_lane reaching $corner_reach, target $target_corner_lane reaching $target_corner_reach"
+# outer strips along the eastern lanes and round their corners, clear of the top's SRAMs
+if {$corner_lanes ne $target_corner_lanes || $corner_reach ne $target_corner_reach} {
+    fault "settings: corner keep-outs at $corner_lanes reaching $corner_reach, target $target_corner_lanes reaching $target_corner_reach"
 }
-set corner [[[block] findInst $target_corner_lane] getBBox]
-set x [microns [$corner xMax]]
-set y [microns [$corner yMax]]
-set parks [instances_of $park_master $park_pattern]
-if {[llength $parks] != 1} {
-    fault "[llength $parks] park SRAMs"
-} else {
-    set park [[lindex $parks 0] getBBox]
-    if {abs([microns [$park yMax]] - $y) > $row_height} {
-        fault [format "park SRAM top %.2f um, corner of %s at %.2f um" [microns [$park yMax]] $target_corner_lane $y]
-    }
-    if {$x + [lindex $target_corner_reach 2] > [microns [$park xMin]] - $sram_halo_x} {
-        fault "corner keep-out reaches into the park SRAM's halo"
-    }
+set srams [concat [instances_of $park_master $park_pattern] [instances_of $reorder_master $reorder_pattern]]
+if {[llength $srams] != 3} {
+    fault "[llength $srams] top SRAMs, planned 3"
 }
-lassign $target_corner_reach south east north
-find_soft "north strip and corner" [list [microns [$corner xMin]] [expr {$y - $south}] [expr {$x + $east}] [expr {$y + $north}]]
+set sram_west [tcl::mathfunc::min {*}[lmap inst $srams {microns [[$inst getBBox] xMin]}]]
+set middle [expr {([microns [[[block] getCoreArea] yMin]] + [microns [[[block] getCoreArea] yMax]]) / 2}]
+lassign $target_corner_reach inward east outward
+foreach name $target_corner_lanes {
+    set lane [[[block] findInst $name] getBBox]
+    if {[microns [$lane yMin]] > $middle} {
+        set edge [microns [$lane yMax]]
+        set box [list [microns [$lane xMin]] [expr {$edge - $inward}] [expr {[microns [$lane xMax]] + $east}] [expr {$edge + $outward}]]
+    } else {
+        set edge [microns [$lane yMin]]
+        set box [list [microns [$lane xMin]] [expr {$edge - $outward}] [expr {[microns [$lane xMax]] + $east}] [expr {$edge + $inward}]]
+    }
+    if {[lindex $box 2] > $sram_west - $sram_halo_x} {
+        fault "the keep-out of $name reaches into an SRAM's halo"
+    }
+    find_soft "outer strip of $name" $box
+}
 
 if {[llength $faults]} {
     puts "top floorplan: FAIL ([llength $faults] faults)"

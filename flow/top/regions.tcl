@@ -58,21 +58,27 @@ create_blockage -$channel_blockage -region [list \
     [microns [$south_west xMax]] [microns [$south_west yMin]] \
     [microns [$north_east xMin]] [microns [$north_east yMax]]]
 
-# strip along the north-east lane's north edge and round its corner, level with the park SRAM's top
-set corner_box [[[block] findInst $corner_lane] getBBox]
-set corner_x [microns [$corner_box xMax]]
-set corner_y [microns [$corner_box yMax]]
-set park_box [[lindex [instances_of $park_master $park_pattern] 0] getBBox]
-lassign $corner_reach south east north
-if {abs([microns [$park_box yMax]] - $corner_y) > $row_height} {
-    error "park SRAM top [microns [$park_box yMax]] is not level with the corner of $corner_lane at $corner_y"
+# outer strip along each eastern lane and round its corner, clear of the top's SRAMs
+set srams [concat [instances_of $park_master $park_pattern] [instances_of $reorder_master $reorder_pattern]]
+set sram_west [tcl::mathfunc::min {*}[lmap inst $srams {microns [[$inst getBBox] xMin]}]]
+set core_middle [expr {([microns [[[block] getCoreArea] yMin]] + [microns [[[block] getCoreArea] yMax]]) / 2}]
+lassign $corner_reach inward east outward
+foreach name $corner_lanes {
+    set box [[[block] findInst $name] getBBox]
+    set x0 [microns [$box xMin]]
+    set x1 [expr {[microns [$box xMax]] + $east}]
+    if {[microns [$box yMin]] > $core_middle} {
+        set y0 [expr {[microns [$box yMax]] - $inward}]
+        set y1 [expr {[microns [$box yMax]] + $outward}]
+    } else {
+        set y0 [expr {[microns [$box yMin]] - $outward}]
+        set y1 [expr {[microns [$box yMin]] + $inward}]
+    }
+    if {$x1 > $sram_west - $sram_halo_x} {
+        error "corner blockage of $name reaches into an SRAM's keep-out"
+    }
+    create_blockage -soft -region [list $x0 $y0 $x1 $y1]
+    puts [format "corner blockage of %s: %.2f %.2f %.2f %.2f" $name $x0 $y0 $x1 $y1]
 }
-if {$corner_x + $east > [microns [$park_box xMin]] - $sram_halo_x} {
-    error "corner blockage reaches into the park SRAM's keep-out"
-}
-set corner_blockage [list [microns [$corner_box xMin]] [expr {$corner_y - $south}] \
-    [expr {$corner_x + $east}] [expr {$corner_y + $north}]]
-create_blockage -soft -region $corner_blockage
-puts [format "corner blockage: %.2f %.2f %.2f %.2f" {*}$corner_blockage]
 
 save_stage 7_regions

@@ -165,17 +165,18 @@ set midway_region {347.07 97.1 418.392 150.1}
 # of the channels and leave them to the repeaters that repair adds.
 set channel_blockage soft
 
-# Both north lanes send their park outputs east along the north strip's lowest
-# rows to the park SRAM, over the north-east lane's north edge, and turn south
-# where that lane's corner meets the east column. Placement packed park
-# receivers and repeaters into those rows (482 cells in an 18 um square at the
-# corner), and the strip's gcell edges there overflowed. A soft blockage keeps
-# global placement out of the strip's lowest rows along the whole north edge of
-# that lane and round its corner into the east column, so that the eastbound
-# wiring finds its tracks, while repair may still put repeaters there. Its
-# reach south, east and north of the corner is in um. A blockage over the last
-# 46 um of the edge alone moved the overflow 45 um west along the same rows.
-set corner_lane u_lane1
+# Both lanes of a row send their park outputs east along the outer strip's
+# inner rows, over the eastern lane's outer edge, and turn into the east column
+# at that lane's corner. Placement packed park receivers and repeaters into
+# those rows (482 cells in an 18 um square at the north-east corner), and the
+# strips' gcell edges there overflowed. A soft blockage keeps global placement
+# out of those rows along the whole outer edge of each eastern lane and round
+# its corner, so that the wiring finds its tracks, while repair may still put
+# repeaters there. Its reach from the corner into the east column, east, and
+# into the strip is in um. Over the north edge's last 46 um alone the overflow
+# moved 45 um west along the same rows, and with the north edge alone covered
+# the south strip overflowed at the south-east corner.
+set corner_lanes {u_lane1 u_lane3}
 set corner_reach {9.4 14.0 6.6}
 
 # placement
