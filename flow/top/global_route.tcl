@@ -27,6 +27,49 @@ report_groups 13_global_route.first
 # repair on routed estimates, then the touched routes again
 # The hold delay cells serve hold repair alone, not as repeaters.
 global_route -start_incremental
+
+# clk_reg root delay on the global routes
+# The clock tree stage sets the clk_reg root delay on placement estimates, on
+# which the long clk tree came out 16 to 26 ps earlier at FF than on its global
+# routes, while the short clk_reg tree moved 4 to 9 ps. The crossing's hold then
+# fell under this stage's margin, and its repair padded up to 210 crossing ends.
+# Delay buffers go in front of the clk_reg root again, until the worst crossing
+# end at FF is back at the clock tree's target.
+set hold_corner [lindex $repair_corners end]
+set register_net [[block] findNet $register_clock]
+set box [[lindex [[lindex [$register_net getBTerms] 0] getBPins] 0] getBBox]
+set core_top [[[block] getCoreArea] yMax]
+set register_location [list [microns [$box xMin]] [microns [expr {$core_top - [dbu 2.0]}]]]
+set hold [crossing_slack min $register_clock $scan_clock $hold_corner]
+puts [format "clk_reg to clk on global routes at %s: worst hold %.1f ps" $hold_corner $hold]
+set delays 0
+while {$hold < $register_hold_target && $delays < 4} {
+    # the earlier root delays are held, and are let go for the insertion alone
+    set loads {}
+    set held {}
+    foreach iterm [$register_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            lappend held [get_cells [[$iterm getInst] getName]]
+        }
+    }
+    foreach cell $held {
+        unset_dont_touch $cell
+    }
+    incr delays
+    set inst [insert_buffer -buffer_cell $delay_buffer -load_pins $loads -location $register_location \
+        -buffer_name clk_reg_route_delay_$delays -net_name clk_reg_route_delay_$delays]
+    foreach cell $held {
+        set_dont_touch $cell
+    }
+    detailed_placement
+    estimate_parasitics -global_routing
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets -of_objects [get_pins [$inst getName]/Y]]
+    set hold [crossing_slack min $register_clock $scan_clock $hold_corner]
+    puts [format "delay %d at the clk_reg root on global routes: worst hold %.1f ps, setup at %s %.1f ps" $delays $hold \
+        [lindex $repair_corners 0] [crossing_slack max $register_clock $scan_clock [lindex $repair_corners 0]]]
+}
 set_dont_use $placement_dont_use
 unset_case_analysis [get_ports $scan_enable]
 repair_design -slew_margin $slew_margin
