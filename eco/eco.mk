@@ -21,9 +21,15 @@ eco-fetch: top-final
 
 # hold with one corner loaded a session, as in the base
 eco-hold: eco-fetch
-	$(call eco_route_stage,15_eco_ss,$(ECO)/14_fetch_south.stamp,flow/top/eco.tcl,ECO_CORNER=SS ECO_FROM=14_fetch_south ECO_TO=15_eco_ss)
+	$(call stage,$(ECO)/15_eco_ss,$(ECO)/14_fetch_south.stamp $(ECO_COMMON) flow/top/eco.tcl,\
+	    $(ECO_ENV) ECO_CORNER=SS ECO_FROM=14_fetch_south ECO_TO=15_eco_ss $(PNR) flow/top/eco.tcl \
+	        > $(ECO)/15_eco_ss.log 2>&1 || { tail -30 $(ECO)/15_eco_ss.log; exit 1; }; \
+	    $(call eco_again,$(ECO_ENV) ECO_CORNER=SS,$(ECO),15_eco_ss))
 	@grep -h '^eco ' $(ECO)/15_eco_ss.log
-	$(call eco_route_stage,16_eco_ff,$(ECO)/15_eco_ss.stamp,flow/top/eco.tcl,ECO_CORNER=FF ECO_FROM=15_eco_ss ECO_TO=16_eco_ff)
+	$(call stage,$(ECO)/16_eco_ff,$(ECO)/15_eco_ss.stamp $(ECO_COMMON) flow/top/eco.tcl,\
+	    $(ECO_ENV) ECO_CORNER=FF ECO_FROM=15_eco_ss ECO_TO=16_eco_ff $(PNR) flow/top/eco.tcl \
+	        > $(ECO)/16_eco_ff.log 2>&1 || { tail -30 $(ECO)/16_eco_ff.log; exit 1; }; \
+	    $(call eco_again,$(ECO_ENV) ECO_CORNER=FF,$(ECO),16_eco_ff))
 	@grep -h '^eco ' $(ECO)/16_eco_ff.log
 
 # final.def and final.gds change only with their content, as in the base

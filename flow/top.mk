@@ -116,11 +116,21 @@ top-detail-route: top-global-route
 	@cat $(TOP)/reports/14_detail_route.groups.txt
 
 # The routed ECO repairs hold with one corner loaded a session, SS and then FF.
+# Each session judges hold again on the database it routed and saved, and a
+# stage that left a miss there runs once more on its own database.
+#   $(call eco_again,ENVIRONMENT,BUILD,STAGE)
+eco_again = if grep -q '^eco .*: routed worst hold -' $(2)/$(3).log; then \
+	    $(1) ECO_FROM=$(3) ECO_TO=$(3) $(PNR) flow/top/eco.tcl > $(2)/$(3).again.log 2>&1 \
+	        || { tail -30 $(2)/$(3).again.log; exit 1; }; \
+	    grep -h '^eco ' $(2)/$(3).again.log; \
+	fi
+
 #   $(call eco_stage,STAGE,CORNER,FROM STAGE)
 define eco_stage
 	$(call stage,$(TOP)/$(1),$(TOP)/$(3).stamp $(TOP_COMMON) $(TOP_CORNERS) flow/top/eco.tcl,\
 	    $(TOP_ENV) $(TOP_ROUTE_ENV) ECO_CORNER=$(2) ECO_FROM=$(3) ECO_TO=$(1) $(PNR) flow/top/eco.tcl \
-	        > $(TOP)/$(1).log 2>&1 || { tail -30 $(TOP)/$(1).log; exit 1; })
+	        > $(TOP)/$(1).log 2>&1 || { tail -30 $(TOP)/$(1).log; exit 1; }; \
+	    $(call eco_again,$(TOP_ENV) $(TOP_ROUTE_ENV) ECO_CORNER=$(2),$(TOP),$(1)))
 	@grep -h '^eco ' $(TOP)/$(1).log
 	@cat $(TOP)/reports/$(1).before.slack.txt $(TOP)/reports/$(1).slack.txt | grep -E '^[A-Z]+ (setup|hold) worst'
 endef

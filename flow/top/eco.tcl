@@ -36,11 +36,38 @@ if {[info exists eco_macro_hold_uncertainty]} {
     set_clock_uncertainty -hold $eco_macro_hold_uncertainty $macro_clock_pins
 }
 
-# repair, only where this corner misses hold
-sta::with_output_to_variable text {report_worst_slack -min -digits 3}
-if {![regexp {worst slack min (-?[0-9.]+)} $text -> worst]} {
-    error "no worst hold slack in '$text'"
+# Sign-off extracts afresh and picks its own reference register for the port
+# budgets, so its port hold slacks come out short of this session's. The
+# registers behind the input pins take that correlation margin on top of the
+# SDC's hold uncertainty (port_hold_margin in the settings).
+if {[info exists port_hold_margin] && $port_hold_margin > 0} {
+    set port_clock_pins {}
+    foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only] {
+        set inst [$pin instance]
+        if {[get_property $inst is_macro]} continue
+        foreach clock_pin [get_pins -of_objects $inst -filter "direction == input"] {
+            if {[sta::is_clock $clock_pin]} {
+                dict set port_clock_pins [get_full_name $clock_pin] $clock_pin
+            }
+        }
+    }
+    if {![dict size $port_clock_pins]} {
+        error "no register behind the input pins"
+    }
+    set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $port_hold_margin}] [dict values $port_clock_pins]
+    puts "eco $corner: $port_hold_margin ps of port hold margin on [dict size $port_clock_pins] input registers"
 }
+
+proc worst_hold {} {
+    sta::with_output_to_variable text {report_worst_slack -min -digits 3}
+    if {![regexp {worst slack min (-?[0-9.]+)} $text -> worst]} {
+        error "no worst hold slack in '$text'"
+    }
+    return $worst
+}
+
+# repair, only where this corner misses hold
+set worst [worst_hold]
 if {$worst >= 0} {
     puts "eco $corner: worst hold $worst ps, no miss, database unchanged"
     save_stage $to_stage
@@ -119,6 +146,9 @@ check_antennas -report_file $build/reports/$to_stage.antenna.txt
 # Saved before extraction, which drops the router's patches from the database.
 save_stage $to_stage
 
+# Hold is judged again on the routed database that was saved, with the margins.
 extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+set routed [worst_hold]
+puts "eco $corner: routed worst hold $routed ps"
 report_corners $to_stage
 report_groups $to_stage
