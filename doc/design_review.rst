@@ -10,7 +10,8 @@ protocol models are the Murphi models run by ``make model``. G1 to G3 are the fi
 refetch-first grant order (specification, section Full-key path), which release 1.2 builds. V1 to V4
 are the findings of the review of release 1.1. L1 to L10 are the findings of a fifth review, of
 freeing the fetch ID at the last response beat, which saw only the requirements, the two
-specifications and the planned change. Release 1.2 does not build that change.
+specifications and the planned change. Release 1.2 does not build that change. N1 to N6 are the
+findings of the review of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +234,8 @@ specifications and the planned change. Release 1.2 does not build that change.
        request. Built so in release 1.2 (run record ``top-grant-rtl``), where holding the offer
        instead read lower on all five streams.
      - the park buffer's assertion ``fetch_queue_refetch_first``, seen to fail on a mutated copy
-       (``make grant-assertions``). Not yet: a grant-order sweep from the ports (see V4)
+       (``make grant-assertions``), and since release 1.3 the bench run ``grant_order``, which
+       checks the order from the ports (see V4)
    * - G2
      - A refetch of a younger query passes the head query's first fetch (the head parks its
        third-level first fetch late after hash conflicts while a younger query's refetch is
@@ -282,9 +284,11 @@ specifications and the planned change. Release 1.2 does not build that change.
        their admission order, so the bench can hold the IDs busy, free one in a swept cycle as a
        park arrives, and check the order of the read addresses.
      - medium
-     - Open. Both need bench changes, and the bench is held at release 1.1 for this release. The
-       park buffer's assertions of the grant rule stand in.
-     - not yet: the sweep; ``make grant-assertions`` for the assertions
+     - Left open in release 1.2, whose bench was held at release 1.1. Release 1.3 writes the
+       sweep as the bench run ``grant_order`` (25 release offsets and four refetch trials, with
+       ``fetch_araddr`` checked against the grant rule). It catches the same mutant (numbered 97
+       in the top's later lists) and fails at offsets -4 and -3 on a mutated copy (see N4).
+     - ``grant_order``, and ``make grant-assertions`` for the assertions
    * - L1
      - A freed ID is granted again while resolve still forms the re-injection or result from its
        table row, so the new grant overwrites key, sequence number and write count. The results
@@ -349,3 +353,63 @@ specifications and the planned change. Release 1.2 does not build that change.
      - The sentence now speaks of the 4,000-query workload, where it held (specification,
        section Reorder buffer).
      - specification
+   * - N1
+     - On release 1.2's layout (d620259) 2 gcell edges of the north strip are over the adjusted
+       capacity, so ``make checks`` fails on the project's own overflow target. The north lanes'
+       park outputs run east along the strip's inner rows over the north-east lane and turn into
+       the east column at its corner, and placement packed park receivers and repeaters there
+       (482 cells in an 18 um square).
+     - high
+     - Soft placement keep-outs along the outer strip of both eastern lanes (``u_lane1`` north,
+       ``u_lane3`` south) and round their corners (``flow/top/regions.tcl``, settings
+       ``corner_lanes`` and ``corner_reach``). A keep-out over the north edge's last 46 um alone
+       moved the overflow 45 um west, and with the north one alone the south strip overflowed at
+       the south-east corner. The global route stage also sets the ``clk_reg`` root delay again
+       on the global routes, because the long ``clk`` tree came out 16 to 26 ps later at FF there
+       than on the clock tree stage's estimates, and the repair padded up to 210 crossing ends.
+     - global route figures of release 1.3's record run, ``make checks`` (checks-overflow), and
+       ``make top-check`` in CI (``checks/top_floorplan_check.tcl`` on the placed top)
+   * - N2
+     - Sign-off read -6.0 ps of hold at SS on ``fetch_rdata[122]`` of the ECO revision on the
+       branch layout, where the ECO's hold stage read +1.4 ps and ``make eco-checks`` +2.6 ps.
+     - high
+     - The routed ECO stage of both revisions (``flow/top/eco.tcl``) pads the registers behind
+       input pins to the SDC's hold uncertainty plus a port hold margin (setting
+       ``port_hold_margin``, 10 ps). It judges hold again on the database it routed and saved,
+       and runs once more when that misses (``flow/top.mk``, ``eco/eco.mk``). The gap between the
+       layout tool's port slacks and sign-off's is measured by ``checks/port_slacks.tcl`` and
+       ``checks/port_gap.py``.
+     - the record run's slack check, and the port-gap table (run record ``release-1.3``)
+   * - N3
+     - ``make handoff`` ran layout targets again and rewrote ``final.def`` while a sign-off run
+       read it.
+     - medium
+     - Hand-off reads the finished build, checks its inputs and writes only below
+       ``build/handoff/``. ``final.def`` and ``final.gds`` are copied only when they changed
+       (commits 27b50ab and 3e63360).
+     - the order of ``make signoff`` (layouts, hand-off, then the sign-off runs)
+   * - N4
+     - The fetch order was not tested at the ports (with V4 and G1). The top's mutant 97
+       (``!queue_any`` stuck at 1 in the direct path of ``rtl/idx_fetch.sv``) survived, and
+       ``fetch_queue_no_overflow`` had never been seen to fail.
+     - medium
+     - New bench runs ``grant_order`` and ``park_full`` (all 64 park entries filled, the west
+       port stalled for 400 cycles and recovered, all 512 queries answered), run after ``flood``
+       with ``+then`` (commit fbb4b36). ``grant_order`` catches mutant 97. Fault
+       ``write_past_full`` in ``checks/grant_mutants`` makes ``fetch_queue_no_overflow`` fail, so
+       all 11 grant assertions are seen to fail (commit b5d7446). ``+seed`` now seeds every
+       generator.
+     - ``grant_order``, ``park_full``, ``make grant-assertions``, and sign-off's mutants at
+       fbb4b36 (29 of 30 caught at the top, the survivor being 15, ``u_lane1.scan_out[2]``)
+   * - N5
+     - The README's status, a repeated heading, and citations of commits that are not in the
+       repository.
+     - low
+     - Corrected in the documents of release 1.3.
+     - none, documents only
+   * - N6
+     - Stream 301 reads 988.6 lookups per 1,000 cycles, below 990.
+     - medium (deferred)
+     - Not in release 1.3. The next step is freeing the fetch ID at the last beat, with the
+       outcome store in resolve that L1, L2 and L4 call for.
+     - none, change not built
