@@ -303,8 +303,9 @@ The north strip's overflow, laid out again
 ------------------------------------------
 
 After the release bars, the top was laid out again for the one own target that failed, on a
-branch (commit 9cd268e), and not released. Everything in this section but the sign-off runs was
-run in a working build at four threads and judged at global route.
+branch, and not released. The branch's commits are not kept in the repository. Everything in
+this section but the sign-off runs was run in a working build at four threads and judged at
+global route.
 
 What the corner holds. The two edges lie in the strip's lowest gcell row at the north-east lane's
 corner (345.96, 235.44 um), and five edges of the east column's top-west corner just below were
@@ -349,9 +350,9 @@ padded 457 ends against 238. The crossing from ``clk_reg`` to ``clk`` had no hol
 
 ``make checks`` passed on that layout (flat timing +44.7 ps setup at SS and +6.8 ps hold at FF,
 the overflow 0 edges in the strips and the channel), and ``make eco-checks`` on its ECO revision
-(flat hold +1.5 ps at FF). A record run on a clean checkout of 9cd268e (``make signoff THREADS=8
-SIGNOFF_FLAGS=--record``, from 15:05 UTC) built the same layouts, with the lane's GDS again at
-release 1.0's checksum, and gave::
+(flat hold +1.5 ps at FF). A record run on a clean checkout of the branch layout
+(``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, from 15:05 UTC) built the same layouts,
+with the lane's GDS again at release 1.0's checksum, and gave::
 
     signoff: idx_lane ended 15:34:55 UTC
     SIGNOFF PASS idx_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
@@ -377,13 +378,13 @@ the choice arrived at 359.9 ps (-4.5 ps in the hand-off's port slacks). Sign-off
 ``u_cfg.nw_line[278]`` (367.0 ps early) and put the capture clock at 432.2 ps, 9 ps later than
 the layout tool (423.1 ps). The project's flat timing (``make eco-checks``) read +2.6 ps of
 hold at SS on that revision, so it did not see the miss either. The release 1.2 ECO revision keeps +12.1 ps on the same port group
-(hand-off port slacks). On the same branch (commit 689fe29) the ECO's hold stage gives the 136
+(hand-off port slacks). In a later commit on the same branch the ECO's hold stage gives the 136
 registers behind the fetch bus's input pins 18 ps of hold uncertainty, 10 ps over the SDC's 8, so
 that their ends are padded with that margin. The stage at SS then added 9 cells (18 nets routed
 again) and the one at FF none, and sign-off's ``timing`` group on that ECO revision passed
 (``slack`` 45 of 45); the fetch inputs' hold at SS came to +12.2 ps in the hand-off's port
-slacks, and the base's GDS did not change (``d0f65ee672fb...``). The ECO revision's GDS at
-689fe29 is ``d80e2787fe11...``. ``make eco-checks`` passed on it (flat timing +27.6 ps setup at
+slacks, and the base's GDS did not change (``d0f65ee672fb...``). The ECO revision's GDS with
+that margin is ``d80e2787fe11...``. ``make eco-checks`` passed on it (flat timing +27.6 ps setup at
 SS, +19.3 ps hold at SS and +7.2 ps at FF), and ``make eco-latency`` and ``make top-latency``
 gave 25 and 36 cycles with ``BENCH PASS``.
 
@@ -413,7 +414,8 @@ fails on the missing figure, not on a figure out of its bar. A record from one c
 ``make signoff --record`` and the release bars on all three levels take about five hours, which
 could not end in the time left for this release. Release 1.2 therefore stays on the layout of
 d620259, and the overflow stays in ``signoff/pending`` with this attempt named there. The two
-changes are on the branch ``corner-blockage`` (9cd268e, 689fe29), ready for the next release.
+changes were made on the branch ``corner-blockage`` for the next release, and that branch is not
+kept in the repository.
 
 Not run
 -------
@@ -426,7 +428,7 @@ Not run
 * The bench's ``+seed`` plusarg changes no figure: it seeds the main process only, and the
   fetch memory and the result port draw from their own generators. The twelve runs were varied
   with the simulator's seed instead.
-* The layouts with the corner blockage (9cd268e, and 689fe29 for the ECO revision) have no
+* The branch layouts with the corner blockage (the base and its ECO revision) have no
   record from one clean ``make signoff --record`` and no release bars. The ECO revision's first
   whole run erred on a file that a hand-off step beside it was writing, and its second failed
   only the record check, on a figure that the first run's record lacked.

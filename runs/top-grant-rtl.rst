@@ -2,8 +2,9 @@ Sustained rate: refetches first in the RTL
 ==========================================
 
 This record gives the refetch-first grant as built on the branch ``fetch-grant-refetch-first``
-(commit 1ffef72, on 1ea934c of main), what the bench measures on the five 40,000-query workload
-streams of run record ``top-grant-order`` and on the slow-fetch run, and the synthesized size.
+(on 1ea934c of main, in a commit not kept in the repository), what the bench measures on the
+five 40,000-query workload streams of run record ``top-grant-order`` and on the slow-fetch run,
+and the synthesized size.
 The change is not merged, so release 1.1 grants in order of arrival. It has had no layout and no
 sign-off run, and the release's sign-off took the time that both would need. The specification
 gives the rule as planned (section Full-key path). The change was made for the failing goal
@@ -83,7 +84,7 @@ Results
 
 Bench workload run at a 100-cycle round trip on each stream, and the ``slow_fetch`` run at 150
 cycles. Stream 1 is the workload case itself. Before is commit 1ea934c (arrival order) and after
-is 1ffef72.
+is the branch commit.
 
 =================  =====  =====  =====  =====  =====  ==========
 Figure             1      101    201    301    401    slow_fetch
@@ -150,7 +151,7 @@ Synthesis
 ---------
 
 =====================  =================  =================
-Top, own logic         1ea934c            1ffef72
+Top, own logic         1ea934c            branch
 =====================  =================  =================
 cells                  30,500             34,066
 registers              8,474              9,262
