@@ -163,6 +163,15 @@ mutant that the ports cannot tell from the design. The assertion ``direct_only_w
 ``idx_park`` does catch it, and it gives the only error of the workload run with the mutant, but
 sign-off reads the RTL without assertions.
 
+Release 1.3's bench does check the order from the ports. Its new run ``grant_order`` releases a
+free ID at 25 offsets against a park's arrival and makes four refetch trials, and checks the
+order of ``fetch_araddr`` against the grant rule. On a hand-mutated copy of the RTL with mutant
+97 it fails at offsets -4 and -3. A second new run, ``park_full``, fills all 64 park entries,
+stalls the west port for 400 cycles and checks that it recovers and that all 512 queries are
+answered. Both follow ``flood`` with ``+then`` (commit fbb4b36), and ``+seed`` now seeds every
+random generator of the bench. At fbb4b36 the top's sign-off mutants come to 29 of 30 caught,
+and the survivor is 15 (``u_lane1.scan_out[2]``, a lane's scan output).
+
 Test-mode run
 -------------
 
