@@ -33,8 +33,10 @@ global_route -start_incremental
 # which the long clk tree came out 16 to 26 ps earlier at FF than on its global
 # routes, while the short clk_reg tree moved 4 to 9 ps. The crossing's hold then
 # fell under this stage's margin, and its repair padded up to 210 crossing ends.
-# Delay buffers go in front of the clk_reg root again, until the worst crossing
-# end at FF is back at the clock tree's target.
+# Delay buffers go in front of the clk_reg root again, until no crossing end at
+# FF is under this stage's margin. Each one costs the crossing from clk to
+# clk_reg as much hold, and aiming at the clock tree's 15 ps took a second
+# delay that left 63 hold buffers on that crossing's 37 ends.
 set hold_corner [lindex $repair_corners end]
 set register_net [[block] findNet $register_clock]
 set box [[lindex [[lindex [$register_net getBTerms] 0] getBPins] 0] getBBox]
@@ -43,7 +45,7 @@ set register_location [list [microns [$box xMin]] [microns [expr {$core_top - [d
 set hold [crossing_slack min $register_clock $scan_clock $hold_corner]
 puts [format "clk_reg to clk on global routes at %s: worst hold %.1f ps" $hold_corner $hold]
 set delays 0
-while {$hold < $register_hold_target && $delays < 4} {
+while {$hold < $routed_hold_margin && $delays < 4} {
     # the earlier root delays are held, and are let go for the insertion alone
     set loads {}
     set held {}
@@ -70,6 +72,8 @@ while {$hold < $register_hold_target && $delays < 4} {
     puts [format "delay %d at the clk_reg root on global routes: worst hold %.1f ps, setup at %s %.1f ps" $delays $hold \
         [lindex $repair_corners 0] [crossing_slack max $register_clock $scan_clock [lindex $repair_corners 0]]]
 }
+puts [format "clk to clk_reg on global routes at %s: worst hold %.1f ps" $hold_corner \
+    [crossing_slack min $scan_clock $register_clock $hold_corner]]
 set_dont_use $placement_dont_use
 unset_case_analysis [get_ports $scan_enable]
 repair_design -slew_margin $slew_margin
