@@ -53,18 +53,20 @@ eco-gds: eco-final
 
 # The project's own checks on the ECO revision's top: scan shift, the four-state
 # run and flat timing on its netlist, and the top's layout and crossing targets.
-# The lane and the global route's overflow are the base's.
+# The lane is the base's. The overflow is read from the fetch stage's
+# incremental global route, over the whole top.
 ECO_CHECKS := build/checks_eco
 ECO_CHECK_VARS := CHECKS=$(ECO_CHECKS) CHECK_CELLS=build/checks/cells LIBERTY_CELLS=build/checks/liberty_cells \
     TOP_FINAL_DB=$(ECO)/18_final.odb TOP_STITCHING=$(TOP)/scan_chains.txt \
     TOP_SPEF=$(ECO_CHECKS)/spef/bikaner_idx.spef LANE_SPEF=build/checks/spef/idx_lane.spef \
-    FLAT_FUNC_SDC=constraints/bikaner_idx_eco.func.sdc
+    FLAT_FUNC_SDC=constraints/bikaner_idx_eco.func.sdc TOP_GLOBAL_ROUTE_DB=$(ECO)/14_fetch_south.odb \
+    TOP_CONGESTION_REPORT=$(ECO)/reports/14_fetch_south.congestion.rpt
 
 .PHONY: eco-checks
 eco-checks: build/checks/spef/idx_lane.spef build/checks/cells/cells.f build/checks/liberty_cells/cells.v
 	@failed=""; \
 	for check in checks-scan-top checks-four-state-final checks-flat-timing checks-targets-top checks-crossing \
-	        checks-eco-budgets; do \
+	        checks-overflow checks-eco-budgets; do \
 	    $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco checks: FAIL ($$failed )"; exit 1; fi; \

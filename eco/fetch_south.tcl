@@ -283,7 +283,13 @@ dict for {name unused} $rerouted {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental
+# The router writes its congestion report only when an edge is over, so the
+# file is emptied first and an empty one means none.
+set congestion $build/reports/14_fetch_south.congestion.rpt
+close [open $congestion w]
+global_route -end_incremental -congestion_report_file $congestion
+lassign [report_congestion_regions $congestion 14_fetch_south] overflow short
+puts "eco fetch: $overflow tracks over the adjusted capacity at global route, $short edges over the real tracks"
 set summary [format "cells added %d, moved %d, resized %d, removed %d; nets routed again %d" \
     [dict get $changed added] [dict get $changed moved] [dict get $changed resized] $removed [dict size $rerouted]]
 puts "eco fetch: $summary"
