@@ -205,3 +205,25 @@ grant-assertions:
 .PHONY: top-check
 top-check: top-place
 	$(TOP_ENV) $(PNR) checks/top_floorplan_check.tcl
+
+# The layout tool's port slacks of both revisions against those of sign-off's
+# last whole run of each (build/signoff/NAME/timing), at SS and FF
+.PHONY: port-gap
+port-gap:
+	@mkdir -p $(CHECKS)/port_gap
+	@status=0; \
+	for revision in base:$(TOP):bikaner_idx:constraints/bikaner_idx.func.sdc \
+	        eco:$(ECO):bikaner_idx-eco:constraints/bikaner_idx_eco.func.sdc; do \
+	    IFS=: read -r name build signoff_name sdc <<< "$$revision"; \
+	    override=$$([ $$name = eco ] && echo eco/settings.tcl); \
+	    for corner in SS FF; do \
+	        out=$(CHECKS)/port_gap/$$name.func.$$corner.txt; \
+	        $(TOP_ENV) $(TOP_ROUTE_ENV) FLOW_BUILD=$$build FLOW_SETTINGS_OVERRIDE=$$override PORT_DB=$$build/18_final.odb \
+	            PORT_CORNER=$$corner PORT_MODE=func PORT_SDC=$$sdc PORT_OUT=$$out \
+	            $(PNR) checks/port_slacks.tcl > $$out.log 2>&1 || { tail -5 $$out.log; status=1; }; \
+	    done; \
+	    python3 checks/port_gap.py $(CHECKS)/port_gap/$$name.func.SS.txt $(CHECKS)/port_gap/$$name.func.FF.txt \
+	        --signoff build/signoff/$$signoff_name/timing --ports $(CHECKS)/port_gap/$$name.func.SS.txt.inputs \
+	        --revision $$name | tee $(CHECKS)/port_gap/$$name.txt || status=1; \
+	done; \
+	exit $$status
