@@ -29,6 +29,11 @@ define stage
 	fi
 endef
 
+# Files that sign-off reads are copied only when their content changed, and by
+# rename, so that a make of a finished build never rewrites one under a run.
+#   $(call copy_changed,SOURCE,TARGET)
+copy_changed = cmp -s $(1) $(2) || { cp $(1) $(2).tmp && mv $(2).tmp $(2); }
+
 .PHONY: help
 help:
 	@echo "Synthesis"
@@ -60,7 +65,7 @@ help:
 	@echo "  make eco-latency       the testbench's latency run on the ECO revision's final netlist"
 	@echo "  make top-latency       the same on the base's final netlist"
 	@echo "Hand-off"
-	@echo "  make top-views         LEF, Liberty at SS, TT and FF, SPEF and pin order of the base top"
+	@echo "  make top-views         LEF, Liberty at SS, TT and FF and pin order of the base top, in build/handoff/work/"
 	@echo "  make eco-views         the same for the ECO revision"
 	@echo "  make handoff           both revisions and the lane with all their views in build/handoff/"
 	@echo "Checks"
@@ -82,13 +87,13 @@ help:
 lane-synth:
 	$(call stage,$(LANE)/synth,$(RTL) tools/synth.tcl tools/tools.mk constraints/idx_lane.func.sdc,\
 	    $(SYNTH) idx_lane $(LANE)/synth > $(LANE)/synth.log 2>&1 || { tail -20 $(LANE)/synth.log; exit 1; })
-	@mkdir -p $(LANE_SHARE) && cp $(LANE)/synth/idx_lane.v $(LANE_SHARE)/synth.v
+	@mkdir -p $(LANE_SHARE) && $(call copy_changed,$(LANE)/synth/idx_lane.v,$(LANE_SHARE)/synth.v)
 	@cat $(LANE)/synth/vt.txt
 
 top-synth:
 	$(call stage,$(TOP)/synth,$(RTL) tools/synth.tcl tools/tools.mk constraints/bikaner_idx.func.sdc,\
 	    $(SYNTH) bikaner_idx $(TOP)/synth idx_lane > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; })
-	@cp $(TOP)/synth/bikaner_idx.v $(TOP)/synth.v
+	@$(call copy_changed,$(TOP)/synth/bikaner_idx.v,$(TOP)/synth.v)
 	@cat $(TOP)/synth/vt.txt
 
 # lane layout
@@ -142,7 +147,7 @@ lane-fill: lane-detail-route
 	$(call lane_stage,14_fill,$(LANE)/13_detail_route.stamp,fill)
 lane-final: lane-fill
 	$(call lane_stage,15_final,$(LANE)/14_fill.stamp flow/corners.tcl,final)
-	@mkdir -p $(LANE_SHARE) && cp $(LANE)/15_final.def $(LANE_SHARE)/final.def
+	@mkdir -p $(LANE_SHARE) && $(call copy_changed,$(LANE)/15_final.def,$(LANE_SHARE)/final.def)
 	@cat $(LANE)/reports/15_final.summary.txt $(LANE)/reports/15_final.slack.txt
 
 # GDS: the final DEF over the kit's cell layouts. The kit ships no layout of the
@@ -157,7 +162,7 @@ lane-gds: lane-final
 	    klayout -zz -r flow/gds.py -rd def_file=$(LANE)/15_final.def -rd out=$(LANE)/16_gds.gds \
 	        -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd layouts="$(KIT_LAYOUTS)" \
 	        -rd black_boxes=fakeram_256x128 > $(LANE)/16_gds.log 2>&1 || { tail -5 $(LANE)/16_gds.log; exit 1; })
-	@cp $(LANE)/16_gds.gds $(LANE_SHARE)/final.gds
+	@$(call copy_changed,$(LANE)/16_gds.gds,$(LANE_SHARE)/final.gds)
 	@tail -1 $(LANE)/16_gds.log
 
 # Pictures: the global route's placement with its congestion map, and the final layout
