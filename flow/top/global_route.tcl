@@ -28,52 +28,6 @@ report_groups 13_global_route.first
 # The hold delay cells serve hold repair alone, not as repeaters.
 global_route -start_incremental
 
-# clk_reg root delay on the global routes
-# The clock tree stage sets the clk_reg root delay on placement estimates, on
-# which the long clk tree came out 16 to 26 ps earlier at FF than on its global
-# routes, while the short clk_reg tree moved 4 to 9 ps. The crossing's hold then
-# fell under this stage's margin, and its repair padded up to 210 crossing ends.
-# Delay buffers go in front of the clk_reg root again, until no crossing end at
-# FF is under this stage's margin. Each one costs the crossing from clk to
-# clk_reg as much hold, and aiming at the clock tree's 15 ps took a second
-# delay that left 63 hold buffers on that crossing's 37 ends.
-set hold_corner [lindex $repair_corners end]
-set register_net [[block] findNet $register_clock]
-set box [[lindex [[lindex [$register_net getBTerms] 0] getBPins] 0] getBBox]
-set core_top [[[block] getCoreArea] yMax]
-set register_location [list [microns [$box xMin]] [microns [expr {$core_top - [dbu 2.0]}]]]
-set hold [crossing_slack min $register_clock $scan_clock $hold_corner]
-puts [format "clk_reg to clk on global routes at %s: worst hold %.1f ps" $hold_corner $hold]
-set delays 0
-while {$hold < $routed_hold_margin && $delays < 4} {
-    # the earlier root delays are held, and are let go for the insertion alone
-    set loads {}
-    set held {}
-    foreach iterm [$register_net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-            lappend held [get_cells [[$iterm getInst] getName]]
-        }
-    }
-    foreach cell $held {
-        unset_dont_touch $cell
-    }
-    incr delays
-    set inst [insert_buffer -buffer_cell $delay_buffer -load_pins $loads -location $register_location \
-        -buffer_name clk_reg_route_delay_$delays -net_name clk_reg_route_delay_$delays]
-    foreach cell $held {
-        set_dont_touch $cell
-    }
-    detailed_placement
-    estimate_parasitics -global_routing
-    set_dont_touch [get_cells [$inst getName]]
-    set_dont_touch [get_nets -of_objects [get_pins [$inst getName]/Y]]
-    set hold [crossing_slack min $register_clock $scan_clock $hold_corner]
-    puts [format "delay %d at the clk_reg root on global routes: worst hold %.1f ps, setup at %s %.1f ps" $delays $hold \
-        [lindex $repair_corners 0] [crossing_slack max $register_clock $scan_clock [lindex $repair_corners 0]]]
-}
-puts [format "clk to clk_reg on global routes at %s: worst hold %.1f ps" $hold_corner \
-    [crossing_slack min $scan_clock $register_clock $hold_corner]]
 set_dont_use $placement_dont_use
 unset_case_analysis [get_ports $scan_enable]
 repair_design -slew_margin $slew_margin
@@ -85,7 +39,17 @@ unset_dont_use $placement_dont_use
 if {![info exists routed_hold_options]} {
     set routed_hold_options {}
 }
+# The crossings between clk and clk_reg are left out of this repair. Their
+# global-route estimate put the clk registers 26 ps later at FF than the clock
+# tree's estimate, and 42 ps later than the extracted wires did. The repair then
+# padded up to 210 crossing ends, which kept 40 ps of hold at FF on the routed
+# database. Their hold is set by the clk_reg root delay at the clock tree, and
+# the routed ECO stage, on extracted wires, pads any real miss.
+set_false_path -hold -from [get_clocks $register_clock] -to [get_clocks $scan_clock]
+set_false_path -hold -from [get_clocks $scan_clock] -to [get_clocks $register_clock]
 repair_timing -hold -hold_margin $routed_hold_margin {*}$routed_hold_options
+unset_path_exceptions -hold -from [get_clocks $register_clock] -to [get_clocks $scan_clock]
+unset_path_exceptions -hold -from [get_clocks $scan_clock] -to [get_clocks $register_clock]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/13_global_route.congestion.rpt
 check_placement
