@@ -364,9 +364,10 @@ findings of the review of release 1.2.
        ``u_lane3`` south) and round their corners (``flow/top/regions.tcl``, settings
        ``corner_lanes`` and ``corner_reach``). A keep-out over the north edge's last 46 um alone
        moved the overflow 45 um west, and with the north one alone the south strip overflowed at
-       the south-east corner. The global route stage also sets the ``clk_reg`` root delay again
-       on the global routes, because the long ``clk`` tree came out 16 to 26 ps later at FF there
-       than on the clock tree stage's estimates, and the repair padded up to 210 crossing ends.
+       the south-east corner in one of two builds. The repair on global routes leaves the
+       crossings between ``clk`` and ``clk_reg`` out, because its estimate put the ``clk``
+       registers 26 ps later at FF than the clock tree's estimate and 41 ps later than the
+       extracted wires, and with the north edge covered it had padded 210 crossing ends.
      - global route figures of release 1.3's record run, ``make checks`` (checks-overflow), and
        ``make top-check`` in CI (``checks/top_floorplan_check.tcl`` on the placed top)
    * - N2

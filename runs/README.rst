@@ -19,8 +19,9 @@ stage     last stage reached
 wns_ps    worst setup slack (a synthesis row gives synthesis's estimate)
 tns_ps    total negative setup slack
 hold_ps   worst hold slack
-overflow  global routing overflow, ``-`` before global routing and for the ECO, whose
-          global routes are incremental
+overflow  global routing overflow in tracks over the adjusted capacity, ``-`` before
+          global routing; for the ECO from release 1.3 on, that of its fetch stage's
+          incremental global route, and ``-`` before
 drc       router violations, ``-`` before detailed routing
 area_um2  cell and macro area, taps included after the tap stage
 cells     standard cells, taps left out
@@ -71,3 +72,7 @@ Records
 * ``release-1.2.rst``: the refetch-first grant on the five streams, the review of freeing the ID
   at the last beat, the ``clk_reg`` root delay set on the worst crossing end, the record run of
   all three levels, the release bars, and the north strip's overflow laid out again on a branch
+* ``release-1.3.rst``: the outer strips' keep-outs, the crossings left out of the repair on
+  global routes, the port gap between the layout tool and sign-off and the port hold margin,
+  the hand-off beside sign-off, the fetch order tested at the ports, the record run and the
+  release bars
