@@ -10,23 +10,30 @@ south edge. The ports and registers are specified in the Bikaner-IDX interface s
 and the design itself in the Bikaner-IDX specification.
 
 Every figure below that was measured names its run. The layout figures (clock insertion and
-balance, port timing, pins, IR drop and power, the ECO revision) come from the record build of
-release 1.2 (commit d620259), which is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a
-clean checkout of that commit. The clock insertion was read from its final databases by
+balance, port timing, pins, the ECO revision) come from the record build of release 1.3
+(commit 63c9fd8), which is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean
+checkout of that commit. The clock insertion was read from its final databases by
 ``flow/clock_insertion.tcl``, and the clock balance from each revision's
 ``reports/18_final.clocks.txt``. The port slacks come from its hand-off step (``make handoff``,
 one timing session a corner, with the comparison in ``build/handoff.log``), and the SDC example,
 the pins and the timers' readings from the files of its hand-off folder. IR drop and power come
-from its sign-off runs (``build/signoff/<level>/report.json``). Release 1.2 rebuilt the top with a
-refetch-first fetch grant and a ``clk_reg`` root delay that is set for hold at FF, so the top's
-figures have moved since release 1.0 (d779ea5). The outline is the same, and the lane is release
-1.0's layout (same GDS). Release 1.1's sign-off figures of each level are in
-``runs/release-1.1.rst``.
+from the sign-off runs (``build/signoff/<level>/report.json``). Those of release 1.3 had not
+ended when these notes were written, so the IR drop, power and sign-off figures below are still
+those of the record build of release 1.2 (commit d620259), and each says so.
 
-The section Performance gives the testbench's figures on the RTL of release 1.2, as the top's
-sign-off run in the same build measured them. The times to the first result after a core reset
-(section Resets) were measured on the RTL of release 1.1 at several initial states. The top's
-sign-off run of release 1.2 gave 225 cycles again at its own seed.
+Release 1.3 keeps the outer strips along the two eastern lanes free of placement. The hold repair
+on global routes leaves the crossings between ``clk`` and ``clk_reg`` to the routed stage, and the
+routed ECO stage pads the registers behind the input pins with a 10 ps port hold margin. The
+top's figures have therefore moved since release 1.2, whose own are in ``runs/release-1.2.rst``.
+The RTL, the constraints and the outline are those of release 1.2, and the lane is release 1.0's
+layout (its GDS has the same SHA-256, ``656b6766616b...``). Release 1.1's sign-off figures of
+each level are in ``runs/release-1.1.rst``.
+
+The section Performance gives the testbench's figures on the RTL of release 1.2, which release
+1.3 keeps, as the top's sign-off run of the release 1.2 record build measured them. The times to
+the first result after a core reset (section Resets) were measured on the RTL of release 1.1 at
+several initial states. The top's sign-off run of release 1.2 gave 225 cycles again at its own
+seed.
 
 Views
 -----
@@ -55,7 +62,7 @@ ECO script             the scripts that turn the base database into the ECO revi
 =====================  =========================================================================
 
 The first line of each view names its revision and the commit it was built from, for example
-``/* bikaner_idx base revision at SS, from commit d6202596725a */``. The suffix
+``/* bikaner_idx base revision at SS, from commit 63c9fd8fea47 */``. The suffix
 ``-modified`` is added when ``rtl``, ``constraints``, ``flow``, ``eco`` or ``tools`` had
 uncommitted changes at the time. GDS and SPEF have no room for a comment, so ``MANIFEST.txt``
 lists every file with its revision, commit and SHA-256. The folder's ``README.rst`` names the
@@ -86,10 +93,13 @@ Inside the block the ``clk_reg`` tree has a root delay that clocks ``idx_cfg`` a
 ``clk`` registers it talks to. The two trees share no buffer, so with equal means the derates
 would leave the ``clk_reg`` to ``clk`` paths short of hold at FF. The delay is added at the
 clock tree stage until the worst of these paths has the repair's 15 ps hold margin at FF, and the
-``clk`` tree comes out faster after routing than its estimate, so the offset grows. In the base
-revision the configuration registers are clocked 38.5 ps after those neighbours at FF and
-83.4 ps after them at SS (the clock balance report of the final layout,
-``reports/18_final.clocks.txt``), and the ECO revision is within 0.4 ps of that.
+``clk`` tree comes out faster after routing than its estimate, so the offset grows. The hold
+repair on global routes leaves these crossings out, because the global-route estimate puts the
+``clk`` registers later at FF than both the clock tree's estimate and the extracted wires, and it
+would pad ends that do not miss. The routed ECO stage, on extracted wires, pads any real miss. In
+the base revision the configuration registers are clocked 35.7 ps after those neighbours at FF
+and 72.4 ps after them at SS (the clock balance report of the final layout,
+``reports/18_final.clocks.txt``), and the ECO revision is within 0.1 ps of that.
 
 The clock insertion is the delay from the block's clock pin to the clock pins of its registers,
 with the constraints' derates (5% early and late) and the input driven by ``BUFx2_ASAP7_75t_R``.
@@ -97,19 +107,19 @@ The table gives, in ps, the earliest and latest arrival over the top's own regis
 ``clk`` and 810 on ``clk_reg``, clock gates left out) and the mean of their early and late
 arrivals. They were read by ``flow/clock_insertion.tcl`` on each final database with the
 hand-off SPEF and the project's constraints, one corner a session. The lanes' registers are
-clocked at most 1.8 ps after the top's mean at SS and 8.6 to 8.9 ps ahead of it at FF in the two
+clocked 15.7 to 16.1 ps after the top's mean at SS and 4.1 to 4.3 ps after it at FF in the two
 revisions (the clock balance report). The Liberty models carry the insertion as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables over the clock pin's transition.
 
 ======  ===========  ============================  ===========================
 Corner  Clock        Base: earliest, mean, latest  ECO: earliest, mean, latest
 ======  ===========  ============================  ===========================
-SS      ``clk``      336.4, 378.2, 428.9           336.4, 378.6, 429.4
-SS      ``clk_reg``  430.8, 464.3, 497.0           430.3, 463.7, 496.4
-TT      ``clk``      257.1, 290.2, 331.5           257.2, 290.5, 332.1
-TT      ``clk_reg``  321.0, 345.7, 370.0           320.6, 345.3, 369.6
-FF      ``clk``      211.8, 241.0, 278.6           211.9, 241.3, 279.2
-FF      ``clk_reg``  255.9, 276.0, 295.3           255.6, 275.7, 295.0
+SS      ``clk``      342.7, 389.0, 436.3           343.1, 389.4, 436.4
+SS      ``clk_reg``  430.6, 463.5, 496.6           430.5, 463.4, 496.5
+TT      ``clk``      258.2, 294.8, 329.2           258.5, 295.1, 329.4
+TT      ``clk_reg``  321.2, 345.5, 370.5           321.1, 345.4, 370.4
+FF      ``clk``      211.3, 242.1, 272.9           211.5, 242.4, 273.8
+FF      ``clk_reg``  255.9, 276.0, 296.7           255.8, 275.9, 296.6
 ======  ===========  ============================  ===========================
 
 Resets
@@ -232,19 +242,19 @@ port delay names that register's clock pin with ``-reference_pin``, and the file
 the pin's early and late arrival at its corner. For example, the base revision's
 ``bikaner_idx.func.SS.sdc`` begins::
 
-    # bikaner_idx base revision, func mode, SS corner, from commit d6202596725a (ps, fF)
+    # bikaner_idx base revision, func mode, SS corner, from commit 63c9fd8fea47 (ps, fF)
     # Written from constraints/bikaner_idx.func.sdc on the routed layout. Each port delay counts from the clock
     # at the register clock pin given with it, whose arrival at this corner is:
-    #   clk      u_cfg.dropped_count[24]$_SDFF_PP0_/CLK, 348.2 ps early, 408.3 ps late
-    #   clk_reg  u_cfg.g_lane[3].fullkey_lo[23]$_SDFFE_PP0P_/CLK, 433.2 ps early, 495.3 ps late
+    #   clk      u_reorder.written[80]$_SDFFE_PP0P_/CLK, 359.7 ps early, 418.2 ps late
+    #   clk_reg  u_cfg.g_lane[3].fullkey_lo[4]$_SDFFE_PP0P_/CLK, 432.9 ps early, 494.1 ps late
 
 and its query inputs read::
 
-    set_input_delay -clock clk -reference_pin [get_pins {u_cfg.dropped_count[24]$_SDFF_PP0_/CLK}] -max 400 [get_ports {query_valid query_key* query_tag*}]
+    set_input_delay -clock clk -reference_pin [get_pins {u_reorder.written[80]$_SDFFE_PP0P_/CLK}] -max 400 [get_ports {query_valid query_key* query_tag*}]
 
-At SS a query input may therefore change up to 408.3 + 400 = 808.3 ps after the rising edge at
+At SS a query input may therefore change up to 418.2 + 400 = 818.2 ps after the rising edge at
 the ``clk`` pin. An output takes the early arrival for ``-max``, so at SS ``result_valid`` must
-be valid at its pin 1000 + 348.2 - 450 - 30 = 868.2 ps after the ``clk`` pin's edge, plus the
+be valid at its pin 1000 + 359.7 - 450 - 30 = 879.7 ps after the ``clk`` pin's edge, plus the
 credit for the clock path that the launching register shares with the reference pin. Hold takes
 the early arrival for inputs and the late one for outputs. The registers chosen differ by corner
 and revision, so each corner has its own file. A chip flow that times the block by its Liberty
@@ -255,21 +265,19 @@ Timers differ in how they read ``-reference_pin`` on an output delay. The layout
 pin's early arrival for setup and credits the clock path that the launching register shares with
 the pin. OpenSTA 3.1 and the OpenROAD build that sign-off runs take the late arrival without that
 credit. With the hand-off files alone (netlist, SPEF, SDC and the lane's Liberty model at SS),
-the base's fetch outputs have +148.8 ps of setup slack in the former and +180.4 ps in the
-latter. The worst slacks of the other groups agree within 0.8 ps, except ``cfg`` setup (+263.1
-and +272.4 ps) and ``result`` hold (+44.7 and +49.6 ps). There the timers differ on the delay of
-a few complex gates of the data path, which the reference pin does not touch (an OA332 gate on
-the worst configuration input path is 8.7 ps slower in the layout tool). A chip budget should
-take the early arrival, which is the tighter reading.
+the base's fetch outputs have +111.9 ps of setup slack in the former and +143.5 ps in the
+latter. The worst slacks of the other groups, and of the fetch inputs, agree within 0.6 ps. A
+chip budget should take the early arrival, which is the tighter reading.
 
 The hand-off SDC is otherwise the project's, with the ECO's budgets written in place of the
 base's, and it ends with ``set_propagated_clock [all_clocks]``. ``make handoff-sdc-check`` times
 each final database once with the project's constraints and once with the written file, at SS
 and FF in both modes, and fails where the worst slack of a port group moves by more than 1 ps,
-or where a written file sources anything or names ``/opt``. In the record build of release 1.2
+or where a written file sources anything or names ``/opt``. In the record build of release 1.3
 every group of both revisions and the lane agreed within 0.001 ps.
 
-Sign-off's own timer picks the register by a slightly different rule. On the base at SS it chose
+Sign-off's own timer picks the register by a slightly different rule. In the record build of
+release 1.2, on the base at SS, it chose
 other registers for both clocks (``u_park.g_receiver[0].message[98]`` on ``clk`` and
 ``u_cfg.g_lane[2].leaf_lo[26]`` on ``clk_reg``, its ``timing/func/SS/effective.sdc``). With those
 pins in place of the written ones, the layout tool's port slacks moved by at most 2.9 ps, and the
@@ -286,10 +294,10 @@ included), were:
 Group       Base SS        Base FF        ECO SS         ECO FF
             setup / hold   setup / hold   setup / hold   setup / hold
 ==========  =============  =============  =============  =============
-``query``   103.6 / 78.9   304.3 / 23.7   27.1 / 80.1    200.0 / 25.2
-``result``  179.6 / 44.7   329.5 / 15.6   80.8 / 46.5    226.8 / 19.0
-``fetch``   147.8 / 36.1   304.8 / 11.6   64.0 / 12.1    257.0 / 9.4
-``cfg``     263.1 / 47.8   673.0 / 18.5   263.2 / 47.6   673.0 / 18.3
+``query``   108.7 / 40.5   308.3 / 6.9    58.1 / 40.7    208.3 / 7.5
+``result``  168.7 / 40.5   325.4 / 6.3    62.0 / 44.7    222.8 / 9.0
+``fetch``   111.9 / 32.3   286.4 / 8.9    33.9 / 10.7    248.3 / 8.3
+``cfg``     302.6 / 55.7   663.8 / 19.2   305.3 / 55.6   664.3 / 19.2
 ==========  =============  =============  =============  =============
 
 Pins
@@ -347,7 +355,8 @@ top's drop will be above its share.
 
 The static IR drop limit is 2% of the supply on each rail, measured from the bumps. The drops of
 the two levels add, so it is shared as follows. The drop in the package and bumps is outside
-that budget and is the chip's.
+that budget and is the chip's. The measured drops are those of the sign-off runs of the release
+1.2 record build.
 
 =========================  =======  ===============================
 Level                      Share    Measured
@@ -359,8 +368,8 @@ block                      2%       1.39%
 
 The SRAMs have no power views that the analysis can use, so it adds a fixed 3 mW for each
 256x128 (12) and 64x256 (1) SRAM and 2 mW for each 128x64 (2), 43 mW for the 15 macros. With
-them, sign-off's power of the block on the bench's workload at TT is 148.5 mW in both
-revisions.
+them, sign-off's power of the block on the bench's workload at TT was 148.5 mW in both
+revisions in the release 1.2 record build.
 
 SRAM models
 -----------
@@ -410,11 +419,15 @@ Setup repair may change the fetch nets' own cells and their neighbours, and also
 paths from and to the query and result ports that are under the 20 ps setup margin in the ECO's
 constraints. Every other cell is held. The second group is needed because the tighter query
 budget leaves the sequence logic of the 384-entry window short at SS (``query_valid`` to
-``u_query_in.idle``). In the record build of release 1.2 the ECO took out 202 repeaters, added
-141 cells, moved 197 and resized 58, and routed 621 nets again. Setup repair found 2 query and
-result paths under the margin, with 14 cells on them, and could change 462 cells in all. The
-final layout of the ECO revision ends at +30.6 ps setup at SS and +7.9 and +5.1 ps hold at SS and
-FF (its slack report). The run record ``eco-r1`` describes the first ECO, on an older layout.
+``u_query_in.idle``). In the record build of release 1.3 the ECO took out 219 cells (215 of them
+the repeaters that served the north pins), added 128, moved 202 and resized 69, and routed 642
+nets again. Setup repair found 2 query and result paths under the margin, with 35 cells on them,
+and could change 484 cells in all. The routed ECO stages then hold the 1,325 registers behind the
+input pins to the 10 ps port hold margin over the constraints' 8 ps. At SS the worst hold against
+it was -19.3 ps, and the stage added 22 cells and routed 44 nets again. At FF it was -4.2 ps, and
+the stage added 1 cell and routed 2 nets again. The final layout of the ECO revision ends at
++32.5 ps setup at SS and +18.4 and +8.6 ps hold at SS and FF (its slack report). The run record
+``eco-r1`` describes the first ECO, on an older layout.
 
 An earlier build of the ECO revision failed sign-off's electrical check on a hold buffer that
 only the ECO revision has (``hold16408``, in front of ``u_fetch.response_data[116]``): it drove
