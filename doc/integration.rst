@@ -17,9 +17,10 @@ checkout of that commit. The clock insertion was read from its final databases b
 ``reports/18_final.clocks.txt``. The port slacks come from its hand-off step (``make handoff``,
 one timing session a corner, with the comparison in ``build/handoff.log``), and the SDC example,
 the pins and the timers' readings from the files of its hand-off folder. IR drop and power come
-from the sign-off runs (``build/signoff/<level>/report.json``). Those of release 1.3 had not
-ended when these notes were written, so the IR drop, power and sign-off figures below are still
-those of the record build of release 1.2 (commit d620259), and each says so.
+from the sign-off runs (``build/signoff/<level>/report.json``). Of these, only the lane's run of
+release 1.3 had ended when these notes were written, so the top's IR drop, power and sign-off
+figures below are still those of the record build of release 1.2 (commit d620259), and each says
+so.
 
 Release 1.3 keeps the outer strips along the two eastern lanes free of placement. The hold repair
 on global routes leaves the crossings between ``clk`` and ``clk_reg`` to the routed stage, and the
@@ -355,8 +356,9 @@ top's drop will be above its share.
 
 The static IR drop limit is 2% of the supply on each rail, measured from the bumps. The drops of
 the two levels add, so it is shared as follows. The drop in the package and bumps is outside
-that budget and is the chip's. The measured drops are those of the sign-off runs of the release
-1.2 record build.
+that budget and is the chip's. The lane's drop was measured by its sign-off run in the record
+build of release 1.3, and the top's by the sign-off runs of both revisions in the record build of
+release 1.2.
 
 =========================  =======  ===============================
 Level                      Share    Measured
