@@ -277,16 +277,15 @@ and FF in both modes, and fails where the worst slack of a port group moves by m
 or where a written file sources anything or names ``/opt``. In the record build of release 1.3
 every group of both revisions and the lane agreed within 0.001 ps.
 
-Sign-off's own timer picks the register by a slightly different rule. In the record build of
-release 1.2, on the base at SS, it chose
-other registers for both clocks (``u_park.g_receiver[0].message[98]`` on ``clk`` and
-``u_cfg.g_lane[2].leaf_lo[26]`` on ``clk_reg``, its ``timing/func/SS/effective.sdc``). With those
-pins in place of the written ones, the layout tool's port slacks moved by at most 2.9 ps, and the
-fetch outputs' setup rose from +148.8 to +151.6 ps. The worst fetch register shares as much of
-its clock path with the new pin as with the written one, so the credit on its output stayed at
-28.4 ps. OpenSTA 3.1, which takes no such credit, moved the same outputs by 0.1 ps. In a timer
-that takes the credit, the fetch outputs' slack still depends on the choice of reference
-register, because the credit is the clock path that the launching register shares with it.
+Sign-off's own timer picks the register by a slightly different rule. On the base at SS it chose
+other registers for both clocks (``u_reorder.written[125]`` on ``clk`` and
+``u_cfg.g_word[9].word[13]`` on ``clk_reg``, its ``timing/func/SS/effective.sdc``). With those
+pins in place of the written ones, the layout tool's port slacks moved by at most 0.8 ps, and the
+fetch outputs' setup stayed at +111.9 ps. The worst fetch register shares as much of its clock
+path with the new pin as with the written one, so the credit on its output stayed at 26.9 ps.
+OpenSTA 3.1, which takes no such credit, moved the same outputs by 0.1 ps. In a timer that takes
+the credit, the fetch outputs' slack still depends on the choice of reference register, because
+the credit is the clock path that the launching register shares with it.
 
 The worst port slacks of the functional mode, in ps, over every path group (the reset bound
 included), were:
