@@ -30,11 +30,11 @@ The RTL, the constraints and the outline are those of release 1.2, and the lane 
 layout (its GDS has the same SHA-256, ``656b6766616b...``). Release 1.1's sign-off figures of
 each level are in ``runs/release-1.1.rst``.
 
-The section Performance gives the testbench's figures on the RTL of release 1.2, which release
-1.3 keeps, as the top's sign-off run of the release 1.2 record build measured them. The times to
-the first result after a core reset (section Resets) were measured on the RTL of release 1.1 at
-several initial states. The top's sign-off run of release 1.2 gave 225 cycles again at its own
-seed.
+The section Performance gives the testbench's figures on the RTL of release 1.3, which is that
+of release 1.2, as the sign-off run of ``idx_lane`` in the same build measured them. That run
+simulates the block's testbench on the RTL. The times to the first result after a core reset
+(section Resets) were measured on the RTL of release 1.1 at several initial states. The same
+sign-off run of release 1.3 gave 310 cycles at its own seed.
 
 Views
 -----
@@ -213,8 +213,9 @@ about D - 24 cycles at the east port, which is never made up. A host that sends 
 thousand queries after idle should plan for the cold-start rate; a sustained stream gets the
 sustained rate. Other streams of the same mix gave 988.6 to 997.4 per 1,000 cycles with the
 refetch-first grant, measured by the simulator on copies of the workload case
-(``runs/release-1.2.rst``), so one stream of five stays below the 990 goal. The figures of the table come from the simulator on the RTL, in the top's sign-off run of the
-release 1.2 record build.
+(``runs/release-1.2.rst``), so one stream of five stays below the 990 goal. The figures of the
+table come from the simulator on the RTL, in the sign-off run of ``idx_lane`` of the release 1.3
+record build.
 
 Port timing
 -----------
