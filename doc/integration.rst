@@ -17,10 +17,9 @@ checkout of that commit. The clock insertion was read from its final databases b
 ``reports/18_final.clocks.txt``. The port slacks come from its hand-off step (``make handoff``,
 one timing session a corner, with the comparison in ``build/handoff.log``), and the SDC example,
 the pins and the timers' readings from the files of its hand-off folder. IR drop and power come
-from the sign-off runs (``build/signoff/<level>/report.json``). Of these, only the lane's run of
-release 1.3 had ended when these notes were written, so the top's IR drop, power and sign-off
-figures below are still those of the record build of release 1.2 (commit d620259), and each says
-so.
+from the sign-off runs (``build/signoff/<level>/report.json``). Those of the lane and the base
+revision had ended when these notes were written, and the ECO revision's had not, so its IR drop,
+power and sign-off results of release 1.3 are not given here.
 
 Release 1.3 keeps the outer strips along the two eastern lanes free of placement. The hold repair
 on global routes leaves the crossings between ``clk`` and ``clk_reg`` to the routed stage, and the
@@ -31,10 +30,9 @@ layout (its GDS has the same SHA-256, ``656b6766616b...``). Release 1.1's sign-o
 each level are in ``runs/release-1.1.rst``.
 
 The section Performance gives the testbench's figures on the RTL of release 1.3, which is that
-of release 1.2, as the sign-off run of ``idx_lane`` in the same build measured them. That run
-simulates the block's testbench on the RTL. The times to the first result after a core reset
-(section Resets) were measured on the RTL of release 1.1 at several initial states. The same
-sign-off run of release 1.3 gave 310 cycles at its own seed.
+of release 1.2, as the top's sign-off run in the same build measured them. The times to the
+first result after a core reset (section Resets) were measured on the RTL of release 1.1 at
+several initial states. The top's sign-off run of release 1.3 gave 310 cycles at its own seed.
 
 Views
 -----
@@ -214,8 +212,8 @@ thousand queries after idle should plan for the cold-start rate; a sustained str
 sustained rate. Other streams of the same mix gave 988.6 to 997.4 per 1,000 cycles with the
 refetch-first grant, measured by the simulator on copies of the workload case
 (``runs/release-1.2.rst``), so one stream of five stays below the 990 goal. The figures of the
-table come from the simulator on the RTL, in the sign-off run of ``idx_lane`` of the release 1.3
-record build.
+table come from the simulator on the RTL, in the top's sign-off run of the release 1.3 record
+build.
 
 Port timing
 -----------
@@ -356,22 +354,22 @@ top's drop will be above its share.
 
 The static IR drop limit is 2% of the supply on each rail, measured from the bumps. The drops of
 the two levels add, so it is shared as follows. The drop in the package and bumps is outside
-that budget and is the chip's. The lane's drop was measured by its sign-off run in the record
-build of release 1.3, and the top's by the sign-off runs of both revisions in the record build of
-release 1.2.
+that budget and is the chip's. The drops were measured by the sign-off runs of the lane and the
+base revision in the record build of release 1.3. The ECO revision's run had not ended when these
+notes were written.
 
 =========================  =======  ===============================
 Level                      Share    Measured
 =========================  =======  ===============================
 each lane, inside its M6   0.5%     0.14% (sign-off run of ``idx_lane``)
-top, M7 to M9 from bumps   1.5%     1.25% (sign-off runs of both revisions)
-block                      2%       1.39%
+top, M7 to M9 from bumps   1.5%     1.24% (sign-off run of the base revision)
+block                      2%       1.38%
 =========================  =======  ===============================
 
 The SRAMs have no power views that the analysis can use, so it adds a fixed 3 mW for each
 256x128 (12) and 64x256 (1) SRAM and 2 mW for each 128x64 (2), 43 mW for the 15 macros. With
-them, sign-off's power of the block on the bench's workload at TT was 148.5 mW in both
-revisions in the release 1.2 record build.
+them, sign-off's power of the block on the bench's workload at TT is 148.2 mW in the base
+revision.
 
 SRAM models
 -----------
@@ -441,7 +439,9 @@ and its fetch outputs had +53.6 ps of setup at SS in the hand-off comparison. In
 build (4133062) both revisions end ``SIGNOFF PASS``: the base at +61.5 ps setup at SS and
 +10.7 ps hold at FF, the ECO revision at +21.2 ps and +4.5 ps (``runs/release-1.1.rst``). In the
 record build of release 1.2 both end ``SIGNOFF PASS`` again: the base at +45.4 ps setup at SS and
-+9.3 ps hold at FF, the ECO revision at +33.7 ps and +10.3 ps.
++9.3 ps hold at FF, the ECO revision at +33.7 ps and +10.3 ps. In the record build of release
+1.3 the base ends ``SIGNOFF PASS`` at +44.9 ps setup at SS and +3.7 ps hold at FF. The ECO
+revision's sign-off run had not ended when these notes were written.
 
 Rebuilding the views
 --------------------
