@@ -3,19 +3,20 @@ bikaner_idx,bench_admitted_per_kcycle,996.1
 bikaner_idx,bench_admitted_per_kcycle_rt150,938.4
 bikaner_idx,bench_backpressure_in_flight,116
 bikaner_idx,bench_cold_lookups_per_kcycle,959.5
-bikaner_idx,bench_commit_held_seen,2117
-bikaner_idx,bench_core_reset_first_result_cycles,225
+bikaner_idx,bench_commit_held_seen,1806
+bikaner_idx,bench_core_reset_first_result_cycles,310
 bikaner_idx,bench_cycles,55782
-bikaner_idx,bench_dropped_bursts,54
-bikaner_idx,bench_dropped_queries,457
-bikaner_idx,bench_fetch_error_results,239
+bikaner_idx,bench_dropped_bursts,56
+bikaner_idx,bench_dropped_queries,451
+bikaner_idx,bench_fetch_error_results,279
 bikaner_idx,bench_fetch_id_bound_per_kcycle_rt150,1005
 bikaner_idx,bench_fetch_ids_busy_mean,5.08
 bikaner_idx,bench_fetch_ids_busy_mean_rt150,6.32
 bikaner_idx,bench_flood_fetch_bursts,563
-bikaner_idx,bench_flood_lookups_per_kcycle,57.7
+bikaner_idx,bench_flood_lookups_per_kcycle,58.8
 bikaner_idx,bench_full_loop_commit_cycles,16
 bikaner_idx,bench_fullkey_visits_per_kvisit,16.94
+bikaner_idx,bench_grant_order_cases,29
 bikaner_idx,bench_in_flight_max,385
 bikaner_idx,bench_in_flight_max_rt150,385
 bikaner_idx,bench_latency_cycles,25
@@ -27,27 +28,29 @@ bikaner_idx,bench_loaded_latency_p99_cycles,408
 bikaner_idx,bench_loaded_latency_p99_cycles_rt150,528
 bikaner_idx,bench_lookups_per_kcycle,995.9
 bikaner_idx,bench_lookups_per_kcycle_rt150,881.5
+bikaner_idx,bench_park_full_stall_cycles,400
+bikaner_idx,bench_park_full_taken,65
 bikaner_idx,bench_protocol_restarts,50
-bikaner_idx,bench_restarts,676
+bikaner_idx,bench_restarts,607
 bikaner_idx,bench_seven_latency_cycles,36
 bikaner_idx,bench_seven_latency_max_cycles,36
 bikaner_idx,bench_steady_from_ns,19419
 bikaner_idx,bench_steady_to_ns,51550
 bikaner_idx,bench_window_in_flight_max,385
 bikaner_idx,bench_window_wraps_full,5
-bikaner_idx,cell_area_um2,6643.27
+bikaner_idx,cell_area_um2,6608.24
 bikaner_idx,core_area_um2,108505
 bikaner_idx,die_area_um2,109973
 bikaner_idx,excepted_endpoints,22
 bikaner_idx,exceptions,7
-bikaner_idx,hold_slack_ns,0.009299
+bikaner_idx,hold_slack_ns,0.003736
 bikaner_idx,max_delays_ns,1.1
 bikaner_idx,period_ns,1
-bikaner_idx,power_mw,148.506
-bikaner_idx,setup_slack_ns,0.045442
+bikaner_idx,power_mw,148.227
+bikaner_idx,setup_slack_ns,0.044929
 bikaner_idx,synth_cells,34144
 bikaner_idx,timed_endpoints,40360
-bikaner_idx,wire_length_um,602759
+bikaner_idx,wire_length_um,608542
 bikaner_idx-eco,bench_admitted_per_kcycle,996.1
 bikaner_idx-eco,bench_admitted_per_kcycle_rt150,938.4
 bikaner_idx-eco,bench_backpressure_in_flight,116
@@ -102,17 +105,17 @@ idx_lane,bench_admitted_per_kcycle,996.1
 idx_lane,bench_admitted_per_kcycle_rt150,938.4
 idx_lane,bench_backpressure_in_flight,116
 idx_lane,bench_cold_lookups_per_kcycle,959.5
-idx_lane,bench_commit_held_seen,2117
-idx_lane,bench_core_reset_first_result_cycles,225
+idx_lane,bench_commit_held_seen,1806
+idx_lane,bench_core_reset_first_result_cycles,310
 idx_lane,bench_cycles,55782
-idx_lane,bench_dropped_bursts,54
-idx_lane,bench_dropped_queries,457
-idx_lane,bench_fetch_error_results,239
+idx_lane,bench_dropped_bursts,56
+idx_lane,bench_dropped_queries,451
+idx_lane,bench_fetch_error_results,279
 idx_lane,bench_fetch_id_bound_per_kcycle_rt150,1005
 idx_lane,bench_fetch_ids_busy_mean,5.08
 idx_lane,bench_fetch_ids_busy_mean_rt150,6.32
 idx_lane,bench_flood_fetch_bursts,563
-idx_lane,bench_flood_lookups_per_kcycle,57.7
+idx_lane,bench_flood_lookups_per_kcycle,58.8
 idx_lane,bench_full_loop_commit_cycles,16
 idx_lane,bench_fullkey_visits_per_kvisit,16.94
 idx_lane,bench_in_flight_max,385
@@ -127,7 +130,7 @@ idx_lane,bench_loaded_latency_p99_cycles_rt150,528
 idx_lane,bench_lookups_per_kcycle,995.9
 idx_lane,bench_lookups_per_kcycle_rt150,881.5
 idx_lane,bench_protocol_restarts,50
-idx_lane,bench_restarts,676
+idx_lane,bench_restarts,607
 idx_lane,bench_seven_latency_cycles,36
 idx_lane,bench_seven_latency_max_cycles,36
 idx_lane,bench_steady_from_ns,19419
@@ -139,7 +142,7 @@ idx_lane,excepted_endpoints,0
 idx_lane,exceptions,2
 idx_lane,hold_slack_ns,0.014957
 idx_lane,period_ns,1
-idx_lane,power_mw,28.0021
+idx_lane,power_mw,28.0014
 idx_lane,setup_slack_ns,0.065147
 idx_lane,synth_cells,21080
 idx_lane,timed_endpoints,25652
