@@ -29,9 +29,9 @@ lookups per kcycle     before  991.3  994.3  993.9  982.0  983.3  860.6
                        after   995.7  997.4  995.2  988.6  993.1  881.5
 admitted per kcycle    before  991.3  994.2  993.9  982.2  983.7  912.7
                        after   996.0  997.3  995.2  988.8  993.5  938.4
-cold start per kcycle  before  954.9  947.0  929.1  966.2  963.3  --
-                       after   959.5  958.6  934.6  966.2  963.6  --
-full-key per kvisit    both    16.94  16.86  16.83  17.36  16.85  --
+cold start per kcycle  before  954.9  947.0  929.1  966.2  963.3  \--
+                       after   959.5  958.6  934.6  966.2  963.6  \--
+full-key per kvisit    both    16.94  16.86  16.83  17.36  16.85  \--
 latency median         before  383    382    376    383    375    404
                        after   378    380    376    380    375    403
 latency p99            before  445    432    421    529    498    536

@@ -27,3 +27,10 @@ top-r5,bikaner_idx,final,61.5,0,10.7,0,0,6058,39684,217,202,383,605
 eco-r3,bikaner_idx,final,21.2,0,4.5,-,0,6054,39599,-,-,-,-
 top-r6,bikaner_idx,final,45.4,0,9.3,4,0,6643,43330,211,196,12,414
 eco-r4,bikaner_idx,final,33.7,0,10.3,-,0,6642,43277,-,-,-,-
+top-r7,bikaner_idx,final,52.2,0,-,6,-,-,-,181,179,2,427
+top-r8,bikaner_idx,final,-,-,-,0,-,-,-,-,-,-,-
+top-r9,bikaner_idx,global route,-6.3,-6.7,10.4,2,-,-,-,-,-,-,-
+top-r10,bikaner_idx,final,-,-,-,3,-,-,-,188,181,61,279
+top-r11,bikaner_idx,final,-,-,-,1,-,-,-,189,180,40,281
+top-r12,bikaner_idx,final,44.9,0,3.7,0,0,6822,43282,186,180,19,281
+eco-r5,bikaner_idx,final,32.5,0,8.6,0,0,6819,-,186,180,19,272
