@@ -92,11 +92,15 @@ module idx_fetch (
   logic          ar_valid;
   logic          ar_load;
 
-  assign fetch_read_request = queue_valid && free_any && !read_pending && !operand_valid;
+  // A request is taken into the operand stage only while the AR register is empty. One held
+  // there by fetch_arready low then keeps the next in the park buffer, where a refetch that
+  // becomes ready meanwhile still goes ahead of it, and its ID is chosen when it moves up.
+  assign fetch_read_request = queue_valid && free_any && !read_pending && !operand_valid &&
+                              !ar_valid;
 
   // Direct path: only with nothing queued, so no queued entry is passed
   assign direct_take = direct_offer && free_any && !queue_any && !queue_valid && !read_pending &&
-                       !operand_valid;
+                       !operand_valid && !ar_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
