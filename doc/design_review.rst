@@ -230,9 +230,11 @@ findings of the review of release 1.2.
        is granted, so it loses one ID interval (about 12 cycles at a 100-cycle round trip), and
        the rule "the oldest queued refetch is offered" does not predict the AR order.
      - high
-     - The choice is made again every cycle until the grant, and only the AR register holds its
-       request. Built so in release 1.2 (run record ``top-grant-rtl``), where holding the offer
-       instead read lower on all five streams.
+     - The choice is made again every cycle until the grant (release 1.2, run record
+       ``top-grant-rtl``, where holding the offer instead read lower on all five streams). No
+       fetch is granted or taken by the direct path while the operand stage or the AR register
+       holds a request, so a request held by ``fetch_arready`` low keeps the next one in the
+       FIFOs, and its ID is chosen as it moves into the operand stage.
      - the park buffer's assertion ``fetch_queue_refetch_first``, seen to fail on a mutated copy
        (``make grant-assertions``), and since release 1.3 the bench run ``grant_order``, which
        checks the order from the ports (see V4)

@@ -275,7 +275,7 @@ and otherwise the oldest waiting first fetch. Age within a class is the order in
 queries parked, lowest lane first in one cycle, and a fetch waits from the cycle after its query
 is written into the park buffer. A request that is presented stays presented until
 ``fetch_arready`` takes it, and a refetch that becomes ready meanwhile goes after it. The ID is the
-lowest free ID.
+lowest free ID, judged two cycles before the request is first presented.
 
 Configuration port (north)
 --------------------------

@@ -158,15 +158,15 @@ An undecided query leaves its slot at P5 and is sent to the top on its lane's 64
 four beats (key, sequence number, tag, pass, lo, hi, full-key address, child base, fence of child
 lo, restarted flag and the 18-bit node-write count of its read, 238 bits used). The park receiver
 writes the message into a free 256-bit entry of the park buffer and queues a fetch. When no fetch
-is queued, the fetch master takes the burst's fields straight from the receiver instead of
-reading them back. It issues up to eight bursts, one on each ID, keeps the whole parked query in
-a table beside each ID, and takes responses in any order and interleaved.
+is queued and the fetch master holds no request, it takes the burst's fields straight from the
+receiver instead of reading them back (the direct path). It issues up to eight bursts, one on
+each ID, keeps the whole parked query in a table beside each ID, and takes responses in any order
+and interleaved.
 
 Queued fetches are granted in two classes. A refetch is a fetch of a query that has been
 re-injected since its sequence number was handed out, and every other fetch is a first fetch.
 The oldest queued refetch is offered ahead of any first fetch, and age within a class is the
-park-buffer write order, lowest lane first when several lanes park in one cycle. The ID is any
-free ID, lowest number first.
+park-buffer write order, lowest lane first when several lanes park in one cycle.
 
 The park buffer keeps a refetch bit for each of the 384 sequence numbers (128 rows of three
 slots). Resolve sets a number's bit in the cycle after it starts the query's re-injection, and
@@ -179,6 +179,19 @@ again in every cycle until the grant (design review G1). A refetch written while
 is offered therefore comes after it if that first fetch is granted in the same cycle, and
 displaces it from the next cycle on otherwise. The direct path is taken only when both FIFOs are
 empty, so it never passes a queued fetch. A core reset clears the bits with the FIFOs.
+
+The fetch master holds one request at a time, from its grant or direct take until
+``fetch_arready`` takes it from the AR register that drives ``fetch_ar*``. It asks the park buffer
+for a grant, or takes the direct path, only while it holds none (no park-buffer read under way,
+operand stage and AR register empty) and an ID is free. A request held on the port by
+``fetch_arready`` low therefore keeps every other fetch in the FIFOs, where a refetch that
+becomes ready meanwhile is still granted ahead of an older first fetch. The ID is chosen as the request moves into the operand
+stage, and it is the lowest ID free in that cycle. For a park-buffer read that is the cycle after
+the grant, in which the entry comes out of the SRAM, and for the direct path it is the cycle of
+the take. The AR register loads at the end of the next cycle, so the request is presented two
+cycles after its ID is chosen. For example, a fetch granted in cycle g takes its ID in cycle g + 1
+and is presented from cycle g + 3. With ``fetch_arready`` high the port therefore carries at most
+one request every four cycles from the park buffer and one every three by the direct path.
 
 In steady state the window closes only behind a head query whose second or third fetch waits
 for an ID behind the first fetches of younger queries, and this order lets such a fetch go
