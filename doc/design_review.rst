@@ -24,13 +24,16 @@ findings of the review of release 1.2.
      - Covered by
    * - R1
      - Seven queries in a row hash to lane 0 (1 in 4,096). The seventh waits 12 cycles for a slot
-       and leaves 35 cycles after its handshake, and in-order return passes the delay on. The
+       and leaves 36 cycles after its handshake, and in-order return passes the delay on. The
        first plan also counted 23 cycles where handshake to handshake is 24.
      - high
-     - Latency is counted handshake to handshake (24 planned). The 26 cycles are the pipeline
-       latency, measured on a lane-balanced stream. Gating the west port to hold every query to
-       26 cycles gives at most 0.84 lookups a cycle, so it is not done. The loaded distribution
-       is reported.
+     - Latency is counted handshake to handshake (24 planned). The 26 cycles are read as the
+       pipeline latency: 24 cycles isolated, 25 on a lane-balanced stream, 36 for the seventh of
+       seven in a row to one lane, and a median near 46 to 49 on uniformly hashed fetch-free
+       traffic offered one a cycle. That reading awaits the customer's decision, and until then
+       the requirement is listed as missed on uniformly hashed traffic. Gating the west port to
+       hold every query to 26 cycles gives at most 0.84 lookups a cycle, so it is not done, and
+       the loaded distribution is reported instead.
      - latency (assertion on every result), seven, workload (loaded p99 and maximum)
    * - R2
      - A core reset clears the fetch table with eight reads outstanding. A new park reuses ID 0,

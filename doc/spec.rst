@@ -121,7 +121,7 @@ it on every result.
 
 Under uniformly hashed traffic at one lookup a cycle, queries that hash to a busy lane queue in
 its entry queue, and in-order return passes each delay to the queries behind it. Seven queries in
-a row to one lane (1 in 4,096) leave the seventh 35 cycles after its handshake. Without fetches
+a row to one lane (1 in 4,096) leave the seventh 36 cycles after its handshake. Without fetches
 the slot model gives a median near 43 cycles from hash conflicts alone. With fetches, nearly
 every result also waits behind the latest query that fetched (see the throughput section).
 Holding every query to 26 cycles would mean closing the west port whenever its lane had no slot
