@@ -147,11 +147,19 @@ In test mode each synchronized reset follows its pin, so in scan the reset pins 
 inputs of their domains, and the scan-shift constraints time them with their domains' input
 delays at the 10 ns shift period.
 
-At power-up both resets must be low together for at least three rising edges of ``clk_reg``
-(six of ``clk``), because only a reset of both domains together clears the fetch ID table. They
-may then be released in either order. The node SRAMs hold no tree after power-up, so the host
-must commit every node that a lookup can reach before it sends queries (a lane without a tree
-gets a root whose count field is 15, which answers every lookup with status empty tree).
+At power-up both resets must be low together for at least three rising edges of ``clk_reg`` (six
+of ``clk``), because only a reset of both domains together clears the fetch ID table. They may
+then be released in either order. The retiming flops whose output clears the handshake registers
+have no reset, so until the first rising edge of each clock after power-up, that domain's
+handshake outputs (``query_ready``, ``result_valid``, ``fetch_arvalid`` with its fields and
+``fetch_rready`` on ``clk``, and ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid``
+and ``cfg_rvalid`` on ``clk_reg``) hold their power-on state. A partner that is ready at that
+edge would complete a transfer, such as a write response with no write or a query that is taken
+and dropped. The query source, the result sink and the configuration master must therefore
+present and take nothing before that edge, as the fetch memory must already be in reset. The node
+SRAMs hold no tree after power-up, so the host must commit every node that a lookup can reach
+before it sends queries (a lane without a tree gets a root whose count field is 15, which answers
+every lookup with status empty tree).
 
 =======================  =========================================  ===============================
 Reset                    Cleared                                    Kept
@@ -167,12 +175,13 @@ both together            everything except the node SRAMs
 
 During a core reset alone the block still presents a fetch request that was pending when the
 reset came, until ``fetch_arready`` takes it, because AXI4 does not allow it to be withdrawn. The
-fetch port must therefore stay live through a core reset of the block. Every ID outstanding at
-the release is marked orphaned, and its response is taken and dropped after the release. A node
-commit in progress is held off and sent to the lane again after the release. During a register
-reset alone lookups go on, and results formed during and after it use zero bases and shifts.
-Every rule on what a reset alone does at the ports is given in the interface specification,
-section Clocks and resets.
+fetch port must therefore stay live through a core reset of the block. Every ID whose request is
+presented or outstanding at the release is marked orphaned, and its response is taken and dropped
+after the release. A node commit in progress is held off and, unless it is answered at the start
+of the reset, sent to the lane again after the release. During a register reset alone lookups go
+on, results formed during and after it use zero bases and shifts, and full-key fetches read from
+base zero until ``FULLKEY_BASE`` is written again. Every rule on what a reset alone does at the
+ports is given in the interface specification, section Clocks and resets.
 
 The first cycle after a reset ends is a normal cycle. A query, a configuration access or a fetch
 response may be presented there, and the block takes it as soon as its ready is high.

@@ -23,7 +23,8 @@ Each reset is synchronized into its own domain. Assertion takes effect at the fi
 of the domain's clock after the pin falls, and release at the third rising edge after the pin
 rises, so every functional flop sees a synchronous reset. ``rst_reg_n`` is also synchronized
 into the core domain, where it clears the status counters. Power-up is a reset of both domains
-together.
+together, with the rule for the first clock edges given in the Bikaner-IDX integration notes,
+section Resets.
 
 No output depends on an input through logic alone, and the reset pins are no exception. The
 handshake outputs of a domain come from registers that the synchronized reset also clears
@@ -65,16 +66,20 @@ A core reset alone (``rst_n`` low, ``rst_reg_n`` high) has these effects:
 * The node SRAMs and every register of the register map keep their contents.
 * The fetch read-address channel and the fetch ID table are not reset. A request that is being
   presented on ``fetch_ar*`` stays presented until ``fetch_arready`` takes it, because AXI4 does
-  not allow a valid request to be withdrawn. Every ID that is outstanding when the reset is
-  released, or whose request is accepted during the reset, is marked orphaned. The response of
-  an orphaned ID is accepted and dropped, and ``DROPPED_COUNT`` counts one for its last beat.
+  not allow a valid request to be withdrawn. The read-address register can still load one
+  request at edge 2, for a query that the reset drops. It is presented like any other, and its
+  ID is orphaned. Every ID whose request is presented or outstanding when the reset is released,
+  or is accepted during the reset, is marked orphaned. The response of an orphaned ID is
+  accepted and dropped, and ``DROPPED_COUNT`` counts one for its last beat.
   The ID is reused only after that. Only a reset of both domains together clears the ID table.
 * A fetch beat taken at edge 1 is entered in the ID table like any other. If it is the last beat
   of its burst, its ID is free after the reset (or, if the ID was already orphaned, the beat is
   dropped and counted as above). Otherwise the ID is orphaned and the rest of its burst is
   dropped. So no ID waits for a beat that the memory has already delivered.
 * A node commit in progress is held off. Its write response is not given during the reset, and
-  the line is sent to the lane again after the release.
+  the line is sent to the lane again after the release. The exception is a commit whose lane
+  write was reported done by edge 1. Its ``cfg_bvalid`` can still rise just after edge 1 or edge
+  2, and it is then complete and not sent again.
 
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
@@ -91,6 +96,10 @@ A register reset alone (``rst_reg_n`` low, ``rst_n`` high) has these effects:
   in which the result leaves the reorder buffer or its bypass toward the east port, so every
   result that leaves during or after the reset uses zero bases and shifts, including results
   that were already waiting in the reorder buffer when the reset began (up to 383).
+* Full-key fetches also use the registers as they stand, so until the host writes
+  ``FULLKEY_BASE`` again they read from base zero and their queries can take a wrong child. The
+  host must discard the results of every query taken before it has written the lane's registers
+  again.
 * A node commit that the core side has already copied completes. A commit is never half
   written, because the core side copies the whole line in one cycle before it sends it.
 
@@ -116,10 +125,14 @@ Port               Dir  Meaning
 =================  ===  ==========================================================
 
 A query is taken at a rising edge of ``clk`` where ``query_valid`` and ``query_ready`` are both
-high. The port is a skid buffer, so ``query_ready`` depends only on registers and the reset pin.
+high. The port is a skid buffer, so ``query_ready`` comes straight from a register.
 ``query_ready`` is low while the engine cannot admit a query (no entry-queue credit for the
 hashed lane, no free sequence number or no free park reservation) and while the core domain is
 in reset. Once valid, a query must stay presented and unchanged until it is taken.
+
+The port's registers can hold one query beyond those the engine admits, so from an idle engine
+the port can take 385 queries while no sequence number is freed and 65 while no park reservation
+is freed.
 
 The lane of a key is ``lane[0] = ^(key & 128'h5555...5555)`` and
 ``lane[1] = ^(key & 128'hAAAA...AAAA)``, the exclusive-or of the key's 64 two-bit groups.
@@ -139,6 +152,10 @@ Results leave in the order in which their queries were taken at the west port, o
 query that is not dropped by a core reset. ``result_data`` stays unchanged while
 ``result_valid`` is high and ``result_ready`` low.
 
+While ``result_ready`` is low, the lane whose result is next to leave stops once its queues are
+full, so the west port can close with far fewer than 384 queries in flight, and a node commit to
+that lane is answered only after the east port has taken a result.
+
 ======  =============  ========================================================
 Status  Name           Meaning
 ======  =============  ========================================================
@@ -153,17 +170,19 @@ Status  Name           Meaning
 status found, and zero otherwise.
 
 Latency from the west handshake to the east handshake is 24 cycles for a query that needs no
-full-key fetch, waits for no slot and finds ``result_ready`` high, and at most 26 cycles on a
-stream of one query a cycle whose keys take the lanes in turn. Under uniformly hashed traffic,
-queries that hash to a busy lane wait in its entry queue, and in-order return passes the delay
-on to the queries behind them.
+full-key fetch, waits for no slot and finds ``result_ready`` high. A lookup that ends at an empty
+root or second-level node leaves after 12 or 18 cycles under the same conditions. Latency is at
+most 26 cycles on a stream of one query a cycle whose keys take the lanes in turn. Under
+uniformly hashed traffic, queries that hash to a busy lane wait in its entry queue, and in-order
+return passes the delay on to the queries behind them.
 
 Node format
 -----------
 
-Each lane holds 256 node lines of 384 bits. Node 0 is the root of the lane's tree, and every
-lookup makes exactly three passes: the root, a node of the second level and a node of the third
-level, whose child is a leaf.
+Each lane holds 256 node lines of 384 bits. Node 0 is the root of the lane's tree, and a lookup
+makes three passes: the root, a node of the second level and a node of the third level, whose
+child is a leaf. A lookup that reaches a node whose count field is 15 ends there with status
+empty tree, with no fetch and no further pass.
 
 =================  ============  ===========================================================
 Field              Line bits     Meaning
@@ -305,13 +324,17 @@ Port                   Dir  AXI4-Lite signal
 ``cfg_rresp[1:0]``     out  RRESP
 =====================  ===  ================
 
-The slave takes a write when both ``cfg_awvalid`` and ``cfg_wvalid`` are high, raising
-``cfg_awready`` and ``cfg_wready`` together for one cycle, and takes no other write until the
-response has been accepted. It takes a read address when it has no read response pending and
-answers in the next cycle. Reads and writes are independent. A read in the cycle in which a
-write to the same register is taken returns the old value. Address bits 1:0 are ignored.
-``cfg_wstrb`` selects the bytes written in every writable register. An access to an address
-that is not in the map is answered with SLVERR, and a read of it returns zero.
+The slave takes a write when both ``cfg_awvalid`` and ``cfg_wvalid`` are high, and takes no other
+write until the response has been accepted. ``cfg_awready`` and ``cfg_wready`` rise together for
+one cycle, just after the first ``clk_reg`` edge at which both valids are high (counting from the
+edge after the one at which the previous response was accepted). The write is taken at the next
+edge, and ``cfg_bvalid`` rises just after it (for ``NODE_COMMIT``, once the lane has written the
+line). The slave takes a read address when it has no read response pending and answers in the next
+cycle. Reads and writes are independent. A read in the cycle in which a write to the same register
+is taken returns the old value. Address bits 1:0 are ignored. ``cfg_wstrb`` selects the bytes
+written in every writable register. An access to an address that is not in the map is answered with
+SLVERR, and a read of it returns zero. A write to a read-only register is answered with OKAY and
+changes nothing.
 
 Register map
 ~~~~~~~~~~~~
@@ -320,8 +343,10 @@ Register map
 Register                   Offset  Access  Fields
 =========================  ======  ======  ==========================================================
 ``CONFIG``                 0x000   RO      [3:0] ``SEPARATORS``, [6:4] number of lanes minus one (3)
-``STATUS``                 0x004   RO      [0] core domain in reset, [1] commit busy, [2] idle (no
-                                           query in flight), [7:4] commit held for lane 3 to 0
+``STATUS``                 0x004   RO      [0] core domain in reset, [1] commit busy (from the
+                                           write until ``cfg_bvalid`` rises), [2] idle (no query
+                                           between its west and east handshakes, orphaned bursts
+                                           not counted), [7:4] commit held for lane 3 to 0
 ``LOOKUP_COUNT``           0x010   RO      results delivered at the east port
 ``FETCH_COUNT``            0x014   RO      bursts issued on the fetch port
 ``FETCH_ERROR_COUNT``      0x018   RO      queries ended with status fetch error
@@ -345,7 +370,7 @@ A write to ``NODE_COMMIT`` copies the twelve staging words into the core domain 
 as one line into node ``[7:0]`` of lane ``[9:8]``. Its write response is given once the lane has
 written its three SRAMs, so the host knows that every lookup that reads the node afterwards sees
 the new line. While the core domain is in reset the response is held, and the commit is done
-after the release. ``STATUS.commit busy`` is high from the write until its response.
+after the release (section Core reset alone gives the one exception). ``STATUS.commit busy`` is high from the write until ``cfg_bvalid`` rises.
 
 Node updates against lookups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -357,7 +382,8 @@ compared with the lane's count. If they differ, the node may have changed and th
 from the root, and ``RESTART_COUNT`` counts it. Once a query has been restarted, commits to its
 lane are held (``STATUS`` bits 7:4) until its result has entered the reorder buffer, so a steady
 stream of node writes cannot keep a query from finishing. A commit held this way waits and is
-then done as usual.
+then done as usual. It is copied into the core domain when the hold ends, so a register reset
+before then cancels it. No response is given, and the node keeps its old line.
 
 The host must update a tree in this order. A changed node gets its full-separator record at a
 new DRAM address before the node is committed. Children are committed before the parent that

@@ -67,7 +67,7 @@ both    wrappers                ``idx_sram_256x128``, ``idx_sram_64x256``, ``idx
                                 ``idx_clock_gate``, ``idx_reset_sync``
 ======  ======================  ===============================================================
 
-``SEPARATORS`` is set in the package ``idx_pkg``. It is 11, and the design is accepted at any
+``SEPARATORS`` is set in the package ``idx_pkg``. It is 12, and the design is accepted at any
 value from 9 to 12. Lanes are instantiated without a parameter override.
 
 Pipeline and latency
@@ -135,13 +135,12 @@ one for each sequence number, packed three to a row across its two banks (see Re
 Node format
 -----------
 
-A node line is 384 bits wide and is stored across the lane's three 256x128 SRAMs at one
-address. It holds a 48-bit header (count, child base and full-key address) and ``SEPARATORS``
-partial keys of 28 bits, so 11 x 28 + 48 = 356 bits are used at the planned size and all 384
-at 12. A partial key holds the position of the first byte in which the separator differs from
-its predecessor and the three key bytes from there on. The predecessor of separator 0 is the
-node's lower fence, so the lane carries the fence's deciding byte position and value (12 bits)
-with each query.
+A node line is 384 bits wide and is stored across the lane's three 256x128 SRAMs at one address.
+It holds a 48-bit header (count, child base and full-key address) and ``SEPARATORS`` partial
+keys of 28 bits, so 12 x 28 + 48 = 384 bits are used, the whole line. A partial key holds the
+position of the first byte in which the separator differs from its predecessor and the three key
+bytes from there on. The predecessor of separator 0 is the node's lower fence, so the lane
+carries the fence's deciding byte position and value (12 bits) with each query.
 
 The decoder rebuilds each separator as a value and a known-byte mask, and each comparator marks
 its separator below, above or undecided. Because separators are sorted, the last one marked
@@ -216,10 +215,10 @@ update order and the drain indication are given in the interface specification, 
 updates against lookups.
 
 A core reset alone does not reset the fetch read-address register or the ID table. A request
-being presented stays until it is accepted, and every ID that is outstanding at the release is
-orphaned. Its response is taken and dropped, and only then is the ID reused, because AXI4
-returns the responses on one ID in order and a new request on that ID could otherwise take the
-stale data. Only a reset of both domains together clears the table.
+being presented stays until it is accepted, and every ID whose request is presented or
+outstanding at the release is orphaned. Its response is taken and dropped, and only then is the
+ID reused, because AXI4 returns the responses on one ID in order and a new request on that ID
+could otherwise take the stale data. Only a reset of both domains together clears the table.
 
 Flow control
 ------------
@@ -251,9 +250,18 @@ The rules that keep the loop live follow from this table:
 * Park receiver writes take the park buffer's single port ahead of the fetch master's reads, so
   a receiver never has to hold more than one message.
 * A lane sends a result only against a result-queue credit. The top drains those queues into the
-  reorder buffer, whose entries are already reserved by the sequence numbers.
+  reorder buffer, whose entries are already reserved by the sequence numbers. The one exception
+  is the queue whose head holds the head sequence number, which is not written into the buffer
+  and leaves only by the bypass (section Reorder buffer).
 * A node write takes a lane slot ahead of re-injections and new queries, but behind a query that
   continues to its next pass, so the loop never has to drop a query to make room.
+
+The exception above means that the east port can stop a lane. While ``result_ready`` is low, the
+lane whose result is next to leave fills its result queue, its third passes then repeat for lack
+of a result credit until its pass loop is full, and its entry queue fills behind them. The west
+port closes at the next query for that lane, however many sequence numbers are free. A node
+commit to that lane finds no loop slot, so it is answered only after the east port has taken
+results again, and every later register write waits behind it.
 
 Throughput and fetch round trip
 -------------------------------
