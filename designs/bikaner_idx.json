@@ -67,7 +67,7 @@
    "workload": "+test=workload",
    "latency": "+test=latency +then=seven",
    "directed": "+test=directed",
-   "flood": "+test=flood +then=grant_order,park_full",
+   "flood": "+test=flood +then=grant_order,park_full,held_refetch",
    "update": "+test=update",
    "core_reset": "+test=core_reset",
    "reg_reset": "+test=reg_reset",

@@ -1181,6 +1181,14 @@ def main():
         "fill the park buffer.",
     ]
     cases.append(park_full)
+    held_refetch = Case("held_refetch", FLOOD_SEED,
+                        "The flood run's trees and queries, for a refetch behind a held request.",
+                        trees, flood_registers, tagged(flood_keys, 0xD000))
+    held_refetch.notes = [
+        "The bench picks a query with two fetches and two with one in other lanes. The two-fetch",
+        "query comes back for its refetch while a first fetch is held by fetch_arready.",
+    ]
+    cases.append(held_refetch)
 
     cases.append(directed_case())
     cases.extend(update_cases(work, registers, trees, prefixes, flood_registers))

@@ -2689,12 +2689,14 @@ module bikaner_idx_tb;
   bit     watch_requests = 1'b0;
   int     request_lanes [$];
   longint request_cycles [$];
+  int     request_ids [$];
   longint release_oldest_at = -1;
 
   always @(posedge clk) begin
     if (watch_requests && fetch_arvalid === 1'b1 && fetch_arready) begin
       request_lanes.push_back(fetch_lane(fetch_araddr));
       request_cycles.push_back(cycle);
+      request_ids.push_back(int'(fetch_arid));
     end
     fetch_release_oldest <= cycle == release_oldest_at;
   end
@@ -2886,6 +2888,178 @@ module bikaner_idx_tb;
     $display("FIGURE grant_order_cases %0d", grant_cases);
   endtask
 
+  // A refetch that becomes ready while a first fetch is held by fetch_arready must still go
+  // ahead of every first fetch that is not yet presented. Query A fetches in its first two
+  // passes and queries E and B once. With fetch_arready low, A's first fetch is presented on
+  // ID 0 and E and B park behind it. One cycle of fetch_arready takes it, E's fetch is then
+  // presented on ID 1, and A comes back and parks for its refetch while E waits. Once
+  // fetch_arready stays high the refetch must go on ID 0 before B. The bursts taken after the
+  // pulse take 80 cycles, so no ID comes free before B's request.
+  typedef struct packed {
+    int lane_a;
+    int lane_e;
+    int lane_b;
+    int gap_e;
+    int gap_b;
+    int gap_pulse;
+    int first_trip;
+    int second_pulse;
+    int held_for;
+    int after_return;
+    bit refetch_first;
+  } held_trial_t;
+
+  localparam int HELD_TRIALS = 8;
+  localparam held_trial_t HELD_PLAN [HELD_TRIALS] = '{
+    '{0, 1, 2, 20, 30, 60, 4, 0, 200, 0, 1'b1},
+    '{1, 2, 3, 5, 10, 40, 4, 0, 120, 0, 1'b1},
+    '{2, 3, 0, 40, 3, 100, 4, 0, 90, 0, 1'b1},
+    '{3, 0, 1, 20, 30, 60, 4, 0, 300, 0, 1'b1},
+    // fetch_arready high for good 30 or 24 cycles after the last beat of A's first burst, shortly
+    // after A parks again
+    '{1, 0, 3, 10, 20, 30, 4, 0, 0, 30, 1'b1},
+    '{2, 1, 0, 10, 20, 30, 20, 0, 0, 24, 1'b1},
+    // fetch_arready high for good two cycles after the pulse, before A is back
+    '{3, 0, 1, 20, 30, 60, 20, 0, 2, 0, 1'b0},
+    // a second pulse takes E, and the refetch becomes ready while B is presented
+    '{0, 3, 1, 20, 30, 60, 20, 6, 200, 0, 1'b0}
+  };
+
+  longint id0_last_beat = -1;
+
+  always @(posedge clk)
+    if (fetch_rvalid && fetch_rready === 1'b1 && fetch_rlast && fetch_rid == 3'd0)
+      id0_last_beat <= cycle;
+
+  int held_cases = 0;
+
+  // fetch_arready high for the cycle ending at the edge this returns after
+  task automatic pulse_arready();
+    settle();
+    arready_block = 1'b0;
+    @(posedge clk);
+    settle();
+    arready_block = 1'b1;
+    @(posedge clk);
+    settle();
+  endtask
+
+  task automatic expect_presented(input string what, input int lane, input int id);
+    settle();
+    if (fetch_arvalid !== 1'b1 || fetch_lane(fetch_araddr) != lane || int'(fetch_arid) != id)
+      fail($sformatf("held refetch: %s not presented (fetch_arvalid %b, lane %0d, ID %0d; expected lane %0d on ID %0d)",
+                     what, fetch_arvalid, fetch_lane(fetch_araddr), fetch_arid, lane, id));
+  endtask
+
+  task automatic held_trial(input int trial, input held_trial_t plan, ref int twice [4][$],
+                            ref int once [4][$]);
+    int a;
+    int e;
+    int b;
+    int waited;
+    int expected_lanes [$];
+    int expected_ids [$];
+    longint taken_at;
+
+    a = twice[plan.lane_a][trial % twice[plan.lane_a].size()];
+    e = once[plan.lane_e][(trial + 3) % once[plan.lane_e].size()];
+    b = once[plan.lane_b][(trial + 5) % once[plan.lane_b].size()];
+    settle();
+    arready_block = 1'b1;
+    round_trip = plan.first_trip;
+    request_lanes.delete();
+    request_cycles.delete();
+    request_ids.delete();
+    watch_requests = 1'b1;
+
+    // A's first fetch presented, E and B parked behind it
+    taken_at = cycle + 20;
+    present_at(a, taken_at);
+    present_at(e, taken_at + plan.gap_e);
+    present_at(b, taken_at + plan.gap_e + plan.gap_b);
+    repeat (plan.gap_pulse) @(posedge clk);
+    expect_presented("A's first fetch", plan.lane_a, 0);
+    pulse_arready();
+    round_trip = 80;
+
+    if (plan.second_pulse > 0) begin
+      repeat (plan.second_pulse) @(posedge clk);
+      expect_presented("E's fetch after the first pulse", plan.lane_e, 1);
+      pulse_arready();
+      repeat (plan.held_for - plan.second_pulse) @(posedge clk);
+      expect_presented("B's fetch after the second pulse", plan.lane_b, 2);
+    end else if (plan.after_return > 0) begin
+      id0_last_beat = -1;
+      waited = 0;
+      while (id0_last_beat < 0 && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (id0_last_beat < 0)
+        fail("held refetch: A's first burst never ended");
+      while (cycle < id0_last_beat + plan.after_return)
+        @(posedge clk);
+      expect_presented("E's fetch after the pulse", plan.lane_e, 1);
+    end else begin
+      repeat (plan.held_for) @(posedge clk);
+      if (plan.refetch_first)
+        expect_presented("E's fetch after the pulse", plan.lane_e, 1);
+    end
+    settle();
+    arready_block = 1'b0;
+
+    waited = 0;
+    while (request_lanes.size() < 4 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_drained(4000);
+    watch_requests = 1'b0;
+
+    // E first, then a waiting refetch on the lowest free ID ahead of B
+    if (plan.refetch_first) begin
+      expected_lanes = '{plan.lane_a, plan.lane_e, plan.lane_a, plan.lane_b};
+      expected_ids = '{0, 1, 0, 2};
+    end else begin
+      expected_lanes = '{plan.lane_a, plan.lane_e, plan.lane_b, plan.lane_a};
+      expected_ids = '{0, 1, 2, 0};
+    end
+    if (request_lanes != expected_lanes || request_ids != expected_ids)
+      fail($sformatf("held refetch, trial %0d: requests from lanes %p on IDs %p, expected lanes %p on IDs %p",
+                     trial, request_lanes, request_ids, expected_lanes, expected_ids));
+    if (trace_results)
+      $display("trace held refetch %0d lanes %p IDs %p at %p", trial, request_lanes, request_ids,
+               request_cycles);
+    held_cases++;
+    repeat (20) @(posedge clk);
+  endtask
+
+  task automatic run_held_refetch();
+    int once [4][$];
+    int twice [4][$];
+
+    arready_percent = 100;
+    rvalid_percent = 100;
+    one_fetch_queries(once);
+    for (int l = 0; l < 4; l++)
+      twice[l].delete();
+    for (int i = 0; i < query_total; i++)
+      if (q_nfetch[i] == 8'd2)
+        twice[lane_of(q_key[i])].push_back(i);
+    for (int l = 0; l < 4; l++) begin
+      if (once[l].size() == 0)
+        fail($sformatf("held refetch: no lane %0d query with one fetch in the case", l));
+      if (twice[l].size() == 0)
+        fail($sformatf("held refetch: no lane %0d query with two fetches in the case", l));
+    end
+    if (failures == 0)
+      for (int k = 0; k < HELD_TRIALS; k++)
+        held_trial(k, HELD_PLAN[k], twice, once);
+    arready_block = 1'b0;
+    final_checks();
+    $display("FIGURE held_refetch_cases %0d", held_cases);
+  endtask
+
   // Eight held bursts take every ID and a core reset orphans them, so no fetch can start.
   // Every query of the case parks at the root, and the park reservations admit 64, which all
   // wait in the park buffer. query_ready comes from a register, so one more query may be taken
@@ -2985,6 +3159,7 @@ module bikaner_idx_tb;
       "window": run_window();
       "grant_order": run_grant_order();
       "park_full": run_park_full();
+      "held_refetch": run_held_refetch();
       default: begin
         $display("BENCH FAIL unknown run %s", name);
         $finish;
