@@ -65,7 +65,7 @@
   "seconds": 40,
   "plusargs": {
    "workload": "+test=workload",
-   "latency": "+test=latency +then=seven",
+   "latency": "+test=latency +then=seven,hashed_latency",
    "directed": "+test=directed",
    "flood": "+test=flood +then=grant_order,park_full,held_refetch",
    "update": "+test=update",

@@ -30,6 +30,7 @@ SHARE_HIGH = 0.020
 SHARE_TARGET = 0.0175
 WORKLOAD_QUERIES = 40000
 COLD_QUERIES = 4000
+HASHED_KEYS_PER_LANE = 1024
 
 # register offsets
 LEAF_BASE_LO = 0x100
@@ -1094,6 +1095,26 @@ def main():
                    work.trees, registers, tagged(latency_keys, 0x4000))
     latency.notes = ["Trees and registers are those of the workload run. Query k hashes to lane k mod 4."]
     cases.append(latency)
+
+    hashed_keys = []
+    rng = random.Random(WORKLOAD_SEED + 7)
+    for lane in range(LANES):
+        found = 0
+        while found < HASHED_KEYS_PER_LANE:
+            key = rng.choice(work.stored[lane]) if rng.random() < 0.7 else random_key(rng, lane)
+            if not engine.lookup(key).fetches:
+                hashed_keys.append(key)
+                found += 1
+    hashed = Case("hashed_latency", WORKLOAD_SEED + 7,
+                  "Keys of every lane with no fetch, from which the bench draws lanes at random.",
+                  work.trees, registers, tagged(hashed_keys, 0x6000))
+    hashed.notes = [
+        "Trees and registers are those of the workload run.",
+        f"Queries {HASHED_KEYS_PER_LANE} * L to {HASHED_KEYS_PER_LANE} * L + {HASHED_KEYS_PER_LANE - 1} hash to lane L. The bench draws the lane",
+        "of each of its 3,000 queries from its seed and takes that lane's next key, so a lane",
+        f"runs out of keys only with over {HASHED_KEYS_PER_LANE} draws of one lane (the mean is 750).",
+    ]
+    cases.append(hashed)
 
     seven_keys = []
     rng = random.Random(WORKLOAD_SEED + 3)

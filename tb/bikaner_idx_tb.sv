@@ -1257,6 +1257,58 @@ module bikaner_idx_tb;
     $display("FIGURE latency_cycles %0d", latency_max);
   endtask
 
+  // Uniformly hashed traffic with no fetch. The case holds HASHED_KEYS keys for each lane, in
+  // lane order, and the lane of every query is drawn from the seed, so each seed gives its own
+  // stream. This is a measurement and asserts no latency bound.
+  localparam int HASHED_QUERIES = 3000;
+  localparam int HASHED_KEYS = 1024;
+
+  task automatic run_hashed_latency();
+    int unsigned draw_random;
+    int next_key [4];
+    int lane;
+    int over = 0;
+    int n;
+    real admitted;
+
+    draw_random = random_start(random_seed, 4);
+    ready_percent = 100;
+    ready_block = 1'b0;
+    if (query_total != 4 * HASHED_KEYS)
+      fail($sformatf("hashed latency: %0d queries in the case, expected %0d", query_total,
+                     4 * HASHED_KEYS));
+    for (int l = 0; l < 4; l++) begin
+      next_key[l] = l * HASHED_KEYS;
+      for (int i = l * HASHED_KEYS; i < (l + 1) * HASHED_KEYS && i < query_total; i++)
+        if (lane_of(q_key[i]) != 2'(l) || q_nfetch[i] != 8'd0)
+          fail($sformatf("hashed latency: query %0d is not a lane %0d query without a fetch", i, l));
+    end
+
+    settle();
+    for (int k = 0; k < HASHED_QUERIES && failures == 0; k++) begin
+      lane = int'(random_below(draw_random, 4));
+      if (next_key[lane] == (lane + 1) * HASHED_KEYS)
+        fail($sformatf("hashed latency: lane %0d ran out of keys", lane));
+      else
+        inject_list.push_back(next_key[lane]++);
+    end
+    wait_drained(40000);
+    final_checks();
+
+    n = latencies.size();
+    if (n != HASHED_QUERIES)
+      fail($sformatf("hashed latency: %0d results, expected %0d", n, HASHED_QUERIES));
+    foreach (latencies[i])
+      if (latencies[i] > 26)
+        over++;
+    admitted = n > 1 ? 1000.0 * real'(n - 1) / real'(accept_cycles[n - 1] - accept_cycles[0]) : 0.0;
+    $display("FIGURE hashed_admitted_per_kcycle %0.1f", admitted);
+    $display("FIGURE hashed_latency_median_cycles %0d", percentile(50));
+    $display("FIGURE hashed_latency_p99_cycles %0d", percentile(99));
+    $display("FIGURE hashed_latency_max_cycles %0d", latency_max);
+    $display("FIGURE hashed_results_over_26 %0d", over);
+  endtask
+
 
   // ---------------------------------------------------------------------------------------
   // Register map checks
@@ -3160,6 +3212,7 @@ module bikaner_idx_tb;
       "grant_order": run_grant_order();
       "park_full": run_park_full();
       "held_refetch": run_held_refetch();
+      "hashed_latency": run_hashed_latency();
       default: begin
         $display("BENCH FAIL unknown run %s", name);
         $finish;
