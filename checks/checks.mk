@@ -159,6 +159,7 @@ checks-targets-top:
 	$(call targets,$(TOP_FINAL_DB),layout)
 
 checks-crossing:
+	@mkdir -p $(CHECKS)
 	@status=0; \
 	for corner in SS FF; do \
 	    $(CHECK_ENV) TARGETS_DB=$(or $(TOP_FINAL_DB),no-final-database-of-the-top) TARGETS_ITEMS=crossing \

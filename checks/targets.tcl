@@ -1,10 +1,11 @@
 # Targets of the specification that sign-off does not measure, on one database
 #   env: TARGETS_DB, TARGETS_ITEMS (layout, crossing or budgets), TARGETS_CORNER
 #        (crossing and budgets: SS or FF), TARGETS_SPEF (crossing only, optional),
-#        TARGETS_SDC and TARGETS_BUDGETS (budgets only), PLATFORM_DIR
+#        TARGETS_SDC (budgets, and crossing in place of the functional SDC),
+#        TARGETS_BUDGETS (budgets only), PLATFORM_DIR
 # layout, lane: routed utilization, SLVT share
 # layout, top: outline ratio, channels between lanes, SLVT share
-# crossing, top: hold between clk_reg and clk after the tree, with hold buffers
+# crossing, top: hold and setup between clk_reg and clk after the tree, with hold buffers
 # budgets, top: the external delay that an SDC gives each port of a group, against
 #        the group's budget (the ECO revision's query and result ports)
 
@@ -228,8 +229,9 @@ if {$items eq "crossing"} {
         estimate_parasitics -placement
         set wires "wires estimated from placement"
     }
+    set sdc [expr {[info exists ::env(TARGETS_SDC)] ? $::env(TARGETS_SDC) : "constraints/bikaner_idx.func.sdc"}]
     set ::clock_tree_built 1
-    read_sdc constraints/bikaner_idx.func.sdc
+    read_sdc $sdc
     set_propagated_clock [all_clocks]
 
     foreach {from to} {clk_reg clk clk clk_reg} {
@@ -255,8 +257,21 @@ if {$items eq "crossing"} {
             }
         }
         set worst_ps [expr {$worst * 1e12}]
-        result "crossing $from to $to $corner" [format "%d endpoints, worst hold %.1f ps, %d hold buffers on them, %s" \
-            [llength $ends] $worst_ps [dict size $buffers] $wires] [expr {$worst_ps >= 0}]
+
+        # setup on the same crossing, for the skew that the pins may have
+        set late [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
+            -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $late]} {
+            result "crossing $from to $to $corner" "no setup path found" 0
+            continue
+        }
+        set setup 1e30
+        foreach end $late {
+            set setup [expr {min($setup, [$end slack])}]
+        }
+        set setup_ps [expr {$setup * 1e12}]
+        result "crossing $from to $to $corner" [format "%d endpoints, worst hold %.1f ps, worst setup %.1f ps, %d hold buffers on them, %s" \
+            [llength $ends] $worst_ps $setup_ps [dict size $buffers] $wires] [expr {$worst_ps >= 0 && $setup_ps >= 0}]
     }
 }
 
