@@ -380,9 +380,9 @@ mask, so it changes only its own slot's bits.
 
 Each bank takes one write a cycle. A slot-0 result writes bank 0 alone, a slot-2 result bank 1
 alone, and a slot-1 result both. Among the queue heads that may be written (every head except
-the one that holds the head sequence number, which takes the bypass, and the one that holds the
-next sequence number while the head leaves), the resolve unit's queue comes first and then lanes
-0 to 3. The first of them in that order is written. If it uses one bank only, the first head in
+the one that holds the head sequence number, which takes the bypass, the ones that hold the next
+two sequence numbers while the head leaves or waits in the staging registers, and any whose row
+is being read ahead), the resolve unit's queue comes first and then lanes 0 to 3. The first of them in that order is written. If it uses one bank only, the first head in
 the same order whose slot uses only the other bank is written in the same cycle. A slot-1 result
 therefore waits while higher-priority heads keep a bank busy. The queue credits do not bound
 that wait, since the results written ahead of it may come from the window's whole depth, but
