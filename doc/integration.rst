@@ -10,29 +10,36 @@ south edge. The ports and registers are specified in the Bikaner-IDX interface s
 and the design itself in the Bikaner-IDX specification.
 
 Every figure below that was measured names its run. The layout figures (clock insertion and
-balance, port timing, pins, the ECO revision) come from the record build of release 1.3
-(commit 63c9fd8), which is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean
-checkout of that commit. The clock insertion was read from its final databases by
-``flow/clock_insertion.tcl``, and the clock balance from each revision's
-``reports/18_final.clocks.txt``. The port slacks come from its hand-off step (``make handoff``,
-one timing session a corner, with the comparison in ``build/handoff.log``), and the SDC example,
-the pins and the timers' readings from the files of its hand-off folder. IR drop and power come
-from the sign-off runs (``build/signoff/<level>/report.json``). Those of the lane and the base
-revision had ended when these notes were written, and the ECO revision's had not, so its IR drop,
-power and sign-off results of release 1.3 are not given here.
+balance, the skew allowed between the two clock pins, port timing, pins and the ECO revision's
+changes and slacks) come from the record build of release 1.4 (commit a9b5a18). That build ran
+the steps of ``make signoff`` one by one in the working tree, from an empty build folder, and then
+the sign-off runs of the lane, the base revision and the ECO revision side by side. The clock
+insertion was read from its final databases by ``flow/clock_insertion.tcl``, the clock balance
+from each revision's ``reports/18_final.clocks.txt``, and the skew allowed between the clock pins
+from ``make checks-crossing`` on each final database. The port slacks come from its hand-off step
+(``make handoff``, one timing session a corner, with the comparison in ``build/handoff.log``),
+and the SDC example, the pins and the timers' readings from the files of its hand-off folder.
+The views name commit aa2cbf6 in their first line and ``MANIFEST.txt`` names 3af6a2a, because
+those were the last commits when each was written. The commits between them and a9b5a18 change
+the testbench, the checks and documents, and no file that the layout or the hand-off reads.
 
-Release 1.3 keeps the outer strips along the two eastern lanes free of placement. The hold repair
-on global routes leaves the crossings between ``clk`` and ``clk_reg`` to the routed stage, and the
-routed ECO stage pads the registers behind the input pins with a 10 ps port hold margin. The
-top's figures have therefore moved since release 1.2, whose own are in ``runs/release-1.2.rst``.
-The RTL, the constraints and the outline are those of release 1.2, and the lane is release 1.0's
-layout (its GDS has the same SHA-256, ``656b6766616b...``). Release 1.1's sign-off figures of
-each level are in ``runs/release-1.1.rst``.
+IR drop, power, the sign-off results and the testbench's figures are still those of the sign-off
+runs in the record build of release 1.3 (commit 63c9fd8), where the runs of the lane and the base
+revision had ended and the ECO revision's had not. The sign-off runs of release 1.4 had not ended
+when these notes were written.
+
+Release 1.4 changes the fetch master, which now takes a request into its operand stage only while
+the AR register is empty. The rule that this gives at the port is in the interface specification,
+section Fetch port. The top's layout was rebuilt on the new RTL, so its figures have moved since
+release 1.3, whose own are in the release 1.3 run record. The constraints, the layout scripts and
+the outline are those of release 1.3, and the lane is release 1.0's layout (its GDS has the same
+SHA-256, ``656b6766616b...``). Release 1.1's sign-off figures of each level are in
+``runs/release-1.1.rst``.
 
 The section Performance gives the testbench's figures on the RTL of release 1.3, which is that
-of release 1.2, as the top's sign-off run in the same build measured them. The times to the
-first result after a core reset (section Resets) were measured on the RTL of release 1.1 at
-several initial states. The top's sign-off run of release 1.3 gave 310 cycles at its own seed.
+of release 1.2, as the top's sign-off run in release 1.3's record build measured them. The times
+to the first result after a core reset (section Resets) were measured on the RTL of release 1.1
+at several initial states. The top's sign-off run of release 1.3 gave 310 cycles at its own seed.
 
 Views
 -----
@@ -61,7 +68,7 @@ ECO script             the scripts that turn the base database into the ECO revi
 =====================  =========================================================================
 
 The first line of each view names its revision and the commit it was built from, for example
-``/* bikaner_idx base revision at SS, from commit 63c9fd8fea47 */``. The suffix
+``/* bikaner_idx base revision at SS, from commit aa2cbf6f2a2d */``. The suffix
 ``-modified`` is added when ``rtl``, ``constraints``, ``flow``, ``eco`` or ``tools`` had
 uncommitted changes at the time. GDS and SPEF have no room for a comment, so ``MANIFEST.txt``
 lists every file with its revision, commit and SHA-256. The folder's ``README.rst`` names the
@@ -88,6 +95,35 @@ timed as synchronous single-cycle paths with no synchronizer. Any difference in 
 the two pins is therefore skew on these paths, which the chip's timing must include. The
 uncertainty assumed inside the block is 30 ps for setup and 8 ps for hold.
 
+A lag of the ``clk_reg`` pin behind the ``clk`` pin takes its amount from the hold slack of the
+``clk`` to ``clk_reg`` paths and from the setup slack of the ``clk_reg`` to ``clk`` paths. A lead
+takes it from the other two. The largest lag the released layouts allow is therefore the smaller
+of the first two slacks, and the largest lead the smaller of the other two, taken over both
+revisions. The block's 30 ps setup and 8 ps hold uncertainty are already inside these slacks, so
+the figures below are what the chip's skew between the pins may use. The slacks were read by
+``make checks-crossing`` on each revision's final database, on extracted wires.
+
+======  ==========================  ===========================
+Corner  Largest lag of ``clk_reg``  Largest lead of ``clk_reg``
+======  ==========================  ===========================
+SS      60.0 ps                     113.3 ps
+FF      17.1 ps                     41.7 ps
+======  ==========================  ===========================
+
+Hold sets every figure, and the ECO revision is the tighter one, except for the lag at FF, where
+both revisions give 17.1 ps. The base revision allows 60.3 and 113.7 ps at SS and a 42.0 ps lead
+at FF. The setup slacks are much larger, at least 82.1 ps from ``clk_reg`` to ``clk`` and
+290.6 ps the other way at SS, and 478.2 and 605.9 ps at FF.
+
+The Liberty models' ``min_clock_tree_path`` and ``max_clock_tree_path`` tables give each clock's
+own insertion, and they must not be used to balance the two pins against each other. Read midway
+between the two tables at each pin's transition, the ``clk_reg`` insertion is longer than the
+``clk`` insertion by 40.6 ps at FF and 93.6 ps at SS in the base revision's models (40.5 and
+93.2 ps in the ECO revision's). A chip tree balanced on them would clock the ``clk_reg`` pin
+earlier by that difference. At FF that lead leaves about 1 ps of the 41.7 ps allowed, before any
+skew of the chip's own tree. The block builds the offset between its two trees itself (see
+below), so the chip must deliver the two edges aligned at the pins.
+
 Inside the block the ``clk_reg`` tree has a root delay that clocks ``idx_cfg`` after the
 ``clk`` registers it talks to. The two trees share no buffer, so with equal means the derates
 would leave the ``clk_reg`` to ``clk`` paths short of hold at FF. The delay is added at the
@@ -96,8 +132,8 @@ clock tree stage until the worst of these paths has the repair's 15 ps hold marg
 repair on global routes leaves these crossings out, because the global-route estimate puts the
 ``clk`` registers later at FF than both the clock tree's estimate and the extracted wires, and it
 would pad ends that do not miss. The routed ECO stage, on extracted wires, pads any real miss. In
-the base revision the configuration registers are clocked 35.7 ps after those neighbours at FF
-and 72.4 ps after them at SS (the clock balance report of the final layout,
+the base revision the configuration registers are clocked 40.1 ps after those neighbours at FF
+and 88.3 ps after them at SS (the clock balance report of the final layout,
 ``reports/18_final.clocks.txt``), and the ECO revision is within 0.1 ps of that.
 
 The clock insertion is the delay from the block's clock pin to the clock pins of its registers,
@@ -106,19 +142,19 @@ The table gives, in ps, the earliest and latest arrival over the top's own regis
 ``clk`` and 810 on ``clk_reg``, clock gates left out) and the mean of their early and late
 arrivals. They were read by ``flow/clock_insertion.tcl`` on each final database with the
 hand-off SPEF and the project's constraints, one corner a session. The lanes' registers are
-clocked 15.7 to 16.1 ps after the top's mean at SS and 4.1 to 4.3 ps after it at FF in the two
+clocked 11.0 to 11.2 ps after the top's mean at SS and 0.3 to 0.5 ps before it at FF in the two
 revisions (the clock balance report). The Liberty models carry the insertion as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables over the clock pin's transition.
 
 ======  ===========  ============================  ===========================
 Corner  Clock        Base: earliest, mean, latest  ECO: earliest, mean, latest
 ======  ===========  ============================  ===========================
-SS      ``clk``      342.7, 389.0, 436.3           343.1, 389.4, 436.4
-SS      ``clk_reg``  430.6, 463.5, 496.6           430.5, 463.4, 496.5
-TT      ``clk``      258.2, 294.8, 329.2           258.5, 295.1, 329.4
-TT      ``clk_reg``  321.2, 345.5, 370.5           321.1, 345.4, 370.4
-FF      ``clk``      211.3, 242.1, 272.9           211.5, 242.4, 273.8
-FF      ``clk_reg``  255.9, 276.0, 296.7           255.8, 275.9, 296.6
+SS      ``clk``      328.7, 367.8, 414.8           329.0, 368.1, 416.3
+SS      ``clk_reg``  428.3, 460.9, 493.7           428.0, 460.6, 493.4
+TT      ``clk``      251.4, 281.3, 318.9           251.6, 281.5, 318.7
+TT      ``clk_reg``  319.2, 343.0, 367.4           318.9, 342.8, 367.2
+FF      ``clk``      206.4, 232.4, 270.3           206.4, 232.5, 270.0
+FF      ``clk_reg``  254.6, 273.9, 293.5           254.4, 273.7, 293.4
 ======  ===========  ============================  ===========================
 
 Resets
@@ -251,19 +287,19 @@ port delay names that register's clock pin with ``-reference_pin``, and the file
 the pin's early and late arrival at its corner. For example, the base revision's
 ``bikaner_idx.func.SS.sdc`` begins::
 
-    # bikaner_idx base revision, func mode, SS corner, from commit 63c9fd8fea47 (ps, fF)
+    # bikaner_idx base revision, func mode, SS corner, from commit aa2cbf6f2a2d (ps, fF)
     # Written from constraints/bikaner_idx.func.sdc on the routed layout. Each port delay counts from the clock
     # at the register clock pin given with it, whose arrival at this corner is:
-    #   clk      u_reorder.written[80]$_SDFFE_PP0P_/CLK, 359.7 ps early, 418.2 ps late
-    #   clk_reg  u_cfg.g_lane[3].fullkey_lo[4]$_SDFFE_PP0P_/CLK, 432.9 ps early, 494.1 ps late
+    #   clk      u_reorder.g_queue[0].queue[324]$_DFFE_PP_/CLK, 337.5 ps early, 398.2 ps late
+    #   clk_reg  u_cfg.g_lane[0].fullkey_lo[22]$_SDFFE_PP0P_/CLK, 429.9 ps early, 492.0 ps late
 
 and its query inputs read::
 
-    set_input_delay -clock clk -reference_pin [get_pins {u_reorder.written[80]$_SDFFE_PP0P_/CLK}] -max 400 [get_ports {query_valid query_key* query_tag*}]
+    set_input_delay -clock clk -reference_pin [get_pins {u_reorder.g_queue[0].queue[324]$_DFFE_PP_/CLK}] -max 400 [get_ports {query_valid query_key* query_tag*}]
 
-At SS a query input may therefore change up to 418.2 + 400 = 818.2 ps after the rising edge at
+At SS a query input may therefore change up to 398.2 + 400 = 798.2 ps after the rising edge at
 the ``clk`` pin. An output takes the early arrival for ``-max``, so at SS ``result_valid`` must
-be valid at its pin 1000 + 359.7 - 450 - 30 = 879.7 ps after the ``clk`` pin's edge, plus the
+be valid at its pin 1000 + 337.5 - 450 - 30 = 857.5 ps after the ``clk`` pin's edge, plus the
 credit for the clock path that the launching register shares with the reference pin. Hold takes
 the early arrival for inputs and the late one for outputs. The registers chosen differ by corner
 and revision, so each corner has its own file. A chip flow that times the block by its Liberty
@@ -274,38 +310,37 @@ Timers differ in how they read ``-reference_pin`` on an output delay. The layout
 pin's early arrival for setup and credits the clock path that the launching register shares with
 the pin. OpenSTA 3.1 and the OpenROAD build that sign-off runs take the late arrival without that
 credit. With the hand-off files alone (netlist, SPEF, SDC and the lane's Liberty model at SS),
-the base's fetch outputs have +111.9 ps of setup slack in the former and +143.5 ps in the
-latter. The worst slacks of the other groups, and of the fetch inputs, agree within 0.6 ps. A
-chip budget should take the early arrival, which is the tighter reading.
+the base's fetch outputs have +107.8 ps of setup slack in the layout tool and +144.1 ps in
+OpenSTA 3.1. The worst slacks of the fetch inputs agree within 0.1 ps and those of the other
+groups within 6.4 ps. The two largest differences (the ``cfg`` inputs' setup and the hold of
+``result_ready``) come mostly from the delay that the two timers compute for one complex gate on
+each path (``OA331x1`` and ``AO32x1``), not from the reference pins. A chip budget should take
+the early arrival, which is the tighter reading.
 
 The hand-off SDC is otherwise the project's, with the ECO's budgets written in place of the
 base's, and it ends with ``set_propagated_clock [all_clocks]``. ``make handoff-sdc-check`` times
 each final database once with the project's constraints and once with the written file, at SS
 and FF in both modes, and fails where the worst slack of a port group moves by more than 1 ps,
-or where a written file sources anything or names ``/opt``. In the record build of release 1.3
+or where a written file sources anything or names ``/opt``. In the record build of release 1.4
 every group of both revisions and the lane agreed within 0.001 ps.
 
-Sign-off's own timer picks the register by a slightly different rule. On the base at SS it chose
-other registers for both clocks (``u_reorder.written[125]`` on ``clk`` and
-``u_cfg.g_word[9].word[13]`` on ``clk_reg``, its ``timing/func/SS/effective.sdc``). With those
-pins in place of the written ones, the layout tool's port slacks moved by at most 0.8 ps, and the
-fetch outputs' setup stayed at +111.9 ps. The worst fetch register shares as much of its clock
-path with the new pin as with the written one, so the credit on its output stayed at 26.9 ps.
-OpenSTA 3.1, which takes no such credit, moved the same outputs by 0.1 ps. In a timer that takes
-the credit, the fetch outputs' slack still depends on the choice of reference register, because
-the credit is the clock path that the launching register shares with it.
+Sign-off's own timer picks the register by a slightly different rule, so its reference pins
+can differ from the written ones. In a timer that takes the credit, the fetch outputs' slack then
+depends on the choice of reference register, because the credit is the clock path that the
+launching register shares with it. Comparing the two choices needs the constraints that
+sign-off writes in its run, so it has not been made on release 1.4's layout.
 
 The worst port slacks of the functional mode, in ps, over every path group (the reset bound
-included), were:
+included), were as follows in the hand-off comparison, with the project's constraints:
 
 ==========  =============  =============  =============  =============
 Group       Base SS        Base FF        ECO SS         ECO FF
             setup / hold   setup / hold   setup / hold   setup / hold
 ==========  =============  =============  =============  =============
-``query``   108.7 / 40.5   308.3 / 6.9    58.1 / 40.7    208.3 / 7.5
-``result``  168.7 / 40.5   325.4 / 6.3    62.0 / 44.7    222.8 / 9.0
-``fetch``   111.9 / 32.3   286.4 / 8.9    33.9 / 10.7    248.3 / 8.3
-``cfg``     302.6 / 55.7   663.8 / 19.2   305.3 / 55.6   664.3 / 19.2
+``query``   119.5 / 37.7   319.5 / 11.8   76.4 / 38.0    229.9 / 12.0
+``result``  162.6 / 53.9   322.1 / 19.7   62.0 / 52.5    221.9 / 19.0
+``fetch``   107.8 / 32.4   297.9 / 8.9    67.2 / 16.3    262.9 / 10.9
+``cfg``     270.0 / 49.7   666.0 / 15.6   271.5 / 49.7   668.0 / 16.9
 ==========  =============  =============  =============  =============
 
 Pins
@@ -317,7 +352,7 @@ Positions are pin centres in um from the block's lower left corner, along the ed
 ======  ===========================================================  ======  ============  ======
 Edge    Pins                                                         Layer   Span (um)     Count
 ======  ===========================================================  ======  ============  ======
-west    ``query_*`` (146), ``clk``, ``rst_n``                        M4      117.2-179.9   148
+west    ``query_*`` (146), ``clk``, ``rst_n``                        M4      118.5-171.9   148
 east    ``result_*``                                                 M4      106.1-135.9   66
 north   ``cfg_*`` (114), ``clk_reg``, ``rst_reg_n``                  M5      300.0-356.0   116
 north   ``fetch_*``, base revision only                              M5      371.4-407.5   189
@@ -331,6 +366,11 @@ edge 20 and 209. The fetch pins keep their order and x positions when they move,
 changes. For example, ``fetch_araddr[0]`` is on M5 at (380.076, 262.128) in the base revision
 and at (380.076, 0.042) in the ECO revision. All other pins are the same in both revisions. The
 pin order view of each revision gives every pin.
+
+The spans, counts and positions above were checked against the pin order views and LEF of both
+revisions in release 1.4's record build, and so was the outline. Only the west span differed from
+release 1.3's. Apart from the fetch bus and ``clk``, the flow places the pins within a stretch of
+their edge (80 to 180 um on the west edge), so a span can change when the top is laid out again.
 
 Test
 ----
@@ -428,15 +468,15 @@ Setup repair may change the fetch nets' own cells and their neighbours, and also
 paths from and to the query and result ports that are under the 20 ps setup margin in the ECO's
 constraints. Every other cell is held. The second group is needed because the tighter query
 budget leaves the sequence logic of the 384-entry window short at SS (``query_valid`` to
-``u_query_in.idle``). In the record build of release 1.3 the ECO took out 219 cells (215 of them
-the repeaters that served the north pins), added 128, moved 202 and resized 69, and routed 642
-nets again. Setup repair found 2 query and result paths under the margin, with 35 cells on them,
-and could change 484 cells in all. The routed ECO stages then hold the 1,325 registers behind the
+``u_query_in.idle``). In the record build of release 1.4 the ECO took out 229 cells, all of them
+the repeaters that served the north pins, added 20, moved 191 and resized 62, and routed 491 nets
+again. Setup repair found 2 query and result paths under the margin, with 12 cells on them, and
+could change 445 cells in all. The routed ECO stages then hold the 1,325 registers behind the
 input pins to the 10 ps port hold margin over the constraints' 8 ps. At SS the worst hold against
-it was -19.3 ps, and the stage added 22 cells and routed 44 nets again. At FF it was -4.2 ps, and
-the stage added 1 cell and routed 2 nets again. The final layout of the ECO revision ends at
-+32.5 ps setup at SS and +18.4 and +8.6 ps hold at SS and FF (its slack report). The run record
-``eco-r1`` describes the first ECO, on an older layout.
+it was -24.1 ps, and the stage added 42 cells and routed 83 nets again. At FF it was +2.7 ps, and
+the stage left the layout unchanged. The final layout of the ECO revision ends at +41.5 ps setup
+at SS and +16.6 and +11.4 ps hold at SS and FF (its slack report, ``reports/18_final.slack.txt``).
+The run record ``eco-r1`` describes the first ECO, on an older layout.
 
 An earlier build of the ECO revision failed sign-off's electrical check on a hold buffer that
 only the ECO revision has (``hold16408``, in front of ``u_fetch.response_data[116]``): it drove
