@@ -216,10 +216,10 @@ port-gap:
 	for revision in base:$(TOP):bikaner_idx:constraints/bikaner_idx.func.sdc \
 	        eco:$(ECO):bikaner_idx-eco:constraints/bikaner_idx_eco.func.sdc; do \
 	    IFS=: read -r name build signoff_name sdc <<< "$$revision"; \
-	    override=$$([ $$name = eco ] && echo eco/settings.tcl); \
+	    override=$$([ $$name = eco ] && echo FLOW_SETTINGS_OVERRIDE=eco/settings.tcl || true); \
 	    for corner in SS FF; do \
 	        out=$(CHECKS)/port_gap/$$name.func.$$corner.txt; \
-	        $(TOP_ENV) $(TOP_ROUTE_ENV) FLOW_BUILD=$$build FLOW_SETTINGS_OVERRIDE=$$override PORT_DB=$$build/18_final.odb \
+	        env $(TOP_ENV) $(TOP_ROUTE_ENV) FLOW_BUILD=$$build $$override PORT_DB=$$build/18_final.odb \
 	            PORT_CORNER=$$corner PORT_MODE=func PORT_SDC=$$sdc PORT_OUT=$$out \
 	            $(PNR) checks/port_slacks.tcl > $$out.log 2>&1 || { tail -5 $$out.log; status=1; }; \
 	    done; \
