@@ -76,3 +76,6 @@ Records
   global routes, the port gap between the layout tool and sign-off and the port hold margin,
   the hand-off beside sign-off, the fetch order tested at the ports, the record run and the
   release bars
+* ``release-1.4.rst``: the fetch master behind a held request and its bench run, latency on
+  hashed traffic, the layouts built again on the new RTL, the record runs side by side, the
+  port gap and the release bars

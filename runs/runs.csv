@@ -34,3 +34,5 @@ top-r10,bikaner_idx,final,-,-,-,3,-,-,-,188,181,61,279
 top-r11,bikaner_idx,final,-,-,-,1,-,-,-,189,180,40,281
 top-r12,bikaner_idx,final,44.9,0,3.7,0,0,6822,43282,186,180,19,281
 eco-r5,bikaner_idx,final,32.5,0,8.6,0,0,6819,-,186,180,19,272
+top-r13,bikaner_idx,final,46.1,0,7.3,0,0,-,43406,250,196,14,333
+eco-r6,bikaner_idx,final,45.9,0,10.8,1,0,-,43239,250,196,14,309
