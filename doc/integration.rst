@@ -23,10 +23,8 @@ The views name commit aa2cbf6 in their first line and ``MANIFEST.txt`` names 3af
 those were the last commits when each was written. The commits between them and a9b5a18 change
 the testbench, the checks and documents, and no file that the layout or the hand-off reads.
 
-IR drop, power, the sign-off results and the testbench's figures are still those of the sign-off
-runs in the record build of release 1.3 (commit 63c9fd8), where the runs of the lane and the base
-revision had ended and the ECO revision's had not. The sign-off runs of release 1.4 had not ended
-when these notes were written.
+IR drop, power, the sign-off results and the testbench's figures come from the sign-off runs of
+that build (``build/signoff/<level>/report.json``), which all ended ``SIGNOFF PASS``.
 
 Release 1.4 changes the fetch master, which now takes a request into its operand stage only while
 the AR register is empty. The rule that this gives at the port is in the interface specification,
@@ -36,10 +34,10 @@ the outline are those of release 1.3, and the lane is release 1.0's layout (its 
 SHA-256, ``656b6766616b...``). Release 1.1's sign-off figures of each level are in
 ``runs/release-1.1.rst``.
 
-The section Performance gives the testbench's figures on the RTL of release 1.3, which is that
-of release 1.2, as the top's sign-off run in release 1.3's record build measured them. The times
-to the first result after a core reset (section Resets) were measured on the RTL of release 1.1
-at several initial states. The top's sign-off run of release 1.3 gave 310 cycles at its own seed.
+The section Performance gives the testbench's figures on the RTL of release 1.4, as the top's
+sign-off run in that build measured them. The times to the first result after a core reset
+(section Resets) were measured on the RTL of release 1.1 at several initial states. The top's
+sign-off run of release 1.4 gave 209 cycles at its own seed.
 
 Views
 -----
@@ -237,28 +235,38 @@ leave in the order the queries were taken, one a cycle at most.
 ==========================================  =============  ==================================
 Figure                                      Value          Run
 ==========================================  =============  ==================================
-Pipeline latency, west pin to east pin      24 cycles      specification (25 at the bench's
-with no full-key fetch                                     pins, ``latency`` run)
-Sustained rate, 10% to 90% result of the    995.9 per      ``workload``, 40,000 queries
+Latency, west pin to east pin, with no      24 cycles      ``latency``, its first result
+full-key fetch, isolated query
+The same, queries to the lanes in turn      25 cycles      ``latency``
+The same, seventh of seven to one lane      36 cycles      ``seven``
+The same, one query a cycle to lanes        median 48,     ``hashed_latency``, 3,000 queries
+drawn at random                             max 49         (2,988 over 26 cycles)
+Sustained rate, 10% to 90% result of the    995.6 per      ``workload``, 40,000 queries
 workload                                    1,000 cycles
 Cold start: the first 4,000 queries from    959.5 per      ``workload``
 an idle engine                              1,000 cycles
-Queries admitted, same interval             996.1          ``workload``
-Loaded latency (median / p99 / max)         381 / 408 /    ``workload``
+Queries admitted, same interval             995.8          ``workload``
+Loaded latency (median / p99 / max)         378 / 408 /    ``workload``
                                             414 cycles
 Sustained rate at a 150-cycle round trip    881.5          ``slow_fetch`` (938.4 admitted,
                                                            latency median 403, max 528)
 ==========================================  =============  ==================================
 
+The latency requirement of 26 cycles holds for an isolated query and for queries that take the
+lanes in turn. Under hashed traffic at one query a cycle two queries often meet in one lane, the
+second waits a slot, and since results leave in order every later result keeps that delay, so
+the latency settles near 48 cycles. This is listed as a miss in the project's README, and the
+reading of the requirement as the pipeline latency awaits the customer's decision.
+
 The cold-start figure is lower because the loaded latency builds up once from an idle engine to
 its steady level: results leave in order, so the first query that waits D cycles leaves a gap of
 about D - 24 cycles at the east port, which is never made up. A host that sends bursts of a few
 thousand queries after idle should plan for the cold-start rate; a sustained stream gets the
-sustained rate. Other streams of the same mix gave 988.6 to 997.4 per 1,000 cycles with the
-refetch-first grant, measured by the simulator on copies of the workload case
-(``runs/release-1.2.rst``), so one stream of five stays below the 990 goal. The figures of the
-table come from the simulator on the RTL, in the top's sign-off run of the release 1.3 record
-build.
+sustained rate. Other streams of the same mix gave 988.5 to 997.0 per 1,000 cycles, measured by
+the simulator on copies of the workload case (``runs/release-1.4.rst``), so one stream of five
+stays below the 990 goal. The figures of the table come from the simulator on the RTL, in the
+top's sign-off run of the release 1.4 record build, except the isolated query's latency, which
+is the first result of the ``latency`` run printed with ``+trace`` at ``+seed=1``.
 
 Port timing
 -----------
@@ -327,8 +335,7 @@ every group of both revisions and the lane agreed within 0.001 ps.
 Sign-off's own timer picks the register by a slightly different rule, so its reference pins
 can differ from the written ones. In a timer that takes the credit, the fetch outputs' slack then
 depends on the choice of reference register, because the credit is the clock path that the
-launching register shares with it. Comparing the two choices needs the constraints that
-sign-off writes in its run, so it has not been made on release 1.4's layout.
+launching register shares with it. The two choices were not compared on release 1.4's layout.
 
 The worst port slacks of the functional mode, in ps, over every path group (the reset bound
 included), were as follows in the hand-off comparison, with the project's constraints:
@@ -403,22 +410,21 @@ top's drop will be above its share.
 
 The static IR drop limit is 2% of the supply on each rail, measured from the bumps. The drops of
 the two levels add, so it is shared as follows. The drop in the package and bumps is outside
-that budget and is the chip's. The drops were measured by the sign-off runs of the lane and the
-base revision in the record build of release 1.3. The ECO revision's run had not ended when these
-notes were written.
+that budget and is the chip's. The drops were measured by the sign-off runs of the record build
+of release 1.4.
 
 =========================  =======  ===============================
 Level                      Share    Measured
 =========================  =======  ===============================
 each lane, inside its M6   0.5%     0.14% (sign-off run of ``idx_lane``)
-top, M7 to M9 from bumps   1.5%     1.24% (sign-off run of the base revision)
+top, M7 to M9 from bumps   1.5%     1.25% (sign-off runs of both revisions)
 block                      2%       1.38%
 =========================  =======  ===============================
 
 The SRAMs have no power views that the analysis can use, so it adds a fixed 3 mW for each
 256x128 (12) and 64x256 (1) SRAM and 2 mW for each 128x64 (2), 43 mW for the 15 macros. With
 them, sign-off's power of the block on the bench's workload at TT is 148.2 mW in the base
-revision.
+revision and 148.3 mW in the ECO revision.
 
 SRAM models
 -----------
@@ -489,8 +495,9 @@ build (4133062) both revisions end ``SIGNOFF PASS``: the base at +61.5 ps setup 
 +10.7 ps hold at FF, the ECO revision at +21.2 ps and +4.5 ps (``runs/release-1.1.rst``). In the
 record build of release 1.2 both end ``SIGNOFF PASS`` again: the base at +45.4 ps setup at SS and
 +9.3 ps hold at FF, the ECO revision at +33.7 ps and +10.3 ps. In the record build of release
-1.3 the base ends ``SIGNOFF PASS`` at +44.9 ps setup at SS and +3.7 ps hold at FF. The ECO
-revision's sign-off run had not ended when these notes were written.
+1.3 the base ends ``SIGNOFF PASS`` at +44.9 ps setup at SS and +3.7 ps hold at FF. In the record
+build of release 1.4 both end ``SIGNOFF PASS``: the base at +46.1 ps setup at SS and +7.3 ps hold
+at FF, the ECO revision at +45.9 ps and +10.8 ps, with 559 cells changed against the base.
 
 Rebuilding the views
 --------------------
