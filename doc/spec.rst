@@ -179,18 +179,18 @@ is offered therefore comes after it if that first fetch is granted in the same c
 displaces it from the next cycle on otherwise. The direct path is taken only when both FIFOs are
 empty, so it never passes a queued fetch. A core reset clears the bits with the FIFOs.
 
-The fetch master holds one request at a time, from its grant or direct take until
-``fetch_arready`` takes it from the AR register that drives ``fetch_ar*``. It asks the park buffer
-for a grant, or takes the direct path, only while it holds none (no park-buffer read under way,
-operand stage and AR register empty) and an ID is free. A request held on the port by
-``fetch_arready`` low therefore keeps every other fetch in the FIFOs, where a refetch that
-becomes ready meanwhile is still granted ahead of an older first fetch. The ID is chosen as the request moves into the operand
-stage, and it is the lowest ID free in that cycle. For a park-buffer read that is the cycle after
-the grant, in which the entry comes out of the SRAM, and for the direct path it is the cycle of
-the take. The AR register loads at the end of the next cycle, so the request is presented two
-cycles after its ID is chosen. For example, a fetch granted in cycle g takes its ID in cycle g + 1
-and is presented from cycle g + 3. With ``fetch_arready`` high the port therefore carries at most
-one request every four cycles from the park buffer and one every three by the direct path.
+The fetch master holds one request at a time, from its grant or direct take until ``fetch_arready``
+takes it from the AR register that drives ``fetch_ar*``. It asks the park buffer for a grant, or
+takes the direct path, only while it holds none (no park-buffer read under way, operand stage and
+AR register empty) and an ID is free. A request held on the port by ``fetch_arready`` low therefore
+keeps every other fetch in the FIFOs, where a refetch that becomes ready meanwhile is still granted
+ahead of an older first fetch. The ID is chosen as the request moves into the operand stage, and it
+is the lowest ID free in that cycle. For a park-buffer read that is the cycle after the grant, in
+which the entry comes out of the SRAM, and for the direct path it is the cycle of the take. The AR
+register loads at the end of the next cycle, so the request is presented two cycles after its ID is
+chosen. For example, a fetch granted in cycle g takes its ID in cycle g + 1 and is presented from
+cycle g + 3. With ``fetch_arready`` high the port therefore carries at most one request every four
+cycles from the park buffer and one every three by the direct path.
 
 In steady state the window closes only behind a head query whose second or third fetch waits
 for an ID behind the first fetches of younger queries, and this order lets such a fetch go
@@ -379,15 +379,16 @@ Bits 47:40 of bank 1 are never written and never used. Every write uses the regi
 mask, so it changes only its own slot's bits.
 
 Each bank takes one write a cycle. A slot-0 result writes bank 0 alone, a slot-2 result bank 1
-alone, and a slot-1 result both. Among the queue heads that may be written (every head except
-the one that holds the head sequence number, which takes the bypass, the ones that hold the next
-two sequence numbers while the head leaves or waits in the staging registers, and any whose row
-is being read ahead), the resolve unit's queue comes first and then lanes 0 to 3. The first of them in that order is written. If it uses one bank only, the first head in
-the same order whose slot uses only the other bank is written in the same cycle. A slot-1 result
-therefore waits while higher-priority heads keep a bank busy. The queue credits do not bound
-that wait, since the results written ahead of it may come from the window's whole depth, but
-every one of them is a later sequence number, so the head always leaves in the end. The reorder
-protocol model found a wait of four cycles at its size of two rows.
+alone, and a slot-1 result both. Among the queue heads that may be written (every head except the
+one that holds the head sequence number, which takes the bypass, the ones that hold the next two
+sequence numbers while the head leaves or waits in the staging registers, and any whose row is
+being read ahead), the resolve unit's queue comes first and then lanes 0 to 3. The first of them in
+that order is written. If it uses one bank only, the first head in the same order whose slot uses
+only the other bank is written in the same cycle. A slot-1 result therefore waits while
+higher-priority heads keep a bank busy. The queue credits do not bound that wait, since the results
+written ahead of it may come from the window's whole depth, but every one of them is a later
+sequence number, so the head always leaves in the end. The reorder protocol model found a wait of
+four cycles at its size of two rows.
 
 The buffer is read ahead of the head pointer, in both banks at the head's row, and the head's
 slot is taken from the two words. The register file's views do not say what a read returns
