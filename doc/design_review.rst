@@ -29,12 +29,14 @@ findings of the review of release 1.2.
      - high
      - Latency is counted handshake to handshake (24 planned). The 26 cycles are read as the
        pipeline latency: 24 cycles isolated, 25 on a lane-balanced stream, 36 for the seventh of
-       seven in a row to one lane, and a median near 46 to 49 on uniformly hashed fetch-free
-       traffic offered one a cycle. That reading awaits the customer's decision, and until then
-       the requirement is listed as missed on uniformly hashed traffic. Gating the west port to
-       hold every query to 26 cycles gives at most 0.84 lookups a cycle, so it is not done, and
-       the loaded distribution is reported instead.
-     - latency (assertion on every result), seven, workload (loaded p99 and maximum)
+       seven in a row to one lane, and on uniformly hashed fetch-free traffic offered one a cycle
+       a median of 48 and a maximum of 49 (bench run ``hashed_latency`` in the top's sign-off
+       run; median 46 to 49 at other seeds). That reading awaits the customer's decision, and
+       until then the requirement is listed as missed on uniformly hashed traffic. Gating the
+       west port to hold every query to 26 cycles gives at most 0.84 lookups a cycle, so it is
+       not done, and the loaded distribution is reported instead.
+     - latency (assertion on every result), seven, hashed_latency, workload (loaded p99 and
+       maximum)
    * - R2
      - A core reset clears the fetch table with eight reads outstanding. A new park reuses ID 0,
        and the stale response on ID 0 is taken as its data, giving a wrong leaf with status found.
