@@ -119,15 +119,18 @@ way a datasheet gives it. It is measured on a stream of one query a cycle whose 
 lanes in turn, where the slot model shows a wait of at most one cycle, and the testbench asserts
 it on every result.
 
-Under uniformly hashed traffic at one lookup a cycle, queries that hash to a busy lane queue in
-its entry queue, and in-order return passes each delay to the queries behind it. Seven queries in
-a row to one lane (1 in 4,096) leave the seventh 36 cycles after its handshake. Without fetches
-the slot model gives a median near 43 cycles from hash conflicts alone. With fetches, nearly
-every result also waits behind the latest query that fetched (see the throughput section).
-Holding every query to 26 cycles would mean closing the west port whenever its lane had no slot
-within the spare cycles, and the slot model then gives at most 0.84 lookups a cycle, which fails
-the throughput requirement. So the port is not gated, the testbench reports the loaded
-distribution, and the README gives it beside the pipeline figure.
+Under uniformly hashed traffic at one lookup a cycle, queries that hash to a busy lane queue in its
+entry queue, and in-order return passes each delay to the queries behind it. Seven queries in a row
+to one lane (1 in 4,096) leave the seventh 36 cycles after its handshake. Without fetches the slot
+model gives a median near 43 cycles from hash conflicts alone, and the testbench's
+``hashed_latency`` run measures a median of 46 to 49 cycles (maximum 49 to 55) on 3,000 such
+queries, at sign-off's seed and at ``+seed=1`` to 4. With fetches, nearly every result also waits
+behind the latest query that fetched (see the throughput section). Holding every query to 26 cycles
+would mean closing the west port whenever its lane had no slot within the spare cycles, and the
+slot model then gives at most 0.84 lookups a cycle, which fails the throughput requirement. So the
+port is not gated, the testbench reports the loaded distribution, and the README gives it beside
+the pipeline figure. This reading awaits the customer's decision (design review R1), and until then
+the requirement counts as missed on uniformly hashed traffic.
 
 Lanes finish out of order, and the reorder buffer restores arrival order. It has 384 entries,
 one for each sequence number, packed three to a row across its two banks (see Reorder buffer).
