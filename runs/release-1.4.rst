@@ -230,7 +230,12 @@ passed::
 An earlier start of it beside the two top runs was stopped after four minutes, when the three
 runs and two quick timing runs of our own left 4 GB of memory free; it was started again once
 the top runs had passed their memory peak. The base's and the ECO revision's bars started at
-13:21 UTC, after their records, side by side.
+13:21 UTC, after their records, side by side, and both passed at 14:29 UTC::
+
+    PASS  record       60 of 60 items passed, 0 s
+    SIGNOFF PASS bikaner_idx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  record       61 of 61 items passed, 0 s
+    SIGNOFF PASS bikaner_idx-eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 CI
 --
@@ -244,7 +249,6 @@ flow 51 s, the early runs 115 s (lane) and 221 s (top), and the top floorplan ch
 Not run, and open
 -----------------
 
-* The base's and the ECO revision's release bars: see Release bars.
 * The latency of 26 cycles is missed on uniformly hashed traffic (see Latency on hashed
   traffic), listed in ``signoff/pending``.
 * ``held_refetch`` leaves out a refetch that becomes ready one or two cycles around a
