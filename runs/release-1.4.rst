@@ -244,7 +244,9 @@ CI
 with an empty home folder passed all eight steps in
 1,207 s (20 min), beside the two top sign-off runs: model test 14 s, cases 39 s, sign-off's
 lock, design, bench, coverage and mutants on the top 653 s, the same on the lane 108 s, the lane
-flow 51 s, the early runs 115 s (lane) and 221 s (top), and the top floorplan check 1 s.
+flow 51 s, the early runs 115 s (lane) and 221 s (top), and the top floorplan check 1 s. A
+second run on a clean checkout of 9663cac (the release with its records), with nothing else
+running, passed all eight steps in 1,194 s.
 
 Not run, and open
 -----------------
