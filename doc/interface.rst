@@ -152,9 +152,9 @@ Results leave in the order in which their queries were taken at the west port, o
 query that is not dropped by a core reset. ``result_data`` stays unchanged while
 ``result_valid`` is high and ``result_ready`` low.
 
-While ``result_ready`` is low, the lane whose result is next to leave stops once its queues are
-full, so the west port can close with far fewer than 384 queries in flight, and a node commit to
-that lane is answered only after the east port has taken a result.
+While ``result_ready`` is low, the lane that holds the third result due (the port keeps the first
+two) can stop once its queues are full, so the west port can close with far fewer than 384
+queries in flight, and a node commit to that lane can wait until the east port has taken a result.
 
 ======  =============  ========================================================
 Status  Name           Meaning

@@ -260,11 +260,12 @@ The rules that keep the loop live follow from this table:
   continues to its next pass, so the loop never has to drop a query to make room.
 
 The exception above means that the east port can stop a lane. While ``result_ready`` is low, the
-lane whose result is next to leave fills its result queue, its third passes then repeat for lack
-of a result credit until its pass loop is full, and its entry queue fills behind them. The west
-port closes at the next query for that lane, however many sequence numbers are free. A node
-commit to that lane finds no loop slot, so it is answered only after the east port has taken
-results again, and every later register write waits behind it.
+east output register and the skid buffer hold the next two results. If the result after them is
+still at the head of its lane's result queue, that lane fills its result queue, its third passes
+then repeat for lack of a result credit until its pass loop is full, and its entry queue fills
+behind them. The west port closes at the next query for that lane, however many sequence numbers
+are free. A node commit to that lane can find no loop slot. It is then answered only after the
+east port has taken results again, and every later register write waits behind it.
 
 Throughput and fetch round trip
 -------------------------------
