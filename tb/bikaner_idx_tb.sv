@@ -3112,17 +3112,101 @@ module bikaner_idx_tb;
     $display("FIGURE held_refetch_cases %0d", held_cases);
   endtask
 
+  // A refetch queued at a core reset. Query A fetches in its first two passes. With every burst
+  // held, A's first fetch and seven one-fetch queries take the eight IDs, and a one-fetch query
+  // parks behind them. Releasing A's burst gives its ID to that park, so A parks again for its
+  // refetch with no ID free, and a younger query parks for its first fetch. The reset comes 300
+  // cycles after the release, the wait after which the refetch order trials see the refetch
+  // granted ahead of that first fetch. It orphans the eight bursts and drops every query, and
+  // must empty both fetch queues: once the orphans are answered, no fetch may be requested
+  // before a query is taken, and every burst after the reset must belong to a query taken
+  // after it.
+  localparam int REFETCH_RESET_TRIALS = 2;
+  int refetch_reset_cases = 0;
+
+  task automatic refetch_reset_trial(input int trial, ref int once [4][$], ref int twice [4][$]);
+    int lane_a;
+    int a;
+    int waited;
+    int bursts_before;
+    int nfetch_before;
+    int results_before;
+
+    results_before = results_total;
+    lane_a = 2 + trial % 2;
+    a = twice[lane_a][trial % twice[lane_a].size()];
+    settle();
+    fetch_hold <= 1'b1;
+    inject_list.push_back(a);
+    waited = 0;
+    while (memory_outstanding < 1 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int k = 0; k < 7; k++)
+      inject_list.push_back(once[2 + k % 2][(7 * trial + k + 3) % once[2 + k % 2].size()]);
+    while (memory_outstanding < 8 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (memory_outstanding != 8)
+      fail($sformatf("refetch at a core reset: %0d bursts held, expected 8", memory_outstanding));
+
+    request_lanes.delete();
+    watch_requests = 1'b1;
+    inject_list.push_back(once[0][(trial + 11) % once[0].size()]);
+    repeat (60) @(posedge clk);
+    settle();
+    release_oldest_at = cycle + 1;
+    inject_list.push_back(once[1][(trial + 11) % once[1].size()]);
+    repeat (300) @(posedge clk);
+    release_oldest_at = -1;
+    if (memory_outstanding != 8 || request_lanes.size() != 1 || request_lanes[0] != 0)
+      fail($sformatf("refetch at a core reset: %0d bursts held and requests from lanes %p before the reset, expected 8 and lane 0",
+                     memory_outstanding, request_lanes));
+    if (results_total != results_before)
+      fail("refetch at a core reset: a result came while every burst was held");
+    core_reset(8);
+    wait_core_running();
+
+    // the orphans' responses free every ID, and nothing is queued
+    bursts_before = memory_bursts;
+    nfetch_before = nfetch_sum;
+    results_before = results_total;
+    request_lanes.delete();
+    release_fetches(1'b0, 1'b0);
+    repeat (300) @(posedge clk);
+    if (request_lanes.size() != 0)
+      fail($sformatf("refetch at a core reset: %0d fetch requests after the reset with no query taken (lanes %p)",
+                     request_lanes.size(), request_lanes));
+    if (results_total != results_before)
+      fail("refetch at a core reset: a result after the reset with no query taken");
+    watch_requests = 1'b0;
+
+    // the same queries again complete, with their own bursts only
+    inject_list.push_back(a);
+    inject_list.push_back(once[0][(trial + 11) % once[0].size()]);
+    inject_list.push_back(once[1][(trial + 11) % once[1].size()]);
+    wait_drained(4000);
+    if (memory_bursts - bursts_before != nfetch_sum - nfetch_before)
+      fail($sformatf("refetch at a core reset: %0d fetch bursts after the reset for results whose model needs %0d",
+                     memory_bursts - bursts_before, nfetch_sum - nfetch_before));
+    refetch_reset_cases++;
+    repeat (20) @(posedge clk);
+  endtask
+
   // Eight held bursts take every ID and a core reset orphans them, so no fetch can start.
   // Every query of the case parks at the root, and the park reservations admit 64, which all
   // wait in the park buffer. query_ready comes from a register, so one more query may be taken
   // in the cycle of the last admission and wait at the west input. The port must then stay
   // closed with no request on the fetch port, and once the memory answers the orphaned bursts
-  // every query must complete.
+  // every query must complete. Two trials with a refetch queued at a core reset follow.
   int park_full_taken = 0;
   int park_full_stalled = 0;
 
   task automatic run_park_full();
     int by_lane [4][$];
+    int twice [4][$];
     int taken_before;
     int results_before;
     int waited;
@@ -3186,6 +3270,18 @@ module bikaner_idx_tb;
     if (memory_bursts - memory_orphan_bursts != nfetch_sum)
       fail($sformatf("%0d fetch bursts besides the orphans for results whose model needs %0d",
                      memory_bursts - memory_orphan_bursts, nfetch_sum));
+    for (int l = 0; l < 4; l++)
+      twice[l].delete();
+    for (int i = 0; i < query_total; i++)
+      if (q_nfetch[i] == 8'd2)
+        twice[lane_of(q_key[i])].push_back(i);
+    if (twice[2].size() == 0 || twice[3].size() == 0)
+      fail("refetch at a core reset: no lane 2 or 3 query with two fetches in the case");
+    if (failures == 0)
+      for (int k = 0; k < REFETCH_RESET_TRIALS; k++)
+        refetch_reset_trial(k, by_lane, twice);
+    final_checks();
+    $display("FIGURE refetch_reset_cases %0d", refetch_reset_cases);
     $display("FIGURE park_full_taken %0d", park_full_taken);
     $display("FIGURE park_full_stall_cycles %0d", park_full_stalled);
   endtask
