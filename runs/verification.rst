@@ -214,3 +214,45 @@ lane, control   19 of 20        19 of 20        19 of 20
 top, all        26 of 30        28 of 30        28 of 30
 top, control    19 of 20        19 of 20        19 of 20
 ==============  ==============  ==============  =====================
+
+Lost reset of the refetch count
+-------------------------------
+
+A copy of the RTL without the reset of ``refetch_count`` in ``idx_park`` (the count of the park
+buffer's refetch queue) passed every run of the bench at commit 8e37e21. The mutant is not in
+sign-off's draw. The simulator starts every variable at zero, so the count is zero at power-up,
+and it differs from the design only after a core reset that comes while a refetch waits, which no
+run gave. A scratch copy of the bench that printed both queue counts at every fall of ``rst_n``
+after power-up, in all twelve runs, read no refetch at any of them: the eight core resets of
+``core_reset`` came with 2 to 55 first fetches queued, and those of ``park_full`` and
+``test_mode`` with both queues empty (the 64 parks of ``park_full`` come after its reset). By the
+RTL, such a reset leaves the count at its old value, and the queue's order store and the park
+SRAM are not reset either, so the fetch master reads a stale entry and requests a fetch that no
+query asked for, before any fetch of the queries taken after the reset. The runs below show that
+request at the fetch port.
+
+``park_full`` now ends with two trials that hold a refetch queued at a core reset (described in
+``tb/README.rst``). In both, the fetch port must stay quiet after the orphans' answers until a
+query is taken, and every later burst must belong to a query taken after the reset. We ran the
+following on scratch copies, which are not committed:
+
+* The hand-mutated copy, with the bench's own checks and no assertions: ``+test=flood
+  +then=grant_order,park_full,held_refetch`` fails at ``+seed=1`` to 3 and without ``+seed``, with
+  one fetch request from lane 2 or 3 after the reset and no query taken. ``+test=park_full`` alone
+  fails the same way. The bench before these trials passes ``flood`` with its three followers and
+  ``core_reset`` on the same copy.
+* The RTL with the trials: the flood chain passes at ``+seed=1`` to 5, and all twelve of
+  sign-off's runs pass in 18 s.
+* A copy of the bench that printed the park buffer's two counts just before each trial's reset
+  (a reference into the design, which sign-off's bench may not make) read one refetch and one
+  first fetch queued, in both trials at ``+seed=1`` to 4.
+
+Sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks of the top pass
+with the new bench (``signoff run signoff/bikaner_idx.toml --only lock,design,bench,coverage,mutants``
+on commit d607108). The mutants come to 29 of 30 and 20 of 20 in control logic, with the survivor
+15 as before, and the run prints ``bench_refetch_reset_cases`` 2. The lane's same checks pass
+too, with 27 of 30 mutants and the survivors 8, 15, 28 and 91 as before. On the top rebuilt from
+an empty build folder at commit 35ac441 (``make lane-gds``, then ``make top-gds``, at
+``THREADS=8``), sign-off's ``gatesim`` check, which runs the bench on the synthesized and the
+final netlist, passed 24 of 24 items. No whole sign-off run and no release bars were run with the
+new bench.
